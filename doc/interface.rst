@@ -1,0 +1,343 @@
+Interface
+=========
+
+mardin-pg plays vector patterns on four ports. Each port runs a program from its own 256x32 program memory and
+plays 16-bit vectors from a shared 16,384-vector memory, one vector per strobe period, with a strobe forwarded
+beside the data. A host loads programs, vectors and registers over SPI and starts the ports. This page gives
+everything that can be seen at the pins and through SPI, and it is the reference for the testbench and the
+reference model in ``model/``.
+
+Chip ports
+----------
+
+All signal pads are 3.3 V I/O cells. Outputs use ``sg13g2_IOPadOut16mA`` and are specified into 10 pF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - function
+   * - ``clk``
+     - in
+     - core clock, 117.5 MHz (8.51 ns) in operation, 25 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - chip reset, active low, asserted asynchronously, released through a two-stage synchronizer
+   * - ``spi_sclk``
+     - in
+     - SPI clock, up to 20 MHz, asynchronous to ``clk``, idle low
+   * - ``spi_cs_n``
+     - in
+     - SPI chip select, active low
+   * - ``spi_mosi``
+     - in
+     - SPI data in, sampled on rising ``spi_sclk``
+   * - ``spi_miso``
+     - out
+     - SPI data out, changes on falling ``spi_sclk``, low outside a read's data phase
+   * - ``portN_data[15:0]``
+     - out
+     - vector data of port N (N = 0 to 3), eight channels of two bits (channel c on bits 2c+1 and 2c)
+   * - ``portN_strobe``
+     - out
+     - strobe of port N, one rising edge per vector
+   * - ``portN_fail``
+     - in
+     - fail flag of port N, asynchronous, active high, at least two ``clk`` cycles long; scan input N in shift
+   * - ``scan_en``
+     - in
+     - scan shift enable; 0 in operation
+   * - ``test_mode``
+     - in
+     - scan test mode; 0 in operation
+
+In shift mode (``test_mode`` = 1, ``scan_en`` = 1) scan chain N enters on ``portN_fail`` and leaves on
+``portN_data[0]``. Every other output then holds no defined value.
+
+Vector memory
+-------------
+
+Vector address ``v[13:0]`` selects one of 16,384 vectors. Vectors are stored four to a 64-bit word, lane ``v[1:0]``
+in bits ``16*lane+15`` to ``16*lane``. The word address ``v[13:2]`` is interleaved over eight banks: bank ``v[4:2]``,
+row ``v[13:5]``. Consecutive words therefore fall in consecutive banks.
+
+Programs
+--------
+
+Each port has 256 instructions of 32 bits. Bit 31 is the loop-end flag ``L`` and bits 30 to 28 the opcode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - fields
+     - action
+   * - 000
+     - ``NOP``
+     - none
+     - nothing; used to carry ``L``
+   * - 001
+     - ``VEC``
+     - ``[27:14]`` address A, ``[13:0]`` count C - 1
+     - plays vectors A, A+1, ... A+C-1 (addresses wrap at 16,384)
+   * - 010
+     - ``REP``
+     - ``[27:14]`` address A, ``[13:0]`` count C - 1
+     - plays vector A, C times
+   * - 011
+     - ``LOOP``
+     - ``[15:0]`` iterations N - 1
+     - runs the following body N times
+   * - 100
+     - ``SYNC``
+     - ``[3:0]`` mask M
+     - waits for the ports named in M, then continues with them on one edge
+   * - 111
+     - ``END``
+     - none
+     - the port stops after its last vector
+   * - 101, 110
+     - reserved
+     - none
+     - acts as ``END`` and sets the port's ``PROG_ERR``
+
+Each played vector takes one strobe period, so ``REP`` with C = 5 gives five strobes with the same data.
+
+Loops. A loop body runs from the instruction after ``LOOP`` up to and including the next instruction whose ``L``
+bit is set at the same nesting level. When that instruction has played all its vectors, the sequencer returns to
+the body's start if iterations remain, and otherwise pops the loop and goes on with the next instruction. The
+jump costs no output cycle. Loops nest four deep. ``L`` ends only the innermost loop, so loops that end together
+need a ``NOP`` with ``L`` after the inner loop's last instruction. ``L`` with no loop open is ignored, and ``L`` is
+ignored on ``LOOP`` and ``END``. A fifth nested ``LOOP`` acts as ``END`` and sets ``PROG_ERR``. The program
+counter wraps from 255 to 0.
+
+Output timing
+-------------
+
+Each port has a strobe period P of 2 to 256 core cycles, set in its ``PORT_CFG`` register and taken when the port
+starts. A vector's data changes on a rising ``clk`` edge D, its strobe rises at D+1 and falls at D+1+floor(P/2),
+and the next vector's data changes at D+P. With P = 2 the strobe falls on the edge at which the next data changes,
+with P = 3 one cycle earlier. The data therefore never changes on an edge where the strobe rises, and it is
+stable at least one cycle before and P-1 cycles after each rising strobe. At the pins, data is valid 6.8 ns
+before and 6.8 ns after each rising strobe at 10 pF.
+
+A stopped port holds the data of its last vector and holds its strobe low. After reset every port shows data 0
+and strobe low.
+
+Sustained rate. Every port plays one vector every P cycles with no gap, all four ports at P = 2 together, for
+any program in which each ``VEC`` and ``REP`` plays at least four vectors, with loops and syncs anywhere. Shorter
+instructions are legal, but may run the prefetch dry.
+
+Underrun. When a port needs its next vector and the word holding it has not arrived, the port holds its data and
+keeps its strobe low, sets its sticky ``UNDERRUN`` bit and plays the vector on the first edge at which the word
+is there, with a full period from that edge.
+
+Starting and stopping
+---------------------
+
+Writing 1 to a ``START`` bit of ``CONTROL`` starts that port if it is stopped and no BIST runs; otherwise the bit
+is ignored. The port takes its period and start address from ``PORT_CFG``, begins fetching at the start address,
+and plays its first vector once the words ahead of it are in its prefetch buffer (see the lead rule below).
+Ports started by one write that begin with the same ``SYNC`` start together on one edge.
+
+Writing 1 to a ``STOP`` bit stops that port at once. Its data holds, its strobe goes low on the next edge if it
+was high, words still in flight to it are dropped, and a sync it was waiting in is left. A port also stops by
+itself after the last vector before an ``END``. ``RUNNING`` shows which ports run.
+
+Syncs
+-----
+
+``SYNC M`` in port p's program makes p wait, after its vectors before the ``SYNC`` have played their full
+periods, until every port named in M has reached a ``SYNC`` with the same mask M. Those ports are then released
+together: the first vector after the ``SYNC`` changes on one and the same edge at every named port, whatever each
+port was doing before, and its strobe rises one cycle later at all of them.
+
+When every named port is already waiting, or reaches the end of its last pre-sync period in the same cycle, the
+sync costs no time. The first post-sync vector then follows the last pre-sync vector after exactly P cycles, as
+if there were no ``SYNC``. The release-to-first-strobe figure of a sync is the number of cycles from the end of
+the last named port's last pre-sync period (the edge at which its data would next change) to the first
+post-sync strobe. It is 1 when the sync costs no time and at most 4 whenever the lead rule holds at that edge.
+
+Lead rule. A port plays its first vector after a start, and counts as arrived at a ``SYNC``, only when the words
+behind the current point in its prefetch buffer that have already been read from the vector memory, taken in
+order up to the first one still in flight, hold at least five vectors, or end at a ``SYNC`` or ``END``. Five
+vectors cover the longest fetch latency (four cycles of arbitration and five of pipeline) at the shortest period,
+so a released port never runs dry on words that were in flight at the release.
+
+Masks that differ. A port that reaches ``SYNC M`` while a named port waits with another mask keeps waiting. This
+lets a pair of ports pass a sync of their own while a third port already waits for all three. The sticky
+``SYNC_ERR`` bit of a waiting port p is set, and p stops, when
+
+- M does not name p itself,
+- a port named in M is stopped, or
+- p is part of a cycle of waiting ports, each of which names the next, and the next waits with a different mask.
+  No port of such a cycle can ever be released.
+
+A port that stops this way may cause the ports waiting on it to stop in the following cycles, through the second
+rule. A port never is released while another named port has not arrived with the same mask, so masks that
+disagree cannot release some ports early and strand the rest.
+
+Example. Ports 0 and 1 run ``SYNC 0011``, some vectors and then ``SYNC 0111``. Port 2 runs only ``SYNC 0111`` and
+arrives first. Port 2 waits while ports 0 and 1 are released from their own sync, and all three are released
+together when ports 0 and 1 reach ``SYNC 0111``. If port 2 had ``SYNC 0011`` instead (a mask without its own bit),
+it would stop at once with ``SYNC_ERR`` set.
+
+Fail flags
+----------
+
+Each ``portN_fail`` passes a two-stage synchronizer on ``clk``. A high level that lasts at least two ``clk``
+cycles sets the sticky ``FAIL`` bit of port N. Shorter pulses may be missed.
+
+SPI
+---
+
+The SPI slave works in mode 0: ``spi_sclk`` idles low, the host changes ``spi_mosi`` on falling edges and the chip
+samples it on rising edges, most significant bit first. ``spi_miso`` changes on falling edges and is valid within
+15 ns of them. Every frame begins with ``spi_cs_n`` falling and ends with it rising, and ``spi_cs_n`` stays high
+for at least 50 ns between frames.
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - bits from the host
+     - bits to the host
+   * - write
+     - ``0x02``, address (16), data (32)
+     - none (``spi_miso`` stays low)
+   * - read
+     - ``0x03``, address (16), 8 turnaround bits (ignored)
+     - 32 data bits after the turnaround, the first on the falling edge after the 32nd rising edge
+
+A write takes effect once its 56th bit has been sampled. A frame with any other command, or one that ends early,
+is ignored. Bits after the last one of a frame are ignored. A read gives the value at the address when the core
+takes the request, a few core cycles after the 24th bit.
+
+While the core is in reset the bridge refuses every frame: writes are dropped and reads return 0. A host can read
+``ID`` to see that the core answers.
+
+Address map
+~~~~~~~~~~~
+
+Addresses count 32-bit words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - contents
+   * - ``0x0000`` to ``0x1FFF``
+     - vector memory, address a holds bits 31:0 (a[0] = 0) or 63:32 (a[0] = 1) of word a[12:1]
+   * - ``0x2000`` to ``0x23FF``
+     - program memory of port a[9:8], instruction a[7:0]
+   * - ``0x3000`` to ``0x3007``
+     - registers
+   * - others
+     - writes are ignored, reads return 0
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - reset
+   * - ``0x3000``
+     - ``ID``
+     - ``0x56504701``
+     - read
+     - constant
+   * - ``0x3001``
+     - ``CONTROL``
+     - [3:0] ``START``, [7:4] ``STOP``, [8] ``BIST_START``
+     - write 1 to act, reads 0
+     - 0
+   * - ``0x3002``
+     - ``STATUS``
+     - [3:0] ``RUNNING``, [7:4] ``UNDERRUN``, [11:8] ``SYNC_ERR``, [15:12] ``FAIL``, [19:16] ``PROG_ERR``,
+       [20] ``BIST_BUSY``, [21] ``BIST_DONE``
+     - read; write 1 clears bits 4 to 19 and 21
+     - 0
+   * - ``0x3003``
+     - ``BIST_RESULT``
+     - [7:0] vector bank 0 to 7 failed, [11:8] program memory of port 0 to 3 failed
+     - read
+     - 0
+   * - ``0x3004`` + N
+     - ``PORT_CFG`` N
+     - [7:0] ``PERIOD_M1`` (P - 1), [15:8] ``START_PC``
+     - read and write
+     - ``PERIOD_M1`` = 1, ``START_PC`` = 0
+
+``PERIOD_M1`` = 0 acts as 1. A ``PORT_CFG`` write to a running port takes effect at its next start. Bits that the
+table leaves out read 0. When a write to ``STATUS`` meets an event that sets the same bit in the same cycle, the
+bit stays set.
+
+Memory BIST
+-----------
+
+Writing ``BIST_START`` while every port is stopped clears ``BIST_RESULT`` and ``BIST_DONE``, sets ``BIST_BUSY``
+and runs March C- on all twelve memories at once: up with write 0, up with read 0 and write 1, up with read 1
+and write 0, down with read 0 and write 1, down with read 1 and write 0, and down with read 0, over 512 rows (the
+program memories take part in rows 0 to 255). Each memory compares its own reads and sets its own bit of
+``BIST_RESULT`` on any mismatch. At the end ``BIST_BUSY`` clears and ``BIST_DONE`` sets. The run takes ten operations a
+row, 5,120 core cycles and a few of pipeline, about 44 us. Every memory then holds zeros.
+
+``BIST_START`` while a port runs, or while BIST runs, is ignored. While BIST runs, ``START`` bits are ignored, and
+SPI writes to the memories are dropped and reads from them return 0.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - SPI write and a port read of one vector word in one cycle
+     - the order is free: the port gets the old or the new word, whole per 32-bit half
+   * - four ports and SPI on one bank
+     - a round-robin arbiter grants one request per cycle per bank, so each requester waits at most four grants
+   * - SPI write to the program of a running port
+     - the write takes a cycle from the sequencer, whether the port executes the old or the new instruction is free
+   * - SPI read of a program or vector word that a port uses
+     - the value at the time of the access, old or new relative to a write in flight is free
+   * - ``BIST_START`` while ports run
+     - ignored
+   * - ``START`` of a port in the cycle a sync releases or stops another port
+     - the start and the release or stop both happen
+   * - two syncs in flight at one port
+     - the port passes them in program order; the sequencer may fetch past the second while waiting at the first
+   * - ``STOP`` of a port that others wait for
+     - the stop takes effect, the waiting ports get ``SYNC_ERR`` and stop in the next cycle
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - ``rst_n`` low
+     - every register of the core and the SPI domain, with the handshake between them; not the memories
+     - 4 ``clk`` cycles, with ``clk`` running
+   * - SPI domain reset (inside the chip)
+     - the SPI command, address, data and request toggle; asserted with ``rst_n`` and released only while
+       ``spi_cs_n`` is high, so a frame that began during reset is ignored to its end
+     - follows ``rst_n``
+   * - ``spi_cs_n`` high
+     - the SPI shift register and bit counter only
+     - 50 ns
+
+The core's reset is released on the second ``clk`` edge after ``rst_n`` rises. The first SPI frame after reset
+must begin with ``spi_cs_n`` falling at least 2 ``clk`` cycles after ``rst_n`` rises; a frame that began earlier
+is ignored. In ``test_mode`` the reset synchronizer and the SPI domain's reset logic are bypassed, so scan controls
+every register.
