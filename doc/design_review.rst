@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by reviewers who had no part in it, and
+again for the cases in the second part of the table. Each row gives the failing case that was shown, how
+serious it is, what changed, and the test or run that covers it. Bench runs are named by their plusargs
+(``+test=sync``), and flow steps by their make target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Port 2 waits at ``SYNC 1100``, port 3 still plays, port 0 reaches ``SYNC 0101``. An AND of the named
+       arrival flags releases port 0 alone, and port 2 then waits for good.
+     - serious
+     - A port is released only when every named port has arrived with an equal mask, and only those flags
+       clear. A mask without its own bit, a named port that is stopped, or a cycle of ports waiting on differing
+       masks sets ``SYNC_ERR`` and stops the ports involved.
+     - ``+test=sync``: disagreeing masks, a mask without its own bit and a named stopped port, checking
+       ``SYNC_ERR`` and that no port is released
+   * - R2
+     - All four ports start with ``SYNC 1111`` and vectors in bank 0. The markers reach the FIFO heads before
+       the first words land, so the release comes early and the ports underrun on different edges.
+     - serious
+     - The lead rule: a port starts, and counts as arrived, only when the written words behind its current
+       point hold at least five vectors or end at a marker.
+     - ``+test=sync``: ports started at different times into ``SYNC 1111`` on one bank, with release, skew and
+       ``UNDERRUN`` checked
+   * - R3
+     - The host raises ``spi_cs_n`` 20 ns after the last edge of a write, before the core has taken the held
+       data, and the clear of the toggle adds a phantom command.
+     - serious
+     - ``spi_cs_n`` high clears only the shift register and bit counter. The toggle and the held command are
+       cleared only by the SPI domain's reset.
+     - ``+test=spi``: ``spi_cs_n`` raised at the earliest legal time after every write and read, each command
+       landing exactly once
+   * - R4
+     - ``rst_n`` rises during bit 7 of a frame. The SPI registers leave reset at an arbitrary time against
+       ``spi_sclk`` and a wrong command completes.
+     - serious
+     - The SPI domain's reset is asserted with the core reset and released only while ``spi_cs_n`` is high, so
+       a frame that began in reset is ignored to its end.
+     - ``+test=resets``: ``rst_n`` released in every ``spi_sclk`` cycle of a frame; the crossing check's reset
+       entry
+   * - R5
+     - Inferred clock gates without a test input hold FIFO entries during shift, because their enables come
+       from flops that are themselves shifting. The chain breaks.
+     - serious
+     - Every clock gate, instantiated or inferred, is ``sg13g2_slgcp_1`` with its test enable on ``scan_en``.
+     - scan shift simulation of all four chains on the final netlist; the floorplan and scan check lists every
+       gate's test enable
+   * - R6
+     - A 90 um bank channel with two 40 um halos leaves 10 um of rows, against about 5,100 um of row that the
+       channel's 304 registers need, and a 120 um centre gap has about 500 tracks for 450 wires and the trunk.
+     - serious
+     - Channels of about 130 um, a 200 um centre gap with the margins outside the columns used too, and BIST
+       data expanded beside each macro.
+     - first placement and global route: channel registers within about 100 um of the pins, no overflow in the
+       channels and the gap, read-path slack
+   * - R7
+     - The power run would default to the four-port workload (about 25 mW), so a grid that meets 1.6% there
+       reads about 5.8% at parallel BIST (about 90 mW).
+     - serious
+     - The locked limits fix the power run to mode ``mbist`` and ``+test=mbist`` between its ``bist_start_ns``
+       and ``bist_end_ns`` figures.
+     - the sign-off's power and drop checks; the project's static drop run at four-port full load
+   * - R8
+     - The macros' Liberty times ``A_DOUT`` from ``A_CLK`` only. With ``A_BIST_CLK`` on another branch, BIST
+       reads are timed from a stopped clock up to 0.6 ns away.
+     - serious
+     - ``A_CLK`` and ``A_BIST_CLK`` of each macro share one gated net, and BIST opens the bank-group and port
+       gates.
+     - the floorplan and scan check (both pins on one net); mbist timing at both corners; BIST on the final
+       netlist
+   * - R9
+     - A scan-out mux before each ``portN_data[0]`` pad adds about 0.3 ns to one bit of a 1.71 ns window.
+     - minor
+     - Each chain ends on the ``portN_data[0]`` output register itself, and each port's data and strobe
+       registers share one clock branch.
+     - func timing of every data bit against its strobe at both corners; the scan check of chain ends
+   * - R10
+     - A waiting port's clock could stop with a reserved FIFO entry still nine cycles from being written.
+     - minor
+     - A port's clock stops only when no word is in flight to it, its strobe register is low and its sequencer
+       can do nothing more.
+     - ``+test=sync`` with gated waiting ports, and the lead-rule cases
+   * - R11
+     - The estimate is about 19,000 cells at eight FIFO words and 22,000 at twelve, against 31,000 in the
+       requirements.
+     - minor
+     - No padding. The first synthesis counts the cells and sets ``FIFO_DEPTH`` within 6 to 12; the
+       specification's planned size follows the count.
+     - the first synthesis run record
+   * - R12
+     - The read-path budget left out the capture register's setup time.
+     - minor
+     - The plan states 1.1 ns for wire, skew and clock derate.
+     - read-path slack at placement and at sign-off
+   * - R13
+     - The pad-limited die of 2.28 mm leaves 1.92 mm inside the pads, which needs 54% or more utilization.
+     - minor
+     - Utilization sets the die (about 2.5 mm), I/O fillers space the pads, and the plan says so.
+     - the floorplan script's utilization figure
+   * - S1
+     - Ports 0 and 1 run ``SYNC 0011``, vectors and ``SYNC 0111``. Port 2 runs only ``SYNC 0111`` and
+       arrives first. A rule that flags any differing mask stops this legal program, depending on arrival
+       order.
+     - serious
+     - A port that meets a differing mask keeps waiting. An error is raised only for a cycle of waiting ports
+       that can never be released.
+     - ``+test=sync``: the overlapping-sync program with port 2 arriving first
+   * - S2
+     - A port at P = 256 reaches ``SYNC`` while the others already wait. An arrival rule without the strobe
+       counter releases it about 12 cycles into its last vector, so that vector loses its rising strobe, or
+       its clock stops with the strobe high.
+     - serious
+     - A port arrives only in the last cycle of its last pre-sync period, and its clock stops only with its
+       strobe register low.
+     - ``+test=sync``: a P = 256 port syncing with P = 2 ports, checking one rising strobe per vector
+   * - S3
+     - ``SYNC``, ``VEC`` of 4, ``END``: the parked sequencer lets the port arrive while its only word is still
+       in flight, so it underruns and strobes late.
+     - serious
+     - The lead rule counts only written words, in order up to the first one in flight, so a parked sequencer
+       alone never satisfies it.
+     - ``+test=sync``: the short program with the other ports already waiting
+   * - S4
+     - At full rate every ``SYNC`` waits for the refill of the entry freed by the last pre-sync vector, about
+       five cycles, so the rate through syncs is missed.
+     - serious
+     - The lead rule asks for five written vectors rather than every entry written, and the sequencer writes
+       a marker and fetches on instead of parking at a ``SYNC``.
+     - ``+test=workload``: ``vector_interval_cycles`` across back-to-back syncs at P = 2
