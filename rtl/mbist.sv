@@ -32,7 +32,7 @@ module mbist (
     logic [2:0] element;
     logic       second_op;
     logic [8:0] row;
-    logic [1:0] tail_count;
+    logic [2:0] tail_count;
 
     logic       two_ops;
     logic       descending;
@@ -105,16 +105,18 @@ module mbist (
                     end
                 end
 
-                // Drop bist_run after one idle cycle, done after the last compare
+                // bist_run drops after one idle cycle. The last read reaches the
+                // fail bits four cycles after it is sent, and done follows.
                 TAIL: begin
-                    tail_count <= tail_count + 2'd1;
-                    if (tail_count == 2'd1) begin
+                    tail_count <= tail_count + 3'd1;
+                    if (tail_count == 3'd1) begin
                         bist_run <= 1'b0;
                     end
-                    if (tail_count == 2'd3) begin
-                        state <= IDLE;
-                        busy  <= 1'b0;
-                        done  <= 1'b1;
+                    if (tail_count == 3'd4) begin
+                        state      <= IDLE;
+                        tail_count <= '0;
+                        busy       <= 1'b0;
+                        done       <= 1'b1;
                     end
                 end
             endcase

@@ -2,7 +2,8 @@
 // are registered once beside the macro and expanded onto its BIST port, and
 // the upper 256 rows of the broadcast march are skipped. A BIST read is
 // compared with the background in the next cycle, when A_DOUT is valid, and a
-// mismatch sets the sticky bist_fail until bist_clear.
+// mismatch sets the sticky bist_fail one cycle later. bist_fail stays set
+// until bist_clear.
 module sram_prog (
     input  logic        clk,
     input  logic        men,
@@ -31,6 +32,9 @@ module sram_prog (
     logic       men_local;
     logic       compare;
     logic       expected;
+    logic [7:0] nibble_differs;
+    logic [7:0] nibble_mismatch;
+    logic       reduce;
 
     // Broadcast register, driving the BIST pins directly
     always_ff @(posedge clk or negedge rst_n) begin
@@ -84,12 +88,32 @@ module sram_prog (
         end
     end
 
+    // A_DOUT arrives late in the cycle, so only a four-bit compare fits
+    // behind it. The partial results are registered and reduced a cycle later.
+    always_comb begin
+        for (int i = 0; i < 8; i++) begin
+            nibble_differs[i] = (dout[4*i +: 4] != {4{expected}});
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            nibble_mismatch <= '0;
+            reduce          <= 1'b0;
+        end else begin
+            if (compare) begin
+                nibble_mismatch <= nibble_differs;
+            end
+            reduce <= compare;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bist_fail <= 1'b0;
         end else if (clear_local) begin
             bist_fail <= 1'b0;
-        end else if (compare && dout != {32{expected}}) begin
+        end else if (reduce && |nibble_mismatch) begin
             bist_fail <= 1'b1;
         end
     end

@@ -1,7 +1,8 @@
 // Vector bank SRAM, 512x64, with its BIST site. The broadcast BIST controls
 // are registered once beside the macro and expanded onto its BIST port. A BIST
 // read is compared with the background in the next cycle, when A_DOUT is
-// valid, and a mismatch sets the sticky bist_fail until bist_clear.
+// valid, and a mismatch sets the sticky bist_fail one cycle later. bist_fail
+// stays set until bist_clear.
 module sram_vec (
     input  logic        clk,
     input  logic        men,
@@ -30,6 +31,9 @@ module sram_vec (
     logic       men_local;
     logic       compare;
     logic       expected;
+    logic [15:0] nibble_differs;
+    logic [15:0] nibble_mismatch;
+    logic       reduce;
 
     // Broadcast register, driving the BIST pins directly
     always_ff @(posedge clk or negedge rst_n) begin
@@ -83,12 +87,32 @@ module sram_vec (
         end
     end
 
+    // A_DOUT arrives late in the cycle, so only a four-bit compare fits
+    // behind it. The partial results are registered and reduced a cycle later.
+    always_comb begin
+        for (int i = 0; i < 16; i++) begin
+            nibble_differs[i] = (dout[4*i +: 4] != {4{expected}});
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            nibble_mismatch <= '0;
+            reduce          <= 1'b0;
+        end else begin
+            if (compare) begin
+                nibble_mismatch <= nibble_differs;
+            end
+            reduce <= compare;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bist_fail <= 1'b0;
         end else if (clear_local) begin
             bist_fail <= 1'b0;
-        end else if (compare && dout != {64{expected}}) begin
+        end else if (reduce && |nibble_mismatch) begin
             bist_fail <= 1'b1;
         end
     end
