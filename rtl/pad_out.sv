@@ -1,6 +1,6 @@
 // Output pad, 16 mA
 module pad_out (
-    output logic pad,
+    output wire  pad,
     input  logic core
 );
 
