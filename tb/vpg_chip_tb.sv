@@ -32,7 +32,7 @@ module vpg_chip_tb;
 
     // Pins
     logic        clk = 1'b0;
-    logic        rst_n = 1'b1;
+    logic        rst_n = 1'b0;
     logic        spi_sclk = 1'b0;
     logic        spi_cs_n = 1'b1;
     logic        spi_mosi = 1'b0;

@@ -778,7 +778,7 @@ def faults():
 
 def resets():
     s = Script("resets")
-    s.note("activity from an unknown start state before the first reset")
+    s.note("SPI and fail-pin activity during the power-on reset")
     s.noise(400)
     s.reset(first_access=True)
     s.read(0x3000)
