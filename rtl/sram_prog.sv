@@ -122,11 +122,15 @@ module sram_prog (
     assert property (@(posedge clk) disable iff (!rst_n)
                      (!men || wen || ren) && (!men_local || write_local || read_local));
 
-    // No functional access in BIST mode, and none in the cycles around a change of A_BIST_EN
+    // No functional access in BIST mode, and none in the cycles around a change of A_BIST_EN.
+    // A gated clock may tick here for the first time long after reset, so an
+    // unknown past value of bist_enable counts as no change.
     assert property (@(posedge clk) disable iff (!rst_n) !(bist_enable && men));
     assert property (@(posedge clk) disable iff (!rst_n)
-                     (bist_enable == $past(bist_enable)) || !(men || men_local || $past(men || men_local)));
+                     ((bist_enable ^ $past(bist_enable)) !== 1'b1)
+                     || !(men || men_local || $past(men || men_local)));
     assert property (@(posedge clk) disable iff (!rst_n)
-                     ($past(bist_enable) == $past(bist_enable, 2)) || !(men || men_local));
+                     (($past(bist_enable) ^ $past(bist_enable, 2)) !== 1'b1)
+                     || !(men || men_local));
 
 endmodule
