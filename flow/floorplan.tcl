@@ -1,0 +1,70 @@
+# Die, rows, tracks, pad ring, macros, scan flops and power grid
+
+source [file dirname [info script]]/setup.tcl
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Area of the netlist
+set logic_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master getType] eq "BLOCK"} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master isCore]} {
+    set logic_area [expr {$logic_area + $area}]
+  }
+}
+
+# Core side from the starting utilization, no smaller than the macro stack
+set vector_master [[ord::get_db] findMaster $vector_sram]
+set program_master [[ord::get_db] findMaster $program_sram]
+set bank_width [expr {[$vector_master getWidth] / double($dbu)}]
+set bank_height [expr {[$vector_master getHeight] / double($dbu)}]
+set program_width [expr {[$program_master getWidth] / double($dbu)}]
+set program_height [expr {[$program_master getHeight] / double($dbu)}]
+set stack_width [expr {2 * $bank_width + $bank_column_gap + 2 * $macro_halo}]
+set side_from_area [expr {sqrt(($logic_area + $macro_area) / $core_utilization)}]
+set side_step $core_side_step
+set core_side [expr {ceil(max($side_from_area, $stack_width) / $side_step) * $side_step}]
+set ring_depth [expr {$core_to_pad + $pad_height + $bondpad_size + $seal_ring_offset}]
+set core_x0 [expr {ceil($ring_depth / $side_step) * $side_step}]
+set die_side [expr {$core_side + 2 * $core_x0}]
+puts [format "Floorplan: logic %.0f um2, macros %.0f um2, side at %.0f%% %.1f um, stack %.1f um" \
+  $logic_area $macro_area [expr {100 * $core_utilization}] $side_from_area $stack_width]
+puts [format "Floorplan: core %.2f um, die %.2f um, utilization %.1f%%" \
+  $core_side $die_side [expr {100 * ($logic_area + $macro_area) / ($core_side * $core_side)}]]
+set core_x1 [expr {$core_x0 + $core_side}]
+initialize_floorplan -site $site -die_area "0 0 $die_side $die_side" \
+  -core_area "$core_x0 $core_x0 $core_x1 $core_x1"
+
+# Tracks; Metal1 to Metal5 on the cells' own grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Supply nets of cells, SRAMs and pads
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+add_global_connection -net VDD -pin_pattern {^vdd$}
+add_global_connection -net VSS -pin_pattern {^vss$}
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+
+source [file dirname [info script]]/pads.tcl
+source [file dirname [info script]]/macros.tcl
+
+# Rows stay out of the macros and their halos
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+source [file dirname [info script]]/scan_swap.tcl
+source [file dirname [info script]]/pdn.tcl
+
+write_db $layout_dir/1_floorplan.odb
+write_def $layout_dir/1_floorplan.def

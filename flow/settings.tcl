@@ -1,0 +1,69 @@
+# Layout settings of vpg_chip, by stage
+
+# Design and views
+set design vpg_chip
+set kit_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set vector_sram RM_IHPSG13_1P_512x64_c2_bm_bist
+set program_sram RM_IHPSG13_1P_256x32_c2_bm_bist
+set corners {slow_1p08V_125C fast_1p32V_m40C}
+set io_corners {slow_1p08V_3p0V_125C fast_1p32V_3p6V_m40C}
+set sram_corners {slow_1p08V_125C fast_1p32V_m55C}
+
+# Floorplan
+set core_utilization 0.52
+set site CoreSite
+set row_height 3.78
+# common multiple of the site width and the row height, so the core stays square
+set core_side_step 30.24
+set site_width 0.48
+set core_to_pad 40.0
+set pad_height 180.0
+set bondpad_size 70.0
+set seal_ring_offset 70.0
+set pad_width 80.0
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Pads of one side, clockwise; A, B, strobe, fail and data stand for the side's own signals
+set side_order {data15 data14 data13 data12 iovss data11 data10 data9 data8 vss A strobe fail B vdd data7 data6 data5 data4 iovdd data3 data2 data1 data0}
+set side_port {north 0 east 1 south 2 west 3}
+set side_a {north clk east spi_sclk south spi_mosi west scan_en}
+set side_b {north rst_n east spi_cs_n south spi_miso west test_mode}
+
+# Macros
+set macro_halo 40.0
+set bank_channel 130.0
+set bank_column_gap 200.0
+set hub_height 400.0
+set macro_orients {R0 MX}
+
+# Power grid
+set core_ring_width 10.0
+set core_ring_spacing 3.0
+set core_ring_offset 3.0
+set rail_width 0.44
+set mesh_width 4.0
+set mesh_pitch 75.6
+set mesh_offset 20.0
+set macro_strap_width 2.2
+set macro_strap_pitch 20.0
+
+# Routing
+set signal_layers Metal1-Metal5
+set clock_layers Metal2-Metal5
+set supply_layers {Metal1 Metal5 TopMetal1 TopMetal2}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Placement
+set place_density 0.60
+set max_place_utilization 0.60
+set scan_chains 4
+set scan_flop_map {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set clock_gate_cell sg13g2_slgcp_1
+
+# Macro instance names carry the bank or the port number
+set bank_pattern {bank[^0-9]*([0-9]+)}
+set program_pattern {(?:port|seq)[^0-9]*([0-9]+)}
