@@ -413,7 +413,8 @@ module vpg_chip_tb;
                                 expect_count[p]));
             end
             if (!expect_prefix[p] && seen[p] != expect_count[p]) begin
-                error($sformatf("port %0d: played %0d vectors, expected %0d", p, seen[p], expect_count[p]));
+                error($sformatf("port %0d: played %0d vectors, expected %0d (next expected %h)", p, seen[p],
+                                expect_count[p], case_mem[expect_base[p] + seen[p]][15:0]));
             end
         end
 
@@ -520,9 +521,13 @@ module vpg_chip_tb;
                     end
                     if (arg[16]) begin
                         for (int p = 0; p < 4; p++) begin
-                            if (value[4 + p] !== stretched[p]) begin
-                                error($sformatf("port %0d: UNDERRUN reads %b but the pins %s a late vector", p,
-                                                value[4 + p], stretched[p] ? "showed" : "never showed"));
+                            if (value[4 + p] !== stretched[p] && stretched[p]) begin
+                                error($sformatf("port %0d: UNDERRUN is clear but a vector came late at the pins",
+                                                p));
+                            end
+                            if (value[4 + p] !== stretched[p] && !stretched[p]) begin
+                                error($sformatf("port %0d: UNDERRUN is set but no vector came late at the pins",
+                                                p));
                             end
                         end
                     end
