@@ -1,10 +1,4 @@
-"""Reference model of mardin-pg at the level of its pins and SPI registers.
-
-The ports play with ideal timing: a started port plays its first vector on the edge at which the start
-lands, and every word is always there. The bench checks the order of the vectors and which strobes must
-coincide, and measures the real timing itself, so the ideal timing only decides which of two events comes
-first, and the test cases keep wide margins wherever that matters.
-"""
+"""Reference model of mardin-pg at its pins and SPI registers."""
 
 ID_VALUE = 0x56504701
 
@@ -152,6 +146,11 @@ class Port:
 
 
 class Chip:
+    """The ports play with ideal timing: a started port plays its first vector on the edge at which the start
+    lands, and every word is always there. The bench measures the real timing itself, so the ideal timing
+    only decides which of two events comes first, and the cases keep wide margins wherever that matters.
+    """
+
     def __init__(self):
         self.words = {}
         self.program = [[None] * 256 for _ in range(PORTS)]

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Write the testbench's case files, one per bench run, from the reference model.
-
-Each file holds the host script that the bench plays over SPI and the pins (from word 0) and the
-expected vector streams and sync groups of each checked section (from word 0x8000).
-"""
+"""Writes the testbench's case files, one per bench run, from the reference model."""
 
 import os
 import sys
@@ -46,6 +42,7 @@ FIGURE_IDS = {
 CHECK_FIGURES = 1
 CHECK_STRICT = 2
 
+# The host script starts at word 0, the expected streams and sync groups at EXPECT_BASE
 EXPECT_BASE = 0x8000
 MEMORY_WORDS = 0x10000
 PREFIX_MARGIN = 128
