@@ -34,7 +34,7 @@ set side_b {north rst_n east spi_cs_n south spi_miso west test_mode}
 # Macros
 set macro_halo 40.0
 set bank_channel 130.0
-set bank_column_gap 200.0
+set bank_column_gap 260.0
 set hub_height 400.0
 set macro_orients {R0 MX}
 
