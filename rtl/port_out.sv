@@ -39,6 +39,7 @@ module port_out
     logic        strobe_q;
     logic [15:0] vector_q;
     logic [13:0] repeats_q;
+    logic        repeating_q;
     logic [1:0]  lane_q;
     logic        in_entry_q;
 
@@ -46,7 +47,6 @@ module port_out
     logic        head_sync;
     logic        head_end;
     logic        lead;
-    logic        repeating;
     logic        go;
     logic        near;
     logic        fetch;
@@ -59,24 +59,23 @@ module port_out
     assign head_sync = head_valid && head_entry.sync;
     assign head_end  = head_valid && head_entry.stop;
     assign lead      = head_five || head_marker_after;
-    assign repeating = (repeats_q != 14'd0);
 
     // A vector is due when its period has run out, or at once on a release
     assign go   = active_q && (waiting_q ? released : (count_q == 8'd0));
-    assign near = active_q && !waiting_q && (count_q[7:1] == 7'd0) && !repeating;
+    assign near = active_q && !waiting_q && (count_q[7:1] == 7'd0) && !repeating_q;
 
     assign lane      = in_entry_q ? lane_q : head_entry.first;
     assign last_lane = (lane == head_entry.last);
 
-    assign replay   = go && repeating;
-    assign fetch    = go && !repeating && head_word && (started_q || lead);
+    assign replay   = go && repeating_q;
+    assign fetch    = go && !repeating_q && head_word && (started_q || lead);
     assign load     = replay || fetch;
     assign arrive   = near && head_sync && lead;
 
     // At P = 2 the last strobe is still high when its period runs out, so the
     // stop after an END waits one cycle for it to fall
-    assign finish   = go && !repeating && head_end && !strobe_q;
-    assign underrun = go && !repeating && !head_valid && started_q;
+    assign finish   = go && !repeating_q && head_end && !strobe_q;
+    assign underrun = go && !repeating_q && !head_valid && started_q;
     assign pop      = (fetch && last_lane) || arrive;
 
     assign arrive_mask = head_entry.repeats[3:0];
@@ -84,23 +83,25 @@ module port_out
     // Playback state
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            active_q   <= 1'b0;
-            started_q  <= 1'b0;
-            waiting_q  <= 1'b0;
-            period_q   <= 8'd1;
-            count_q    <= '0;
-            loaded_q   <= 1'b0;
-            repeats_q  <= '0;
-            lane_q     <= '0;
-            in_entry_q <= 1'b0;
+            active_q    <= 1'b0;
+            started_q   <= 1'b0;
+            waiting_q   <= 1'b0;
+            period_q    <= 8'd1;
+            count_q     <= '0;
+            loaded_q    <= 1'b0;
+            repeats_q   <= '0;
+            repeating_q <= 1'b0;
+            lane_q      <= '0;
+            in_entry_q  <= 1'b0;
         end else if (stop) begin
-            active_q   <= 1'b0;
-            started_q  <= 1'b0;
-            waiting_q  <= 1'b0;
-            count_q    <= '0;
-            loaded_q   <= 1'b0;
-            repeats_q  <= '0;
-            in_entry_q <= 1'b0;
+            active_q    <= 1'b0;
+            started_q   <= 1'b0;
+            waiting_q   <= 1'b0;
+            count_q     <= '0;
+            loaded_q    <= 1'b0;
+            repeats_q   <= '0;
+            repeating_q <= 1'b0;
+            in_entry_q  <= 1'b0;
         end else if (start) begin
             active_q <= 1'b1;
             period_q <= (period_m1 == 8'd0) ? 8'd1 : period_m1;
@@ -115,12 +116,15 @@ module port_out
                 count_q <= count_q - 8'd1;
             end
 
+            // Repeats left after the current vector, and a flag of it
             if (fetch) begin
-                repeats_q  <= head_entry.repeats;
+                repeats_q   <= head_entry.repeats;
+                repeating_q <= (head_entry.repeats != 14'd0);
                 lane_q     <= lane + 2'd1;
                 in_entry_q <= !last_lane;
             end else if (replay) begin
-                repeats_q <= repeats_q - 14'd1;
+                repeats_q   <= repeats_q - 14'd1;
+                repeating_q <= (repeats_q != 14'd1);
             end
         end
     end

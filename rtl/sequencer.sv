@@ -1,7 +1,8 @@
 // Runs one port's program and turns it into prefetch entries. Instructions
-// are read ahead in program order into a three-slot queue, and the one at its
-// head executes, so straight code runs at one instruction a cycle and a loop
-// jump costs two cycles to refetch. Each entry (a vector word, a SYNC marker or
+// are read ahead in program order into a four-slot queue and the one at its
+// head executes, so straight code runs at one instruction a cycle. Fetching
+// pauses behind a queued loop-end instruction, and a loop jump refetches from
+// the loop start in three cycles. Each entry (a vector word, a SYNC marker or
 // an END marker) reserves a FIFO slot as it is queued for the banks, and the
 // sequencer stops fetching once it has queued the END marker.
 module sequencer
@@ -42,7 +43,7 @@ module sequencer
     output logic        prog_error
 );
 
-    localparam int QUEUE_SLOTS = 3;
+    localparam int QUEUE_SLOTS = 4;
 
     // Fetch and memory port state
     logic        fetching_q;
@@ -52,6 +53,8 @@ module sequencer
     logic        mem_read_q;
     logic [7:0]  mem_addr_q;
     logic [31:0] mem_wdata_q;
+    logic        redirect_q;
+    logic [7:0]  redirect_pc_q;
     logic        fetch_addressed_q;
     logic        fetch_read_q;
     logic        host_addressed_q;
@@ -63,7 +66,7 @@ module sequencer
     logic [31:0] queue_q [QUEUE_SLOTS];
     logic [1:0]  queue_head_q;
     logic [1:0]  queue_tail_q;
-    logic [1:0]  queue_count_q;
+    logic [2:0]  queue_count_q;
 
     // Execution state
     logic [7:0]  pc_q;
@@ -74,6 +77,7 @@ module sequencer
     logic [2:0]  depth_q;
     logic [7:0]  loop_start_q [LOOP_DEPTH];
     logic [15:0] loop_count_q [LOOP_DEPTH];
+    logic        loop_more_q [LOOP_DEPTH];
 
     // Bank request queue, two entries
     request_t    request_q [2];
@@ -115,7 +119,8 @@ module sequencer
     logic [1:0]  last_lane;
     request_t    item;
 
-    logic [1:0]  outstanding;
+    logic [2:0]  outstanding;
+    logic [QUEUE_SLOTS-1:0] queued_loop_end;
     logic        fetch_issue;
     logic [7:0]  fetch_target;
 
@@ -144,7 +149,7 @@ module sequencer
 
     // Decode
     assign instruction     = queue_q[queue_head_q];
-    assign valid           = (queue_count_q != 2'd0) && !parked_q;
+    assign valid           = (queue_count_q != 3'd0) && !parked_q;
     assign opcode          = instruction[30:28];
     assign loop_end        = instruction[31];
     assign is_vector       = (opcode == OP_VEC);
@@ -183,8 +188,8 @@ module sequencer
     assign park            = complete && ends;
     assign top             = depth_q[1:0] - 2'd1;
     assign loop_taken      = loop_end && (depth_q != 3'd0) && !is_loop;
-    assign jump            = advance && loop_taken && (loop_count_q[top] != 16'd0);
-    assign leave_loop      = advance && loop_taken && (loop_count_q[top] == 16'd0);
+    assign jump            = advance && loop_taken && loop_more_q[top];
+    assign leave_loop      = advance && loop_taken && !loop_more_q[top];
     assign push_loop       = advance && is_loop;
     assign pop_instruction = advance && !jump;
     assign flush           = jump || stop;
@@ -231,31 +236,47 @@ module sequencer
         end
     end
 
-    // Loop stack
+    // Loop stack, with a flag per level that iterations remain
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int level = 0; level < LOOP_DEPTH; level++) begin
                 loop_start_q[level] <= '0;
                 loop_count_q[level] <= '0;
+                loop_more_q[level]  <= 1'b0;
             end
         end else if (push_loop) begin
             loop_start_q[depth_q[1:0]] <= pc_q + 8'd1;
             loop_count_q[depth_q[1:0]] <= instruction[15:0];
+            loop_more_q[depth_q[1:0]]  <= (instruction[15:0] != 16'd0);
         end else if (jump) begin
             loop_count_q[top] <= loop_count_q[top] - 16'd1;
+            loop_more_q[top]  <= (loop_count_q[top] != 16'd1);
         end
     end
 
-    // Fetch, behind a host access
-    assign outstanding  = 2'(fetch_addressed_q) + 2'(fetch_read_q) + queue_count_q;
-    assign fetch_target = jump ? loop_start_q[top] : fetch_pc_q;
-    assign fetch_issue  = fetching_q && !park && !stop && !host_request
-                          && (jump || pop_instruction || outstanding != 2'd3);
+    // A queued instruction whose L bit may jump back
+    always_comb begin
+        for (int slot = 0; slot < QUEUE_SLOTS; slot++) begin
+            queued_loop_end[slot] = (3'(2'(slot) - queue_head_q) < queue_count_q) && queue_q[slot][31]
+                                    && (queue_q[slot][30:28] != OP_LOOP) && !(queue_q[slot][30] && queue_q[slot][29])
+                                    && !(queue_q[slot][30] && queue_q[slot][28]);
+        end
+    end
+
+    // Fetch, behind a host access. The jump target is registered first, so the
+    // fetch side never waits on the execution decision, and the one fetch issued
+    // meanwhile is dropped.
+    assign outstanding  = 3'(fetch_addressed_q) + 3'(fetch_read_q) + queue_count_q;
+    assign fetch_target = redirect_q ? redirect_pc_q : fetch_pc_q;
+    assign fetch_issue  = fetching_q && !stop && !host_request && (outstanding != 3'd4)
+                          && (redirect_q || queued_loop_end == '0);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fetching_q        <= 1'b0;
             fetch_pc_q        <= '0;
+            redirect_q        <= 1'b0;
+            redirect_pc_q     <= '0;
             mem_enable_q      <= 1'b0;
             mem_write_q       <= 1'b0;
             mem_read_q        <= 1'b0;
@@ -268,11 +289,13 @@ module sequencer
         end else begin
             fetching_q        <= start || (fetching_q && !park && !stop);
             fetch_pc_q        <= start ? start_pc : (fetch_issue ? fetch_target + 8'd1 : fetch_target);
+            redirect_q        <= jump && !stop;
+            redirect_pc_q     <= loop_start_q[top];
             mem_enable_q      <= host_request || fetch_issue;
             mem_write_q       <= host_request && host_write;
             mem_read_q        <= (host_request && !host_write) || fetch_issue;
             fetch_addressed_q <= fetch_issue;
-            fetch_read_q      <= fetch_addressed_q && !flush;
+            fetch_read_q      <= fetch_addressed_q && !flush && !redirect_q;
             host_addressed_q  <= host_request && !host_write;
             host_read_q       <= host_addressed_q;
             if (host_request) begin
@@ -303,19 +326,19 @@ module sequencer
             queue_head_q  <= '0;
             queue_tail_q  <= '0;
             queue_count_q <= '0;
-        end else if (flush) begin
-            queue_head_q  <= '0;
-            queue_tail_q  <= '0;
-            queue_count_q <= '0;
         end else begin
             if (fetch_read_q) begin
                 queue_q[queue_tail_q] <= dout;
-                queue_tail_q          <= (queue_tail_q == 2'd2) ? 2'd0 : queue_tail_q + 2'd1;
             end
-            if (pop_instruction) begin
-                queue_head_q <= (queue_head_q == 2'd2) ? 2'd0 : queue_head_q + 2'd1;
+            if (flush) begin
+                queue_head_q  <= '0;
+                queue_tail_q  <= '0;
+                queue_count_q <= '0;
+            end else begin
+                queue_tail_q  <= queue_tail_q + 2'(fetch_read_q);
+                queue_head_q  <= queue_head_q + 2'(pop_instruction);
+                queue_count_q <= queue_count_q + 3'(fetch_read_q) - 3'(pop_instruction);
             end
-            queue_count_q <= queue_count_q + 2'(fetch_read_q) - 2'(pop_instruction);
         end
     end
 
