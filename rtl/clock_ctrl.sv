@@ -4,6 +4,11 @@
 // opens the named ports' gates in the same cycle. A port stops on STOP, after
 // its END, or on a sync error; a waiting port's gate closes once the port
 // reports that nothing in it can change.
+//
+// An arrival flag is set in the last cycle of the port's last pre-sync
+// period, while that vector's strobe may still be due at the pins, so that a
+// release in that cycle costs no time. The error rules therefore act on a
+// port only from the cycle after, once it really waits.
 module clock_ctrl
     import vpg_pkg::*;
 (
@@ -40,6 +45,7 @@ module clock_ctrl
 
     logic [PORTS-1:0]      running_q;
     logic [PORTS-1:0]      arrived_q;
+    logic [PORTS-1:0]      waiting_q;
     logic [PORTS-1:0][3:0] mask_q;
     logic [PORTS-1:0]      deadlock_q;
 
@@ -109,7 +115,7 @@ module clock_ctrl
     // Sync errors: own bit missing, a named port stopped, or a wait cycle
     always_comb begin
         for (int p = 0; p < PORTS; p++) begin
-            sync_error[p] = arrived_q[p] && (!mask_q[p][p] || ((mask_q[p] & ~running_q) != 4'd0) || deadlock_q[p]);
+            sync_error[p] = waiting_q[p] && (!mask_q[p][p] || ((mask_q[p] & ~running_q) != 4'd0) || deadlock_q[p]);
         end
     end
 
@@ -121,11 +127,13 @@ module clock_ctrl
         if (!rst_n) begin
             running_q  <= '0;
             arrived_q  <= '0;
+            waiting_q  <= '0;
             mask_q     <= '0;
             deadlock_q <= '0;
         end else begin
             running_q  <= (running_q | port_start) & ~port_stop;
             arrived_q  <= (arrived_q | arrive) & ~released & ~port_stop;
+            waiting_q  <= arrived_q & ~released & ~port_stop;
             deadlock_q <= on_cycle;
             for (int p = 0; p < PORTS; p++) begin
                 if (arrive[p]) begin
