@@ -54,9 +54,10 @@ No clock gate was inferred. The netlist holds only the seven instantiated root g
 ``no clock gates: no enable can be taken``. With a trial constraint file that has one clock and an input delay on
 every input, the same RTL got 887 inferred gates over 4,878 register bits and fell to 22,966 cells at depth 8,
 since the enable multiplexers go. Adding only ``set_max_delay -from rst_n`` to that file, or leaving ``rst_n``
-untimed, removed every gate again. The reset reaches every clear through the test-mode bypass, and synthesis
-does not gate registers whose clear is untimed or under an exception. Until that is solved the 90% gating target
-is not met, and the cell counts above are high by roughly a third.
+untimed, removed every gate again. The reset reaches every clear through the test-mode bypass, so synthesis
+seems to treat every clear as untimed. Timing ``rst_n`` as a clk input within the full functional constraints
+still gave no gate, so some other part of them blocks gating too, and that is not found yet. Until it is, the 90%
+gating target is not met and the cell counts above are high by roughly a third.
 
 The worst paths at depth 8 run inside the sequencers, from ``queue_head_q`` to ``loop_count_q`` and
 ``fetch_pc_q``, about 1.26 ns short:
