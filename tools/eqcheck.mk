@@ -1,10 +1,10 @@
 # Equivalence of a netlist with the RTL, by eqcheck
 #   make eqcheck                                 the synthesized netlist
-#   make eqcheck NETLIST=build/flow/placed.v     a layout netlist with scan, in functional mode
+#   make eqcheck EQ_NETLIST=build/flow/placed.v     a layout netlist with scan, in functional mode
 # Each job runs in build/eqcheck/NAME/, named after the netlist.
 
-NETLIST ?= build/synth/vpg_chip.v
-EQ_NAME := $(basename $(notdir $(NETLIST)))
+EQ_NETLIST ?= build/synth/vpg_chip.v
+EQ_NAME := $(basename $(notdir $(EQ_NETLIST)))
 EQ_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 EQ_LIBS := $(EQ_LIB_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
            $(EQ_LIB_DIR)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
@@ -22,17 +22,17 @@ space := $(subst x,,x x)
 # A layout netlist carries scan: its shift path is compared with scan_en low.
 # The chains end on the portN_data[0] output registers, whose outputs are
 # functional, so no output is taken off.
-EQ_HOLD ?= $(if $(filter build/synth/vpg_chip.v,$(NETLIST)),,scan_en: 0)
+EQ_HOLD ?= $(if $(filter build/synth/vpg_chip.v,$(EQ_NETLIST)),,scan_en: 0)
 
 .PHONY: eqcheck
 
 # eqcheck refuses paths through links and inputs in its own folder, so the
 # job runs in the real build folder with its inputs one level down.
-eqcheck: $(NETLIST) $(SYNTH_RTL)
+eqcheck: $(EQ_NETLIST) $(SYNTH_RTL)
 	$(eval EQ_DIR := $(realpath build)/eqcheck/$(EQ_NAME))
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top vpg_chip $(addprefix --lib ,$(EQ_LIBS)) --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(SYNTH_RTL) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	cp $(NETLIST) $(EQ_DIR)/in/net.v
+	cp $(EQ_NETLIST) $(EQ_DIR)/in/net.v
 	if [ -d $(EQ_HINTS) ]; then cp -r $(EQ_HINTS) $(EQ_DIR)/in/hints; fi
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
