@@ -32,7 +32,7 @@ module vpg_chip_tb;
 
     // Pins
     logic        clk = 1'b0;
-    logic        rst_n = 1'b0;
+    logic        rst_n = 1'b1;
     logic        spi_sclk = 1'b0;
     logic        spi_cs_n = 1'b1;
     logic        spi_mosi = 1'b0;
@@ -364,6 +364,27 @@ module vpg_chip_tb;
         #(CS_HIGH_NS);
     endtask
 
+    // Power-on reset. Simulated flip-flops reset on the falling edge of their reset, so from a random start with
+    // rst_n low from time zero every register whose clock stands still in reset (SPI, gated ports, banks, BIST)
+    // would keep its start state. rst_n falls before the first clk edge, rises until both synchronized resets
+    // are released, and falls again 1 ns after that edge, which resets every register at once.
+    task automatic power_on();
+        #1.0;
+        rst_n = 1'b0;
+        repeat (2) @(posedge clk);
+        #1.0;
+        rst_n = 1'b1;
+        repeat (2) @(posedge clk);
+        #1.0;
+        rst_n = 1'b0;
+        repeat (2) begin
+            #(SCLK_HALF_NS);
+            spi_sclk = 1'b1;
+            #(SCLK_HALF_NS);
+            spi_sclk = 1'b0;
+        end
+    endtask
+
     // Checked sections
     task automatic open_section(input int header);
         int syncs;
@@ -651,6 +672,7 @@ module vpg_chip_tb;
             error($sformatf("no case file for +test=%s at %s", test_name, path));
         end else begin
             $display("RUN %s, clk period %0.3f ns", test_name, period_ns);
+            power_on();
             play();
         end
         if (section_active) begin
