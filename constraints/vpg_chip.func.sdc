@@ -63,10 +63,26 @@ set_output_delay -clock sclk -min 0.0 [get_ports spi_miso]
 set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -fall_to [get_clocks sclk]
 set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -fall_to [get_clocks sclk]
 
-# Fail flags and rst_n are asynchronous and enter through synchronizers.
-# Their paths are bounded to one core cycle, and hold has no meaning there.
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports {port0_fail port1_fail port2_fail port3_fail rst_n}]
-set_false_path -hold -from [get_ports {port0_fail port1_fail port2_fail port3_fail rst_n}]
+# Fail flags are asynchronous and enter through synchronizers. Their paths
+# are bounded to one core cycle, and hold has no meaning there.
+set_max_delay 8.51 -ignore_clock_latency -from [get_ports {port0_fail port1_fail port2_fail port3_fail}]
+set_false_path -hold -from [get_ports {port0_fail port1_fail port2_fail port3_fail}]
+
+# rst_n is asynchronous too and is bounded alike. Synthesis infers clock
+# gates only for registers whose clear it can time, and every clear passes
+# the test-mode bypass of the reset synchronizer. Its script therefore sets
+# ::synthesis_reset_timed, and there rst_n and the test strap are timed to
+# clk instead, as the synchronizer's output is in operation.
+if {[info exists ::synthesis_reset_timed]} {
+    set_input_delay -clock clk 1.0 [get_ports {rst_n test_mode}]
+    # Synthesis times the SPI reset latch from the far edge of its gate
+    # clock and then relaxes the whole core clock for that one net. Layout
+    # and sign-off bound it with the maximum delays further down.
+    set_false_path -from [get_clocks spi_cs]
+} else {
+    set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n]
+    set_false_path -hold -from [get_ports rst_n]
+}
 
 # SPI request into the core: the toggle passes two clk flops before the
 # held command and data are read, so the held bits need only arrive within
