@@ -40,6 +40,9 @@ set_design_rules -same_polarity
 # The layout flow connects that pin to scan_en.
 set_clock_gating -cells sg13g2_slgcp_1
 
+# The functional constraints time the reset for synthesis alone, so that
+# enables of registers with a clear can become clock gates.
+set ::synthesis_reset_timed 1
 read_sdc $sdc_file
 synthesize
 
