@@ -22,3 +22,30 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Modes, one constraint file each
+[[mode]]
+name = "func"
+sdc = ["constraints/vpg_chip.func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/vpg_chip.mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vpg_chip.shift.sdc"]
+
+# The SPI domain's reset latch is transparent while spi_cs_n is high, so the
+# constraints clock it from spi_cs_n. Frames and the gap between them take
+# at least 100 ns from one rising edge of spi_cs_n to the next.
+[[timing.clock]]
+name = ["spi_cs"]
+modes = ["func", "mbist"]
+period_ns = 100.0
+
+# The output pads' Liberty limit is 2.1 pF, below the 10 pF board load that
+# the specification gives; their tables reach 30 pF.
+[[timing.macro_pin]]
+name = ["u_pad_port*_data_*.u_cell/pad", "u_pad_port*_strobe.u_cell/pad", "u_pad_spi_miso.u_cell/pad"]
+reason = "board load of 10 pF on an output pad whose Liberty limit is 2.1 pF; held to the SDC's load"
