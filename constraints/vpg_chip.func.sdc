@@ -49,6 +49,11 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
     set_clock_latency -source 4.8 [get_clocks strobe*]
 }
 
+# Each strobe leaves within the cycle that launched it, like its data. Its
+# window against the data is timed above with the strobe as the clock.
+set_output_delay -clock clk -max 0.0 [get_ports port*_strobe]
+set_output_delay -clock clk -min 0.0 [get_ports port*_strobe]
+
 # SPI host: MOSI and chip select from rising sclk, MISO launched on the
 # falling edge and due 10 ns before the next rising one
 set_input_delay -clock sclk -max 20.0 [get_ports {spi_mosi spi_cs_n}]
@@ -64,7 +69,10 @@ set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -fall_to [get_clocks scl
 set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -fall_to [get_clocks sclk]
 
 # Fail flags are asynchronous and enter through synchronizers. Their paths
-# are bounded to one core cycle, and hold has no meaning there.
+# are bounded to one core cycle, and hold has no meaning there. The input
+# delay only gives the bound a clocked start, so that the synchronizers'
+# first stages count as constrained endpoints.
+set_input_delay -clock clk 0.0 [get_ports {port0_fail port1_fail port2_fail port3_fail}]
 set_max_delay 8.51 -ignore_clock_latency -from [get_ports {port0_fail port1_fail port2_fail port3_fail}]
 set_false_path -hold -from [get_ports {port0_fail port1_fail port2_fail port3_fail}]
 

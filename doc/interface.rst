@@ -195,8 +195,9 @@ SPI
 
 The SPI slave works in mode 0: ``spi_sclk`` idles low, the host changes ``spi_mosi`` on falling edges and the chip
 samples it on rising edges, most significant bit first. ``spi_miso`` changes on falling edges and is valid within
-15 ns of them. Every frame begins with ``spi_cs_n`` falling and ends with it rising, and ``spi_cs_n`` stays high
-for at least 50 ns between frames.
+15 ns of them. Every frame begins with ``spi_cs_n`` falling at least 25 ns before the first rising edge of
+``spi_sclk``, and ends with ``spi_cs_n`` rising at least 20 ns after the last rising edge, while ``spi_sclk`` is
+low. ``spi_cs_n`` stays high for at least 50 ns between frames.
 
 .. list-table::
    :header-rows: 1
