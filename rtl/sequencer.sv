@@ -1,10 +1,10 @@
 // Runs one port's program and turns it into prefetch entries. Instructions
-// are read ahead in program order into a four-slot queue and the one at its
-// head executes, so straight code runs at one instruction a cycle. Fetching
-// pauses behind a queued loop-end instruction, and a loop jump refetches from
-// the loop start in three cycles. Each entry (a vector word, a SYNC marker or
-// an END marker) reserves a FIFO slot as it is queued for the banks, and the
-// sequencer stops fetching once it has queued the END marker.
+// are read ahead in program order into a four-slot queue, decoded as they
+// leave it, and executed from a register, one a cycle for straight code. The
+// loop stack keeps the first instruction of each body beside its start, so a
+// jump executes that copy in the next cycle while fetching resumes at the
+// second instruction. Each entry (a vector word, a SYNC marker or an END
+// marker) reserves a FIFO slot as it is queued for the banks.
 module sequencer
     import vpg_pkg::*;
 (
@@ -45,57 +45,120 @@ module sequencer
 
     localparam int QUEUE_SLOTS = 4;
 
-    // Fetch and memory port state
-    logic        fetching_q;
-    logic [7:0]  fetch_pc_q;
+    // Instruction as the execute register holds it. A VEC run is kept as its
+    // current word, its first lane, the words after the current one, and the
+    // last lane of its last word.
+    typedef struct packed {
+        logic [7:0]  pc;
+        logic        vector;
+        logic        repeated;
+        logic        loop;
+        logic        sync;
+        logic        ends;
+        logic        reserved;
+        logic        loop_end;
+        logic        loop_more;
+        logic [15:0] count;
+        logic [11:0] word;
+        logic [1:0]  first;
+        logic [1:0]  last;
+        logic        last_word;
+        logic [12:0] words_after;
+    } operation_t;
+
+    function automatic operation_t decode(input logic [31:0] instruction, input logic [7:0] pc);
+        operation_t  op;
+        logic [2:0]  opcode;
+        logic [14:0] span;
+        opcode          = instruction[30:28];
+        span            = {1'b0, instruction[13:0]} + {13'd0, instruction[15:14]};
+        op.pc           = pc;
+        op.vector       = (opcode == OP_VEC);
+        op.repeated     = (opcode == OP_REP);
+        op.loop         = (opcode == OP_LOOP);
+        op.sync         = (opcode == OP_SYNC);
+        op.ends         = opcode[2] && (opcode[1] || opcode[0]);
+        op.reserved     = opcode[2] && (opcode[1] ^ opcode[0]);
+        op.loop_end     = instruction[31] && (opcode != OP_LOOP) && !op.ends;
+        op.loop_more    = (instruction[15:0] != 16'd0);
+        op.count        = instruction[15:0];
+        op.word         = instruction[27:16];
+        op.first        = instruction[15:14];
+        op.last         = span[1:0];
+        op.last_word    = (span[14:2] == 13'd0);
+        op.words_after  = span[14:2];
+        return op;
+    endfunction
+
+    // Program memory port
     logic        mem_enable_q;
     logic        mem_write_q;
     logic        mem_read_q;
     logic [7:0]  mem_addr_q;
     logic [31:0] mem_wdata_q;
-    logic        redirect_q;
-    logic [7:0]  redirect_pc_q;
-    logic        fetch_addressed_q;
-    logic        fetch_read_q;
     logic        host_addressed_q;
     logic        host_read_q;
     logic [31:0] host_rdata_q;
     logic [31:0] dout;
 
+    // Fetch
+    logic        fetching_q;
+    logic [7:0]  fetch_pc_q;
+    logic [7:0]  fetch_next_q;
+    logic        fetch_addressed_q;
+    logic        fetch_read_q;
+    logic [7:0]  fetch_read_pc_q;
+    logic        redirect;
+    logic        hold_at_end;
+    logic [1:0]  at_known_end;
+    logic        hold_in_queue;
+    logic        hold_for_loop;
+    logic        fetch_issue;
+    logic [7:0]  fetch_target;
+    logic [2:0]  outstanding;
+
     // Instruction queue
     logic [31:0] queue_q [QUEUE_SLOTS];
+    logic [7:0]  queue_pc_q [QUEUE_SLOTS];
     logic [1:0]  queue_head_q;
     logic [1:0]  queue_tail_q;
     logic [2:0]  queue_count_q;
+    logic [QUEUE_SLOTS-1:0] queue_stops_fetch;
+    logic [31:0] queue_instruction;
+    logic [7:0]  queue_pc;
+    logic        queue_valid;
+    logic        take;
 
-    // Execution state
-    logic [7:0]  pc_q;
+    // Execute register
+    operation_t  exec_q;
+    logic        exec_valid_q;
+    logic        exec_fresh_q;
     logic        parked_q;
-    logic        in_vector_q;
-    logic [13:0] cursor_q;
-    logic [13:0] left_q;
-    logic [2:0]  depth_q;
-    logic [7:0]  loop_start_q [LOOP_DEPTH];
-    logic [15:0] loop_count_q [LOOP_DEPTH];
-    logic        loop_more_q [LOOP_DEPTH];
+    operation_t  from_queue;
+    operation_t  from_cache;
 
-    // Bank request queue, two entries
-    request_t    request_q [2];
-    logic        request_head_q;
-    logic        request_tail_q;
-    logic [1:0]  request_count_q;
+    // Loop stack, level 0 on top
+    logic [LOOP_DEPTH-1:0] level_used_q;
+    logic [7:0]  level_start_q [LOOP_DEPTH];
+    logic [15:0] level_count_q [LOOP_DEPTH];
+    logic        level_more_q [LOOP_DEPTH];
+    logic [31:0] level_first_q [LOOP_DEPTH];
+    logic        level_end_known_q [LOOP_DEPTH];
+    logic [7:0]  level_after_end_q [LOOP_DEPTH];
+    logic        fill_pending_q;
+    logic        seen_valid_q [LOOP_DEPTH];
+    logic [7:0]  seen_start_q [LOOP_DEPTH];
+    logic [7:0]  seen_after_end_q [LOOP_DEPTH];
+    logic [LOOP_DEPTH-1:0] top_level;
+    logic [LOOP_DEPTH-1:0] new_level;
+    logic        seen_before;
+    logic [7:0]  seen_after_end;
+    logic [15:0] count_less;
+    logic        count_last;
 
-    logic [31:0] instruction;
-    logic        valid;
-    logic [2:0]  opcode;
-    logic        loop_end;
-    logic        is_vector;
-    logic        is_repeat;
-    logic        is_loop;
-    logic        is_sync;
-    logic        is_end;
-    logic        reserved_opcode;
-    logic        loop_full;
+    // Execution control
+    logic        stack_empty;
+    logic        stack_full;
     logic        ends;
     logic        emits;
     logic        emit_ready;
@@ -103,31 +166,21 @@ module sequencer
     logic        complete;
     logic        advance;
     logic        park;
-    logic [1:0]  top;
-    logic        loop_taken;
+    logic        loop_end;
     logic        jump;
     logic        leave_loop;
     logic        push_loop;
-    logic        pop_instruction;
-    logic        flush;
-
-    logic [13:0] address;
-    logic [13:0] remaining;
-    logic [1:0]  lane;
-    logic [1:0]  room_m1;
-    logic        last_word;
-    logic [1:0]  last_lane;
+    logic        single_body;
     request_t    item;
+    logic [7:0]  item_banks;
 
-    logic [2:0]  outstanding;
-    logic [QUEUE_SLOTS-1:0] queued_loop_end;
-    logic        fetch_issue;
-    logic [7:0]  fetch_target;
+    // Bank request queue
+    request_t    request_q [2];
+    logic [7:0]  request_banks_q [2];
+    logic        request_valid_q [2];
+    logic        request_head_q;
+    logic        request_tail_q;
 
-    request_t    head;
-    logic        head_valid;
-
-    // Program memory
     sram_prog u_sram (
         .clk        (clk),
         .men        (mem_enable_q),
@@ -147,157 +200,257 @@ module sequencer
         .bist_fail  (bist_fail)
     );
 
-    // Decode
-    assign instruction     = queue_q[queue_head_q];
-    assign valid           = (queue_count_q != 3'd0) && !parked_q;
-    assign opcode          = instruction[30:28];
-    assign loop_end        = instruction[31];
-    assign is_vector       = (opcode == OP_VEC);
-    assign is_repeat       = (opcode == OP_REP);
-    assign is_loop         = (opcode == OP_LOOP);
-    assign is_sync         = (opcode == OP_SYNC);
-    assign is_end          = opcode[2] && (opcode[1] || opcode[0]);
-    assign reserved_opcode = is_end && !(opcode[1] && opcode[0]);
-    assign loop_full       = depth_q[2];
-    assign ends            = is_end || (is_loop && loop_full);
-    assign emits           = is_vector || is_repeat || is_sync || ends;
-
-    // Vector run, one word per entry
-    assign address   = in_vector_q ? cursor_q : instruction[27:14];
-    assign remaining = in_vector_q ? left_q : instruction[13:0];
-    assign lane      = address[1:0];
-    assign room_m1   = ~lane;
-    assign last_word = (remaining[13:2] == 12'd0) && (remaining[1:0] <= room_m1);
-    assign last_lane = last_word ? lane + remaining[1:0] : 2'd3;
-
-    always_comb begin
-        item.entry.sync    = is_sync;
-        item.entry.stop    = ends;
-        item.entry.first   = lane;
-        item.entry.last    = is_vector ? last_lane : lane;
-        item.entry.repeats = is_vector ? 14'd0 : instruction[13:0];
-        item.bank          = address[4:2];
-        item.row           = address[13:5];
-    end
-
-    // Completion and loop control
-    assign emit_ready      = !request_count_q[1] && !fifo_full;
-    assign emit            = valid && emits && emit_ready;
-    assign complete        = valid && (!emits || emit_ready) && (!is_vector || last_word);
-    assign advance         = complete && !ends;
-    assign park            = complete && ends;
-    assign top             = depth_q[1:0] - 2'd1;
-    assign loop_taken      = loop_end && (depth_q != 3'd0) && !is_loop;
-    assign jump            = advance && loop_taken && loop_more_q[top];
-    assign leave_loop      = advance && loop_taken && !loop_more_q[top];
-    assign push_loop       = advance && is_loop;
-    assign pop_instruction = advance && !jump;
-    assign flush           = jump || stop;
+    // Execution decisions, all from registers
+    assign stack_empty = !level_used_q[0];
+    assign stack_full  = level_used_q[LOOP_DEPTH-1];
+    assign ends        = exec_q.ends || (exec_q.loop && stack_full);
+    assign emits       = exec_q.vector || exec_q.repeated || exec_q.sync || ends;
+    assign emit_ready  = !(request_valid_q[0] && request_valid_q[1]) && !fifo_full;
+    assign emit        = exec_valid_q && emits && emit_ready;
+    assign complete    = exec_valid_q && (!emits || emit_ready) && (!exec_q.vector || exec_q.last_word);
+    assign advance     = complete && !ends;
+    assign park        = complete && ends;
+    assign loop_end    = exec_q.loop_end && !stack_empty;
+    assign jump        = advance && loop_end && level_more_q[0];
+    assign leave_loop  = advance && loop_end && !level_more_q[0];
+    assign push_loop   = advance && exec_q.loop;
 
     assign reserve    = emit;
-    assign prog_error = park && (reserved_opcode || is_loop);
+    assign prog_error = park && (exec_q.reserved || exec_q.loop);
 
+    // Entry of the current word or marker
+    always_comb begin
+        item.entry.sync    = exec_q.sync;
+        item.entry.stop    = ends;
+        item.entry.first   = exec_q.first;
+        item.entry.last    = !exec_q.vector ? exec_q.first : (exec_q.last_word ? exec_q.last : 2'd3);
+        item.entry.repeats = exec_q.vector ? 14'd0 : exec_q.count[13:0];
+        item.bank          = exec_q.word[2:0];
+        item.row           = exec_q.word[11:3];
+        item_banks         = (exec_q.sync || ends) ? 8'd0 : (8'd1 << exec_q.word[2:0]);
+    end
+
+    // Queue head and loop copy, decoded side by side
+    assign queue_instruction = queue_q[queue_head_q];
+    assign queue_pc          = queue_pc_q[queue_head_q];
+    assign queue_valid       = (queue_count_q != 3'd0);
+    assign from_queue        = decode(queue_instruction, queue_pc);
+    assign from_cache        = decode(level_first_q[0], level_start_q[0]);
+    assign take              = queue_valid && !parked_q && !jump && (!exec_valid_q || advance);
+
+    // Execute register
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pc_q        <= '0;
-            parked_q    <= 1'b0;
-            in_vector_q <= 1'b0;
-            cursor_q    <= '0;
-            left_q      <= '0;
-            depth_q     <= '0;
+            exec_q       <= '0;
+            exec_valid_q <= 1'b0;
+            exec_fresh_q <= 1'b0;
+            parked_q     <= 1'b0;
         end else if (stop) begin
-            parked_q    <= 1'b0;
-            in_vector_q <= 1'b0;
-            depth_q     <= '0;
-        end else if (start) begin
-            pc_q <= start_pc;
+            exec_valid_q <= 1'b0;
+            exec_fresh_q <= 1'b0;
+            parked_q     <= 1'b0;
         end else begin
+            exec_fresh_q <= take;
             if (park) begin
                 parked_q <= 1'b1;
             end
-
-            if (emit && is_vector) begin
-                in_vector_q <= !last_word;
-                cursor_q    <= {address[13:2] + 12'd1, 2'b00};
-                left_q      <= remaining - {12'd0, room_m1} - 14'd1;
-            end
-
             if (jump) begin
-                pc_q <= loop_start_q[top];
-            end else if (pop_instruction) begin
-                pc_q <= pc_q + 8'd1;
-            end
-
-            if (push_loop) begin
-                depth_q <= depth_q + 3'd1;
-            end else if (leave_loop) begin
-                depth_q <= depth_q - 3'd1;
+                exec_q       <= from_cache;
+                exec_valid_q <= 1'b1;
+            end else if (take) begin
+                exec_q       <= from_queue;
+                exec_valid_q <= 1'b1;
+            end else if (advance || park) begin
+                exec_valid_q <= 1'b0;
+            end else if (emit && exec_q.vector) begin
+                exec_q.word        <= exec_q.word + 12'd1;
+                exec_q.first       <= 2'd0;
+                exec_q.words_after <= exec_q.words_after - 13'd1;
+                exec_q.last_word   <= (exec_q.words_after == 13'd1);
             end
         end
     end
 
-    // Loop stack, with a flag per level that iterations remain
+    // Loop stack. A pushed level takes the next instruction out of the queue
+    // as its body's first, whenever that arrives.
+    assign count_less = level_count_q[0] - 16'd1;
+    assign count_last = (level_count_q[0] == 16'd1);
+
+    // Each nesting depth remembers where its last loop ended, so that a loop
+    // entered again, as an inner loop is on every outer pass, knows its end
+    // from the start
+    assign top_level = level_used_q & ~{1'b0, level_used_q[LOOP_DEPTH-1:1]};
+    assign new_level = ~level_used_q & {level_used_q[LOOP_DEPTH-2:0], 1'b1};
+
+    always_comb begin
+        seen_before    = 1'b0;
+        seen_after_end = '0;
+        for (int depth = 0; depth < LOOP_DEPTH; depth++) begin
+            if (new_level[depth]) begin
+                seen_before    = seen_valid_q[depth] && (seen_start_q[depth] == exec_q.pc + 8'd1);
+                seen_after_end = seen_after_end_q[depth];
+            end
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int level = 0; level < LOOP_DEPTH; level++) begin
-                loop_start_q[level] <= '0;
-                loop_count_q[level] <= '0;
-                loop_more_q[level]  <= 1'b0;
+            for (int depth = 0; depth < LOOP_DEPTH; depth++) begin
+                seen_valid_q[depth]     <= 1'b0;
+                seen_start_q[depth]     <= '0;
+                seen_after_end_q[depth] <= '0;
             end
-        end else if (push_loop) begin
-            loop_start_q[depth_q[1:0]] <= pc_q + 8'd1;
-            loop_count_q[depth_q[1:0]] <= instruction[15:0];
-            loop_more_q[depth_q[1:0]]  <= (instruction[15:0] != 16'd0);
-        end else if (jump) begin
-            loop_count_q[top] <= loop_count_q[top] - 16'd1;
-            loop_more_q[top]  <= (loop_count_q[top] != 16'd1);
+        end else if (stop) begin
+            for (int depth = 0; depth < LOOP_DEPTH; depth++) begin
+                seen_valid_q[depth] <= 1'b0;
+            end
+        end else if (leave_loop) begin
+            for (int depth = 0; depth < LOOP_DEPTH; depth++) begin
+                if (top_level[depth]) begin
+                    seen_valid_q[depth]     <= level_end_known_q[0];
+                    seen_start_q[depth]     <= level_start_q[0];
+                    seen_after_end_q[depth] <= level_after_end_q[0];
+                end
+            end
         end
     end
 
-    // A queued instruction whose L bit may jump back
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            level_used_q   <= '0;
+            fill_pending_q <= 1'b0;
+            for (int level = 0; level < LOOP_DEPTH; level++) begin
+                level_start_q[level]     <= '0;
+                level_count_q[level]     <= '0;
+                level_more_q[level]      <= 1'b0;
+                level_first_q[level]     <= '0;
+                level_end_known_q[level] <= 1'b0;
+                level_after_end_q[level] <= '0;
+            end
+        end else if (stop) begin
+            level_used_q   <= '0;
+            fill_pending_q <= 1'b0;
+        end else if (push_loop) begin
+            level_used_q         <= {level_used_q[LOOP_DEPTH-2:0], 1'b1};
+            fill_pending_q       <= !take;
+            level_start_q[0]     <= exec_q.pc + 8'd1;
+            level_count_q[0]     <= exec_q.count;
+            level_more_q[0]      <= exec_q.loop_more;
+            level_first_q[0]     <= queue_instruction;
+            level_end_known_q[0] <= seen_before;
+            level_after_end_q[0] <= seen_after_end;
+            for (int level = 1; level < LOOP_DEPTH; level++) begin
+                level_start_q[level]     <= level_start_q[level-1];
+                level_count_q[level]     <= level_count_q[level-1];
+                level_more_q[level]      <= level_more_q[level-1];
+                level_first_q[level]     <= level_first_q[level-1];
+                level_end_known_q[level] <= level_end_known_q[level-1];
+                level_after_end_q[level] <= level_after_end_q[level-1];
+            end
+        end else if (leave_loop) begin
+            level_used_q <= {1'b0, level_used_q[LOOP_DEPTH-1:1]};
+            for (int level = 0; level < LOOP_DEPTH - 1; level++) begin
+                level_start_q[level]     <= level_start_q[level+1];
+                level_count_q[level]     <= level_count_q[level+1];
+                level_more_q[level]      <= level_more_q[level+1];
+                level_first_q[level]     <= level_first_q[level+1];
+                level_end_known_q[level] <= level_end_known_q[level+1];
+                level_after_end_q[level] <= level_after_end_q[level+1];
+            end
+        end else begin
+            if (jump) begin
+                level_count_q[0] <= count_less;
+                level_more_q[0]  <= !count_last;
+            end
+            if (redirect) begin
+                level_end_known_q[0] <= 1'b1;
+                level_after_end_q[0] <= exec_q.pc + 8'd1;
+            end
+            if (fill_pending_q && take) begin
+                fill_pending_q   <= 1'b0;
+                level_first_q[0] <= queue_instruction;
+            end
+        end
+    end
+
+    // Fetch. A loop-end instruction that was read from the queue into the
+    // execute register redirects the fetch to the body's second instruction
+    // if its loop jumps, and the reads behind it are dropped. Reading pauses
+    // while such an instruction, a LOOP or an END waits in the queue, until a
+    // LOOP has pushed its level, and once a loop's end is known, also right
+    // after that end, so few reads are spent past an end. A body of one
+    // instruction runs from the copy alone.
+    assign single_body = (exec_q.pc == level_start_q[0]);
+    assign redirect    = exec_valid_q && exec_fresh_q && exec_q.loop_end && !stack_empty && level_more_q[0]
+                         && !single_body && !stop;
+
     always_comb begin
         for (int slot = 0; slot < QUEUE_SLOTS; slot++) begin
-            queued_loop_end[slot] = (3'(2'(slot) - queue_head_q) < queue_count_q) && queue_q[slot][31]
-                                    && (queue_q[slot][30:28] != OP_LOOP) && !(queue_q[slot][30] && queue_q[slot][29])
-                                    && !(queue_q[slot][30] && queue_q[slot][28]);
+            queue_stops_fetch[slot] = (3'(2'(slot) - queue_head_q) < queue_count_q)
+                                      && (queue_q[slot][31] || queue_q[slot][30:28] == OP_LOOP
+                                          || (queue_q[slot][30] && (queue_q[slot][29] || queue_q[slot][28])));
         end
     end
 
-    // Fetch, behind a host access. The jump target is registered first, so the
-    // fetch side never waits on the execution decision, and the one fetch issued
-    // meanwhile is dropped.
-    assign outstanding  = 3'(fetch_addressed_q) + 3'(fetch_read_q) + queue_count_q;
-    assign fetch_target = redirect_q ? redirect_pc_q : fetch_pc_q;
-    assign fetch_issue  = fetching_q && !stop && !host_request && (outstanding != 3'd4)
-                          && (redirect_q || queued_loop_end == '0);
+    assign outstanding   = 3'(fetch_addressed_q) + 3'(fetch_read_q) + queue_count_q;
+    assign hold_in_queue = (queue_stops_fetch != '0);
+    assign hold_for_loop = exec_valid_q && (exec_q.loop || (loop_end && level_more_q[0] && from_cache.loop));
+    // The end of the loop around the top one counts as well once the top one
+    // runs its last pass
+    always_comb begin
+        for (int level = 0; level < 2; level++) begin
+            at_known_end[level] = level_used_q[level] && level_end_known_q[level] && level_more_q[level]
+                                  && (fetch_pc_q == level_after_end_q[level]);
+        end
+    end
+
+    assign hold_at_end = (at_known_end[0] || (!level_more_q[0] && at_known_end[1])) && (outstanding != 3'd0);
+    assign fetch_target  = redirect ? level_start_q[0] + 8'd1 : fetch_pc_q;
+    assign fetch_issue   = fetching_q && !stop && !host_request
+                           && (redirect || ((outstanding != 3'd4) && !hold_in_queue && !hold_for_loop && !hold_at_end));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fetching_q        <= 1'b0;
             fetch_pc_q        <= '0;
-            redirect_q        <= 1'b0;
-            redirect_pc_q     <= '0;
-            mem_enable_q      <= 1'b0;
-            mem_write_q       <= 1'b0;
-            mem_read_q        <= 1'b0;
-            mem_addr_q        <= '0;
-            mem_wdata_q       <= '0;
+            fetch_next_q      <= 8'd1;
             fetch_addressed_q <= 1'b0;
             fetch_read_q      <= 1'b0;
-            host_addressed_q  <= 1'b0;
-            host_read_q       <= 1'b0;
+            fetch_read_pc_q   <= '0;
         end else begin
             fetching_q        <= start || (fetching_q && !park && !stop);
-            fetch_pc_q        <= start ? start_pc : (fetch_issue ? fetch_target + 8'd1 : fetch_target);
-            redirect_q        <= jump && !stop;
-            redirect_pc_q     <= loop_start_q[top];
-            mem_enable_q      <= host_request || fetch_issue;
-            mem_write_q       <= host_request && host_write;
-            mem_read_q        <= (host_request && !host_write) || fetch_issue;
             fetch_addressed_q <= fetch_issue;
-            fetch_read_q      <= fetch_addressed_q && !flush && !redirect_q;
-            host_addressed_q  <= host_request && !host_write;
-            host_read_q       <= host_addressed_q;
+            fetch_read_q      <= fetch_addressed_q && !redirect && !stop;
+            fetch_read_pc_q   <= mem_addr_q;
+            if (start) begin
+                fetch_pc_q   <= start_pc;
+                fetch_next_q <= start_pc + 8'd1;
+            end else if (redirect) begin
+                fetch_pc_q   <= fetch_issue ? level_start_q[0] + 8'd2 : level_start_q[0] + 8'd1;
+                fetch_next_q <= fetch_issue ? level_start_q[0] + 8'd3 : level_start_q[0] + 8'd2;
+            end else if (fetch_issue) begin
+                fetch_pc_q   <= fetch_next_q;
+                fetch_next_q <= fetch_next_q + 8'd1;
+            end
+        end
+    end
+
+    // Memory port, the host first
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mem_enable_q     <= 1'b0;
+            mem_write_q      <= 1'b0;
+            mem_read_q       <= 1'b0;
+            mem_addr_q       <= '0;
+            mem_wdata_q      <= '0;
+            host_addressed_q <= 1'b0;
+            host_read_q      <= 1'b0;
+        end else begin
+            mem_enable_q     <= host_request || fetch_issue;
+            mem_write_q      <= host_request && host_write;
+            mem_read_q       <= (host_request && !host_write) || fetch_issue;
+            host_addressed_q <= host_request && !host_write;
+            host_read_q      <= host_addressed_q;
             if (host_request) begin
                 mem_addr_q  <= host_addr;
                 mem_wdata_q <= host_wdata;
@@ -317,62 +470,77 @@ module sequencer
 
     assign host_rdata = host_rdata_q;
 
-    // Instruction queue
+    // Instruction queue, flushed on a redirect
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int slot = 0; slot < QUEUE_SLOTS; slot++) begin
-                queue_q[slot] <= '0;
+                queue_q[slot]    <= '0;
+                queue_pc_q[slot] <= '0;
             end
             queue_head_q  <= '0;
             queue_tail_q  <= '0;
             queue_count_q <= '0;
         end else begin
             if (fetch_read_q) begin
-                queue_q[queue_tail_q] <= dout;
+                queue_q[queue_tail_q]    <= dout;
+                queue_pc_q[queue_tail_q] <= fetch_read_pc_q;
             end
-            if (flush) begin
+            if (stop || redirect) begin
                 queue_head_q  <= '0;
                 queue_tail_q  <= '0;
                 queue_count_q <= '0;
             end else begin
                 queue_tail_q  <= queue_tail_q + 2'(fetch_read_q);
-                queue_head_q  <= queue_head_q + 2'(pop_instruction);
-                queue_count_q <= queue_count_q + 3'(fetch_read_q) - 3'(pop_instruction);
+                queue_head_q  <= queue_head_q + 2'(take);
+                queue_count_q <= queue_count_q + 3'(fetch_read_q) - 3'(take);
             end
         end
     end
 
-    // Bank request queue
-    assign head         = request_q[request_head_q];
-    assign head_valid   = (request_count_q != 2'd0);
-    assign issue        = head_valid && (head.entry.sync || head.entry.stop || granted);
-    assign bank_request = (head_valid && !head.entry.sync && !head.entry.stop) ? (8'd1 << head.bank) : 8'd0;
-    assign request_row  = head.row;
-    assign issue_entry  = head.entry;
-    assign issue_bank   = head.bank;
-    assign pending      = head_valid;
+    // Bank request queue. Slots are written in turn and issued in turn, so
+    // a grant moves only the head pointer and the valid bits.
+    assign issue        = request_valid_q[request_head_q]
+                          && (request_q[request_head_q].entry.sync || request_q[request_head_q].entry.stop || granted);
+    assign bank_request = request_valid_q[request_head_q] ? request_banks_q[request_head_q] : 8'd0;
+    assign request_row  = request_q[request_head_q].row;
+    assign issue_entry  = request_q[request_head_q].entry;
+    assign issue_bank   = request_q[request_head_q].bank;
+    assign pending      = request_valid_q[0] || request_valid_q[1];
     assign parked       = parked_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            request_q[0]    <= '0;
-            request_q[1]    <= '0;
-            request_head_q  <= 1'b0;
-            request_tail_q  <= 1'b0;
-            request_count_q <= '0;
+            for (int slot = 0; slot < 2; slot++) begin
+                request_q[slot]       <= '0;
+                request_banks_q[slot] <= '0;
+            end
+        end else if (emit) begin
+            request_q[request_tail_q]       <= item;
+            request_banks_q[request_tail_q] <= item_banks;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_valid_q[0] <= 1'b0;
+            request_valid_q[1] <= 1'b0;
+            request_head_q     <= 1'b0;
+            request_tail_q     <= 1'b0;
         end else if (stop) begin
-            request_head_q  <= 1'b0;
-            request_tail_q  <= 1'b0;
-            request_count_q <= '0;
+            request_valid_q[0] <= 1'b0;
+            request_valid_q[1] <= 1'b0;
+            request_head_q     <= 1'b0;
+            request_tail_q     <= 1'b0;
         end else begin
-            if (emit) begin
-                request_q[request_tail_q] <= item;
-                request_tail_q            <= !request_tail_q;
+            for (int slot = 0; slot < 2; slot++) begin
+                if (emit && request_tail_q == 1'(slot)) begin
+                    request_valid_q[slot] <= 1'b1;
+                end else if (issue && request_head_q == 1'(slot)) begin
+                    request_valid_q[slot] <= 1'b0;
+                end
             end
-            if (issue) begin
-                request_head_q <= !request_head_q;
-            end
-            request_count_q <= request_count_q + 2'(emit) - 2'(issue);
+            request_tail_q <= request_tail_q ^ emit;
+            request_head_q <= request_head_q ^ issue;
         end
     end
 
