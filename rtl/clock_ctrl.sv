@@ -3,7 +3,8 @@
 // with the same mask, which is a flat AND of registered flags, and the release
 // opens the named ports' gates in the same cycle. A port stops on STOP, after
 // its END, or on a sync error; a waiting port's gate closes once the port
-// reports that nothing in it can change.
+// reports that nothing in it can change. A stop reaches the port one cycle
+// after its cause.
 //
 // An arrival flag is set in the last cycle of the port's last pre-sync
 // period, while that vector's strobe may still be due at the pins, so that a
@@ -48,6 +49,8 @@ module clock_ctrl
     logic [PORTS-1:0]      waiting_q;
     logic [PORTS-1:0][3:0] mask_q;
     logic [PORTS-1:0]      deadlock_q;
+    logic [PORTS-1:0]      stop_q;
+    logic [PORTS-1:0]      stop_cause;
 
     logic [PORTS-1:0]      agree;
     logic [PORTS-1:0][3:0] blocked_by;
@@ -119,9 +122,11 @@ module clock_ctrl
         end
     end
 
-    // Start and stop
+    // Start and stop. The stop is registered, so that its wide fan-out into
+    // the port starts at a flop, and it lasts exactly one cycle.
     assign port_start = start_request & ~running_q & {PORTS{!bist_active}};
-    assign port_stop  = running_q & (stop_request | finish | sync_error);
+    assign stop_cause = running_q & (stop_request | finish | sync_error) & ~stop_q;
+    assign port_stop  = stop_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -130,11 +135,13 @@ module clock_ctrl
             waiting_q  <= '0;
             mask_q     <= '0;
             deadlock_q <= '0;
+            stop_q     <= '0;
         end else begin
             running_q  <= (running_q | port_start) & ~port_stop;
             arrived_q  <= (arrived_q | arrive) & ~released & ~port_stop;
             waiting_q  <= arrived_q & ~released & ~port_stop;
             deadlock_q <= on_cycle;
+            stop_q     <= stop_cause;
             for (int p = 0; p < PORTS; p++) begin
                 if (arrive[p]) begin
                     mask_q[p] <= arrive_mask[p];

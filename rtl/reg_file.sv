@@ -1,7 +1,8 @@
-// Registers of the SPI address map 0x3000 to 0x3007. CONTROL stops act in
-// the cycle of the write, and its starts and BIST_START one cycle later, so a
-// write that stops and starts one port restarts it. Status bits are sticky
-// and an event wins over a clear in the same cycle.
+// Registers of the SPI address map 0x3000 to 0x3007. CONTROL stops leave in
+// the cycle of the write and reach the ports one cycle later, and its starts
+// and BIST_START leave two cycles after the write, so a write that stops and
+// starts one port restarts it. Status bits are sticky and an event wins over
+// a clear in the same cycle.
 module reg_file
     import vpg_pkg::*;
 (
@@ -39,7 +40,9 @@ module reg_file
 
     logic                  control_write;
     logic                  status_write;
+    logic [PORTS-1:0]      start_written_q;
     logic [PORTS-1:0]      start_pending_q;
+    logic                  bist_written_q;
     logic                  bist_pending_q;
     logic [PORTS-1:0]      underrun_q;
     logic [PORTS-1:0]      sync_error_q;
@@ -60,11 +63,15 @@ module reg_file
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            start_written_q <= '0;
             start_pending_q <= '0;
+            bist_written_q  <= 1'b0;
             bist_pending_q  <= 1'b0;
         end else begin
-            start_pending_q <= control_write ? wdata[3:0] : '0;
-            bist_pending_q  <= control_write && wdata[8];
+            start_written_q <= control_write ? wdata[3:0] : '0;
+            start_pending_q <= start_written_q;
+            bist_written_q  <= control_write && wdata[8];
+            bist_pending_q  <= bist_written_q;
         end
     end
 
