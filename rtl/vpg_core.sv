@@ -45,6 +45,9 @@ module vpg_core
     logic [15:0]           request_addr;
     logic [31:0]           request_wdata;
     logic                  ack_toggle;
+    logic                  host_write;
+    logic [15:0]           host_addr;
+    logic [31:0]           host_wdata;
     logic [31:0]           response;
     logic                  reg_write;
     logic [31:0]           reg_rdata;
@@ -186,9 +189,13 @@ module vpg_core
         .request_toggle (request_toggle),
         .request_write  (request_write),
         .request_addr   (request_addr),
+        .request_wdata  (request_wdata),
         .ack_toggle     (ack_toggle),
         .response       (response),
         .bist_busy      (bist_busy),
+        .host_write     (host_write),
+        .host_addr      (host_addr),
+        .host_wdata     (host_wdata),
         .reg_write      (reg_write),
         .reg_rdata      (reg_rdata),
         .bank_request   (host_bank_request),
@@ -218,8 +225,8 @@ module vpg_core
         .clk           (clk),
         .rst_n         (core_rst_n),
         .write         (reg_write),
-        .index         (request_addr[2:0]),
-        .wdata         (request_wdata),
+        .index         (host_addr[2:0]),
+        .wdata         (host_wdata),
         .rdata         (reg_rdata),
         .start_request (start_request),
         .stop_request  (stop_request),
@@ -312,9 +319,9 @@ module vpg_core
             .stop         (port_stop[p]),
             .start_pc     (start_pc[p]),
             .host_request (host_port_request[p]),
-            .host_write   (request_write),
-            .host_addr    (request_addr[7:0]),
-            .host_wdata   (request_wdata),
+            .host_write   (host_write),
+            .host_addr    (host_addr[7:0]),
+            .host_wdata   (host_wdata),
             .host_rdata   (host_rdata[p]),
             .bist_run     (bist_run),
             .bist_clear   (bist_clear),
@@ -424,10 +431,10 @@ module vpg_core
             .rst_n      (core_rst_n),
             .grant      (bank_grant[b]),
             .port_row   (request_row),
-            .host_row   (request_addr[12:4]),
-            .host_write (request_write),
-            .host_half  (request_addr[0]),
-            .host_wdata (request_wdata),
+            .host_row   (host_addr[12:4]),
+            .host_write (host_write),
+            .host_half  (host_addr[0]),
+            .host_wdata (host_wdata),
             .capture    (capture[b]),
             .busy       (bank_busy[b]),
             .bist_run   (bist_run),
