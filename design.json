@@ -59,7 +59,8 @@
       "tests/cases/sync.hex",
       "tests/cases/loops.hex",
       "tests/cases/faults.hex",
-      "tests/cases/resets.hex"
+      "tests/cases/resets.hex",
+      "tests/cases/traffic.hex"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps",
@@ -72,7 +73,8 @@
       "+test=sync",
       "+test=loops",
       "+test=faults",
-      "+test=resets"
+      "+test=resets",
+      "+test=traffic"
     ]
   },
   "spec": "doc/interface.rst",

@@ -26,6 +26,7 @@ module vpg_chip_tb;
     localparam logic [7:0] OP_RESET_IN_FRAME = 8'h0C;
     localparam logic [7:0] OP_MARK = 8'h0D;
     localparam logic [7:0] OP_NOISE = 8'h0E;
+    localparam logic [7:0] OP_FRAME_AFTER_RESET = 8'h0F;
     localparam logic [7:0] OP_END = 8'hFF;
 
     localparam logic [15:0] STATUS = 16'h3002;
@@ -92,6 +93,7 @@ module vpg_chip_tb;
     bit          armed = 1'b0;
     bit          reset_hit = 1'b0;
     real         rst_rise_ns = -1.0e9;
+    bit          early_frame = 1'b0;
     real         last_edge_ns = 0.0;
 
     // Section state, per port
@@ -258,7 +260,7 @@ module vpg_chip_tb;
                              input int reset_fall, input int reset_rise);
         real start_ns;
         rx = 64'h0;
-        if ($realtime < rst_rise_ns + 2.0 * period_ns) begin
+        if (!early_frame && $realtime < rst_rise_ns + 2.0 * period_ns) begin
             #(rst_rise_ns + 2.0 * period_ns - $realtime);
         end
         start_ns = $realtime;
@@ -297,7 +299,7 @@ module vpg_chip_tb;
             end else begin
                 #(SCLK_HALF_NS);
                 spi_sclk = 1'b0;
-                spi_mosi = tx[62 - i];
+                spi_mosi = i < 63 ? tx[62 - i] : 1'b0;
             end
         end
         if (bits == 0) begin
@@ -639,6 +641,14 @@ module vpg_chip_tb;
                 OP_NOISE: begin
                     noise(arg);
                     pc += 1;
+                end
+                OP_FRAME_AFTER_RESET: begin
+                    pulse_reset(4, 1'b1);
+                    #(period_ns * arg[15:0] / 10.0);
+                    early_frame = 1'b1;
+                    spi_frame(56, {8'h02, case_mem[pc + 1][15:0], case_mem[pc + 2], 8'h00}, rx, 56, -1, -1);
+                    early_frame = 1'b0;
+                    pc += 3;
                 end
                 OP_END: begin
                     return;

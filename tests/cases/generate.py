@@ -25,6 +25,7 @@ OP_FRAME = 0x0B
 OP_RESET_IN_FRAME = 0x0C
 OP_MARK = 0x0D
 OP_NOISE = 0x0E
+OP_FRAME_AFTER_RESET = 0x0F
 OP_END = 0xFF
 
 # Figures that the bench prints with a time stamp
@@ -188,6 +189,16 @@ class Script:
         self.chip.reset()
         self.chip.step(self.write_cycles - before + (6 if rise_cycle == 0xFF else 0))
         self.emit(OP_RESET_IN_FRAME, (fall_cycle << 8) | rise_cycle, address, data)
+
+    def frame_after_reset(self, tenths, address, data):
+        """A four-cycle reset, then a write frame whose spi_cs_n falls tenths/10 clk cycles after rst_n rises."""
+        self.chip.reset()
+        self.chip.step(6)
+        self.chip.step(self.write_edge + 4)
+        if tenths >= 20:
+            self.chip.spi_write(address, data)
+        self.chip.step(self.write_cycles - self.write_edge - 4)
+        self.emit(OP_FRAME_AFTER_RESET, tenths, address, data)
 
     def fail(self, mask, cycles):
         self.chip.step(cycles + 3)
@@ -455,6 +466,13 @@ def mbist():
     s.note("every memory holds zeros")
     for address in (0x0000, 0x0001, 0x0002, 0x0003, 0x1FFE, 0x1FFF, 0x2000, 0x2108, 0x220E, 0x2315):
         s.read(address)
+    s.note("a second BIST_START clears BIST_DONE and BIST_RESULT")
+    s.write(m.CONTROL, 0x100)
+    status = s.read(m.STATUS)
+    assert status & (1 << 20) and not status & (1 << 21)
+    s.read(m.BIST_RESULT)
+    s.wait_stopped()
+    s.read(m.STATUS)
     s.write(m.STATUS, 1 << 21)
     s.read(m.STATUS)
     s.finish()
@@ -513,6 +531,9 @@ def spi():
     s.read(m.PORT_CFG + 1)
     s.frame(60, frame_write(m.PORT_CFG + 1, 0x0000_0A0B) | 0xF0)
     s.chip.spi_write(m.PORT_CFG + 1, 0x0000_0A0B)
+    s.read(m.PORT_CFG + 1)
+    s.frame(72, frame_write(m.PORT_CFG + 1, 0x0000_0C0D) | 0xFF)
+    s.chip.spi_write(m.PORT_CFG + 1, 0x0000_0C0D)
     s.read(m.PORT_CFG + 1)
 
     s.note("STATUS: sticky bits and write 1 to clear")
@@ -593,6 +614,18 @@ def sync():
                 [m.sync(0xF), m.rep(60, 4), m.sync(0xF), m.vec(64, 4), m.sync(0xC), m.vec(68, 4),
                  m.sync(0xF), m.loop(3), m.vec(72, 4), m.sync(0xF, True), m.vec(76, 6), m.end()]]),
     ]
+    programs += [
+        # Two syncs in a row, the second one reached while the port still waits at the first
+        (0xA0, [[m.sync(0x3), m.sync(0x7), m.vec(0, 8), m.end()],
+                [m.rep(100, 100), m.sync(0x3), m.sync(0x7), m.vec(8, 8), m.end()],
+                [m.rep(101, 300), m.sync(0x7), m.vec(16, 8), m.end()],
+                None]),
+        # Port 0 waits with a full prefetch buffer while ports 2 and 3 read every bank
+        (0xB0, [[m.sync(0x3), m.vec(0, 64), m.end()],
+                [m.rep(100, 300), m.sync(0x3), m.vec(120, 8), m.end()],
+                [m.loop(2000), m.vec(64, 32, True), m.end()],
+                [m.loop(2000), m.vec(96, 24, True), m.end()]]),
+    ]
     for start_pc, bodies in programs:
         for port, body in enumerate(bodies):
             if body:
@@ -633,6 +666,21 @@ def sync():
     run("P = 256 with P = 2", 0x60, 0x7, periods=(256, 2, 2, 2))
     run("a short program joins long ones", 0x70, 0xF)
     run("back-to-back syncs at full rate", 0x80, 0xF, release_bound=1, figures=True)
+
+    # The first sync's release is not measured, because its next vectors follow the second sync
+    run("two syncs in a row at ports 0 and 1", 0xA0, 0x7, release_bound=0)
+
+    s.note("port 0 waits with a full prefetch buffer while ports 2 and 3 read every bank")
+    for port in range(4):
+        s.port_cfg(port, 2, 0xB0)
+    s.section(prefix=(2, 3), release_bound=4)
+    s.start(0xF)
+    s.wait(1200)
+    s.stop(0xC)
+    s.wait_stopped()
+    s.check()
+    s.read_status()
+    s.clear_status()
     s.finish()
 
 
@@ -809,6 +857,20 @@ def resets():
     s.write(m.PORT_CFG + 3, 0x0000_0505)
     s.read(m.PORT_CFG + 3)
 
+    s.note("fail flags high into a reset and low before its end leave FAIL clear")
+    s.fail_level(0xF)
+    s.read(m.STATUS)
+    s.reset_hold(True)
+    s.fail_level(0x0)
+    s.reset_hold(False)
+    s.read(m.STATUS)
+
+    s.note("a frame that begins 1.5 clk cycles after rst_n rises is ignored, one at 2 cycles lands")
+    s.frame_after_reset(15, m.PORT_CFG + 2, 0x0000_0505)
+    s.read(m.PORT_CFG + 2)
+    s.frame_after_reset(20, m.PORT_CFG + 2, 0x0000_0606)
+    s.read(m.PORT_CFG + 2)
+
     s.note("rst_n released in every sclk cycle of a write frame")
     for cycle in range(56):
         s.reset_in_frame(0xFE, cycle, m.PORT_CFG + 0, 0x0000_0100 | cycle)
@@ -823,7 +885,61 @@ def resets():
     s.finish()
 
 
-RUNS = [workload, one_port, idle, mbist, spi, sync, loops, faults, resets]
+def traffic():
+    s = begin("traffic")
+    s.note("programs, every word in bank 0")
+    s.load_program(0, 0, [m.loop(2000), m.vec(0, 4), m.vec(32, 4, True), m.end()])
+    s.load_program(1, 0, [m.loop(2000), m.vec(64, 4), m.rep(96, 4, True), m.end()])
+    s.load_program(2, 0, [m.loop(2000), m.vec(32, 4), m.vec(96, 4, True), m.end()])
+    s.load_program(3, 0, [m.loop(2000), m.rep(64, 4), m.vec(0, 4, True), m.end()])
+    for port in range(3):
+        s.port_cfg(port, 2, 0)
+    s.note("PERIOD_M1 = 0 plays at P = 2")
+    s.write(m.PORT_CFG + 3, 0x0000_0000)
+
+    s.note("SPI writes and reads of programs and of bank 0 while four ports read bank 0 at P = 2")
+    s.section(prefix=(0, 1, 2, 3))
+    s.start(0xF)
+    s.wait(100)
+    for port in range(4):
+        s.write(0x2000 + 256 * port + 0x80 + port, 0x7000_0000 | (port << 12) | port)
+    s.write(0x2000 + 256 * 2 + 1, m.vec(32, 4))
+    for port in (0, 2, 3):
+        s.read(0x2000 + 256 * port + 0x80 + port)
+    for port in (1, 2, 3):
+        s.read(0x2000 + 256 * port + 1)
+    vector_addresses = [2 * word + half for word in (64, 72, 80, 88) for half in (0, 1)]
+    for number, address in enumerate(vector_addresses):
+        s.write(address, 0x3C00_0000 ^ (number * 0x0001_0203))
+    for address in vector_addresses + [0x0000, 0x0011, 0x0020, 0x0031]:
+        s.read(address)
+    s.stop(0xF)
+    s.wait(10)
+    s.check()
+    s.read_status(strict=False)
+    s.clear_status()
+
+    s.note("STOP and START of one port in one write restart it at the START_PC that was written while it ran")
+    s.load_program(0, 0x40, [m.vec(0, 8), m.sync(0x3), m.vec(8, 4), m.end()])
+    s.load_program(0, 0x50, [m.vec(40, 12), m.end()])
+    s.load_program(1, 0x40, [m.loop(2000), m.rep(20, 4, True), m.end()])
+    s.port_cfg(0, 2, 0x40)
+    s.port_cfg(1, 3, 0x40)
+    s.section(prefix=(1,))
+    s.start(0x3)
+    s.wait(100)
+    s.port_cfg(0, 2, 0x50)
+    s.write(m.CONTROL, 0x11)
+    s.wait(100)
+    s.stop(0x2)
+    s.wait_stopped()
+    streams = s.check()
+    assert len(streams[0]) == 20
+    s.read_status()
+    s.finish()
+
+
+RUNS = [workload, one_port, idle, mbist, spi, sync, loops, faults, resets, traffic]
 
 if __name__ == "__main__":
     for run in RUNS:
