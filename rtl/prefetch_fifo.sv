@@ -35,7 +35,6 @@ module prefetch_fifo
 );
 
     localparam int INDEX = $clog2(DEPTH);
-    localparam int COUNT = $clog2(DEPTH + 1);
 
     // Delay of the entry alongside its word: grant, address, macro, capture
     logic        stage_valid_q [3];
@@ -44,8 +43,10 @@ module prefetch_fifo
     logic        write_q;
     entry_t      write_entry_q;
 
-    logic [COUNT-1:0] reserved_q;
-    logic [COUNT-1:0] filled_q;
+    // Occupancy in thermometer code: bit i is set while more than i entries
+    // are reserved or written, so full and empty are single flops
+    logic [DEPTH-1:0] reserved_q;
+    logic [DEPTH-1:0] filled_q;
     logic [INDEX-1:0] head_q;
     logic [INDEX-1:0] tail_q;
 
@@ -58,15 +59,17 @@ module prefetch_fifo
     logic [2:0]  write_weight;
 
     // Reservations
-    assign full = (reserved_q == COUNT'(DEPTH));
+    assign full = reserved_q[DEPTH-1];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             reserved_q <= '0;
         end else if (stop) begin
             reserved_q <= '0;
-        end else begin
-            reserved_q <= reserved_q + COUNT'(reserve) - COUNT'(pop);
+        end else if (reserve && !pop) begin
+            reserved_q <= {reserved_q[DEPTH-2:0], 1'b1};
+        end else if (pop && !reserve) begin
+            reserved_q <= {1'b0, reserved_q[DEPTH-1:1]};
         end
     end
 
@@ -128,7 +131,11 @@ module prefetch_fifo
             if (pop) begin
                 head_q <= (head_q == INDEX'(DEPTH - 1)) ? '0 : head_q + INDEX'(1);
             end
-            filled_q <= filled_q + COUNT'(write_q) - COUNT'(pop);
+            if (write_q && !pop) begin
+                filled_q <= {filled_q[DEPTH-2:0], 1'b1};
+            end else if (pop && !write_q) begin
+                filled_q <= {1'b0, filled_q[DEPTH-1:1]};
+            end
         end
     end
 
@@ -158,7 +165,7 @@ module prefetch_fifo
     end
 
     // Head
-    assign head_valid        = (filled_q != '0);
+    assign head_valid        = filled_q[0];
     assign head_entry        = entry_q[head_q];
     assign head_data         = data_q[head_q];
     assign head_five         = (weight_q[head_q] == 3'd5);

@@ -46,47 +46,41 @@ module sequencer
     localparam int QUEUE_SLOTS = 4;
 
     // Instruction as the execute register holds it. A VEC run is kept as its
-    // current word, its first lane, the words after the current one, and the
-    // last lane of its last word.
+    // current word, the lane it starts at in that word, the vectors that
+    // remain after the first one, and whether the current word is its last.
     typedef struct packed {
         logic [7:0]  pc;
         logic        vector;
-        logic        repeated;
         logic        loop;
         logic        sync;
         logic        ends;
         logic        reserved;
+        logic        emits;
         logic        loop_end;
         logic        loop_more;
         logic [15:0] count;
         logic [11:0] word;
         logic [1:0]  first;
-        logic [1:0]  last;
         logic        last_word;
-        logic [12:0] words_after;
     } operation_t;
 
     function automatic operation_t decode(input logic [31:0] instruction, input logic [7:0] pc);
-        operation_t  op;
-        logic [2:0]  opcode;
-        logic [14:0] span;
-        opcode          = instruction[30:28];
-        span            = {1'b0, instruction[13:0]} + {13'd0, instruction[15:14]};
-        op.pc           = pc;
-        op.vector       = (opcode == OP_VEC);
-        op.repeated     = (opcode == OP_REP);
-        op.loop         = (opcode == OP_LOOP);
-        op.sync         = (opcode == OP_SYNC);
-        op.ends         = opcode[2] && (opcode[1] || opcode[0]);
-        op.reserved     = opcode[2] && (opcode[1] ^ opcode[0]);
-        op.loop_end     = instruction[31] && (opcode != OP_LOOP) && !op.ends;
-        op.loop_more    = (instruction[15:0] != 16'd0);
-        op.count        = instruction[15:0];
-        op.word         = instruction[27:16];
-        op.first        = instruction[15:14];
-        op.last         = span[1:0];
-        op.last_word    = (span[14:2] == 13'd0);
-        op.words_after  = span[14:2];
+        operation_t op;
+        logic [2:0] opcode;
+        opcode       = instruction[30:28];
+        op.pc        = pc;
+        op.vector    = (opcode == OP_VEC);
+        op.loop      = (opcode == OP_LOOP);
+        op.sync      = (opcode == OP_SYNC);
+        op.ends      = opcode[2] && (opcode[1] || opcode[0]);
+        op.reserved  = opcode[2] && (opcode[1] ^ opcode[0]);
+        op.emits     = op.vector || (opcode == OP_REP) || op.sync || op.ends;
+        op.loop_end  = instruction[31] && (opcode != OP_LOOP) && !op.ends;
+        op.loop_more = (instruction[15:0] != 16'd0);
+        op.count     = instruction[15:0];
+        op.word      = instruction[27:16];
+        op.first     = instruction[15:14];
+        op.last_word = (instruction[13:2] == 12'd0) && ({1'b0, instruction[1:0]} + {1'b0, instruction[15:14]} < 3'd4);
         return op;
     endfunction
 
@@ -134,25 +128,34 @@ module sequencer
     logic        exec_valid_q;
     logic        exec_fresh_q;
     logic        parked_q;
+    logic        loop_checked_q;
+    logic        loop_full_q;
     operation_t  from_queue;
     operation_t  from_cache;
 
-    // Loop stack, level 0 on top
+    // Loop stack, one slot per nesting depth. A slot keeps its contents after
+    // its loop ends, so a loop entered again at the same depth finds its end.
     logic [LOOP_DEPTH-1:0] level_used_q;
+    logic [LOOP_DEPTH-1:0] top_level_q;
+    logic        top_more_q;
     logic [7:0]  level_start_q [LOOP_DEPTH];
     logic [15:0] level_count_q [LOOP_DEPTH];
     logic        level_more_q [LOOP_DEPTH];
-    logic [31:0] level_first_q [LOOP_DEPTH];
+    operation_t  level_first_q [LOOP_DEPTH];
     logic        level_end_known_q [LOOP_DEPTH];
     logic [7:0]  level_after_end_q [LOOP_DEPTH];
     logic        fill_pending_q;
-    logic        seen_valid_q [LOOP_DEPTH];
-    logic [7:0]  seen_start_q [LOOP_DEPTH];
-    logic [7:0]  seen_after_end_q [LOOP_DEPTH];
-    logic [LOOP_DEPTH-1:0] top_level;
+    logic        fill_q;
+    logic [LOOP_DEPTH-1:0] outer_level;
     logic [LOOP_DEPTH-1:0] new_level;
-    logic        seen_before;
-    logic [7:0]  seen_after_end;
+    logic [7:0]  top_start;
+    logic [15:0] top_count;
+    operation_t  top_first;
+    logic        top_end_known;
+    logic [7:0]  top_after_end;
+    logic        outer_more;
+    logic        outer_end_known;
+    logic [7:0]  outer_after_end;
     logic [15:0] count_less;
     logic        count_last;
 
@@ -172,6 +175,7 @@ module sequencer
     logic        push_loop;
     logic        single_body;
     request_t    item;
+    logic        next_last_word;
     logic [7:0]  item_banks;
 
     // Bank request queue
@@ -203,27 +207,33 @@ module sequencer
     // Execution decisions, all from registers
     assign stack_empty = !level_used_q[0];
     assign stack_full  = level_used_q[LOOP_DEPTH-1];
-    assign ends        = exec_q.ends || (exec_q.loop && stack_full);
-    assign emits       = exec_q.vector || exec_q.repeated || exec_q.sync || ends;
+    assign ends        = exec_q.ends || loop_full_q;
+    assign emits       = exec_q.emits || loop_full_q;
     assign emit_ready  = !(request_valid_q[0] && request_valid_q[1]) && !fifo_full;
     assign emit        = exec_valid_q && emits && emit_ready;
-    assign complete    = exec_valid_q && (!emits || emit_ready) && (!exec_q.vector || exec_q.last_word);
+    assign complete    = exec_valid_q && (!emits || emit_ready) && (!exec_q.vector || exec_q.last_word)
+                         && (!exec_q.loop || loop_checked_q);
     assign advance     = complete && !ends;
     assign park        = complete && ends;
     assign loop_end    = exec_q.loop_end && !stack_empty;
-    assign jump        = advance && loop_end && level_more_q[0];
-    assign leave_loop  = advance && loop_end && !level_more_q[0];
+    assign jump        = advance && loop_end && top_more_q;
+    assign leave_loop  = advance && loop_end && !top_more_q;
     assign push_loop   = advance && exec_q.loop;
 
     assign reserve    = emit;
     assign prog_error = park && (exec_q.reserved || exec_q.loop);
+
+    // The next word of a run is its last when the vectors after this word
+    // fit in four lanes
+    assign next_last_word = (exec_q.count[13:3] == 11'd0) && ({1'b0, exec_q.count[2:0]} + {2'b00, exec_q.first} < 4'd8);
 
     // Entry of the current word or marker
     always_comb begin
         item.entry.sync    = exec_q.sync;
         item.entry.stop    = ends;
         item.entry.first   = exec_q.first;
-        item.entry.last    = !exec_q.vector ? exec_q.first : (exec_q.last_word ? exec_q.last : 2'd3);
+        item.entry.last    = !exec_q.vector ? exec_q.first
+                           : (exec_q.last_word ? exec_q.first + exec_q.count[1:0] : 2'd3);
         item.entry.repeats = exec_q.vector ? 14'd0 : exec_q.count[13:0];
         item.bank          = exec_q.word[2:0];
         item.row           = exec_q.word[11:3];
@@ -235,8 +245,20 @@ module sequencer
     assign queue_pc          = queue_pc_q[queue_head_q];
     assign queue_valid       = (queue_count_q != 3'd0);
     assign from_queue        = decode(queue_instruction, queue_pc);
-    assign from_cache        = decode(level_first_q[0], level_start_q[0]);
+    assign from_cache        = fill_q ? exec_q : top_first;
     assign take              = queue_valid && !parked_q && !jump && (!exec_valid_q || advance);
+
+    // A LOOP spends one cycle in the execute register before it completes,
+    // which keeps the depth check off the completion path
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            loop_checked_q <= 1'b0;
+            loop_full_q    <= 1'b0;
+        end else begin
+            loop_checked_q <= exec_valid_q && exec_q.loop && !complete && !stop;
+            loop_full_q    <= exec_valid_q && exec_q.loop && !complete && !stop && stack_full;
+        end
+    end
 
     // Execute register
     always_ff @(posedge clk or negedge rst_n) begin
@@ -265,60 +287,75 @@ module sequencer
             end else if (emit && exec_q.vector) begin
                 exec_q.word        <= exec_q.word + 12'd1;
                 exec_q.first       <= 2'd0;
-                exec_q.words_after <= exec_q.words_after - 13'd1;
-                exec_q.last_word   <= (exec_q.words_after == 13'd1);
+                exec_q.count[13:0] <= exec_q.count[13:0] - {12'd0, ~exec_q.first} - 14'd1;
+                exec_q.last_word   <= next_last_word;
             end
         end
     end
 
-    // Loop stack. A pushed level takes the next instruction out of the queue
-    // as its body's first, whenever that arrives.
-    assign count_less = level_count_q[0] - 16'd1;
-    assign count_last = (level_count_q[0] == 16'd1);
-
-    // Each nesting depth remembers where its last loop ended, so that a loop
-    // entered again, as an inner loop is on every outer pass, knows its end
-    // from the start
-    assign top_level = level_used_q & ~{1'b0, level_used_q[LOOP_DEPTH-1:1]};
-    assign new_level = ~level_used_q & {level_used_q[LOOP_DEPTH-2:0], 1'b1};
+    // Loop stack levels, read through the registered depth
+    assign outer_level = {1'b0, top_level_q[LOOP_DEPTH-1:1]};
+    assign new_level   = ~level_used_q & {level_used_q[LOOP_DEPTH-2:0], 1'b1};
 
     always_comb begin
-        seen_before    = 1'b0;
-        seen_after_end = '0;
-        for (int depth = 0; depth < LOOP_DEPTH; depth++) begin
-            if (new_level[depth]) begin
-                seen_before    = seen_valid_q[depth] && (seen_start_q[depth] == exec_q.pc + 8'd1);
-                seen_after_end = seen_after_end_q[depth];
-            end
+        top_start       = '0;
+        top_count       = '0;
+        top_first       = '0;
+        top_end_known   = 1'b0;
+        top_after_end   = '0;
+        outer_more      = 1'b0;
+        outer_end_known = 1'b0;
+        outer_after_end = '0;
+        for (int level = 0; level < LOOP_DEPTH; level++) begin
+            top_start       = top_start | (top_level_q[level] ? level_start_q[level] : 8'd0);
+            top_count       = top_count | (top_level_q[level] ? level_count_q[level] : 16'd0);
+            top_first       = top_first | (top_level_q[level] ? level_first_q[level] : '0);
+            top_end_known   = top_end_known | (top_level_q[level] && level_end_known_q[level]);
+            top_after_end   = top_after_end | (top_level_q[level] ? level_after_end_q[level] : 8'd0);
+            outer_more      = outer_more | (outer_level[level] && level_more_q[level]);
+            outer_end_known = outer_end_known | (outer_level[level] && level_end_known_q[level]);
+            outer_after_end = outer_after_end | (outer_level[level] ? level_after_end_q[level] : 8'd0);
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int depth = 0; depth < LOOP_DEPTH; depth++) begin
-                seen_valid_q[depth]     <= 1'b0;
-                seen_start_q[depth]     <= '0;
-                seen_after_end_q[depth] <= '0;
-            end
-        end else if (stop) begin
-            for (int depth = 0; depth < LOOP_DEPTH; depth++) begin
-                seen_valid_q[depth] <= 1'b0;
-            end
-        end else if (leave_loop) begin
-            for (int depth = 0; depth < LOOP_DEPTH; depth++) begin
-                if (top_level[depth]) begin
-                    seen_valid_q[depth]     <= level_end_known_q[0];
-                    seen_start_q[depth]     <= level_start_q[0];
-                    seen_after_end_q[depth] <= level_after_end_q[0];
-                end
-            end
-        end
-    end
+    assign count_less = top_count - 16'd1;
+    assign count_last = (top_count == 16'd1);
 
+    // A pushed level takes the first instruction of its body from the
+    // execute register in the cycle after that instruction arrives there,
+    // before it can have changed.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             level_used_q   <= '0;
+            top_level_q    <= '0;
+            top_more_q     <= 1'b0;
             fill_pending_q <= 1'b0;
+            fill_q         <= 1'b0;
+        end else if (stop) begin
+            level_used_q   <= '0;
+            top_level_q    <= '0;
+            top_more_q     <= 1'b0;
+            fill_pending_q <= 1'b0;
+            fill_q         <= 1'b0;
+        end else begin
+            fill_q         <= take && (push_loop || fill_pending_q);
+            fill_pending_q <= (push_loop || fill_pending_q) && !take;
+            if (push_loop) begin
+                level_used_q <= {level_used_q[LOOP_DEPTH-2:0], 1'b1};
+                top_level_q  <= new_level;
+                top_more_q   <= exec_q.loop_more;
+            end else if (leave_loop) begin
+                level_used_q <= {1'b0, level_used_q[LOOP_DEPTH-1:1]};
+                top_level_q  <= outer_level;
+                top_more_q   <= outer_more;
+            end else if (jump) begin
+                top_more_q <= !count_last;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             for (int level = 0; level < LOOP_DEPTH; level++) begin
                 level_start_q[level]     <= '0;
                 level_count_q[level]     <= '0;
@@ -327,48 +364,28 @@ module sequencer
                 level_end_known_q[level] <= 1'b0;
                 level_after_end_q[level] <= '0;
             end
-        end else if (stop) begin
-            level_used_q   <= '0;
-            fill_pending_q <= 1'b0;
-        end else if (push_loop) begin
-            level_used_q         <= {level_used_q[LOOP_DEPTH-2:0], 1'b1};
-            fill_pending_q       <= !take;
-            level_start_q[0]     <= exec_q.pc + 8'd1;
-            level_count_q[0]     <= exec_q.count;
-            level_more_q[0]      <= exec_q.loop_more;
-            level_first_q[0]     <= queue_instruction;
-            level_end_known_q[0] <= seen_before;
-            level_after_end_q[0] <= seen_after_end;
-            for (int level = 1; level < LOOP_DEPTH; level++) begin
-                level_start_q[level]     <= level_start_q[level-1];
-                level_count_q[level]     <= level_count_q[level-1];
-                level_more_q[level]      <= level_more_q[level-1];
-                level_first_q[level]     <= level_first_q[level-1];
-                level_end_known_q[level] <= level_end_known_q[level-1];
-                level_after_end_q[level] <= level_after_end_q[level-1];
-            end
-        end else if (leave_loop) begin
-            level_used_q <= {1'b0, level_used_q[LOOP_DEPTH-1:1]};
-            for (int level = 0; level < LOOP_DEPTH - 1; level++) begin
-                level_start_q[level]     <= level_start_q[level+1];
-                level_count_q[level]     <= level_count_q[level+1];
-                level_more_q[level]      <= level_more_q[level+1];
-                level_first_q[level]     <= level_first_q[level+1];
-                level_end_known_q[level] <= level_end_known_q[level+1];
-                level_after_end_q[level] <= level_after_end_q[level+1];
-            end
         end else begin
-            if (jump) begin
-                level_count_q[0] <= count_less;
-                level_more_q[0]  <= !count_last;
-            end
-            if (redirect) begin
-                level_end_known_q[0] <= 1'b1;
-                level_after_end_q[0] <= exec_q.pc + 8'd1;
-            end
-            if (fill_pending_q && take) begin
-                fill_pending_q   <= 1'b0;
-                level_first_q[0] <= queue_instruction;
+            for (int level = 0; level < LOOP_DEPTH; level++) begin
+                if (stop) begin
+                    level_end_known_q[level] <= 1'b0;
+                end else if (push_loop && new_level[level]) begin
+                    level_start_q[level]     <= exec_q.pc + 8'd1;
+                    level_count_q[level]     <= exec_q.count;
+                    level_more_q[level]      <= exec_q.loop_more;
+                    level_end_known_q[level] <= level_end_known_q[level] && (level_start_q[level] == exec_q.pc + 8'd1);
+                end else if (top_level_q[level]) begin
+                    if (jump) begin
+                        level_count_q[level] <= count_less;
+                        level_more_q[level]  <= !count_last;
+                    end
+                    if (redirect) begin
+                        level_end_known_q[level] <= 1'b1;
+                        level_after_end_q[level] <= exec_q.pc + 8'd1;
+                    end
+                    if (fill_q) begin
+                        level_first_q[level] <= exec_q;
+                    end
+                end
             end
         end
     end
@@ -380,8 +397,8 @@ module sequencer
     // LOOP has pushed its level, and once a loop's end is known, also right
     // after that end, so few reads are spent past an end. A body of one
     // instruction runs from the copy alone.
-    assign single_body = (exec_q.pc == level_start_q[0]);
-    assign redirect    = exec_valid_q && exec_fresh_q && exec_q.loop_end && !stack_empty && level_more_q[0]
+    assign single_body = (exec_q.pc == top_start);
+    assign redirect    = exec_valid_q && exec_fresh_q && exec_q.loop_end && !stack_empty && top_more_q
                          && !single_body && !stop;
 
     always_comb begin
@@ -394,18 +411,13 @@ module sequencer
 
     assign outstanding   = 3'(fetch_addressed_q) + 3'(fetch_read_q) + queue_count_q;
     assign hold_in_queue = (queue_stops_fetch != '0);
-    assign hold_for_loop = exec_valid_q && (exec_q.loop || (loop_end && level_more_q[0] && from_cache.loop));
+    assign hold_for_loop = exec_valid_q && (exec_q.loop || (loop_end && top_more_q && from_cache.loop));
     // The end of the loop around the top one counts as well once the top one
     // runs its last pass
-    always_comb begin
-        for (int level = 0; level < 2; level++) begin
-            at_known_end[level] = level_used_q[level] && level_end_known_q[level] && level_more_q[level]
-                                  && (fetch_pc_q == level_after_end_q[level]);
-        end
-    end
-
-    assign hold_at_end = (at_known_end[0] || (!level_more_q[0] && at_known_end[1])) && (outstanding != 3'd0);
-    assign fetch_target  = redirect ? level_start_q[0] + 8'd1 : fetch_pc_q;
+    assign at_known_end[0] = top_end_known && top_more_q && (fetch_pc_q == top_after_end);
+    assign at_known_end[1] = outer_end_known && outer_more && (fetch_pc_q == outer_after_end);
+    assign hold_at_end     = (at_known_end[0] || (!top_more_q && at_known_end[1])) && (outstanding != 3'd0);
+    assign fetch_target  = redirect ? top_start + 8'd1 : fetch_pc_q;
     assign fetch_issue   = fetching_q && !stop && !host_request
                            && (redirect || ((outstanding != 3'd4) && !hold_in_queue && !hold_for_loop && !hold_at_end));
 
@@ -426,8 +438,8 @@ module sequencer
                 fetch_pc_q   <= start_pc;
                 fetch_next_q <= start_pc + 8'd1;
             end else if (redirect) begin
-                fetch_pc_q   <= fetch_issue ? level_start_q[0] + 8'd2 : level_start_q[0] + 8'd1;
-                fetch_next_q <= fetch_issue ? level_start_q[0] + 8'd3 : level_start_q[0] + 8'd2;
+                fetch_pc_q   <= fetch_issue ? top_start + 8'd2 : top_start + 8'd1;
+                fetch_next_q <= fetch_issue ? top_start + 8'd3 : top_start + 8'd2;
             end else if (fetch_issue) begin
                 fetch_pc_q   <= fetch_next_q;
                 fetch_next_q <= fetch_next_q + 8'd1;
