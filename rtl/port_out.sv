@@ -35,6 +35,8 @@ module port_out
     logic        waiting_q;
     logic [7:0]  period_q;
     logic [7:0]  count_q;
+    logic        due_q;
+    logic        near_q;
     logic        loaded_q;
     logic        strobe_q;
     logic [15:0] vector_q;
@@ -61,8 +63,8 @@ module port_out
     assign lead      = head_five || head_marker_after;
 
     // A vector is due when its period has run out, or at once on a release
-    assign go   = active_q && (waiting_q ? released : (count_q == 8'd0));
-    assign near = active_q && !waiting_q && (count_q[7:1] == 7'd0) && !repeating_q;
+    assign go   = active_q && (waiting_q ? released : due_q);
+    assign near = active_q && !waiting_q && near_q && !repeating_q;
 
     assign lane      = in_entry_q ? lane_q : head_entry.first;
     assign last_lane = (lane == head_entry.last);
@@ -88,6 +90,8 @@ module port_out
             waiting_q   <= 1'b0;
             period_q    <= 8'd1;
             count_q     <= '0;
+            due_q       <= 1'b1;
+            near_q      <= 1'b1;
             loaded_q    <= 1'b0;
             repeats_q   <= '0;
             repeating_q <= 1'b0;
@@ -98,6 +102,8 @@ module port_out
             started_q   <= 1'b0;
             waiting_q   <= 1'b0;
             count_q     <= '0;
+            due_q       <= 1'b1;
+            near_q      <= 1'b1;
             loaded_q    <= 1'b0;
             repeats_q   <= '0;
             repeating_q <= 1'b0;
@@ -110,10 +116,18 @@ module port_out
             started_q <= started_q || fetch || arrive;
             waiting_q <= arrive || (waiting_q && !released);
 
+            // The count runs down to zero, and flags of zero and of one or
+            // less are kept beside it for the load decision
             if (load) begin
                 count_q <= period_q;
-            end else if (count_q != 8'd0) begin
-                count_q <= count_q - 8'd1;
+                due_q   <= 1'b0;
+                near_q  <= (period_q == 8'd1);
+            end else begin
+                if (count_q != 8'd0) begin
+                    count_q <= count_q - 8'd1;
+                end
+                due_q  <= (count_q[7:1] == 7'd0);
+                near_q <= (count_q[7:2] == 6'd0) && !(count_q[1] && count_q[0]);
             end
 
             // Repeats left after the current vector, and a flag of it

@@ -34,8 +34,6 @@ module prefetch_fifo
     output logic        in_flight
 );
 
-    localparam int INDEX = $clog2(DEPTH);
-
     // Delay of the entry alongside its word: grant, address, macro, capture
     logic        stage_valid_q [3];
     entry_t      stage_entry_q [3];
@@ -47,8 +45,9 @@ module prefetch_fifo
     // are reserved or written, so full and empty are single flops
     logic [DEPTH-1:0] reserved_q;
     logic [DEPTH-1:0] filled_q;
-    logic [INDEX-1:0] head_q;
-    logic [INDEX-1:0] tail_q;
+    // Pointers in one-hot code, so that the head is an AND-OR of the slots
+    logic [DEPTH-1:0] head_q;
+    logic [DEPTH-1:0] tail_q;
 
     entry_t      entry_q [DEPTH];
     logic [63:0] data_q [DEPTH];
@@ -118,18 +117,18 @@ module prefetch_fifo
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             filled_q <= '0;
-            head_q   <= '0;
-            tail_q   <= '0;
+            head_q   <= DEPTH'(1);
+            tail_q   <= DEPTH'(1);
         end else if (stop) begin
             filled_q <= '0;
-            head_q   <= '0;
-            tail_q   <= '0;
+            head_q   <= DEPTH'(1);
+            tail_q   <= DEPTH'(1);
         end else begin
             if (write_q) begin
-                tail_q <= (tail_q == INDEX'(DEPTH - 1)) ? '0 : tail_q + INDEX'(1);
+                tail_q <= {tail_q[DEPTH-2:0], tail_q[DEPTH-1]};
             end
             if (pop) begin
-                head_q <= (head_q == INDEX'(DEPTH - 1)) ? '0 : head_q + INDEX'(1);
+                head_q <= {head_q[DEPTH-2:0], head_q[DEPTH-1]};
             end
             if (write_q && !pop) begin
                 filled_q <= {filled_q[DEPTH-2:0], 1'b1};
@@ -149,7 +148,7 @@ module prefetch_fifo
             end
         end else if (write_q) begin
             for (int slot = 0; slot < DEPTH; slot++) begin
-                if (tail_q == INDEX'(slot)) begin
+                if (tail_q[slot]) begin
                     entry_q[slot]        <= write_entry_q;
                     weight_q[slot]       <= write_weight;
                     marker_after_q[slot] <= 1'b0;
@@ -166,9 +165,17 @@ module prefetch_fifo
 
     // Head
     assign head_valid        = filled_q[0];
-    assign head_entry        = entry_q[head_q];
-    assign head_data         = data_q[head_q];
-    assign head_five         = (weight_q[head_q] == 3'd5);
-    assign head_marker_after = marker_after_q[head_q];
+    always_comb begin
+        head_entry        = '0;
+        head_data         = '0;
+        head_five         = 1'b0;
+        head_marker_after = 1'b0;
+        for (int slot = 0; slot < DEPTH; slot++) begin
+            head_entry        = head_entry | (head_q[slot] ? entry_q[slot] : '0);
+            head_data         = head_data | (head_q[slot] ? data_q[slot] : 64'd0);
+            head_five         = head_five | (head_q[slot] && weight_q[slot] == 3'd5);
+            head_marker_after = head_marker_after | (head_q[slot] && marker_after_q[slot]);
+        end
+    end
 
 endmodule

@@ -133,11 +133,14 @@ module sequencer
     operation_t  from_queue;
     operation_t  from_cache;
 
-    // Loop stack, one slot per nesting depth. A slot keeps its contents after
-    // its loop ends, so a loop entered again at the same depth finds its end.
+    // Loop stack, one slot per nesting depth. The top level's count and flag
+    // live in their own registers and go to the slot when a loop is nested
+    // inside. A slot keeps its contents after its loop ends, so a loop entered
+    // again at the same depth finds its end.
     logic [LOOP_DEPTH-1:0] level_used_q;
     logic [LOOP_DEPTH-1:0] top_level_q;
     logic        top_more_q;
+    logic [15:0] top_count_q;
     logic [7:0]  level_start_q [LOOP_DEPTH];
     logic [15:0] level_count_q [LOOP_DEPTH];
     logic        level_more_q [LOOP_DEPTH];
@@ -149,7 +152,7 @@ module sequencer
     logic [LOOP_DEPTH-1:0] outer_level;
     logic [LOOP_DEPTH-1:0] new_level;
     logic [7:0]  top_start;
-    logic [15:0] top_count;
+    logic [15:0] outer_count;
     operation_t  top_first;
     logic        top_end_known;
     logic [7:0]  top_after_end;
@@ -299,7 +302,7 @@ module sequencer
 
     always_comb begin
         top_start       = '0;
-        top_count       = '0;
+        outer_count     = '0;
         top_first       = '0;
         top_end_known   = 1'b0;
         top_after_end   = '0;
@@ -308,7 +311,7 @@ module sequencer
         outer_after_end = '0;
         for (int level = 0; level < LOOP_DEPTH; level++) begin
             top_start       = top_start | (top_level_q[level] ? level_start_q[level] : 8'd0);
-            top_count       = top_count | (top_level_q[level] ? level_count_q[level] : 16'd0);
+            outer_count     = outer_count | (outer_level[level] ? level_count_q[level] : 16'd0);
             top_first       = top_first | (top_level_q[level] ? level_first_q[level] : '0);
             top_end_known   = top_end_known | (top_level_q[level] && level_end_known_q[level]);
             top_after_end   = top_after_end | (top_level_q[level] ? level_after_end_q[level] : 8'd0);
@@ -318,8 +321,8 @@ module sequencer
         end
     end
 
-    assign count_less = top_count - 16'd1;
-    assign count_last = (top_count == 16'd1);
+    assign count_less = top_count_q - 16'd1;
+    assign count_last = (top_count_q == 16'd1);
 
     // A pushed level takes the first instruction of its body from the
     // execute register in the cycle after that instruction arrives there,
@@ -329,6 +332,7 @@ module sequencer
             level_used_q   <= '0;
             top_level_q    <= '0;
             top_more_q     <= 1'b0;
+            top_count_q    <= '0;
             fill_pending_q <= 1'b0;
             fill_q         <= 1'b0;
         end else if (stop) begin
@@ -344,12 +348,15 @@ module sequencer
                 level_used_q <= {level_used_q[LOOP_DEPTH-2:0], 1'b1};
                 top_level_q  <= new_level;
                 top_more_q   <= exec_q.loop_more;
+                top_count_q  <= exec_q.count;
             end else if (leave_loop) begin
                 level_used_q <= {1'b0, level_used_q[LOOP_DEPTH-1:1]};
                 top_level_q  <= outer_level;
                 top_more_q   <= outer_more;
+                top_count_q  <= outer_count;
             end else if (jump) begin
-                top_more_q <= !count_last;
+                top_more_q  <= !count_last;
+                top_count_q <= count_less;
             end
         end
     end
@@ -358,9 +365,6 @@ module sequencer
         if (!rst_n) begin
             for (int level = 0; level < LOOP_DEPTH; level++) begin
                 level_start_q[level]     <= '0;
-                level_count_q[level]     <= '0;
-                level_more_q[level]      <= 1'b0;
-                level_first_q[level]     <= '0;
                 level_end_known_q[level] <= 1'b0;
                 level_after_end_q[level] <= '0;
             end
@@ -370,21 +374,40 @@ module sequencer
                     level_end_known_q[level] <= 1'b0;
                 end else if (push_loop && new_level[level]) begin
                     level_start_q[level]     <= exec_q.pc + 8'd1;
-                    level_count_q[level]     <= exec_q.count;
-                    level_more_q[level]      <= exec_q.loop_more;
                     level_end_known_q[level] <= level_end_known_q[level] && (level_start_q[level] == exec_q.pc + 8'd1);
-                end else if (top_level_q[level]) begin
-                    if (jump) begin
-                        level_count_q[level] <= count_less;
-                        level_more_q[level]  <= !count_last;
-                    end
-                    if (redirect) begin
-                        level_end_known_q[level] <= 1'b1;
-                        level_after_end_q[level] <= exec_q.pc + 8'd1;
-                    end
-                    if (fill_q) begin
-                        level_first_q[level] <= exec_q;
-                    end
+                end else if (redirect && top_level_q[level]) begin
+                    level_end_known_q[level] <= 1'b1;
+                    level_after_end_q[level] <= exec_q.pc + 8'd1;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int level = 0; level < LOOP_DEPTH; level++) begin
+                level_count_q[level] <= '0;
+                level_more_q[level]  <= 1'b0;
+            end
+        end else if (push_loop) begin
+            for (int level = 0; level < LOOP_DEPTH; level++) begin
+                if (top_level_q[level]) begin
+                    level_count_q[level] <= top_count_q;
+                    level_more_q[level]  <= top_more_q;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int level = 0; level < LOOP_DEPTH; level++) begin
+                level_first_q[level] <= '0;
+            end
+        end else if (fill_q) begin
+            for (int level = 0; level < LOOP_DEPTH; level++) begin
+                if (top_level_q[level]) begin
+                    level_first_q[level] <= exec_q;
                 end
             end
         end
@@ -399,7 +422,7 @@ module sequencer
     // instruction runs from the copy alone.
     assign single_body = (exec_q.pc == top_start);
     assign redirect    = exec_valid_q && exec_fresh_q && exec_q.loop_end && !stack_empty && top_more_q
-                         && !single_body && !stop;
+                         && !single_body;
 
     always_comb begin
         for (int slot = 0; slot < QUEUE_SLOTS; slot++) begin
@@ -418,7 +441,7 @@ module sequencer
     assign at_known_end[1] = outer_end_known && outer_more && (fetch_pc_q == outer_after_end);
     assign hold_at_end     = (at_known_end[0] || (!top_more_q && at_known_end[1])) && (outstanding != 3'd0);
     assign fetch_target  = redirect ? top_start + 8'd1 : fetch_pc_q;
-    assign fetch_issue   = fetching_q && !stop && !host_request
+    assign fetch_issue   = fetching_q && !host_request
                            && (redirect || ((outstanding != 3'd4) && !hold_in_queue && !hold_for_loop && !hold_at_end));
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -431,7 +454,7 @@ module sequencer
             fetch_read_pc_q   <= '0;
         end else begin
             fetching_q        <= start || (fetching_q && !park && !stop);
-            fetch_addressed_q <= fetch_issue;
+            fetch_addressed_q <= fetch_issue && !stop;
             fetch_read_q      <= fetch_addressed_q && !redirect && !stop;
             fetch_read_pc_q   <= mem_addr_q;
             if (start) begin
@@ -458,9 +481,9 @@ module sequencer
             host_addressed_q <= 1'b0;
             host_read_q      <= 1'b0;
         end else begin
-            mem_enable_q     <= host_request || fetch_issue;
+            mem_enable_q     <= host_request || (fetch_issue && !stop);
             mem_write_q      <= host_request && host_write;
-            mem_read_q       <= (host_request && !host_write) || fetch_issue;
+            mem_read_q       <= (host_request && !host_write) || (fetch_issue && !stop);
             host_addressed_q <= host_request && !host_write;
             host_read_q      <= host_addressed_q;
             if (host_request) begin
