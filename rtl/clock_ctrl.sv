@@ -53,6 +53,8 @@ module clock_ctrl
     logic [PORTS-1:0]      stop_cause;
 
     logic [PORTS-1:0]      agree;
+    logic [PORTS-1:0][3:0] mask_next;
+    logic [PORTS-1:0][PORTS-1:0] same_q;
     logic [PORTS-1:0][3:0] blocked_by;
     logic [PORTS-1:0][3:0] reach2;
     logic [PORTS-1:0][3:0] reach3;
@@ -60,13 +62,32 @@ module clock_ctrl
     logic [PORTS-1:0]      on_cycle;
     logic [7:0]            bank_wanted;
 
-    // Release: every named port waits with an equal mask
+    // Release: every named port waits with an equal mask. The mask compares
+    // are registered as the masks are, so the release is a flat AND of flops.
     always_comb begin
         for (int p = 0; p < PORTS; p++) begin
             agree[p] = arrived_q[p] && mask_q[p][p];
             for (int q = 0; q < PORTS; q++) begin
-                if (mask_q[p][q] && !(arrived_q[q] && mask_q[q] == mask_q[p])) begin
+                if (mask_q[p][q] && !(arrived_q[q] && same_q[p][q])) begin
                     agree[p] = 1'b0;
+                end
+            end
+        end
+    end
+
+    always_comb begin
+        for (int p = 0; p < PORTS; p++) begin
+            mask_next[p] = arrive[p] ? arrive_mask[p] : mask_q[p];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            same_q <= '0;
+        end else begin
+            for (int p = 0; p < PORTS; p++) begin
+                for (int q = 0; q < PORTS; q++) begin
+                    same_q[p][q] <= (mask_next[p] == mask_next[q]);
                 end
             end
         end
@@ -79,7 +100,7 @@ module clock_ctrl
         for (int p = 0; p < PORTS; p++) begin
             for (int q = 0; q < PORTS; q++) begin
                 blocked_by[p][q] = (p != q) && arrived_q[p] && arrived_q[q] && mask_q[p][q]
-                                   && (mask_q[q] != mask_q[p]);
+                                   && !same_q[p][q];
             end
         end
     end

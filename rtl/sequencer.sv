@@ -263,10 +263,10 @@ module sequencer
         end
     end
 
-    // Execute register
+    // Execute register, its contents apart from its valid flag so that the
+    // stop stays off the data
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            exec_q       <= '0;
             exec_valid_q <= 1'b0;
             exec_fresh_q <= 1'b0;
             parked_q     <= 1'b0;
@@ -276,25 +276,28 @@ module sequencer
             parked_q     <= 1'b0;
         end else begin
             exec_fresh_q <= take;
+            exec_valid_q <= jump || take || (exec_valid_q && !advance && !park);
             if (park) begin
                 parked_q <= 1'b1;
             end
-            if (jump) begin
-                exec_q       <= from_cache;
-                exec_valid_q <= 1'b1;
-            end else if (take) begin
-                exec_q       <= from_queue;
-                exec_valid_q <= 1'b1;
-            end else if (advance || park) begin
-                exec_valid_q <= 1'b0;
-            end else if (emit && exec_q.vector) begin
-                exec_q.word        <= exec_q.word + 12'd1;
-                exec_q.first       <= 2'd0;
-                exec_q.count[13:0] <= exec_q.count[13:0] - {12'd0, ~exec_q.first} - 14'd1;
-                exec_q.last_word   <= next_last_word;
-            end
         end
     end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            exec_q <= '0;
+        end else if (jump) begin
+            exec_q <= from_cache;
+        end else if (take) begin
+            exec_q <= from_queue;
+        end else if (emit && exec_q.vector && !exec_q.last_word) begin
+            exec_q.word        <= exec_q.word + 12'd1;
+            exec_q.first       <= 2'd0;
+            exec_q.count[13:0] <= exec_q.count[13:0] - {12'd0, ~exec_q.first} - 14'd1;
+            exec_q.last_word   <= next_last_word;
+        end
+    end
+
 
     // Loop stack levels, read through the registered depth
     assign outer_level = {1'b0, top_level_q[LOOP_DEPTH-1:1]};

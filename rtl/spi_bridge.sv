@@ -19,7 +19,7 @@ module spi_bridge (
     input  logic             bist_busy,
 
     output logic             host_write,
-    output logic [15:0]      host_addr,
+    output logic [12:0]      host_addr,
     output logic [31:0]      host_wdata,
 
     output logic             reg_write,
@@ -78,7 +78,7 @@ module spi_bridge (
     end
 
     assign host_write = write_q;
-    assign host_addr  = addr_q;
+    assign host_addr  = addr_q[12:0];
     assign host_wdata = wdata_q;
 
     // Address decode

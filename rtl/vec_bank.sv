@@ -7,6 +7,7 @@ module vec_bank (
     input  logic [4:0]      grant,
     input  logic [3:0][8:0] port_row,
     input  logic [8:0]      host_row,
+    input  logic            host_request,
     input  logic            host_write,
     input  logic            host_half,
     input  logic [31:0]     host_wdata,
@@ -70,12 +71,15 @@ module vec_bank (
         end
     end
 
+    // The host's data is held for the whole request, so it is taken while the
+    // request waits and not on the grant, which keeps the arbiter out of the
+    // path
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             wdata_q     <= '0;
             mask_high_q <= 1'b0;
             mask_low_q  <= 1'b0;
-        end else if (write) begin
+        end else if (host_request && host_write) begin
             wdata_q     <= host_wdata;
             mask_high_q <= host_half;
             mask_low_q  <= !host_half;

@@ -46,7 +46,7 @@ module vpg_core
     logic [31:0]           request_wdata;
     logic                  ack_toggle;
     logic                  host_write;
-    logic [15:0]           host_addr;
+    logic [12:0]           host_addr;
     logic [31:0]           host_wdata;
     logic [31:0]           response;
     logic                  reg_write;
@@ -427,23 +427,24 @@ module vpg_core
         );
 
         vec_bank u_bank (
-            .clk        (clk_group[b/4]),
-            .rst_n      (core_rst_n),
-            .grant      (bank_grant[b]),
-            .port_row   (request_row),
-            .host_row   (host_addr[12:4]),
-            .host_write (host_write),
-            .host_half  (host_addr[0]),
-            .host_wdata (host_wdata),
-            .capture    (capture[b]),
-            .busy       (bank_busy[b]),
-            .bist_run   (bist_run),
-            .bist_clear (bist_clear),
-            .bist_write (bist_write),
-            .bist_read  (bist_read),
-            .bist_addr  (bist_addr),
-            .bist_data  (bist_data),
-            .bist_fail  (bank_bist_fail[b])
+            .clk          (clk_group[b/4]),
+            .rst_n        (core_rst_n),
+            .grant        (bank_grant[b]),
+            .port_row     (request_row),
+            .host_row     (host_addr[12:4]),
+            .host_request (host_bank_request[b]),
+            .host_write   (host_write),
+            .host_half    (host_addr[0]),
+            .host_wdata   (host_wdata),
+            .capture      (capture[b]),
+            .busy         (bank_busy[b]),
+            .bist_run     (bist_run),
+            .bist_clear   (bist_clear),
+            .bist_write   (bist_write),
+            .bist_read    (bist_read),
+            .bist_addr    (bist_addr),
+            .bist_data    (bist_data),
+            .bist_fail    (bank_bist_fail[b])
         );
     end
 
