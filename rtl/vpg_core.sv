@@ -6,7 +6,7 @@
 module vpg_core
     import vpg_pkg::*;
 #(
-    parameter int FIFO_DEPTH = 8
+    parameter int FIFO_DEPTH = 12
 ) (
     input  logic        clk,
     input  logic        rst_n,
