@@ -620,12 +620,19 @@ def sync():
                 [m.rep(100, 100), m.sync(0x3), m.sync(0x7), m.vec(8, 8), m.end()],
                 [m.rep(101, 300), m.sync(0x7), m.vec(16, 8), m.end()],
                 None]),
-        # Port 0 waits with a full prefetch buffer while ports 2 and 3 read every bank
-        (0xB0, [[m.sync(0x3), m.vec(0, 64), m.end()],
-                [m.rep(100, 300), m.sync(0x3), m.vec(120, 8), m.end()],
-                [m.loop(2000), m.vec(64, 32, True), m.end()],
-                [m.loop(2000), m.vec(96, 24, True), m.end()]]),
     ]
+
+    # Each port in turn waits with a full prefetch buffer while the other pair reads every bank
+    for waiting in range(4):
+        bodies = [None] * 4
+        partner = waiting ^ 1
+        pair = 0x3 << (waiting & 2)
+        bodies[waiting] = [m.sync(pair), m.vec(0, 64), m.end()]
+        bodies[partner] = [m.rep(100, 300), m.sync(pair), m.vec(120, 8), m.end()]
+        readers = [port for port in range(4) if port not in (waiting, partner)]
+        bodies[readers[0]] = [m.loop(2000), m.vec(64, 32, True), m.end()]
+        bodies[readers[1]] = [m.loop(2000), m.vec(96, 24, True), m.end()]
+        programs.append((0xB0 + 0x10 * waiting, bodies))
     for start_pc, bodies in programs:
         for port, body in enumerate(bodies):
             if body:
@@ -670,17 +677,20 @@ def sync():
     # The first sync's release is not measured, because its next vectors follow the second sync
     run("two syncs in a row at ports 0 and 1", 0xA0, 0x7, release_bound=0)
 
-    s.note("port 0 waits with a full prefetch buffer while ports 2 and 3 read every bank")
-    for port in range(4):
-        s.port_cfg(port, 2, 0xB0)
-    s.section(prefix=(2, 3), release_bound=4)
-    s.start(0xF)
-    s.wait(1200)
-    s.stop(0xC)
-    s.wait_stopped()
-    s.check()
-    s.read_status()
-    s.clear_status()
+    for waiting in range(4):
+        readers = [port for port in range(4) if port not in (waiting, waiting ^ 1)]
+        s.note("port %d waits with a full prefetch buffer while ports %d and %d read every bank" %
+               (waiting, readers[0], readers[1]))
+        for port in range(4):
+            s.port_cfg(port, 2, 0xB0 + 0x10 * waiting)
+        s.section(prefix=readers, release_bound=4)
+        s.start(0xF)
+        s.wait(1200)
+        s.stop((1 << readers[0]) | (1 << readers[1]))
+        s.wait_stopped()
+        s.check()
+        s.read_status()
+        s.clear_status()
     s.finish()
 
 
@@ -733,6 +743,52 @@ def loops():
     s.wait_stopped()
     s.check()
     s.read_status()
+
+    s.note("the same nested loops on every port, with bodies of one to five instructions")
+    nested = [
+        m.loop(3), m.vec(0, 4), m.vec(9, 4), m.vec(21, 4, True),
+        m.loop(2), m.loop(2), m.rep(30, 4), m.vec(33, 4), m.vec(45, 4), m.vec(50, 5, True), m.vec(60, 4, True),
+        m.loop(4), m.vec(66, 4, True),
+        m.loop(2), m.loop(2), m.loop(2), m.loop(2), m.vec(75, 4), m.rep(81, 4, True), m.nop(True), m.nop(True),
+        m.nop(True),
+        m.end(),
+    ]
+    for port in range(4):
+        s.load_program(port, 0x10, nested)
+        s.port_cfg(port, 3, 0x10)
+    s.section()
+    s.start(0xF)
+    s.wait_stopped()
+    s.check()
+    s.read_status()
+
+    # A read frame and the wait after it take 383 cycles, 23 more than nine passes of the 40-cycle loop, so
+    # forty reads fall in every cycle of a pass
+    s.note("SPI reads of port 1's program in every cycle of its loop's pass")
+    s.load_program(1, 0x30, [m.loop(5000), m.vec(0, 4), m.vec(36, 4), m.vec(72, 4), m.vec(96, 4), m.vec(116, 4, True),
+                             m.end()])
+    s.port_cfg(1, 2, 0x30)
+    s.section(prefix=(1,))
+    s.start(0x2)
+    s.wait(50)
+    for number in range(40):
+        s.read(0x2100 + 0x30 + number % 7)
+        s.wait(2)
+    s.stop(0x2)
+    s.wait(10)
+    s.check()
+    s.read_status()
+
+    s.note("loops of 1,100 and 1,537 passes, whose counts use the upper bits")
+    s.load_program(0, 0x80, [m.loop(1100), m.vec(64, 4, True), m.end()])
+    s.load_program(1, 0x80, [m.loop(1537), m.rep(70, 1), m.vec(71, 1), m.vec(72, 2, True), m.end()])
+    s.port_cfg(0, 2, 0x80)
+    s.port_cfg(1, 2, 0x80)
+    s.section()
+    s.start(0x3)
+    s.wait_stopped()
+    s.check(strict=False)
+    s.read_status(strict=False)
     s.finish()
 
 
