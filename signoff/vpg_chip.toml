@@ -49,3 +49,9 @@ period_ns = 100.0
 [[timing.macro_pin]]
 name = ["u_pad_port*_data_*.u_cell/pad", "u_pad_port*_strobe.u_cell/pad", "u_pad_spi_miso.u_cell/pad"]
 reason = "board load of 10 pF on an output pad whose Liberty limit is 2.1 pF; held to the SDC's load"
+
+# Coverage
+[[coverage.exclude]]
+module = "sram_*"
+text = ["reduce && |nibble_mismatch"]
+reason = "a BIST fail bit sets only on a read that differs from the background, which needs a faulty macro"
