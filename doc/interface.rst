@@ -316,7 +316,9 @@ Where requests meet
    * - two syncs in flight at one port
      - the port passes them in program order; the sequencer may fetch past the second while waiting at the first
    * - ``STOP`` of a port that others wait for
-     - the stop takes effect, the waiting ports get ``SYNC_ERR`` and stop in the next cycle
+     - the stop takes effect, and the waiting ports get ``SYNC_ERR`` and stop within three cycles
+   * - ``START`` and ``STOP`` of one port in one ``CONTROL`` write
+     - the port stops and starts again from its ``START_PC``, with the period then in ``PORT_CFG``
 
 Resets
 ------

@@ -444,7 +444,7 @@ module sequencer
     assign at_known_end[1] = outer_end_known && outer_more && (fetch_pc_q == outer_after_end);
     assign hold_at_end     = (at_known_end[0] || (!top_more_q && at_known_end[1])) && (outstanding != 3'd0);
     assign fetch_target  = redirect ? top_start + 8'd1 : fetch_pc_q;
-    assign fetch_issue   = fetching_q && !host_request
+    assign fetch_issue   = fetching_q && !host_request && !(exec_valid_q && ends)
                            && (redirect || ((outstanding != 3'd4) && !hold_in_queue && !hold_for_loop && !hold_at_end));
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -121,15 +121,26 @@ module sram_vec (
     assert property (@(posedge clk) disable iff (!rst_n)
                      (!men || wen || ren) && (!men_local || write_local || read_local));
 
-    // No functional access in BIST mode, and none in the cycles around a change of A_BIST_EN.
-    // A gated clock may tick here for the first time long after reset, so an
-    // unknown past value of bist_enable counts as no change.
+    // No functional access in BIST mode, and none in the cycles around a
+    // change of A_BIST_EN. The history registers start from reset, since a
+    // gated clock may tick here for the first time long after it.
+    logic [1:0] enable_history;
+    logic       access_before;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            enable_history <= '0;
+            access_before  <= 1'b0;
+        end else begin
+            enable_history <= {enable_history[0], bist_enable};
+            access_before  <= men || men_local;
+        end
+    end
+
     assert property (@(posedge clk) disable iff (!rst_n) !(bist_enable && men));
     assert property (@(posedge clk) disable iff (!rst_n)
-                     ((bist_enable ^ $past(bist_enable)) !== 1'b1)
-                     || !(men || men_local || $past(men || men_local)));
+                     (bist_enable == enable_history[0]) || !(men || men_local || access_before));
     assert property (@(posedge clk) disable iff (!rst_n)
-                     (($past(bist_enable) ^ $past(bist_enable, 2)) !== 1'b1)
-                     || !(men || men_local));
+                     (enable_history[0] == enable_history[1]) || !(men || men_local));
 
 endmodule
