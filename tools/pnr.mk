@@ -3,18 +3,52 @@
 PNR := laypnr
 PNR_OPTIONS := -threads $(FLOW_THREADS) -no_splash -exit
 pnr_stage = $(PNR) $(PNR_OPTIONS) flow/$(1).tcl
+pnr_run = $(call pnr_stage,$(1)) > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -20 $(LAYOUT_DIR)/$(1).log; exit 1; }
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/floorplan.stamp
-	FLOW_NETLIST=$(NETLIST) FLOW_SDC="$(FLOW_SDC)" \
-		$(call pnr_stage,floorplan) > $(LAYOUT_DIR)/floorplan.log 2>&1 || { tail -20 $(LAYOUT_DIR)/floorplan.log; exit 1; }
+	FLOW_NETLIST=$(NETLIST) FLOW_SDC="$(FLOW_SDC)" $(call pnr_run,floorplan)
 	@grep -E '^(Floorplan|Scan):' $(LAYOUT_DIR)/floorplan.log
 
 $(LAYOUT_DIR)/1_floorplan.def: $(LAYOUT_DIR)/1_floorplan.odb
 
 $(LAYOUT_DIR)/2_place.odb: $(LAYOUT_DIR)/place.stamp
-	FLOW_DB=$(LAYOUT_DIR)/1_floorplan.odb FLOW_SDC="$(FLOW_SDC)" \
-		$(call pnr_stage,place) > $(LAYOUT_DIR)/place.log 2>&1 || { tail -20 $(LAYOUT_DIR)/place.log; exit 1; }
-	@grep -E '^(Scan):' $(LAYOUT_DIR)/place.log
-	@sed -n '1,6p' $(LAYOUT_DIR)/place_checks.rpt
+	FLOW_DB=$(LAYOUT_DIR)/1_floorplan.odb FLOW_SDC="$(FLOW_SDC)" $(call pnr_run,place)
+	@grep -E '^(Place|Scan):' $(LAYOUT_DIR)/place.log
 
 $(LAYOUT_DIR)/2_place.def $(LAYOUT_DIR)/2_place.v: $(LAYOUT_DIR)/2_place.odb
+
+# Placement gate: unconstrained endpoints, illegal macros, open supply pins
+check-place: $(LAYOUT_DIR)/2_place.odb
+	FLOW_DB=$< FLOW_SDC="$(FLOW_SDC)" $(call pnr_run,place_checks)
+	@sed -n '1,6p' $(LAYOUT_DIR)/place_checks.rpt
+
+$(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/cts.stamp
+	FLOW_DB=$(LAYOUT_DIR)/2_place.odb FLOW_SDC="$(FLOW_SDC)" $(call pnr_run,cts)
+	@grep -E '^(Clock|Hold|Setup|Limits):' $(LAYOUT_DIR)/cts.log
+
+$(LAYOUT_DIR)/4_global_route.odb: $(LAYOUT_DIR)/global_route.stamp
+	FLOW_DB=$(LAYOUT_DIR)/3_cts.odb FLOW_SDC="$(FLOW_SDC)" $(call pnr_run,global_route)
+	@grep -E '^(Route|Hold|Setup|Limits):' $(LAYOUT_DIR)/global_route.log
+
+$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/route.stamp
+	FLOW_DB=$(LAYOUT_DIR)/4_global_route.odb FLOW_SDC="$(FLOW_SDC)" $(call pnr_run,route)
+	@grep -E '^(Route):' $(LAYOUT_DIR)/route.log
+
+$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/finish.stamp
+	FLOW_DB=$(LAYOUT_DIR)/5_route.odb FLOW_SDC="$(FLOW_SDC)" $(call pnr_run,finish)
+	@grep -E '^Design area' $(LAYOUT_DIR)/finish.log
+
+# Setup and hold of the routed chip, one corner to a session
+$(LAYOUT_DIR)/timing_%.rpt: $(LAYOUT_DIR)/6_final.odb flow/timing_report.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS)
+	FLOW_DB=$< FLOW_SDC="$(FLOW_SDC)" FLOW_CORNER=$* $(PNR) $(PNR_OPTIONS) flow/timing_report.tcl \
+		> $(LAYOUT_DIR)/timing_$*.log 2>&1 || { tail -20 $(LAYOUT_DIR)/timing_$*.log; exit 1; }
+	@grep -E '^(Hold|Setup|Limits):' $@
+
+$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb
+
+# Insertion delay and skew from the clock pad on the routed chip, at the slow corner
+CLOCK_DB ?= $(LAYOUT_DIR)/6_final.odb
+
+check-clock: $(CLOCK_DB)
+	FLOW_DB=$< FLOW_SDC="$(FLOW_SDC)" CLOCK_REPORT=$(LAYOUT_DIR)/clock_tree.rpt $(call pnr_run,clock_report)
+	@cat $(LAYOUT_DIR)/clock_tree.rpt | sed -n '1,20p'
