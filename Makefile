@@ -1,9 +1,10 @@
-# mardin-pg build: synthesis, layout through placement, and the checks that CI runs
+# mardin-pg build: synthesis, layout to GDS, and the checks that CI runs
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
 
-NETLIST ?= build/synth/vpg_chip.v
+DESIGN := vpg_chip
+NETLIST ?= build/synth/$(DESIGN).v
 LAYOUT_DIR ?= build/layout
 FLOW_SDC ?= constraints/vpg_chip.func.sdc
 FLOW_THREADS ?= 4
@@ -13,12 +14,17 @@ export LAYOUT_DIR FLOW_THREADS
 include $(sort $(wildcard tools/*.mk))
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl
+FLOW_CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/scan_swap.tcl \
-	flow/pdn.tcl $(NETLIST) $(wildcard constraints/*.sdc)
-PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/place_checks.tcl \
-	$(LAYOUT_DIR)/1_floorplan.odb $(wildcard constraints/*.sdc)
+	flow/pdn.tcl $(NETLIST) $(FLOW_CONSTRAINTS)
+PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl flow/place_anchors.tcl flow/scan_stitch.tcl $(LAYOUT_DIR)/1_floorplan.odb $(FLOW_CONSTRAINTS)
+CTS_INPUTS := $(FLOW_COMMON) flow/cts.tcl $(LAYOUT_DIR)/2_place.odb $(FLOW_CONSTRAINTS)
+GLOBAL_ROUTE_INPUTS := $(FLOW_COMMON) flow/global_route.tcl $(LAYOUT_DIR)/3_cts.odb $(FLOW_CONSTRAINTS)
+ROUTE_INPUTS := $(FLOW_COMMON) flow/route.tcl $(LAYOUT_DIR)/4_global_route.odb
+FINISH_INPUTS := $(FLOW_COMMON) flow/finish.tcl $(LAYOUT_DIR)/5_route.odb $(FLOW_CONSTRAINTS)
 
-.PHONY: floorplan place picture check-floorplan signoff-early ci-layout FORCE
+.PHONY: floorplan place cts global-route route final timing gds layout picture check-place check-clock \
+	check-floorplan signoff-early ci-layout FORCE
 
 # Content stamps: a stage reruns when the content of its inputs or its command changes, not their dates
 $(LAYOUT_DIR)/%.stamp: FORCE
@@ -32,16 +38,46 @@ $(LAYOUT_DIR)/floorplan.stamp: $(NETLIST)
 $(LAYOUT_DIR)/place.stamp: STAGE_INPUTS = $(PLACE_INPUTS)
 $(LAYOUT_DIR)/place.stamp: STAGE_COMMAND = $(call pnr_stage,place) $(FLOW_SDC)
 $(LAYOUT_DIR)/place.stamp: $(LAYOUT_DIR)/1_floorplan.odb
+$(LAYOUT_DIR)/cts.stamp: STAGE_INPUTS = $(CTS_INPUTS)
+$(LAYOUT_DIR)/cts.stamp: STAGE_COMMAND = $(call pnr_stage,cts) $(FLOW_SDC)
+$(LAYOUT_DIR)/cts.stamp: $(LAYOUT_DIR)/2_place.odb
+$(LAYOUT_DIR)/global_route.stamp: STAGE_INPUTS = $(GLOBAL_ROUTE_INPUTS)
+$(LAYOUT_DIR)/global_route.stamp: STAGE_COMMAND = $(call pnr_stage,global_route) $(FLOW_SDC)
+$(LAYOUT_DIR)/global_route.stamp: $(LAYOUT_DIR)/3_cts.odb
+$(LAYOUT_DIR)/route.stamp: STAGE_INPUTS = $(ROUTE_INPUTS)
+$(LAYOUT_DIR)/route.stamp: STAGE_COMMAND = $(call pnr_stage,route) $(FLOW_SDC)
+$(LAYOUT_DIR)/route.stamp: $(LAYOUT_DIR)/4_global_route.odb
+$(LAYOUT_DIR)/finish.stamp: STAGE_INPUTS = $(FINISH_INPUTS)
+$(LAYOUT_DIR)/finish.stamp: STAGE_COMMAND = $(call pnr_stage,finish) $(FLOW_SDC)
+$(LAYOUT_DIR)/finish.stamp: $(LAYOUT_DIR)/5_route.odb
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/2_place.odb
+cts: $(LAYOUT_DIR)/3_cts.odb
+global-route: $(LAYOUT_DIR)/4_global_route.odb
+route: $(LAYOUT_DIR)/5_route.odb
+final: $(LAYOUT_DIR)/6_final.odb
+timing: $(LAYOUT_DIR)/timing_slow.rpt $(LAYOUT_DIR)/timing_fast.rpt
+gds: $(LAYOUT_DIR)/$(DESIGN).gds
+layout: gds timing check-clock
 
-# Picture of the placed design
-picture: $(LAYOUT_DIR)/2_place.png
+# Chip GDS: cells, SRAMs and pads streamed from the DEF, then seal ring and metal fill
+GDS_INPUTS := flow/gds.py flow/gds_fill.py flow/check_floorplan.py flow/settings.tcl
 
-$(LAYOUT_DIR)/2_place.png: $(LAYOUT_DIR)/2_place.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=4 \
-		openroad -exit -no_splash flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+$(LAYOUT_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/6_final.def $(GDS_INPUTS)
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+		klayout -zz -n sg13g2 -r flow/gds.py -rd def_file=$< -rd gds=$@ -rd work=$(LAYOUT_DIR)/gds \
+		> $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
+	@grep -E '^GDS:' $(LAYOUT_DIR)/gds.log
+
+# Picture of the routed chip for the README
+PICTURE := doc/layout.png
+
+picture: $(PICTURE)
+
+$(PICTURE): $(LAYOUT_DIR)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_SIZE=900 \
+		openroad -exit -no_splash flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
 # Floorplan and scan targets held against the placed design and the settings
 check-floorplan: $(LAYOUT_DIR)/2_place.def
@@ -51,4 +87,4 @@ check-floorplan: $(LAYOUT_DIR)/2_place.def
 signoff-early: $(LAYOUT_DIR)/2_place.def
 	signoff run signoff/vpg_chip.toml --early $< --out build/signoff_early
 
-ci-layout: place signoff-early check-floorplan
+ci-layout: place check-place signoff-early check-floorplan

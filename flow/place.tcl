@@ -9,10 +9,17 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+source [file dirname [info script]]/place_anchors.tcl
+
 # First placement, then chains by location, then placement again with them
 global_placement -density $place_density -pad_left 1 -pad_right 1
 source [file dirname [info script]]/scan_stitch.tcl
 global_placement -incremental -density $place_density -pad_left 1 -pad_right 1
+
+# The anchored cells are legalized with the rest
+foreach inst $anchors {
+  $inst setPlacementStatus PLACED
+}
 
 # Electrical repair, scan_en's buffer tree among it
 estimate_parasitics -placement
@@ -25,5 +32,3 @@ check_placement -verbose
 write_db $layout_dir/2_place.odb
 write_def $layout_dir/2_place.def
 write_verilog $layout_dir/2_place.v
-
-source [file dirname [info script]]/place_checks.tcl

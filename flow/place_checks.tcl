@@ -1,5 +1,8 @@
 # The placed design stops here on an unconstrained endpoint, an illegal macro or an open supply pin
 
+source [file dirname [info script]]/setup.tcl
+set block [ord::get_db_block]
+
 set faults 0
 set report [open $layout_dir/place_checks.rpt w]
 
@@ -72,6 +75,7 @@ foreach net {VDD VSS} {
 }
 
 # Figures for the run record
+estimate_parasitics -placement
 utl::redirectStringBegin
 report_design_area
 report_worst_slack -max

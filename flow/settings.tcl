@@ -64,6 +64,25 @@ set scan_chains 4
 set scan_flop_map {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
 set clock_gate_cell sg13g2_slgcp_1
 
+# Clock tree: limits at the slow corner, measured from the clk pad
+set clock_insertion_limit 3.5
+set clock_skew_limit 0.6
+set clock_skew_aim 0.3
+set pin_branch_skew_limit 0.2
+set clock_fanout 8
+set clock_branch_cell sg13g2_buf_8
+set clock_trunk_layers Metal4-Metal5
+
+# Timing repair; the SRAM inputs need about 1 ns of hold at the slow corner
+set hold_margin 0.1
+set setup_repair_tns 30
+
+# Routing stages
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rc_rules $kit_dir/rcx_patterns.rules
+
 # Macro instance names carry the bank or the port number
 set bank_pattern {bank[^0-9]*([0-9]+)}
 set program_pattern {(?:port|seq)[^0-9]*([0-9]+)}

@@ -14,7 +14,18 @@ if {![info exists ::env(FLOW_DB)]} {
   read_lef $sram_dir/lef/$program_sram.lef
 }
 
-# Timing views, slow corner first
+# Timing views, slow corner first. A report may load one corner alone
+# (FLOW_CORNER slow or fast), as sign-off does: with both loaded, the
+# generated strobe clocks take latencies that mix the corners.
+if {[info exists ::env(FLOW_CORNER)]} {
+  set index [lsearch -glob $corners "$::env(FLOW_CORNER)*"]
+  if {$index < 0} {
+    utl::error FLW 2 "no corner $::env(FLOW_CORNER)"
+  }
+  set corners [lindex $corners $index]
+  set io_corners [lindex $io_corners $index]
+  set sram_corners [lindex $sram_corners $index]
+}
 define_corners {*}$corners
 foreach corner $corners io_corner $io_corners sram_corner $sram_corners {
   read_liberty -corner $corner $kit_dir/lib/sg13g2_stdcell_$corner.lib
@@ -31,18 +42,27 @@ if {[info exists ::env(FLOW_DB)]} {
   link_design $design
 }
 
-# Constraints; a name that matches nothing stops the flow
-set sdc_messages ""
-utl::redirectStringBegin
-foreach sdc $::env(FLOW_SDC) {
-  read_sdc -echo $sdc
+# Constraints; a name that matches nothing stops the flow. Once the tree is
+# built the SDC is read with ::clock_tree_built set and the clocks propagate.
+if {![info exists ::clock_tree_built]} {
+  set ::clock_tree_built 0
 }
-set sdc_messages [utl::redirectStringEnd]
-puts $sdc_messages
-set unmatched [regexp -all -nocase -line {^.*(not found|matches no|no match).*$} $sdc_messages]
-if {$unmatched > 0} {
-  utl::error FLW 1 "$unmatched constraints match nothing"
+proc read_constraints {} {
+  utl::redirectStringBegin
+  foreach sdc $::env(FLOW_SDC) {
+    read_sdc -echo $sdc
+  }
+  set messages [utl::redirectStringEnd]
+  puts $messages
+  set unmatched [regexp -all -nocase -line {^.*(not found|matches no|no match).*$} $messages]
+  if {$unmatched > 0} {
+    utl::error FLW 1 "$unmatched constraints match nothing"
+  }
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
+read_constraints
 
 # Wire values and cells kept out of repair
 source $kit_dir/setRC.tcl
@@ -70,4 +90,111 @@ proc core_net_of_port {block name} {
     }
   }
   utl::error FLW 12 "chip port $name has no core net"
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# The register that drives a data or strobe pad, seen through buffers
+proc pin_register {block port} {
+  set inst [net_driver [core_net_of_port $block $port]]
+  while {$inst ne "" && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+    set inst [net_driver [[$inst findITerm A] getNet]]
+  }
+  if {$inst eq "" || ![regexp {dfr} [[$inst getMaster] getName]]} {
+    utl::error FLW 60 "$port is not driven by a register"
+  }
+  return $inst
+}
+
+proc port_pin_names {port} {
+  set names [list port${port}_strobe]
+  for {set bit 0} {$bit < 16} {incr bit} {
+    lappend names "port${port}_data\[$bit\]"
+  }
+  return $names
+}
+
+# Setup and hold at each corner, for the log and the run records
+proc report_figures {stage} {
+  foreach corner $::corners {
+    puts [format "Setup: %s %s worst %.3f ns, total %.2f ns" $stage $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner]]
+  }
+  foreach corner $::corners {
+    puts [format "Hold: %s %s worst %.3f ns, total %.2f ns" $stage $corner \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+  puts [format "Limits: %s %d slew, %d capacitance, %d fanout violations" $stage \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
+
+# Nets from the clk pad down the chain of single buffers and inverters to the first branch
+proc clock_trunk_nets {block} {
+  set net [core_net_of_port $block clk]
+  set trunk {}
+  while {1} {
+    lappend trunk $net
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set next [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![regexp {^sg13g2_(buf|inv)_} [[$next getMaster] getName]]} {
+      return $trunk
+    }
+    foreach output [$next getITerms] {
+      if {[$output isOutputSignal]} {
+        set net [$output getNet]
+      }
+    }
+  }
+}
+
+# The wires from the pin registers to their pads take no repair cells. With
+# both corners in one session the strobes' generated clocks mix the corners'
+# latencies, and hold repair would pad every data bit for a miss that does
+# not exist at either corner alone.
+proc keep_pin_nets {block} {
+  foreach {side port} $::side_port {
+    foreach name [port_pin_names $port] {
+      [core_net_of_port $block $name] setDoNotTouch 1
+    }
+  }
+}
+
+# Clock pins, on the net of a root gate, that lead to a port's pin registers
+# through the gates that synthesis inferred below it
+proc pin_branch_loads {block port} {
+  set root_net [core_net_of_port $block clk]
+  set loads {}
+  foreach name [port_pin_names $port] {
+    set pin [[pin_register $block $name] findITerm CLK]
+    while {1} {
+      set driver [net_driver [$pin getNet]]
+      if {$driver eq "" || [[$driver getMaster] getName] ne $::clock_gate_cell} {
+        utl::error FLW 61 "$name is clocked by no gate"
+      }
+      if {[[$driver findITerm CLK] getNet] eq $root_net} {
+        break
+      }
+      set pin [$driver findITerm CLK]
+    }
+    if {$pin ni $loads} {
+      lappend loads $pin
+    }
+  }
+  set nets [lsort -unique [lmap pin $loads {[$pin getNet] getName}]]
+  if {[llength $nets] != 1} {
+    utl::error FLW 62 "pin registers of port $port hang on [llength $nets] root gate nets"
+  }
+  return $loads
 }
