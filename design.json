@@ -84,7 +84,7 @@
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": null,
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/vpg_chip.func.sdc"]},
   "goal": null,
   "lineage": {
     "kind": "own",

@@ -1,6 +1,12 @@
 include = "signoff/vpg_chip.limits.toml"
 design = "design.json"
 
+# Synthesized netlist, routed layout and chip GDS from the layout flow
+[files]
+synth = "build/synth/vpg_chip.v"
+def = "build/layout/6_final.def"
+gds = "build/layout/vpg_chip.gds"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
