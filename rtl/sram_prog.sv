@@ -118,9 +118,11 @@ module sram_prog (
         end
     end
 
-    // Enables only with an access
+    // Enables only with an access, and an access either reads or writes
     assert property (@(posedge clk) disable iff (!rst_n)
                      (!men || wen || ren) && (!men_local || write_local || read_local));
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !(men && wen && ren) && !(men_local && write_local && read_local));
 
     // No functional access in BIST mode, and none in the cycles around a
     // change of A_BIST_EN. The history registers start from reset, since a
