@@ -1,6 +1,8 @@
 # Place and route with laypnr: one session for each stage, database and DEF out
 
 PNR := laypnr
+FLOW_HOOKS := tools/pnr_hooks.tcl
+export FLOW_HOOKS
 PNR_OPTIONS := -threads $(FLOW_THREADS) -no_splash -exit
 pnr_stage = $(PNR) $(PNR_OPTIONS) flow/$(1).tcl
 pnr_run = $(call pnr_stage,$(1)) > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -20 $(LAYOUT_DIR)/$(1).log; exit 1; }
@@ -34,8 +36,12 @@ $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/route.stamp
 	FLOW_DB=$(LAYOUT_DIR)/4_global_route.odb FLOW_SDC="$(FLOW_SDC)" $(call pnr_run,route)
 	@grep -E '^(Route):' $(LAYOUT_DIR)/route.log
 
+$(LAYOUT_DIR)/5_repair.odb: $(LAYOUT_DIR)/repair.stamp
+	FLOW_DB=$(LAYOUT_DIR)/5_route.odb FLOW_SDC="$(FLOW_SDC)" $(call pnr_run,route_repair)
+	@grep -E '^(Hold|Setup|Limits):' $(LAYOUT_DIR)/route_repair.log
+
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/finish.stamp
-	FLOW_DB=$(LAYOUT_DIR)/5_route.odb FLOW_SDC="$(FLOW_SDC)" $(call pnr_run,finish)
+	FLOW_DB=$(LAYOUT_DIR)/5_repair.odb FLOW_SDC="$(FLOW_SDC)" $(call pnr_run,finish)
 	@grep -E '^Design area' $(LAYOUT_DIR)/finish.log
 
 # Setup and hold of the routed chip, one corner to a session

@@ -1,0 +1,14 @@
+# laypnr's own commands behind the layout flow's hook procedures
+
+# Routing layers of single nets, which the global and detailed router keep to
+proc route_nets_on_layers {nets layers} {
+  set_net_routing -layers $layers [get_nets $nets]
+}
+
+# Repair on extracted wires, with rerouting and extraction after each round.
+# Its slew repair stops laypnr 0.25.0 with an internal error (LPN-0009,
+# buf/sites.rs) on this design, so it is left out.
+proc repair_routed {hold_margin extract_args route_args} {
+  repair_routed_timing -rounds 3 -hold_margin $hold_margin -skip_design \
+    -extract_args $extract_args -route_args $route_args
+}
