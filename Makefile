@@ -13,7 +13,7 @@ export LAYOUT_DIR FLOW_THREADS
 # Tool rules: synthesis, equivalence, place and route
 include $(sort $(wildcard tools/*.mk))
 
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(FLOW_HOOKS)
 FLOW_CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/scan_swap.tcl \
 	flow/pdn.tcl $(NETLIST) $(FLOW_CONSTRAINTS)
@@ -21,9 +21,10 @@ PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl flow/place_anchors.tcl flow/scan_s
 CTS_INPUTS := $(FLOW_COMMON) flow/cts.tcl $(LAYOUT_DIR)/2_place.odb $(FLOW_CONSTRAINTS)
 GLOBAL_ROUTE_INPUTS := $(FLOW_COMMON) flow/global_route.tcl $(LAYOUT_DIR)/3_cts.odb $(FLOW_CONSTRAINTS)
 ROUTE_INPUTS := $(FLOW_COMMON) flow/route.tcl $(LAYOUT_DIR)/4_global_route.odb
-FINISH_INPUTS := $(FLOW_COMMON) flow/finish.tcl $(LAYOUT_DIR)/5_route.odb $(FLOW_CONSTRAINTS)
+REPAIR_INPUTS := $(FLOW_COMMON) flow/route_repair.tcl $(LAYOUT_DIR)/5_route.odb $(FLOW_CONSTRAINTS)
+FINISH_INPUTS := $(FLOW_COMMON) flow/finish.tcl $(LAYOUT_DIR)/5_repair.odb $(FLOW_CONSTRAINTS)
 
-.PHONY: floorplan place cts global-route route final timing gds layout picture check-place check-clock \
+.PHONY: floorplan place cts global-route route route-repair final timing gds layout picture check-place check-clock \
 	check-floorplan signoff-early ci-layout FORCE
 
 # Content stamps: a stage reruns when the content of its inputs or its command changes, not their dates
@@ -47,15 +48,19 @@ $(LAYOUT_DIR)/global_route.stamp: $(LAYOUT_DIR)/3_cts.odb
 $(LAYOUT_DIR)/route.stamp: STAGE_INPUTS = $(ROUTE_INPUTS)
 $(LAYOUT_DIR)/route.stamp: STAGE_COMMAND = $(call pnr_stage,route) $(FLOW_SDC)
 $(LAYOUT_DIR)/route.stamp: $(LAYOUT_DIR)/4_global_route.odb
+$(LAYOUT_DIR)/repair.stamp: STAGE_INPUTS = $(REPAIR_INPUTS)
+$(LAYOUT_DIR)/repair.stamp: STAGE_COMMAND = $(call pnr_stage,route_repair) $(FLOW_SDC)
+$(LAYOUT_DIR)/repair.stamp: $(LAYOUT_DIR)/5_route.odb
 $(LAYOUT_DIR)/finish.stamp: STAGE_INPUTS = $(FINISH_INPUTS)
 $(LAYOUT_DIR)/finish.stamp: STAGE_COMMAND = $(call pnr_stage,finish) $(FLOW_SDC)
-$(LAYOUT_DIR)/finish.stamp: $(LAYOUT_DIR)/5_route.odb
+$(LAYOUT_DIR)/finish.stamp: $(LAYOUT_DIR)/5_repair.odb
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/2_place.odb
 cts: $(LAYOUT_DIR)/3_cts.odb
 global-route: $(LAYOUT_DIR)/4_global_route.odb
 route: $(LAYOUT_DIR)/5_route.odb
+route-repair: $(LAYOUT_DIR)/5_repair.odb
 final: $(LAYOUT_DIR)/6_final.odb
 timing: $(LAYOUT_DIR)/timing_slow.rpt $(LAYOUT_DIR)/timing_fast.rpt
 gds: $(LAYOUT_DIR)/$(DESIGN).gds

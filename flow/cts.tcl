@@ -14,6 +14,9 @@ estimate_parasitics -placement
 set dbu [$block getDefUnits]
 foreach {side port} $side_port {
   set loads [pin_branch_loads $block $port]
+  if {[llength [lsort -unique [lmap load $loads {[$load getNet] getName}]]] != 1} {
+    utl::error FLW 62 "pin registers of port $port hang on more than one root gate net"
+  }
   set sum_x 0.0
   set sum_y 0.0
   foreach name [port_pin_names $port] {
@@ -30,9 +33,47 @@ foreach {side port} $side_port {
 # The root gates stay one per port and bank group, so the tree copies none
 clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_skew_aim -no_gate_clones
 
+# Even out each port's pin branch by hand. The strobe register and the gates
+# that synthesis inferred for the data registers hang on separate
+# sub-branches, which the tree balances only coarsely, so an early
+# sub-branch gets a buffer in front of it until the registers lie close.
+estimate_parasitics -placement
+foreach {side port} $side_port {
+  for {set round 0} {$round < $pin_branch_rounds} {incr round} {
+    set entries {}
+    set latest 0.0
+    foreach load [pin_branch_loads $block $port] {
+      set arrival 0.0
+      foreach name [port_pin_names $port] {
+        set register [pin_register $block $name]
+        if {$load in [clock_entry_pins $register]} {
+          set arrival [expr {max($arrival, [get_property [get_pins "[$register getName]/CLK"] arrival_max_rise])}]
+        }
+      }
+      lappend entries $load $arrival
+      set latest [expr {max($latest, $arrival)}]
+    }
+    set early {}
+    foreach {load arrival} $entries {
+      if {$latest - $arrival > $pin_branch_aim} {
+        lappend early [string cat [[$load getInst] getName] / [[$load getMTerm] getName]]
+      }
+    }
+    if {[llength $early] == 0} {
+      break
+    }
+    foreach pin $early {
+      insert_buffer -buffer_cell $pin_branch_delay_cell -load_pins [get_pins $pin] \
+        -buffer_name port${port}_pins_delay -net_name port${port}_pins_delay
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
 # Trunk from the pad to the first branch on the upper signal layers
 set trunk_nets [clock_trunk_nets $block]
-set_net_routing -layers $clock_trunk_layers [get_nets [lmap net $trunk_nets {$net getName}]]
+route_nets_on_layers [lmap net $trunk_nets {$net getName}] $clock_trunk_layers
 puts "Clock: trunk of [llength $trunk_nets] nets on $clock_trunk_layers"
 
 # Constraints again with the tree built: port budgets then follow the tree.
@@ -50,7 +91,7 @@ keep_pin_nets $block
 # Setup repair is bounded here: the long paths belong to the logic, not to the layout
 repair_timing -setup -repair_tns $setup_repair_tns -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

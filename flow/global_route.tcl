@@ -8,7 +8,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_net_routing -layers $clock_trunk_layers [get_nets [lmap net [clock_trunk_nets $block] {$net getName}]]
+route_nets_on_layers [lmap net [clock_trunk_nets $block] {$net getName}] $clock_trunk_layers
 
 # Overflow stops the stage: detailed routing starts only from a clean global route
 global_route -congestion_report_file $layout_dir/congestion.rpt
@@ -19,7 +19,7 @@ report_figures global_route
 # break the slew limit at the SRAM inputs, so slew is repaired in between.
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

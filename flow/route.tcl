@@ -1,13 +1,8 @@
-# Fill cells, then detailed routing on Metal1 to Metal5
+# Detailed routing on Metal1 to Metal5
 
 set ::clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
 set block [ord::get_db_block]
-
-# Plain fill only: decap cells break Metal1 spacing next to their neighbours
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
 
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \

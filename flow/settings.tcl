@@ -72,9 +72,14 @@ set pin_branch_skew_limit 0.2
 set clock_fanout 8
 set clock_branch_cell sg13g2_buf_8
 set clock_trunk_layers Metal4-Metal5
+set pin_branch_aim 0.06
+set pin_branch_rounds 4
+set pin_branch_delay_cell sg13g2_buf_1
 
 # Timing repair; the SRAM inputs need about 1 ns of hold at the slow corner
 set hold_margin 0.1
+set slew_margin 20
+set routed_hold_margin 0.03
 set setup_repair_tns 30
 
 # Routing stages

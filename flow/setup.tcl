@@ -4,6 +4,9 @@ source [file dirname [info script]]/settings.tcl
 set layout_dir $::env(LAYOUT_DIR)
 set_thread_count $::env(FLOW_THREADS)
 
+# Hooks of the place-and-route tool: route_nets_on_layers and repair_routed
+source $::env(FLOW_HOOKS)
+
 # Physical views
 if {![info exists ::env(FLOW_DB)]} {
   read_lef $kit_dir/lef/sg13g2_tech.lef
@@ -101,10 +104,10 @@ proc net_driver {net} {
   return ""
 }
 
-# The register that drives a data or strobe pad, seen through buffers
+# The register that drives a data or strobe pad, seen through buffers and delay cells
 proc pin_register {block port} {
   set inst [net_driver [core_net_of_port $block $port]]
-  while {$inst ne "" && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+  while {$inst ne "" && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
     set inst [net_driver [[$inst findITerm A] getNet]]
   }
   if {$inst eq "" || ![regexp {dfr} [[$inst getMaster] getName]]} {
@@ -171,30 +174,36 @@ proc keep_pin_nets {block} {
   }
 }
 
-# Clock pins, on the net of a root gate, that lead to a port's pin registers
-# through the gates that synthesis inferred below it
+# Clock pins from a register up through the clock gates above it, nearest first
+proc clock_entry_pins {register} {
+  set pins [list [$register findITerm CLK]]
+  set driver [net_driver [[lindex $pins end] getNet]]
+  while {$driver ne ""} {
+    set master [[$driver getMaster] getName]
+    if {$master eq $::clock_gate_cell} {
+      lappend pins [$driver findITerm CLK]
+    } elseif {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      break
+    }
+    set input [expr {$master eq $::clock_gate_cell ? "CLK" : "A"}]
+    set driver [net_driver [[$driver findITerm $input] getNet]]
+  }
+  return $pins
+}
+
+# Clock pins, just below a port's root gate, that lead to the port's pin
+# registers, through the gates that synthesis inferred below the root gate
 proc pin_branch_loads {block port} {
-  set root_net [core_net_of_port $block clk]
   set loads {}
   foreach name [port_pin_names $port] {
-    set pin [[pin_register $block $name] findITerm CLK]
-    while {1} {
-      set driver [net_driver [$pin getNet]]
-      if {$driver eq "" || [[$driver getMaster] getName] ne $::clock_gate_cell} {
-        utl::error FLW 61 "$name is clocked by no gate"
-      }
-      if {[[$driver findITerm CLK] getNet] eq $root_net} {
-        break
-      }
-      set pin [$driver findITerm CLK]
+    set pins [clock_entry_pins [pin_register $block $name]]
+    if {[llength $pins] < 2} {
+      utl::error FLW 61 "$name is clocked by no gate"
     }
+    set pin [lindex $pins end-1]
     if {$pin ni $loads} {
       lappend loads $pin
     }
-  }
-  set nets [lsort -unique [lmap pin $loads {[$pin getNet] getName}]]
-  if {[llength $nets] != 1} {
-    utl::error FLW 62 "pin registers of port $port hang on [llength $nets] root gate nets"
   }
   return $loads
 }

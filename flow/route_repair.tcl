@@ -1,0 +1,29 @@
+# Repair on extracted wires at the slow corner, then fill cells
+
+set ::clock_tree_built 1
+set ::env(FLOW_CORNER) slow
+source [file dirname [info script]]/setup.tcl
+set block [ord::get_db_block]
+
+# The hold of the vector outputs against their strobes is repaired here,
+# with one corner loaded so that the strobes' latencies are right. The data
+# wires may now take delay cells; the strobe wires keep theirs.
+foreach {side port} $side_port {
+  foreach name [lrange [port_pin_names $port] 1 end] {
+    [core_net_of_port $block $name] setDoNotTouch 0
+  }
+}
+lassign [split $signal_layers -] bottom_layer top_layer
+repair_routed $routed_hold_margin [list -ext_model_file $rc_rules] \
+  [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+extract_parasitics -for_timing -ext_model_file $rc_rules
+report_figures route_repair
+
+# Plain fill only: decap cells break Metal1 spacing next to their neighbours
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+detailed_route -check_only -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $layout_dir/5_repair_drc.rpt
+
+write_db $layout_dir/5_repair.odb
