@@ -78,7 +78,7 @@ set pin_branch_delay_cell sg13g2_buf_1
 
 # Timing repair; the SRAM inputs need about 1 ns of hold at the slow corner
 set hold_margin 0.1
-set slew_margin 20
+set slew_margin 50
 set routed_hold_margin 0.03
 set setup_repair_tns 30
 
