@@ -101,12 +101,19 @@ Figures
      - 0
      - 2,240,726 um2, 58%
    * - with the slow-corner repair after routing
-     - GDS
+     - final
      - -0.004 / 0.00
      - 0.057 / 0.023
      - 638 tracks on 610 edges
      - 0
      - 2,240,909 um2, 58%
+   * - with the slew margin of 50%
+     - GDS
+     - 0.183 / 0
+     - 0.118 / 0.068
+     - 581 tracks on 566 edges
+     - 0
+     - 2,244,706 um2, 58%
 
 About 1,200 delay cells stand in the design, 560 of them on SRAM inputs. Those lie 40 to 86 um in front of the
 macros' pin edges, in the rows of the bank channels.
@@ -140,7 +147,7 @@ were tried on the free area (1.6 mm2):
      - 15.36%
 
 The last was kept, with a small Activ tile in the strips that it leaves. On the chip GDS the densities came out at
-Activ 35.5%, GatPoly 15.2%, Metal1 40.8%, Metal2 36.0%, Metal3 44.0%, Metal4 46.0%, Metal5 43.2%, TopMetal1
+Activ 35.5%, GatPoly 15.2%, Metal1 40.9%, Metal2 36.0%, Metal3 44.1%, Metal4 46.0%, Metal5 43.2%, TopMetal1
 48.1% and TopMetal2 41.2%. Both front-end layers pass by less than 1%. The local Activ windows, the fill
 spacing rules and the rest of the deck were not run.
 
@@ -152,36 +159,79 @@ it yet, because the I/O cells and the bond pad have no LEF there (ODB-0092 on ev
 a copy of the configuration with a ``[platform]`` table that lists the kit's technology, cell, I/O and bond pad
 LEFs and GDS files.
 
-.. list-table::
+.. list-table:: Sign-off on the final DEF, with the slew margin of 50%
    :header-rows: 1
 
    * - check
      - result
    * - clocks
-     - passed, 27 of 27 (clock_latency_ns 1.973, clock_skew_ns 1.112, port_skew_ns 0.938, clock_slew_ps 54.3)
+     - passed, 27 of 27 (clock_latency_ns 1.963, clock_skew_ns 1.110, port_skew_ns 0.929, clock_slew_ps 56.2)
    * - slack, func and mbist
-     - passed at all three corners: setup 0.177 ns and hold 0.046 ns at slow, hold 0.014 ns at fast
+     - passed at all three corners: setup 0.166 ns and hold 0.103 ns at slow, hold 0.046 ns at fast
    * - slack, shift
-     - failed: hold from the fail pads into the first scan register, -1.733 ns (9 endpoints at slow), and
-       removal from rst_n into the reset synchronizer and the registers behind it, -1.254 ns (96 endpoints)
+     - failed: hold from the fail pads into the first scan register, -1.760 ns (12 endpoints at slow), and
+       removal from rst_n into the reset synchronizer and the registers behind it, -1.283 ns (98 endpoints)
    * - electrical
-     - failed: slew at 12 SRAM data inputs at slow, worst 1.005 ns on bank 4 A_DIN[38] against 0.595 ns
+     - failed: slew at 2 SRAM data inputs at slow, 0.799 ns on bank 2 A_DIN[36] and A_DIN[4] against 0.595 ns
 
-Sign-off's skew figure (1.112 ns) is over twice the clock check's (0.478 ns), which leaves out the OCV derates
+Sign-off's skew figure (1.110 ns) is over twice the clock check's (0.505 ns), which leaves out the OCV derates
 and the SPI registers that take clk only in shift mode. The difference was not traced further, and the clocks
 check itself passed.
 
 Before the slow-corner repair after routing, the same run failed output hold in func and mbist at slow
 (-0.084 ns on eight port 3 data outputs) and slew at six SRAM inputs (0.70 ns). The repair cleared the first and
-made the second worse.
+left 12 SRAM inputs over their slew limit (1.005 ns), which the slew margin below brought down to two.
+
+Slew at the SRAM inputs and scan shift
+--------------------------------------
+
+The SRAM data inputs that failed slew share a net between bits n and n+32 and are driven by delay cells across
+half a macro. Their slew read under 80% of the limit at global route and up to 1.0 ns once extracted. Slew is now
+repaired with half of every limit in hand (``slew_margin`` 50), which buffered 264 nets on the clock tree
+database, 269 of them into or over the macros, for 0.1% of area. On the routed chip the flow then reported no
+slew violation beyond the 69 board-facing pads.
+
+A hold repair with the shift constraints was also tried after global route. It brought the shift hold at the slow
+corner from -1.476 ns (TNS -35.9 ns) to -0.022 ns, but to cure the removal misses it put 2.3 ns of delay cells
+behind the rst_n pad, and the functional recovery paths from rst_n, bounded to one clk period, then missed by
+0.892 ns (TNS -98.3 ns). That step was taken out again.
+
+.. list-table:: Routed chip before and after the slew margin (flow reports at each corner alone, extracted)
+   :header-rows: 1
+
+   * - figure
+     - margin 20%
+     - margin 50%
+   * - setup WNS, slow
+     - -0.004 ns
+     - 0.183 ns
+   * - hold WNS, slow and fast
+     - 0.057 and 0.023 ns
+     - 0.118 and 0.068 ns
+   * - SRAM inputs over their slew limit, sign-off
+     - 12
+     - 2
+   * - clock skew, clock check
+     - 0.478 ns
+     - 0.505 ns
+   * - pin register spread, worst port
+     - 0.143 ns
+     - 0.148 ns
+   * - global route overflow against the adjusted capacity
+     - 638 tracks on 610 edges
+     - 581 tracks on 566 edges
+   * - cell area
+     - 2,240,909 um2
+     - 2,244,706 um2
 
 Open
 ----
 
-- Twelve SRAM data inputs (banks 2 and 4, bits n and n+32 on one net) reach up to 1.0 ns of slew at the slow
-  corner, against the macros' 0.595 ns. The estimates at global route stay under the limit, and slew repair on
-  the routed database stops the place-and-route tool with an internal error.
-- Scan shift is not timed in the flow, which repairs hold in the functional mode only. Sign-off shows hold misses
-  from the fail pads into the first register of each chain (up to 1.66 ns) and removal misses from rst_n (up to
-  0.98 ns) in the shift mode.
+- Two SRAM data inputs (bank 2, A_DIN[4] and A_DIN[36] on one net) reach 0.80 ns of slew at the slow corner,
+  against the macros' 0.595 ns. Slew repair on the routed database stops the place-and-route tool with an
+  internal error, so it cannot be mended after routing.
+- Scan shift is not repaired in the flow, which repairs hold in the functional mode only. Sign-off shows hold
+  misses from the fail pads into the first register of each chain (up to 1.76 ns) and removal misses from rst_n
+  (up to 1.28 ns) in the shift mode. The removal misses cannot be padded on the rst_n path without breaking its
+  functional bound of one clk period, which the reset tree alone nearly takes.
 - DRC, LVS and the density deck were not run on the GDS.
