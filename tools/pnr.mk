@@ -31,6 +31,8 @@ $(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/cts.stamp
 $(LAYOUT_DIR)/4_global_route.odb: $(LAYOUT_DIR)/global_route.stamp
 	FLOW_DB=$(LAYOUT_DIR)/3_cts.odb FLOW_SDC="$(FLOW_SDC)" $(call pnr_run,global_route)
 	@grep -E '^(Route|Hold|Setup|Limits):' $(LAYOUT_DIR)/global_route.log
+	FLOW_DB=$@ FLOW_SDC="$(SHIFT_SDC)" $(call pnr_run,shift_hold)
+	@grep -E '^(Shift|Hold|Setup):' $(LAYOUT_DIR)/shift_hold.log
 
 $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/route.stamp
 	FLOW_DB=$(LAYOUT_DIR)/4_global_route.odb FLOW_SDC="$(FLOW_SDC)" $(call pnr_run,route)
