@@ -7,6 +7,7 @@ DESIGN := vpg_chip
 NETLIST ?= build/synth/$(DESIGN).v
 LAYOUT_DIR ?= build/layout
 FLOW_SDC ?= constraints/vpg_chip.func.sdc
+SHIFT_SDC ?= constraints/vpg_chip.shift.sdc
 FLOW_THREADS ?= 4
 export LAYOUT_DIR FLOW_THREADS
 
@@ -19,7 +20,7 @@ FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/pads.tcl flow/macros.
 	flow/pdn.tcl $(NETLIST) $(FLOW_CONSTRAINTS)
 PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl flow/place_anchors.tcl flow/scan_stitch.tcl $(LAYOUT_DIR)/1_floorplan.odb $(FLOW_CONSTRAINTS)
 CTS_INPUTS := $(FLOW_COMMON) flow/cts.tcl $(LAYOUT_DIR)/2_place.odb $(FLOW_CONSTRAINTS)
-GLOBAL_ROUTE_INPUTS := $(FLOW_COMMON) flow/global_route.tcl $(LAYOUT_DIR)/3_cts.odb $(FLOW_CONSTRAINTS)
+GLOBAL_ROUTE_INPUTS := $(FLOW_COMMON) flow/global_route.tcl flow/shift_hold.tcl $(LAYOUT_DIR)/3_cts.odb $(FLOW_CONSTRAINTS)
 ROUTE_INPUTS := $(FLOW_COMMON) flow/route.tcl $(LAYOUT_DIR)/4_global_route.odb
 REPAIR_INPUTS := $(FLOW_COMMON) flow/route_repair.tcl $(LAYOUT_DIR)/5_route.odb $(FLOW_CONSTRAINTS)
 FINISH_INPUTS := $(FLOW_COMMON) flow/finish.tcl $(LAYOUT_DIR)/5_repair.odb $(FLOW_CONSTRAINTS)
@@ -43,7 +44,7 @@ $(LAYOUT_DIR)/cts.stamp: STAGE_INPUTS = $(CTS_INPUTS)
 $(LAYOUT_DIR)/cts.stamp: STAGE_COMMAND = $(call pnr_stage,cts) $(FLOW_SDC)
 $(LAYOUT_DIR)/cts.stamp: $(LAYOUT_DIR)/2_place.odb
 $(LAYOUT_DIR)/global_route.stamp: STAGE_INPUTS = $(GLOBAL_ROUTE_INPUTS)
-$(LAYOUT_DIR)/global_route.stamp: STAGE_COMMAND = $(call pnr_stage,global_route) $(FLOW_SDC)
+$(LAYOUT_DIR)/global_route.stamp: STAGE_COMMAND = $(call pnr_stage,global_route) $(FLOW_SDC) $(call pnr_stage,shift_hold) $(SHIFT_SDC)
 $(LAYOUT_DIR)/global_route.stamp: $(LAYOUT_DIR)/3_cts.odb
 $(LAYOUT_DIR)/route.stamp: STAGE_INPUTS = $(ROUTE_INPUTS)
 $(LAYOUT_DIR)/route.stamp: STAGE_COMMAND = $(call pnr_stage,route) $(FLOW_SDC)
