@@ -29,15 +29,19 @@ sub-branch until the port's registers lie within 0.06 ns at placement (16 buffer
      - limit
      - before balancing
      - after balancing
+     - final chip
    * - insertion delay from the pad
      - 3.5 ns
      - 2.117 ns
      - 2.157 ns
+     - 2.211 ns
    * - skew over 8,441 clock pins
      - 0.6 ns
      - 0.447 ns
      - 0.478 ns
+     - 0.543 ns
    * - largest clock fanout
+     - 8
      - 8
      - 8
      - 8
@@ -45,7 +49,9 @@ sub-branch until the port's registers lie within 0.06 ns at placement (16 buffer
      - 0.2 ns
      - 0.218, 0.081, 0.151, 0.210 ns
      - 0.098, 0.143, 0.101, 0.106 ns
+     - 0.110, 0.151, 0.109, 0.090 ns
    * - macros with A_CLK and A_BIST_CLK apart
+     - 0
      - 0
      - 0
      - 0
@@ -108,12 +114,19 @@ Figures
      - 0
      - 2,240,909 um2, 58%
    * - with the slew margin of 50%
-     - GDS
+     - final
      - 0.183 / 0
      - 0.118 / 0.068
      - 581 tracks on 566 edges
      - 0
      - 2,244,706 um2, 58%
+   * - with the shift hold repair
+     - GDS
+     - 0.145 / 0
+     - 0.045 / 0.069
+     - 581 tracks on 566 edges
+     - 0
+     - 2,245,115 um2, 58%
 
 About 1,200 delay cells stand in the design, 560 of them on SRAM inputs. Those lie 40 to 86 um in front of the
 macros' pin edges, in the rows of the bank channels.
@@ -147,7 +160,7 @@ were tried on the free area (1.6 mm2):
      - 15.36%
 
 The last was kept, with a small Activ tile in the strips that it leaves. On the chip GDS the densities came out at
-Activ 35.5%, GatPoly 15.2%, Metal1 40.9%, Metal2 36.0%, Metal3 44.1%, Metal4 46.0%, Metal5 43.2%, TopMetal1
+Activ 35.5%, GatPoly 15.2%, Metal1 40.9%, Metal2 35.9%, Metal3 44.2%, Metal4 46.0%, Metal5 43.4%, TopMetal1
 48.1% and TopMetal2 41.2%. Both front-end layers pass by less than 1%. The local Activ windows, the fill
 spacing rules and the rest of the deck were not run.
 
@@ -159,22 +172,28 @@ it yet, because the I/O cells and the bond pad have no LEF there (ODB-0092 on ev
 a copy of the configuration with a ``[platform]`` table that lists the kit's technology, cell, I/O and bond pad
 LEFs and GDS files.
 
-.. list-table:: Sign-off on the final DEF, with the slew margin of 50%
+.. list-table:: Sign-off on the final DEF
    :header-rows: 1
 
    * - check
-     - result
+     - with the slew margin of 50%
+     - with the shift hold repair (final)
    * - clocks
-     - passed, 27 of 27 (clock_latency_ns 1.963, clock_skew_ns 1.110, port_skew_ns 0.929, clock_slew_ps 56.2)
+     - passed, 27 of 27
+     - passed, 27 of 27 (clock_latency_ns 1.956, clock_skew_ns 1.103, port_skew_ns 0.928, clock_slew_ps 56.4)
    * - slack, func and mbist
-     - passed at all three corners: setup 0.166 ns and hold 0.103 ns at slow, hold 0.046 ns at fast
+     - passed: setup 0.166 ns and hold 0.103 ns at slow, hold 0.046 ns at fast
+     - passed: setup 0.156 ns and hold 0.024 ns at slow, hold 0.050 ns at fast
    * - slack, shift
      - failed: hold from the fail pads into the first scan register, -1.760 ns (12 endpoints at slow), and
-       removal from rst_n into the reset synchronizer and the registers behind it, -1.283 ns (98 endpoints)
+       removal from rst_n, -1.283 ns (98 endpoints)
+     - failed: removal from rst_n into the reset synchronizer and the registers behind it, -1.304 ns
+       (96 endpoints at slow, 162 at fast); shift hold passes
    * - electrical
-     - failed: slew at 2 SRAM data inputs at slow, 0.799 ns on bank 2 A_DIN[36] and A_DIN[4] against 0.595 ns
+     - failed: slew at 2 SRAM data inputs at slow, 0.799 ns against 0.595 ns
+     - failed: slew at 4 SRAM data inputs at slow, worst 0.771 ns on bank 2 A_DIN[36] against 0.595 ns
 
-Sign-off's skew figure (1.110 ns) is over twice the clock check's (0.505 ns), which leaves out the OCV derates
+Sign-off's skew figure (1.103 ns) is about twice the clock check's (0.543 ns on the final chip), which leaves out the OCV derates
 and the SPI registers that take clk only in shift mode. The difference was not traced further, and the clocks
 check itself passed.
 
@@ -194,7 +213,9 @@ slew violation beyond the 69 board-facing pads.
 A hold repair with the shift constraints was also tried after global route. It brought the shift hold at the slow
 corner from -1.476 ns (TNS -35.9 ns) to -0.022 ns, but to cure the removal misses it put 2.3 ns of delay cells
 behind the rst_n pad, and the functional recovery paths from rst_n, bounded to one clk period, then missed by
-0.892 ns (TNS -98.3 ns). That step was taken out again.
+0.892 ns (TNS -98.3 ns). The shift repair now keeps the reset cone (1,585 nets from rst_n to the reset pins)
+out of reach. It added 26 hold cells, on the scan inputs from the fail pads, and the shift hold misses left at
+that stage are the removal checks of the reset cone (-1.282 ns at slow).
 
 .. list-table:: Routed chip before and after the slew margin (flow reports at each corner alone, extracted)
    :header-rows: 1
@@ -227,11 +248,10 @@ behind the rst_n pad, and the functional recovery paths from rst_n, bounded to o
 Open
 ----
 
-- Two SRAM data inputs (bank 2, A_DIN[4] and A_DIN[36] on one net) reach 0.80 ns of slew at the slow corner,
-  against the macros' 0.595 ns. Slew repair on the routed database stops the place-and-route tool with an
+- Four SRAM data inputs (bank 2, among them A_DIN[4] and A_DIN[36] on one net) reach up to 0.77 ns of slew at
+  the slow corner, against the macros' 0.595 ns. Slew repair on the routed database stops the place-and-route tool with an
   internal error, so it cannot be mended after routing.
-- Scan shift is not repaired in the flow, which repairs hold in the functional mode only. Sign-off shows hold
-  misses from the fail pads into the first register of each chain (up to 1.76 ns) and removal misses from rst_n
-  (up to 1.28 ns) in the shift mode. The removal misses cannot be padded on the rst_n path without breaking its
-  functional bound of one clk period, which the reset tree alone nearly takes.
+- Removal from rst_n in scan shift misses by up to 1.30 ns. It cannot be padded on the rst_n path without
+  breaking the functional bound of one clk period, which the reset tree alone nearly takes. The shift mode's
+  zero input delay on rst_n, or the bound, needs a look from the constraints side.
 - DRC, LVS and the density deck were not run on the GDS.
