@@ -10,6 +10,11 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds rst_n high while the chains shift. Test mode takes every
+# register's reset straight from the pad, so a reset edge would meet the
+# shifting registers on no defined clock edge.
+set_case_analysis 1 [get_ports rst_n]
+
 source [file join [file dirname [info script]] vpg_chip.common.sdc]
 
 # Test mode bypasses the SPI reset latch, so its gate is held open to leave
