@@ -11,8 +11,11 @@ SHIFT_SDC ?= constraints/vpg_chip.shift.sdc
 FLOW_THREADS ?= 4
 export LAYOUT_DIR FLOW_THREADS
 
-# Tool rules: synthesis, equivalence, place and route
+# Tool rules: synthesis, equivalence, place and route, simulation
 include $(sort $(wildcard tools/*.mk))
+
+# The project's own checks of power, drop, gating and memory enables
+include $(wildcard checks/*.mk)
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(FLOW_HOOKS)
 FLOW_CONSTRAINTS := $(wildcard constraints/*.sdc)
@@ -94,3 +97,43 @@ signoff-early: $(LAYOUT_DIR)/2_place.def
 	signoff run signoff/vpg_chip.toml --early $< --out build/signoff_early
 
 ci-layout: place check-place signoff-early check-floorplan
+
+# Equivalence of the placed netlist, with scan, against the RTL
+eqcheck-place: $(LAYOUT_DIR)/2_place.odb
+	$(MAKE) eqcheck EQ_NETLIST=$(LAYOUT_DIR)/2_place.v
+
+# Function checks of sign-off: lock, design, bench, coverage and mutants
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
+
+# Continuous integration: every step runs, and the last line counts them
+CI_STEPS := signoff-function ci-layout eqcheck-place xcheck
+
+.PHONY: ci eqcheck-place signoff-function signoff handoff
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Sign-off from a clean checkout: the chip to GDS, the sign-off command, then the project's own checks
+OWN_CHECKS := check-clock check-floorplan xcheck scan-sim
+
+signoff: layout
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) || true
+	@passed=0; failed=0; \
+	for step in $(OWN_CHECKS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	python3 -c 'import json, sys; sys.exit(json.load(open("build/signoff/$(DESIGN)/report.json"))["verdict"] != "PASS")' \
+		&& test $$failed -eq 0
