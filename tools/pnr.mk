@@ -12,12 +12,14 @@ $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/floorplan.stamp
 	@grep -E '^(Floorplan|Scan):' $(LAYOUT_DIR)/floorplan.log
 
 $(LAYOUT_DIR)/1_floorplan.def: $(LAYOUT_DIR)/1_floorplan.odb
+	@test -f $@
 
 $(LAYOUT_DIR)/2_place.odb: $(LAYOUT_DIR)/place.stamp
 	FLOW_DB=$(LAYOUT_DIR)/1_floorplan.odb FLOW_SDC="$(FLOW_SDC)" $(call pnr_run,place)
 	@grep -E '^(Place|Scan):' $(LAYOUT_DIR)/place.log
 
 $(LAYOUT_DIR)/2_place.def $(LAYOUT_DIR)/2_place.v: $(LAYOUT_DIR)/2_place.odb
+	@test -f $@
 
 # Placement gate: unconstrained endpoints, illegal macros, open supply pins
 check-place: $(LAYOUT_DIR)/2_place.odb
@@ -53,6 +55,7 @@ $(LAYOUT_DIR)/timing_%.rpt: $(LAYOUT_DIR)/6_final.odb flow/timing_report.tcl $(F
 	@grep -E '^(Hold|Setup|Limits):' $@
 
 $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb
+	@test -f $@
 
 # Insertion delay and skew from the clock pad on the routed chip, at the slow corner
 CLOCK_DB ?= $(LAYOUT_DIR)/6_final.odb
