@@ -67,3 +67,8 @@ reason = "board load of 10 pF on an output pad whose Liberty limit is 2.1 pF; he
 module = "sram_*"
 text = ["reduce && |nibble_mismatch"]
 reason = "a BIST fail bit sets only on a read that differs from the background, which needs a faulty macro"
+
+# The deck's extra rules run on one core and take over an hour on this die;
+# a release leaves them out at this size as well
+[decks]
+extra_rules = false
