@@ -72,3 +72,10 @@ reason = "a BIST fail bit sets only on a read that differs from the background, 
 # a release leaves them out at this size as well
 [decks]
 extra_rules = false
+
+# The SPI domain's reset is released by a latch that is transparent while
+# spi_cs_n is high, so that no SPI register leaves reset near an sclk edge
+[[allow]]
+what = "latch"
+names = ["u_core.u_spi_reset.u_cell"]
+reason = "the SPI domain's reset latch, transparent while spi_cs_n is high (the plan, section Clocks and resets)"
