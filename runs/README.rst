@@ -1,0 +1,109 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is the worst at the slow corner unless the
+row says otherwise, hold at slow and fast. Overflow counts tracks over the global router's adjusted capacity
+(every edge kept free tracks). Area is the placed standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - record
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - first synthesis, depths 6 to 12
+     - synth_first
+     - synthesis
+     - -1.795 to -0.959
+     - not recorded
+     - not timed
+     - not run
+     - not run
+     - 3,309,229 to 3,482,511 with macros and pads
+   * - synthesis with inferred clock gates
+     - synth_clock_gating
+     - synthesis
+     - -0.533
+     - not recorded
+     - not timed
+     - not run
+     - not run
+     - 3,405,207 with macros and pads
+   * - prefetch depth after clock gating
+     - fifo_depth
+     - synthesis
+     - 0.000
+     - 0.000
+     - not timed
+     - not run
+     - not run
+     - 3,477,818 with macros and pads (depth 12)
+   * - first placement, 200 um gap
+     - place_first
+     - placement
+     - -2.95 (ideal clocks)
+     - -620
+     - not timed
+     - 6,425
+     - not run
+     - not recorded
+   * - first placement, 260 um gap
+     - place_first
+     - placement
+     - -4.00 (ideal clocks)
+     - -695
+     - not timed
+     - 1,232
+     - not run
+     - 714,006
+   * - first routed chip, 7 clock gates
+     - layout_first
+     - final
+     - -0.110 (both corners loaded)
+     - -0.57
+     - 0.157 / 0.071
+     - 698
+     - 0
+     - not recorded
+   * - 8,569 registers, kept pin wires
+     - layout_first
+     - final
+     - 0.208
+     - 0
+     - -0.061 / 0.070
+     - 562
+     - 0
+     - 2,238,964
+   * - with pin branch balancing
+     - layout_first
+     - final
+     - -0.004
+     - 0.00
+     - -0.068 / -0.004
+     - 638
+     - 0
+     - 2,240,726
+   * - with the slow-corner repair after routing
+     - layout_first
+     - GDS
+     - -0.004
+     - 0.00
+     - 0.057 / 0.023
+     - 638
+     - 0
+     - 2,240,909
+   * - FIFO_DEPTH 12
+     - layout_depth12
+     - GDS
+     - 0.205
+     - 0.00
+     - 0.138 / 0.071
+     - 385
+     - 0
+     - 2,381,004
