@@ -1,0 +1,85 @@
+# Static drop on the core supply at one testbench run's load, fed from the core supply pads alone
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+package require json
+set typical_corner typ_1p20V_25C
+set typical_io_corner typ_1p2V_3p3V_25C
+set supply 1.2
+
+# Views of the routed chip
+read_lef $kit_dir/lef/sg13g2_tech.lef
+read_lef $kit_dir/lef/sg13g2_stdcell.lef
+read_lef $kit_dir/lef/sg13g2_io.lef
+read_lef $kit_dir/lef/bondpad_70x70.lef
+read_lef $sram_dir/lef/$vector_sram.lef
+read_lef $sram_dir/lef/$program_sram.lef
+read_liberty $kit_dir/lib/sg13g2_stdcell_$typical_corner.lib
+read_liberty $kit_dir/lib/sg13g2_io_$typical_io_corner.lib
+read_liberty $sram_dir/lib/${vector_sram}_$typical_corner.lib
+read_liberty $sram_dir/lib/${program_sram}_$typical_corner.lib
+read_def $::env(IR_DEF)
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+foreach sdc $::env(IR_SDC) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+read_spef $::env(IR_SPEF)
+read_saif -scope vpg_chip_tb/dut $::env(IR_ACTIVITY)
+
+# The grid is fed at its block pins. Each of them must be the bond pad of a core supply pad, one for each pad.
+foreach {net pad_cell} {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} {
+  set pads [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] $pad_cell]]
+  set pins 0
+  foreach bterm [[$block findNet $net] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      incr pins
+      set box [lindex [$bpin getBoxes] 0]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set bonded 0
+      foreach iterm [[$block findNet $net] getITerms] {
+        set inst [$iterm getInst]
+        set bbox [$inst getBBox]
+        if {[[$inst getMaster] getType] eq "COVER" && $x >= [$bbox xMin] && $x <= [$bbox xMax]
+            && $y >= [$bbox yMin] && $y <= [$bbox yMax]} {
+          set bonded 1
+        }
+      }
+      if {!$bonded} {
+        puts "IR: FAIL, a pin of $net at ($x, $y) lies on no bond pad of $net"
+        exit 1
+      }
+    }
+  }
+  if {$pads == 0 || $pins != $pads} {
+    puts "IR: FAIL, $net has $pins block pins for $pads supply pads ($pad_cell)"
+    exit 1
+  }
+  puts "IR: $net fed at the bond pads of its $pads supply pads"
+}
+
+# The pads' Liberty power is mostly their I/O supply's, so it is kept off the core grid.
+# The SRAMs draw the power counted from their accesses.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isPad]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power 0.0
+  }
+}
+set macros [json::json2dict [read [open $::env(IR_MACROS)]]]
+dict for {name power} [dict get $macros instances] {
+  set name [string map {[ \\[ ] \\]} $name]
+  if {[$block findInst $name] eq "NULL"} {
+    puts "IR: FAIL, no SRAM $name in the layout"
+    exit 1
+  }
+  set_pdnsim_inst_power -inst $name -power $power
+}
+
+file mkdir $::env(IR_DIR)
+foreach {net volts} [list VDD $supply VSS 0.0] {
+  set_pdnsim_net_voltage -net $net -voltage $volts
+  analyze_power_grid -net $net -voltage_file $::env(IR_DIR)/$net.voltage.csv
+}
+puts "IR: $::env(IR_RUN) voltages in $::env(IR_DIR)"
