@@ -32,7 +32,8 @@ module vec_bank (
     logic        write_q;
     logic        read_q;
     logic [8:0]  addr_q;
-    logic [31:0] wdata_q;
+    logic [31:0] wdata_high_q;
+    logic [31:0] wdata_low_q;
     logic        mask_high_q;
     logic        mask_low_q;
     logic        capture_next_q;
@@ -73,16 +74,31 @@ module vec_bank (
 
     // The host's data is held for the whole request, so it is taken while the
     // request waits and not on the grant, which keeps the arbiter out of the
-    // path
+    // path. Each half of the word has its own register, because one net to
+    // bits n and n+32 spans half the macro and missed the pins' slew limit.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            wdata_q     <= '0;
             mask_high_q <= 1'b0;
             mask_low_q  <= 1'b0;
         end else if (host_request && host_write) begin
-            wdata_q     <= host_wdata;
             mask_high_q <= host_half;
             mask_low_q  <= !host_half;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wdata_high_q <= '0;
+        end else if (host_request && host_write && host_half) begin
+            wdata_high_q <= host_wdata;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wdata_low_q <= '0;
+        end else if (host_request && host_write && !host_half) begin
+            wdata_low_q <= host_wdata;
         end
     end
 
@@ -92,7 +108,7 @@ module vec_bank (
         .wen        (write_q),
         .ren        (read_q),
         .addr       (addr_q),
-        .din        ({wdata_q, wdata_q}),
+        .din        ({wdata_high_q, wdata_low_q}),
         .bit_mask   ({{32{mask_high_q}}, {32{mask_low_q}}}),
         .dout       (dout),
         .rst_n      (rst_n),

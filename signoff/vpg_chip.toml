@@ -79,3 +79,45 @@ extra_rules = false
 what = "latch"
 names = ["u_core.u_spi_reset.u_cell"]
 reason = "the SPI domain's reset latch, transparent while spi_cs_n is high (the plan, section Clocks and resets)"
+
+# Crossings. The SPI domain's reset comes first, since rst_n also starts the
+# core's reset synchronizer further down.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "u_core.u_reset_sync.stage2"]
+to = ["u_core.u_spi_reset.u_cell"]
+reason = "the SPI reset latch is cleared by rst_n and takes the synchronized core reset only while spi_cs_n is high and sclk idles (the plan, section Clocks and resets)"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "u_core.u_spi_reset.u_cell"]
+reason = "the SPI domain's reset, asserted with rst_n and released by the latch while spi_cs_n is high, when no sclk edge comes (the plan, section Clocks and resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "chip reset, asserted asynchronously and released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["port*_fail"]
+to = ["u_core.g_fail_sync[*].u_sync.stage1"]
+reason = "the fail flags are asynchronous outside pins, held for at least two core cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_slave.req_toggle", "u_core.u_bridge.ack_q"]
+reason = "request and answer toggles of the SPI handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.req_write", "u_core.u_spi_slave.req_addr", "u_core.u_spi_slave.req_wdata"]
+to = ["u_core.u_bridge.write_q", "u_core.u_bridge.addr_q", "u_core.u_bridge.wdata_q"]
+reason = "the held SPI command, captured once on the synchronized request toggle's edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_bridge.response_q"]
+to = ["u_core.u_spi_slave.shift_out"]
+reason = "the read answer, held from the answer toggle on and loaded when the synchronized toggle matches the request"
