@@ -238,9 +238,14 @@ Floorplan
 The die is square. The pad ring alone needs 24 pads of 80 um and two corners of 180 um a side, 2.28 mm, which
 leaves 1.92 mm inside the pads. The twelve macros take 1.40 mm2 (eight of 784 x 191 um and four of 417 x 119
 um) and the logic about 0.6 mm2 before the clock tree. At 52% utilization that needs a core of about 3.85 mm2,
-1.96 mm a side, and with the 180 um pads and room for the core supply ring a die of about 2.5 mm. The ring
-would allow only 1.92 mm, so the pad-limited die of the requirements cannot hold 52%. Utilization sets the die
-instead, and I/O fillers space the pads.
+1.96 mm a side. The ring would allow only 1.92 mm, so the pad-limited die of the requirements cannot hold 52%.
+Utilization sets the die instead, and I/O fillers space the pads.
+
+The floorplan script derives the outline from the synthesized area. With ``FIFO_DEPTH`` at 12 the logic takes
+697,143 um2 and the macros 1,398,773 um2, so 52% needs a core of 2,007.6 um, which is rounded up to 2,026.08 um
+(a multiple of 30.24 um, the least common step of the 0.48 um site and the 3.78 um row) and gives 51.1%. Around
+the core lie 40 um to the pads, the 180 um pads, their 70 um bond pads and 70 um to the seal ring, 362.88 um a
+side after rounding, so the die is 2,751.84 um square.
 
 Each side carries 24 pads, listed clockwise (north from west to east, east from north to south, and so on):
 ``data[15:12]``, IOVSS, ``data[11:8]``, VSS, A, ``strobe``, ``fail``, B, VDD, ``data[7:4]``, IOVDD, ``data[3:0]``.
@@ -275,9 +280,11 @@ across the middle and holds the arbiters, the crossbar, the FIFOs, ``port_out``,
 the BIST engine and the SPI bridge. Banks 0 and 1 sit in a row north of the hub, with banks 2 and 3 below
 them mirrored (R0 above, MX below), so that their pin edges face a shared channel of about 130 um. With 40 um
 halos that leaves about 50 um of rows for the four banks' address, capture and BIST registers and the hold
-buffers that the macros' inputs need. Banks 4 to 7 repeat this south of the hub. A vertical gap of about 200
-um between the bank columns, and the margins outside them, carry each bank group's 370 or so wires to the hub
-and the clock trunk. The program memories and sequencers sit in the north and south strips in a pinwheel next
+buffers that the macros' inputs need. Banks 4 to 7 repeat this south of the hub. A vertical gap of 260 um
+between the bank columns, and the margins outside them, carry each bank group's 370 or so wires to the hub and
+the clock trunk. The plan had 200 um, but the first global route overflowed in the gap by 6,425 tracks, nearly
+all vertical, since Metal2 and Metal4 are the only vertical layers below the macros' obstruction; at 260 um the
+overflow fell to 1,232 tracks against the adjusted capacity with free tracks on every edge. The program memories and sequencers sit in the north and south strips in a pinwheel next
 to their ports: port 0 north-west, port 1 north-east, port 2 south-east, port 3 south-west. ``port_pins`` sit
 against their pads. Macros are never turned by 90 degrees, keep halos of at least 40 um, and get Metal5
 straps over their Metal4 supply pins.
@@ -344,6 +351,7 @@ Size
 The first estimate, before hold buffers and the clock tree, was about 19,000 cells: 3,600 for the sequencers,
 5,600 for four FIFOs of eight words, 2,000 for the output stages, 2,000 for the banks' logic and arbiters,
 1,500 for the crossbar, 1,500 for SPI and registers, 2,500 for BIST with its twelve comparators and 500 for
-``clock_ctrl`` and the synchronizers. The requirements estimate 31,000. Each FIFO word adds about 700 cells
-across the four ports, so ``FIFO_DEPTH`` is set within 6 to 12 from the first synthesis to come nearest that
-figure, and the planned size is corrected here rather than padded if it stays short.
+``clock_ctrl`` and the synchronizers. The requirements estimate 31,000. Once synthesis inferred clock gates a
+FIFO word cost about 830 cells across the four ports, and ``FIFO_DEPTH`` was set to 12, the top of the range, at
+27,562 cells. The planned size of this chip is therefore about 27,600 cells after synthesis, short of the
+estimate, and no logic was added to reach it.
