@@ -149,7 +149,9 @@ R, the named ports load their first post-sync vector at R+1, ``port_pins`` launc
 rises at R+3, at every named port, whether its clock was gated or not. When the last port arrives on time the
 first post-sync vector follows the last pre-sync vector after exactly one period.
 
-Error rule. The error logic looks at the same flags. A waiting port whose mask lacks its own bit, names a
+Error rule. The error logic looks at the same flags, one cycle later: it acts on a waiting flag that follows
+the arrival flag, by which time the last pre-sync vector's strobe has risen, so an error never cuts that vector
+short while a release still comes without delay. A waiting port whose mask lacks its own bit, names a
 stopped port, or lies on a cycle of waiting ports that each name the next with a differing mask, gets
 ``SYNC_ERR`` and stops. With four ports the cycle test is a reachability over a 4x4 wait matrix, two squaring
 steps deep. A chain of waits that ends at a running port is not an error, since that port may still arrive.
@@ -216,7 +218,9 @@ Crossings.
      - SPI domain reset
      - latch released while ``spi_cs_n`` is high
 
-A read reaches the core after the 24th bit, and its data must be in the held register by the falling edge
+The bridge captures the held command, address and data once, on the synchronized toggle's edge, into core
+registers, and only those copies reach the arbiters and the program memories. A read reaches the core after the
+24th bit, and its data must be in the held register by the falling edge
 after the 32nd. At 20 MHz those eight bits give 400 ns, about 47 core cycles, against about 20 for the two
 synchronizer stages, the arbitration and the read.
 
