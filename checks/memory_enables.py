@@ -13,7 +13,7 @@ from run_window import TICKS_PER_NS, figures  # noqa: E402
 # Cycles in which an SRAM may be enabled without a read or a write
 MAX_IDLE_ENABLED_CYCLES = 0
 
-PORTS = ("A_CLK", "A_MEN", "A_REN", "A_WEN", "A_BIST_EN", "A_BIST_MEN", "A_BIST_REN", "A_BIST_WEN")
+PORTS = ("A_CLK", "A_BIST_CLK", "A_MEN", "A_REN", "A_WEN", "A_BIST_EN", "A_BIST_MEN", "A_BIST_REN", "A_BIST_WEN")
 
 
 def fail(text):
@@ -54,8 +54,13 @@ def clock_energies(liberty_paths):
             end = re.search(r"\n\s*pin\s*\(", text[start.end():])
             body = text[start.end():start.end() + end.start()] if end else text[start.end():]
             rows = []
-            for when, rise in re.findall(r"internal_power\s*\(\s*\)\s*\{\s*when\s*:\s*\"([^\"]+)\"\s*;\s*"
-                                         r"rise_power\s*\(\s*\"?scalar\"?\s*\)\s*\{\s*values\s*\(\s*([\d.eE+-]+)", body):
+            for when, rise, fall in re.findall(r"internal_power\s*\(\s*\)\s*\{\s*when\s*:\s*\"([^\"]+)\"\s*;\s*"
+                                               r"rise_power\s*\(\s*\"?scalar\"?\s*\)\s*\{\s*values\s*\(\s*([\d.eE+-]+)\s*\)"
+                                               r"\s*;\s*\}\s*fall_power\s*\(\s*\"?scalar\"?\s*\)\s*\{\s*values\s*\(\s*([\d.eE+-]+)",
+                                               body):
+                # The count takes rising edges alone
+                if float(fall) != 0.0:
+                    fail(f"{path} gives {pin} energy on a falling edge ({when})")
                 expression = when.replace("!", " not ").replace("&", " and ").replace("|", " or ").strip()
                 rows.append((compile(expression, when, "eval"), float(rise)))
             if not rows:
@@ -96,6 +101,9 @@ def main():
     for name in macros:
         if name not in codes or set(codes[name]) != set(PORTS):
             fail(f"the trace has not every port of {name} ({', '.join(PORTS)})")
+        # Each edge is counted once for both clock pins, which must share a net
+        if codes[name]["A_CLK"] != codes[name]["A_BIST_CLK"]:
+            fail(f"A_CLK and A_BIST_CLK of {name} are apart")
 
     # Values before each time step, so that an edge sees the enables that the same edge changes
     watched = {}

@@ -42,7 +42,7 @@ flip-flops are clocked and 1,424 gates toggle.
    * - parallel BIST
      - 40,343 to 87,889
      - 160,195 of 160,195
-     - not recorded
+     - 0.38%
 
 Unknown time comes from program and vector words that were never written and from registers that never load
 them. Those nets hold still, so they add no switching.
@@ -120,7 +120,9 @@ Static drop
 The drop is solved on VDD and VSS from the routed DEF, with the grid fed at its block pins. The script checks
 that these are exactly the bond pads of the four core supply pads of each net. The cells draw the power of the
 analysis above, the SRAMs their counted power, and the pads none, since their Liberty figure is mostly their I/O
-supply's. Parallel BIST draws 88.3 mW and full load 25.9 mW.
+supply's. Parallel BIST draws 88.3 mW (17.8 mW of cells and 70.5 mW of SRAMs) and full load 25.9 mW. In the
+BIST window the analysis alone would give the SRAMs 55.1 mW, so a drop that rests on its SRAM figure reads low
+at the BIST load as well.
 
 .. list-table:: Worst static drop at the typical corner, 1.2 V supply
    :header-rows: 1
