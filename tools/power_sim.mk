@@ -14,12 +14,14 @@ POWER_BENCH := tb/vpg_chip_tb.sv tb/physical_cells.v
 $(POWER_DIR)/%.run.log: $(POWER_DIR)/layout.stamp $(POWER_BENCH) tests/cases/%.hex
 	@mkdir -p $(POWER_DIR)
 	$(POWER_SIM) +test=$* > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	@tail -1 $@.new | grep -qx 'BENCH PASS' || { tail -20 $@.new; exit 1; }
 	@mv $@.new $@
 	@grep -E '^(FIGURE|BENCH)' $@
 
 $(POWER_DIR)/%.vcd: $(POWER_DIR)/layout.stamp $(POWER_BENCH) tests/cases/%.hex
 	@mkdir -p $(POWER_DIR)
 	$(POWER_SIM) +test=$* -vcd $@ > $(POWER_DIR)/$*.vcd.log 2>&1 || { tail -20 $(POWER_DIR)/$*.vcd.log; exit 1; }
+	@tail -1 $(POWER_DIR)/$*.vcd.log | grep -qx 'BENCH PASS' || { tail -20 $(POWER_DIR)/$*.vcd.log; exit 1; }
 
 # The second run repeats the first and stops at the window's end, with the
 # activity counted from its start. Stopping there is an exit of 1, so the
