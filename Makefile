@@ -111,7 +111,7 @@ signoff-function:
 # Continuous integration: every step runs, and the last line counts them
 CI_STEPS := signoff-function ci-layout eqcheck-place xcheck
 
-.PHONY: ci eqcheck-place signoff-function signoff handoff
+.PHONY: ci eqcheck-place signoff-function signoff handoff check-wiring
 
 ci:
 	@passed=0; failed=0; \
@@ -124,7 +124,12 @@ ci:
 	test $$failed -eq 0
 
 # Sign-off from a clean checkout: the chip to GDS, the sign-off command, then the project's own checks
-OWN_CHECKS := check-clock check-floorplan xcheck scan-sim
+OWN_CHECKS := check-clock check-floorplan check-wiring xcheck scan-sim checks
+
+# Signal wiring of the routed chip on Metal1 to Metal5; the chip's ports are
+# the bond pads on TopMetal2 and are not wiring
+check-wiring: $(LAYOUT_DIR)/6_final.def
+	python3 flow/check_floorplan.py --def $< --settings flow/settings.tcl --only "signal wiring"
 
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) || true

@@ -85,11 +85,16 @@ def read_def(path):
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, only):
         self.passed = 0
         self.failed = 0
+        self.only = set(only or [])
+        self.seen = set()
 
     def check(self, name, ok, detail):
+        if self.only and name not in self.only:
+            return
+        self.seen.add(name)
         print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
         if ok:
             self.passed += 1
@@ -106,6 +111,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--only", action="append", help="run only the named check; may be repeated")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -114,7 +120,7 @@ def main():
                        f"{sram}/lef/{settings['vector_sram']}.lef", f"{sram}/lef/{settings['program_sram']}.lef"])
     design = read_def(args.def_file)
     components, nets = design["components"], design["nets"]
-    report = Report()
+    report = Report(args.only)
     halo = float(settings["macro_halo"])
 
     # Die and core
@@ -315,6 +321,9 @@ def main():
     above = [layer for layer in design["signal_layers"] if METALS.index(layer) > high]
     report.check("signal wiring", not above, f"signal wires on {' '.join(sorted(design['signal_layers'])) or 'no layer yet'}")
 
+    # A check that was asked for by name and never ran is a failure
+    for name in sorted(report.only - report.seen):
+        report.check(name, False, "no such check")
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 

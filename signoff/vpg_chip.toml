@@ -121,3 +121,10 @@ scheme = "qualified"
 from = ["u_core.u_bridge.response_q"]
 to = ["u_core.u_spi_slave.shift_out"]
 reason = "the read answer, held from the answer toggle on and loaded when the synchronized toggle matches the request"
+
+# Scan is stitched by the layout flow, on the fail inputs and the data[0]
+# outputs, so the netlists are compared with scan_en low
+[[inserted]]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "scan flops and chains are inserted by the layout flow after synthesis"
