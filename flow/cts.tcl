@@ -30,6 +30,17 @@ foreach {side port} $side_port {
     -buffer_name port${port}_pins_clock -net_name port${port}_pins_clock
 }
 
+# Each macro's A_CLK and A_BIST_CLK hang on one buffer of their own, so the
+# tree cannot part them. The Liberty times A_DOUT from A_CLK alone, and BIST
+# reads are launched from A_BIST_CLK.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set pins [get_pins [lmap term {A_CLK A_BIST_CLK} {string cat [$inst getName] / $term}]]
+  insert_buffer -buffer_cell $clock_branch_cell -load_pins $pins -buffer_name macro_clock -net_name macro_clock
+}
+
 # The root gates stay one per port and bank group, so the tree copies none
 clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_skew_aim -no_gate_clones
 
