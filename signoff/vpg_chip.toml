@@ -2,10 +2,14 @@ include = "signoff/vpg_chip.limits.toml"
 design = "design.json"
 
 # Synthesized netlist, routed layout and chip GDS from the layout flow
+[vars]
+synth_dir = "build/synth"
+layout_dir = "build/layout"
+
 [files]
-synth = "build/synth/vpg_chip.v"
-def = "build/layout/6_final.def"
-gds = "build/layout/vpg_chip.gds"
+synth = "$synth_dir/vpg_chip.v"
+def = "$layout_dir/6_final.def"
+gds = "$layout_dir/vpg_chip.gds"
 
 # The layout's views: the kit's technology and cells, its I/O cells and the
 # flow platform's bond pad, which the kit's own lists leave out
