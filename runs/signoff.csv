@@ -1,0 +1,26 @@
+name,figure,value
+vpg_chip,bench_bist_end_ns,87889
+vpg_chip,bench_bist_start_ns,40343
+vpg_chip,bench_idle_end_ns,47924
+vpg_chip,bench_idle_start_ns,26649
+vpg_chip,bench_one_port_end_ns,224894
+vpg_chip,bench_one_port_start_ns,205353
+vpg_chip,bench_sync_release_cycles,1
+vpg_chip,bench_sync_skew_cycles,0
+vpg_chip,bench_vector_interval_cycles,2
+vpg_chip,bench_workload_end_ns,377679
+vpg_chip,bench_workload_start_ns,341913
+vpg_chip,cell_area_um2,1.00476e+06
+vpg_chip,core_area_um2,4.105e+06
+vpg_chip,die_area_um2,7.57262e+06
+vpg_chip,excepted_endpoints,42772
+vpg_chip,exceptions,24
+vpg_chip,hold_slack_ns,0.01586
+vpg_chip,max_delays_ns,8.51
+vpg_chip,multicycles,3
+vpg_chip,period_ns,8.51
+vpg_chip,power_mw,73.6604
+vpg_chip,setup_slack_ns,0.091543
+vpg_chip,synth_cells,28016
+vpg_chip,timed_endpoints,93843
+vpg_chip,wire_length_um,4.1649e+06
