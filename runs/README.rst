@@ -107,3 +107,12 @@ row says otherwise, hold at slow and fast. Overflow counts tracks over the globa
      - 385
      - 0
      - 2,381,004
+   * - frozen RTL, macro clock pins on one buffer (commit 0ebae31)
+     - layout_depth12, rtl_freeze
+     - sign-off
+     - 0.092 (sign-off)
+     - 0.00
+     - 0.127 / 0.016 (sign-off)
+     - not recorded
+     - 0 router; 34 density windows in the deck
+     - 1,004,764 (sign-off cell area)

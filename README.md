@@ -8,41 +8,59 @@ ring and fill, and its core runs at 117.5 MHz.
 
 ![routed chip](doc/layout.png)
 
-**Status: not signed off.** The chip is routed to a GDS with seal ring and fill, and functional and BIST timing
-meet at every corner in the flow's own reports, but the first whole sign-off run still has open items (below and
-in `signoff/pending`).
+**Status: not signed off.** The whole sign-off run on the routed chip ends in SIGNOFF FAIL. Timing closes in
+every mode at every corner, LVS, power, IR drop, equivalence and the bench pass, and the misses that remain are
+listed under Closed and open and in `signoff/pending`. The RTL is frozen at commit 9072669 (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
-Figures come from the run named in each row, at commit 72f6248 unless the row says otherwise.
+Every figure below comes from the routed chip built by the flow at commit 0ebae31 (frozen RTL, `FIFO_DEPTH` 12):
+the whole sign-off run on it, or the project's own check named in the last column.
 
 | target | limit | measured | from |
 | --- | --- | --- | --- |
-| core clock, slow corner, OCV | 8.51 ns | setup slack +0.205 ns, hold +0.138 ns | flow timing report, `runs/layout_depth12.rst` |
-| hold at the fast corner | 0 ns | +0.071 ns | flow timing report, `runs/layout_depth12.rst` |
-| clock insertion from the pad | 3.5 ns | 2.100 ns | `make check-clock` |
-| clock skew | 0.6 ns | 0.347 ns | `make check-clock` |
-| data and strobe registers of a port | 0.2 ns | 0.117 ns at most | `make check-clock` |
-| sustained rate at every port | 2 cycles a vector | 2 | bench `+test=workload` in sign-off |
-| sync release to first strobe | 4 cycles | 1 | bench `+test=workload` in sign-off |
-| sync skew between ports | 0 cycles | 0 | bench `+test=workload` in sign-off |
-| starting utilization | 52% | 51.1% (core 2,026 um, die 2,752 um) | floorplan stage |
-| bench coverage, lines and branches | 90% | 100% and 99.0% | sign-off coverage, commit 653ffed |
-| mutants caught, all and control | 85% and 70% | 86.7% and 80% | sign-off mutants, commit d7c4f68 |
-| static IR drop at parallel BIST | 1.6% | open | sign-off ir |
-| idle standard-cell power against full load | 15% | open | `checks/` |
-| one port against full-load core power | 40% | open | `checks/` |
-| flops behind clock gates | 90% | open | `checks/` |
-| SRAM enabled without an access | never | asserted in every simulation | `rtl/sram_vec.sv`, `rtl/sram_prog.sv` |
+| core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.51 ns | setup slack +0.092 ns (func, mbist) | sign-off slack |
+| hold, slow and fast corners | 0 ns | +0.127 and +0.016 ns | sign-off slack |
+| scan shift at 40 ns | 40 ns | setup +0.724 ns, hold +0.016 ns | sign-off slack |
+| clock insertion from the pad | 3.5 ns | 2.367 ns (2.314 ns in sign-off) | `make check-clock`, slow, no derates |
+| clock skew | 0.6 ns | 0.428 ns; sign-off's `clock_skew_ns` with derates reads 1.049 ns | `make check-clock`, slow, no derates |
+| data and strobe registers of a port | 0.2 ns | 0.122 ns at most | `make check-clock` |
+| vector data against strobe, at 10 pF | 6.8 ns each side | met at every corner | sign-off slack |
+| sustained rate at every port | 2 cycles a vector | 2 | bench `+test=workload` |
+| sync release to first strobe | 4 cycles | 1 | bench `+test=workload` |
+| sync skew between ports | 0 cycles | 0 | bench `+test=workload` |
+| starting utilization | 52% | 51.4% at the floorplan, 58.6% placed (core 2,026 um, die 2,752 um) | floorplan stage, sign-off placement |
+| static IR drop at parallel BIST | 1.6% | 0.43% (5.2 mV) | sign-off ir |
+| static IR drop at four-port full load | lighter than BIST | 0.467% against 0.783% on VDD | `make check-ir` (SRAM power counted, an estimate) |
+| idle standard-cell power against full load | 15% | 6.8% (1.47 of 21.49 mW) | `make check-power` |
+| one port against full-load core power | 40% | 28.9% (SRAM power counted, an estimate) | `make check-power` |
+| flops behind clock gates | 90% | 97.7% (10,060 of 10,297) | `make check-clock-gating` |
+| SRAM enabled without an access | never | 0 cycles in the full-load and BIST runs | `make check-memory-enables` |
+| bench coverage, lines and branches | 90% | 100% and 99.0% | sign-off coverage |
+| mutants caught, all and control | 85% and 70% | 86.7% and 80% | sign-off mutants |
+| DRC and LVS | clean | LVS clean; DRC fails three density rules | sign-off drc, lvs |
+
+Power at parallel BIST in sign-off is 73.7 mW. The project's own count of the SRAM accesses gives 70.5 mW for the
+SRAMs alone, against 55.1 mW in the analysis, which weighs the SRAMs' energies by pin probabilities; the drop
+at that load was therefore checked again by `make check-ir` (0.783%).
 
 ## Closed and open
 
-Closed: the specification and plan (`doc/`), RTL at full size (`FIFO_DEPTH` 12, 27,562 cells after synthesis),
-the self-checking testbench with its reference model, constraints for the func, mbist and shift modes, and the
-layout flow from the netlist to a routed GDS with seal ring and fill, with no router violation.
+Closed: the specification and plan (`doc/`), RTL at full size (28,044 cells after synthesis), the self-checking
+testbench with its reference model, constraints for the func, mbist and shift modes, and the layout flow from
+the netlist to a routed GDS with seal ring and fill. Every mode meets setup and hold at every corner, LVS is
+clean, and the own checks of scan shift, four-state reset, clock tree, power, drop, gating and memory enables
+pass.
 
-Open: the first whole sign-off run, the power, drop and gating scripts, and the slew of a few SRAM data inputs at
-the slow corner. `signoff/pending` lists every open sign-off item with its figure and cause.
+Open, with their figures in `signoff/pending`:
+
+- DRC: 12, 11 and 11 windows of 800 um under the least local density of Metal2, Metal3 and Metal5.
+- routing: the check counts the 80 chip ports, whose bond pads lie on TopMetal2, as signal nets above Metal5.
+  This is listed as a fault of the check; `make check-wiring` shows every signal wire on Metal1 to Metal5.
+- crossings and the register compare with the RTL were corrected in the configuration after that run and are
+  being run again.
+- The clock skew that sign-off reports with derates (1.049 ns) is over the 0.6 ns target, which the project's
+  check meets without derates (0.428 ns); the difference is not traced yet.
 
 ## Building
 
@@ -55,6 +73,7 @@ simulation and equivalence tools that `tools/README.rst` names, with the IHP SG1
 | `make synth` | synthesis into `build/synth/` |
 | `make layout` | floorplan, placement, scan, clock tree, routing, GDS, timing and clock reports in `build/layout/` |
 | `make signoff` | the whole chip from a clean checkout, the sign-off command and the project's own checks |
+| `make checks` | power, drop, gating, memory enables and utilization of the routed chip |
 | `make picture` | `doc/layout.png` from the final DEF |
 
 `build/` may be a link to a cache folder; every result is rebuilt from committed files.
