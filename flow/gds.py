@@ -2,6 +2,7 @@
 
 import os
 import pathlib
+import re
 import subprocess
 import sys
 
@@ -9,7 +10,7 @@ import pya
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import read_settings  # noqa: E402
-from gds_fill import densities, fill_active  # noqa: E402
+from gds_fill import densities, fill_active, fill_metal  # noqa: E402
 
 settings = read_settings(os.path.join(os.path.dirname(os.path.abspath(__file__)), "settings.tcl"))
 kit_dir = pathlib.Path(settings["kit_dir"])
@@ -76,12 +77,22 @@ active_filled = work_dir / "active_filled.gds"
 layout.write(str(active_filled))
 
 # Metal and top metal fill from the kit
-klayout(kit_scripts / "filler.py", "-rd", f"output_file={gds}", "-rd", "no_activ", str(active_filled))  # noqa: F821
+kit_filled = work_dir / "kit_filled.gds"
+klayout(kit_scripts / "filler.py", "-rd", f"output_file={kit_filled}", "-rd", "no_activ", str(active_filled))
 
+# The kit's fill leaves Metal2, Metal3 and Metal5 under the least local
+# density in the windows over the hub and the bank channels, so the gaps
+# that it leaves get fill of our own.
 layout = pya.Layout()
-layout.read(gds)  # noqa: F821
+layout.read(str(kit_filled))
 if len(layout.top_cells()) != 1:
     raise SystemExit("GDS: more than one top cell after fill")
+blocks = set(srams)
+for path in lef_files[2:4]:
+    blocks |= set(re.findall(r"^MACRO (\S+)", path.read_text(), re.MULTILINE))
+fill_metal(layout, layout.top_cell(), blocks)
+layout.write(gds)  # noqa: F821
+
 for name, percent in densities(layout, layout.top_cell()).items():
     print(f"GDS: density {name} {percent:.1f}%")
 print(f"GDS: written {gds}")  # noqa: F821

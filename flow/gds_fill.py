@@ -6,6 +6,8 @@ ACTIV_FILL = (1, 22)
 GATPOLY_FILL = (5, 22)
 EDGESEAL = (39, 0)
 PWELL_BLOCK = (46, 21)
+TRANS = (26, 0)
+NO_METAL_FILL = (160, 0)
 
 DENSITY_LAYERS = {
     "Activ": [(1, 0), (1, 20), (1, 22)],
@@ -36,6 +38,25 @@ TILE_GATPOLY = [(8.42, 0.4, 13.32, 5.6)]
 # Small Activ tile for the strips that the main tile leaves
 SMALL_TILE = (3.6, 3.6)
 SMALL_ACTIV = [(0.7, 0.7, 2.9, 2.9)]
+
+
+# Metal fill after the kit's: drawn, pin, nofill and slit shapes of each
+# layer are kept 0.42 um from the fill (MFil.c), as is the kit's fill (MFil.b)
+METAL_LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+METAL_FILLED = ["Metal2", "Metal3", "Metal4", "Metal5"]
+METAL_BLOCKING = (0, 2, 23, 24)
+METAL_FILL = 22
+METAL_SPACE = 0.42
+TRANS_SPACE = 1.0
+
+# Fill shapes, longest first, each centred in a box 0.42 um wider and
+# longer, so shapes in neighbouring boxes stay 0.42 apart. Bars of the
+# least width (MFil.a1) and at most 5 um long (MFil.a2) fit the channels
+# between routed wires, which the kit's squares on a fixed grid mostly miss.
+METAL_SHAPES = [("bar_v", 1.0, 4.5), ("bar_h", 4.5, 1.0), ("square", 1.0, 1.0)]
+METAL_VERTICAL = {"Metal2", "Metal4"}
+METAL_TILE = 100.0
+METAL_TARGET = 0.30
 
 
 def layer_region(layout, top, layers, store=None):
@@ -87,6 +108,77 @@ def fill_active(layout, top, placed):
         print(f"GDS: {count} tiles of {cell.name}")
         if count == 0:
             raise SystemExit(f"GDS: no room for {cell.name}")
+
+
+def fill_metal(layout, top, blocks):
+    def dbu(value):
+        return int(round(value / layout.dbu))
+
+    seal = layer_region(layout, top, [EDGESEAL]).merged()
+    inside = seal.holes().merged().sized(-dbu(SEAL_SPACE))
+    margin = dbu(METAL_SPACE / 2)
+    trans = layer_region(layout, top, [TRANS]).sized(dbu(TRANS_SPACE) - margin)
+    trans += layer_region(layout, top, [NO_METAL_FILL]).sized(margin)
+
+    # Block cells (SRAMs, pads) keep out the fill on each layer that they draw
+    # on themselves, so the SRAMs take fill on Metal5 only.
+    block_layers = {}
+    for inst in top.each_inst():
+        cell = layout.cell(inst.cell_index)
+        if cell.name not in blocks:
+            continue
+        for name, layer in METAL_LAYERS.items():
+            index = layout.find_layer(layer, 0)
+            if index is not None and not cell.bbox_per_layer(index).empty():
+                block_layers.setdefault(name, pya.Region()).insert(inst.bbox())
+
+    shape_cells = {}
+    for name in METAL_FILLED:
+        cells = []
+        shapes = METAL_SHAPES if name in METAL_VERTICAL else [METAL_SHAPES[1], METAL_SHAPES[0], METAL_SHAPES[2]]
+        for label, width, height in shapes:
+            cell = layout.create_cell(f"fill_{name.lower()}_{label}")
+            cell.shapes(layout.layer(METAL_LAYERS[name], METAL_FILL)).insert(
+                pya.Box(margin, margin, margin + dbu(width), margin + dbu(height)))
+            cells.append((cell, pya.Box(0, 0, dbu(width) + 2 * margin, dbu(height) + 2 * margin)))
+        shape_cells[name] = cells
+
+    # Tiles bound the flat work. Each fill box lies inside one tile, so fill
+    # of neighbouring tiles keeps the spacing too. Only a tile under the
+    # target density is filled, which holds the global densities well under
+    # their 60% limit.
+    die = top.bbox()
+    step = dbu(METAL_TILE)
+    for name in METAL_FILLED:
+        layer = METAL_LAYERS[name]
+        indexes = {datatype: layout.find_layer(layer, datatype) for datatype in METAL_BLOCKING + (METAL_FILL,)}
+        blocked = block_layers.get(name, pya.Region()).merged().sized(margin)
+        placed_before = sum(inst.size() for inst in top.each_inst())
+        filled = 0
+        for left in range(die.left, die.right, step):
+            for bottom in range(die.bottom, die.top, step):
+                tile = pya.Box(left, bottom, min(left + step, die.right), min(bottom + step, die.top))
+                near = tile.enlarged(dbu(2 * TRANS_SPACE), dbu(2 * TRANS_SPACE))
+                shapes = {datatype: pya.Region(top.begin_shapes_rec_overlapping(index, near))
+                          for datatype, index in indexes.items() if index is not None}
+                empty = pya.Region()
+                covered = (shapes.get(0, empty) + shapes.get(METAL_FILL, empty)) - shapes.get(24, empty)
+                if (covered & pya.Region(tile)).area() >= METAL_TARGET * tile.area():
+                    continue
+                free = inside & pya.Region(tile)
+                for region in shapes.values():
+                    free -= region.sized(margin)
+                free -= trans
+                free -= blocked
+                for cell, box in shape_cells[name]:
+                    rest = pya.Region()
+                    free.fill(top, cell.cell_index(), box, None, rest, pya.Vector(), None)
+                    free = rest
+                filled += 1
+        placed = sum(inst.size() for inst in top.each_inst()) - placed_before
+        print(f"GDS: {placed} metal fill shapes on {name} in {filled} tiles")
+        if placed == 0:
+            raise SystemExit(f"GDS: no room for metal fill on {name}")
 
 
 def densities(layout, top):
