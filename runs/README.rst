@@ -116,3 +116,12 @@ row says otherwise, hold at slow and fast. Overflow counts tracks over the globa
      - not recorded
      - 0 router; 34 density windows in the deck
      - 1,004,764 (sign-off cell area)
+   * - own metal fill after the kit's (commit b534059)
+     - gds_density
+     - GDS
+     - as above
+     - as above
+     - as above
+     - as above
+     - density deck clean; lowest 800 um window 29.8% on Metal2
+     - as above
