@@ -27,7 +27,10 @@ space := $(subst x,,x x)
 # functional, so no output is taken off.
 EQ_HOLD ?= $(if $(filter build/synth/vpg_chip.v,$(EQ_NETLIST)),,scan_en: 0)
 
-.PHONY: eqcheck
+.PHONY: eqcheck equivalence
+
+# The name that the rest of the project uses
+equivalence: eqcheck
 
 # eqcheck refuses paths through links and inputs in its own folder, so the
 # job runs in the real build folder with its inputs one level down.
