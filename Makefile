@@ -99,8 +99,8 @@ signoff-early: $(LAYOUT_DIR)/2_place.def
 ci-layout: place check-place signoff-early check-floorplan
 
 # Equivalence of the placed netlist, with scan, against the RTL
-eqcheck-place: $(LAYOUT_DIR)/2_place.odb
-	$(MAKE) eqcheck EQ_NETLIST=$(LAYOUT_DIR)/2_place.v
+equivalence-place: $(LAYOUT_DIR)/2_place.odb
+	$(MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/2_place.v
 
 # Function checks of sign-off: lock, design, bench, coverage and mutants
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -109,9 +109,9 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 # Continuous integration: every step runs, and the last line counts them
-CI_STEPS := signoff-function ci-layout eqcheck-place xcheck
+CI_STEPS := signoff-function ci-layout equivalence-place xcheck
 
-.PHONY: ci eqcheck-place signoff-function signoff handoff check-wiring
+.PHONY: ci equivalence-place signoff-function signoff handoff check-wiring
 
 ci:
 	@passed=0; failed=0; \

@@ -137,7 +137,7 @@ reason = "scan flops and chains are inserted by the layout flow after synthesis"
 # Synthesis turns register enables into clock gates and regroups the FIFO's
 # and the sequencer's register words, which the register-by-register compare
 # with the RTL does not follow. The equivalence job proves the synthesized
-# and the placed netlists equal to the RTL (make eqcheck, make eqcheck-place).
+# and the placed netlists equal to the RTL (make equivalence, make equivalence-place).
 [[retimed]]
 registers = ["u_core.g_port[*].u_fifo.*", "u_core.g_port[*].u_sequencer.*", "u_core.g_port[*].u_port_out.*", "u_core.g_port[*].u_port_pins.*", "u_core.g_bank[*].u_bank.*", "u_core.g_bank[*].u_arbiter.*", "u_core.g_port_gate[*].u_gate.*", "u_core.g_group_gate[*].u_gate.*"]
 reason = "clock gating and regrouped register words that the register compare cannot pair; proved equal by the equivalence job"
