@@ -108,6 +108,25 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
 
+# Hand-off views: GDS, abstract, timing models, final netlist, parasitics,
+# constraints, and the power reports that make check-power leaves there
+HANDOFF_DIR ?= build/handoff
+
+handoff: gds timing
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(LAYOUT_DIR)/$(DESIGN).gds $(LAYOUT_DIR)/6_final.v $(HANDOFF_DIR)/
+	cp $(LAYOUT_DIR)/6_final_slow.spef $(HANDOFF_DIR)/$(DESIGN)_slow.spef
+	cp $(LAYOUT_DIR)/6_final_fast.spef $(HANDOFF_DIR)/$(DESIGN)_fast.spef
+	mv $(HANDOFF_DIR)/6_final.v $(HANDOFF_DIR)/$(DESIGN).v
+	for mode in func mbist shift; do cp constraints/$(DESIGN).$$mode.sdc constraints/$(DESIGN).common.sdc $(HANDOFF_DIR)/; done
+	for corner in slow fast; do \
+		FLOW_DB=$(LAYOUT_DIR)/6_final.odb FLOW_SDC="$(FLOW_SDC)" FLOW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
+			$(PNR) $(PNR_OPTIONS) flow/handoff.tcl > $(LAYOUT_DIR)/handoff_$$corner.log 2>&1 \
+			|| { tail -20 $(LAYOUT_DIR)/handoff_$$corner.log; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory check-power HANDOFF_DIR=$(HANDOFF_DIR)
+	@ls $(HANDOFF_DIR)
+
 # Continuous integration: every step runs, and the last line counts them
 CI_STEPS := signoff-function ci-layout equivalence-place xcheck
 

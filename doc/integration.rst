@@ -20,14 +20,16 @@ Hand-off views
    * - abstract
      - ``vpg_chip.lef``
    * - timing
-     - ``vpg_chip_slow.lib``, ``vpg_chip_typ.lib``, ``vpg_chip_fast.lib``, one per corner, each written in its
-       own session
+     - ``vpg_chip_slow.lib`` and ``vpg_chip_fast.lib``, each written in a session with its corner alone; the
+       models leave out path exceptions that end at or pass through inner pins, so they may be tighter than the
+       chip
    * - netlist
      - ``vpg_chip.v``, the final netlist with scan
    * - parasitics
      - ``vpg_chip_slow.spef``, ``vpg_chip_fast.spef``
    * - constraints
-     - ``vpg_chip.func.sdc``, ``vpg_chip.mbist.sdc``, ``vpg_chip.shift.sdc``
+     - ``vpg_chip.func.sdc``, ``vpg_chip.mbist.sdc``, ``vpg_chip.shift.sdc`` and the ``vpg_chip.common.sdc`` that
+       they read
    * - power
      - the idle, one-port and full-load power reports from the testbench's workloads
 
@@ -59,5 +61,6 @@ Bring-up
 Test
 ----
 
-Scan shift runs at 25 MHz on the ``clk`` pad with ``test_mode`` and ``scan_en`` high. Chain N enters on
-``portN_fail`` and leaves on ``portN_data[0]``.
+Scan shift runs at 25 MHz on the ``clk`` pad with ``test_mode`` and ``scan_en`` high and ``rst_n`` held high,
+since test mode takes every register's reset straight from the pad. Chain N enters on ``portN_fail`` and leaves
+on ``portN_data[0]``. The chains hold 2,574 or 2,575 registers each on the frozen chip.
