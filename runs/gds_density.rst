@@ -100,3 +100,11 @@ Not checked
 The rest of the DRC deck (the metal rules, off-grid and antenna tables among them) was not run on the new GDS
 here. The sign-off timing is extracted from the DEF without fill, so the coupling of the fill to the wires over
 the hub and the bank channels is not in the timing figures.
+
+Sign-off
+--------
+
+``signoff run --only drc,lvs`` on the GDS that ``make gds`` rebuilt with this fill from the layout of commit
+0ebae31 found no marker of the kit's deck with its density rules (extra rules left out, as at a release at this
+size), and LVS passed all 22 items. The only failures it printed were the three pending rows for the density
+rules, which then had nothing under them and were removed. The GDS build took about 16 minutes.

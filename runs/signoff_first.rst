@@ -83,3 +83,13 @@ and Metal5 in 800 um windows (12, 11 and 11 windows), while the die as a whole h
 all 22 items.
 
 Not run here: the deck's extra rules, which a release leaves out at this size too (``[decks] extra_rules = false``).
+
+From a clean checkout
+---------------------
+
+``make signoff`` from a clean clone of commit a2f166b rebuilt the chip and ran the command and the project's own
+checks. It ended in SIGNOFF OPEN with 26 checks passed and crossings, routing and DRC open, all under pending rows,
+and every figure equal to that of the second run, so the flow repeats exactly. ``rtl`` passed there with the
+``[[retimed]]`` list, and ``crossings`` failed on the core reset's entry alone. The six own checks passed (clock
+tree, floorplan and scan, signal wiring, four-state reset, scan shift, power and drop). The DRC misses of that
+run were cleared by the fill of commit b534059 (see the density record).

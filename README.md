@@ -8,14 +8,18 @@ ring and fill, and its core runs at 117.5 MHz.
 
 ![routed chip](doc/layout.png)
 
-**Status: not signed off.** The whole sign-off run on the routed chip ends in SIGNOFF FAIL. Timing closes in
-every mode at every corner, LVS, power, IR drop, equivalence and the bench pass, and the misses that remain are
-listed under Closed and open and in `signoff/pending`. The RTL is frozen at commit 9072669 (`runs/rtl_freeze.rst`).
+**Status: not signed off.** `make signoff` from a clean checkout of commit a2f166b rebuilt the chip and ended in
+SIGNOFF OPEN: 26 checks pass, and crossings, routing and DRC stay open with their figures in `signoff/pending`.
+The DRC misses were local metal density, and a run of the DRC and LVS checks on the GDS rebuilt with the fill of
+commit b534059 passes both, so only crossings and routing remain open.
+Timing closes in every mode at every corner, and LVS, power, IR drop, equivalence, the RTL compare and the bench
+pass, as do all six of the project's own checks. The RTL is frozen at commit 9072669 (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
-Every figure below comes from the routed chip built by the flow at commit 0ebae31 (frozen RTL, `FIFO_DEPTH` 12):
-the whole sign-off run on it, or the project's own check named in the last column.
+Every figure below comes from `make signoff` run from a clean checkout of commit a2f166b (frozen RTL, `FIFO_DEPTH`
+12): the sign-off command's run, or the project's own check named in the last column, on the chip that run built.
+The same figures came from the run on the layout of commit 0ebae31 that `runs/signoff.csv` records.
 
 | target | limit | measured | from |
 | --- | --- | --- | --- |
@@ -38,7 +42,7 @@ the whole sign-off run on it, or the project's own check named in the last colum
 | SRAM enabled without an access | never | 0 cycles in the full-load and BIST runs | `make check-memory-enables` |
 | bench coverage, lines and branches | 90% | 100% and 99.0% | sign-off coverage |
 | mutants caught, all and control | 85% and 70% | 86.7% and 80% | sign-off mutants |
-| DRC and LVS | clean | LVS clean; DRC fails three density rules | sign-off drc, lvs |
+| DRC and LVS | clean | both clean on the GDS with the fill of commit b534059; that run of a2f166b failed DRC on local metal density (12, 11 and 11 windows) | sign-off drc, lvs |
 
 Power at parallel BIST in sign-off is 73.7 mW. The project's own count of the SRAM accesses gives 70.5 mW for the
 SRAMs alone, against 55.1 mW in the analysis, which weighs the SRAMs' energies by pin probabilities; the drop
@@ -46,7 +50,7 @@ at that load was therefore checked again by `make check-ir` (0.783%).
 
 ## Closed and open
 
-Closed: the specification and plan (`doc/`), RTL at full size (28,044 cells after synthesis), the self-checking
+Closed: the specification and plan (`doc/`), RTL at full size (28,044 cells in the synthesis summary), the self-checking
 testbench with its reference model, constraints for the func, mbist and shift modes, and the layout flow from
 the netlist to a routed GDS with seal ring and fill. Every mode meets setup and hold at every corner, LVS is
 clean, and the own checks of scan shift, four-state reset, clock tree, power, drop, gating and memory enables
@@ -54,11 +58,10 @@ pass.
 
 Open, with their figures in `signoff/pending`:
 
-- DRC: 12, 11 and 11 windows of 800 um under the least local density of Metal2, Metal3 and Metal5.
 - routing: the check counts the 80 chip ports, whose bond pads lie on TopMetal2, as signal nets above Metal5.
   This is listed as a fault of the check; `make check-wiring` shows every signal wire on Metal1 to Metal5.
-- crossings and the register compare with the RTL were corrected in the configuration after that run and are
-  being run again.
+- crossings: the core reset's entry fails on registers that feed clock-gate enables, into which synthesis has
+  built the synchronized reset.
 - The clock skew that sign-off reports with derates (1.049 ns) is over the 0.6 ns target, which the project's
   check meets without derates (0.428 ns); the difference is not traced yet.
 
