@@ -96,3 +96,9 @@ max = 4
 [[goal]]
 figure = "bench_max_sync_skew_cycles"
 max = 0
+
+# Outline at RTL freeze: 52% starting utilization of the frozen netlist sets a
+# core of 2,026 um and a die of 2,751.84 um square inside the pad ring
+[[goal]]
+figure = "die_area_um2"
+max = 7572700
