@@ -17,7 +17,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core side from the starting utilization, no smaller than the macro stack
+# The outline is a fixed setting. The side that the starting utilization
+# would give this netlist is reported beside it, and the fixed core must hold
+# the macro stack and leave the pad ring its depth inside the die.
 set vector_master [[ord::get_db] findMaster $vector_sram]
 set program_master [[ord::get_db] findMaster $program_sram]
 set bank_width [expr {[$vector_master getWidth] / double($dbu)}]
@@ -27,11 +29,18 @@ set program_height [expr {[$program_master getHeight] / double($dbu)}]
 set stack_width [expr {2 * $bank_width + $bank_column_gap + 2 * $macro_halo}]
 set side_from_area [expr {sqrt(($logic_area + $macro_area) / $core_utilization)}]
 set side_step $core_side_step
-set core_side [expr {ceil(max($side_from_area, $stack_width) / $side_step) * $side_step}]
 set ring_depth [expr {$core_to_pad + $pad_height + $bondpad_size + $seal_ring_offset}]
-set core_x0 [expr {ceil($ring_depth / $side_step) * $side_step}]
-set die_side [expr {$core_side + 2 * $core_x0}]
-puts [format "Floorplan: logic %.0f um2, macros %.0f um2, side at %.0f%% %.1f um, stack %.1f um" \
+set core_x0 [expr {($die_side - $core_side) / 2.0}]
+if {$core_side < $stack_width} {
+  utl::error FLW 3 [format "fixed core of %.2f um is narrower than the macro stack of %.2f um" $core_side $stack_width]
+}
+if {$core_x0 < $ring_depth} {
+  utl::error FLW 4 [format "fixed die leaves %.2f um for the pad ring, which needs %.2f um" $core_x0 $ring_depth]
+}
+if {abs($core_x0 / $side_step - round($core_x0 / $side_step)) > 1e-6 || abs($core_side / $side_step - round($core_side / $side_step)) > 1e-6} {
+  utl::error FLW 5 [format "core edge %.2f um or side %.2f um is off the %.2f um grid of sites and rows" $core_x0 $core_side $side_step]
+}
+puts [format "Floorplan: logic %.0f um2, macros %.0f um2, side at %.0f%% would be %.1f um, stack %.1f um" \
   $logic_area $macro_area [expr {100 * $core_utilization}] $side_from_area $stack_width]
 puts [format "Floorplan: core %.2f um, die %.2f um, utilization %.1f%%" \
   $core_side $die_side [expr {100 * ($logic_area + $macro_area) / ($core_side * $core_side)}]]

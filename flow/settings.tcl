@@ -10,7 +10,11 @@ set corners {slow_1p08V_125C fast_1p32V_m40C}
 set io_corners {slow_1p08V_3p0V_125C fast_1p32V_3p6V_m40C}
 set sram_corners {slow_1p08V_125C fast_1p32V_m55C}
 
-# Floorplan
+# Floorplan. The outline is fixed at RTL freeze: a core of 2,026.08 um and a
+# die of 2,751.84 um square, which 52% starting utilization of the frozen
+# netlist gave (the plan, section Floorplan). A later netlist keeps it.
+set core_side 2026.08
+set die_side 2751.84
 set core_utilization 0.52
 set site CoreSite
 set row_height 3.78
