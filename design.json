@@ -14,6 +14,7 @@
     "rtl/prefetch_fifo.sv",
     "rtl/read_xbar.sv",
     "rtl/reg_file.sv",
+    "rtl/reset_mux.sv",
     "rtl/reset_sync.sv",
     "rtl/sequencer.sv",
     "rtl/spi_bridge.sv",

@@ -20,6 +20,11 @@ module reset_sync (
     end
 
     // Scan drives every reset straight from the pad
-    assign rst_n_out = test_mode ? rst_n_pad : stage2;
+    reset_mux u_bypass (
+        .rst_a    (stage2),
+        .rst_b    (rst_n_pad),
+        .select_b (test_mode),
+        .rst_out  (rst_n_out)
+    );
 
 endmodule

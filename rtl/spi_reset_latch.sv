@@ -19,6 +19,12 @@ module spi_reset_latch (
         .Q       (latched_rst_n)
     );
 
-    assign spi_rst_n = test_mode ? core_rst_n_pad : latched_rst_n;
+    // Scan drives the SPI domain's reset straight from the pad
+    reset_mux u_bypass (
+        .rst_a    (latched_rst_n),
+        .rst_b    (core_rst_n_pad),
+        .select_b (test_mode),
+        .rst_out  (spi_rst_n)
+    );
 
 endmodule

@@ -94,9 +94,9 @@ reason = "the SPI reset latch is cleared by rst_n and takes the synchronized cor
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "u_core.u_spi_reset.u_cell"]
+from = ["u_core.u_spi_reset.u_cell"]
 to = ["u_core.u_spi_slave.*"]
-reason = "the SPI domain's reset, asserted with rst_n and released by the latch while spi_cs_n is high, when no sclk edge comes (the plan, section Clocks and resets)"
+reason = "the SPI domain's reset, asserted by the latch's clear from rst_n and released by the latch while spi_cs_n is high, when no sclk edge comes (the plan, section Clocks and resets)"
 
 [[crossing]]
 scheme = "reset"
