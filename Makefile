@@ -29,7 +29,7 @@ REPAIR_INPUTS := $(FLOW_COMMON) flow/route_repair.tcl $(LAYOUT_DIR)/5_route.odb 
 FINISH_INPUTS := $(FLOW_COMMON) flow/finish.tcl $(LAYOUT_DIR)/5_repair.odb $(FLOW_CONSTRAINTS)
 
 .PHONY: floorplan place cts global-route route route-repair final timing gds layout picture check-place check-clock \
-	check-floorplan signoff-early ci-layout FORCE
+	check-clock-bad check-floorplan signoff-early ci-layout FORCE
 
 # Content stamps: a stage reruns when the content of its inputs or its command changes, not their dates
 $(LAYOUT_DIR)/%.stamp: FORCE
@@ -73,9 +73,13 @@ layout: gds timing check-clock
 # Chip GDS: cells, SRAMs and pads streamed from the DEF, then seal ring and metal fill
 GDS_INPUTS := flow/gds.py flow/gds_fill.py flow/check_floorplan.py flow/settings.tcl
 
-$(LAYOUT_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/6_final.def $(GDS_INPUTS)
+$(LAYOUT_DIR)/gds.stamp: STAGE_INPUTS = $(LAYOUT_DIR)/6_final.def $(GDS_INPUTS)
+$(LAYOUT_DIR)/gds.stamp: STAGE_COMMAND = klayout flow/gds.py
+$(LAYOUT_DIR)/gds.stamp: $(LAYOUT_DIR)/6_final.def
+
+$(LAYOUT_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/gds.stamp
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
-		klayout -zz -n sg13g2 -r flow/gds.py -rd def_file=$< -rd gds=$@ -rd work=$(LAYOUT_DIR)/gds \
+		klayout -zz -n sg13g2 -r flow/gds.py -rd def_file=$(LAYOUT_DIR)/6_final.def -rd gds=$@ -rd work=$(LAYOUT_DIR)/gds \
 		> $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
 	@grep -E '^GDS:' $(LAYOUT_DIR)/gds.log
 
@@ -112,20 +116,26 @@ signoff-function:
 # constraints, and the power reports that make check-power leaves there
 HANDOFF_DIR ?= build/handoff
 
+HANDOFF_VIEWS := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v \
+	$(foreach corner,slow typ fast,$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
+	$(foreach mode,func mbist shift common,$(DESIGN).$(mode).sdc) \
+	$(foreach run,idle one_port workload,power_$(run).rpt)
+
 handoff: gds timing
 	@mkdir -p $(HANDOFF_DIR)
-	cp $(LAYOUT_DIR)/$(DESIGN).gds $(LAYOUT_DIR)/6_final.v $(HANDOFF_DIR)/
-	cp $(LAYOUT_DIR)/6_final_slow.spef $(HANDOFF_DIR)/$(DESIGN)_slow.spef
-	cp $(LAYOUT_DIR)/6_final_fast.spef $(HANDOFF_DIR)/$(DESIGN)_fast.spef
-	mv $(HANDOFF_DIR)/6_final.v $(HANDOFF_DIR)/$(DESIGN).v
-	for mode in func mbist shift; do cp constraints/$(DESIGN).$$mode.sdc constraints/$(DESIGN).common.sdc $(HANDOFF_DIR)/; done
-	for corner in slow fast; do \
+	rm -f $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+	cp $(LAYOUT_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/
+	cp $(LAYOUT_DIR)/6_final.v $(HANDOFF_DIR)/$(DESIGN).v
+	for mode in func mbist shift common; do cp constraints/$(DESIGN).$$mode.sdc $(HANDOFF_DIR)/; done
+	for corner in slow typ fast; do \
 		FLOW_DB=$(LAYOUT_DIR)/6_final.odb FLOW_SDC="$(FLOW_SDC)" FLOW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
 			$(PNR) $(PNR_OPTIONS) flow/handoff.tcl > $(LAYOUT_DIR)/handoff_$$corner.log 2>&1 \
 			|| { tail -20 $(LAYOUT_DIR)/handoff_$$corner.log; exit 1; }; \
 	done
 	$(MAKE) --no-print-directory check-power HANDOFF_DIR=$(HANDOFF_DIR)
-	@ls $(HANDOFF_DIR)
+	@missing=""; for view in $(HANDOFF_VIEWS); do [ -s $(HANDOFF_DIR)/$$view ] || missing="$$missing $$view"; done; \
+		if [ -n "$$missing" ]; then echo "Handoff: FAIL, missing or empty:$$missing"; exit 1; fi
+	@cd $(HANDOFF_DIR) && ls -l $(HANDOFF_VIEWS)
 
 # Continuous integration: every step runs, and the last line counts them
 CI_STEPS := signoff-function ci-layout equivalence-place xcheck
@@ -143,7 +153,7 @@ ci:
 	test $$failed -eq 0
 
 # Sign-off from a clean checkout: the chip to GDS, the sign-off command, then the project's own checks
-OWN_CHECKS := check-clock check-floorplan check-wiring xcheck scan-sim checks
+OWN_CHECKS := check-clock check-clock-bad check-floorplan check-wiring xcheck scan-sim checks
 
 # Signal wiring of the routed chip on Metal1 to Metal5; the chip's ports are
 # the bond pads on TopMetal2 and are not wiring

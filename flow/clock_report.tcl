@@ -1,10 +1,23 @@
-# Core clock from the clk pad at the slow corner: insertion delay, skew, fanout, pin branches, macro clock pins
+# Clock tree of one mode at one corner, on the routed chip: insertion delay
+# and skew of every clock from its pad, by the edge that clocks each sink;
+# then fanout, the port pin registers' branches and the macro clock pins.
+# The mode is the SDC that FLOW_SDC names (CLOCK_MODE gives its name), and
+# FLOW_CORNER the one corner loaded, as sign-off loads one at a time.
+#
+# Sinks are every register and macro clock pin that the clock reaches in the
+# mode. A sink belongs to the clock's rising or falling group by the edge of
+# the clock at the pad that clocks it, found by counting inversions on the
+# tree from the pad. Skew is the spread of arrivals within a group, without
+# the OCV derates, which the timing checks apply to paths; the figures with
+# the sign-off derate of 5% on late arrivals are listed beside them. The
+# offset between the two groups of one clock is the input pad's fall delay
+# less its rise delay, listed and not judged as skew.
 
 set ::clock_tree_built 1
-set ::env(FLOW_CORNER) slow
 source [file dirname [info script]]/setup.tcl
 set block [ord::get_db_block]
 set corner [lindex $corners 0]
+set mode $::env(CLOCK_MODE)
 set faults {}
 
 # Wires as routed where they are, else as placed
@@ -20,49 +33,172 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
-# Arrivals without the OCV derates, which the timing checks apply on their own
-unset_timing_derate
+# Clock sinks of the tree and the inversions above them, from one pad down
+# through buffers, inverters, clock gates and the test clock multiplexer.
+# Each sink pin maps to its number of inversions.
+proc tree_sinks {net_list} {
+  set sinks [dict create]
+  set pending {}
+  foreach net $net_list {
+    lappend pending [list $net 0]
+  }
+  array set seen {}
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net parity
+    set pending [lrange $pending 1 end]
+    if {[info exists seen([$net getName])]} {
+      continue
+    }
+    set seen([$net getName]) $parity
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^sg13g2_(buf|inv|dlygate4sd[0-9]|slgcp|mux2)_} $master] && $pin in {A A0 A1 CLK}} {
+        set next [expr {[regexp {^sg13g2_inv_} $master] ? 1 - $parity : $parity}]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [list [$output getNet] $next]
+          }
+        }
+      } else {
+        dict set sinks [string map {\\ ""} "[$inst getName]/$pin"] $parity
+      }
+    }
+  }
+  return $sinks
+}
 
-# Rising arrival of clk at every register and macro clock pin
-set arrivals {}
-foreach pin [get_pins [all_registers -clock_pins -clock clk]] {
-  if {[lmap clock [get_property $pin clocks] {get_name $clock}] ne "clk"} {
+# Times of the rising and the falling edge in a clock's waveform
+proc clock_edges {clock_name} {
+  set clock [sta::find_clock $clock_name]
+  set waveform [$clock waveform]
+  if {[llength $waveform] != 2} {
+    utl::error FLW 72 "clock $clock_name has no two-edge waveform"
+  }
+  # The waveform is in seconds, arrivals in the user's unit
+  set scale [expr {[get_property [get_clocks $clock_name] period] / [$clock period]}]
+  return [lmap time $waveform {expr {$time * $scale}}]
+}
+
+# Late arrival at each sink of one clock, counted from the edge at the pad
+# that clocks it. A sink with an odd number of inversions takes the falling
+# edge, whose time in the clock's waveform is subtracted.
+proc clock_latencies {clock_name sinks} {
+  lassign [clock_edges $clock_name] rise_time fall_time
+  set groups [dict create rise {} fall {} lost {}]
+  foreach pin [get_pins [all_registers -clock_pins -clock $clock_name]] {
+    if {$clock_name ni [lmap other [get_property $pin clocks] {get_name $other}]} {
+      continue
+    }
+    set name [string map {\\ ""} [get_full_name $pin]]
+    if {![dict exists $sinks $name]} {
+      dict lappend groups lost $name
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival > 1e10} {
+      continue
+    }
+    set edge [expr {[dict get $sinks $name] % 2 ? "fall" : "rise"}]
+    set origin [expr {$edge eq "fall" ? $fall_time : $rise_time}]
+    dict lappend groups $edge [list [expr {$arrival - $origin}] $name]
+  }
+  return $groups
+}
+
+# Clocks of the mode that come from a chip port and feed registers; the
+# strobes' generated clocks on the output ports and the SPI reset latch's
+# clock on its gate have no tree of their own.
+set clock_names {}
+foreach clock [all_clocks] {
+  set sources [$clock sources]
+  if {[$clock is_generated] || [llength $sources] != 1 || ![[lindex $sources 0] is_top_level_port]} {
     continue
   }
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival > 1e10} {
+  set port [get_full_name [lindex $sources 0]]
+  if {[get_property [get_ports $port] direction] ne "input"} {
     continue
   }
-  lappend arrivals [list $arrival [get_full_name $pin]]
+  lappend clock_names [list [get_name $clock] $port]
 }
-set arrivals [lsort -real -index 0 $arrivals]
-if {[llength $arrivals] == 0} {
-  utl::error FLW 70 "no register sees clk"
+if {[llength $clock_names] == 0} {
+  utl::error FLW 70 "mode $mode has no clock from a chip port"
 }
-lassign [lindex $arrivals 0] earliest earliest_pin
-lassign [lindex $arrivals end] latest latest_pin
-set skew [expr {$latest - $earliest}]
 
 set report [open $::env(CLOCK_REPORT) w]
-puts $report "Core clock clk at $corner, [expr {$routed ? {extracted wires} : {placement estimates}}], without derates"
+puts $report "Clock tree, mode $mode, corner $corner, [expr {$routed ? {extracted wires} : {placement estimates}}]"
+puts $report "Skew and insertion without derates; in brackets with 5% late derate"
 puts $report ""
-puts $report [format "%-28s %10s %10s  %s" figure value limit pin]
-puts $report [format "%-28s %10.3f %10s  %s" "earliest arrival (ns)" $earliest "" $earliest_pin]
-puts $report [format "%-28s %10.3f %10.3f  %s" "insertion delay (ns)" $latest $clock_insertion_limit $latest_pin]
-puts $report [format "%-28s %10.3f %10.3f" "skew (ns)" $skew $clock_skew_limit]
-puts $report [format "%-28s %10d" "clock pins" [llength $arrivals]]
-if {$latest > $clock_insertion_limit} {
-  lappend faults "insertion delay [format %.3f $latest] ns"
+puts $report [format "%-6s %-5s %6s %9s %9s %17s %17s  %s" clock edge sinks earliest macros insertion skew "earliest and latest sink"]
+set clock_lines {}
+foreach entry $clock_names {
+  lassign $entry clock_name port
+  set sinks [tree_sinks [list [core_net_of_port $block $port]]]
+  unset_timing_derate
+  set nominal [clock_latencies $clock_name $sinks]
+  set_timing_derate -late 1.05
+  set derated [clock_latencies $clock_name $sinks]
+  unset_timing_derate
+  set registered 0
+  set lost [dict get $nominal lost]
+  if {[llength $lost] > 0} {
+    lappend faults "[llength $lost] $clock_name sinks off the tree from the pad, such as [lindex $lost 0]"
+  }
+  foreach edge {rise fall} {
+    set times [lsort -real -index 0 [dict get $nominal $edge]]
+    if {[llength $times] == 0} {
+      continue
+    }
+    incr registered [llength $times]
+    set late_times [lsort -real -index 0 [dict get $derated $edge]]
+    set macro_count [llength [lsearch -all -regexp [lmap item $times {lindex $item 1}] {/A_(BIST_)?CLK$}]]
+    lassign [lindex $times 0] earliest earliest_pin
+    lassign [lindex $times end] latest latest_pin
+    set skew [expr {$latest - $earliest}]
+    set late_latest [lindex $late_times end 0]
+    set late_skew [expr {$late_latest - [lindex $late_times 0 0]}]
+    puts $report [format "%-6s %-5s %6d %9.3f %9d %7.3f (%7.3f) %7.3f (%7.3f)  %s %s" $clock_name $edge [llength $times] \
+      $earliest $macro_count $latest $late_latest $skew $late_skew $earliest_pin $latest_pin]
+    dict set clock_lines $clock_name $edge [list $earliest $latest]
+    if {$latest > $clock_insertion_limit} {
+      lappend faults "$clock_name $edge insertion [format %.3f $latest] ns"
+    }
+    if {$skew > $clock_skew_limit} {
+      lappend faults "$clock_name $edge skew [format %.3f $skew] ns"
+    }
+  }
+  if {$registered == 0} {
+    lappend faults "$clock_name reaches no register"
+  }
 }
-if {$skew > $clock_skew_limit} {
-  lappend faults "skew [format %.3f $skew] ns"
+puts $report [format "limits: insertion %.3f ns, skew %.3f ns" $clock_insertion_limit $clock_skew_limit]
+
+# The two groups of one clock apart: the pad's rise and fall delays
+puts $report ""
+dict for {clock_name edges} $clock_lines {
+  if {[dict exists $edges rise] && [dict exists $edges fall]} {
+    set port [lindex [lsearch -inline -index 0 $clock_names $clock_name] 1]
+    set pad [pad_of_port $block $port]
+    set pad_pin [get_pins "[$pad getName]/p2c"]
+    lassign [clock_edges $clock_name] rise_time fall_time
+    set pad_rise [get_property $pad_pin arrival_max_rise]
+    set pad_fall [expr {[get_property $pad_pin arrival_max_fall] - $fall_time}]
+    puts $report [format "%s: falling group %.3f to %.3f ns against rising %.3f to %.3f ns; input pad %.3f ns rising, %.3f ns falling (not judged as skew)" \
+      $clock_name {*}[dict get $edges fall] {*}[dict get $edges rise] $pad_rise $pad_fall]
+  }
 }
+puts $report ""
+puts $report [format "%-28s %10s %10s  %s" figure value limit net]
 
 # Clock nets from the pad down, through buffers, inverters, gates and the test mux
 set clock_net_count 0
 set widest 0
 set widest_net ""
-set pending [list [core_net_of_port $block clk]]
+set pending [lmap entry $clock_names {core_net_of_port $block [lindex $entry 1]}]
 array set seen {}
 while {[llength $pending] > 0} {
   set net [lindex $pending 0]
@@ -217,4 +353,4 @@ close $report
 if {[llength $faults] > 0} {
   utl::error FLW 71 "clock tree out of its limits: [join $faults {; }]"
 }
-puts "Clock: insertion [format %.3f $latest] ns, skew [format %.3f $skew] ns, fanout $widest"
+puts "Clock: mode $mode $corner within limits, fanout $widest"

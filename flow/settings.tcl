@@ -9,6 +9,8 @@ set program_sram RM_IHPSG13_1P_256x32_c2_bm_bist
 set corners {slow_1p08V_125C fast_1p32V_m40C}
 set io_corners {slow_1p08V_3p0V_125C fast_1p32V_3p6V_m40C}
 set sram_corners {slow_1p08V_125C fast_1p32V_m55C}
+# Typical corner, for the hand-off views alone
+set typical_corners {typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C}
 
 # Floorplan. The outline is fixed at RTL freeze: a core of 2,026.08 um and a
 # die of 2,751.84 um square, which 52% starting utilization of the frozen

@@ -20,7 +20,9 @@ if {![info exists ::env(FLOW_DB)]} {
 # Timing views, slow corner first. A report may load one corner alone
 # (FLOW_CORNER slow or fast), as sign-off does: with both loaded, the
 # generated strobe clocks take latencies that mix the corners.
-if {[info exists ::env(FLOW_CORNER)]} {
+if {[info exists ::env(FLOW_CORNER)] && $::env(FLOW_CORNER) eq "typ"} {
+  lassign $typical_corners corners io_corners sram_corners
+} elseif {[info exists ::env(FLOW_CORNER)]} {
   set index [lsearch -glob $corners "$::env(FLOW_CORNER)*"]
   if {$index < 0} {
     utl::error FLW 2 "no corner $::env(FLOW_CORNER)"
