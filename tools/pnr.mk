@@ -57,9 +57,41 @@ $(LAYOUT_DIR)/timing_%.rpt: $(LAYOUT_DIR)/6_final.odb flow/timing_report.tcl $(F
 $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb
 	@test -f $@
 
-# Insertion delay and skew from the clock pad on the routed chip, at the slow corner
+# Insertion delay and skew from the clock pads on the routed chip, in every
+# mode at the slow and the fast corner: six sessions side by side, one corner
+# and one mode each, two threads a session
 CLOCK_DB ?= $(LAYOUT_DIR)/6_final.odb
+CLOCK_DIR ?= $(LAYOUT_DIR)
+CLOCK_MODES := func mbist shift
+CLOCK_CORNERS := slow fast
 
 check-clock: $(CLOCK_DB)
-	FLOW_DB=$< FLOW_SDC="$(FLOW_SDC)" CLOCK_REPORT=$(LAYOUT_DIR)/clock_tree.rpt $(call pnr_run,clock_report)
-	@cat $(LAYOUT_DIR)/clock_tree.rpt | sed -n '1,20p'
+	@mkdir -p $(CLOCK_DIR)
+	@failed=""; \
+	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  ( FLOW_DB=$< FLOW_SDC=constraints/vpg_chip.$$mode.sdc FLOW_CORNER=$$corner FLOW_THREADS=2 CLOCK_MODE=$$mode \
+	    CLOCK_REPORT=$(CLOCK_DIR)/clock_$${mode}_$$corner.rpt \
+	    $(PNR) -threads 2 -no_splash -exit flow/clock_report.tcl > $(CLOCK_DIR)/clock_$${mode}_$$corner.log 2>&1; \
+	    echo $$? > $(CLOCK_DIR)/clock_$${mode}_$$corner.rc ) & \
+	done; done; wait; \
+	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  rpt=$(CLOCK_DIR)/clock_$${mode}_$$corner.rpt; \
+	  if [ "$$(cat $(CLOCK_DIR)/clock_$${mode}_$$corner.rc)" != 0 ] || ! tail -1 $$rpt 2>/dev/null | grep -qx PASS; then failed="$$failed $$mode/$$corner"; fi; \
+	  sed -n '1p;4,/^limits/p' $$rpt 2>/dev/null; grep -E '^(PASS|FAIL)' $$rpt 2>/dev/null || tail -3 $(CLOCK_DIR)/clock_$${mode}_$$corner.log; echo; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "Clock check: FAIL in$$failed"; exit 1; fi; \
+	echo "Clock check: PASS in every mode and corner"
+
+# The clock check on a bad input: one register behind six delay cells must
+# fail it (tests/cases/clock_unbalanced.tcl writes that database)
+check-clock-bad: $(LAYOUT_DIR)/6_final.odb
+	@mkdir -p $(LAYOUT_DIR)/clock_bad
+	FLOW_DB=$< FLOW_SDC=constraints/vpg_chip.func.sdc FLOW_CORNER=slow BAD_DB=$(LAYOUT_DIR)/clock_bad/6_final.odb \
+	  $(PNR) $(PNR_OPTIONS) tests/cases/clock_unbalanced.tcl > $(LAYOUT_DIR)/clock_bad/unbalanced.log 2>&1
+	@if $(MAKE) --no-print-directory check-clock CLOCK_DB=$(LAYOUT_DIR)/clock_bad/6_final.odb CLOCK_DIR=$(LAYOUT_DIR)/clock_bad \
+	    CLOCK_MODES=func CLOCK_CORNERS=slow > $(LAYOUT_DIR)/clock_bad/check.log 2>&1; then \
+	  echo "Clock check on the unbalanced tree: passed, which it must not"; exit 1; fi
+	@grep -E '^FAIL' $(LAYOUT_DIR)/clock_bad/clock_func_slow.rpt
+	@grep -q 'clk rise skew' $(LAYOUT_DIR)/clock_bad/clock_func_slow.rpt
+	@echo "Clock check on the unbalanced tree: FAIL, as it must"
+
