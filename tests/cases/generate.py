@@ -992,6 +992,24 @@ def traffic():
     streams = s.check()
     assert len(streams[0]) == 20
     s.read_status()
+
+    # Every bank has its own arbiter. The read's request reaches the core about 150 cycles after the start, while
+    # the four ports keep that bank busy, and its answer is due 47 cycles later.
+    for bank in range(1, 8):
+        first = [4 * (bank + 8 * row) for row in range(4)]
+        s.note("an SPI read of bank %d while four ports read only bank %d at P = 2" % (bank, bank))
+        s.load_program(0, 0x60, [m.loop(24), m.vec(first[0], 4), m.vec(first[1], 4, True), m.end()])
+        s.load_program(1, 0x60, [m.loop(24), m.vec(first[2], 4), m.rep(first[3], 4, True), m.end()])
+        s.load_program(2, 0x60, [m.loop(24), m.vec(first[1], 4), m.vec(first[3], 4, True), m.end()])
+        s.load_program(3, 0x60, [m.loop(24), m.rep(first[2], 4), m.vec(first[0], 4, True), m.end()])
+        for port in range(4):
+            s.port_cfg(port, 2, 0x60)
+        s.section()
+        s.start(0xF)
+        s.read(first[bank % 4] // 2 + bank % 2)
+        s.wait_stopped()
+        s.check()
+        s.read_status()
     s.finish()
 
 
