@@ -319,6 +319,8 @@ Where requests meet
      - the stop takes effect, and the waiting ports get ``SYNC_ERR`` and stop within three cycles
    * - ``START`` and ``STOP`` of one port in one ``CONTROL`` write
      - the port stops and starts again from its ``START_PC``, with the period then in ``PORT_CFG``
+   * - ``START`` of a port and ``BIST_START`` in one ``CONTROL`` write
+     - the port starts and ``BIST_START`` is ignored, as while ports run
 
 Resets
 ------
