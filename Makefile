@@ -153,7 +153,7 @@ ci:
 	test $$failed -eq 0
 
 # Sign-off from a clean checkout: the chip to GDS, the sign-off command, then the project's own checks
-OWN_CHECKS := check-clock check-clock-bad check-floorplan check-wiring xcheck scan-sim checks
+OWN_CHECKS := check-clock check-clock-bad check-floorplan check-wiring xcheck scan-sim bist-sim bist-fault checks
 
 # Signal wiring of the routed chip on Metal1 to Metal5; the chip's ports are
 # the bond pads on TopMetal2 and are not wiring

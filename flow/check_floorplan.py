@@ -319,7 +319,7 @@ def main():
                  and {"Metal5", "TopMetal1", "TopMetal2"} <= supply and design["special_layers"] <= supply,
                  f"settings {' '.join(sorted(supply))}, layout {' '.join(sorted(design['special_layers']))}")
     above = [layer for layer in design["signal_layers"] if METALS.index(layer) > high]
-    report.check("signal wiring", not above, f"signal wires on {' '.join(sorted(design['signal_layers'])) or 'no layer yet'}")
+    report.check("signal wiring", not above, f"signal and clock wires on {' '.join(sorted(design['signal_layers'])) or 'no layer yet'}")
 
     # A check that was asked for by name and never ran is a failure
     for name in sorted(report.only - report.seen):
