@@ -140,7 +140,7 @@ handoff: gds timing
 # Continuous integration: every step runs, and the last line counts them
 CI_STEPS := signoff-function ci-layout equivalence-place xcheck
 
-.PHONY: ci equivalence-place signoff-function signoff handoff check-wiring
+.PHONY: ci equivalence-place signoff-function signoff handoff check-wiring check-wiring-bad
 
 ci:
 	@passed=0; failed=0; \
@@ -153,12 +153,20 @@ ci:
 	test $$failed -eq 0
 
 # Sign-off from a clean checkout: the chip to GDS, the sign-off command, then the project's own checks
-OWN_CHECKS := check-clock check-clock-bad check-floorplan check-wiring xcheck scan-sim bist-sim bist-fault checks
+OWN_CHECKS := check-clock check-clock-bad check-floorplan check-wiring check-wiring-bad xcheck scan-sim bist-sim bist-fault checks
 
 # Signal wiring of the routed chip on Metal1 to Metal5; the chip's ports are
 # the bond pads on TopMetal2 and are not wiring
 check-wiring: $(LAYOUT_DIR)/6_final.def
-	python3 flow/check_floorplan.py --def $< --settings flow/settings.tcl --only "signal wiring"
+	python3 flow/check_floorplan.py --def $< --settings flow/settings.tcl --only "signal wiring" --only "port pads"
+
+# The same on a bad input, the clk port's shape moved to Metal5: it must fail
+check-wiring-bad: $(LAYOUT_DIR)/6_final.def
+	python3 tests/cases/bad_port_pad.py $< $(LAYOUT_DIR)/bad_port_pad.def
+	@if python3 flow/check_floorplan.py --def $(LAYOUT_DIR)/bad_port_pad.def --settings flow/settings.tcl \
+		--only "port pads" > $(LAYOUT_DIR)/bad_port_pad.log; then \
+		cat $(LAYOUT_DIR)/bad_port_pad.log; echo "Wiring check on the moved port: passed, which it must not"; exit 1; fi
+	@grep -E '^FAIL port pads: clk has shapes' $(LAYOUT_DIR)/bad_port_pad.log
 
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) || true

@@ -66,10 +66,21 @@ def read_def(path):
             match = re.search(r"- (\S+) (\S+)", item)
             components[unescape(match.group(1))] = {"master": match.group(2), "x": None, "y": None, "orient": None}
     pins = {}
+    pin_shapes = {}
     for item in section(text, "PINS").split(";"):
         match = re.search(r"- (\S+) \+ NET .*?\+ (?:FIXED|PLACED) \( (\S+) (\S+) \)", item, re.S)
         if match:
             pins[unescape(match.group(1))] = (float(match.group(2)) / units, float(match.group(3)) / units)
+        name = re.search(r"- (\S+) \+ NET", item)
+        if name and not re.search(r"\+ USE (POWER|GROUND)", item):
+            shapes = []
+            for port in item.split("+ PORT")[1:] or [item]:
+                at = re.search(r"\+ (?:FIXED|PLACED) \( (\S+) (\S+) \)", port)
+                for layer, x0, y0, x1, y1 in re.findall(r"\+ LAYER (\w+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)", port):
+                    dx, dy = (float(at.group(1)), float(at.group(2))) if at else (0.0, 0.0)
+                    shapes.append((layer, (dx + float(x0)) / units, (dy + float(y0)) / units,
+                                   (dx + float(x1)) / units, (dy + float(y1)) / units))
+            pin_shapes[unescape(name.group(1))] = shapes
     nets = {}
     for item in (section(text, "SPECIALNETS") + section(text, "NETS")).split(";\n"):
         match = re.search(r"- (\S+)", item)
@@ -80,7 +91,7 @@ def read_def(path):
     special_layers = set(layer for layer, width in re.findall(r"(?:ROUTED|NEW|FIXED) (\w+) (\d+)", section(text, "SPECIALNETS"))
                          if int(width) > 0)
     signal_layers = set(re.findall(r"(?:ROUTED|NEW) (\w+) \(", section(text, "NETS")))
-    return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets,
+    return {"die": die, "rows": rows, "components": components, "pins": pins, "pin_shapes": pin_shapes, "nets": nets,
             "special_layers": special_layers, "signal_layers": signal_layers}
 
 
@@ -320,6 +331,39 @@ def main():
                  f"settings {' '.join(sorted(supply))}, layout {' '.join(sorted(design['special_layers']))}")
     above = [layer for layer in design["signal_layers"] if METALS.index(layer) > high]
     report.check("signal wiring", not above, f"signal and clock wires on {' '.join(sorted(design['signal_layers'])) or 'no layer yet'}")
+
+    # Chip ports: each signal port of the pad order is one bond pad on TopMetal2 and nothing else
+    supplies = {"vdd", "vss", "iovdd", "iovss"}
+    side_a = settings["side_a"].split()[1::2]
+    side_b = settings["side_b"].split()[1::2]
+    expected = set(side_a + side_b)
+    for port in range(len(SIDES)):
+        for slot in settings["side_order"].split():
+            if slot.startswith("data"):
+                expected.add(f"port{port}_data[{slot[4:]}]")
+            elif slot in ("strobe", "fail"):
+                expected.add(f"port{port}_{slot}")
+            elif slot not in supplies | {"A", "B"}:
+                expected.add(slot)
+    pads = [(c["x"], c["y"], c["x"] + 70.0, c["y"] + 70.0) for c in components.values()
+            if c["master"].startswith("bondpad") and c["x"] is not None]
+    size = float(settings["bondpad_size"])
+    port_faults = []
+    found = design["pin_shapes"]
+    if set(found) != expected:
+        extra, missing = sorted(set(found) - expected), sorted(expected - set(found))
+        port_faults.append(f"ports {len(found)} against {len(expected)} in the pad order"
+                           + (f", unexpected {extra[:3]}" if extra else "") + (f", missing {missing[:3]}" if missing else ""))
+    for name, shapes in sorted(found.items()):
+        if len(shapes) != 1 or shapes[0][0] != "TopMetal2":
+            port_faults.append(f"{name} has shapes {[shape[0] for shape in shapes]}, one on TopMetal2 wanted")
+            continue
+        _, x0, y0, x1, y1 = shapes[0]
+        if abs(x1 - x0 - size) > 0.01 or abs(y1 - y0 - size) > 0.01 or not any(
+                abs(x0 - p[0]) < 0.01 and abs(y0 - p[1]) < 0.01 for p in pads):
+            port_faults.append(f"{name} at ({x0:.1f}, {y0:.1f}) is not the {size:.0f} um bond pad there")
+    report.check("port pads", not port_faults, "; ".join(port_faults[:4]) or
+                 f"{len(found)} signal ports, each one {size:.0f} um shape on TopMetal2 over its bond pad")
 
     # A check that was asked for by name and never ran is a failure
     for name in sorted(report.only - report.seen):
