@@ -1,10 +1,9 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reviewers who had no part in it, and
-again for the cases in the second part of the table. Each row gives the failing case that was shown, how
-serious it is, what changed, and the test or run that covers it. Bench runs are named by their plusargs
-(``+test=sync``), and flow steps by their make target.
+The plan's review findings R1 to R13 and the later cases S1 to S4 are listed below. Each row gives the failing
+case, how serious it is, what changed, the test or run that covers it, and its result. Bench runs are named by
+their plusargs (``+test=sync``), and flow steps by their make target.
 
 .. list-table::
    :header-rows: 1

@@ -193,6 +193,11 @@ transparent only while ``spi_cs_n`` is high, once the core reset has been releas
 while ``spi_cs_n`` is high, no SPI register leaves reset near an ``sclk`` edge, and a frame that began during
 reset is ignored to its end. ``spi_cs_n`` high clears only the shift register and the bit counter.
 
+Both reset bypasses are one kit multiplexer each, behind the ``reset_mux`` wrapper. Written as a conditional
+in the RTL, the bypass was synthesized with a consensus term (``rst_n`` AND the synchronizer's output), which is
+hazard-free but puts the pad reset on every core clear in functional mode too, so the reset crossing check saw
+10,157 registers reset straight from ``rst_n``.
+
 Crossings.
 
 .. list-table::
@@ -245,11 +250,17 @@ um) and the logic about 0.6 mm2 before the clock tree. At 52% utilization that n
 1.96 mm a side. The ring would allow only 1.92 mm, so the pad-limited die of the requirements cannot hold 52%.
 Utilization sets the die instead, and I/O fillers space the pads.
 
-The floorplan script derives the outline from the synthesized area. With ``FIFO_DEPTH`` at 12 the logic takes
-697,143 um2 and the macros 1,398,773 um2, so 52% needs a core of 2,007.6 um, which is rounded up to 2,026.08 um
-(a multiple of 30.24 um, the least common step of the 0.48 um site and the 3.78 um row) and gives 51.1%. Around
+The outline was derived from the synthesized area at RTL freeze. With ``FIFO_DEPTH`` at 12 the logic took
+697,143 um2 and the macros 1,398,773 um2, so 52% needed a core of 2,007.6 um, which is rounded up to 2,026.08 um
+(a multiple of 30.24 um, the least common step of the 0.48 um site and the 3.78 um row) and gave 51.1%. Around
 the core lie 40 um to the pads, the 180 um pads, their 70 um bond pads and 70 um to the seal ring, 362.88 um a
-side after rounding, so the die is 2,751.84 um square.
+side after rounding, so the die is 2,751.84 um square (7,572,623 um2, inside the goal of 7,572,700 um2).
+
+Since the freeze the core and die sides are fixed settings of the flow, so that a later netlist cannot move the
+outline. The floorplan stage still reports the side that 52% would give its netlist, and the utilization that
+it gets. It stops if the fixed core is narrower than the macro stack, if the ring's depth does not fit, or if
+an edge leaves the 30.24 um grid. The netlist with the reset bypass kept as a kit cell gives 712,225 um2 of
+logic, a 52% side of 2,014.8 um and 51.4% in the fixed core.
 
 Each side carries 24 pads, listed clockwise (north from west to east, east from north to south, and so on):
 ``data[15:12]``, IOVSS, ``data[11:8]``, VSS, A, ``strobe``, ``fail``, B, VDD, ``data[7:4]``, IOVDD, ``data[3:0]``.
@@ -301,6 +312,26 @@ the root gates in the hub, and a balanced tree reaches every register from there
 0.35 ns, so the tree has about 3.1 ns of the 3.5 ns insertion limit for 2 mm, with 0.6 ns of skew at the slow
 corner. The Liberty fanout limit of 8 binds the tree as well. Each port's data and strobe registers hang on
 one branch with at most 0.2 ns between them.
+
+``make check-clock`` measures the routed tree in every mode (func, mbist and shift) at the slow and the fast
+corner, with one corner loaded to a session as in sign-off. The typical corner lies between the two and is not
+run. Its sinks are every register and macro clock pin that a clock from a chip port reaches in that mode: ``clk``
+everywhere, ``sclk`` in func and mbist, and in shift ``clk`` through the test clock mux into the SPI registers.
+Each sink is counted with the pad edge that clocks it, found from the inverters on its branch, so the 32
+falling-edge MISO registers form a group of their own. Insertion delay is counted from the clock port, so it
+includes the pad. Skew is the spread of arrivals within one group.
+
+The judged figures carry no OCV derate. The 5% derate belongs to the path checks, where sign-off applies it to
+launch and capture alike, and on the tree it only scales every arrival. The report lists the figures with a 5%
+late derate beside the judged ones, which adds 0.02 ns to the skew.
+
+The two groups of one clock are not held to the skew limit. They are apart by the input pad's fall delay less
+its rise delay (0.12 ns rising against 1.25 ns falling at the slow corner, with the 1 ns input transition of
+the constraints). That is duty-cycle distortion of the pad cell, not of the tree, and the half-cycle paths
+between the groups are timed with it by the slack checks. It cannot be balanced either. In shift mode both
+groups hang below the test clock mux, and delaying the rising group by 1 ns would push the SPI registers 1 ns
+past the core registers that share ``clk`` with them. Sign-off's ``clock_skew_ns`` takes both groups of
+``sclk`` together, so it reads about 1 ns where every group meets 0.6 ns.
 
 Power
 -----
