@@ -125,3 +125,12 @@ row says otherwise, hold at slow and fast. Overflow counts tracks over the globa
      - as above
      - density deck clean; lowest 800 um window 29.8% on Metal2
      - as above
+   * - reset bypasses as kit cells, fixed outline (commit 018e185)
+     - reset_crossing, clock_skew, signoff_second
+     - sign-off
+     - 0.033 (sign-off)
+     - 0.00
+     - 0.120 / 0.021 (sign-off)
+     - 731
+     - 0 router; deck clean with density
+     - 1,005,100 (sign-off cell area)
