@@ -1,10 +1,12 @@
 # Power, IR drop, clock gating, memory enables and utilization of the routed chip
 #   make check-power            idle, one-port and full-load power, hand-off reports in build/handoff/
 #   make check-ir               static drop at full load against parallel BIST
+#   make check-ir-margin        static drop at 1.25 times the heavier of the two, within 2% on each rail
+#   make check-ir-margin-bad    the same check on a bad voltage file, which must fail
 #   make check-clock-gating     flops behind clock gates in the final netlist
 #   make check-memory-enables   SRAM cycles enabled without an access, at full load and in BIST
 #   make check-utilization      utilization of the floorplan
-#   make checks                 all five
+#   make checks                 all of them
 # They read what the layout flow last wrote and never rebuild it.
 
 POWER_DIR ?= build/power
@@ -29,11 +31,12 @@ POWER_SDC_one_port := constraints/vpg_chip.func.sdc
 POWER_SDC_workload := constraints/vpg_chip.func.sdc
 POWER_SDC_mbist := constraints/vpg_chip.mbist.sdc
 
-.PHONY: checks check-power check-ir check-clock-gating check-memory-enables check-utilization check-inputs
+.PHONY: checks check-power check-ir check-ir-margin check-ir-margin-bad check-clock-gating check-memory-enables \
+	check-utilization check-inputs
 .SECONDARY: $(foreach run,$(POWER_RUNS),$(addprefix $(POWER_DIR)/$(run),.run.log .vcd .nets.saif .pins.saif) \
 	$(POWER_DIR)/power_$(run).json $(POWER_DIR)/macros_$(run).json)
 
-checks: check-power check-ir check-clock-gating check-memory-enables check-utilization
+checks: check-power check-ir check-ir-margin check-ir-margin-bad check-clock-gating check-memory-enables check-utilization
 
 # Layout results as they stand, by content
 $(POWER_DIR)/layout.stamp: check-inputs
@@ -47,10 +50,11 @@ $(POWER_DIR)/layout.stamp: check-inputs
 $(POWER_DIR)/%.pins.saif: $(POWER_DIR)/%.nets.saif checks/pin_activity.py
 	python3 checks/pin_activity.py --netlist $(POWER_NETLIST) --top $(DESIGN) --activity $< --scope $(POWER_SCOPE) --out $@
 
-# Power of one run at the typical corner
-$(POWER_DIR)/power_%.json: $(POWER_DIR)/%.pins.saif checks/power.tcl $(CHECK_CONSTRAINTS)
+# Power of one run at the typical corner, with the SRAMs' counted power in its split
+$(POWER_DIR)/power_%.json: $(POWER_DIR)/%.pins.saif $(POWER_DIR)/macros_%.json checks/power.tcl $(CHECK_CONSTRAINTS)
 	POWER_RUN=$* POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_SDC="$(POWER_SDC_$*)" \
-		POWER_ACTIVITY=$< POWER_WINDOW="$(POWER_WINDOW_$*)" POWER_JSON=$@ POWER_REPORT=$(POWER_DIR)/power_$*.rpt \
+		POWER_ACTIVITY=$< POWER_MACROS=$(POWER_DIR)/macros_$*.json POWER_WINDOW="$(POWER_WINDOW_$*)" \
+		POWER_JSON=$@ POWER_REPORT=$(POWER_DIR)/power_$*.rpt \
 		sta -no_splash -exit -threads 4 checks/power.tcl > $(POWER_DIR)/power_$*.log 2>&1 \
 		|| { tail -20 $(POWER_DIR)/power_$*.log; exit 1; }
 	@grep -E '^Power:' $(POWER_DIR)/power_$*.log
@@ -86,6 +90,47 @@ $(POWER_DIR)/ir_%/VSS.voltage.csv: $(POWER_DIR)/%.pins.saif $(POWER_DIR)/macros_
 
 check-ir: $(POWER_DIR)/ir_workload/VSS.voltage.csv $(POWER_DIR)/ir_mbist/VSS.voltage.csv checks/ir_compare.py
 	python3 checks/ir_compare.py --full-load $(POWER_DIR)/ir_workload --bist $(POWER_DIR)/ir_mbist
+
+# Drop margin: every cell of the heavier run at IR_LOAD_SCALE times its power, each rail within IR_MARGIN_PCT
+IR_LOAD_SCALE := 1.25
+IR_MARGIN_PCT := 2.0
+IR_MARGIN_RUNS := workload mbist
+
+$(POWER_DIR)/margin.stamp: check-inputs
+	@mkdir -p $(@D)
+	@echo "$(IR_LOAD_SCALE)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(POWER_DIR)/heaviest.txt: $(foreach run,$(IR_MARGIN_RUNS),$(POWER_DIR)/power_$(run).json $(POWER_DIR)/macros_$(run).json) \
+		checks/ir_margin.py
+	python3 checks/ir_margin.py heaviest $(foreach run,$(IR_MARGIN_RUNS),\
+		--run $(run) $(POWER_DIR)/power_$(run).json $(POWER_DIR)/macros_$(run).json) --out $@
+
+$(POWER_DIR)/margin_%/VSS.voltage.csv: $(POWER_DIR)/%.pins.saif $(POWER_DIR)/macros_%.json $(POWER_DIR)/margin.stamp \
+		checks/ir_drop.tcl $(CHECK_CONSTRAINTS)
+	IR_RUN=$* IR_DEF=$(POWER_DEF) IR_SPEF=$(POWER_SPEF) IR_SDC="$(POWER_SDC_$*)" IR_ACTIVITY=$< \
+		IR_MACROS=$(POWER_DIR)/macros_$*.json IR_DIR=$(POWER_DIR)/margin_$* IR_LOAD_SCALE=$(IR_LOAD_SCALE) \
+		openroad -no_splash -exit -threads 4 checks/ir_drop.tcl > $(POWER_DIR)/margin_$*.log 2>&1 \
+		|| { tail -20 $(POWER_DIR)/margin_$*.log; exit 1; }
+	@grep -E '^IR:' $(POWER_DIR)/margin_$*.log
+
+check-ir-margin: $(POWER_DIR)/heaviest.txt checks/ir_margin.py
+	@run=$$(cat $<) && $(MAKE) --no-print-directory $(POWER_DIR)/margin_$$run/VSS.voltage.csv && \
+		python3 checks/ir_margin.py check --voltages $(POWER_DIR)/margin_$$run --limit-pct $(IR_MARGIN_PCT) \
+		--label "$$run at $(IR_LOAD_SCALE) times its power"
+
+# Voltage maps that the margin check must fail: a node past the limit, an empty map and a missing one
+IR_MARGIN_BAD := $(addprefix tests/cases/ir_margin_,over empty missing)
+
+check-ir-margin-bad: checks/ir_margin.py
+	@for voltages in $(IR_MARGIN_BAD); do \
+		if result=$$(python3 checks/ir_margin.py check --voltages $$voltages --limit-pct $(IR_MARGIN_PCT) \
+			--label $$voltages); then \
+			echo "$$result"; echo "IR margin bad: FAIL, the check passed $$voltages"; exit 1; fi; \
+		echo "$$result" | grep -E '^IR margin: FAIL' \
+			|| { echo "$$result"; echo "IR margin bad: FAIL, no failing line for $$voltages"; exit 1; }; \
+	done
+	@echo "IR margin bad: PASS, the check fails on each of $(IR_MARGIN_BAD)"
 
 check-clock-gating: $(POWER_DIR)/layout.stamp checks/clock_gating.py
 	python3 checks/clock_gating.py --netlist $(POWER_NETLIST) --top $(DESIGN) --report $(POWER_DIR)/clock_gating.rpt \

@@ -60,21 +60,54 @@ foreach {net pad_cell} {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} {
   puts "IR: $net fed at the bond pads of its $pads supply pads"
 }
 
+# Every cell draws its power in the run times the load scale, which sets the margin of the analysis.
 # The pads' Liberty power is mostly their I/O supply's, so it is kept off the core grid.
 # The SRAMs draw the power counted from their accesses.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isPad]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power 0.0
-  }
+set load_scale 1.0
+if {[info exists ::env(IR_LOAD_SCALE)]} {
+  set load_scale $::env(IR_LOAD_SCALE)
+}
+if {![string is double -strict $load_scale] || $load_scale <= 0} {
+  puts "IR: FAIL, load scale $load_scale is not a positive number"
+  exit 1
 }
 set macros [json::json2dict [read [open $::env(IR_MACROS)]]]
+set sram_power [dict create]
 dict for {name power} [dict get $macros instances] {
-  set name [string map {[ \\[ ] \\]} $name]
-  if {[$block findInst $name] eq "NULL"} {
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
     puts "IR: FAIL, no SRAM $name in the layout"
     exit 1
   }
+  dict set sram_power [$inst getName] $power
+}
+set scene [sta::cmd_scene]
+set load 0.0
+foreach cell [get_cells *] {
+  set inst [sta::sta_to_db_inst $cell]
+  set name [$inst getName]
+  if {[[$inst getMaster] isPad]} {
+    set power 0.0
+  } elseif {[dict exists $sram_power $name]} {
+    set power [dict get $sram_power $name]
+  } else {
+    set power [lindex [sta::instance_power $cell $scene] 3]
+  }
+  set power [expr {$load_scale * $power}]
   set_pdnsim_inst_power -inst $name -power $power
+  set load [expr {$load + $power}]
+}
+puts [format "IR: %s load %.4f mW, %s times the run's power" $::env(IR_RUN) [expr {1e3 * $load}] $load_scale]
+
+# The grid analysis adds the timing analysis' own power of each cell to the power set above, so the
+# activity and the clocks are cleared once the figures are taken. Only the leakage then counts twice.
+delete_clock [all_clocks]
+set_power_activity -pins [get_pins *] -density 0.0 -duty 0.0
+set residual [lindex [sta::design_power $scene] 3]
+puts [format "IR: %.4f mW of the analysis' own power left beside the set load" [expr {1e3 * $residual}]]
+if {$residual > 1e-3 * max($load, 1e-9)} {
+  puts "IR: FAIL, the analysis' own power is not cleared"
+  exit 1
 }
 
 file mkdir $::env(IR_DIR)

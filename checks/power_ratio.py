@@ -10,6 +10,9 @@ IDLE_MAX_SHARE = 0.15
 # One port running against full-load core power, SRAMs included
 ONE_PORT_MAX_SHARE = 0.40
 
+PARTS = (("clock_tree", "clock tree"), ("registers", "registers"), ("other_logic", "other logic"),
+         ("srams", "SRAMs, estimate"), ("pads", "pads"))
+
 
 def load(path):
     try:
@@ -32,6 +35,18 @@ def main():
         figures["sta_macros"] = figures["macros"]["total"]
         figures["macros"] = load(macros)
         figures["core"] = figures["cells"]["total"] + figures["macros"]["total"]
+        split = figures.get("split")
+        if not split or any(key not in split for key, _ in PARTS):
+            print(f"Power: FAIL, {power} has no split into {', '.join(key for key, _ in PARTS)}")
+            sys.exit(1)
+        # The split must add up to the figures that the ratios take
+        cell_parts = sum(split[key]["total"] for key in ("clock_tree", "registers", "other_logic"))
+        for name, part, whole in (("standard cells", cell_parts, figures["cells"]["total"]),
+                                  ("SRAMs", split["srams"]["total"], figures["macros"]["total"])):
+            if abs(part - whole) > 1e-4 * max(whole, 1e-9):
+                print(f"Power: FAIL, the split of {power} gives {1e3 * part:.4f} mW of {name}, "
+                      f"the run {1e3 * whole:.4f} mW")
+                sys.exit(1)
         runs.append(figures)
     idle, one_port, full = runs
 
@@ -43,6 +58,16 @@ def main():
               f"{1e3 * cells['switching']:10.4f} {1e3 * cells['leakage']:10.4f} "
               f"{1e3 * figures['macros']['total']:10.4f} {1e3 * figures['core']:10.4f} "
               f"{1e3 * figures['sta_macros']:17.4f}")
+
+    print()
+    print(f"{'run':<10} {'part':<16} {'internal':>10} {'switching':>10} {'leakage':>10} {'total mW':>10}")
+    for name, figures in (("idle", idle), ("one port", one_port), ("full load", full)):
+        for key, label in PARTS:
+            part = figures["split"][key]
+            print(f"{name:<10} {label:<16} {1e3 * part['internal']:10.4f} {1e3 * part['switching']:10.4f} "
+                  f"{1e3 * part['leakage']:10.4f} {1e3 * part['total']:10.4f}")
+        print(f"{name:<10} {'core, estimate':<16} {1e3 * figures['core']:43.4f}")
+    print()
 
     failed = False
     if full["cells"]["total"] <= 0 or full["core"] <= 0:
