@@ -54,10 +54,13 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
 set_output_delay -clock clk -max 0.0 [get_ports port*_strobe]
 set_output_delay -clock clk -min 0.0 [get_ports port*_strobe]
 
-# SPI host: MOSI and chip select from rising sclk, MISO launched on the
-# falling edge and due 10 ns before the next rising one
-set_input_delay -clock sclk -max 20.0 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay -clock sclk -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+# SPI host in mode 0: MOSI changes on falling sclk and chip select on
+# rising sclk, MISO is launched on the falling edge and due 10 ns before the
+# next rising one
+set_input_delay -clock sclk -clock_fall -max 20.0 [get_ports spi_mosi]
+set_input_delay -clock sclk -clock_fall -min 0.0 [get_ports spi_mosi]
+set_input_delay -clock sclk -max 20.0 [get_ports spi_cs_n]
+set_input_delay -clock sclk -min 0.0 [get_ports spi_cs_n]
 set_output_delay -clock sclk -max 10.0 [get_ports spi_miso]
 set_output_delay -clock sclk -min 0.0 [get_ports spi_miso]
 
