@@ -10,17 +10,17 @@ vpg_chip,bench_sync_skew_cycles,0
 vpg_chip,bench_vector_interval_cycles,2
 vpg_chip,bench_workload_end_ns,377679
 vpg_chip,bench_workload_start_ns,341913
-vpg_chip,cell_area_um2,1.0051e+06
+vpg_chip,cell_area_um2,1.00079e+06
 vpg_chip,core_area_um2,4.105e+06
 vpg_chip,die_area_um2,7.57262e+06
-vpg_chip,excepted_endpoints,1624
+vpg_chip,excepted_endpoints,1576
 vpg_chip,exceptions,24
-vpg_chip,hold_slack_ns,0.02104
+vpg_chip,hold_slack_ns,0.014845
 vpg_chip,max_delays_ns,8.51
 vpg_chip,multicycles,3
 vpg_chip,period_ns,8.51
-vpg_chip,power_mw,73.6548
-vpg_chip,setup_slack_ns,0.033126
-vpg_chip,synth_cells,27947
+vpg_chip,power_mw,73.3803
+vpg_chip,setup_slack_ns,0.142251
+vpg_chip,synth_cells,28006
 vpg_chip,timed_endpoints,93843
-vpg_chip,wire_length_um,4.20285e+06
+vpg_chip,wire_length_um,4.10161e+06
