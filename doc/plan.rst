@@ -367,7 +367,10 @@ Timing budgets
        derates take about 0.43 ns of that, so each port's data and strobe registers share a clock branch
    * - MISO
      - valid within 15 ns of falling ``spi_sclk``, which is 10 ns before the next rising edge at 20 MHz, at 10 pF
-   * - MOSI and ``spi_cs_n``
+   * - MOSI
+     - 20 ns input delay from falling ``spi_sclk``, on which a mode-0 host changes it, sampled on the next rising
+       edge 25 ns later at 20 MHz
+   * - ``spi_cs_n``
      - 20 ns input delay from rising ``spi_sclk``
    * - release path
      - about 5 ns for the flag compare and AND, after the 1.5 ns lost between the always-on leaf and the root
