@@ -7,12 +7,13 @@ a microcoded program and plays 16-bit vectors with a forwarded strobe, the core 
 loads programs, vectors and registers over SPI. What the chip does at its pins and registers is specified in the
 interface specification, and these notes add what a package, board or test engineer needs on top of it.
 
-Every measured figure below comes from the sign-off run of commit 018e185, or from the final netlist, DEF and
-scan report of the routed chip that this run checked. Limits, cycle counts and register values are the
-specification's. The run timed the three modes at the slow
-(``slow_1p08V_125C``), typical and fast (``fast_1p32V_m40C``) corners with extracted parasitics and 5% OCV. It
-ended with SIGNOFF FAIL: 28 checks passed, one figure of the runs table failed the record check, and the routing
-check stays open on the bond pads. Both are described in the last section.
+Every measured figure below comes from the release run of ``make signoff`` on a clean checkout of commit
+233631a, or from the final netlist, DEF and scan report of the routed chip that this run built and checked.
+Limits, cycle counts and register values are the specification's. The sign-off command timed the three modes at
+the slow (``slow_1p08V_125C``), typical and fast (``fast_1p32V_m40C``) corners with extracted parasitics and 5%
+OCV. It ended with SIGNOFF OPEN: 28 checks passed, the routing check stays open on the bond pads, and five checks
+did not apply. ``make signoff`` then ran the project's own checks on the same chip, and all ten of them passed.
+What stays open is described in the last section.
 
 Hand-off views
 --------------
@@ -540,9 +541,10 @@ there the bond pads of the supply pads connect to constants (``1'b1`` on VDD and
 IOVSS).
 
 Sign-off timed the core at 1.08, 1.20 and 1.32 V and the I/O at 3.0, 3.3 and 3.6 V. Its static drop at the load
-of the testbench's BIST run, with all four VDD and all four VSS bond pads taken as ideal sources, was 0.483%
-(5.79 mV) on VDD and 0.344% (4.12 mV) on VSS, against its limit of 1.6% at that load. Every core supply pad must
-therefore be bonded for these figures to hold.
+of the testbench's BIST run, with all four VDD and all four VSS bond pads taken as ideal sources, was 0.426%
+(5.11 mV) on VDD and 0.349% (4.18 mV) on VSS, against its limit of 1.6% at that load. The project's own drop
+check, fed the same way, found 0.627% (7.52 mV) on VDD and 0.513% (6.16 mV) on VSS at 1.25 times the power of
+parallel BIST, against its limit of 2%. Every core supply pad must therefore be bonded for these figures to hold.
 
 Clocks
 ------
@@ -616,37 +618,41 @@ chip leaves beyond 6.8 ns on that side. The table gives the worst bit of each po
      - hold slack, fast (ns)
    * - 0
      - north
-     - 0.827 (bit 13)
-     - 0.121 (bit 11)
-     - 1.184 (bit 13)
-     - 0.855 (bit 5)
+     - 0.889 (bit 13)
+     - 0.387 (bit 5)
+     - 1.212 (bit 13)
+     - 0.935 (bit 11)
    * - 1
      - east
-     - 1.228 (bit 15)
-     - 0.120 (bit 12)
-     - 1.294 (bit 15)
-     - 0.876 (bit 8)
+     - 1.282 (bit 4)
+     - 0.171 (bit 11)
+     - 1.325 (bit 4)
+     - 0.874 (bit 6)
    * - 2
      - south
-     - 0.745 (bit 1)
-     - 0.474 (bit 9)
-     - 1.179 (bit 1)
-     - 0.969 (bit 5)
+     - 1.039 (bit 1)
+     - 0.195 (bit 6)
+     - 1.263 (bit 13)
+     - 0.868 (bit 0)
    * - 3
      - west
-     - 1.032 (bit 4)
-     - 0.314 (bit 9)
-     - 1.246 (bit 4)
-     - 0.923 (bit 9)
+     - 1.191 (bit 6)
+     - 0.015 (bit 4)
+     - 1.245 (bit 2)
+     - 0.859 (bit 4)
+
+The hold slack of port 3 at the slow corner is also the worst hold slack of the whole chip in this run.
 
 MISO. ``spi_miso`` is launched on the falling edge of ``spi_sclk``, and the constraints require it 10 ns before
-the next rising edge, which at 20 MHz is 15 ns after the falling one. Sign-off found 7.033 ns of setup slack at
-the slow corner and 11.046 ns at the fast one. In the worst path MISO reaches its pin 7.71 ns after the falling
-edge at the ``spi_sclk`` pin at the slow corner, and 3.69 ns after it at the fast corner.
+the next rising edge, which at 20 MHz is 15 ns after the falling one. Sign-off found 6.664 ns of setup slack at
+the slow corner and 10.934 ns at the fast one. In the worst path MISO reaches its pin 8.08 ns after the falling
+edge at the ``spi_sclk`` pin at the slow corner, and 3.81 ns after it at the fast corner.
 
-MOSI and chip select. The constraints take ``spi_mosi`` and ``spi_cs_n`` as changing at most 20 ns and at least
-0 ns after a rising edge of ``spi_sclk``. ``spi_mosi`` is sampled on the next rising edge. ``spi_cs_n`` clears the
-SPI shift register and bit counter, so its paths are recovery and removal checks at those registers.
+MOSI and chip select. A host in SPI mode 0 changes ``spi_mosi`` on the falling edge of ``spi_sclk``, and the chip
+samples it on the next rising edge, 25 ns later at 20 MHz. The constraints therefore take ``spi_mosi`` as changing
+at most 20 ns and at least 0 ns after a falling edge, which leaves 5 ns for the pad and the path to the shift
+register. ``spi_cs_n`` is still timed from the rising edge, with the same 0 to 20 ns. It clears the SPI shift
+register and bit counter, so its paths are recovery and removal checks at those registers.
 
 .. list-table::
    :header-rows: 1
@@ -656,27 +662,27 @@ SPI shift register and bit counter, so its paths are recovery and removal checks
      - slack, slow (ns)
      - slack, fast (ns)
    * - ``spi_mosi``
-     - setup
-     - 25.409
-     - 27.550
+     - setup, from the falling edge
+     - 0.999
+     - 2.836
    * - ``spi_mosi``
-     - hold
-     - 1.753
-     - 0.672
+     - hold, from the falling edge
+     - 26.824
+     - 25.674
    * - ``spi_cs_n``
      - recovery
-     - 27.680
-     - 28.491
+     - 27.319
+     - 28.346
    * - ``spi_cs_n``
      - removal
-     - 1.087
-     - 0.797
+     - 1.307
+     - 0.880
 
-A host in SPI mode 0 changes ``spi_mosi`` on the falling edge, 25 ns after the rising one at 20 MHz, which is later
-than the 20 ns that the constraints assume. The setup slack covers that: MOSI may arrive as late as 45.4 ns after
-the rising edge at the slow corner, which leaves the host 20.4 ns for its own output delay and the board.
-Likewise chip select may fall as late as about 2.3 ns before the first rising edge, against the 25 ns that the
-specification asks of the host.
+MOSI may thus reach its pin as late as 21.0 ns after the falling edge at the slow corner (22.8 ns at the fast
+one). That is the budget for the host's own output delay and the board, and a host that needs more than about
+21 ns must run ``spi_sclk`` slower than 20 MHz. Hold is not a concern, because a change on the falling edge comes
+half a period after the rising edge that sampled the previous bit. Chip select may fall as late as about 2.7 ns
+before the first rising edge, against the 25 ns that the specification asks of the host.
 
 ``rst_n`` and the fail flags are asynchronous and have no timing against a board clock.
 
@@ -697,8 +703,12 @@ BIST runs over SPI in functional mode and tests all twelve memories at once with
 5. Write ``0x00200000`` to ``STATUS`` to clear ``BIST_DONE`` if a later run should be told apart.
 
 While BIST runs, ``START`` bits are ignored, SPI writes to the memories are dropped and SPI reads from them return
-0. Every memory holds zeros afterwards. In the sign-off run of 018e185 the testbench's BIST test passed on the
-synthesized and on the final netlist, each from four start states.
+0. Every memory holds zeros afterwards. In the release run of 233631a the testbench's BIST test passed on the
+synthesized and on the final netlist, each from four start states. The project's own BIST run on the final
+netlist passed too. It took 5,587 cycles (47,546 ns) from the ``BIST_START`` write to the end of the first idle
+poll. The fault bench then forced one stuck read bit at a time into bank 3, bank 7 and the program memories of
+ports 0 and 2, and ``BIST_RESULT`` flagged exactly that memory each time (``0x008``, ``0x080``, ``0x100`` and
+``0x400``).
 
 Scan test
 ---------
@@ -721,12 +731,12 @@ and ``test_mode`` still high.
      - ``port0_fail``
      - ``port0_data[0]``
      - 2,574
-     - 1 falling-edge register of the SPI response
+     - 14 falling-edge registers of the SPI response
    * - 1
      - ``port1_fail``
      - ``port1_data[0]``
      - 2,574
-     - 31 falling-edge registers of the SPI response
+     - rising edge
    * - 2
      - ``port2_fail``
      - ``port2_data[0]``
@@ -736,17 +746,19 @@ and ``test_mode`` still high.
      - ``port3_fail``
      - ``port3_data[0]``
      - 2,575
-     - rising edge
+     - 18 falling-edge registers of the SPI response
 
 The chains hold 10,297 registers, as the layout flow's scan report of the checked chip lists them. Chains 0 and
-1 begin on falling-edge registers, which take a bit applied after a rising edge on the falling edge of the same
-cycle. A bit therefore leaves those two chains one cycle sooner than their length, after 2,573 cycles, and chains
-2 and 3 after 2,574 and 2,575. Every output other than ``portN_data[0]`` holds no defined value in shift.
+3 begin on falling-edge registers, which take a bit applied after a rising edge on the falling edge of the same
+cycle. A bit therefore leaves those two chains one cycle sooner than their length, after 2,573 and 2,574 cycles,
+and chains 1 and 2 after 2,574. The scan shift simulation of this run saw exactly these counts. Which registers
+lead a chain follows the placement and moved between layouts, so test patterns must be built from the scan
+report of the chip that is taped out. Every output other than ``portN_data[0]`` holds no defined value in shift.
 
 The shift constraints apply every input 10 ns after the rising edge of ``clk`` and require every output 10 ns
-before the next one. In the sign-off run of 018e185 the paths from the scan inputs had at least 10.148 ns of
-setup slack and 0.174 ns of hold slack (both at the fast corner), and the scan outputs at least 22.089 ns of setup
-slack (slow) and 2.452 ns of hold slack (fast).
+before the next one. In the release run of 233631a the paths from the scan inputs had at least 10.142 ns of
+setup slack and 0.118 ns of hold slack (both at the fast corner), and the scan outputs at least 22.092 ns of setup
+slack (slow) and 2.404 ns of hold slack (fast).
 
 Power
 -----
@@ -757,12 +769,8 @@ the routed chip*.
 What was not checked
 --------------------
 
-The sign-off run of 018e185 left these items failed, open or outside its checks:
+The release run of 233631a left these items open or outside its checks:
 
-- The record check failed on one figure, the count of endpoints under a timing exception: 1,624 in this run
-  against 42,772 in the runs table, which still holds the clean-checkout run of a2f166b. In that run ``rst_n``
-  still reached the core clears directly, and each of them counted under its maximum-delay bound. Since the
-  reset bypass of 9cb549d it reaches only the reset synchronizer and the bypass multiplexers.
 - The routing check counts the 80 chip ports, whose only shapes are their bond pads on TopMetal2, as signal nets
   above Metal5. The open items list this as a fault of the check, with ``make check-wiring`` as the project's own
   check that every signal wire lies on Metal1 to Metal5.
@@ -778,14 +786,18 @@ The sign-off run of 018e185 left these items failed, open or outside its checks:
 - The crossing check did not search the shift mode and took the entries for ``rst_n`` and the SPI reset latch as
   listed, with their reasons. Equivalence and the RTL compare ran with ``scan_en`` at 0 only.
 - The moved hold check of the vector data rests on the testbench's assertion that data never changes on an edge
-  where its strobe rises, not on a proof.
+  where its strobe rises, not on a proof. Likewise the two-cycle setup of ``spi_cs_n`` into the falling-edge
+  registers of the SPI response rests on a frame starting with ``spi_sclk`` idle, which sign-off lists as
+  unproved.
 - The func constraints give each strobe pin an output delay against ``clk``, but sign-off times no check there,
   since the pin is the source of its strobe clock. The strobes enter only as the reference of the data window.
+  The layout flow's own timing report does time it, and there ``port3_strobe`` misses it by 0.04 ns at the slow
+  corner (8.29 ns against 8.25 ns). The specification sets no such bound.
 - No constraint set times the capture cycle of scan test, and no timing model is written for the mbist or shift
   mode.
 - The static drop left out the pads' own current and did not analyse IOVDD and IOVSS. The power analysis took its
   activity from a run without cell delays, so glitch power is left out.
 - ``make handoff`` checks only that each view exists and is not empty. The timing models and the abstract are
   not compared against the chip's own timing or layout.
-- The project's own checks (scan shift simulation, clock tree, power, drop, clock gating and memory enables) are
-  outside the sign-off command, so this run does not cover them.
+- The lock check compared nothing, because the clean checkout has no ``../shared/lock`` beside it. The frozen,
+  rebuilt, levels and faults checks had nothing to check in this design.

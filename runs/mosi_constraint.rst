@@ -3,8 +3,7 @@ MOSI timed from falling sclk
 
 The constraints took ``spi_mosi``, like ``spi_cs_n``, as changing 0 to 20 ns after a rising edge of ``spi_sclk``.
 The specification has the host change MOSI on falling edges (SPI mode 0), and the requirements give a 20 ns input
-delay, which belongs to that edge. The old reference was 25 ns too kind at setup and asked for hold buffers that
-a falling-edge launch does not need. Read against the falling edge, the sign-off run of 018e185 left MOSI about
+delay, which belongs to that edge. The old reference was 25 ns too kind at setup. Read against the falling edge, the sign-off run of 018e185 left MOSI about
 0.4 ns at the slow corner (it could arrive 45.4 ns after the rising edge).
 
 Commit acf9922 sets ``-clock_fall`` on both input delays of ``spi_mosi`` and leaves ``spi_cs_n`` on the rising
@@ -32,7 +31,11 @@ edge. The constraint change reruns synthesis and the layout.
      - 4.20
      - 4.10
 
-Every slack, electrical and clock item passes on the new layout. The project's clock check passes in every mode
+Every slack, electrical and clock item passes on the new layout. The commit message of acf9922 says that the
+MOSI path lost its hold buffers. It did not: the path still passes three hold delay cells (``hold13096`` to
+``hold13098``, about 2.0 ns at the slow corner), which is why its setup slack is 1.0 ns and not more. They
+probably come from hold repair in shift mode, whose constraints give every input a minimum delay of 0 against
+``clk``, but that was not confirmed. The project's clock check passes in every mode
 and corner, with 0.396 ns of ``clk`` skew at the slow corner.
 
 One figure of the flow's own timing report got worse. The constraints also bound each strobe to leave its pin
