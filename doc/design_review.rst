@@ -24,7 +24,7 @@ their plusargs (``+test=sync``), and flow steps by their make target.
        masks sets ``SYNC_ERR`` and stops the ports involved.
      - ``+test=sync``: disagreeing masks, a mask without its own bit and a named stopped port, checking
        ``SYNC_ERR`` and that no port is released
-     - passes in sign-off's bench run at commit d7c4f68
+     - passes in sign-off's bench run at commit 233631a
    * - R2
      - All four ports start with ``SYNC 1111`` and vectors in bank 0. The markers reach the FIFO heads before
        the first words land, so the release comes early and the ports underrun on different edges.
@@ -33,7 +33,7 @@ their plusargs (``+test=sync``), and flow steps by their make target.
        point hold at least five vectors or end at a marker.
      - ``+test=sync``: ports started at different times into ``SYNC 1111`` on one bank, with release, skew and
        ``UNDERRUN`` checked
-     - passes; release 1 cycle, skew 0, no underrun (sign-off bench, d7c4f68)
+     - passes; release 1 cycle, skew 0, no underrun (sign-off bench, 233631a)
    * - R3
      - The host raises ``spi_cs_n`` 20 ns after the last edge of a write, before the core has taken the held
        data, and the clear of the toggle adds a phantom command.
@@ -42,7 +42,7 @@ their plusargs (``+test=sync``), and flow steps by their make target.
        cleared only by the SPI domain's reset.
      - ``+test=spi``: ``spi_cs_n`` raised at the earliest legal time after every write and read, each command
        landing exactly once
-     - passes (sign-off bench, d7c4f68)
+     - passes (sign-off bench, 233631a)
    * - R4
      - ``rst_n`` rises during bit 7 of a frame. The SPI registers leave reset at an arbitrary time against
        ``spi_sclk`` and a wrong command completes.
@@ -51,7 +51,7 @@ their plusargs (``+test=sync``), and flow steps by their make target.
        a frame that began in reset is ignored to its end.
      - ``+test=resets``: ``rst_n`` released in every ``spi_sclk`` cycle of a frame; the crossing check's reset
        entry
-     - the bench run passes; sign-off takes the SPI reset entry on its reason alone
+     - the bench run passes; sign-off takes the SPI reset entry on its reason alone, and the core reset entry passes with the bypass kept as one kit cell (233631a)
    * - R5
      - Inferred clock gates without a test input hold FIFO entries during shift, because their enables come
        from flops that are themselves shifting. The chain breaks.
@@ -59,7 +59,7 @@ their plusargs (``+test=sync``), and flow steps by their make target.
      - Every clock gate, instantiated or inferred, is ``sg13g2_slgcp_1`` with its test enable on ``scan_en``.
      - scan shift simulation of all four chains on the final netlist; the floorplan and scan check lists every
        gate's test enable
-     - the shift simulation passes through all four chains of the routed netlist; every gate's test enable is listed by the layout flow
+     - the shift simulation passes through all four chains of the routed netlist (233631a); every gate's test enable is listed by the layout flow
    * - R6
      - A 90 um bank channel with two 40 um halos leaves 10 um of rows, against about 5,100 um of row that the
        channel's 304 registers need, and a 120 um centre gap has about 500 tracks for 450 wires and the trunk.
@@ -76,7 +76,7 @@ their plusargs (``+test=sync``), and flow steps by their make target.
      - The locked limits fix the power run to mode ``mbist`` and ``+test=mbist`` between its ``bist_start_ns``
        and ``bist_end_ns`` figures.
      - the sign-off's power and drop checks; the project's static drop run at four-port full load
-     - sign-off: 0.42% on VDD at parallel BIST; own run: full load 0.467% against BIST 0.776% (layout of 72f6248)
+     - sign-off: 0.43% on VDD at parallel BIST; own run: full load 0.179% against BIST 0.501% on VDD, and 0.627% at 1.25 times BIST (233631a)
    * - R8
      - The macros' Liberty times ``A_DOUT`` from ``A_CLK`` only. With ``A_BIST_CLK`` on another branch, BIST
        reads are timed from a stopped clock up to 0.6 ns away.
@@ -85,21 +85,21 @@ their plusargs (``+test=sync``), and flow steps by their make target.
        gates.
      - the floorplan and scan check (both pins on one net); mbist timing at both corners; BIST on the final
        netlist
-     - no macro with the two pins apart; mbist timing met at both corners; BIST passes on the final netlist (sign-off, layout of 72f6248)
+     - no macro with the two pins apart; mbist timing met at both corners; BIST passes on the final netlist (sign-off, 233631a)
    * - R9
      - A scan-out mux before each ``portN_data[0]`` pad adds about 0.3 ns to one bit of a 1.71 ns window.
      - minor
      - Each chain ends on the ``portN_data[0]`` output register itself, and each port's data and strobe
        registers share one clock branch.
      - func timing of every data bit against its strobe at both corners; the scan check of chain ends
-     - data against strobe met in func and mbist at both corners (sign-off, layout of 72f6248); each chain ends on its data[0] register
+     - data against strobe met in func and mbist at both corners (sign-off, 233631a); each chain ends on its data[0] register
    * - R10
      - A waiting port's clock could stop with a reserved FIFO entry still nine cycles from being written.
      - minor
      - A port's clock stops only when no word is in flight to it, its strobe register is low and its sequencer
        can do nothing more.
      - ``+test=sync`` with gated waiting ports, and the lead-rule cases
-     - passes with waiting ports gated (sign-off bench, d7c4f68)
+     - passes with waiting ports gated (sign-off bench, 233631a)
    * - R11
      - The estimate is about 19,000 cells at eight FIFO words and 22,000 at twelve, against 31,000 in the
        requirements.
@@ -107,19 +107,19 @@ their plusargs (``+test=sync``), and flow steps by their make target.
      - No padding. The first synthesis counts the cells and sets ``FIFO_DEPTH`` within 6 to 12; the
        specification's planned size follows the count.
      - the first synthesis run record
-     - depth 12, 27,562 cells after synthesis; the plan follows the count
+     - depth 12, 27,562 cells after synthesis and 28,034 at 233631a; the plan follows the count
    * - R12
      - The read-path budget left out the capture register's setup time.
      - minor
      - The plan states 1.1 ns for wire, skew and clock derate.
      - read-path slack at placement and at sign-off
-     - worst setup slack on the routed chip +0.205 ns at the slow corner
+     - worst setup slack +0.142 ns at the slow corner in sign-off (233631a)
    * - R13
      - The pad-limited die of 2.28 mm leaves 1.92 mm inside the pads, which needs 54% or more utilization.
      - minor
      - Utilization sets the die (about 2.5 mm), I/O fillers space the pads, and the plan says so.
      - the floorplan script's utilization figure
-     - 51.1% at the floorplan, die 2,751.84 um
+     - 51.4% at the floorplan in the fixed outline, die 2,751.84 um (233631a)
    * - S1
      - Ports 0 and 1 run ``SYNC 0011``, vectors and ``SYNC 0111``. Port 2 runs only ``SYNC 0111`` and
        arrives first. A rule that flags any differing mask stops this legal program, depending on arrival
@@ -128,7 +128,7 @@ their plusargs (``+test=sync``), and flow steps by their make target.
      - A port that meets a differing mask keeps waiting. An error is raised only for a cycle of waiting ports
        that can never be released.
      - ``+test=sync``: the overlapping-sync program with port 2 arriving first
-     - passes, no SYNC_ERR (sign-off bench, d7c4f68)
+     - passes, no SYNC_ERR (sign-off bench, 233631a)
    * - S2
      - A port at P = 256 reaches ``SYNC`` while the others already wait. An arrival rule without the strobe
        counter releases it about 12 cycles into its last vector, so that vector loses its rising strobe, or
@@ -137,7 +137,7 @@ their plusargs (``+test=sync``), and flow steps by their make target.
      - A port arrives only in the last cycle of its last pre-sync period, and its clock stops only with its
        strobe register low.
      - ``+test=sync``: a P = 256 port syncing with P = 2 ports, checking one rising strobe per vector
-     - passes, one rising strobe per vector (sign-off bench, d7c4f68)
+     - passes, one rising strobe per vector (sign-off bench, 233631a)
    * - S3
      - ``SYNC``, ``VEC`` of 4, ``END``: the parked sequencer lets the port arrive while its only word is still
        in flight, so it underruns and strobes late.
@@ -145,7 +145,7 @@ their plusargs (``+test=sync``), and flow steps by their make target.
      - The lead rule counts only written words, in order up to the first one in flight, so a parked sequencer
        alone never satisfies it.
      - ``+test=sync``: the short program with the other ports already waiting
-     - passes, no underrun, same edge (sign-off bench, d7c4f68)
+     - passes, no underrun, same edge (sign-off bench, 233631a)
    * - S4
      - At full rate every ``SYNC`` waits for the refill of the entry freed by the last pre-sync vector, about
        five cycles, so the rate through syncs is missed.
@@ -153,4 +153,4 @@ their plusargs (``+test=sync``), and flow steps by their make target.
      - The lead rule asks for five written vectors rather than every entry written, and the sequencer writes
        a marker and fetches on instead of parking at a ``SYNC``.
      - ``+test=workload``: ``vector_interval_cycles`` across back-to-back syncs at P = 2
-     - vector_interval_cycles 2 and sync_release_cycles 1 (sign-off bench, d7c4f68)
+     - vector_interval_cycles 2 and sync_release_cycles 1 (sign-off bench, 233631a)

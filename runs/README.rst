@@ -134,3 +134,12 @@ row says otherwise, hold at slow and fast. Overflow counts tracks over the globa
      - 731
      - 0 router; deck clean with density
      - 1,005,100 (sign-off cell area)
+   * - MOSI from falling sclk, release 1.0 (commit 233631a)
+     - mosi_constraint, signoff_release
+     - sign-off from a clean checkout
+     - 0.142 (sign-off)
+     - 0.00
+     - 0.015 / 0.040 (sign-off)
+     - not recorded
+     - 0 router; deck clean with density
+     - 1,000,787 (sign-off cell area)

@@ -209,3 +209,46 @@ full load and 0.005 mW in BIST, from their extracted capacitance and the simulat
 internal power there on top. Glitch power, the SRAMs' input pin energies, current density on the grid and any
 corner but typical were not checked. The pads' figure is not split by supply, because the analysis does not
 give that split.
+
+On the release commit
+---------------------
+
+``make signoff`` from a clean checkout of 233631a, where MOSI is timed from falling ``spi_sclk`` and the layout
+moved with it, ran the same checks on its own final netlist:
+
+.. list-table:: mW, typical corner
+   :header-rows: 1
+
+   * - part
+     - idle
+     - one port
+     - full load
+   * - clock tree
+     - 0.9619
+     - 3.5023
+     - 11.2163
+   * - registers
+     - 0.5189
+     - 2.4332
+     - 8.2299
+   * - other logic
+     - 0.0039
+     - 0.4443
+     - 1.8690
+   * - SRAMs (estimate)
+     - 0.0036
+     - 1.1066
+     - 4.9318
+   * - core (estimate)
+     - 1.4882
+     - 7.4864
+     - 26.2470
+   * - pads
+     - 0.0156
+     - 28.9210
+     - 133.3794
+
+Idle standard cells are 7.0% of full load and one port 28.5% of full-load core power. Parallel BIST stays the
+heaviest run at 88.78 mW of core power. Its drop is 0.501% on VDD and 0.410% on VSS at 1.0 times (full load
+0.179% and 0.133%), and 0.627% and 0.513% at 1.25 times, against 2%. Sign-off's own figure in that run is 0.426%
+on VDD at 73.4 mW.

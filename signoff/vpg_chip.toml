@@ -61,7 +61,7 @@ modes = ["func", "mbist"]
 period_ns = 100.0
 
 # The output pads' Liberty limit is 2.1 pF, below the 10 pF board load that
-# the specification gives; their tables reach 30 pF.
+# the specification gives; their delay tables reach 15 pF.
 [[timing.macro_pin]]
 name = ["u_pad_port*_data_*.u_cell/pad", "u_pad_port*_strobe.u_cell/pad", "u_pad_spi_miso.u_cell/pad"]
 reason = "board load of 10 pF on an output pad whose Liberty limit is 2.1 pF; held to the SDC's load"
