@@ -763,8 +763,53 @@ slack (slow) and 2.404 ns of hold slack (fast).
 Power
 -----
 
-The idle, one-port and full-load figures are in the run record *Power, drop, clock gating and memory enables of
-the routed chip*.
+Power comes from the testbench's own workloads on the final netlist with extracted wires, at the typical corner,
+in the clean-checkout run of 233631a. The SRAM figures rest on the typical Liberty's energy per access and are
+estimates, and so is every total that holds them. The pads' figure includes their 3.3 V supply and the 10 pF board
+loads.
+
+.. list-table:: mW
+   :header-rows: 1
+
+   * - part
+     - idle
+     - one port
+     - full load
+     - parallel BIST
+   * - clock tree
+     - 0.96
+     - 3.50
+     - 11.22
+     - 10.99
+   * - registers
+     - 0.52
+     - 2.43
+     - 8.23
+     - 5.89
+   * - other logic
+     - 0.00
+     - 0.44
+     - 1.87
+     - 1.35
+   * - SRAMs (estimate)
+     - 0.00
+     - 1.11
+     - 4.93
+     - 70.55
+   * - core (estimate)
+     - 1.49
+     - 7.49
+     - 26.25
+     - 88.78
+   * - pads
+     - 0.02
+     - 28.92
+     - 133.38
+     - 0.05
+
+Parallel BIST is the heaviest core load. The static drop there is 0.501% on VDD and 0.410% on VSS, and 0.627%
+and 0.513% at 1.25 times that load. The run record *Power split and drop margin of the final layout* has the
+internal, switching and leakage parts.
 
 What was not checked
 --------------------
