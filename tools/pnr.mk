@@ -44,9 +44,16 @@ $(LAYOUT_DIR)/5_repair.odb: $(LAYOUT_DIR)/repair.stamp
 	FLOW_DB=$(LAYOUT_DIR)/5_route.odb FLOW_SDC="$(FLOW_SDC)" $(call pnr_run,route_repair)
 	@grep -E '^(Hold|Setup|Limits):' $(LAYOUT_DIR)/route_repair.log
 
+# The release 1.1 ECO makes its final database itself, and its sub-makes
+# take it as given
+ifdef ECO_SUBMAKE
+$(LAYOUT_DIR)/6_final.odb:
+	@test -f $@
+else
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/finish.stamp
 	FLOW_DB=$(LAYOUT_DIR)/5_repair.odb FLOW_SDC="$(FLOW_SDC)" $(call pnr_run,finish)
 	@grep -E '^Design area' $(LAYOUT_DIR)/finish.log
+endif
 
 # Setup and hold of the routed chip, one corner to a session
 $(LAYOUT_DIR)/timing_%.rpt: $(LAYOUT_DIR)/6_final.odb flow/timing_report.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS)
