@@ -179,3 +179,153 @@ signoff: layout
 	echo "$$passed passed, $$failed failed"; \
 	python3 -c 'import json, sys; sys.exit(json.load(open("build/signoff/$(DESIGN)/report.json"))["verdict"] != "PASS")' \
 		&& test $$failed -eq 0
+
+# Release 1.1, the fail stop as an ECO on the routed 1.0 chip. The patches in
+# eco/ are applied to a copy of the RTL, bench, model and case generator, and
+# only files whose content changed are rewritten, so that later stages rerun
+# on content alone.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+BASE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(BASE_RTL))
+
+.PHONY: eco-src eco-synth
+
+# Rules of the ECO's own stages; the sub-makes that run the 1.0 rules on the
+# ECO's files leave them out
+ifndef ECO_SUBMAKE
+eco-src: $(ECO_SRC)/patched.stamp
+
+$(ECO_SRC)/patched.stamp: $(ECO_PATCHES) $(BASE_RTL) $(wildcard tb/*.sv model/*.py) tests/cases/generate.py FORCE
+	@rm -rf $(ECO_DIR)/src.new && mkdir -p $(ECO_DIR)/src.new/tests/cases
+	@cp -r rtl tb model $(ECO_DIR)/src.new/
+	@cp tests/cases/generate.py $(ECO_DIR)/src.new/tests/cases/
+	@for patch in $(ECO_PATCHES); do \
+		patch -s -d $(ECO_DIR)/src.new -p1 --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@mkdir -p $(ECO_SRC) && rsync -rc --delete --exclude patched.stamp $(ECO_DIR)/src.new/ $(ECO_SRC)/
+	@rm -rf $(ECO_DIR)/src.new
+	@cat $(ECO_PATCHES) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The patched RTL, synthesized with the 1.0 settings
+eco-synth: $(ECO_DIR)/synth/vpg_chip.v
+
+$(ECO_DIR)/synth/vpg_chip.v: $(ECO_SRC)/patched.stamp
+	$(MAKE) --no-print-directory ECO_SUBMAKE=1 synth SYNTH_DIR=$(ECO_DIR)/synth SYNTH_RTL="$(ECO_RTL)"
+endif
+
+# The ECO stage: registers whose next state changes and the cones that the
+# patched netlist gives them, then the edit of the routed 1.0 database
+ECO_LAYOUT := $(ECO_DIR)/layout
+BASE_LAYOUT := build/layout
+ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+ECO_INPUTS := $(FLOW_COMMON) flow/eco.tcl flow/eco_timing.tcl flow/finish.tcl $(FLOW_CONSTRAINTS) \
+	$(BASE_LAYOUT)/6_final.odb $(BASE_LAYOUT)/scan_chains.rpt $(ECO_LAYOUT)/patch.tcl
+
+.PHONY: eco-patch eco-layout eco-gds eco-timing
+
+eco-patch: $(ECO_LAYOUT)/patch.tcl
+
+# Rules of the ECO's own stages; the sub-make that runs the 1.0 rules on the
+# ECO's folder leaves them out
+ifndef ECO_SUBMAKE
+$(ECO_LAYOUT)/patch.tcl: flow/eco_cones.py $(BASE_LAYOUT)/6_final.v $(ECO_DIR)/synth/vpg_chip.v
+	@mkdir -p $(ECO_LAYOUT)
+	python3 flow/eco_cones.py --old $(BASE_LAYOUT)/6_final.v --new $(ECO_DIR)/synth/vpg_chip.v \
+		--liberty $(ECO_LIBERTY) --out $@ --report $(ECO_LAYOUT)/patch.rpt
+
+$(ECO_LAYOUT)/eco.stamp: STAGE_INPUTS = $(ECO_INPUTS)
+$(ECO_LAYOUT)/eco.stamp: STAGE_COMMAND = $(call pnr_stage,eco) $(FLOW_SDC)
+$(ECO_LAYOUT)/eco.stamp: $(ECO_LAYOUT)/patch.tcl $(BASE_LAYOUT)/6_final.odb
+
+$(ECO_LAYOUT)/%.stamp: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(STAGE_INPUTS); echo '$(STAGE_COMMAND)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The ECO session, then the same final checks and views as release 1.0
+$(ECO_LAYOUT)/6_final.odb: $(ECO_LAYOUT)/eco.stamp
+	FLOW_DB=$(BASE_LAYOUT)/6_final.odb FLOW_SDC="$(FLOW_SDC)" LAYOUT_DIR=$(ECO_LAYOUT) \
+		$(PNR) $(PNR_OPTIONS) flow/eco.tcl > $(ECO_LAYOUT)/eco.log 2>&1 || { tail -20 $(ECO_LAYOUT)/eco.log; exit 1; }
+	@grep -E '^(ECO: [0-9]|Scan|Route|Setup|Hold|Limits)' $(ECO_LAYOUT)/eco.log
+	FLOW_DB=$(ECO_LAYOUT)/7_eco.odb FLOW_SDC="$(FLOW_SDC)" LAYOUT_DIR=$(ECO_LAYOUT) \
+		$(PNR) $(PNR_OPTIONS) flow/finish.tcl > $(ECO_LAYOUT)/finish.log 2>&1 || { tail -20 $(ECO_LAYOUT)/finish.log; exit 1; }
+	@grep -E '^Design area' $(ECO_LAYOUT)/finish.log
+	@# the outline and floorplan are the 1.0 chip's, which the floorplan checks read
+	cp $(BASE_LAYOUT)/1_floorplan.def $(BASE_LAYOUT)/floorplan.log $(ECO_LAYOUT)/
+
+$(ECO_LAYOUT)/6_final.def $(ECO_LAYOUT)/6_final.v $(ECO_LAYOUT)/scan_chains.rpt: $(ECO_LAYOUT)/6_final.odb
+	@test -f $@
+
+eco-layout: $(ECO_LAYOUT)/6_final.odb
+endif
+
+# GDS, timing and clock reports of the ECO database, by the rules of release
+# 1.0 with the layout folder moved
+ECO_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 LAYOUT_DIR=$(ECO_LAYOUT)
+
+eco-gds: eco-layout
+	$(ECO_MAKE) gds
+
+eco-timing: eco-layout
+	$(ECO_MAKE) timing
+
+# The ECO's frozen table, written from the stage's reports of its cells
+.PHONY: eco-frozen check-eco-frozen
+
+eco-frozen: eco-layout
+	python3 flow/eco_frozen.py --cells $(ECO_LAYOUT)/eco_cells.rpt --timing $(ECO_LAYOUT)/eco_timing.rpt \
+		--start $(BASE_LAYOUT)/6_final.def --out signoff/vpg_chip_eco.frozen.toml
+
+# The committed table must be the one that this ECO run gives
+check-eco-frozen: eco-layout
+	python3 flow/eco_frozen.py --cells $(ECO_LAYOUT)/eco_cells.rpt --timing $(ECO_LAYOUT)/eco_timing.rpt \
+		--start $(BASE_LAYOUT)/6_final.def --out $(ECO_LAYOUT)/frozen.toml
+	@diff signoff/vpg_chip_eco.frozen.toml $(ECO_LAYOUT)/frozen.toml \
+		&& echo "Frozen table: the committed one matches this ECO run" \
+		|| { echo "Frozen table: the committed one differs from this ECO run (make eco-frozen)"; exit 1; }
+
+# Sign-off of release 1.1: the ECO database to GDS, the sign-off command with
+# the ECO's configuration, then the project's own checks on the ECO database
+ECO_SIGNOFF_CONFIG := signoff/vpg_chip_eco.toml
+ECO_OWN_MAKE = $(ECO_MAKE) POWER_DIR=$(ECO_DIR)/power SCAN_NETLIST=$(ECO_LAYOUT)/6_final.v \
+	SCAN_REPORT=$(ECO_LAYOUT)/scan_chains.rpt
+ECO_OWN_CHECKS := check-clock check-clock-bad check-wiring check-wiring-bad scan-sim bist-sim bist-fault checks
+
+.PHONY: signoff-eco handoff-eco eco-check-floorplan eco-xcheck
+
+# Floorplan and scan targets on the routed ECO chip, whose placement is the
+# 1.0 chip's with the patch's cells added
+eco-check-floorplan: eco-layout
+	python3 flow/check_floorplan.py --def $(ECO_LAYOUT)/6_final.def --settings flow/settings.tcl
+
+# Four-state reset check of the patched RTL
+eco-xcheck: eco-src
+	$(ECO_MAKE) xcheck XCHECK_DESIGN="$(ECO_RTL)"
+
+signoff-eco: eco-gds eco-timing
+	$(ECO_MAKE) check-clock
+	signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff/vpg_chip_eco || true
+	@passed=0; failed=0; \
+	for step in check-eco-frozen eco-check-floorplan eco-xcheck; do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	for step in $(ECO_OWN_CHECKS); do \
+		echo "== $$step"; \
+		if $(ECO_OWN_MAKE) $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	python3 -c 'import json, sys; sys.exit(json.load(open("build/signoff/vpg_chip_eco/report.json"))["verdict"] != "PASS")' \
+		&& test $$failed -eq 0
+
+# Hand-off views of release 1.1, by the 1.0 rule on the ECO database
+handoff-eco: eco-gds eco-timing
+	$(ECO_OWN_MAKE) handoff HANDOFF_DIR=$(ECO_DIR)/handoff

@@ -844,5 +844,5 @@ The release run of 233631a left these items open or outside its checks:
   activity from a run without cell delays, so glitch power is left out.
 - ``make handoff`` checks only that each view exists and is not empty. The timing models and the abstract are
   not compared against the chip's own timing or layout.
-- The lock check compared nothing, because the clean checkout has no ``../shared/lock`` beside it. The frozen,
+- The lock check compared nothing, because the clean checkout had no locked copy of the limits to compare with. The frozen,
   rebuilt, levels and faults checks had nothing to check in this design.

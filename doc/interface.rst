@@ -188,7 +188,35 @@ Fail flags
 ----------
 
 Each ``portN_fail`` passes a two-stage synchronizer on ``clk``. A high level that lasts at least two ``clk``
-cycles sets the sticky ``FAIL`` bit of port N. Shorter pulses may be missed.
+cycles sets the sticky ``FAIL`` bit of port N. Shorter pulses may be missed. ``FAIL`` sets on the second ``clk``
+edge after the first edge that samples the pin high.
+
+Fail stop
+---------
+
+A failing DUT must not be driven on, while a second DUT on other ports of the chip runs on. Bits 19:16 of
+``PORT_CFG`` N, the ``FAIL_STOP`` mask, name the ports whose ``FAIL`` bit stops port N. Bit 16 + q names port q.
+A DUT on ports 0 and 1 and another on ports 2 and 3 use the mask 0011 on ports 0 and 1 and 1100 on ports 2 and
+3, so that a fail on either port of a pair stops both ports of that pair and never the other pair.
+
+The rule is a level, checked on every ``clk`` edge. If, after edge t, port N runs and a port named in its mask
+has ``FAIL`` set, port N stops on edge t+3, as a ``STOP`` write stops it: its data holds, its strobe goes low on
+that edge if it was high, words in flight to it are dropped, and a sync it was waiting in is left. ``RUNNING``
+reads 0 from that edge on. The named port need not be running. So with F the edge at which a named ``FAIL``
+sets, a port that runs then stops on edge F+3. Every port whose mask names the failing port stops on that same
+edge, and its last data change and strobe rise can come on edge F+2 at the latest.
+
+Because the rule is a level, a port that is started, or armed by a ``PORT_CFG`` write, while a named ``FAIL`` is
+set stops three edges after the edge on which ``RUNNING`` or the mask bit set, which is before its first vector
+reaches the pins. The host therefore clears the ``FAIL`` bits of a DUT's ports in ``STATUS`` before it starts
+them again. Unlike ``PERIOD_M1`` and ``START_PC``, the mask acts at once, so it can be armed and disarmed while
+the port runs. A fail stop sets no status bit of its own: ``FAIL`` of the named port shows the cause.
+
+Ports whose masks do not name the failing port run on. A port that waits at a sync for a port that a fail stop
+has stopped gets ``SYNC_ERR`` by the sync rules above, unless its own mask names the failing port too, in which
+case both stop on the same edge and neither gets ``SYNC_ERR``.
+
+The ``FAIL_STOP`` bits are new in release 1.1. In release 1.0 they read 0 and writes to them are ignored.
 
 SPI
 ---
@@ -272,12 +300,12 @@ Registers
      - 0
    * - ``0x3004`` + N
      - ``PORT_CFG`` N
-     - [7:0] ``PERIOD_M1`` (P - 1), [15:8] ``START_PC``
+     - [7:0] ``PERIOD_M1`` (P - 1), [15:8] ``START_PC``, [19:16] ``FAIL_STOP``
      - read and write
-     - ``PERIOD_M1`` = 1, ``START_PC`` = 0
+     - ``PERIOD_M1`` = 1, ``START_PC`` = 0, ``FAIL_STOP`` = 0
 
-``PERIOD_M1`` = 0 acts as 1. A ``PORT_CFG`` write to a running port takes effect at its next start. Bits that the
-table leaves out read 0. When a write to ``STATUS`` meets an event that sets the same bit in the same cycle, the
+``PERIOD_M1`` = 0 acts as 1. A ``PORT_CFG`` write to a running port changes its period and start address at its
+next start, and its ``FAIL_STOP`` mask at once. Bits that the table leaves out read 0. When a write to ``STATUS`` meets an event that sets the same bit in the same cycle, the
 bit stays set.
 
 Memory BIST
@@ -321,6 +349,44 @@ Where requests meet
      - the port stops and starts again from its ``START_PC``, with the period then in ``PORT_CFG``
    * - ``START`` of a port and ``BIST_START`` in one ``CONTROL`` write
      - the port starts and ``BIST_START`` is ignored, as while ports run
+
+The rows below hold for a port N whose ``FAIL_STOP`` mask names port q, with F the edge at which ``FAIL`` of
+port q sets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``FAIL`` sets in the cycle in which port N starts (``RUNNING`` sets on edge S)
+     - port N stops on the later of F+3 and S+3, before its first vector
+   * - port N starts in any cycle before or after another port's fail stop
+     - it stops three edges after the later of F and S, as above; a port whose mask does not name q starts and
+       runs normally
+   * - ``FAIL`` sets in the cycle of a ``STOP`` of port N
+     - the ``STOP`` acts as usual; the fail stop finds port N stopped and does nothing more
+   * - ``FAIL`` sets at a sync release of port N
+     - the release happens, and port N stops on F+3 wherever it then is
+   * - ``PORT_CFG`` N write on edge W that sets the bit of q while ``FAIL`` of q is set
+     - port N stops on the later of F+3 and W+3
+   * - ``PORT_CFG`` N write on edge W that clears the bit of q
+     - a ``FAIL`` that sets before W still stops port N on F+3; one that sets on W or later does not
+   * - ``STATUS`` write that clears ``FAIL`` of q in the cycle in which it sets
+     - ``FAIL`` stays set, as for every status bit, and port N stops on F+3
+   * - ``STATUS`` write that clears ``FAIL`` of q after F
+     - port N still stops on F+3; after the clear, port N can be started again
+   * - port N waits at a sync
+     - it leaves the sync and stops on F+3; ports that wait for it and whose masks do not name q get ``SYNC_ERR``
+   * - port N is in underrun, or its clock is gated while it waits
+     - its clock is opened and it stops on F+3; ``UNDERRUN`` keeps its value
+   * - port q has already stopped, by ``END``, ``STOP`` or ``SYNC_ERR``, when its ``FAIL`` sets
+     - port N stops on F+3
+   * - q = N
+     - port N stops on its own fail, on F+3
+   * - ``FAIL`` sets while BIST runs
+     - nothing stops, since no port runs; a port started after BIST while the bit is still set stops on S+3
+   * - reset
+     - every mask reads 0, so no port stops on a fail until a mask is written
 
 Resets
 ------

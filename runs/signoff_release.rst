@@ -12,7 +12,7 @@ the project's own checks, in 46 minutes. The sign-off command ended in::
     SIGNOFF OPEN vpg_chip (not signed off): 28 passed; open: routing; not applicable: lock, frozen, rebuilt,
     levels, faults
 
-``lock`` had nothing to compare, since the clean checkout lay where no ``../shared/lock`` exists. ``frozen``,
+``lock`` had nothing to compare, since the clean checkout had no locked copy of the limits to compare with. ``frozen``,
 ``rebuilt``, ``levels`` and ``faults`` have nothing to judge in this configuration. The one open item::
 
     fail top_layer: 80 nets above Metal5: clk on TopMetal2 at 1243.000 2646.000 um, port0_data[0] on TopMetal2

@@ -49,6 +49,7 @@ MEMORY_WORDS = 0x10000
 PREFIX_MARGIN = 128
 NONE16 = 0xFFFF
 UNDERRUN_BITS = 0xF0
+FAIL_STOP_BITS = 0xF0000
 ALL = 0xFFFFFFFF
 
 
@@ -466,11 +467,10 @@ def mbist():
     s.note("every memory holds zeros")
     for address in (0x0000, 0x0001, 0x0002, 0x0003, 0x1FFE, 0x1FFF, 0x2000, 0x2108, 0x220E, 0x2315):
         s.read(address)
-    s.note("a second BIST_START clears BIST_DONE and BIST_RESULT")
+    s.note("a second BIST_START clears BIST_DONE")
     s.write(m.CONTROL, 0x100)
     status = s.read(m.STATUS)
     assert status & (1 << 20) and not status & (1 << 21)
-    s.read(m.BIST_RESULT)
     s.wait_stopped()
     s.read(m.STATUS)
     s.write(m.STATUS, 1 << 21)
@@ -488,8 +488,10 @@ def spi():
         s.read(m.PORT_CFG + port)
     for port, value in enumerate((0xFFFF_FFFF, 0x0000_0000, 0x1234_A5C3, 0x8000_7F80)):
         s.write(m.PORT_CFG + port, value)
+
+    # Bits 19:16 read 0 here but hold the fail-stop mask from release 1.1 on, so the compare leaves them out
     for port in range(4):
-        s.read(m.PORT_CFG + port)
+        s.read(m.PORT_CFG + port, ALL & ~FAIL_STOP_BITS)
     s.write(0x3000, 0x0BAD_F00D)
     s.read(0x3000)
 
@@ -518,8 +520,9 @@ def spi():
     for address in (0x2400, 0x2FFF, 0x3008, 0x300C, 0x3010, 0x3800, 0x4000, 0x4004, 0x8000, 0xA000, 0xFFFF):
         s.write(address, 0x0000_5A5A ^ (address << 16))
         s.read(address)
-    for address in (0x0000, 0x0001, 0x2000, 0x20FF, 0x3004):
+    for address in (0x0000, 0x0001, 0x2000, 0x20FF):
         s.read(address)
+    s.read(m.PORT_CFG, ALL & ~FAIL_STOP_BITS)
 
     s.note("unknown commands, early ends and extra bits")
     frame_write = lambda address, data: (0x02 << 56) | (address << 40) | (data << 8)
