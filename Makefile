@@ -138,7 +138,7 @@ handoff: gds timing
 	@cd $(HANDOFF_DIR) && ls -l $(HANDOFF_VIEWS)
 
 # Continuous integration: every step runs, and the last line counts them
-CI_STEPS := signoff-function ci-layout equivalence-place xcheck
+CI_STEPS := signoff-function ci-layout equivalence-place xcheck eco-function check-eco-cases
 
 .PHONY: ci equivalence-place signoff-function signoff handoff check-wiring check-wiring-bad
 
@@ -279,12 +279,12 @@ eco-timing: eco-layout
 .PHONY: eco-frozen check-eco-frozen
 
 eco-frozen: eco-layout
-	python3 flow/eco_frozen.py --cells $(ECO_LAYOUT)/eco_cells.rpt --timing $(ECO_LAYOUT)/eco_timing.rpt \
+	python3 flow/eco_frozen.py --cells $(ECO_LAYOUT)/eco_cells.rpt \
 		--start $(BASE_LAYOUT)/6_final.def --out signoff/vpg_chip_eco.frozen.toml
 
 # The committed table must be the one that this ECO run gives
 check-eco-frozen: eco-layout
-	python3 flow/eco_frozen.py --cells $(ECO_LAYOUT)/eco_cells.rpt --timing $(ECO_LAYOUT)/eco_timing.rpt \
+	python3 flow/eco_frozen.py --cells $(ECO_LAYOUT)/eco_cells.rpt \
 		--start $(BASE_LAYOUT)/6_final.def --out $(ECO_LAYOUT)/frozen.toml
 	@diff signoff/vpg_chip_eco.frozen.toml $(ECO_LAYOUT)/frozen.toml \
 		&& echo "Frozen table: the committed one matches this ECO run" \
@@ -299,10 +299,18 @@ ECO_OWN_CHECKS := check-clock check-clock-bad check-wiring check-wiring-bad scan
 
 .PHONY: signoff-eco handoff-eco eco-check-floorplan eco-xcheck
 
-# Floorplan and scan targets on the routed ECO chip, whose placement is the
-# 1.0 chip's with the patch's cells added
+# Floorplan targets on the routed ECO chip, whose outline and macros are the
+# 1.0 chip's; the placed-design checks of scan wiring and utilization read a
+# placement before the tree and fill, so the chains are held to their lengths
+# in the ECO's scan report here, and shifted by make scan-sim
 eco-check-floorplan: eco-layout
-	python3 flow/check_floorplan.py --def $(ECO_LAYOUT)/6_final.def --settings flow/settings.tcl
+	python3 flow/check_floorplan.py --def $(ECO_LAYOUT)/6_final.def --settings flow/settings.tcl \
+		--only "square die" --only "macro orientation" --only "macro spacing" --only halos --only "macro clocks" \
+		--only "signal layers" --only "clock layers" --only "route adjustments" --only "supply layers"
+	@awk '/^chain/ { print "Scan: chain " $$2 ", " $$5 " registers"; n[$$2] = $$5 } \
+		END { lo = 1e9; hi = 0; for (c in n) { if (n[c] < lo) lo = n[c]; if (n[c] > hi) hi = n[c] } \
+		if (length(n) != 4 || hi - lo > 1) { print "FAIL scan chain lengths: " lo " to " hi; exit 1 } \
+		print "PASS scan chain lengths: " lo " to " hi ", within one register" }' $(ECO_LAYOUT)/scan_chains.rpt
 
 # Four-state reset check of the patched RTL
 eco-xcheck: eco-src
@@ -329,3 +337,20 @@ signoff-eco: eco-gds eco-timing
 # Hand-off views of release 1.1, by the 1.0 rule on the ECO database
 handoff-eco: eco-gds eco-timing
 	$(ECO_OWN_MAKE) handoff HANDOFF_DIR=$(ECO_DIR)/handoff
+
+# Release 1.1 function checks on the patched RTL and bench, in CI too
+.PHONY: eco-function check-eco-cases
+
+eco-function: eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only design,bench,coverage,mutants --out build/signoff_eco_function
+
+# The patched generator must write every committed case file as it stands
+check-eco-cases: eco-src
+	cd $(ECO_SRC) && python3 tests/cases/generate.py > generate.log
+	@failed=0; for case in tests/cases/*.hex; do \
+		cmp -s $$case $(ECO_SRC)/$$case || { echo "$$case differs from the patched generator's"; failed=1; }; \
+	done; \
+	for case in $(ECO_SRC)/tests/cases/*.hex; do \
+		[ -f tests/cases/$$(basename $$case) ] || { echo "$$(basename $$case) is not committed"; failed=1; }; \
+	done; \
+	test $$failed -eq 0 && echo "Case files: every one equals the patched generator's"

@@ -1,7 +1,8 @@
 Design review
 =============
 
-The plan's review findings R1 to R13 and the later cases S1 to S4 are listed below. Each row gives the failing
+The plan's review findings R1 to R13 and the later cases S1 to S4 are listed below, and the findings E1 to E5 of
+the review of release 1.1 follow in a table of their own. Each row gives the failing
 case, how serious it is, what changed, the test or run that covers it, and its result. Bench runs are named by
 their plusargs (``+test=sync``), and flow steps by their make target.
 
@@ -154,3 +155,72 @@ their plusargs (``+test=sync``), and flow steps by their make target.
        a marker and fetches on instead of parking at a ``SYNC``.
      - ``+test=workload``: ``vector_interval_cycles`` across back-to-back syncs at P = 2
      - vector_interval_cycles 2 and sync_release_cycles 1 (sign-off bench, 233631a)
+
+Release 1.1
+-----------
+
+The review of the fail stop took the requirements and the plan's section on release 1.1, with the 1.0
+specification and plan as context. Results are from the clean-checkout runs that ``runs/signoff_eco.rst``
+records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 25 18 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - E1
+     - Ports 0 and 1 test one DUT at P = 2 and port 0 reaches ``END`` first. Its last vector is strobed at L+2
+       and it stops at L+4, while ``FAIL[0]`` sets at L+5 at the earliest. A term of ``FAIL`` and running is
+       then 0, and port 1 drives the failed DUT to the end of its program. The same holds after ``STOP`` or
+       ``SYNC_ERR``.
+     - serious
+     - The stop of port N looks at the ``FAIL`` bits of the ports in its mask whether or not they run, and the
+       host clears them before a restart.
+     - ``+test=fail_stop``: a fail on the last vector of a port that has ended, on a port stopped by ``STOP``
+       and on one stopped by ``SYNC_ERR``, with the partner's stop checked at the pins on F+2 and F+3
+     - RESULT_E1
+   * - E2
+     - Two DUTs on ports 0 and 1 and on ports 2 and 3. A single stop group either stops the passing DUT's
+       ports on the other's fail or leaves a failed DUT driven.
+     - serious
+     - ``PORT_CFG`` bits 19:16 are a mask for each port, naming the ports whose ``FAIL`` stops it.
+     - ``+test=fail_stop``: masks 0011 and 1100, a fail on each pair, the other pair playing its whole program
+     - RESULT_E2
+   * - E3
+     - The always-on gates open on ``PORT_CFG`` writes, sync arrivals and the SPI bridge's held copies, and
+       none opens in the cycle in which ``FAIL`` sets. A stage register behind the ``PORT_CFG`` 0 gate is not
+       clocked during a run, so a fail at F stops nothing at F+3 and the stop comes at the host's next write.
+     - serious
+     - The mask registers stay on the ``PORT_CFG`` write gates, and the stage registers sit on the ungated
+       leaves of the ``clk`` tree next to the stop registers, each leaf within 8 sinks.
+     - ``+test=fail_stop``: four ports stopping on one edge at the fixed latency with no SPI traffic for about
+       200 cycles before the fail and 100 after; the ECO stage's record of each new register's leaf; the
+       clock check and the fanout check on the ECO database
+     - RESULT_E3
+   * - E4
+     - Port 3 has setup +1.191 ns and hold +0.015 ns at the pins at the slow corner, so centering needs about
+       0.59 ns between strobe and data. The strobe clock can move at most about 0.15 ns before the pin registers
+       part by more than 0.2 ns, and a resized clock buffer changes the clock tree that ``[frozen]`` keeps.
+     - serious
+     - Delay cells and a strong buffer between each data register and its pad, the port 3 strobe register
+       resized for the strobe bound, and the cells that ``[frozen]`` would see as changes listed as its
+       exceptions with their reason.
+     - each port's setup and hold at the pins at both corners before and after (``runs/eco_window.rst``); the
+       ECO configuration's frozen check
+     - RESULT_E4
+   * - E5
+     - About twenty new registers in the hub, all put on one chain, make it longer than the others, which the
+       chain check fails. A port started one or two cycles around another port's fail stop could stop one edge
+       late or without cause.
+     - minor
+     - Each new register joins the shortest chain, and the stop is a level, so a port started while a named
+       ``FAIL`` is set stops three edges after its start, before its first vector.
+     - the ECO's scan report and the scan shift simulation on the ECO database; ``+test=fail_stop``: ports
+       started at 31 offsets around a fail stop, one whose mask names the failing port and one whose mask does
+       not
+     - RESULT_E5

@@ -393,3 +393,44 @@ The first estimate, before hold buffers and the clock tree, was about 19,000 cel
 FIFO word cost about 830 cells across the four ports, and ``FIFO_DEPTH`` was set to 12, the top of the range, at
 27,562 cells. The planned size of this chip is therefore about 27,600 cells after synthesis, short of the
 estimate, and no logic was added to reach it.
+
+Release 1.1: fail stop
+----------------------
+
+A DUT that fails must not be driven on, while a second DUT on the other ports of the chip keeps running. Release
+1.1 adds this as a functional ECO on the routed 1.0 chip. The interface specification gives the ``FAIL_STOP``
+mask in bits 19:16 of ``PORT_CFG``, the three-edge latency and every case where requests meet. The 1.0 RTL,
+constraints and flow scripts stay as they are, so ``make signoff`` still rebuilds and judges the 1.0 chip.
+
+Logic. The ``FAIL`` bits live in the register file and the running flags and the registered stop in
+``clock_ctrl``, both on the always-on clock. The patch adds sixteen mask registers on the ``PORT_CFG`` write
+enables, one AND-OR per port of its mask with the four ``FAIL`` bits and its running flag, one register stage
+per port, and the OR of that stage into the existing stop cause. The stage registers sample every cycle, so they
+hang on the ungated leaves of the ``clk`` tree next to the stop registers, since an always-on gate opens only on
+an SPI access or a sync arrival and a fail would then stop nothing until the host's next write. A fail at edge F
+sets the stage at F+1, the stop register at F+2, and the port stops at F+3. The stop then takes the existing path
+to the sequencer, FIFO and pin registers, which already opens a gated or waiting port's clock, so no new path
+crosses the die in one cycle.
+
+ECO method. The patches in ``eco/`` turn a copy of the RTL, model, bench and case generator into release 1.1
+(``make eco-src``), and the copy is synthesized with the 1.0 settings. A script compares the patched netlist with
+the routed 1.0 netlist. Registers that only the new netlist has, and registers whose next state differs or whose
+cone reads a new register, get their fan-in cones from the new netlist. Gates that the routed netlist has in the
+same form, with buffers counted as wire and drive strengths ignored, are taken from the layout rather than
+copied. The ECO stage then places the copied cones in the routed database, moves the patch's pins behind a buffer
+wherever a layout net would pass 8 sinks, and sweeps the old cones' gates that drive nothing. New registers take
+their clock leaf and reset from a register whose clock has the same enable and whose reset is the same signal,
+and their scan enable from the nearest scan register, each net held to 8 sinks. The mask registers therefore
+land on the leaves of the ``PORT_CFG`` write gates and the stage registers on the leaves of the stop registers.
+Each new register joins the shortest scan chain after its nearest rising-edge member, which leaves the four
+chains within one register of each other. Every other cell is locked while the new and resized cells are
+legalized, and the nets whose pins changed are routed again incrementally, followed by antenna repair and fill.
+
+Timing round. At 1.0 the vector window at the pins is lopsided, with setup against the strobe several times the
+hold, and port 3's strobe leaves its pin 42 ps after the cycle that launched it in the flow's own timing. The
+strobe clock branch stays as it is, because a port's pin registers must stay within 0.2 ns of each other and a
+clock change would move the data with the strobe. Port 3's strobe register is resized to the double-drive scan
+flop, which moves its strobe about 0.5 ns earlier, and each data bit gets a chain of delay cells and a strong
+final buffer between its register and its pad. The strong buffer sharpens the pad's input edge, which shortens
+the pad and its derates and so widens the window on both sides. The chains were chosen on routed trials so that
+setup and hold at the pins come out nearly equal at the slow corner, which is the corner that binds.

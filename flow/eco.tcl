@@ -11,8 +11,10 @@ source $layout_dir/patch.tcl
 # Cells of the start database and their masters, to find what the ECO changes
 remove_fillers
 set start_masters [dict create]
+set start_locations [dict create]
 foreach inst [$block getInsts] {
   dict set start_masters [$inst getName] [[$inst getMaster] getName]
+  dict set start_locations [$inst getName] [$inst getLocation]
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
@@ -104,7 +106,9 @@ foreach inst [$block getInsts] {
 set new_registers {}
 foreach entry $eco_added_registers {
   lassign $entry name master q_key neighbours
-  set register [odb::dbInst_create $block [$db findMaster [dict get $scan_flop_map $master]] $name]
+  # bus brackets in a register's name are escaped, as in every name read from the netlist
+  set register [odb::dbInst_create $block [$db findMaster [dict get $scan_flop_map $master]] \
+    [string map {[ \\[ ] \\]} $name]]
   foreach pin {CLK RESET_B} {
     set chosen ""
     foreach neighbour $neighbours {
@@ -376,69 +380,112 @@ if {[file exists [file dirname [info script]]/eco_timing.tcl]} {
 }
 
 # Placement of the new and resized cells alone; every other cell is locked
-set movable {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start_masters $name] || [dict get $start_masters $name] ne [[$inst getMaster] getName]} {
-    lappend movable $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-puts "ECO: [llength $movable] new or resized cells placed"
-
-# Record of the change for the frozen check and the run records
-set record [open $layout_dir/eco_cells.rpt w]
-foreach inst $movable {
-  set name [$inst getName]
-  if {[dict exists $start_masters $name]} {
-    puts $record "resized $name [dict get $start_masters $name] [[$inst getMaster] getName]"
-  } else {
-    puts $record "added $name [[$inst getMaster] getName]"
-  }
-}
-foreach cell $swept {
-  puts $record "removed $cell"
-}
-close $record
-write_db $layout_dir/7_1_patch.odb
-
-# Wires: every net with a moved, new or removed pin is routed again
-set touched [dict create]
-foreach inst $movable {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+proc changed_cells {} {
+  global block start_masters fill_cells
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] in $fill_cells} {
+      continue
+    }
+    if {![dict exists $start_masters $name] || [dict get $start_masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
     }
   }
+  return $changed
 }
-foreach name $rewired {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    dict set touched $name $net
+
+proc place_changed_cells {} {
+  global block
+  set movable [changed_cells]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $movable && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
+  check_placement -verbose
+  return $movable
 }
+
+# Wires: every net with a moved, new or removed pin is routed again
+proc clear_wires {cells extra_nets} {
+  global block
+  set touched [dict create]
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach name $extra_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [dict size $touched]
+}
+
+set movable [place_changed_cells]
+puts "ECO: [llength $movable] new or resized cells placed"
+write_db $layout_dir/7_1_patch.odb
+
+set touched [clear_wires $movable $rewired]
 global_route -end_incremental
-puts "ECO: [dict size $touched] nets routed again"
+puts "ECO: $touched nets routed again"
 
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $layout_dir/7_2_route_drc.rpt -verbose 1
 write_db $layout_dir/7_2_route.odb
+
+# Setup repair of the register words whose cones the patch copied in or
+# loaded, such as the SPI response word, whose read mux it widens. Sign-off's
+# extraction reads these paths of weak gates on long wires 0.6 to 0.9 ns
+# slower than the flow's does (the worst 1.0 path, addr_q[2] to
+# response_q[20], read +0.142 there against +0.765 here), so for this repair
+# alone the words' clock pins take 1 ns more setup uncertainty.
+set patch_margin 1.0
+set patch_words {}
+foreach entry $eco_register_data {
+  set word [regsub {\[[0-9]+\].*$} [lindex $entry 0] *]
+  if {$word ni $patch_words} {
+    lappend patch_words $word
+  }
+}
+set patch_clocks [get_pins [lmap word $patch_words {string cat $word /CLK}]]
+puts "ECO: setup margin of $patch_margin ns on [llength $patch_clocks] registers of [join $patch_words {, }]"
+extract_parasitics -for_timing -ext_model_file $rc_rules
+global_route -start_incremental
+set_clock_uncertainty -setup [expr {0.26 + $patch_margin}] $patch_clocks
+repair_timing -setup -sequence {size buffer}
+set_clock_uncertainty -setup 0.26 $patch_clocks
+set resized {}
+foreach inst [changed_cells] {
+  if {$inst ni $movable} {
+    lappend resized $inst
+  }
+}
+place_changed_cells
+set touched [clear_wires $resized {}]
+global_route -end_incremental
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $layout_dir/7_3_route_drc.rpt -verbose 1
+puts "ECO: [llength $resized] cells resized by setup repair, $touched nets routed again"
 
 # Antennas on the new wires, then fill
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
@@ -457,6 +504,26 @@ if {[file exists $layout_dir/7_3_route_drc.rpt]} {
 }
 puts "Route: $violations violations after the ECO's detailed routing"
 
+# Record of the change for the frozen check and the run records
+set record [open $layout_dir/eco_cells.rpt w]
+foreach inst [changed_cells] {
+  set name [$inst getName]
+  if {[dict exists $start_masters $name]} {
+    puts $record "resized $name [dict get $start_masters $name] [[$inst getMaster] getName]"
+  } else {
+    puts $record "added $name [[$inst getMaster] getName]"
+  }
+}
+foreach cell $swept {
+  puts $record "removed $cell"
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_masters $name] && [dict get $start_locations $name] ne [$inst getLocation]} {
+    puts $record "moved $name [[$inst getMaster] getName]"
+  }
+}
+close $record
 extract_parasitics -for_timing -ext_model_file $rc_rules
 report_figures eco
 write_db $layout_dir/7_eco.odb

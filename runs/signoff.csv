@@ -24,3 +24,27 @@ vpg_chip,setup_slack_ns,0.142251
 vpg_chip,synth_cells,28006
 vpg_chip,timed_endpoints,93843
 vpg_chip,wire_length_um,4.10161e+06
+vpg_chip_eco,bench_bist_end_ns,87889
+vpg_chip_eco,bench_bist_start_ns,40343
+vpg_chip_eco,bench_idle_end_ns,47924
+vpg_chip_eco,bench_idle_start_ns,26649
+vpg_chip_eco,bench_one_port_end_ns,224894
+vpg_chip_eco,bench_one_port_start_ns,205353
+vpg_chip_eco,bench_sync_release_cycles,1
+vpg_chip_eco,bench_sync_skew_cycles,0
+vpg_chip_eco,bench_vector_interval_cycles,2
+vpg_chip_eco,bench_workload_end_ns,377679
+vpg_chip_eco,bench_workload_start_ns,341913
+vpg_chip_eco,cell_area_um2,1.00723e+06
+vpg_chip_eco,core_area_um2,4.105e+06
+vpg_chip_eco,die_area_um2,7.57262e+06
+vpg_chip_eco,excepted_endpoints,1576
+vpg_chip_eco,exceptions,24
+vpg_chip_eco,hold_slack_ns,0.039184
+vpg_chip_eco,max_delays_ns,8.51
+vpg_chip_eco,multicycles,3
+vpg_chip_eco,period_ns,8.51
+vpg_chip_eco,power_mw,73.4103
+vpg_chip_eco,setup_slack_ns,0.171413
+vpg_chip_eco,synth_cells,28058
+vpg_chip_eco,wire_length_um,4.16323e+06
