@@ -354,3 +354,9 @@ check-eco-cases: eco-src
 		[ -f tests/cases/$$(basename $$case) ] || { echo "$$(basename $$case) is not committed"; failed=1; }; \
 	done; \
 	test $$failed -eq 0 && echo "Case files: every one equals the patched generator's"
+
+# Picture of the routed 1.1 chip for the README
+.PHONY: eco-picture
+
+eco-picture: eco-layout
+	$(ECO_MAKE) picture PICTURE=doc/layout_1.1.png

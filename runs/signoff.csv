@@ -47,4 +47,5 @@ vpg_chip_eco,period_ns,8.51
 vpg_chip_eco,power_mw,73.4103
 vpg_chip_eco,setup_slack_ns,0.171413
 vpg_chip_eco,synth_cells,28058
+vpg_chip_eco,timed_endpoints,94002
 vpg_chip_eco,wire_length_um,4.16323e+06
