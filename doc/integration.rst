@@ -811,6 +811,84 @@ Parallel BIST is the heaviest core load. The static drop there is 0.501% on VDD 
 and 0.513% at 1.25 times that load. The run record *Power split and drop margin of the final layout* has the
 internal, switching and leakage parts.
 
+Release 1.1
+-----------
+
+Release 1.1 is the 1.0 chip with the fail stop laid in as an ECO. Its pins, pads and outline are the 1.0 chip's,
+its clock tree keeps every buffer with the twenty new registers added as sinks of existing leaves, and every 1.0
+cell keeps its place but the gates that the patch swept and three that grew in the ECO's setup repair, which
+sign-off's frozen check confirms. The board and package notes above hold unchanged. Figures in this section come from the
+clean-checkout runs of release 1.1 that ``runs/signoff_eco.rst`` records.
+
+Fail stop. Bits 19:16 of ``PORT_CFG`` N name the ports whose ``FAIL`` bit stops port N, and the interface
+specification gives the rule and every case where requests meet. A port that the mask names stops on the third
+``clk`` edge after its ``FAIL`` bit sets, and that bit sets on the second edge after the first one that samples
+``portN_fail`` high, so the pins stop five core cycles (about 43 ns) after the fail input is first sampled. For
+a DUT on ports 0 and 1 and a second DUT on ports 2 and 3 the firmware:
+
+1. Writes each port's ``PORT_CFG`` with its period, start address and mask, for example ``0x00030001`` for
+   port 0 (P = 2, start 0, mask 0011) and ``0x000C0001`` for port 2 (mask 1100).
+2. Clears the ``FAIL`` bits of both DUTs by writing ``0x0000F000`` to ``STATUS``, and then sets the ``START``
+   bits. A port started while a named ``FAIL`` is set stops again before its first vector.
+3. On a fail of either port of a DUT, finds both of its ports stopped (``RUNNING``) with their data held and
+   strobes low, while the other DUT plays on, and reads the cause in ``FAIL``.
+
+The mask acts at once, so it can be written while a port runs, and it reads back in ``PORT_CFG``. In release 1.0
+these bits read 0.
+
+Port timing. The ECO centers each port's vector window with cells between the data registers and their pads,
+and resizes port 3's strobe register. The strobes' clock branches are unchanged. Worst bit over all ports, from
+sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 1.0 (ns)
+     - 1.1 (ns)
+   * - vector setup slack, slow
+     - 0.889
+     - 0.692
+   * - vector hold slack, slow
+     - 0.015
+     - 0.634
+   * - vector setup slack, fast
+     - 1.212
+     - 1.112
+   * - vector hold slack, fast
+     - 0.859
+     - 1.049
+
+The window is now nearly even at the slow corner at every port. ``runs/eco_window.rst`` gives each port's
+figures at both corners.
+
+Scan. The twenty new registers joined the chains, which now hold 10,317 registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - registers
+     - first registers
+   * - 0
+     - 2,580
+     - 14 falling-edge registers of the SPI response
+   * - 1
+     - 2,579
+     - rising edge
+   * - 2
+     - 2,579
+     - rising edge
+   * - 3
+     - 2,579
+     - 18 falling-edge registers of the SPI response
+
+A bit leaves chains 0 and 3 one cycle sooner than their length, as in 1.0. Test patterns must be built from the
+ECO's scan report (``build/eco/layout/scan_chains.rpt``), since the chain order differs from 1.0's where the new
+registers stand.
+
+Views. ``make handoff-eco`` writes the 1.1 views, the same set as ``make handoff``, into ``build/eco/handoff/``.
+
 What was not checked
 --------------------
 

@@ -143,3 +143,39 @@ row says otherwise, hold at slow and fast. Overflow counts tracks over the globa
      - not recorded
      - 0 router; deck clean with density
      - 1,000,787 (sign-off cell area)
+   * - fail-stop ECO, first stage runs on the 1.0 database
+     - eco_fail_stop
+     - ECO route
+     - 0.194 (flow)
+     - 0.00
+     - 0.128 (flow, slow)
+     - 999 in the incremental route
+     - 0 router
+     - not recorded
+   * - ECO with escaped register names, before its setup repair
+     - eco_fail_stop
+     - sign-off slack
+     - -0.370 (sign-off)
+     - -0.37
+     - not recorded
+     - 999 in the incremental route
+     - deck clean with density
+     - not recorded
+   * - ECO with the vector windows centered and its setup repair (commit 7e0b684)
+     - eco_fail_stop, eco_window, signoff_eco
+     - sign-off from a clean checkout
+     - 0.171 (sign-off)
+     - 0.00
+     - 0.154 / 0.039 (sign-off)
+     - 999 in the incremental route
+     - 0 router; deck clean with density
+     - 1,007,232 (sign-off cell area)
+   * - release 1.1 (commit 8b75736)
+     - signoff_eco
+     - sign-off and release run from a clean checkout
+     - 0.171 (sign-off)
+     - 0.00
+     - 0.154 / 0.039 (sign-off)
+     - 999 in the incremental route
+     - 0 router; deck clean with density
+     - 1,007,232 (sign-off cell area)

@@ -3,81 +3,81 @@
 mardin-pg is a four-port vector pattern generator for a benchtop digital test instrument, on IHP SG13G2. Each
 port runs a microcoded program from its own 256x32 memory and drives 16 data bits with a forwarded strobe, at
 its own period of 2 to 256 core cycles. The four ports share eight interleaved 512x64 vector banks, sync with
-each other at program-defined points, and are loaded over SPI. The chip is built flat with a 96-pad ring, seal
-ring and fill, and its core runs at 117.5 MHz.
+each other at program-defined points, and are loaded over SPI. A DUT fail can stop every port that drives the
+same DUT at once, while a second DUT on the other ports plays on. The chip is built flat with a 96-pad ring,
+seal ring and fill, and its core runs at 117.5 MHz.
 
-![routed chip](doc/layout.png)
+![routed chip, release 1.1](doc/layout_1.1.png)
 
-**Status: release 1.0, not signed off.** `make signoff` from a clean checkout of commit 233631a rebuilt the chip
-and ended in SIGNOFF OPEN: 28 checks pass, and the one open item is `routing:top_layer`, which stands open as a
-fault of the check (below). All ten of the project's own checks pass on that chip. `signoff run --release` on the
-same commit ended in SIGNOFF FAIL, since a release allows nothing open (`runs/signoff_release.rst`). The release
-note is `doc/release_1.0.rst`.
+**Status: release 1.1 of commit 8b75736, not signed off.** Release 1.1 adds the fail stop (`FAIL_STOP` masks
+in `PORT_CFG`) to the routed 1.0 chip as a functional ECO, and centers each port's vector window against its
+strobe. From a clean checkout of that commit, `make signoff-eco` ended in SIGNOFF OPEN, with every one of the
+project's eleven own checks on the ECO chip passing. Two items stand open: `routing:top_layer`, a fault of the
+check (below), and the ECO's own goal on rerouted nets, 1,778 against 1,600. `make signoff` of release 1.0 from
+the same checkout rebuilt the 1.0 chip unchanged and ended in SIGNOFF OPEN, as before. The release run and the
+views are in `runs/signoff_eco.rst`, and the release note is `doc/release_1.1.rst`.
+
+Release 1.0 (commit 233631a, `doc/release_1.0.rst`) is the frozen design that 1.1 starts from. Its RTL,
+constraints and flow scripts stand unchanged, and the 1.1 patch lives in `eco/`.
 
 ## Targets and results
 
-Every figure comes from the clean-checkout run of commit 233631a: the sign-off command's run, or the project's
-own check named in the last column, on the chip that run built (`runs/signoff_release.rst`).
+The 1.1 figures come from the clean-checkout run of `make signoff-eco` on commit 8b75736 (the sign-off
+command or the project's own check named in the last column), the 1.0 figures from the release run of commit
+233631a (`runs/signoff_release.rst`). Slack is sign-off's worst over the modes and corners named.
 
-| target | limit | measured | from |
-| --- | --- | --- | --- |
-| core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.51 ns | setup slack +0.142 ns (func, mbist) | sign-off slack |
-| hold, slow and fast corners | 0 ns | +0.015 and +0.040 ns | sign-off slack |
-| scan shift at 40 ns | 40 ns | setup +0.812 ns, hold +0.040 ns | sign-off slack |
-| clock insertion from the pad, every mode | 3.5 ns | 2.180 ns (`clk`, slow); 2.891 ns for the falling-edge SPI registers in shift | `make check-clock` |
-| clock skew, every mode, by clock edge | 0.6 ns | 0.396 ns (`clk`, slow), 0.050 ns (`sclk`) | `make check-clock` |
-| data and strobe registers of a port | 0.2 ns | 0.096 ns at most | `make check-clock` |
-| vector data against strobe, at 10 pF | 6.8 ns each side | met at every port and corner, worst hold +0.015 ns (port 3, slow) | sign-off slack |
-| MISO valid after falling SCLK, at 10 pF | 15 ns | setup slack +6.664 ns (slow) | sign-off slack |
-| MOSI input delay from falling SCLK | 20 ns | setup slack +0.999 ns (slow) | sign-off slack |
-| sustained rate at every port | 2 cycles a vector | 2 | bench `+test=workload` |
-| sync release to first strobe | 4 cycles | 1 | bench `+test=workload` |
-| sync skew between ports | 0 cycles | 0 | bench `+test=workload` |
-| die area | 7,572,700 um2 | 7,572,623 um2 (2,751.84 um square, core 2,026.08 um) | sign-off goals |
-| starting utilization | 52% | 51.4% at the floorplan, 58.5% placed | floorplan stage, sign-off placement |
-| static IR drop at parallel BIST | 1.6% | 0.43% on VDD, 0.35% on VSS | sign-off ir |
-| static IR drop at 1.25 times parallel BIST | 2% | 0.627% on VDD, 0.513% on VSS (SRAM power counted, an estimate) | `make check-ir-margin` |
-| idle standard-cell power against full load | 15% | 7.0% (1.48 of 21.32 mW) | `make check-power` |
-| one port against full-load core power | 40% | 28.5% (7.49 of 26.25 mW, SRAMs an estimate) | `make check-power` |
-| flops behind clock gates | 90% | 97.7% (10,056 of 10,297) | `make check-clock-gating` |
-| SRAM enabled without an access | never | 0 cycles in every power run | `make check-memory-enables` |
-| bench coverage, lines and branches | 90% | 100% and 99.66% | sign-off coverage |
-| mutants caught, all and control | 85% and 70% | 90% (27 of 30) and 80% (16 of 20) | sign-off mutants |
-| DRC, LVS and antennas | clean | clean, with density on | sign-off drc, lvs, antenna |
-| core reset crossing | synchronized release | passes | sign-off crossings |
+| target | limit | 1.0 | 1.1 | from |
+| --- | --- | --- | --- | --- |
+| core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.51 ns | setup slack +0.142 ns | +0.171 ns | sign-off slack |
+| hold, slow and fast corners | 0 ns | +0.015 and +0.040 ns | +0.154 and +0.039 ns | sign-off slack |
+| scan shift at 40 ns, setup and hold | 40 ns | +0.812 and +0.040 ns | +0.791 and +0.039 ns | sign-off slack |
+| vector data against strobe, at 10 pF, smaller side at slow and fast | 6.8 ns each side | +0.015 and +0.859 ns | +0.634 and +1.049 ns | sign-off slack |
+| strobe leaves its pin within its cycle, port 3, slow | 0 ns | -0.042 ns (flow's timing) | +0.584 ns (flow's timing) | `flow/port_window.tcl` |
+| clock insertion from the pad, every mode | 3.5 ns | 2.180 ns (`clk`, slow) | 2.169 ns | `make check-clock` |
+| clock skew, every mode, by clock edge | 0.6 ns | 0.396 ns (`clk`, slow) | 0.380 ns | `make check-clock` |
+| data and strobe registers of a port | 0.2 ns | 0.096 ns at most | 0.096 ns at most | `make check-clock` |
+| fail to stop of every named port | 3 edges after `FAIL` | none | 3, at the pins | bench `+test=fail_stop` |
+| sustained rate at every port | 2 cycles a vector | 2 | 2 | bench `+test=workload` |
+| sync release to first strobe, sync skew | 4 cycles, 0 | 1, 0 | 1, 0 | bench `+test=workload` |
+| die area | 7,572,700 um2 | 7,572,623 um2 | 7,572,623 um2 | sign-off goals |
+| static IR drop at parallel BIST | 1.6% | 0.43% | 0.43% | sign-off ir |
+| static IR drop at 1.25 times parallel BIST | 2% | 0.627% on VDD | 0.63% on VDD, 0.51% on VSS | `make check-ir-margin` |
+| idle standard-cell power against full load | 15% | 7.0% | 7.0% | `make check-power` |
+| one port against full-load core power | 40% | 28.5% | 28.6% (SRAMs an estimate) | `make check-power` |
+| flops behind clock gates | 90% | 97.7% of 10,297 | 97.6% (10,072 of 10,317) | `make check-clock-gating` |
+| bench coverage, lines and branches | 90% | 100% and 99.66% | 100% and 99.66% | sign-off coverage |
+| mutants caught, all and control | 85% and 70% | 90% and 80% | 90% (27 of 30) and 80% (16 of 20) | sign-off mutants |
+| DRC, LVS and antennas | clean | clean | clean, with density on | sign-off drc, lvs, antenna |
+| ECO cells added, its own goal | 560 | | 522 | sign-off frozen |
+| ECO nets rerouted, its own goal | 1,600 | | 1,778, open | sign-off frozen |
+| start cells moved or removed | only those listed | | 3 moved, 83 swept, all listed | sign-off frozen |
 
-Power at parallel BIST in sign-off is 73.4 mW. The project's count of the SRAM accesses gives 88.8 mW of core
-power there (70.5 mW of SRAMs), and the drop checks use that figure. Memory BIST passes on the final netlist in
-5,587 cycles, and the fault bench sees a stuck read bit in each of four macros on that macro alone
-(`runs/bist_final_netlist.rst`). Power splits and drop are in `runs/power_final.rst`.
+Power at parallel BIST in sign-off is 73.4 mW in both releases. Equivalence of the ECO netlist with the
+resynthesized patched RTL, the four-state reset check of the patched RTL, scan shift through all four chains of
+the ECO chip, and memory BIST on its final netlist with the stuck-bit fault bench all pass.
 
 ## Closed and open
 
-Closed: the specification and plan (`doc/`), RTL at full size (28,034 cells in the synthesis summary), the
+Closed: the specification with the fail stop (`doc/interface.rst`) and the plan, RTL at full size, the
 self-checking testbench with its reference model, constraints for the func, mbist and shift modes, the layout
-flow from the netlist to a routed GDS with seal ring and fill, and the hand-off views (`make handoff`). Every mode
-meets setup and hold at every corner, DRC, LVS and antennas are clean, the reset crossing passes, and the own
-checks of clock tree in every mode, scan shift through all four chains, four-state reset, floorplan and wiring,
-BIST on the final netlist, power, drop, gating and memory enables pass.
+flow to a routed GDS with seal ring and fill, the release 1.1 ECO stage (`flow/eco.tcl`) with its cone script,
+timing round and frozen table, and the hand-off views of both releases (`make handoff`, `make handoff-eco`).
+Every mode meets setup and hold at every corner on both chips, DRC, LVS and antennas are clean, and the project's
+own checks pass on both.
 
 Open:
 
-- `routing:top_layer` (in `signoff/pending`) stands open as a fault of the check. It reports 80 nets above
-  Metal5, which are the chip's 80 signal ports, whose only shapes are their bond pads on TopMetal2. What stands
-  in for it is `make check-wiring`: every signal and clock wire lies on Metal1 to Metal5, and each of the 80
-  ports is one 70 um shape on TopMetal2 over its bond pad (`make check-wiring-bad` shows it failing on a moved
-  port).
-- The layout flow's own timing report has `port3_strobe` leaving 8.29 ns after its `clk` edge at the slow corner,
-  42 ps beyond the one-cycle bound that the constraints set on each strobe. Sign-off does not time that bound,
-  because the pin carries the strobe's own generated clock, and the specification sets none. The vector window
-  against the strobe passes (`runs/mosi_constraint.rst`).
-- Sign-off's `clock_skew_ns` reads 1.088 ns, because it takes the rising-edge and falling-edge registers of
+- `routing:top_layer` (in `signoff/pending`) stands open as a fault of the check, tried again with signoff 1.6d
+  on this session's 1.0 chip with the same result. It reports 80 nets above Metal5, which are the chip's 80 signal
+  ports, whose only shapes are their bond pads on TopMetal2. What stands in for it is `make check-wiring`: every
+  signal and clock wire lies on Metal1 to Metal5, and each of the 80 ports is one 70 um shape on TopMetal2 over
+  its bond pad (`make check-wiring-bad` shows it failing on a moved port).
+- `goals:nets_rerouted` of the ECO: 1,778 nets rerouted against the 1,600 estimated before the first run. The
+  router moves about 800 neighbours of the patch's wires; two variants of the incremental route did not bring it
+  under the goal (`runs/eco_fail_stop.rst`).
+- Sign-off's `clock_skew_ns` reads 1.09 ns, because it takes the rising-edge and falling-edge registers of
   `sclk` together. They are apart by the input pad's fall delay less its rise delay, which no tree can balance
   in every mode. Each group meets 0.6 ns (`runs/clock_skew.rst`).
-- The locked `cells` ceiling of 62,000 is twice the requirements' estimate of about 31,000; nothing fails under it.
-- In the clean checkout, sign-off's lock check had no `../shared/lock` to compare with; the `--release` run, from
-  a checkout beside it, passed the lock check.
-
 ## Building
 
 The installed `signoff` command is the project's sign-off, and it is a tool that the project needs. The
@@ -86,8 +86,11 @@ synthesis, layout, simulation and equivalence tools are named in `tools/README.r
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: sign-off's function checks, the layout through placement with its checks, equivalence of the placed netlist, the four-state reset check |
+| `make ci` | the test command: sign-off's function checks of both releases, the layout through placement with its checks, equivalence of the placed netlist, the four-state reset check, and the patched generator's case files |
 | `make signoff` | the whole chip from a clean checkout, the sign-off command and the project's own checks; it exits 0 only on SIGNOFF PASS |
+| `make signoff-eco` | release 1.1: the 1.0 chip, the ECO on it to GDS, the sign-off command with `signoff/vpg_chip_eco.toml` and the project's own checks on the ECO chip; it exits 0 only on SIGNOFF PASS |
+| `make handoff-eco` | the views of release 1.1 into `build/eco/handoff/` |
+| `make eco-src`, `make eco-layout` | the patched copy of RTL, bench and model in `build/eco/src/`; the ECO database in `build/eco/layout/` |
 | `make handoff` | GDS, abstract, timing models and parasitics at the slow, typical and fast corners, final netlist, constraints of each mode and the power reports, into `build/handoff/` |
 | `make synth` | synthesis into `build/synth/` |
 | `make layout` | floorplan, placement, scan, clock tree, routing, GDS, timing and clock reports in `build/layout/` |
@@ -100,11 +103,12 @@ synthesis, layout, simulation and equivalence tools are named in `tools/README.r
 
 | folder | contents |
 | --- | --- |
-| `doc/` | the plan, the interface specification, integration notes, the design review, the release note |
+| `doc/` | the plan, the interface specification, integration notes, the design review, the release notes |
+| `eco/` | release 1.1: the patches to RTL, model and bench, and the ECO's design description |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/`, `tests/cases/`, `tb/` | reference model, generated test inputs, testbenches |
 | `constraints/` | one SDC per mode |
-| `flow/` | the layout scripts, by stage |
+| `flow/` | the layout scripts, by stage, and the ECO stage with its cone and frozen-table scripts |
 | `checks/` | the project's own power, drop and gating checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | the table of runs and a record of each run that decided something |
