@@ -1,0 +1,75 @@
+Release 1.1 runs from a clean checkout
+======================================
+
+Four runs were made from clean checkouts of commit 8b75736, each with an empty build folder, beside the locked
+limits, so that the lock check compared them. ``make signoff`` ran in one checkout, and ``make signoff-eco``,
+the release run of the ECO configuration and ``make handoff-eco`` in a second one, in that order.
+
+``make signoff``, release 1.0. The 1.0 chip was rebuilt from the frozen RTL and scripts::
+
+    SIGNOFF OPEN vpg_chip (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels,
+    faults
+
+Its ten own checks passed. The only open item is the routing row, as at 233631a, and the figures match the
+record of 1.0 within the record check's 2%.
+
+``make signoff-eco``. The stage's log::
+
+    ECO: 20 registers and 326 cone cells added, 83 dead cells swept
+    ECO: 9 buffers keep the fanout of layout nets within 8
+    ECO: 532 new or resized cells placed
+    ECO: 942 nets routed again
+    ECO: 9 cells resized by setup repair, 24 nets routed again
+    Route: 0 violations after the ECO's detailed routing
+
+The sign-off command::
+
+    SIGNOFF OPEN vpg_chip_eco (not signed off): 29 passed; open: routing, goals; not applicable: rebuilt,
+    levels, faults
+
+Open rows, each in ``signoff/pending``::
+
+    fail top_layer: 80 nets above Metal5: clk on TopMetal2 at 1243.000 2646.000 um, port0_data[0] on TopMetal2
+    at 2387.000 2646.000 um, ... and 75 more
+    fail nets_rerouted: 1778 (at most 1600)
+
+Figures: setup slack +0.171 ns (func and mbist, slow, ``nibble_mismatch[12]`` of bank 6), hold slack +0.039 ns
+(fast), shift +0.791 and +0.039 ns, power 73.4 mW at parallel BIST, drop 0.43%, cell area 1,007,232 um2,
+cells added 522, removed 83, resized 19, moved 3, nets rerouted 1,778. The own checks::
+
+    Frozen table: the committed one matches this ECO run
+    PASS scan chain lengths: 2579 to 2580, within one register   (and 9 floorplan checks)
+    XCHECK PASS                                                  (patched RTL, 2663 cycles after reset)
+    Clock check: PASS in every mode and corner                   (clk rise skew 0.380 ns, insertion 2.169 ns)
+    Clock check on the unbalanced tree: FAIL, as it must
+    PASS signal wiring, PASS port pads; the moved port fails as it must
+    SCAN chain 0: 2580 registers, 65 of 65 bits out after 2579 cycles
+    SCAN chain 3: 2579 registers, 66 of 66 bits out after 2578 cycles
+    SCAN PASS
+    BIST 47546 ns, 5587 cycles from the write to the end of the first idle poll
+    FAULT PASS on four macros; the fault bench failed as it must with no fault forced
+    Power: PASS idle standard cells at 7.0% of full load, at most 15%
+    Power: PASS one port at 28.6% of full-load core power with the SRAMs (estimate), at most 40%
+    IR: PASS, full load drops less than parallel BIST on VDD and VSS
+    IR margin: PASS, mbist at 1.25 times its power: VDD and VSS within 2.0% of 1.2 V   (0.63% and 0.51%)
+    Clock gating of build/eco/layout/6_final.v: 10072 of 10317 flip-flops behind sg13g2_slgcp_1 (97.6%)
+    Memory: PASS in every power run
+    11 passed, 0 failed
+
+``signoff run signoff/vpg_chip_eco.toml --release --out build/signoff_release_eco``::
+
+    FAIL  routing      5 of 6 items passed, 714 s
+    FAIL  goals        5 of 6 items passed, 0 s
+    SIGNOFF FAIL vpg_chip_eco (not signed off): 29 passed; failed: routing, goals; not applicable: rebuilt,
+    levels, faults
+
+The release run treats the two pending rows as failures, and everything else passed, the lock among them.
+
+``make handoff-eco`` ended with status 0 and listed every view in ``build/eco/handoff/``: the GDS (121.8 MB), the
+LEF, the final netlist, Liberty and SPEF at the slow, typical and fast corners, the four SDC files and the three
+power reports. ``make signoff`` and ``make signoff-eco`` took 53 minutes each and the release run 27.
+
+An earlier clean-checkout run of commit 7e0b684 gave the same layout and figures, and ended in SIGNOFF FAIL on
+the record check alone, because ``runs/signoff.csv`` lacked the ECO's ``timed_endpoints`` figure, which the
+figure run that wrote the record had left out. The figure was recorded at 8b75736, and the runs above repeat
+that one on the commit that carries it.
