@@ -14,7 +14,7 @@ in `PORT_CFG`) to the routed 1.0 chip as a functional ECO, and centers each port
 strobe. From a clean checkout of that commit, `make signoff-eco` ended in SIGNOFF OPEN, with every one of the
 project's eleven own checks on the ECO chip passing. Two items stand open: `routing:top_layer`, a fault of the
 check (below), and the ECO's own goal on rerouted nets, 1,778 against 1,600. `make signoff` of release 1.0 from
-the same checkout rebuilt the 1.0 chip unchanged and ended in SIGNOFF OPEN, as before. The release run and the
+another clean checkout of that commit rebuilt the 1.0 chip unchanged and ended in SIGNOFF OPEN, as before. The release run and the
 views are in `runs/signoff_eco.rst`, and the release note is `doc/release_1.1.rst`.
 
 Release 1.0 (commit 233631a, `doc/release_1.0.rst`) is the frozen design that 1.1 starts from. Its RTL,
