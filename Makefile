@@ -224,7 +224,7 @@ ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-ECO_INPUTS := $(FLOW_COMMON) flow/eco.tcl flow/eco_timing.tcl flow/finish.tcl $(FLOW_CONSTRAINTS) \
+ECO_INPUTS := $(FLOW_COMMON) flow/eco.tcl flow/eco_route.tcl flow/eco_timing.tcl flow/finish.tcl $(FLOW_CONSTRAINTS) \
 	$(BASE_LAYOUT)/6_final.odb $(BASE_LAYOUT)/scan_chains.rpt $(ECO_LAYOUT)/patch.tcl
 
 .PHONY: eco-patch eco-layout eco-gds eco-timing
@@ -360,3 +360,27 @@ check-eco-cases: eco-src
 
 eco-picture: eco-layout
 	$(ECO_MAKE) picture PICTURE=doc/layout_1.1.png
+
+# Trial of the ECO's routing with the other wires held, beyond a halo in
+# microns round the cells that it places (runs/eco_held_route.rst), into a
+# folder of its own: make eco-held-trial ECO_HOLD=20. The release routes
+# incrementally. Its sign-off groups run with a frozen table of the trial's
+# own cells, in a configuration written beside it.
+ECO_HOLD ?= 0
+ECO_TRIAL = $(ECO_DIR)/held_$(ECO_HOLD)
+.PHONY: eco-held-trial
+
+eco-held-trial: $(ECO_LAYOUT)/patch.tcl $(BASE_LAYOUT)/6_final.odb
+	@mkdir -p $(ECO_TRIAL)
+	cp $(ECO_LAYOUT)/patch.tcl $(ECO_TRIAL)/
+	FLOW_ECO_HOLD=$(ECO_HOLD) FLOW_DB=$(BASE_LAYOUT)/6_final.odb FLOW_SDC="$(FLOW_SDC)" LAYOUT_DIR=$(ECO_TRIAL) \
+		$(PNR) $(PNR_OPTIONS) flow/eco.tcl > $(ECO_TRIAL)/eco.log 2>&1 || { tail -20 $(ECO_TRIAL)/eco.log; exit 1; }
+	@grep -E '^(ECO route: pass|ECO: [0-9]|Route|Setup|Hold)' $(ECO_TRIAL)/eco.log
+	FLOW_DB=$(ECO_TRIAL)/7_eco.odb FLOW_SDC="$(FLOW_SDC)" LAYOUT_DIR=$(ECO_TRIAL) \
+		$(PNR) $(PNR_OPTIONS) flow/finish.tcl > $(ECO_TRIAL)/finish.log 2>&1 || { tail -20 $(ECO_TRIAL)/finish.log; exit 1; }
+	python3 flow/eco_frozen.py --cells $(ECO_TRIAL)/eco_cells.rpt \
+		--start $(BASE_LAYOUT)/6_final.def --out $(ECO_TRIAL)/frozen.toml
+	sed -e 's|signoff/vpg_chip_eco.frozen.toml|$(ECO_TRIAL)/frozen.toml|' \
+		-e 's|^name = .*|name = "vpg_chip_eco_held_$(ECO_HOLD)"|' \
+		-e 's|^layout_dir = .*|layout_dir = "$(ECO_TRIAL)"|' $(ECO_SIGNOFF_CONFIG) > $(ECO_TRIAL)/trial.toml
+	signoff run $(ECO_TRIAL)/trial.toml --only frozen,routing,antenna --out $(ECO_TRIAL)/signoff

@@ -21,7 +21,19 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 route_nets_on_layers [lmap net [clock_trunk_nets $block] {$net getName}] $clock_trunk_layers
-global_route -start_incremental
+lassign [split $signal_layers -] bottom_layer top_layer
+
+# The release routes incrementally, and the router moves other nets' wires
+# where the new ones need room. FLOW_ECO_HOLD, a halo in microns, selects the
+# trial of flow/eco_route.tcl instead, which holds every other wire farther
+# than the halo from the placed cells (runs/eco_held_route.rst).
+set held_route [info exists ::env(FLOW_ECO_HOLD)]
+if {$held_route} {
+  source [file dirname [info script]]/eco_route.tcl
+  set free_halo [expr {round($::env(FLOW_ECO_HOLD) * [$block getDefUnits])}]
+} else {
+  global_route -start_incremental
+}
 
 # Nets of the patch. A cone input is the net on a pin of the layout, a new
 # net is made once, and a constant gets a tie cell of its own.
@@ -445,12 +457,14 @@ puts "ECO: [llength $movable] new or resized cells placed"
 write_db $layout_dir/7_1_patch.odb
 
 set touched [clear_wires $movable $rewired]
-global_route -end_incremental
 puts "ECO: $touched nets routed again"
-
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $layout_dir/7_2_route_drc.rpt -verbose 1
+if {$held_route} {
+  route_held $movable $layout_dir/7_2_route_drc.rpt
+} else {
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $layout_dir/7_2_route_drc.rpt -verbose 1
+}
 write_db $layout_dir/7_2_route.odb
 
 # Setup repair of the register words whose cones the patch copied in or
@@ -470,7 +484,9 @@ foreach entry $eco_register_data {
 set patch_clocks [get_pins [lmap word $patch_words {string cat $word /CLK}]]
 puts "ECO: setup margin of $patch_margin ns on [llength $patch_clocks] registers of [join $patch_words {, }]"
 extract_parasitics -for_timing -ext_model_file $rc_rules
-global_route -start_incremental
+if {!$held_route} {
+  global_route -start_incremental
+}
 set_clock_uncertainty -setup [expr {0.26 + $patch_margin}] $patch_clocks
 repair_timing -setup -sequence {size buffer}
 set_clock_uncertainty -setup 0.26 $patch_clocks
@@ -482,15 +498,22 @@ foreach inst [changed_cells] {
 }
 place_changed_cells
 set touched [clear_wires $resized {}]
-global_route -end_incremental
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $layout_dir/7_3_route_drc.rpt -verbose 1
+if {$held_route} {
+  route_held $resized $layout_dir/7_3_route_drc.rpt
+} else {
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $layout_dir/7_3_route_drc.rpt -verbose 1
+}
 puts "ECO: [llength $resized] cells resized by setup repair, $touched nets routed again"
 
-# Antennas on the new wires, then fill
-repair_antennas $antenna_diode -ratio_margin $antenna_margin
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $layout_dir/7_3_route_drc.rpt -verbose 1
+# Antennas on the new wires (the held trial repairs them in each round), then
+# fill
+if {!$held_route} {
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $layout_dir/7_3_route_drc.rpt -verbose 1
+}
 check_antennas
 filler_placement $fill_cells
 global_connect
