@@ -55,7 +55,9 @@ What is open
   shapes are their bond pads on TopMetal2, as signal nets above Metal5. ``make check-wiring`` stands in for it.
 - ``goals:nets_rerouted``, the ECO's own goal: 1,778 nets rerouted against the 1,600 estimated before the first
   run, because the router moves about 800 neighbours of the patch's wires. Two variants of the incremental route
-  gave 1,750 and no change (``runs/eco_fail_stop.rst``).
+  gave 1,750 and no change (``runs/eco_fail_stop.rst``). A third attempt, after the release, routed the patch
+  with the other wires held; it left the router unable to close and slowed the read mux, or with the wires near
+  the new cells free rerouted 1,926 nets (``runs/eco_held_route.rst``). The released chip is unchanged.
 - Sign-off's ``clock_skew_ns`` reads 1.09 ns across the rising-edge and falling-edge ``sclk`` registers, whose
   offset is the input pad's fall delay less its rise delay. Each edge's registers meet 0.6 ns.
 

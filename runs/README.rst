@@ -179,3 +179,21 @@ row says otherwise, hold at slow and fast. Overflow counts tracks over the globa
      - 999 in the incremental route
      - 0 router; deck clean with density
      - 1,007,232 (sign-off cell area)
+   * - ECO trial with every other wire held (``make eco-held-trial ECO_HOLD=0``)
+     - eco_held_route
+     - ECO route and sign-off frozen, routing, antenna
+     - -0.178 (flow)
+     - -1.58
+     - 0.121 (flow, slow)
+     - held wires; 40 router violations until released
+     - 0 router
+     - not recorded
+   * - ECO trial with wires within 20 um of the new cells free (``make eco-held-trial ECO_HOLD=20``)
+     - eco_held_route
+     - ECO route and sign-off frozen, routing, antenna
+     - 0.196 (flow)
+     - 0.00
+     - 0.127 (flow, slow)
+     - held wires beyond 20 um
+     - 0 router
+     - not recorded

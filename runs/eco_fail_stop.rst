@@ -84,9 +84,9 @@ patch's estimate before the first run. The stage itself routes the 942 nets whos
 global route reports an overflow of 999 against the adjusted layer capacities and moves about 800 neighbours out
 of the way, and the detailed router moves more. Two variants were tried on the same patch: global routing
 without the layer adjustments, which cut the overflow to 297 and gave 1,750 rerouted nets, and accepting the
-overflow in the incremental route, which changed nothing. The goal stays open in ``signoff/pending``. Holding
-every other net's wires fixed, by making them special wires in a scratch session and splicing the patch's routes
-back, was not tried.
+overflow in the incremental route, which changed nothing. The goal stays open in ``signoff/pending``. A third
+attempt, routing the patch with every other net's wires held as special wires, is in
+``runs/eco_held_route.rst``; it missed too.
 
 What was not checked here: the stage's random-pattern comparison can call two different next-state functions
 equal where they differ only in rare input combinations. For this patch every register that the RTL change

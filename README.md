@@ -68,13 +68,15 @@ own checks pass on both.
 Open:
 
 - `routing:top_layer` (in `signoff/pending`) stands open as a fault of the check, tried again with signoff 1.6d
-  on this session's 1.0 chip with the same result. It reports 80 nets above Metal5, which are the chip's 80 signal
+  on the 1.0 chip and on the 1.1 chip with the same result. It reports 80 nets above Metal5, which are the chip's 80 signal
   ports, whose only shapes are their bond pads on TopMetal2. What stands in for it is `make check-wiring`: every
   signal and clock wire lies on Metal1 to Metal5, and each of the 80 ports is one 70 um shape on TopMetal2 over
   its bond pad (`make check-wiring-bad` shows it failing on a moved port).
 - `goals:nets_rerouted` of the ECO: 1,778 nets rerouted against the 1,600 estimated before the first run. The
-  router moves about 800 neighbours of the patch's wires; two variants of the incremental route did not bring it
-  under the goal (`runs/eco_fail_stop.rst`).
+  router moves about 800 neighbours of the patch's wires. Three attempts missed: two variants of the incremental
+  route (`runs/eco_fail_stop.rst`), and a route with every other wire held, which leaves the router unable to close
+  and sends the read mux, the clock's worst path, round the held wires, or with the wires near the new cells
+  free reroutes 1,926 nets (`make eco-held-trial`, `runs/eco_held_route.rst`).
 - Sign-off's `clock_skew_ns` reads 1.09 ns, because it takes the rising-edge and falling-edge registers of
   `sclk` together. They are apart by the input pad's fall delay less its rise delay, which no tree can balance
   in every mode. Each group meets 0.6 ns (`runs/clock_skew.rst`).
