@@ -19,7 +19,8 @@ that the violations name; those join the routed set in the next pass. Once a pas
 released and the detailed router ends the route, moving only what the violations left need. The trial's
 frozen table comes from its own cell report, and sign-off's frozen, routing and antenna groups run on it.
 
-Results, each from ``make eco-held-trial`` on the same 1.0 database and patch as the release:
+Results, each from ``make eco-held-trial`` at commit aa88faa on the same 1.0 database and patch as the release
+(the release flow's row from ``make eco-layout`` at the same commit):
 
 .. list-table::
    :header-rows: 1

@@ -73,3 +73,19 @@ An earlier clean-checkout run of commit 7e0b684 gave the same layout and figures
 the record check alone, because ``runs/signoff.csv`` lacked the ECO's ``timed_endpoints`` figure, which the
 figure run that wrote the record had left out. The figure was recorded at 8b75736, and the runs above repeat
 that one on the commit that carries it.
+
+Repeat on commit ae76d6e, which adds the held-route trial (``runs/eco_held_route.rst``) beside an unchanged
+release flow: ``make signoff-eco`` from a clean checkout, with an empty build folder and the locked limits beside
+it, ended as on 8b75736::
+
+    OPEN  routing      5 of 6 items passed, 626 s
+    OPEN  goals        5 of 6 items passed, 0 s
+            fail nets_rerouted: 1778 (at most 1600) [open: ...]
+    SIGNOFF OPEN vpg_chip_eco (not signed off): 29 passed; open: routing, goals; not applicable: rebuilt,
+    levels, faults
+    11 passed, 0 failed
+
+Its figures equal those above: setup +0.171 ns, hold
++0.039 ns at fast, 522 cells added, 1,778 nets rerouted, 73.4 mW, drop 0.426%, clock skew 1.090 ns. The
+release run, ``make signoff`` and ``make handoff-eco`` were not repeated on this commit. ``.ci/run`` with an empty
+HOME passed on the same commit (6 passed, 0 failed).

@@ -14,8 +14,10 @@ in `PORT_CFG`) to the routed 1.0 chip as a functional ECO, and centers each port
 strobe. From a clean checkout of that commit, `make signoff-eco` ended in SIGNOFF OPEN, with every one of the
 project's eleven own checks on the ECO chip passing. Two items stand open: `routing:top_layer`, a fault of the
 check (below), and the ECO's own goal on rerouted nets, 1,778 against 1,600. `make signoff` of release 1.0 from
-another clean checkout of that commit rebuilt the 1.0 chip unchanged and ended in SIGNOFF OPEN, as before. The release run and the
-views are in `runs/signoff_eco.rst`, and the release note is `doc/release_1.1.rst`.
+another clean checkout of that commit rebuilt the 1.0 chip unchanged and ended in SIGNOFF OPEN, as before. A
+clean-checkout `make signoff-eco` of commit ae76d6e, which adds a routing trial beside the unchanged release
+flow, gave the same verdict and figures. The release run and the views are in `runs/signoff_eco.rst`, and the release
+note is `doc/release_1.1.rst`.
 
 Release 1.0 (commit 233631a, `doc/release_1.0.rst`) is the frozen design that 1.1 starts from. Its RTL,
 constraints and flow scripts stand unchanged, and the 1.1 patch lives in `eco/`.
