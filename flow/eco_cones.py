@@ -7,8 +7,13 @@ latches, macros and pads, which are matched between the netlists by instance
 and pin name. Each register's data and reset inputs, and the enable of the
 clock gate above it, are compared by simulation of 256 random patterns at the
 cone inputs. A register that differs, or that only the new netlist has, gets
-its whole cone from the new netlist. The proof of the result is the
-equivalence check of the patched layout against the new netlist.
+its whole cone from the new netlist. The copy of a cone stops at each net
+that the layout already has: a gate of the same form, or else a net of the
+layout with the same simulated function of the cone inputs, whose driver
+then also serves the copied gates. Resynthesis restructures a read mux that
+gains a few inputs, so that most of the new cone exists in the layout with
+other gates. The proof of the result is the equivalence check of the
+patched layout against the new netlist.
 
 The output is a Tcl file that the ECO stage reads (flow/eco.tcl).
 """
@@ -370,8 +375,35 @@ def main():
         if old.source_key(net) is None:
             old_by_structure.setdefault(old.structure(net), "pin:%s/%s" % (name, pin))
 
+    # Nets of the layout by their simulated function, for the cone nets that
+    # no gate of the same form gives. Of several nets with one function the
+    # first in the netlist whose driver is not a buffer or delay cell serves,
+    # so that copied gates don't load a hold buffer's output; constants are
+    # never taken.
     patched = added + [register for register, _ in changed]
+    wanted = set()
+    for register in patched:
+        for name in new.cone(new.instances[register][1]["D"]):
+            cell, pins = new.instances[name]
+            for pin, net in pins.items():
+                if pin in new.functions[cell]:
+                    wanted.add(new.value(net, patterns))
+    wanted.discard(0)
+    wanted.discard(MASK)
+    old_by_function = {}
+    for net, (name, pin) in old.driver.items():
+        if old.source_key(net) is not None:
+            continue
+        value = old.value(net, patterns)
+        if value not in wanted:
+            continue
+        cell = old.instances[name][0]
+        is_buffer = old.functions[cell].get(pin) == "A"
+        if value not in old_by_function or (old_by_function[value][1] and not is_buffer):
+            old_by_function[value] = ("pin:%s/%s" % (name, pin), is_buffer)
+
     reused = {}
+    reused_by_function = 0
     cone_cells = []
     seen = set()
     for register in patched:
@@ -383,6 +415,11 @@ def main():
             match = old_by_structure.get(new.structure(net))
             if match is not None:
                 reused[net] = match
+                continue
+            match = old_by_function.get(new.value(net, patterns))
+            if match is not None:
+                reused[net] = match[0]
+                reused_by_function += 1
                 continue
             name, _ = new.driver[net]
             if name in seen:
@@ -457,7 +494,8 @@ def main():
         report.write("removed registers %d\n" % len(removed))
         for register in removed:
             report.write("  %s\n" % register)
-        report.write("cone cells copied %d, gates of the layout reused %d\n" % (len(cone_cells), len(reused)))
+        report.write("cone cells copied %d, nets of the layout reused %d (%d by the gate's form, %d by function)\n"
+                     % (len(cone_cells), len(reused), len(reused) - reused_by_function, reused_by_function))
         for name in cone_cells:
             report.write("  %s %s\n" % (new.instances[name][0], name))
     print("ECO cones: %d added, %d changed, %d removed registers, %d cone cells" %
