@@ -1,16 +1,17 @@
-diff -u a/tb/vpg_chip_tb.sv b/tb/vpg_chip_tb.sv
+diff -ru a/tb/vpg_chip_tb.sv b/tb/vpg_chip_tb.sv
 --- a/tb/vpg_chip_tb.sv
 +++ b/tb/vpg_chip_tb.sv
-@@ -27,6 +27,8 @@
+@@ -27,6 +27,9 @@
      localparam logic [7:0] OP_MARK = 8'h0D;
      localparam logic [7:0] OP_NOISE = 8'h0E;
      localparam logic [7:0] OP_FRAME_AFTER_RESET = 8'h0F;
 +    localparam logic [7:0] OP_FAIL_STOP = 8'h10;
 +    localparam logic [7:0] OP_QUIET = 8'h11;
++    localparam logic [7:0] OP_FAIL_TIMING = 8'h12;
      localparam logic [7:0] OP_END = 8'hFF;
  
      localparam logic [15:0] STATUS = 16'h3002;
-@@ -117,6 +119,18 @@
+@@ -117,6 +120,25 @@
      int          rise_cycle [4];
      int          changes_outside = 0;
      bit          trace = 1'b0;
@@ -26,15 +27,23 @@ diff -u a/tb/vpg_chip_tb.sv b/tb/vpg_chip_tb.sv
 +    bit          stop_never [4];
 +    bit          ran_on [4];
 +    int          quiet_from [4];
++
++    // Fail stop at any period, per port
++    bit          timed_stop [4];
++    bit          timed_run [4];
++    bit          data_only [4];
++    bit          held_check [4];
++    logic [15:0] held_value [4];
  
      task automatic error(input string text);
          errors++;
-@@ -179,6 +193,13 @@
+@@ -179,10 +201,18 @@
              rose = s && !previous_strobe[p];
              fell = !s && previous_strobe[p];
  
 +            if (section_active) begin
 +                check_fail_stop(p, changed || rose, s);
++                check_schedule(p, changed, rose, s);
 +            end
 +            if (changed || rose) begin
 +                last_change[p] = cycle;
@@ -43,7 +52,21 @@ diff -u a/tb/vpg_chip_tb.sv b/tb/vpg_chip_tb.sv
              if (changed && rose) begin
                  error($sformatf("port %0d: data changed on the edge where its strobe rose (cycle %0d)", p, cycle));
              end
-@@ -219,6 +240,59 @@
+-            if (strobe_due[p] && !rose && !expect_prefix[p]) begin
++            if (strobe_due[p] && !rose && !expect_prefix[p] && !cut_by_fail_stop(p)) begin
+                 error($sformatf("port %0d: data changed at cycle %0d but no strobe rose one cycle later", p,
+                                 cycle - 1));
+             end
+@@ -207,7 +237,7 @@
+                 record_vector(p, d);
+             end
+ 
+-            if (fell && section_active && !cut_short[p] && !expect_prefix[p]) begin
++            if (fell && section_active && !cut_short[p] && !expect_prefix[p] && !cut_by_fail_stop(p)) begin
+                 if (cycle - rise_cycle[p] != expect_period[p] / 2) begin
+                     error($sformatf("port %0d: strobe high for %0d cycles, expected %0d at period %0d", p,
+                                     cycle - rise_cycle[p], expect_period[p] / 2, expect_period[p]));
+@@ -219,6 +249,98 @@
          end
      endtask
  
@@ -87,9 +110,48 @@ diff -u a/tb/vpg_chip_tb.sv b/tb/vpg_chip_tb.sv
 +        end
 +    endtask
 +
++    // Fail stop at any period. From the edge on which its fail pin rises, a timed port must keep its period's
++    // schedule at the pins (data change P cycles after the last, strobe rise one cycle after the data, strobe
++    // fall floor(P/2) cycles after the rise), up to F+2 if it stops and for two periods past F+2 if it plays on.
++    // With the stop rules above, this fixes the stop on F+3 wherever that edge falls in the period.
++    task automatic check_schedule(input int p, input bit changed, input bit rose, input logic s);
++        int  f;
++        int  last;
++        bit  change_due;
++        bit  rise_due;
++        bit  high_due;
++        f = fail_edge[p];
++        if (f < 0 || !(timed_stop[p] || timed_run[p]) || seen[p] == 0) begin
++            return;
++        end
++        last = timed_stop[p] ? f + 2 : f + 2 + 2 * expect_period[p];
++        if (cycle > last) begin
++            return;
++        end
++
++        change_due = cycle == rise_cycle[p] + expect_period[p] - 1;
++        rise_due = strobe_due[p];
++        high_due = rise_due || (previous_strobe[p] && cycle < rise_cycle[p] + expect_period[p] / 2);
++        if (changed != change_due || rose != rise_due || s != high_due) begin
++            error($sformatf({"port %0d: pins off the schedule of period %0d on F%s%0d: data change %0b and ",
++                             "strobe %b, expected %0b and %b (FAIL set on edge %0d)"}, p, expect_period[p],
++                            cycle < f ? "-" : "+", cycle < f ? f - cycle : cycle - f, changed, s, change_due,
++                            high_due, f));
++            timed_stop[p] = 1'b0;
++            timed_run[p] = 1'b0;
++        end
++    endtask
++
++    // A fail stop on F+3 may cut a strobe that is high, or one that is due after a data change on F+2
++    function automatic bit cut_by_fail_stop(input int p);
++        return timed_stop[p] && fail_edge[p] >= 0 && cycle == fail_edge[p] + 3;
++    endfunction
++
 +    task automatic clear_fail_stops();
 +        for (int p = 0; p < 4; p++) begin
 +            fail_edge[p] = -1;
++            timed_stop[p] = 1'b0;
++            timed_run[p] = 1'b0;
 +            quiet_from[p] = -1;
 +            stop_due[p] = 1'b0;
 +            stop_exact[p] = 1'b0;
@@ -103,7 +165,7 @@ diff -u a/tb/vpg_chip_tb.sv b/tb/vpg_chip_tb.sv
      task automatic record_vector(input int p, input logic [15:0] value);
          int k;
          int interval;
-@@ -366,6 +440,62 @@
+@@ -366,6 +488,62 @@
          #(CS_HIGH_NS);
      endtask
  
@@ -117,7 +179,7 @@ diff -u a/tb/vpg_chip_tb.sv b/tb/vpg_chip_tb.sv
 +        fail_pin = fail_pin | expect_bits[3:0];
 +        for (int p = 0; p < 4; p++) begin
 +            if (expect_bits[4 + p] || expect_bits[8 + p] || expect_bits[12 + p] || expect_bits[16 + p]
-+                || expect_bits[20 + p]) begin
++                || expect_bits[20 + p] || timed_stop[p] || timed_run[p]) begin
 +                fail_edge[p] = cycle + 3;
 +                stop_due[p] = expect_bits[4 + p];
 +                stop_exact[p] = expect_bits[8 + p];
@@ -166,7 +228,20 @@ diff -u a/tb/vpg_chip_tb.sv b/tb/vpg_chip_tb.sv
      // Power-on reset. Simulated flip-flops reset on the falling edge of their reset, so from a random start with
      // rst_n low from time zero every register whose clock stands still in reset (SPI, gated ports, banks, BIST)
      // would keep its start state. rst_n falls before the first clk edge, rises until both synchronized resets
-@@ -414,10 +544,13 @@
+@@ -398,6 +576,12 @@
+             expect_period[p] = case_mem[header + 1 + p][24:16];
+             expect_prefix[p] = case_mem[header + 1 + p][31];
+             expect_base[p] = case_mem[header + 5 + p];
++            data_only[p] = case_mem[header + 1 + p][30];
++            held_check[p] = case_mem[header + 1 + p][29];
++            held_value[p] = case_mem[expect_base[p] + expect_count[p] - 1][15:0];
++            if (data_only[p]) begin
++                expect_count[p]--;
++            end
+             seen[p] = 0;
+             cut_short[p] = 1'b0;
+             for (int k = 0; k < MAX_VECTORS; k++) begin
+@@ -414,10 +598,13 @@
                  end
              end
          end
@@ -180,7 +255,7 @@ diff -u a/tb/vpg_chip_tb.sv b/tb/vpg_chip_tb.sv
          int syncs;
          int entry;
          int release_max;
-@@ -428,6 +561,13 @@
+@@ -428,9 +615,21 @@
          section_active = 1'b0;
  
          for (int p = 0; p < 4; p++) begin
@@ -194,7 +269,15 @@ diff -u a/tb/vpg_chip_tb.sv b/tb/vpg_chip_tb.sv
              if (pin_strobe[p] !== 1'b0) begin
                  error($sformatf("port %0d: strobe still high at the end of the section", p));
              end
-@@ -501,6 +641,7 @@
++            if (held_check[p] && pin_data[p] !== held_value[p]) begin
++                error($sformatf("port %0d: data pins hold %h at the end of the section, expected %h%s", p,
++                                pin_data[p], held_value[p],
++                                data_only[p] ? ", the vector whose strobe was cut" : ""));
++            end
+             if (expect_prefix[p] && seen[p] > expect_count[p]) begin
+                 error($sformatf("port %0d: played %0d vectors, expected at most %0d", p, seen[p],
+                                 expect_count[p]));
+@@ -501,6 +700,7 @@
          $display("SECTION at %0h: vectors %0d %0d %0d %0d, longest interval %0d, release %0d, skew %0d",
                   section_header, seen[0], seen[1], seen[2], seen[3], interval_max, release_max, skew_max);
          interval_max = 0;
@@ -202,7 +285,7 @@ diff -u a/tb/vpg_chip_tb.sv b/tb/vpg_chip_tb.sv
      endtask
  
      function automatic string figure_name(input int id);
-@@ -650,6 +791,18 @@
+@@ -650,6 +850,25 @@
                      early_frame = 1'b0;
                      pc += 3;
                  end
@@ -218,10 +301,17 @@ diff -u a/tb/vpg_chip_tb.sv b/tb/vpg_chip_tb.sv
 +                    end
 +                    pc += 1;
 +                end
++                OP_FAIL_TIMING: begin
++                    for (int p = 0; p < 4; p++) begin
++                        timed_stop[p] = arg[p];
++                        timed_run[p] = arg[4 + p];
++                    end
++                    pc += 1;
++                end
                  OP_END: begin
                      return;
                  end
-@@ -677,7 +830,9 @@
+@@ -677,7 +896,9 @@
              strobe_due[p] = 1'b0;
              stretched[p] = 1'b0;
              expect_prefix[p] = 1'b0;
@@ -231,19 +321,20 @@ diff -u a/tb/vpg_chip_tb.sv b/tb/vpg_chip_tb.sv
          if (case_mem[0][31:24] != OP_RESET && case_mem[0][31:24] != OP_NOISE) begin
              error($sformatf("no case file for +test=%s at %s", test_name, path));
          end else begin
-diff -u a/tests/cases/generate.py b/tests/cases/generate.py
+diff -ru a/tests/cases/generate.py b/tests/cases/generate.py
 --- a/tests/cases/generate.py
 +++ b/tests/cases/generate.py
-@@ -26,6 +26,8 @@
+@@ -26,6 +26,9 @@
  OP_MARK = 0x0D
  OP_NOISE = 0x0E
  OP_FRAME_AFTER_RESET = 0x0F
 +OP_FAIL_STOP = 0x10
 +OP_QUIET = 0x11
++OP_FAIL_TIMING = 0x12
  OP_END = 0xFF
  
  # Figures that the bench prints with a time stamp
-@@ -43,6 +45,8 @@
+@@ -43,6 +46,8 @@
  CHECK_FIGURES = 1
  CHECK_STRICT = 2
  
@@ -252,7 +343,7 @@ diff -u a/tests/cases/generate.py b/tests/cases/generate.py
  # The host script starts at word 0, the expected streams and sync groups at EXPECT_BASE
  EXPECT_BASE = 0x8000
  MEMORY_WORDS = 0x10000
-@@ -81,6 +85,8 @@
+@@ -81,6 +86,8 @@
  class Script:
      def __init__(self, name):
          self.name = name
@@ -261,7 +352,7 @@ diff -u a/tests/cases/generate.py b/tests/cases/generate.py
          self.chip = m.Chip()
          self.words = []
          self.notes = {}
-@@ -144,8 +150,8 @@
+@@ -144,8 +151,8 @@
          for offset, word in enumerate(instructions):
              self.write(0x2000 + 256 * port + ((start_pc + offset) & 0xFF), word)
  
@@ -272,7 +363,7 @@ diff -u a/tests/cases/generate.py b/tests/cases/generate.py
  
      def start(self, mask, figure=None):
          self.write(m.CONTROL, mask & 0xF, figure)
-@@ -215,6 +221,39 @@
+@@ -215,16 +222,57 @@
      def noise(self, cycles):
          self.emit(OP_NOISE, cycles)
  
@@ -309,10 +400,44 @@ diff -u a/tests/cases/generate.py b/tests/cases/generate.py
 +        """The ports must show no pin change from the next edge to the end of the section."""
 +        self.emit(OP_QUIET, ports)
 +
++    def fail_timing(self, stop=0, run=0):
++        """Ports that must keep their period's schedule at the pins around the next fail: up to F+2 for those in
++        stop, and for two periods past F+2 for those in run."""
++        self.emit(OP_FAIL_TIMING, (run << 4) | stop)
++
      # Checked sections
  
-     def section(self, prefix=(), release_bound=0):
-@@ -288,9 +327,9 @@
+-    def section(self, prefix=(), release_bound=0):
+-        """Open a checked section; ports in prefix may be cut short by a STOP or a reset."""
+-        assert self.section_open is None
++    def section(self, prefix=(), release_bound=0, held=()):
++        """Open a checked section; ports in prefix may be cut short by a STOP or a reset. Ports in held must
++        end with their data pins on the last vector that the model loads, and a vector whose strobe a fail stop
++        cut counts there and not among the strobed vectors."""
++        assert self.section_open is None and not set(prefix) & set(held)
+         self.section_open = {
+             "lengths": [len(port.stream) for port in self.chip.ports],
+             "syncs": len(self.chip.syncs),
+             "starts": len(self.chip.starts),
+             "prefix": set(prefix),
++            "held": set(held),
+             "release_bound": release_bound,
+             "op": len(self.words),
+         }
+@@ -265,7 +313,11 @@
+         block = [len(entries)]
+         for p in range(4):
+             prefix = int(p in state["prefix"])
+-            block.append((prefix << 31) | (periods[p] << 16) | len(streams[p]))
++            held = 0
++            if p in state["held"] and streams[p]:
++                last = state["lengths"][p] + len(streams[p]) - 1
++                held = 1 | (int(last in self.chip.ports[p].unstrobed) << 1)
++            block.append((prefix << 31) | (held << 29) | (periods[p] << 16) | len(streams[p]))
+         stream_base = header + 9 + 5 * len(entries)
+         addresses = []
+         for p in range(4):
+@@ -288,9 +340,9 @@
          for kind, value in items:
              if kind == "vec":
                  values.append(value)
@@ -324,7 +449,7 @@ diff -u a/tests/cases/generate.py b/tests/cases/generate.py
          return values
  
      # Output
-@@ -299,8 +338,7 @@
+@@ -299,8 +351,7 @@
          assert self.section_open is None
          self.emit(OP_END)
          assert len(self.words) <= EXPECT_BASE and EXPECT_BASE + len(self.expect) <= MEMORY_WORDS
@@ -334,7 +459,7 @@ diff -u a/tests/cases/generate.py b/tests/cases/generate.py
                   "// Case file of the bench run +test=%s" % self.name,
                   "@0000"]
          for index, word in enumerate(self.words):
-@@ -1016,7 +1054,280 @@
+@@ -1016,7 +1067,336 @@
      s.finish()
  
  
@@ -609,6 +734,62 @@ diff -u a/tests/cases/generate.py b/tests/cases/generate.py
 +    s.wait_stopped()
 +    s.check()
 +    s.read_status()
++
++    # The cases above run at P = 2, where the pins change on every edge. At longer periods most edges change
++    # nothing, so each case below starts all four ports from one SYNC, which puts their periods in a known
++    # phase, and the bench follows every port's schedule around the fail. The model then gives the exact
++    # number of vectors of each stopped port.
++    s.note("longer periods: vectors and programs again after BIST, and the FAIL bits cleared")
++    s.load_vectors(0, IMAGE)
++    timed_pc = 0x70
++    for port in range(4):
++        s.load_program(port, timed_pc, [m.sync(0xF), m.loop(2000), m.vec(16 * port, 8),
++                                        m.vec(16 * port + 8, 8, True), m.end()])
++    s.clear_status()
++
++    def phases(fail_edge, periods, ports):
++        release = s.chip.syncs[-1].edge
++        cycles = [(fail_edge + 3 - release) % period for period in periods]
++        return ", ".join("cycle %d of %d at port %d" % (cycles[port], periods[port], port)
++                         for port in range(4) if ports >> port & 1)
++
++    def timed_case(periods, masks, failing, delay, vector):
++        stopping = sum(1 << port for port in range(4) if masks[port] >> failing & 1)
++        playing = 0xF & ~stopping
++        for port in range(4):
++            s.port_cfg(port, periods[port], timed_pc, masks[port])
++        s.section(prefix=[port for port in range(4) if playing >> port & 1],
++                  held=[port for port in range(4) if stopping >> port & 1])
++        s.start(0xF)
++        s.fail_timing(stop=stopping, run=playing)
++        fail_edge = s.fail_stop(1 << failing, stop=stopping, delay=delay, vector=vector)
++        s.note("F+3 falls on %s, counted from the data change" % phases(fail_edge, periods, stopping))
++        s.wait(2 * max(periods) + 16)
++        s.read_status()
++        s.stop(playing)
++        s.wait_stopped()
++        s.check()
++        s.read_status()
++        s.clear_status()
++
++    s.note("P = 3, with F+3 on each edge of the period: ports 0 and 1 stop on the fail of port 2, which plays"
++           " on at P = 5, and port 3 plays on with a mask that names ports 0 and 1")
++    for delay in range(3):
++        timed_case((3, 3, 5, 3), (0x4, 0x4, 0, 0x3), 2, delay, (0, 20))
++
++    # Port 0 at P = 17 changes its data on cycle 0 of each period, raises its strobe on cycle 1 and drops it on
++    # cycle 9. With the fail on the strobe of vector 5 after a delay d, F+3 falls on cycle 7 + d.
++    s.note("P = 17 and 20 at ports 0 and 1, which stop on the fail of port 3, with F+3 in the middle of port 0's"
++           " period while its strobe is high (d = 0) and low (5), on its last cycle (9), on its next data change"
++           " (10), on its strobe rise after a data change on F+2 (11) and on the edge after that rise (12)")
++    for delay in (0, 5, 9, 10, 11, 12):
++        timed_case((17, 20, 17, 5), (0x8, 0x8, 0x4, 0), 3, delay, (0, 5))
++
++    s.note("one mask at P = 17, 3 and 256: ports 0 to 2 stop on one edge on the fail of port 3, which plays on"
++           " at P = 64, with F+3 on the data change (d = 10) and strobe rise (11) of ports 0 and 1 and after"
++           " it (12), while the strobe of port 2 is high")
++    for delay in (10, 11, 12):
++        timed_case((17, 3, 256, 64), (0x8, 0x8, 0x8, 0), 3, delay, (0, 5))
 +    s.finish()
 +
 +

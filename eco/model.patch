@@ -1,4 +1,4 @@
-diff -u a/model/vpg_model.py b/model/vpg_model.py
+diff -ru a/model/vpg_model.py b/model/vpg_model.py
 --- a/model/vpg_model.py
 +++ b/model/vpg_model.py
 @@ -22,6 +22,7 @@
@@ -9,11 +9,12 @@ diff -u a/model/vpg_model.py b/model/vpg_model.py
  
  
  def frame_cycles(bits):
-@@ -143,12 +144,15 @@
+@@ -143,12 +144,17 @@
          self.start_index = 0
          self.arrival_edge = 0
          self.period_end = None
 +        self.fail_stops = set()
++        self.unstrobed = set()
  
  
  class Chip:
@@ -21,11 +22,12 @@ diff -u a/model/vpg_model.py b/model/vpg_model.py
      lands, and every word is always there. The bench measures the real timing itself, so the ideal timing
      only decides which of two events comes first, and the cases keep wide margins wherever that matters.
 +    A port that starts while a FAIL named in its mask is set plays nothing, since it stops before its first
-+    vector would reach the pins.
++    vector would reach the pins. A vector that a port loads on the edge before its fail stop changes the data
++    pins, but its strobe never rises, and its index in the stream is kept in unstrobed.
      """
  
      def __init__(self):
-@@ -160,6 +164,7 @@
+@@ -160,6 +166,7 @@
          self.syncs = []
          self.starts = []
          self.fail_held = 0
@@ -33,7 +35,7 @@ diff -u a/model/vpg_model.py b/model/vpg_model.py
          self.reset()
  
      # Memories
-@@ -184,6 +189,7 @@
+@@ -184,6 +191,7 @@
          self.underrun = 0
          self.sync_err = 0
          self.fail = 0
@@ -41,7 +43,7 @@ diff -u a/model/vpg_model.py b/model/vpg_model.py
          self.prog_err = 0
          self.bist_busy = False
          self.bist_done = False
-@@ -192,6 +198,7 @@
+@@ -192,6 +200,7 @@
          for port in self.ports:
              port.state = "stopped"
              port.items = None
@@ -49,7 +51,7 @@ diff -u a/model/vpg_model.py b/model/vpg_model.py
  
      def running(self):
          return sum(1 << p.index for p in self.ports if p.state != "stopped")
-@@ -228,12 +235,12 @@
+@@ -228,12 +237,12 @@
          elif address == STATUS:
              self.underrun &= ~(data >> 4) & 0xF
              self.sync_err &= ~(data >> 8) & 0xF
@@ -64,7 +66,7 @@ diff -u a/model/vpg_model.py b/model/vpg_model.py
  
      def spi_read(self, address):
          if self.in_reset:
-@@ -289,12 +296,25 @@
+@@ -289,12 +298,25 @@
          port.start_pc = (cfg >> 8) & 0xFF
          port.period_end = None
          self.starts.append((port.index, len(port.stream)))
@@ -90,7 +92,7 @@ diff -u a/model/vpg_model.py b/model/vpg_model.py
      # Playback, one clk edge at a time
  
      def advance(self, port):
-@@ -316,7 +336,21 @@
+@@ -316,7 +338,23 @@
  
      def step(self, cycles=1):
          for _ in range(cycles):
@@ -106,6 +108,8 @@ diff -u a/model/vpg_model.py b/model/vpg_model.py
 +            for port in self.ports:
 +                if self.edge in port.fail_stops:
 +                    port.fail_stops.discard(self.edge)
++                    if port.state == "play" and port.vector_edge == self.edge - 1:
++                        port.unstrobed.add(len(port.stream) - 1)
 +                    port.state = "stopped"
 +                    port.items = None
 +
