@@ -9,11 +9,12 @@ clock gate above it, are compared by simulation of 256 random patterns at the
 cone inputs. A register that differs, or that only the new netlist has, gets
 its whole cone from the new netlist. The copy of a cone stops at each net
 that the layout already has: a gate of the same form, or else a net of the
-layout with the same simulated function of the cone inputs, whose driver
-then also serves the copied gates. Resynthesis restructures a read mux that
-gains a few inputs, so that most of the new cone exists in the layout with
-other gates. The proof of the result is the equivalence check of the
-patched layout against the new netlist.
+layout with the same function of the cone inputs, found by the patterns and
+proved over every combination of the two nets' inputs, whose driver then
+also serves the copied gates. Resynthesis restructures a read mux that gains
+a few inputs, so that most of the new cone exists in the layout with other
+gates. The proof of the whole result is the equivalence check of the patched
+layout against the new netlist.
 
 The output is a Tcl file that the ECO stage reads (flow/eco.tcl).
 """
@@ -161,30 +162,42 @@ class Netlist:
             return "pin:%s/%s" % (name, pin)
         return None
 
-    def value(self, net, patterns):
+    def value(self, net, patterns, values=None, mask=MASK):
         """Simulated value of a net, walking the cone without recursion."""
+        if values is None:
+            values = self.values
         stack = [net]
         while stack:
             current = stack[-1]
-            if current in self.values:
+            if current in values:
                 stack.pop()
                 continue
             key = self.source_key(current)
             if key is not None:
-                self.values[current] = patterns(key)
+                values[current] = patterns(key)
                 stack.pop()
                 continue
             name, pin = self.driver[current]
             cell, pins = self.instances[name]
-            missing = [n for p, n in pins.items() if p not in self.functions[cell] and n not in self.values]
+            missing = [n for p, n in pins.items() if p not in self.functions[cell] and n not in values]
             if missing:
                 stack.extend(missing)
                 continue
-            inputs = {p: self.values[n] for p, n in pins.items() if p not in self.functions[cell]}
+            inputs = {p: values[n] for p, n in pins.items() if p not in self.functions[cell]}
             code = compiled(cell, pin, self.functions)
-            self.values[current] = eval(code, {"MASK": MASK}, {"v": inputs})
+            values[current] = eval(code, {"MASK": mask}, {"v": inputs})
             stack.pop()
-        return self.values[net]
+        return values[net]
+
+    def support(self, net):
+        """Cone inputs of a net."""
+        keys = {self.source_key(net)} - {None}
+        for name in self.cone(net):
+            cell, pins = self.instances[name]
+            for pin, input_net in pins.items():
+                if pin not in self.functions[cell]:
+                    keys.add(self.source_key(input_net))
+        return keys - {None}
 
     def structure(self, net):
         """Hash of the gates that drive a net, down to the cone inputs."""
@@ -264,6 +277,38 @@ def compiled(cell, pin, functions):
     if key not in _compiled:
         _compiled[key] = compile_function(functions[cell][pin])
     return _compiled[key]
+
+
+# A match by function is proved by simulating every input combination, which
+# bounds the cone inputs that the two nets may have together
+PROOF_INPUTS = 26
+
+
+def exhaustive(keys):
+    """Patterns of every combination of the given cone inputs, one bit each."""
+    count = 1 << len(keys)
+    mask = (1 << count) - 1
+    table = {"const:0": 0, "const:1": mask}
+    for index, key in enumerate(sorted(keys)):
+        run = 1 << index
+        if run >= 8:
+            block = b"\x00" * (run // 8) + b"\xff" * (run // 8)
+        else:
+            byte = sum(1 << bit for bit in range(8) if bit >> index & 1)
+            block = bytes([byte])
+        table[key] = int.from_bytes(block * (count // 8 // len(block) or 1), "little") & mask
+    return table, mask
+
+
+def proved_equal(old, old_net, new, new_net):
+    """Whether two nets compute the same function of their cone inputs, for every input combination; None
+    where they have too many inputs to try."""
+    keys = old.support(old_net) | new.support(new_net)
+    if len(keys) > PROOF_INPUTS:
+        return None
+    table, mask = exhaustive(keys)
+    return (old.value(old_net, table.__getitem__, {}, mask)
+            == new.value(new_net, table.__getitem__, {}, mask))
 
 
 def tcl_quote(text):
@@ -376,17 +421,20 @@ def main():
             old_by_structure.setdefault(old.structure(net), "pin:%s/%s" % (name, pin))
 
     # Nets of the layout by their simulated function, for the cone nets that
-    # no gate of the same form gives. Of several nets with one function the
-    # first in the netlist whose driver is not a buffer or delay cell serves,
-    # so that copied gates don't load a hold buffer's output; constants are
-    # never taken.
+    # no gate of the same form gives. A net that reads a new register has no
+    # such twin, however rarely its new term shows in random patterns (a
+    # register read behind a wide address decode), so only the others are
+    # looked up, and each match found by the patterns is then proved by every
+    # input combination. Of several nets with one function the first in the
+    # netlist whose driver is not a buffer or delay cell serves, so that copied
+    # gates don't load a hold buffer's output; constants are never taken.
     patched = added + [register for register, _ in changed]
     wanted = set()
     for register in patched:
         for name in new.cone(new.instances[register][1]["D"]):
             cell, pins = new.instances[name]
             for pin, net in pins.items():
-                if pin in new.functions[cell]:
+                if pin in new.functions[cell] and not new.support(net) & added_keys:
                     wanted.add(new.value(net, patterns))
     wanted.discard(0)
     wanted.discard(MASK)
@@ -399,8 +447,11 @@ def main():
             continue
         cell = old.instances[name][0]
         is_buffer = old.functions[cell].get(pin) == "A"
-        if value not in old_by_function or (old_by_function[value][1] and not is_buffer):
-            old_by_function[value] = ("pin:%s/%s" % (name, pin), is_buffer)
+        old_by_function.setdefault(value, []).append((is_buffer, len(old_by_function.get(value, [])), net, name, pin))
+    for value in old_by_function:
+        old_by_function[value].sort()
+    disproved = 0
+    too_wide = 0
 
     reused = {}
     reused_by_function = 0
@@ -416,9 +467,19 @@ def main():
             if match is not None:
                 reused[net] = match
                 continue
-            match = old_by_function.get(new.value(net, patterns))
+            match = None
+            if not new.support(net) & added_keys:
+                for _, _, old_net, old_name, old_pin in old_by_function.get(new.value(net, patterns), []):
+                    proof = proved_equal(old, old_net, new, net)
+                    if proof:
+                        match = "pin:%s/%s" % (old_name, old_pin)
+                        break
+                    if proof is None:
+                        too_wide += 1
+                    else:
+                        disproved += 1
             if match is not None:
-                reused[net] = match[0]
+                reused[net] = match
                 reused_by_function += 1
                 continue
             name, _ = new.driver[net]
@@ -496,6 +557,8 @@ def main():
             report.write("  %s\n" % register)
         report.write("cone cells copied %d, nets of the layout reused %d (%d by the gate's form, %d by function)\n"
                      % (len(cone_cells), len(reused), len(reused) - reused_by_function, reused_by_function))
+        report.write("matches by the random patterns that differ at some input combination %d, "
+                     "left unproved for more than %d inputs %d\n" % (disproved, PROOF_INPUTS, too_wide))
         for name in cone_cells:
             report.write("  %s %s\n" % (new.instances[name][0], name))
     print("ECO cones: %d added, %d changed, %d removed registers, %d cone cells" %
