@@ -199,8 +199,10 @@ records.
      - The mask registers stay on the ``PORT_CFG`` write gates, and the stage registers sit on the ungated
        leaves of the ``clk`` tree next to the stop registers, each leaf within 8 sinks.
      - ``+test=fail_stop``: four ports stopping on one edge at the fixed latency with no SPI traffic for about
-       200 cycles before the fail and 100 after; the ECO stage's record of each new register's leaf; the
-       clock check and the fanout check on the ECO database
+       200 cycles before the fail and 100 after, and ports at P = 3, 17, 20 and 256, periods mixed under one
+       mask, each held to its period's schedule at the pins up to F+2, quiet from F+3, and to the model's exact
+       count of strobed vectors; the ECO stage's record of each new register's leaf; the clock check and the
+       fanout check on the ECO database
      - passes; each mask register is on a leaf of its own port's ``PORT_CFG`` gates and each stage register on its stop register's leaf, largest clock fanout 8, clock check passing in every mode and corner (8b75736)
    * - E4
      - Port 3 has setup +1.191 ns and hold +0.015 ns at the pins at the slow corner, so centering needs about

@@ -417,10 +417,11 @@ ECO method. The patches in ``eco/`` turn a copy of the RTL, model, bench and cas
 the routed 1.0 netlist. Registers that only the new netlist has, and registers whose next state differs or whose
 cone reads a new register, get their fan-in cones from the new netlist. The copy of a cone stops at each net that
 the routed netlist already has: a gate in the same form, with buffers counted as wire and drive strengths
-ignored, or else a net with the same function of the cone's inputs over 3,072 random patterns, whose driver then
-also serves the copied gates. Resynthesis rebuilds the read mux of ``response_q[19:16]`` in other gates, so that
-the second rule keeps most of that mux in the layout; equivalence of the patched layout with the new netlist is
-the proof. The ECO stage then places the copied cones in the routed database, moves the patch's pins behind a buffer
+ignored, or else a net with the same function of the cone's inputs, found by random patterns and proved over
+every combination of the two nets' inputs, whose driver then also serves the copied gates. A net that reads a
+new register is never matched. Resynthesis rebuilds the read mux of ``response_q[19:16]`` in other gates, so
+that the second rule keeps most of that mux in the layout. Equivalence of the patched layout with the new
+netlist proves the whole result. The ECO stage then places the copied cones in the routed database, moves the patch's pins behind a buffer
 wherever a layout net would pass 8 sinks, and sweeps the old cones' gates that drive nothing. New registers take
 their clock leaf and reset from a register whose clock has the same enable and whose reset is the same signal,
 and their scan enable from the nearest scan register, each net held to 8 sinks. The mask registers therefore

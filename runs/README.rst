@@ -197,3 +197,21 @@ row says otherwise, hold at slow and fast. Overflow counts tracks over the globa
      - held wires beyond 20 um
      - 0 router
      - not recorded
+   * - ECO cones reused by random patterns alone (commit 2c8962a)
+     - eco_function_reuse
+     - sign-off from a clean checkout (eb14257), stopped at gatesim
+     - 0.194 (flow)
+     - 0.00
+     - 0.126 (flow, slow)
+     - not recorded
+     - 0 router
+     - not recorded
+   * - ECO cones reused by proved function (commit 5ee5f9f)
+     - eco_function_reuse
+     - ECO route and sign-off frozen, goals, antenna, equiv, gatesim
+     - 0.194 (flow)
+     - 0.00
+     - 0.126 (flow, slow)
+     - not recorded
+     - 0 router
+     - not recorded

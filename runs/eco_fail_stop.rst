@@ -86,7 +86,8 @@ of the way, and the detailed router moves more. Two variants were tried on the s
 without the layer adjustments, which cut the overflow to 297 and gave 1,750 rerouted nets, and accepting the
 overflow in the incremental route, which changed nothing. The goal stays open in ``signoff/pending``. A third
 attempt, routing the patch with every other net's wires held as special wires, is in
-``runs/eco_held_route.rst``; it missed too.
+``runs/eco_held_route.rst``; it missed too. The fourth, which met the goal at 961 by copying
+84 cone cells where this run copied 326, is in ``runs/eco_function_reuse.rst``.
 
 What was not checked here: the stage's random-pattern comparison can call two different next-state functions
 equal where they differ only in rare input combinations. For this patch every register that the RTL change

@@ -81,3 +81,7 @@ Outcome: the goal stays open, with the release's 1,778 as its figure. What limit
 sets the clock, and routing them either moves the neighbours' wires (release flow) or sends the patch's own
 critical nets round them (held wires). The release flow is unchanged; the trial stays in ``flow/eco_route.tcl``
 so that these figures can be made again.
+
+A fourth attempt took the other side of that limit, the size of the patch: the cone script now reuses the
+layout's nets by proved function, which leaves 84 cells to copy, and the release flow then reroutes 961 nets
+(``runs/eco_function_reuse.rst``).
