@@ -361,6 +361,22 @@ check-eco-cases: eco-src
 eco-picture: eco-layout
 	$(ECO_MAKE) picture PICTURE=doc/layout_1.1.png
 
+# Vector window and strobe bound at the pins of the routed chip, one corner
+# to a session (runs/eco_window.rst); make layout or make eco-layout first
+.PHONY: port-window eco-port-window
+
+port-window:
+	@test -f $(LAYOUT_DIR)/6_final.odb || { echo "no $(LAYOUT_DIR)/6_final.odb"; exit 1; }
+	for corner in slow fast; do \
+		FLOW_DB=$(LAYOUT_DIR)/6_final.odb FLOW_SDC="$(FLOW_SDC)" FLOW_CORNER=$$corner \
+			$(PNR) $(PNR_OPTIONS) flow/port_window.tcl > $(LAYOUT_DIR)/port_window_$$corner.log 2>&1 \
+			|| { tail -20 $(LAYOUT_DIR)/port_window_$$corner.log; exit 1; }; \
+	done
+	@cat $(LAYOUT_DIR)/port_window_slow.rpt $(LAYOUT_DIR)/port_window_fast.rpt
+
+eco-port-window: eco-layout
+	$(ECO_MAKE) port-window
+
 # Trial of the ECO's routing with the other wires held, beyond a halo in
 # microns round the cells that it places (runs/eco_held_route.rst), into a
 # folder of its own: make eco-held-trial ECO_HOLD=20. The release routes

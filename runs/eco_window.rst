@@ -100,3 +100,50 @@ the pins fell at both corners, as it must for hold to grow.
 The round added 167 cells and resized 10 (the strobe register and the nine reused delay cells). The resized cells
 kept their places. The clock check passed in every mode and corner on the ECO's database, and the pin branch of
 port 3 moved by 1 ps.
+
+Release database of 5ee5f9f
+---------------------------
+
+The cone script of 5ee5f9f copies less of the read mux (``runs/eco_function_reuse.rst``), so the patch's wires
+and the routers' moves differ, while the timing round places the same cells. ``flow/port_window.tcl`` on that
+commit's ECO database from the clean-checkout ``make signoff-eco`` (one corner per session, ns). ``make
+eco-port-window``, added after that commit, runs the same script and gave the same figures on a rebuild of the
+same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - slow setup
+     - slow hold
+     - fast setup
+     - fast hold
+     - strobe bound, slow
+   * - 0
+     - 0.672
+     - 0.723
+     - 1.109
+     - 1.048
+     - 0.281
+   * - 1
+     - 0.727
+     - 0.760
+     - 1.123
+     - 1.067
+     - 0.322
+   * - 2
+     - 0.682
+     - 0.652
+     - 1.107
+     - 1.016
+     - 0.244
+   * - 3
+     - 0.765
+     - 0.817
+     - 1.147
+     - 1.082
+     - 0.562
+
+Sign-off's output checks on the same database give a smaller side of 0.648 ns at the slow corner and 1.053 ns at
+the fast one (``port2_data[8]``, hold, at both), against 0.634 and 1.049 ns on 8b75736. Port 3's strobe bound
+reads +0.562 ns in the flow, against +0.584 ns on 8b75736.
