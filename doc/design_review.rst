@@ -183,14 +183,14 @@ records.
        host clears them before a restart.
      - ``+test=fail_stop``: a fail on the last vector of a port that has ended, on a port stopped by ``STOP``
        and on one stopped by ``SYNC_ERR``, with the partner's stop checked at the pins on F+2 and F+3
-     - passes in sign-off's bench on the RTL and in its gate-level runs on the synthesized and the final netlists (release 1.1, 8b75736)
+     - passes in sign-off's bench on the RTL and in its gate-level runs on the synthesized and the final netlists (release 1.1, 5ee5f9f)
    * - E2
      - Two DUTs on ports 0 and 1 and on ports 2 and 3. A single stop group either stops the passing DUT's
        ports on the other's fail or leaves a failed DUT driven.
      - serious
      - ``PORT_CFG`` bits 19:16 are a mask for each port, naming the ports whose ``FAIL`` stops it.
      - ``+test=fail_stop``: masks 0011 and 1100, a fail on each pair, the other pair playing its whole program
-     - passes, the other pair plays its whole program (sign-off bench and gate-level runs, 8b75736)
+     - passes, the other pair plays its whole program (sign-off bench and gate-level runs, 5ee5f9f)
    * - E3
      - The always-on gates open on ``PORT_CFG`` writes, sync arrivals and the SPI bridge's held copies, and
        none opens in the cycle in which ``FAIL`` sets. A stage register behind the ``PORT_CFG`` 0 gate is not
@@ -203,7 +203,7 @@ records.
        mask, each held to its period's schedule at the pins up to F+2, quiet from F+3, and to the model's exact
        count of strobed vectors; the ECO stage's record of each new register's leaf; the clock check and the
        fanout check on the ECO database
-     - passes; each mask register is on a leaf of its own port's ``PORT_CFG`` gates and each stage register on its stop register's leaf, largest clock fanout 8, clock check passing in every mode and corner (8b75736)
+     - passes; each mask register is on a leaf of its own port's ``PORT_CFG`` gates and each stage register on its stop register's leaf, largest clock fanout 8, clock check passing in every mode and corner; the cases at P = 3 to 256 pass on the RTL and both netlists (5ee5f9f)
    * - E4
      - Port 3 has setup +1.191 ns and hold +0.015 ns at the pins at the slow corner, so centering needs about
        0.59 ns between strobe and data. The strobe clock can move at most about 0.15 ns before the pin registers
@@ -214,7 +214,7 @@ records.
        exceptions with their reason.
      - each port's setup and hold at the pins at both corners before and after (``runs/eco_window.rst``); the
        ECO configuration's frozen check
-     - smaller side of the window at the pins +0.015 to +0.634 ns at the slow corner and +0.859 to +1.049 ns at the fast one (sign-off); port 3's strobe bound -0.042 to +0.584 ns in the flow's timing; frozen passes with the 20 new sinks, 83 swept and 3 moved cells as its only exceptions (8b75736)
+     - smaller side of the window at the pins +0.015 to +0.648 ns at the slow corner and +0.859 to +1.053 ns at the fast one (sign-off); port 3's strobe bound -0.042 to +0.562 ns in the flow's timing; frozen passes with the 20 new sinks, 40 swept and 2 moved cells as its only exceptions (5ee5f9f)
    * - E5
      - About twenty new registers in the hub, all put on one chain, make it longer than the others, which the
        chain check fails. A port started one or two cycles around another port's fail stop could stop one edge
@@ -225,4 +225,4 @@ records.
      - the ECO's scan report and the scan shift simulation on the ECO database; ``+test=fail_stop``: ports
        started at 31 offsets around a fail stop, one whose mask names the failing port and one whose mask does
        not
-     - chains of 2,580, 2,579, 2,579 and 2,579 registers, and scan shift passes through all four; the start sweep of ``+test=fail_stop`` passes (8b75736)
+     - chains of 2,580, 2,579, 2,579 and 2,579 registers, and scan shift passes through all four; the start sweep of ``+test=fail_stop`` passes (5ee5f9f)

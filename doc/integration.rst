@@ -816,7 +816,7 @@ Release 1.1
 
 Release 1.1 is the 1.0 chip with the fail stop laid in as an ECO. Its pins, pads and outline are the 1.0 chip's,
 its clock tree keeps every buffer with the twenty new registers added as sinks of existing leaves, and every 1.0
-cell keeps its place but the gates that the patch swept and three that grew in the ECO's setup repair, which
+cell keeps its place but the gates that the patch swept and two that grew in the ECO's setup repair, which
 sign-off's frozen check confirms. The board and package notes above hold unchanged. Figures in this section come from the
 clean-checkout runs of release 1.1 that ``runs/signoff_eco.rst`` records.
 
@@ -851,13 +851,13 @@ sign-off:
      - 0.692
    * - vector hold slack, slow
      - 0.015
-     - 0.634
+     - 0.648
    * - vector setup slack, fast
      - 1.212
-     - 1.112
+     - 1.109
    * - vector hold slack, fast
      - 0.859
-     - 1.049
+     - 1.053
 
 The window is now nearly even at the slow corner at every port. ``runs/eco_window.rst`` gives each port's
 figures at both corners.

@@ -1,9 +1,10 @@
 mardin-pg release 1.1
 =====================
 
-Release 1.1 is the chip of commit 8b75736. It is **not signed off**: ``make signoff-eco`` ends that commit's
-run in SIGNOFF OPEN, with two items open, and its release run in SIGNOFF FAIL, since a release allows nothing
-open.
+Release 1.1 is the chip of commit 5ee5f9f. It is **not signed off**: ``make signoff-eco`` ends that commit's
+run in SIGNOFF OPEN, with one item open as a fault of the check, and its release run in SIGNOFF FAIL on that
+item, since a release allows nothing open. An earlier candidate, commit 8b75736, had a second item open, the
+ECO's own goal on rerouted nets.
 
 The change
 ----------
@@ -18,48 +19,56 @@ requests meet. In release 1.0 these bits read 0.
 The change is a functional ECO on the routed 1.0 chip. The 1.0 RTL, constraints and flow scripts stand as they
 were, and ``make signoff`` still rebuilds the 1.0 chip and judges it. The patches to the RTL, the reference model
 and the testbench live in ``eco/``, and make applies them to a copy. The ECO stage copies the cones of the 20 new
-and 8 changed registers into the routed database (326 cells, with 84 gates of the layout reused), sweeps 83 dead
-gates, places only the new and resized cells with every other cell locked, stitches the new registers into the
-four scan chains, and routes the changed nets incrementally before antenna repair, fill and the GDS.
+and 8 changed registers into the routed database, sweeps the dead gates, places only the new and resized cells
+with every other cell locked, stitches the new registers into the four scan chains, and routes the changed nets
+incrementally before antenna repair, fill and the GDS. The copy stops wherever a net of the patched netlist is
+proved equal to one of the layout, by its form or by every combination of its inputs, so it holds 84 cells (the
+logic that reads the new registers), and 40 gates are swept.
 
 In the same round the ECO centers each port's vector window against its strobe with delay cells between the
 data registers and their pads, and resizes port 3's strobe register, whose strobe had left its pin 42 ps after
 its cycle in the flow's own timing. The smaller side of the window at the slow corner grew from +0.015 to
-+0.634 ns.
++0.648 ns in sign-off, and port 3's strobe bound reads +0.562 ns in the flow.
 
 What was signed off
 -------------------
 
-From a clean checkout of 8b75736 beside the locked limits:
+From clean checkouts of 5ee5f9f beside the locked limits:
 
 - ``make signoff`` (release 1.0) rebuilt the 1.0 chip and ended in SIGNOFF OPEN with 29 checks passing, the lock
   among them, and all ten of its own checks passing, as for 1.0.
-- ``make signoff-eco`` passed 29 of the sign-off command's checks on the ECO chip: the bench with
-  ``+test=fail_stop``, coverage (100% of lines, 99.66% of branches), mutants (27 of 30 and 16 of 20), gate-level
-  simulation of every run on the synthesized and final netlists, equivalence with the resynthesized patched RTL,
-  the RTL compare, crossings, the frozen check against the 1.0 routed database, setup and hold in every mode at
-  every corner (worst setup +0.171 ns, worst hold +0.039 ns), clocks, electrical, power (73.4 mW at parallel
-  BIST), drop (0.43%), placement, grid, antennas, DRC with density, LVS and the record of figures. All eleven of
-  the project's own checks passed on the ECO chip: the frozen table against the stage's report, floorplan and
-  chain lengths, four-state reset of the patched RTL, the clock tree in every mode and corner and its bad input,
-  wiring and its bad input, scan shift through all four chains, BIST on the final netlist and the fault bench,
-  and power, drop at 1.25 times parallel BIST, gating and memory enables.
+- ``make signoff-eco`` passed 30 of the sign-off command's checks on the ECO chip: the bench with
+  ``+test=fail_stop`` (periods 2, 3, 17, 20 and 256), coverage (100% of lines, 99.66% of branches), mutants
+  (90% of all, 80% of control), gate-level simulation of every run on the synthesized and final netlists,
+  equivalence with the resynthesized patched RTL, the RTL compare, crossings, the frozen check against the 1.0
+  routed database, the ECO's goals (274 cells added against 560, 961 nets rerouted against 1,600), setup and
+  hold in every mode at every corner (worst setup +0.173 ns, worst hold +0.039 ns), clocks, electrical, power
+  (73.4 mW at parallel BIST), drop (0.43%), placement, grid, antennas, DRC with density, LVS and the record of
+  figures. All eleven of the project's own checks passed on the ECO chip: the frozen table against the stage's
+  report, floorplan and chain lengths, four-state reset of the patched RTL, the clock tree in every mode and
+  corner and its bad input, wiring and its bad input, scan shift through all four chains, BIST on the final
+  netlist and the fault bench, and power, drop at 1.25 times parallel BIST, gating and memory enables.
 - ``make handoff-eco`` wrote every view, listed below.
-- The release run, ``signoff run signoff/vpg_chip_eco.toml --release``, passed 29 checks, the lock among them,
-  and ended in SIGNOFF FAIL on the two open rows below, since a release allows nothing open.
+- The release run, ``signoff run signoff/vpg_chip_eco.toml --release``, passed 30 checks, the lock among them,
+  and ended in SIGNOFF FAIL on the routing row alone, since a release allows nothing open.
 
 What is open
 ------------
 
 - ``routing:top_layer``, a fault of the check, open in both releases. It counts the 80 chip ports, whose only
   shapes are their bond pads on TopMetal2, as signal nets above Metal5. ``make check-wiring`` stands in for it.
-- ``goals:nets_rerouted``, the ECO's own goal: 1,778 nets rerouted against the 1,600 estimated before the first
-  run, because the router moves about 800 neighbours of the patch's wires. Two variants of the incremental route
-  gave 1,750 and no change (``runs/eco_fail_stop.rst``). A third attempt, after the release, routed the patch
-  with the other wires held; it left the router unable to close and slowed the read mux, or with the wires near
-  the new cells free rerouted 1,926 nets (``runs/eco_held_route.rst``). The released chip is unchanged.
 - Sign-off's ``clock_skew_ns`` reads 1.09 ns across the rising-edge and falling-edge ``sclk`` registers, whose
   offset is the input pad's fall delay less its rise delay. Each edge's registers meet 0.6 ns.
+- The ECO's cone script finds the changed registers by random patterns, and only its matches of single nets are
+  proved. Equivalence of the ECO netlist with the patched RTL covers the whole result.
+- ``+test=fail_stop`` has blind spots at the pins where a period leaves nothing due around the stop edge, and its
+  cases at P = 2 bound the vectors of a stopped port rather than count them (README, open items).
+
+The ECO's goal on rerouted nets, open on 8b75736 at 1,778, is met. Three attempts on how the patch is routed had
+missed it (``runs/eco_fail_stop.rst``, ``runs/eco_held_route.rst``). The fourth made the patch smaller
+(``runs/eco_function_reuse.rst``). Its first form matched nets by random patterns alone, and the gate-level run
+of ``+test=fail_stop`` on the final netlist then read ``PORT_CFG`` bits 19:16 as 0, in the clean-checkout
+sign-off of eb14257. Each match is now proved.
 
 Hand-off views
 --------------

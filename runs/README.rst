@@ -215,3 +215,12 @@ row says otherwise, hold at slow and fast. Overflow counts tracks over the globa
      - not recorded
      - 0 router
      - not recorded
+   * - release 1.1 (commit 5ee5f9f)
+     - signoff_eco, eco_function_reuse, eco_window
+     - sign-off and release run from a clean checkout
+     - 0.173 (sign-off)
+     - 0.00
+     - 0.152 / 0.039 (sign-off)
+     - not recorded
+     - 0 router; deck clean with density
+     - 1,005,352 (sign-off cell area)

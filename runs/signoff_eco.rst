@@ -1,6 +1,92 @@
 Release 1.1 runs from a clean checkout
 ======================================
 
+Commit 5ee5f9f
+--------------
+
+Runs from clean checkouts of commit 5ee5f9f, each with an empty build folder, beside the locked limits, so that
+the lock check compared them. ``make signoff`` ran in one checkout, and ``make signoff-eco``, the release run of
+the ECO configuration and ``make handoff-eco`` in a second one, in that order, at the same time.
+
+``make signoff``, release 1.0::
+
+    SIGNOFF OPEN vpg_chip (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels,
+    faults
+    10 passed, 0 failed
+
+``make signoff-eco``. The stage's log::
+
+    ECO cones: 20 added, 8 changed, 0 removed registers, 84 cone cells
+    ECO: 20 registers and 84 cone cells added, 40 dead cells swept
+    ECO: 3 buffers keep the fanout of layout nets within 8
+    ECO: 284 new or resized cells placed
+    ECO: 505 nets routed again
+    ECO: 6 cells resized by setup repair, 15 nets routed again
+    Route: 0 violations after the ECO's detailed routing
+
+The sign-off command::
+
+    PASS  bench        15 of 15 items passed, 28 s
+    PASS  slack        57 of 57 items passed, 155 s
+    PASS  equiv        6 of 6 items passed, 205 s
+    PASS  frozen       7 of 7 items passed, 297 s
+    PASS  gatesim      22 of 22 items passed, 391 s
+    PASS  mutants      2 of 2 items passed, 461 s
+    OPEN  routing      5 of 6 items passed, 798 s
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF OPEN vpg_chip_eco (not signed off): 30 passed; open: routing; not applicable: rebuilt, levels,
+    faults
+
+The open row is ``routing:top_layer``, the same 80 bond-pad ports as on every earlier run. The goals group
+passed: 274 cells added (at most 560) and 961 nets rerouted (at most 1,600). Figures: setup slack +0.173 ns
+(func and mbist, slow), hold slack +0.152 ns at slow and +0.039 ns at fast, shift +0.809 and +0.039 ns, output
+checks of the vector ports +0.692 and +0.648 ns at slow and +1.109 and +1.053 ns at fast, power 73.4 mW at
+parallel BIST, drop 0.426%, cell area 1,005,352 um2, cells removed 40, resized 16, moved 2, coverage 100% and
+99.66%, mutants 90% and 80%, ``clock_skew_ns`` 1.093 ns. The own checks::
+
+    Frozen table: the committed one matches this ECO run
+    PASS scan chain lengths: 2579 to 2580, within one register   (and 9 floorplan checks)
+    XCHECK PASS
+    Clock check: PASS in every mode and corner                   (clk rise skew 0.404 ns, insertion 2.187 ns, slow)
+    Clock check on the unbalanced tree: FAIL, as it must
+    SCAN chain 3: 2579 registers, 66 of 66 bits out after 2578 cycles
+    BIST 47546 ns, 5587 cycles from the write to the end of the first idle poll
+    the fault bench failed as it must
+    Power: PASS idle standard cells at 7.0% of full load, at most 15%
+    Power: PASS one port at 28.6% of full-load core power with the SRAMs (estimate), at most 40%
+    IR: PASS, full load drops less than parallel BIST on VDD and VSS
+    IR margin: PASS, mbist at 1.25 times its power: VDD and VSS within 2.0% of 1.2 V   (0.627% and 0.514%)
+    Clock gating: PASS 97.6% of the flip-flops behind clock gates, at least 90%
+    11 passed, 0 failed
+
+Both makes exit with status 2, since each exits 0 only on SIGNOFF PASS.
+
+``signoff run signoff/vpg_chip_eco.toml --release --out build/signoff_release_eco``, after ``make
+signoff-eco`` in the same checkout::
+
+    FAIL  routing      5 of 6 items passed, 793 s
+    PASS  drc          3 of 3 items passed, 1718 s
+    PASS  lvs          22 of 22 items passed, 1832 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF FAIL vpg_chip_eco (not signed off): 30 passed; failed: routing; not applicable: rebuilt, levels,
+    faults
+
+A release allows nothing open, so the routing row fails there. Everything else passed, the lock among them.
+
+``make handoff-eco`` ended with status 0 and listed every view in ``build/eco/handoff/``: the GDS (121.3 MB), the
+LEF, the final netlist, Liberty and SPEF at the slow, typical and fast corners, the four SDC files and the three
+power reports. ``make signoff`` and ``make signoff-eco`` took about an hour each, side by side, and the release
+run 31 minutes.
+
+The clean-checkout sign-off of the commit before this one's fix, eb14257, was stopped after its gatesim check
+failed on the final netlist (``runs/eco_function_reuse.rst``). ``.ci/run`` with an empty HOME passed on eb14257 (6
+passed, 0 failed, in 5 minutes 51 s). Its change to 5ee5f9f is in ``flow/eco_cones.py`` and the frozen table
+alone, which CI does not run.
+
+Commit 8b75736, the earlier candidate
+--------------------------------------
+
 Four runs were made from clean checkouts of commit 8b75736, each with an empty build folder, beside the locked
 limits, so that the lock check compared them. ``make signoff`` ran in one checkout, and ``make signoff-eco``,
 the release run of the ECO configuration and ``make handoff-eco`` in a second one, in that order.

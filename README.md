@@ -9,36 +9,41 @@ seal ring and fill, and its core runs at 117.5 MHz.
 
 ![routed chip, release 1.1](doc/layout_1.1.png)
 
-**Status: release 1.1 of commit 8b75736, not signed off.** Release 1.1 adds the fail stop (`FAIL_STOP` masks
+**Status: release 1.1 of commit 5ee5f9f, not signed off.** Release 1.1 adds the fail stop (`FAIL_STOP` masks
 in `PORT_CFG`) to the routed 1.0 chip as a functional ECO, and centers each port's vector window against its
-strobe. From a clean checkout of that commit, `make signoff-eco` ended in SIGNOFF OPEN, with every one of the
-project's eleven own checks on the ECO chip passing. Two items stand open: `routing:top_layer`, a fault of the
-check (below), and the ECO's own goal on rerouted nets, 1,778 against 1,600. `make signoff` of release 1.0 from
-another clean checkout of that commit rebuilt the 1.0 chip unchanged and ended in SIGNOFF OPEN, as before. A
-clean-checkout `make signoff-eco` of commit ae76d6e, which adds a routing trial beside the unchanged release
-flow, gave the same verdict and figures. The release run and the views are in `runs/signoff_eco.rst`, and the release
-note is `doc/release_1.1.rst`.
+strobe. From a clean checkout of that commit, `make signoff-eco` ended in SIGNOFF OPEN with 30 checks passing,
+and every one of the project's eleven own checks on the ECO chip passed. The one open item is `routing:top_layer`,
+a fault of the check (below). The ECO's release run, `signoff run signoff/vpg_chip_eco.toml --release`, passed
+30 checks and ended in SIGNOFF FAIL on that row alone, since a release allows nothing open, and `make
+handoff-eco` wrote every view. `make signoff` of release 1.0 from another clean checkout of the same commit
+rebuilt the 1.0 chip unchanged and ended in SIGNOFF OPEN on the same item, as before. The runs are in
+`runs/signoff_eco.rst`, and the release note is `doc/release_1.1.rst`.
+
+An earlier candidate of release 1.1, commit 8b75736, left the ECO's own goal on rerouted nets open at 1,778
+against 1,600. The cone script of 5ee5f9f reuses the 1.0 logic wherever a net of the patch is proved equal to
+one in the layout, which leaves 84 cells to copy in place of 326 and reroutes 961 nets
+(`runs/eco_function_reuse.rst`).
 
 Release 1.0 (commit 233631a, `doc/release_1.0.rst`) is the frozen design that 1.1 starts from. Its RTL,
 constraints and flow scripts stand unchanged, and the 1.1 patch lives in `eco/`.
 
 ## Targets and results
 
-The 1.1 figures come from the clean-checkout run of `make signoff-eco` on commit 8b75736 (the sign-off
+The 1.1 figures come from the clean-checkout run of `make signoff-eco` on commit 5ee5f9f (the sign-off
 command or the project's own check named in the last column), the 1.0 figures from the release run of commit
 233631a (`runs/signoff_release.rst`). Slack is sign-off's worst over the modes and corners named.
 
 | target | limit | 1.0 | 1.1 | from |
 | --- | --- | --- | --- | --- |
-| core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.51 ns | setup slack +0.142 ns | +0.171 ns | sign-off slack |
-| hold, slow and fast corners | 0 ns | +0.015 and +0.040 ns | +0.154 and +0.039 ns | sign-off slack |
-| scan shift at 40 ns, setup and hold | 40 ns | +0.812 and +0.040 ns | +0.791 and +0.039 ns | sign-off slack |
-| vector data against strobe, at 10 pF, smaller side at slow and fast | 6.8 ns each side | +0.015 and +0.859 ns | +0.634 and +1.049 ns | sign-off slack |
-| strobe leaves its pin within its cycle, port 3, slow | 0 ns | -0.042 ns (flow's timing) | +0.584 ns (flow's timing) | `flow/port_window.tcl` |
-| clock insertion from the pad, every mode | 3.5 ns | 2.180 ns (`clk`, slow) | 2.169 ns | `make check-clock` |
-| clock skew, every mode, by clock edge | 0.6 ns | 0.396 ns (`clk`, slow) | 0.380 ns | `make check-clock` |
+| core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.51 ns | setup slack +0.142 ns | +0.173 ns | sign-off slack |
+| hold, slow and fast corners | 0 ns | +0.015 and +0.040 ns | +0.152 and +0.039 ns | sign-off slack |
+| scan shift at 40 ns, setup and hold | 40 ns | +0.812 and +0.040 ns | +0.809 and +0.039 ns | sign-off slack |
+| vector data against strobe, at 10 pF, smaller side at slow and fast | 6.8 ns each side | +0.015 and +0.859 ns | +0.648 and +1.053 ns | sign-off slack |
+| strobe leaves its pin within its cycle, port 3, slow | 0 ns | -0.042 ns (flow's timing) | +0.562 ns (flow's timing) | `flow/port_window.tcl` |
+| clock insertion from the pad, every mode | 3.5 ns | 2.180 ns (`clk`, slow) | 2.187 ns (`clk`, slow) | `make check-clock` |
+| clock skew, every mode, by clock edge | 0.6 ns | 0.396 ns (`clk`, slow) | 0.404 ns (`clk`, slow) | `make check-clock` |
 | data and strobe registers of a port | 0.2 ns | 0.096 ns at most | 0.096 ns at most | `make check-clock` |
-| fail to stop of every named port | 3 edges after `FAIL` | none | 3, at the pins | bench `+test=fail_stop` |
+| fail to stop of every named port | 3 edges after `FAIL` | none | 3, at the pins, at P = 2, 3, 17, 20 and 256 | bench `+test=fail_stop` |
 | sustained rate at every port | 2 cycles a vector | 2 | 2 | bench `+test=workload` |
 | sync release to first strobe, sync skew | 4 cycles, 0 | 1, 0 | 1, 0 | bench `+test=workload` |
 | die area | 7,572,700 um2 | 7,572,623 um2 | 7,572,623 um2 | sign-off goals |
@@ -50,9 +55,9 @@ command or the project's own check named in the last column), the 1.0 figures fr
 | bench coverage, lines and branches | 90% | 100% and 99.66% | 100% and 99.66% | sign-off coverage |
 | mutants caught, all and control | 85% and 70% | 90% and 80% | 90% (27 of 30) and 80% (16 of 20) | sign-off mutants |
 | DRC, LVS and antennas | clean | clean | clean, with density on | sign-off drc, lvs, antenna |
-| ECO cells added, its own goal | 560 | | 522 | sign-off frozen |
-| ECO nets rerouted, its own goal | 1,600 | | 1,778, open | sign-off frozen |
-| start cells moved or removed | only those listed | | 3 moved, 83 swept, all listed | sign-off frozen |
+| ECO cells added, its own goal | 560 | | 274 | sign-off frozen |
+| ECO nets rerouted, its own goal | 1,600 | | 961 | sign-off frozen |
+| start cells moved or removed | only those listed | | 2 moved, 40 swept, all listed | sign-off frozen |
 
 Power at parallel BIST in sign-off is 73.4 mW in both releases. Equivalence of the ECO netlist with the
 resynthesized patched RTL, the four-state reset check of the patched RTL, scan shift through all four chains of
@@ -74,14 +79,18 @@ Open:
   ports, whose only shapes are their bond pads on TopMetal2. What stands in for it is `make check-wiring`: every
   signal and clock wire lies on Metal1 to Metal5, and each of the 80 ports is one 70 um shape on TopMetal2 over
   its bond pad (`make check-wiring-bad` shows it failing on a moved port).
-- `goals:nets_rerouted` of the ECO: 1,778 nets rerouted against the 1,600 estimated before the first run. The
-  router moves about 800 neighbours of the patch's wires. Three attempts missed: two variants of the incremental
-  route (`runs/eco_fail_stop.rst`), and a route with every other wire held, which leaves the router unable to close
-  and sends the read mux, the clock's worst path, round the held wires, or with the wires near the new cells
-  free reroutes 1,926 nets (`make eco-held-trial`, `runs/eco_held_route.rst`).
 - Sign-off's `clock_skew_ns` reads 1.09 ns, because it takes the rising-edge and falling-edge registers of
   `sclk` together. They are apart by the input pad's fall delay less its rise delay, which no tree can balance
   in every mode. Each group meets 0.6 ns (`runs/clock_skew.rst`).
+- The ECO's cone script finds the changed registers by random patterns, so a register whose next state changes
+  only behind a wide decode could be missed. Equivalence of the ECO netlist with the patched RTL, which sign-off
+  proves, would then fail.
+- At the pins, `+test=fail_stop` cannot see a stop one edge late or early where the period leaves nothing due
+  around F+3 (P = 17 with the strobe low there, and at P = 3 where the strobe falls on that edge anyway). Other
+  cases at the same periods catch both. Its older cases at P = 2 bound the vectors of a stopped port instead of
+  counting them exactly, and its case file has room for about 1,500 more expected words.
+- The flow's own timing reads the worst setup slack 21 ps better than sign-off does (+0.194 against +0.173 ns).
+
 ## Building
 
 The installed `signoff` command is the project's sign-off, and it is a tool that the project needs. The
