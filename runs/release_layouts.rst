@@ -1,0 +1,45 @@
+Release layouts before the 125 MHz grade
+========================================
+
+The 125 MHz grade shares the flow scripts, make and constraints with releases 1.0 and 1.1, so we took the digests of
+both released layouts from a clean build before the grade's first change. A later change to a shared file is kept only
+if both layouts still give the same digests.
+
+The build was a fresh clone of commit 2a80eee with an empty build folder, running ``make gds eco-gds`` at four threads
+(about 30 minutes). ``flow/layout_digest.py`` takes the SHA-256 of each final DEF as it stands. A GDS carries the time
+it was written in its library and cell headers, so for the GDS the digest is taken over every record with those dates
+cleared. Two clean builds of the 1.0 and 1.1 GDS, written at different times from commit 5ee5f9f and from 2a80eee,
+gave the same digests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - view
+     - SHA-256
+   * - 1.0
+     - 6_final.def
+     - ed71d762e4b14d95424ad3fcf5f39a4af8ca490254c7175c76213b35778147e0
+   * - 1.0
+     - vpg_chip.gds, dates cleared
+     - b4f7a35004ab36e09c8f7627beac9e65a19f88aaa433f87cbbab6e1328d6a71f
+   * - 1.1
+     - 6_final.def
+     - 074e7604efe05daa117582e5c1426d93c1e3bb47f82ed016782b5d64b7e06175
+   * - 1.1
+     - vpg_chip.gds, dates cleared
+     - a3ee771c7bda0d15492147cbc351fee8a895ce8bf5ef317c9e09fe8f01a9c500
+
+The DEF digests equal those of the release 1.1 clean-checkout build of 5ee5f9f. The raw GDS files differ between
+builds (for 1.0, 681e41cd... here against a681d354... there) only by those dates.
+
+``make check-release-layouts`` rebuilds both layouts and compares them with ``runs/release_layouts.sha256``.
+``make check-release-layouts-bad`` moves one placed cell of the 1.0 DEF by one site and must see the DEF digest change,
+which it did on this build (``moved ANTENNA_1 by 480 database units``).
+
+The compare after the grade's last change is recorded below.
+
+After the grade
+---------------
+
+Not yet run.
