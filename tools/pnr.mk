@@ -71,12 +71,13 @@ CLOCK_DB ?= $(LAYOUT_DIR)/6_final.odb
 CLOCK_DIR ?= $(LAYOUT_DIR)
 CLOCK_MODES := func mbist shift
 CLOCK_CORNERS := slow fast
+CLOCK_SDC_PREFIX ?= constraints/vpg_chip
 
 check-clock: $(CLOCK_DB)
 	@mkdir -p $(CLOCK_DIR)
 	@failed=""; \
 	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
-	  ( FLOW_DB=$< FLOW_SDC=constraints/vpg_chip.$$mode.sdc FLOW_CORNER=$$corner FLOW_THREADS=2 CLOCK_MODE=$$mode \
+	  ( FLOW_DB=$< FLOW_SDC=$(CLOCK_SDC_PREFIX).$$mode.sdc FLOW_CORNER=$$corner FLOW_THREADS=2 CLOCK_MODE=$$mode \
 	    CLOCK_REPORT=$(CLOCK_DIR)/clock_$${mode}_$$corner.rpt \
 	    $(PNR) -threads 2 -no_splash -exit flow/clock_report.tcl > $(CLOCK_DIR)/clock_$${mode}_$$corner.log 2>&1; \
 	    echo $$? > $(CLOCK_DIR)/clock_$${mode}_$$corner.rc ) & \
@@ -93,7 +94,7 @@ check-clock: $(CLOCK_DB)
 # fail it (tests/cases/clock_unbalanced.tcl writes that database)
 check-clock-bad: $(LAYOUT_DIR)/6_final.odb
 	@mkdir -p $(LAYOUT_DIR)/clock_bad
-	FLOW_DB=$< FLOW_SDC=constraints/vpg_chip.func.sdc FLOW_CORNER=slow BAD_DB=$(LAYOUT_DIR)/clock_bad/6_final.odb \
+	FLOW_DB=$< FLOW_SDC=$(CLOCK_SDC_PREFIX).func.sdc FLOW_CORNER=slow BAD_DB=$(LAYOUT_DIR)/clock_bad/6_final.odb \
 	  $(PNR) $(PNR_OPTIONS) tests/cases/clock_unbalanced.tcl > $(LAYOUT_DIR)/clock_bad/unbalanced.log 2>&1
 	@if $(MAKE) --no-print-directory check-clock CLOCK_DB=$(LAYOUT_DIR)/clock_bad/6_final.odb CLOCK_DIR=$(LAYOUT_DIR)/clock_bad \
 	    CLOCK_MODES=func CLOCK_CORNERS=slow > $(LAYOUT_DIR)/clock_bad/check.log 2>&1; then \

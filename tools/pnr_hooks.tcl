@@ -12,3 +12,9 @@ proc repair_routed {hold_margin extract_args route_args} {
   repair_routed_timing -rounds 3 -hold_margin $hold_margin -skip_design \
     -extract_args $extract_args -route_args $route_args
 }
+
+# Extraction engine whose capacitance agrees with sign-off's extractor; the
+# current one reads some 5% more on short nets
+proc match_signoff_extraction {} {
+  set_extraction_version e6c046fa
+}
