@@ -1,9 +1,11 @@
 # Memory BIST on the final netlist with poppy: the bench's +test=mbist run and the stuck-bit fault bench
 
-BIST_DIR := build/bist
+BIST_DIR ?= build/bist
 BIST_NETLIST ?= $(LAYOUT_DIR)/6_final.v
-BIST_CLK_NS := 8.51
-BIST_BENCH_SIM = $(SIM) --threads 4 --build-threads 4 $(SIM_MODELS) $(BIST_NETLIST) tb/vpg_chip_tb.sv --top vpg_chip_tb
+BIST_CLK_NS ?= 8.51
+BIST_TB ?= tb/vpg_chip_tb.sv
+BIST_CASE ?= mbist
+BIST_BENCH_SIM = $(SIM) --threads 4 --build-threads 4 $(SIM_MODELS) $(BIST_NETLIST) $(BIST_TB) --top vpg_chip_tb
 BIST_FAULT_SIM = $(SIM) --threads 1 --build-threads 1 $(SIM_MODELS) $(BIST_NETLIST) tb/mbist_fault_tb.sv \
 	--top mbist_fault_tb
 
@@ -17,9 +19,9 @@ bist-netlist:
 	@[ -f $(BIST_NETLIST) ] || { echo "$(BIST_NETLIST) is missing: run the layout flow first"; exit 1; }
 
 # The run passes only on the bench's last line
-bist-sim: bist-netlist tb/vpg_chip_tb.sv tests/cases/mbist.hex
+bist-sim: bist-netlist $(BIST_TB) tests/cases/$(BIST_CASE).hex
 	@mkdir -p $(BIST_DIR)
-	$(BIST_BENCH_SIM) +test=mbist > $(BIST_DIR)/mbist.log 2>&1; status=$$?; \
+	$(BIST_BENCH_SIM) +test=$(BIST_CASE) +period_ns=$(BIST_CLK_NS) > $(BIST_DIR)/mbist.log 2>&1; status=$$?; \
 		grep -E '^(ERROR|FIGURE|RUN|BENCH)' $(BIST_DIR)/mbist.log | tail -16; \
 		[ $$status -eq 0 ] && tail -1 $(BIST_DIR)/mbist.log | grep -qx 'BENCH PASS'
 	@awk '/^FIGURE bist_start_ns/ { start = $$3 } /^FIGURE bist_end_ns/ { end = $$3 } \

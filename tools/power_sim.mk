@@ -6,21 +6,25 @@
 
 POWER_DIR ?= build/power
 POWER_NETLIST ?= $(LAYOUT_DIR)/6_final.v
+# A speed grade runs its own bench copy and cases (NAME$(POWER_CASE_SUFFIX).hex) at its own period
+POWER_TB ?= tb/vpg_chip_tb.sv
+POWER_CASE_SUFFIX ?=
+POWER_PERIOD_ARGS ?=
 POWER_SIM = poppy sim -DFUNCTIONAL --timescale 1ns/1ps -nospecify --threads 4 $(SIM_MODELS) $(POWER_NETLIST) \
-	tb/vpg_chip_tb.sv --top vpg_chip_tb
-POWER_BENCH := tb/vpg_chip_tb.sv tb/physical_cells.v
+	$(POWER_TB) --top vpg_chip_tb
+POWER_BENCH := $(POWER_TB) tb/physical_cells.v
 
 # The layout stamp follows the content of the netlist, so that no rule of the layout flow runs from here
-$(POWER_DIR)/%.run.log: $(POWER_DIR)/layout.stamp $(POWER_BENCH) tests/cases/%.hex
+$(POWER_DIR)/%.run.log: $(POWER_DIR)/layout.stamp $(POWER_BENCH) tests/cases/%$(POWER_CASE_SUFFIX).hex
 	@mkdir -p $(POWER_DIR)
-	$(POWER_SIM) +test=$* > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	$(POWER_SIM) +test=$*$(POWER_CASE_SUFFIX) $(POWER_PERIOD_ARGS) > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
 	@tail -1 $@.new | grep -qx 'BENCH PASS' || { tail -20 $@.new; exit 1; }
 	@mv $@.new $@
 	@grep -E '^(FIGURE|BENCH)' $@
 
-$(POWER_DIR)/%.vcd: $(POWER_DIR)/layout.stamp $(POWER_BENCH) tests/cases/%.hex
+$(POWER_DIR)/%.vcd: $(POWER_DIR)/layout.stamp $(POWER_BENCH) tests/cases/%$(POWER_CASE_SUFFIX).hex
 	@mkdir -p $(POWER_DIR)
-	$(POWER_SIM) +test=$* -vcd $@ > $(POWER_DIR)/$*.vcd.log 2>&1 || { tail -20 $(POWER_DIR)/$*.vcd.log; exit 1; }
+	$(POWER_SIM) +test=$*$(POWER_CASE_SUFFIX) $(POWER_PERIOD_ARGS) -vcd $@ > $(POWER_DIR)/$*.vcd.log 2>&1 || { tail -20 $(POWER_DIR)/$*.vcd.log; exit 1; }
 	@tail -1 $(POWER_DIR)/$*.vcd.log | grep -qx 'BENCH PASS' || { tail -20 $(POWER_DIR)/$*.vcd.log; exit 1; }
 
 # The second run repeats the first and stops at the window's end, with the
@@ -29,6 +33,6 @@ $(POWER_DIR)/%.vcd: $(POWER_DIR)/layout.stamp $(POWER_BENCH) tests/cases/%.hex
 # activity over the whole window.
 $(POWER_DIR)/%.nets.saif: $(POWER_DIR)/%.run.log checks/run_window.py
 	window="$$(python3 checks/run_window.py --log $< --figures $(POWER_WINDOW_$*))" || exit 1; \
-	$(POWER_SIM) +test=$* --activity $@ --activity-scope vpg_chip_tb.dut --activity-from $${window% *} \
+	$(POWER_SIM) +test=$*$(POWER_CASE_SUFFIX) $(POWER_PERIOD_ARGS) --activity $@ --activity-scope vpg_chip_tb.dut --activity-from $${window% *} \
 		-timeout $${window#* } > $(POWER_DIR)/$*.window.log 2>&1; \
 	python3 checks/run_window.py --log $< --figures $(POWER_WINDOW_$*) --window-log $(POWER_DIR)/$*.window.log --activity $@
