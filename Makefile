@@ -9,7 +9,8 @@ LAYOUT_DIR ?= build/layout
 FLOW_SDC ?= constraints/vpg_chip.func.sdc
 SHIFT_SDC ?= constraints/vpg_chip.shift.sdc
 FLOW_THREADS ?= 4
-export LAYOUT_DIR FLOW_THREADS
+FLOW_SETTINGS ?=
+export LAYOUT_DIR FLOW_THREADS FLOW_SETTINGS
 
 # Tool rules: synthesis, equivalence, place and route, simulation
 include $(sort $(wildcard tools/*.mk))
@@ -17,7 +18,7 @@ include $(sort $(wildcard tools/*.mk))
 # The project's own checks of power, drop, gating and memory enables
 include $(wildcard checks/*.mk)
 
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(FLOW_HOOKS)
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(FLOW_HOOKS) $(FLOW_SETTINGS) $(FLOW_SETTINGS_INPUTS)
 FLOW_CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/scan_swap.tcl \
 	flow/pdn.tcl $(NETLIST) $(FLOW_CONSTRAINTS)
@@ -116,9 +117,11 @@ signoff-function:
 # constraints, and the power reports that make check-power leaves there
 HANDOFF_DIR ?= build/handoff
 
+# A speed grade adds its own constraint files, which read the release's
+HANDOFF_GRADE_SDC ?=
 HANDOFF_VIEWS := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v \
 	$(foreach corner,slow typ fast,$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
-	$(foreach mode,func mbist shift common,$(DESIGN).$(mode).sdc) \
+	$(foreach mode,func mbist shift common,$(DESIGN).$(mode).sdc) $(notdir $(HANDOFF_GRADE_SDC)) \
 	$(foreach run,idle one_port workload,power_$(run).rpt)
 
 handoff: gds timing
@@ -127,6 +130,7 @@ handoff: gds timing
 	cp $(LAYOUT_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/
 	cp $(LAYOUT_DIR)/6_final.v $(HANDOFF_DIR)/$(DESIGN).v
 	for mode in func mbist shift common; do cp constraints/$(DESIGN).$$mode.sdc $(HANDOFF_DIR)/; done
+	$(if $(HANDOFF_GRADE_SDC),cp $(HANDOFF_GRADE_SDC) $(HANDOFF_DIR)/)
 	for corner in slow typ fast; do \
 		FLOW_DB=$(LAYOUT_DIR)/6_final.odb FLOW_SDC="$(FLOW_SDC)" FLOW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
 			$(PNR) $(PNR_OPTIONS) flow/handoff.tcl > $(LAYOUT_DIR)/handoff_$$corner.log 2>&1 \
@@ -348,6 +352,7 @@ eco-function: eco-src
 check-eco-cases: eco-src
 	cd $(ECO_SRC) && python3 tests/cases/generate.py > generate.log
 	@failed=0; for case in tests/cases/*.hex; do \
+		case $$case in *_125.hex) continue;; esac; \
 		cmp -s $$case $(ECO_SRC)/$$case || { echo "$$case differs from the patched generator's"; failed=1; }; \
 	done; \
 	for case in $(ECO_SRC)/tests/cases/*.hex; do \
@@ -400,3 +405,173 @@ eco-held-trial: $(ECO_LAYOUT)/patch.tcl $(BASE_LAYOUT)/6_final.odb
 		-e 's|^name = .*|name = "vpg_chip_eco_held_$(ECO_HOLD)"|' \
 		-e 's|^layout_dir = .*|layout_dir = "$(ECO_TRIAL)"|' $(ECO_SIGNOFF_CONFIG) > $(ECO_TRIAL)/trial.toml
 	signoff run $(ECO_TRIAL)/trial.toml --only frozen,routing,antenna --out $(ECO_TRIAL)/signoff
+
+# Release 1.2, the 125 MHz grade: a new implementation of the 1.1 function
+# from RTL. The eco/ patches and then the grade's own in grade125/ are
+# applied to a copy of the RTL, bench, model and case generator, and only
+# files whose content changed are rewritten.
+GRADE_DIR := build/grade125
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard grade125/*.patch))
+GRADE_RTL := $(addprefix $(GRADE_SRC)/,$(BASE_RTL))
+
+.PHONY: grade-src
+
+grade-src: $(GRADE_SRC)/patched.stamp
+
+$(GRADE_SRC)/patched.stamp: $(GRADE_PATCHES) $(BASE_RTL) $(wildcard tb/*.sv model/*.py) tests/cases/generate.py FORCE
+	@rm -rf $(GRADE_DIR)/src.new && mkdir -p $(GRADE_DIR)/src.new/tests/cases
+	@cp -r rtl tb model $(GRADE_DIR)/src.new/
+	@cp tests/cases/generate.py $(GRADE_DIR)/src.new/tests/cases/
+	@for patch in $(GRADE_PATCHES); do \
+		patch -s -d $(GRADE_DIR)/src.new -p1 --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@mkdir -p $(GRADE_SRC) && rsync -rc --delete --exclude patched.stamp $(GRADE_DIR)/src.new/ $(GRADE_SRC)/
+	@rm -rf $(GRADE_DIR)/src.new
+	@cat $(GRADE_PATCHES) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The grade's RTL, synthesized against its own constraints
+GRADE_SDC := constraints/vpg_chip_125.func.sdc
+GRADE_SHIFT_SDC := constraints/vpg_chip_125.shift.sdc
+
+.PHONY: grade-synth
+
+grade-synth: $(GRADE_DIR)/synth/vpg_chip.v
+
+ifndef ECO_SUBMAKE
+$(GRADE_DIR)/synth/vpg_chip.v: $(GRADE_SRC)/patched.stamp $(GRADE_SDC)
+	$(MAKE) --no-print-directory ECO_SUBMAKE=1 synth SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_RTL="$(GRADE_RTL)" SYNTH_SDC=$(GRADE_SDC)
+endif
+
+# Releases 1.0 and 1.1 stay as released: their final DEF and GDS (dates
+# cleared) against the digests of a clean build taken before the grade's
+# first change (runs/release_layouts.rst)
+RELEASE_LAYOUTS := 1.0/6_final.def=$(BASE_LAYOUT)/6_final.def 1.0/vpg_chip.gds=$(BASE_LAYOUT)/vpg_chip.gds \
+	1.1/6_final.def=$(ECO_LAYOUT)/6_final.def 1.1/vpg_chip.gds=$(ECO_LAYOUT)/vpg_chip.gds
+
+.PHONY: check-release-layouts check-release-layouts-bad
+
+check-release-layouts: gds eco-gds
+	python3 flow/layout_digest.py $(RELEASE_LAYOUTS) > build/release_layouts.sha256
+	@diff runs/release_layouts.sha256 build/release_layouts.sha256 \
+		&& echo "Release layouts: 1.0 and 1.1 equal their recorded digests" \
+		|| { echo "Release layouts: FAIL, a digest differs from runs/release_layouts.sha256"; exit 1; }
+
+# The same compare on a 1.0 DEF with one component moved by a grid step: it must fail
+check-release-layouts-bad: $(BASE_LAYOUT)/6_final.def
+	python3 tests/cases/move_component.py $< build/moved.def
+	python3 flow/layout_digest.py 1.0/6_final.def=build/moved.def > build/moved.sha256
+	@if grep -qxF "$$(grep ' 1.0/6_final.def$$' runs/release_layouts.sha256)" build/moved.sha256; then \
+		echo "Release layouts: the moved component went unseen, which it must not"; exit 1; fi
+	@echo "Release layouts: the moved component changes the 1.0 DEF digest, as it must"
+
+# The grade's layout: the 1.0 flow and floorplan with the grade's netlist,
+# constraints and settings, in a folder of its own
+GRADE_LAYOUT := $(GRADE_DIR)/layout
+GRADE_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(GRADE_LAYOUT) NETLIST=$(GRADE_DIR)/synth/vpg_chip.v \
+	FLOW_SDC=$(GRADE_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) FLOW_SETTINGS=grade125/settings.tcl \
+	FLOW_SETTINGS_INPUTS="grade125/wire_rc.tcl flow/signoff_rc.tcl" CLOCK_SDC_PREFIX=constraints/vpg_chip_125
+
+.PHONY: grade-place grade-layout
+
+grade-place: grade-synth
+	$(GRADE_MAKE) place
+
+grade-layout: grade-synth
+	$(GRADE_MAKE) layout
+
+grade-%: grade-synth
+	$(GRADE_MAKE) $*
+
+# Sign-off of release 1.2: the grade's layout to GDS, the sign-off command
+# with the grade's configuration, then the project's own checks on the
+# grade's chip, with its bench copy, cases and period
+GRADE_SIGNOFF_CONFIG := signoff/vpg_chip_125.toml
+GRADE_OWN_MAKE = $(GRADE_MAKE) POWER_DIR=$(GRADE_DIR)/power SIM_DIR=$(GRADE_DIR)/sim BIST_DIR=$(GRADE_DIR)/bist \
+	SCAN_NETLIST=$(GRADE_LAYOUT)/6_final.v SCAN_REPORT=$(GRADE_LAYOUT)/scan_chains.rpt \
+	POWER_TB=$(GRADE_SRC)/tb/vpg_chip_tb.sv POWER_CASE_SUFFIX=_125 POWER_PERIOD_ARGS=+period_ns=8.0 \
+	POWER_SDC_PREFIX=constraints/vpg_chip_125 BIST_TB=$(GRADE_SRC)/tb/vpg_chip_tb.sv BIST_CASE=mbist_125 BIST_CLK_NS=8.0 \
+	XCHECK_DESIGN="$(GRADE_RTL)" HANDOFF_GRADE_SDC="$(wildcard constraints/vpg_chip_125.*.sdc)"
+GRADE_OWN_CHECKS := check-clock check-clock-bad check-floorplan check-wiring check-wiring-bad xcheck scan-sim \
+	bist-sim bist-fault checks
+GRADE_CHECKS := check-125-cases check-125-claims-bad grade-correlate
+
+.PHONY: signoff-125 handoff-125 grade-picture grade-correlate
+
+signoff-125: grade-layout
+	signoff run $(GRADE_SIGNOFF_CONFIG) --out build/signoff/vpg_chip_125 || true
+	@passed=0; failed=0; \
+	for step in $(GRADE_CHECKS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	for step in $(GRADE_OWN_CHECKS); do \
+		echo "== $$step"; \
+		if $(GRADE_OWN_MAKE) $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	python3 -c 'import json, sys; sys.exit(json.load(open("build/signoff/vpg_chip_125/report.json"))["verdict"] != "PASS")' \
+		&& test $$failed -eq 0
+
+# Hand-off views of release 1.2, by the 1.0 rule on the grade's chip
+handoff-125: grade-layout
+	$(GRADE_OWN_MAKE) handoff HANDOFF_DIR=$(GRADE_DIR)/handoff
+
+# Picture of the routed 1.2 chip for the README
+grade-picture: grade-synth
+	$(GRADE_MAKE) picture PICTURE=doc/layout_1.2.png
+
+# The grade's generator writes every committed case, the 8.51 ns ones
+# unchanged and the *_125 ones at 8.000 ns
+.PHONY: check-125-cases check-125-claims-bad
+
+check-125-cases: grade-src
+	rm -f $(GRADE_SRC)/tests/cases/*.hex
+	cd $(GRADE_SRC) && python3 tests/cases/generate.py > generate.log && python3 tests/cases/generate.py --period-ns 8.0 > generate_125.log
+	@failed=0; for case in tests/cases/*.hex; do \
+		cmp -s $$case $(GRADE_SRC)/$$case || { echo "$$case differs from the grade generator's"; failed=1; }; \
+	done; \
+	for case in $(GRADE_SRC)/tests/cases/*.hex; do \
+		[ -f tests/cases/$$(basename $$case) ] || { echo "$$(basename $$case) is not committed"; failed=1; }; \
+	done; \
+	test $$failed -eq 0 && echo "Case files: every one equals the grade generator's at 8.51 and 8.000 ns"
+
+# A wait of 3 after each loops read meets 5 of the 40 loop cycles at 8.000 ns
+# and must stop the generator
+check-125-claims-bad: grade-src
+	@if (cd $(GRADE_SRC) && python3 tests/cases/generate.py --period-ns 8.0 --parameter loops_read_wait=3) \
+		> $(GRADE_SRC)/claims_bad.log 2>&1; then \
+		cat $(GRADE_SRC)/claims_bad.log; echo "Claim check: the loops case with a wait of 3 passed, which it must not"; exit 1; fi
+	@grep -E "^generate.py: claim not met, loops_125 at 8.000 ns: the SPI reads meet 5 of the 40" $(GRADE_SRC)/claims_bad.log
+
+# Endpoint slacks of a routed database against sign-off's, one corner to a
+# session: the releases' extraction (CORR_RC=flow) or sign-off's (signoff)
+CORR_DB ?= $(LAYOUT_DIR)/6_final.odb
+CORR_RC ?= signoff
+CORR_DIR ?= build/corr/$(CORR_RC)
+CORR_SDC ?= constraints/vpg_chip.func.sdc
+CORR_SIGNOFF ?=
+CORR_PATH := u_core.u_bridge.addr_q[2]$$_DFFE_PN0P_/CLK u_core.u_bridge.response_q[20]$$_DFFE_PN0P_/D
+
+.PHONY: correlate-slack
+
+correlate-slack: $(CORR_DB)
+	@test -n "$(CORR_SIGNOFF)" || { echo "CORR_SIGNOFF: sign-off's timing/func folder"; exit 1; }
+	@mkdir -p $(CORR_DIR)
+	@for corner in slow fast; do \
+	  FLOW_DB=$< FLOW_SDC=$(CORR_SDC) FLOW_CORNER=$$corner FLOW_RC=$(CORR_RC) LAYOUT_DIR=$(CORR_DIR) FLOW_THREADS=4 \
+	    SLACK_FILE=$(CORR_DIR)/slack_$$corner.tsv SLACK_PATH='$(CORR_PATH)' \
+	    $(PNR) -threads 4 -no_splash -exit flow/slack_endpoints.tcl > $(CORR_DIR)/slack_$$corner.log 2>&1 \
+	    || { tail -20 $(CORR_DIR)/slack_$$corner.log; exit 1; }; \
+	done
+	@python3 flow/correlate_slack.py $(CORR_SIGNOFF)/slow_1p08V_125C/sta.tsv $(CORR_DIR)/slack_slow.tsv \
+	  $(CORR_SIGNOFF)/fast_1p32V_m40C/sta.tsv $(CORR_DIR)/slack_fast.tsv > $(CORR_DIR)/correlate.txt; \
+	  status=$$?; cat $(CORR_DIR)/correlate.txt; exit $$status
+
+# The grade's routed chip against its own sign-off run
+grade-correlate:
+	$(MAKE) --no-print-directory correlate-slack CORR_DB=$(GRADE_LAYOUT)/6_final.odb CORR_SDC=$(GRADE_SDC) \
+		CORR_DIR=$(GRADE_DIR)/correlate CORR_SIGNOFF=build/signoff/vpg_chip_125/timing/func FLOW_SETTINGS=grade125/settings.tcl

@@ -26,10 +26,11 @@ POWER_WINDOW_idle := idle_start_ns idle_end_ns
 POWER_WINDOW_one_port := one_port_start_ns one_port_end_ns
 POWER_WINDOW_workload := workload_start_ns workload_end_ns
 POWER_WINDOW_mbist := bist_start_ns bist_end_ns
-POWER_SDC_idle := constraints/vpg_chip.func.sdc
-POWER_SDC_one_port := constraints/vpg_chip.func.sdc
-POWER_SDC_workload := constraints/vpg_chip.func.sdc
-POWER_SDC_mbist := constraints/vpg_chip.mbist.sdc
+POWER_SDC_PREFIX ?= constraints/vpg_chip
+POWER_SDC_idle := $(POWER_SDC_PREFIX).func.sdc
+POWER_SDC_one_port := $(POWER_SDC_PREFIX).func.sdc
+POWER_SDC_workload := $(POWER_SDC_PREFIX).func.sdc
+POWER_SDC_mbist := $(POWER_SDC_PREFIX).mbist.sdc
 
 .PHONY: checks check-power check-ir check-ir-margin check-ir-margin-bad check-clock-gating check-memory-enables \
 	check-utilization check-inputs

@@ -1,7 +1,11 @@
 # vpg_chip, functional mode
 
-# Core clock and SPI clock
-create_clock -name clk -period 8.51 [get_ports clk]
+# Core clock and SPI clock. The 125 MHz grade sets core_period before it
+# reads this file; every bound of one core cycle below follows it.
+if {![info exists core_period]} {
+    set core_period 8.51
+}
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name sclk -period 50.0 [get_ports spi_sclk]
 
 # Forwarded strobes, timed at their fastest setting of two core cycles
@@ -76,7 +80,7 @@ set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -fall_to [get_clocks sclk
 # delay only gives the bound a clocked start, so that the synchronizers'
 # first stages count as constrained endpoints.
 set_input_delay -clock clk 0.0 [get_ports {port0_fail port1_fail port2_fail port3_fail}]
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports {port0_fail port1_fail port2_fail port3_fail}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {port0_fail port1_fail port2_fail port3_fail}]
 set_false_path -hold -from [get_ports {port0_fail port1_fail port2_fail port3_fail}]
 
 # rst_n is asynchronous too and is bounded alike. Synthesis infers clock
@@ -91,21 +95,21 @@ if {[info exists ::synthesis_reset_timed]} {
     # and sign-off bound it with the maximum delays further down.
     set_false_path -from [get_clocks spi_cs]
 } else {
-    set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n]
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
     set_false_path -hold -from [get_ports rst_n]
 }
 
 # SPI request into the core: the toggle passes two clk flops before the
 # held command and data are read, so the held bits need only arrive within
 # one core cycle of their launch.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks sclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks sclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks sclk] -to [get_clocks clk]
 
 # Core answer into the sclk registers: the acknowledge toggle passes two
 # sclk flops and the read word is held from the acknowledge on. One core
 # cycle bounds their skew, far inside the half sclk period before the word
 # is loaded.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks sclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks sclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks sclk]
 
 # SPI domain reset: the synchronized core reset enters the latch, which
@@ -114,7 +118,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks sclk]
 # it from its gate, with its data to output arc disabled. The next sclk edge
 # is at least 50 ns away, so one core cycle for each has room to spare.
 set_disable_timing -from D -to Q $reset_latch
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_cs]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_cs]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_cs]
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks spi_cs] -to [get_clocks sclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks spi_cs] -to [get_clocks sclk]
 set_false_path -hold -from [get_clocks spi_cs] -to [get_clocks sclk]

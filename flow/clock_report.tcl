@@ -28,7 +28,7 @@ foreach net [clock_trunk_nets $block] {
   }
 }
 if {$routed} {
-  extract_parasitics -for_timing -ext_model_file $rc_rules
+  extract_wires
 } else {
   estimate_parasitics -placement
 }

@@ -44,6 +44,141 @@ foreach inst [$block getInsts] {
 # The root gates stay one per port and bank group, so the tree copies none
 clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_skew_aim -no_gate_clones
 
+# Early clock branches (125 MHz grade). Each port's pin branch and each
+# bank macro's clock buffer is moved up its branch, one net of the same
+# polarity at a time, to the earliest that keeps its sink within the skew
+# limit of the latest register. Pin registers then launch the strobes
+# sooner, and the macros lead their capture and compare registers, since a
+# read takes up to 6.8 ns from the macro's clock. The upper nets lie towards
+# the hub, so each move is timed with its wire.
+proc clock_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# The SPI registers behind the test clock multiplexer also take sclk's
+# arrivals, half an sclk period and more, which are left out.
+proc latest_register {} {
+  set period [get_property [get_clocks clk] period]
+  set latest 0.0
+  foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "name == CLK"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival < $period / 2} {
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  return $latest
+}
+
+proc lead_branch {buffer sink floor} {
+  set input [$buffer findITerm A]
+  set tap [$input getNet]
+  set best [clock_arrival $sink]
+  set net $tap
+  set inverted 0
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      break
+    }
+    if {[string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$inverted || [net_driver $net] eq ""} {
+      continue
+    }
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set arrival [clock_arrival $sink]
+    if {$arrival < $floor || $arrival >= $best} {
+      break
+    }
+    set tap $net
+    set best $arrival
+  }
+  if {[$input getNet] ne $tap} {
+    $input disconnect
+    $input connect $tap
+    estimate_parasitics -placement
+  }
+}
+
+if {$macro_clock_lead} {
+  estimate_parasitics -placement
+  foreach {side port} $side_port {
+    set floor [expr {[latest_register] - $clock_skew_limit + $macro_clock_margin}]
+    set strobe [pin_register $block port${port}_strobe]
+    set branch [net_driver [[$strobe findITerm CLK] getNet]]
+    while {$branch ne "" && ![string match port${port}_pins_clock* [$branch getName]]} {
+      set input [$branch findITerm A]
+      set branch [expr {$input eq "NULL" ? "" : [net_driver [$input getNet]]}]
+    }
+    if {$branch eq ""} {
+      utl::error FLW 63 "no pin branch buffer above the port $port strobe register"
+    }
+    lead_branch $branch [$strobe getName]/CLK $floor
+    puts [format "Clock: port %s pin branch at %.3f ns" $port [clock_arrival [$strobe getName]/CLK]]
+  }
+  set latest [latest_register]
+  set floor [expr {$latest - $clock_skew_limit + $macro_clock_margin}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $vector_sram} {
+      lead_branch [net_driver [[$inst findITerm A_CLK] getNet]] [$inst getName]/A_CLK $floor
+    }
+  }
+  estimate_parasitics -placement
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $vector_sram} {
+      continue
+    }
+    regexp -nocase $bank_pattern [$inst getName] -> bank
+    set prefix [string map {u_sram.u_macro {} \\ {}} [$inst getName]]
+    set arrivals {}
+    foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "name == CLK"] {
+      if {[string first $prefix [get_full_name $pin]] == 0} {
+        lappend arrivals [clock_arrival [get_full_name $pin]]
+      }
+    }
+    set arrivals [lsort -real $arrivals]
+    puts [format "Clock: bank %s macro at %.3f ns, its %d registers %.3f to %.3f ns, latest register %.3f ns" $bank \
+      [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise] [llength $arrivals] \
+      [lindex $arrivals 0] [lindex $arrivals end] $latest]
+  }
+}
+
+# Pin drivers (125 MHz grade). A strong buffer next to each data and strobe
+# register drives the pad alone, since a slow edge at the pad's input
+# lengthens the pad by up to half a nanosecond at the slow corner, and the
+# strobe register is sized up for the bound that each strobe leaves its pin
+# within its cycle.
+if {[llength $pad_drivers] > 0} {
+  lassign $pad_drivers pad_buffer strobe_register
+  foreach {side port} $side_port {
+    foreach name [port_pin_names $port] {
+      set register [pin_register $block $name]
+      if {$name eq "port${port}_strobe" && [[$register getMaster] getName] ne $strobe_register} {
+        replace_cell [$register getName] $strobe_register
+      }
+      lassign [$register getLocation] x y
+      set pad_pin [get_pins [[pad_of_port $block $name] getName]/c2p]
+      set buffer [insert_buffer -buffer_cell $pad_buffer -load_pins $pad_pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name port${port}_pad_driver -net_name port${port}_pad_driver]
+      set buffer [$block findInst [get_full_name $buffer]]
+      if {$name eq "port${port}_strobe" && [dict exists $strobe_delay $port]} {
+        set delay [insert_buffer -buffer_cell [dict get $strobe_delay $port] \
+          -load_pins [get_pins [$buffer getName]/A] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name port${port}_strobe_delay -net_name port${port}_strobe_delay]
+        [$block findInst [get_full_name $delay]] setDoNotTouch 1
+      }
+      $buffer setDoNotTouch 1
+    }
+  }
+  detailed_placement
+}
+
 # Even out each port's pin branch by hand. The strobe register and the gates
 # that synthesis inferred for the data registers hang on separate
 # sub-branches, which the tree balances only coarsely, so an early

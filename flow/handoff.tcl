@@ -2,7 +2,8 @@
 # model, and at the slow corner the abstract as well. One corner to a
 # session, since with several loaded the fast model would take the slow
 # clock-to-output. The kit's extraction rules hold one process corner, so the
-# three parasitics files differ only by the corner's name.
+# releases' three parasitics files differ only by the corner's name, while
+# the 125 MHz grade's scale each corner's capacitance as sign-off does.
 
 set ::clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
@@ -10,8 +11,12 @@ set corner [lindex $corners 0]
 set handoff_dir $::env(HANDOFF_DIR)
 set label $::env(FLOW_CORNER)
 
-extract_parasitics -ext_model_file $rc_rules
-write_spef $handoff_dir/${design}_$label.spef
+if {$signoff_rc} {
+  extract_wires $handoff_dir/${design}_$label.spef
+} else {
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $handoff_dir/${design}_$label.spef
+}
 write_timing_model -corner $corner $handoff_dir/${design}_$label.lib
 
 if {$label eq "slow"} {

@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
 set corner [lindex $corners 0]
 
-extract_parasitics -for_timing -ext_model_file $rc_rules
+extract_wires
 
 proc worst_path {name delay} {
   return [lindex [find_timing_paths -to [get_ports $name] -path_delay $delay] 0]

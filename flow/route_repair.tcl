@@ -14,9 +14,12 @@ foreach {side port} $side_port {
   }
 }
 lassign [split $signal_layers -] bottom_layer top_layer
+if {$signoff_rc} {
+  use_signoff_extraction
+}
 repair_routed $routed_hold_margin [list -ext_model_file $rc_rules] \
   [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
-extract_parasitics -for_timing -ext_model_file $rc_rules
+extract_wires
 report_figures route_repair
 
 # Plain fill only: decap cells break Metal1 spacing next to their neighbours

@@ -1,6 +1,15 @@
 # Views, netlist or database, constraints and wire values for every stage
 
 source [file dirname [info script]]/settings.tcl
+
+# A grade's own settings over the release's
+set signoff_rc 0
+set macro_clock_lead 0
+set pad_drivers {}
+set strobe_delay {}
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
 set layout_dir $::env(LAYOUT_DIR)
 set_thread_count $::env(FLOW_THREADS)
 
@@ -71,6 +80,10 @@ read_constraints
 
 # Wire values and cells kept out of repair
 source $kit_dir/setRC.tcl
+if {$signoff_rc} {
+  source [file dirname [info script]]/signoff_rc.tcl
+  set_signoff_wire_rc
+}
 set_dont_use $dont_use
 
 # Pads and core nets of the chip ports
@@ -124,6 +137,18 @@ proc port_pin_names {port} {
     lappend names "port${port}_data\[$bit\]"
   }
   return $names
+}
+
+# Extracted wires for timing, and the loaded corner's SPEF where one is asked for
+proc extract_wires {{spef ""}} {
+  if {$::signoff_rc} {
+    extract_signoff_parasitics $spef
+  } else {
+    extract_parasitics -for_timing -ext_model_file $::rc_rules
+    if {$spef ne ""} {
+      write_spef $spef
+    }
+  }
 }
 
 # Setup and hold at each corner, for the log and the run records

@@ -4,8 +4,7 @@ set ::clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
 set corner [lindex $corners 0]
 
-extract_parasitics -for_timing -ext_model_file $rc_rules
-write_spef $layout_dir/6_final_$::env(FLOW_CORNER).spef
+extract_wires $layout_dir/6_final_$::env(FLOW_CORNER).spef
 
 set report [open $layout_dir/timing_$::env(FLOW_CORNER).rpt w]
 utl::redirectStringBegin

@@ -29,19 +29,6 @@ name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-# Modes, one constraint file each
-[[mode]]
-name = "func"
-sdc = ["constraints/vpg_chip.func.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/vpg_chip.mbist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/vpg_chip.shift.sdc"]
-
 # The SPI domain's reset latch is transparent while spi_cs_n is high, so the
 # constraints clock it from spi_cs_n. Frames and the gap between them take
 # at least 100 ns from one rising edge of spi_cs_n to the next.

@@ -1,4 +1,4 @@
-include = ["signoff/vpg_chip.limits.toml", "signoff/vpg_chip.common.toml"]
+include = ["signoff/vpg_chip.limits.toml", "signoff/vpg_chip.common.toml", "signoff/vpg_chip.modes.toml"]
 design = "design.json"
 
 # Synthesized netlist, routed layout and chip GDS from the layout flow

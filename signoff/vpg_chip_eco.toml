@@ -1,4 +1,4 @@
-include = ["signoff/vpg_chip.limits.toml", "signoff/vpg_chip.common.toml", "signoff/vpg_chip_eco.frozen.toml"]
+include = ["signoff/vpg_chip.limits.toml", "signoff/vpg_chip.common.toml", "signoff/vpg_chip.modes.toml", "signoff/vpg_chip_eco.frozen.toml"]
 name = "vpg_chip_eco"
 design = "eco/design.json"
 
