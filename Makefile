@@ -516,6 +516,10 @@ signoff-125: grade-layout
 	python3 -c 'import json, sys; sys.exit(json.load(open("build/signoff/vpg_chip_125/report.json"))["verdict"] != "PASS")' \
 		&& test $$failed -eq 0
 
+# One of the grade's own checks alone: make grade-own-check-clock
+grade-own-%:
+	$(GRADE_OWN_MAKE) $*
+
 # Hand-off views of release 1.2, by the 1.0 rule on the grade's chip
 handoff-125: grade-layout
 	$(GRADE_OWN_MAKE) handoff HANDOFF_DIR=$(GRADE_DIR)/handoff

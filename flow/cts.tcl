@@ -84,7 +84,8 @@ proc lead_branch {buffer sink floor} {
       set inverted [expr {!$inverted}]
     }
     set net [[$driver findITerm A] getNet]
-    if {$inverted || [net_driver $net] eq ""} {
+    set loads [llength [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]
+    if {$inverted || [net_driver $net] eq "" || $loads >= $::clock_fanout} {
       continue
     }
     $input disconnect
@@ -174,6 +175,7 @@ if {[llength $pad_drivers] > 0} {
         [$block findInst [get_full_name $delay]] setDoNotTouch 1
       }
       $buffer setDoNotTouch 1
+      [[$register findITerm Q] getNet] setDoNotTouch 1
     }
   }
   detailed_placement

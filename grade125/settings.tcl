@@ -16,4 +16,4 @@ set pad_drivers {sg13g2_buf_8 sg13g2_sdfrbpq_2}
 # A delay cell in front of each strobe's pad driver centres the port's
 # window at the slow corner: the routed trial read the setup side 0.16 to
 # 0.33 ns short of the hold side, about twice the cell's delay
-set strobe_delay {0 sg13g2_buf_1 1 sg13g2_dlygate4sd1_1 2 sg13g2_dlygate4sd2_1 3 sg13g2_buf_1}
+set strobe_delay {1 sg13g2_dlygate4sd2_1 2 sg13g2_dlygate4sd2_1 3 sg13g2_buf_1}
