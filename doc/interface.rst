@@ -7,6 +7,17 @@ beside the data. A host loads programs, vectors and registers over SPI and start
 everything that can be seen at the pins and through SPI, and it is the reference for the testbench and the
 reference model in ``model/``.
 
+Speed grades
+------------
+
+Two parts share this page. The standard part runs its core clock at up to 117.5 MHz (8.51 ns), and the 125 MHz
+grade (release 1.2) at up to 125 MHz (8.000 ns). The grade has the same pinout, pads, register map, SPI timing and
+scan shift timing, and everything given below holds for it unchanged: values, their order, and every latency
+that is counted in core cycles, such as the three-edge fail stop, the sync release and the sustained rate of one
+vector every P cycles. At P = 2 the grade's strobe period is therefore 16.0 ns, and the data is still valid 6.8 ns
+before and after each rising strobe. SPI is asynchronous to the core, so a host sees the same results on both
+parts, though a frame spans more core cycles on the faster one.
+
 Chip ports
 ----------
 
@@ -20,7 +31,7 @@ All signal pads are 3.3 V I/O cells. Outputs use ``sg13g2_IOPadOut16mA`` and are
      - function
    * - ``clk``
      - in
-     - core clock, 117.5 MHz (8.51 ns) in operation, 25 MHz in scan shift
+     - core clock, 117.5 MHz (8.51 ns) in operation, 125 MHz (8.000 ns) on the 125 MHz grade, 25 MHz in scan shift
    * - ``rst_n``
      - in
      - chip reset, active low, asserted asynchronously, released through a two-stage synchronizer

@@ -63,6 +63,13 @@ What is open
   proved. Equivalence of the ECO netlist with the patched RTL covers the whole result.
 - ``+test=fail_stop`` has blind spots at the pins where a period leaves nothing due around the stop edge, and its
   cases at P = 2 bound the vectors of a stopped port rather than count them (README, open items).
+- The flow's own timing does not agree with sign-off's. The worst setup slacks differ by only 21 ps, but that
+  hides a larger gap on single paths. The flow read the 1.0 worst path (``addr_q[2]`` to ``response_q[20]``)
+  0.63 ns faster than sign-off did, so the ECO's setup repair had to take 1 ns of extra setup uncertainty on the
+  56 patched and loaded registers to close. The causes are the flow's extraction at nominal capacitance at both
+  corners and its via resistance, ten times too low (``runs/rc_correlation.rst``). Release 1.1 keeps that
+  extraction, since its layout is released. The ``+test=mbist`` check of the ``BIST_RESULT`` clear by a second
+  start still cannot fail, and the testbench is now locked, so it stays listed (``runs/bist_final_netlist.rst``).
 
 The ECO's goal on rerouted nets, open on 8b75736 at 1,778, is met. Three attempts on how the patch is routed had
 missed it (``runs/eco_fail_stop.rst``, ``runs/eco_held_route.rst``). The fourth made the patch smaller
