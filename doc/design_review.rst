@@ -226,3 +226,55 @@ records.
        started at 31 offsets around a fail stop, one whose mask names the failing port and one whose mask does
        not
      - chains of 2,580, 2,579, 2,579 and 2,579 registers, and scan shift passes through all four; the start sweep of ``+test=fail_stop`` passes (5ee5f9f)
+
+Release 1.2
+-----------
+
+The review of the 125 MHz grade took the requirements and the plan's section on release 1.2. Results are from the
+clean-checkout runs that ``runs/signoff_125.rst`` records, and from the run records named in each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 25 18 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - G1
+     - At 8.000 ns the bank reads leave about 0.6 ns for wire, skew and derate after the macro's 6.8 ns, and
+       each macro's clock lags its registers, so the reads into ``capture_q`` and into BIST's compare registers
+       miss (the first routed trial read -0.037 and -0.165 ns at the slow corner).
+     - serious
+     - The tree step moves each bank macro's clock buffer to the earliest net up its branch that keeps the macro
+       within 0.45 ns of the latest register and no net over the fanout limit, and BIST compares the word a cycle
+       later from the capture register, with the engine's tail one cycle longer.
+     - each bank's macro clock against its registers with the read, compare and input slack before and after
+       (``runs/grade125_trial.rst``); sign-off slack in every mode and corner; the clock check over every sink
+       in every mode and corner; the bench's ``+test=mbist_125`` on the final netlist and the fault bench
+     - see ``runs/signoff_125.rst``
+   * - G2
+     - The model and generator convert SPI frames with a fixed 8.51 ns, so at 8.000 ns the loops case's reads
+       were expected to overrun the prefix port's margin and to meet 5 of the 40 loop phases.
+     - serious
+     - The generator and model take the core period (``grade125/model.patch``), count a frame's whole cycles as
+       the bench plays them, write the grade's cases as ``tests/cases/*_125.hex`` and check 216 coverage claims
+       at each period on every run. The 8.51 ns cases are unchanged.
+     - ``make check-125-cases`` (both periods, every committed case) and ``make check-125-claims-bad`` (a wait of
+       3 after each loops read must stop the generator); the bench at 8.000 ns in sign-off
+       (``runs/grade125_cases.rst``)
+     - every case equals the generator's at both periods; the bad input stops it with "the SPI reads meet 5 of
+       the 40 cycles of port 1's loop pass"; all eleven bench runs pass at 8.000 ns. The review's "5 of 40" came
+       from the model's rounding of a frame, and the bench itself met all 40 phases with the committed wait
+   * - G3
+     - A define in ``rtl/`` would move the context of the 1.1 patch, and shared flow changes could move the
+       released layouts.
+     - serious
+     - The grade's changes are patches in ``grade125/`` applied after ``eco/`` to a copy, and its flow settings
+       are off unless ``grade125/settings.tcl`` is given; ``rtl/`` and ``eco/`` are untouched.
+     - digests of the 1.0 and 1.1 final DEF and GDS from a clean build before the first change, compared after
+       the last (``make check-release-layouts``, ``runs/release_layouts.rst``); ``make signoff`` and ``make
+       signoff-eco`` from a clean checkout
+     - see ``runs/release_layouts.rst``

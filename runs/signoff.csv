@@ -24,6 +24,30 @@ vpg_chip,setup_slack_ns,0.142251
 vpg_chip,synth_cells,28006
 vpg_chip,timed_endpoints,93843
 vpg_chip,wire_length_um,4.10161e+06
+vpg_chip_125,bench_bist_end_ns,84642
+vpg_chip_125,bench_bist_start_ns,40341
+vpg_chip_125,bench_idle_end_ns,46644
+vpg_chip_125,bench_idle_start_ns,26644
+vpg_chip_125,bench_one_port_end_ns,224892
+vpg_chip_125,bench_one_port_start_ns,205351
+vpg_chip_125,bench_sync_release_cycles,1
+vpg_chip_125,bench_sync_skew_cycles,0
+vpg_chip_125,bench_vector_interval_cycles,2
+vpg_chip_125,bench_workload_end_ns,377677
+vpg_chip_125,bench_workload_start_ns,341911
+vpg_chip_125,cell_area_um2,1.00545e+06
+vpg_chip_125,core_area_um2,4.105e+06
+vpg_chip_125,die_area_um2,7.57262e+06
+vpg_chip_125,excepted_endpoints,1616
+vpg_chip_125,exceptions,24
+vpg_chip_125,hold_slack_ns,0.016883
+vpg_chip_125,max_delays_ns,8
+vpg_chip_125,multicycles,3
+vpg_chip_125,period_ns,8
+vpg_chip_125,setup_slack_ns,0.084919
+vpg_chip_125,synth_cells,28042
+vpg_chip_125,timed_endpoints,94151
+vpg_chip_125,wire_length_um,4.17581e+06
 vpg_chip_eco,bench_bist_end_ns,87889
 vpg_chip_eco,bench_bist_start_ns,40343
 vpg_chip_eco,bench_idle_end_ns,47924
