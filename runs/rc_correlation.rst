@@ -250,8 +250,32 @@ Causes
 After: the grade's routed chip
 ------------------------------
 
-Not yet run. It needs the grade's routed database and its sign-off run, compared with the same two scripts
-at slow and fast in func.
+``make correlate-slack`` on the grade's routed chip of commit 6870245 against the sign-off run of the same
+database (every check but the decks, the run that recorded the grade's figures in ``runs/signoff.csv``), func
+mode, one corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - within 50 ps
+     - flow minus sign-off
+     - worst slack, sign-off and flow
+   * - slow, setup
+     - 200 of 200
+     - -0.020 to +0.007 ns, median -0.003
+     - +0.085 and +0.010 ns
+   * - fast, hold
+     - 200 of 200
+     - -0.004 to +0.007 ns, median 0.000
+     - +0.017 and +0.016 ns
+
+The flow's worst setup endpoint is ``port2_strobe`` at +0.010 ns, the bound that each strobe leave its pin
+within its cycle, which sign-off does not time; the four strobe ports are listed as untimed by sign-off and are
+the only endpoints of the flow's 200 worst that sign-off leaves out. The largest gaps are on ``capture_q`` of
+banks 1 and 7, where the flow reads up to 20 ps less than sign-off. The path from ``addr_q[2]`` to
+``response_q[20]`` is no longer near the worst at 8.000 ns (the read mux into ``response_q`` has +1.673 ns in
+the flow), so it was not reported again. The bar of 50 ps is met at every one of the 400 endpoints.
 
 Not checked
 -----------

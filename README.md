@@ -7,9 +7,20 @@ each other at program-defined points, and are loaded over SPI. A DUT fail can st
 same DUT at once, while a second DUT on the other ports plays on. The chip is built flat with a 96-pad ring,
 seal ring and fill, and its core runs at 117.5 MHz.
 
-![routed chip, release 1.1](doc/layout_1.1.png)
+![routed chip, release 1.2 development build of 6870245](doc/layout_1.2.png)
 
-**Status: release 1.1 of commit 5ee5f9f, not signed off.** Release 1.1 adds the fail stop (`FAIL_STOP` masks
+**Status: release 1.2 (the 125 MHz grade) is in progress and not signed off; release 1.1 of commit 5ee5f9f
+stands as released.** Release 1.2 is a second part of the same chip whose core runs at 8.000 ns with the 1.1
+function, built from RTL with its own patches in `grade125/`, constraints, flow settings and sign-off
+configuration (`signoff/vpg_chip_125.toml`). On the routed grade of commit 6870245, sign-off's run of every check
+but the decks passed 24 checks with setup +0.085 ns and hold +0.017 ns in every mode and corner, and left three
+rows open on their pending entries: `routing:top_layer` as in 1.0 and 1.1, and `power` and `ir`, whose locked
+workload names the 1.0 run `test=mbist` that the grade's locked bench cannot have (`runs/signoff_125.rst`). The
+clean-checkout runs of the grade (`make signoff-125`, `make handoff-125`, the release run) have not been run to the
+end, and DRC and LVS of its GDS have not been run, so release 1.2 has no commit yet. `doc/release_1.2.rst` says
+what stands.
+
+Release 1.1 of commit 5ee5f9f is not signed off. It adds the fail stop (`FAIL_STOP` masks
 in `PORT_CFG`) to the routed 1.0 chip as a functional ECO, and centers each port's vector window against its
 strobe. From a clean checkout of that commit, `make signoff-eco` ended in SIGNOFF OPEN with 30 checks passing,
 and every one of the project's eleven own checks on the ECO chip passed. The one open item is `routing:top_layer`,
@@ -59,6 +70,24 @@ command or the project's own check named in the last column), the 1.0 figures fr
 | ECO nets rerouted, its own goal | 1,600 | | 961 | sign-off frozen |
 | start cells moved or removed | only those listed | | 2 moved, 40 swept, all listed | sign-off frozen |
 
+Release 1.2 so far, from the development build (no release commit yet). Sign-off figures are from the run of
+every check but the decks on the routed grade of commit 6870245 (`runs/signoff_125.rst`); flow figures are from
+`flow/port_window.tcl`, `flow/bank_clock_report.tcl` and the clock check on the same layout
+(`runs/grade125_trial.rst`).
+
+| target | limit | 1.2 | from |
+| --- | --- | --- | --- |
+| core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.000 ns | setup slack +0.085 ns | sign-off slack, 6870245 |
+| hold, every mode and corner | 0 ns | +0.017 ns | sign-off slack, 6870245 |
+| vector data against strobe at P = 2, smaller side, slow | 6.8 ns each side | +0.032 ns (port 2) to +0.228 ns (port 0) | flow, 6870245 |
+| the same at the fast corner | 6.8 ns each side | +0.468 to +0.587 ns | flow, 6870245 |
+| strobe leaves its pin within its cycle, slow | 0 ns | +0.010 ns (port 2) to +0.398 ns | flow, 6870245 |
+| bank macro clock against its capture registers | leads | leads by 0.04 to 0.24 ns | flow, 6870245 |
+| clock skew over every sink, insertion | 0.6 ns, 3.5 ns | 0.414 ns, 2.205 ns (`clk`, func, slow) | clock check, 6870245 |
+| flow slack against sign-off, 200 worst setup and hold | 50 ps | within 20 ps and 7 ps | `make correlate-slack`, 6870245 |
+| bench, coverage, mutants at 8.000 ns | pass, 90%, 85% and 70% | pass, 100% and 99.66%, 27 of 30 and 16 of 20 | sign-off, 6870245 |
+| release 1.0 and 1.1 layouts | unchanged | DEF and GDS digests equal after the grade's shared changes | `make check-release-layouts`, 5d59345 |
+
 Power at parallel BIST in sign-off is 73.4 mW in both releases. Equivalence of the ECO netlist with the
 resynthesized patched RTL, the four-state reset check of the patched RTL, scan shift through all four chains of
 the ECO chip, and memory BIST on its final netlist with the stuck-bit fault bench all pass.
@@ -89,7 +118,23 @@ Open:
   around F+3 (P = 17 with the strobe low there, and at P = 3 where the strobe falls on that edge anyway). Other
   cases at the same periods catch both. Its older cases at P = 2 bound the vectors of a stopped port instead of
   counting them exactly, and its case file has room for about 1,500 more expected words.
-- The flow's own timing reads the worst setup slack 21 ps better than sign-off does (+0.194 against +0.173 ns).
+- In releases 1.0 and 1.1 the flow's own timing does not agree with sign-off's. The worst setup slacks differ by
+  only 21 ps (+0.194 against +0.173 ns on 1.1), but the flow read the 1.0 worst path (`addr_q[2]` to
+  `response_q[20]`) 0.63 ns faster than sign-off did, and the ECO's setup repair had to take 1 ns of extra setup
+  uncertainty on 56 registers to close. The causes are nominal capacitance at both corners and vias at a tenth of
+  their resistance (`runs/rc_correlation.rst`). The released layouts keep that extraction. The grade's flow
+  extracts as sign-off does, and its 200 worst setup and hold endpoints lie within 20 ps of sign-off's.
+- The `+test=mbist` check that a second `BIST_START` clears `BIST_RESULT` cannot fail, and the testbench is locked
+  (`runs/bist_final_netlist.rst`).
+
+Release 1.2 (the 125 MHz grade), open and weak:
+
+- The clean-checkout runs, DRC and LVS of the grade, the hand-off views and the release run are not done.
+- `power` and `ir` of sign-off cannot run on the grade (pending, above); `make checks` stands in.
+- The smaller side of the vector window at P = 2 reads +0.032 to +0.228 ns at the slow corner in the flow (port 2
+  the least), and port 2's strobe bound +0.010 ns, which sign-off does not time.
+- The route repair's own rounds extract at nominal capacitance inside the router, and only its report takes the
+  corner's scale.
 
 ## Building
 
@@ -103,6 +148,8 @@ synthesis, layout, simulation and equivalence tools are named in `tools/README.r
 | `make signoff` | the whole chip from a clean checkout, the sign-off command and the project's own checks; it exits 0 only on SIGNOFF PASS |
 | `make signoff-eco` | release 1.1: the 1.0 chip, the ECO on it to GDS, the sign-off command with `signoff/vpg_chip_eco.toml` and the project's own checks on the ECO chip; it exits 0 only on SIGNOFF PASS |
 | `make handoff-eco` | the views of release 1.1 into `build/eco/handoff/` |
+| `make signoff-125`, `make handoff-125` | release 1.2, the 125 MHz grade: its layout in `build/grade125/`, sign-off with `signoff/vpg_chip_125.toml` and the own checks on its bench, cases and period; its views into `build/grade125/handoff/` |
+| `make check-release-layouts` | the 1.0 and 1.1 final DEF and GDS against the digests taken before the grade (`runs/release_layouts.rst`) |
 | `make eco-src`, `make eco-layout` | the patched copy of RTL, bench and model in `build/eco/src/`; the ECO database in `build/eco/layout/` |
 | `make handoff` | GDS, abstract, timing models and parasitics at the slow, typical and fast corners, final netlist, constraints of each mode and the power reports, into `build/handoff/` |
 | `make synth` | synthesis into `build/synth/` |
