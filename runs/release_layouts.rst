@@ -42,4 +42,20 @@ The compare after the grade's last change is recorded below.
 After the grade
 ---------------
 
-Not yet run.
+A fresh clone of commit 5d59345, which holds the grade's changes to the shared SDC (``core_period``), flow
+scripts (the grade's settings, off unless given), make rules and sign-off configurations (the release modes
+moved to ``vpg_chip.modes.toml``), ran ``make signoff``, ``make signoff-eco`` and then ``make
+check-release-layouts check-release-layouts-bad`` in one empty build folder:
+
+.. code-block:: text
+
+    SIGNOFF OPEN vpg_chip (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+    10 passed, 0 failed
+    SIGNOFF OPEN vpg_chip_eco (not signed off): 30 passed; open: routing; not applicable: rebuilt, levels, faults
+    11 passed, 0 failed
+    Release layouts: 1.0 and 1.1 equal their recorded digests
+    Release layouts: the moved component changes the 1.0 DEF digest, as it must
+
+Both releases end as recorded for 1.1 (``runs/signoff_eco.rst``), with their record checks passing. Later
+commits changed ``flow/cts.tcl`` again, only inside the grade's early-tap step, which the releases do not run.
+The compare on the last commit was started with the grade's clean-checkout run and stopped unfinished.
