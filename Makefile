@@ -142,7 +142,7 @@ handoff: gds timing
 	@cd $(HANDOFF_DIR) && ls -l $(HANDOFF_VIEWS)
 
 # Continuous integration: every step runs, and the last line counts them
-CI_STEPS := signoff-function ci-layout equivalence-place xcheck eco-function check-eco-cases
+CI_STEPS := signoff-function ci-layout equivalence-place xcheck eco-function check-eco-cases check-125-cases check-125-claims-bad
 
 .PHONY: ci equivalence-place signoff-function signoff handoff check-wiring check-wiring-bad
 

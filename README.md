@@ -144,7 +144,7 @@ synthesis, layout, simulation and equivalence tools are named in `tools/README.r
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: sign-off's function checks of both releases, the layout through placement with its checks, equivalence of the placed netlist, the four-state reset check, and the patched generator's case files |
+| `make ci` | the test command: sign-off's function checks of both releases, the layout through placement with its checks, equivalence of the placed netlist, the four-state reset check, the patched generators' case files for 1.1 and the grade, and the grade's claim check on a bad input |
 | `make signoff` | the whole chip from a clean checkout, the sign-off command and the project's own checks; it exits 0 only on SIGNOFF PASS |
 | `make signoff-eco` | release 1.1: the 1.0 chip, the ECO on it to GDS, the sign-off command with `signoff/vpg_chip_eco.toml` and the project's own checks on the ECO chip; it exits 0 only on SIGNOFF PASS |
 | `make handoff-eco` | the views of release 1.1 into `build/eco/handoff/` |
