@@ -224,3 +224,21 @@ row says otherwise, hold at slow and fast. Overflow counts tracks over the globa
      - not recorded
      - 0 router; deck clean with density
      - 1,005,352 (sign-off cell area)
+   * - 125 MHz grade, first routed trial (grade flow with sign-off's RC, no grade fixes)
+     - grade125_trial
+     - routed, flow timing
+     - -0.346 (strobe bound); -0.165 (BIST compare)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0 router
+     - not recorded
+   * - 125 MHz grade, development chip (commit 6870245)
+     - grade125_trial, signoff_125, rc_correlation
+     - sign-off without the decks
+     - 0.085 (sign-off); 0.010 (flow, port 2 strobe bound)
+     - 0.00
+     - 0.017 (sign-off, fast)
+     - not recorded
+     - 0 router; decks not run
+     - 1,005,450 (sign-off cell area)
