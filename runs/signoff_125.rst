@@ -51,6 +51,31 @@ Open items
 Own checks
 ----------
 
-On the development layout of 6870245: the clock check passed in every mode and corner, and the port windows and
-strobe bounds read as in ``runs/grade125_trial.rst``. The remaining own checks were started at the end of the
-session; those that finished are listed in the README.
+On the development layout of 6870245, each run by ``make grade-own-CHECK`` or by its own target, every one
+passed (``check-clock-bad`` was not run on the grade):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-clock``
+     - PASS in every mode and corner, skew 0.414 ns and insertion 2.205 ns (``clk``, func, slow)
+   * - ``checks``
+     - idle standard cells 6.6% of full load, one port 28.3% of full-load core power (SRAMs an estimate),
+       memory enables pass in every run, full load drops less than parallel BIST, parallel BIST at 1.25 times
+       its power (97.96 mW with the SRAMs) within 2% on VDD and VSS, the margin check fails on its three bad
+       inputs, 97.7% of 10,333 flip-flops behind clock gates, utilization 54.8%
+   * - ``bist-sim``
+     - ``+test=mbist_125`` at 8.000 ns on the final netlist, BENCH PASS, BIST 44,301 ns
+   * - ``bist-fault``
+     - 5 passed, 0 failed (the fault bench keeps its 8.51 ns clock, which in zero-delay simulation sets only the
+       ratio to the SPI clock)
+   * - ``scan-sim``
+     - SCAN PASS through all four chains (2,583, 2,583, 2,583 and 2,584 registers)
+   * - ``xcheck``
+     - XCHECK PASS on the grade's RTL (its clock is 8.51 ns, as above)
+   * - ``check-floorplan``, ``check-wiring``, ``check-wiring-bad``
+     - 19 passed; 2 passed; the moved port fails as it must
+   * - ``check-125-cases``, ``check-125-claims-bad``
+     - every case equals the generator's at both periods; the bad input stops the generator

@@ -86,6 +86,9 @@ every check but the decks on the routed grade of commit 6870245 (`runs/signoff_1
 | clock skew over every sink, insertion | 0.6 ns, 3.5 ns | 0.414 ns, 2.205 ns (`clk`, func, slow) | clock check, 6870245 |
 | flow slack against sign-off, 200 worst setup and hold | 50 ps | within 20 ps and 7 ps | `make correlate-slack`, 6870245 |
 | bench, coverage, mutants at 8.000 ns | pass, 90%, 85% and 70% | pass, 100% and 99.66%, 27 of 30 and 16 of 20 | sign-off, 6870245 |
+| idle and one-port power against full load at 125 MHz | 15% and 40% | 6.6% and 28.3% | `make grade-own-checks`, 6870245 |
+| drop at 1.25 times parallel BIST, clock gating | 2%, 90% | within 2% on VDD and VSS, 97.7% | `make grade-own-checks`, 6870245 |
+| BIST on the final netlist, fault bench, scan shift | pass | pass, 5 of 5, all four chains | own checks, 6870245 |
 | release 1.0 and 1.1 layouts | unchanged | DEF and GDS digests equal after the grade's shared changes | `make check-release-layouts`, 5d59345 |
 
 Power at parallel BIST in sign-off is 73.4 mW in both releases. Equivalence of the ECO netlist with the
@@ -129,7 +132,8 @@ Open:
 
 Release 1.2 (the 125 MHz grade), open and weak:
 
-- The clean-checkout runs, DRC and LVS of the grade, the hand-off views and the release run are not done.
+- The clean-checkout runs, DRC and LVS of the grade, the hand-off views and the release run are not done. CI
+  (`.ci/run` with an empty HOME) passed on commit 991b72a.
 - `power` and `ir` of sign-off cannot run on the grade (pending, above); `make checks` stands in.
 - The smaller side of the vector window at P = 2 reads +0.032 to +0.228 ns at the slow corner in the flow (port 2
   the least), and port 2's strobe bound +0.010 ns, which sign-off does not time.
