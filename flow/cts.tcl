@@ -154,7 +154,7 @@ if {$macro_clock_lead} {
 # strobe register is sized up for the bound that each strobe leaves its pin
 # within its cycle.
 if {[llength $pad_drivers] > 0} {
-  lassign $pad_drivers pad_buffer strobe_register
+  lassign $pad_drivers pad_buffer strobe_register pin_fanout_buffer
   foreach {side port} $side_port {
     foreach name [port_pin_names $port] {
       set register [pin_register $block $name]
@@ -175,7 +175,24 @@ if {[llength $pad_drivers] > 0} {
         [$block findInst [get_full_name $delay]] setDoNotTouch 1
       }
       $buffer setDoNotTouch 1
-      [[$register findITerm Q] getNet] setDoNotTouch 1
+      # The register's other loads (scan, its own logic) go behind a buffer
+      # of their own, so that their wires don't slow the edge to the pad
+      set q_net [[$register findITerm Q] getNet]
+      if {$pin_fanout_buffer ne ""} {
+        set others {}
+        foreach iterm [$q_net getITerms] {
+          set inst [$iterm getInst]
+          if {[$iterm isInputSignal] && $inst ne $buffer && ![string match port${port}_strobe_delay* [$inst getName]]} {
+            lappend others [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+          }
+        }
+        if {[llength $others] > 0} {
+          insert_buffer -buffer_cell $pin_fanout_buffer -load_pins $others \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name port${port}_pin_fanout -net_name port${port}_pin_fanout
+        }
+      }
+      $q_net setDoNotTouch 1
     }
   }
   detailed_placement

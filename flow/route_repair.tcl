@@ -7,10 +7,16 @@ set block [ord::get_db_block]
 
 # The hold of the vector outputs against their strobes is repaired here,
 # with one corner loaded so that the strobes' latencies are right. The data
-# wires may now take delay cells; the strobe wires keep theirs.
+# wires may now take delay cells; the strobe wires keep theirs. Where a pad
+# driver stands, the delay goes in front of it, so that the pad's input
+# keeps its sharp edge.
 foreach {side port} $side_port {
   foreach name [lrange [port_pin_names $port] 1 end] {
-    [core_net_of_port $block $name] setDoNotTouch 0
+    set net [core_net_of_port $block $name]
+    if {[llength $pad_drivers] > 0} {
+      set net [[[net_driver $net] findITerm A] getNet]
+    }
+    $net setDoNotTouch 0
   }
 }
 lassign [split $signal_layers -] bottom_layer top_layer

@@ -9,11 +9,14 @@ source [file join [file dirname [info script]] wire_rc.tcl]
 set macro_clock_lead 1
 set macro_clock_margin 0.15
 
-# Pin timing: the buffer that drives each data and strobe pad, and the
-# strobe register's cell
-set pad_drivers {sg13g2_buf_8 sg13g2_sdfrbpq_2}
+# Pin timing: the buffer that drives each data and strobe pad, the strobe
+# register's cell, and the buffer behind which each pin register's other
+# loads go
+set pad_drivers {sg13g2_buf_8 sg13g2_sdfrbpq_2 sg13g2_buf_2}
 
-# A delay cell in front of each strobe's pad driver centres the port's
-# window at the slow corner: the routed trial read the setup side 0.16 to
-# 0.33 ns short of the hold side, about twice the cell's delay
-set strobe_delay {1 sg13g2_dlygate4sd2_1 2 sg13g2_dlygate4sd2_1 3 sg13g2_buf_1}
+# A delay cell in front of a strobe's pad driver moves its port's window.
+# Before route repair, the routed chip with a dlygate4sd2 at ports 1 and 2
+# and a buf_1 at port 3 had those strobes 0.27 to 0.46 ns later than the
+# centre of their windows at the slow corner (runs/grade125_trial.rst), so
+# only port 2 keeps a cell, the shorter buf_1
+set strobe_delay {2 sg13g2_buf_1}
