@@ -35,19 +35,19 @@ vpg_chip_125,bench_sync_skew_cycles,0
 vpg_chip_125,bench_vector_interval_cycles,2
 vpg_chip_125,bench_workload_end_ns,377677
 vpg_chip_125,bench_workload_start_ns,341911
-vpg_chip_125,cell_area_um2,1.00545e+06
+vpg_chip_125,cell_area_um2,1.00483e+06
 vpg_chip_125,core_area_um2,4.105e+06
 vpg_chip_125,die_area_um2,7.57262e+06
 vpg_chip_125,excepted_endpoints,1616
 vpg_chip_125,exceptions,24
-vpg_chip_125,hold_slack_ns,0.016883
+vpg_chip_125,hold_slack_ns,0.07401
 vpg_chip_125,max_delays_ns,8
 vpg_chip_125,multicycles,3
 vpg_chip_125,period_ns,8
-vpg_chip_125,setup_slack_ns,0.084919
+vpg_chip_125,setup_slack_ns,0.207755
 vpg_chip_125,synth_cells,28042
 vpg_chip_125,timed_endpoints,94151
-vpg_chip_125,wire_length_um,4.17581e+06
+vpg_chip_125,wire_length_um,4.17535e+06
 vpg_chip_eco,bench_bist_end_ns,87889
 vpg_chip_eco,bench_bist_start_ns,40343
 vpg_chip_eco,bench_idle_end_ns,47924
