@@ -382,6 +382,16 @@ port-window:
 eco-port-window: eco-layout
 	$(ECO_MAKE) port-window
 
+# Worst setup slack of the path classes that the grade's trial tracks, at the
+# slow corner of the routed chip (runs/grade125_trial.rst): make grade-class-slack
+.PHONY: class-slack
+class-slack:
+	@test -f $(LAYOUT_DIR)/6_final.odb || { echo "no $(LAYOUT_DIR)/6_final.odb"; exit 1; }
+	FLOW_DB=$(LAYOUT_DIR)/6_final.odb FLOW_SDC="$(FLOW_SDC)" FLOW_CORNER=slow \
+		$(PNR) $(PNR_OPTIONS) flow/class_slack.tcl > $(LAYOUT_DIR)/class_slack_slow.log 2>&1 \
+		|| { tail -20 $(LAYOUT_DIR)/class_slack_slow.log; exit 1; }
+	@cat $(LAYOUT_DIR)/class_slack_slow.rpt
+
 # Trial of the ECO's routing with the other wires held, beyond a halo in
 # microns round the cells that it places (runs/eco_held_route.rst), into a
 # folder of its own: make eco-held-trial ECO_HOLD=20. The release routes

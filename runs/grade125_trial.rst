@@ -45,9 +45,11 @@ registers to those buffers are kept from repair, as the pad nets were in 1.0. Wi
 sees the strobes' latencies mixed across corners, had padded the data bits with up to four delay cells.
 
 Windows. With sharp edges at every pad the hold side grew and the setup side shrank, so a delay cell in front
-of the strobe's pad driver centres each port. The cells were chosen on routed runs of the flow: none at port 0,
-``dlygate4sd2_1`` at ports 1 and 2, ``buf_1`` at port 3. One run that dropped port 3's cell moved port 1's strobe
-bound to -0.023 ns through the placement's reaction alone, so the settings were put back.
+of the strobe's pad driver was to centre each port. The cells were first chosen on routed runs of the flow:
+none at port 0, ``dlygate4sd2_1`` at ports 1 and 2, ``buf_1`` at port 3 (commit 6870245). That chip still read
+only +0.032 ns on the smaller side at port 2, and the bits of one port lay up to 0.6 ns apart. Its paths, bit by
+bit, showed two causes, both in the flow (section "Pin timing, bit by bit" below), and commit f691b8c removes
+them.
 
 The pin branches were also offered the early tap, but each upper net lies further from the pads, and no move
 made them earlier.
@@ -56,37 +58,119 @@ Before and after
 ----------------
 
 Worst setup slack by class at the slow corner, flow timing with sign-off's extraction (within 20 ps of sign-off
-on the 200 worst endpoints). Before is the first routed trial, after is the routed chip of commit 6870245.
+on the 200 worst endpoints). Before is the first routed trial, then the routed chip of commit 6870245, and last
+the routed chip of commit f691b8c (pin timing below). ``make grade-class-slack`` (``flow/class_slack.tcl``, the
+worst path into each class's pins, one session at the slow corner) gives the last two columns; on the chip of
+6870245 it gives that column's figures again.
 
 .. list-table::
    :header-rows: 1
 
    * - class
      - before (ns)
-     - after (ns)
+     - 6870245 (ns)
+     - f691b8c (ns)
    * - bank read into ``capture_q``
      - -0.037
      - +0.256
+     - +0.262
    * - bank read into BIST's compare registers
      - -0.165
      - +4.908 (compared from ``capture_q`` a cycle later)
+     - +4.884
+   * - program memories' read into their BIST compare registers
+     - not read
+     - +0.728
+     - +0.630
    * - SPI read mux into ``response_q``
      - +1.551
      - +1.673
+     - +1.767
    * - sync release into the port gates
      - +0.694
      - +1.261
+     - +1.424
    * - fail-stop stage
      - +4.617
      - +2.217 (recovery of ``fail_stop_q``; setup larger)
+     - +1.805 (recovery of ``fail_stop_q``)
    * - strobe bound, worst port
      - -0.346
      - +0.010 (port 2)
+     - +0.345 (port 2)
    * - vector window, smaller side, worst port
      - +0.007
      - +0.032 (port 2, hold)
+     - +0.188 (port 2, hold)
 
-No further RTL change was needed. The read mux keeps its single cycle.
+No further RTL change was needed. The read mux keeps its single cycle. The program memories' BIST compare, which
+the trial's worst 50 did not hold, keeps its own cycle with +0.630 ns.
+
+Pin timing, bit by bit
+----------------------
+
+``make grade-port-window`` now also lists every data pin. On the chip of 6870245 the bits of port 2 ran from
++0.080/+0.375 ns (setup/hold, bit 0) to +0.672/+0.032 ns (bit 2) at the slow corner, and port 3's bit 10 stood
+0.45 ns later than its neighbours. Two causes showed in the paths:
+
+* Route repair had put a ``dlygate4sd1_1`` between the ``buf_8`` pad driver and the pad on the bits whose hold
+  fell short: 40 cells on 29 bits of ports 1 to 3. The weak cell drives the pad's input with a 0.29 to 0.43 ns edge, and
+  the pad is then up to 0.2 ns slower, so those bits came 0.5 to 0.7 ns later than the rest. Route repair now
+  frees the net in front of the pad driver instead, so that any hold delay goes there and the pad keeps its sharp
+  edge.
+* Each pin register's output also feeds the scan input of its chain neighbour and, for the strobe, its toggle
+  logic, and that net was kept from repair so that the pad path stayed as placed. Where the neighbour lay far
+  off, the register drove the long wire itself: port 2's bit 5 took 0.60 ns from clock to output against 0.40 ns
+  for its neighbours. The register's other loads now go behind a ``buf_2`` of their own beside it.
+
+Before route repair, the routed chip of 6870245 also showed the strobes of ports 1, 2 and 3 later than the
+centre of their windows by about 0.46, 0.28 and 0.27 ns at the slow corner, while its delay cells there added
+0.41 ns (``dlygate4sd2_1``, ports 1 and 2) and 0.20 ns (``buf_1``, port 3). Route repair had then padded the
+early bits. Commit f691b8c keeps a ``buf_1`` at port 2 alone. The strobe cells come in steps of about 0.2 ns at
+the slow corner, so a port can sit up to 0.1 ns from the centre: port 0 reads 0.21 against 0.42 ns, and a
+``buf_1`` there would give about 0.41 against 0.22, no better.
+
+Smaller side of the window and the strobe bound, each port, from ``make grade-port-window`` (flow timing with
+sign-off's extraction, one corner a session, ns). Setup and hold are the worst bits of the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - slow setup / hold, 6870245
+     - slow setup / hold, f691b8c
+     - fast setup / hold, 6870245
+     - fast setup / hold, f691b8c
+     - strobe bound at slow, 6870245 / f691b8c
+   * - 0
+     - 0.228 / 0.229
+     - 0.207 / 0.421
+     - 0.637 / 0.544
+     - 0.627 / 0.606
+     - 0.398 / 0.593
+   * - 1
+     - 0.133 / 0.305
+     - 0.361 / 0.332
+     - 0.592 / 0.587
+     - 0.685 / 0.581
+     - 0.129 / 0.681
+   * - 2
+     - 0.080 / 0.032
+     - 0.378 / 0.188
+     - 0.576 / 0.468
+     - 0.679 / 0.523
+     - 0.010 / 0.345
+   * - 3
+     - 0.236 / 0.070
+     - 0.359 / 0.387
+     - 0.626 / 0.484
+     - 0.690 / 0.597
+     - 0.377 / 0.677
+
+At the slow corner each bit's setup and hold add up to 0.75 to 0.80 ns, and the bits of one port now lie within
+0.18 ns of each other (port 2), against 0.6 ns before. Route repair inserted no hold cell at the pins on the chip
+of f691b8c. The worst setup slack over the chip, which the strobe bound at port 2 had set at +0.010 ns in the flow,
+is now +0.207 ns (port 0's window), and sign-off's development run read +0.208 ns (``runs/signoff_125.rst``).
 
 Bank macros' clock
 ------------------
@@ -157,5 +241,10 @@ registers and at the macro's other inputs (address, data, enables, masks), all i
 Each macro now leads its capture registers by 0.04 to 0.24 ns, where it lagged by up to 0.15 ns, and its inputs
 keep at least 3.1 ns of setup. The clock check passes in every mode and corner with the macros counted
 (``make grade-own-check-clock``).
+
+On the chip of f691b8c the same report gives macro clocks of 1.871 to 2.009 ns. Each macro leads its earliest
+capture register by 0.04 to 0.24 ns, except bank 1, whose macro and earliest capture register both arrive at
+1.976 ns. Read slack into ``capture_q`` is +0.262 to +0.464 ns, compare slack at least +4.884 ns, and input
+setup at least +3.285 ns (bank 3).
 
 Not checked here: the mbist and shift modes by class (sign-off times them), and the typical corner.
