@@ -142,7 +142,8 @@ handoff: gds timing
 	@cd $(HANDOFF_DIR) && ls -l $(HANDOFF_VIEWS)
 
 # Continuous integration: every step runs, and the last line counts them
-CI_STEPS := signoff-function ci-layout equivalence-place xcheck eco-function check-eco-cases check-125-cases check-125-claims-bad
+CI_STEPS := signoff-function ci-layout equivalence-place xcheck eco-function check-eco-cases check-125-cases check-125-claims-bad \
+	check-125-workload check-125-workload-bad
 
 .PHONY: ci equivalence-place signoff-function signoff handoff check-wiring check-wiring-bad
 
@@ -505,7 +506,7 @@ GRADE_OWN_MAKE = $(GRADE_MAKE) POWER_DIR=$(GRADE_DIR)/power SIM_DIR=$(GRADE_DIR)
 	XCHECK_DESIGN="$(GRADE_RTL)" HANDOFF_GRADE_SDC="$(wildcard constraints/vpg_chip_125.*.sdc)"
 GRADE_OWN_CHECKS := check-clock check-clock-bad check-floorplan check-wiring check-wiring-bad xcheck scan-sim \
 	bist-sim bist-fault checks
-GRADE_CHECKS := check-125-cases check-125-claims-bad grade-correlate
+GRADE_CHECKS := check-125-cases check-125-claims-bad check-125-workload check-125-workload-bad grade-correlate
 
 .PHONY: signoff-125 handoff-125 grade-picture grade-correlate
 
@@ -552,6 +553,28 @@ check-125-cases: grade-src
 		[ -f tests/cases/$$(basename $$case) ] || { echo "$$(basename $$case) is not committed"; failed=1; }; \
 	done; \
 	test $$failed -eq 0 && echo "Case files: every one equals the grade generator's at 8.51 and 8.000 ns"
+
+# The grade's sign-off plays the parallel-BIST run that the locked limits name
+# as the heaviest load, +test=mbist, which reads tests/cases/mbist.hex. That
+# file must hold the same words as mbist_125.hex, the generator's case at
+# 8.000 ns, so that the run is the grade's own case.
+WORKLOAD_CASE ?= tests/cases/mbist.hex
+check-125-workload:
+	@mkdir -p build
+	@grep -v '^//' $(WORKLOAD_CASE) > build/workload_words.txt
+	@grep -v '^//' tests/cases/mbist_125.hex > build/workload_125_words.txt
+	@if cmp -s build/workload_words.txt build/workload_125_words.txt; then \
+		echo "Workload: $(WORKLOAD_CASE) holds the words of mbist_125.hex, the case at 8.000 ns"; \
+	else echo "Workload: FAIL, $(WORKLOAD_CASE) differs from mbist_125.hex in its words"; exit 1; fi
+
+# The same compare on a copy with one word changed: it must fail
+check-125-workload-bad:
+	@mkdir -p build
+	sed '0,/^0701/s//0702/' tests/cases/mbist.hex > build/mbist_bad.hex
+	@! cmp -s build/mbist_bad.hex tests/cases/mbist.hex || { echo "the bad copy equals the case file"; exit 1; }
+	@if $(MAKE) --no-print-directory check-125-workload WORKLOAD_CASE=build/mbist_bad.hex; then \
+		echo "Workload: the changed word went unseen, which it must not"; exit 1; fi
+	@echo "Workload: the changed word fails the compare, as it must"
 
 # A wait of 3 after each loops read meets 5 of the 40 loop cycles at 8.000 ns
 # and must stop the generator

@@ -53,7 +53,7 @@
     "inc": [],
     "data": [
       "tests/cases/workload_125.hex",
-      "tests/cases/mbist_125.hex",
+      "tests/cases/mbist.hex",
       "tests/cases/idle_125.hex",
       "tests/cases/one_port_125.hex",
       "tests/cases/spi_125.hex",
@@ -68,7 +68,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload_125",
-      "+test=mbist_125",
+      "+test=mbist",
       "+test=idle_125",
       "+test=one_port_125",
       "+test=spi_125",

@@ -44,6 +44,7 @@ vpg_chip_125,hold_slack_ns,0.07401
 vpg_chip_125,max_delays_ns,8
 vpg_chip_125,multicycles,3
 vpg_chip_125,period_ns,8
+vpg_chip_125,power_mw,81.8989
 vpg_chip_125,setup_slack_ns,0.207755
 vpg_chip_125,synth_cells,28042
 vpg_chip_125,timed_endpoints,94151
