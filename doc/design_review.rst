@@ -254,7 +254,11 @@ clean-checkout runs that ``runs/signoff_125.rst`` records, and from the run reco
      - each bank's macro clock against its registers with the read, compare and input slack before and after
        (``runs/grade125_trial.rst``); sign-off slack in every mode and corner; the clock check over every sink
        in every mode and corner; the bench's ``+test=mbist_125`` on the final netlist and the fault bench
-     - see ``runs/signoff_125.rst``
+     - on the routed chip of 7bfdeb7 each macro leads its earliest capture register by 0.04 to 0.24 ns (bank 1
+       level with it), read slack into ``capture_q`` +0.262 ns and into the compare registers +4.884 ns at slow
+       (flow); sign-off from a clean checkout: setup +0.208 ns and hold +0.074 ns in every mode and corner; the
+       clock check passes with skew 0.418 ns over every sink, macros counted, and insertion 2.200 ns (``clk``, slow); BIST at 8.000 ns on the final netlist and the fault bench
+       (5 of 5) pass (``runs/signoff_125.rst``)
    * - G2
      - The model and generator convert SPI frames with a fixed 8.51 ns, so at 8.000 ns the loops case's reads
        were expected to overrun the prefix port's margin and to meet 5 of the 40 loop phases.
@@ -266,7 +270,9 @@ clean-checkout runs that ``runs/signoff_125.rst`` records, and from the run reco
        3 after each loops read must stop the generator); the bench at 8.000 ns in sign-off
        (``runs/grade125_cases.rst``)
      - every case equals the generator's at both periods; the bad input stops it with "the SPI reads meet 5 of
-       the 40 cycles of port 1's loop pass"; all eleven bench runs pass at 8.000 ns. The review's "5 of 40" came
+       the 40 cycles of port 1's loop pass"; all eleven bench runs pass at 8.000 ns in sign-off from a clean checkout
+       of 7bfdeb7 (its parallel-BIST run ``+test=mbist`` reads a case file whose words equal ``mbist_125.hex``'s,
+       which ``make check-125-workload`` checks). The review's "5 of 40" came
        from the model's rounding of a frame, and the bench itself met all 40 phases with the committed wait
    * - G3
      - A define in ``rtl/`` would move the context of the 1.1 patch, and shared flow changes could move the
@@ -277,4 +283,7 @@ clean-checkout runs that ``runs/signoff_125.rst`` records, and from the run reco
      - digests of the 1.0 and 1.1 final DEF and GDS from a clean build before the first change, compared after
        the last (``make check-release-layouts``, ``runs/release_layouts.rst``); ``make signoff`` and ``make
        signoff-eco`` from a clean checkout
-     - see ``runs/release_layouts.rst``
+     - from a clean checkout of 7bfdeb7, release 1.2, the 1.0 and 1.1 final DEF and GDS equal the digests taken
+       before the grade's first change, the moved cell changes the digest, and ``make signoff`` and ``make
+       signoff-eco`` end in SIGNOFF OPEN on the routing row alone with 29 and 30 checks and all ten and eleven
+       own checks passing, as recorded (``runs/release_layouts.rst``)

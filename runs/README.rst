@@ -242,3 +242,21 @@ row says otherwise, hold at slow and fast. Overflow counts tracks over the globa
      - not recorded
      - 0 router; decks not run
      - 1,005,450 (sign-off cell area)
+   * - 125 MHz grade, pin drivers' fanout buffers and one strobe delay cell (commit f691b8c)
+     - grade125_trial, signoff_125
+     - sign-off without the decks
+     - 0.208 (sign-off); 0.207 (flow, port 0 window)
+     - 0.00
+     - 0.182 / 0.074 (sign-off)
+     - not recorded
+     - 0 router; decks not run
+     - 1,004,827 (sign-off cell area)
+   * - release 1.2, clean checkout of 7bfdeb7 (same layout)
+     - signoff_125, rc_correlation, release_layouts
+     - sign-off, release run and hand-off from a clean checkout
+     - 0.208 (sign-off)
+     - 0.00
+     - 0.182 / 0.074 (sign-off)
+     - not recorded
+     - 0 router; deck clean with density
+     - 1,004,827 (sign-off cell area)

@@ -57,7 +57,7 @@ made them earlier.
 Before and after
 ----------------
 
-Worst setup slack by class at the slow corner, flow timing with sign-off's extraction (within 20 ps of sign-off
+Worst setup slack by class at the slow corner, flow timing with sign-off's extraction (within 21 ps of sign-off
 on the 200 worst endpoints). Before is the first routed trial, then the routed chip of commit 6870245, and last
 the routed chip of commit f691b8c (pin timing below). ``make grade-class-slack`` (``flow/class_slack.tcl``, the
 worst path into each class's pins, one session at the slow corner) gives the last two columns; on the chip of

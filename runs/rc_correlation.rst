@@ -277,6 +277,36 @@ banks 1 and 7, where the flow reads up to 20 ps less than sign-off. The path fro
 ``response_q[20]`` is no longer near the worst at 8.000 ns (the read mux into ``response_q`` has +1.673 ns in
 the flow), so it was not reported again. The bar of 50 ps is met at every one of the 400 endpoints.
 
+After: the released grade
+-------------------------
+
+``make grade-correlate``, which ``make signoff-125`` runs after the sign-off command, on the clean checkout of
+7bfdeb7 (the release 1.2 chip, with the pin timing of ``runs/grade125_trial.rst``), against that run's sign-off,
+func mode, one corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - within 50 ps
+     - flow minus sign-off
+     - worst slack, sign-off and flow
+   * - slow, setup
+     - 200 of 200
+     - -0.021 to +0.006 ns, median -0.002
+     - +0.208 and +0.207 ns
+   * - fast, hold
+     - 200 of 200
+     - -0.004 to +0.007 ns, median +0.001
+     - +0.074 and +0.072 ns
+
+The flow's worst setup endpoint is now a data pin of port 0 at +0.207 ns, as at sign-off, and ``port2_strobe``
+(+0.345 ns) is the one endpoint of the flow's 200 worst that sign-off does not time. The largest setup gaps are
+again on ``capture_q`` of banks 1 and 7, up to 21 ps below sign-off. Into ``response_q[20]`` both read the
+path from ``addr_q[9]`` as the worst: +1.906 ns at sign-off and +1.942 ns in the flow. The path from
+``addr_q[2]`` reads +3.185 ns in the flow; sign-off's tables keep only the worst path of each endpoint, so
+they give no figure for it.
+
 Not checked
 -----------
 

@@ -56,6 +56,27 @@ check-release-layouts check-release-layouts-bad`` in one empty build folder:
     Release layouts: 1.0 and 1.1 equal their recorded digests
     Release layouts: the moved component changes the 1.0 DEF digest, as it must
 
-Both releases end as recorded for 1.1 (``runs/signoff_eco.rst``), with their record checks passing. Later
-commits changed ``flow/cts.tcl`` again, only inside the grade's early-tap step, which the releases do not run.
-The compare on the last commit was started with the grade's clean-checkout run and stopped unfinished.
+Both releases end as recorded for 1.1 (``runs/signoff_eco.rst``), with their record checks passing.
+
+Release 1.2
+-----------
+
+Commit 7bfdeb7, release 1.2, holds every later change to shared files: ``flow/cts.tcl`` (the grade's early tap
+and pin drivers), ``flow/route_repair.tcl`` (where the grade's hold delay goes at a pad driver), the make rules
+and the clock check's bad input (``tests/cases/clock_unbalanced.tcl``). Each change to a flow script acts only
+under a grade setting, which the releases leave off. A fresh clone of 7bfdeb7 beside the locked limits ran
+``make check-release-layouts check-release-layouts-bad``, then ``make signoff`` and ``make signoff-eco``, in
+one empty build folder:
+
+.. code-block:: text
+
+    Release layouts: 1.0 and 1.1 equal their recorded digests
+    Release layouts: the moved component changes the 1.0 DEF digest, as it must
+    SIGNOFF OPEN vpg_chip (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+    10 passed, 0 failed
+    SIGNOFF OPEN vpg_chip_eco (not signed off): 30 passed; open: routing; not applicable: rebuilt, levels, faults
+    11 passed, 0 failed
+
+Both releases end as recorded, each with its record check passing: 1.0 with setup +0.142 ns and hold
++0.015 ns, 73.4 mW and a drop of 0.43%; 1.1 with setup +0.173 ns and hold +0.039 ns, 274 cells added and 961
+nets rerouted, 73.4 mW and 0.43%.

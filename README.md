@@ -7,18 +7,19 @@ each other at program-defined points, and are loaded over SPI. A DUT fail can st
 same DUT at once, while a second DUT on the other ports plays on. The chip is built flat with a 96-pad ring,
 seal ring and fill, and its core runs at 117.5 MHz.
 
-![routed chip, release 1.2 development build of 6870245](doc/layout_1.2.png)
+![routed chip, release 1.2 of commit 7bfdeb7](doc/layout_1.2.png)
 
-**Status: release 1.2 (the 125 MHz grade) is in progress and not signed off; release 1.1 of commit 5ee5f9f
-stands as released.** Release 1.2 is a second part of the same chip whose core runs at 8.000 ns with the 1.1
-function, built from RTL with its own patches in `grade125/`, constraints, flow settings and sign-off
-configuration (`signoff/vpg_chip_125.toml`). On the routed grade of commit 6870245, sign-off's run of every check
-but the decks passed 24 checks with setup +0.085 ns and hold +0.017 ns in every mode and corner, and left three
-rows open on their pending entries: `routing:top_layer` as in 1.0 and 1.1, and `power` and `ir`, whose locked
-workload names the 1.0 run `test=mbist` that the grade's locked bench cannot have (`runs/signoff_125.rst`). The
-clean-checkout runs of the grade (`make signoff-125`, `make handoff-125`, the release run) have not been run to the
-end, and DRC and LVS of its GDS have not been run, so release 1.2 has no commit yet. `doc/release_1.2.rst` says
-what stands.
+**Status: release 1.2 (the 125 MHz grade) comes from commit 7bfdeb7 and is not signed off only on the
+`routing:top_layer` tool: row; releases 1.0 and 1.1 stand as released.** Release 1.2 is a second part of the
+same chip whose core runs at 8.000 ns with the 1.1 function, built from RTL with its own patches in
+`grade125/`, constraints, flow settings and sign-off configuration (`signoff/vpg_chip_125.toml`). From a clean
+checkout of commit 7bfdeb7, `make signoff-125` ended in SIGNOFF OPEN with 29 checks passing, DRC, LVS,
+antennas, power and drop among them, setup +0.208 ns and hold +0.074 ns in every mode and corner, and all
+15 of the project's own checks on the grade passed. The one open row is `routing:top_layer`, the fault of
+the check that 1.0 and 1.1 share (below). The release run, `signoff run signoff/vpg_chip_125.toml --release`, passed 29
+checks and ended in SIGNOFF FAIL on that row alone, since a release allows nothing open, and `make
+handoff-125` wrote every view. The runs are in
+`runs/signoff_125.rst`, and the release note is `doc/release_1.2.rst`.
 
 Release 1.1 of commit 5ee5f9f is not signed off. It adds the fail stop (`FAIL_STOP` masks
 in `PORT_CFG`) to the routed 1.0 chip as a functional ECO, and centers each port's vector window against its
@@ -40,78 +41,69 @@ constraints and flow scripts stand unchanged, and the 1.1 patch lives in `eco/`.
 
 ## Targets and results
 
-The 1.1 figures come from the clean-checkout run of `make signoff-eco` on commit 5ee5f9f (the sign-off
-command or the project's own check named in the last column), the 1.0 figures from the release run of commit
-233631a (`runs/signoff_release.rst`). Slack is sign-off's worst over the modes and corners named.
+The 1.2 figures come from the clean-checkout run of `make signoff-125` on commit 7bfdeb7 (sign-off or the
+project's own check named in the last column; `runs/signoff_125.rst`), except those marked "flow", which
+`make grade-port-window`, `flow/bank_clock_report.tcl` and `make grade-correlate` read on the same routed chip
+(the flow is deterministic, and the clean checkout rebuilt the development chip's final DEF byte for byte;
+`runs/grade125_trial.rst`, `runs/rc_correlation.rst`). The 1.1 figures come from the clean-checkout run of
+`make signoff-eco` on commit 5ee5f9f, the 1.0 figures from the release run of commit 233631a
+(`runs/signoff_release.rst`). Slack is sign-off's worst over the modes and corners named. Where 1.2 has its
+own limit, the limit column gives it after the release's.
 
-| target | limit | 1.0 | 1.1 | from |
-| --- | --- | --- | --- | --- |
-| core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.51 ns | setup slack +0.142 ns | +0.173 ns | sign-off slack |
-| hold, slow and fast corners | 0 ns | +0.015 and +0.040 ns | +0.152 and +0.039 ns | sign-off slack |
-| scan shift at 40 ns, setup and hold | 40 ns | +0.812 and +0.040 ns | +0.809 and +0.039 ns | sign-off slack |
-| vector data against strobe, at 10 pF, smaller side at slow and fast | 6.8 ns each side | +0.015 and +0.859 ns | +0.648 and +1.053 ns | sign-off slack |
-| strobe leaves its pin within its cycle, port 3, slow | 0 ns | -0.042 ns (flow's timing) | +0.562 ns (flow's timing) | `flow/port_window.tcl` |
-| clock insertion from the pad, every mode | 3.5 ns | 2.180 ns (`clk`, slow) | 2.187 ns (`clk`, slow) | `make check-clock` |
-| clock skew, every mode, by clock edge | 0.6 ns | 0.396 ns (`clk`, slow) | 0.404 ns (`clk`, slow) | `make check-clock` |
-| data and strobe registers of a port | 0.2 ns | 0.096 ns at most | 0.096 ns at most | `make check-clock` |
-| fail to stop of every named port | 3 edges after `FAIL` | none | 3, at the pins, at P = 2, 3, 17, 20 and 256 | bench `+test=fail_stop` |
-| sustained rate at every port | 2 cycles a vector | 2 | 2 | bench `+test=workload` |
-| sync release to first strobe, sync skew | 4 cycles, 0 | 1, 0 | 1, 0 | bench `+test=workload` |
-| die area | 7,572,700 um2 | 7,572,623 um2 | 7,572,623 um2 | sign-off goals |
-| static IR drop at parallel BIST | 1.6% | 0.43% | 0.43% | sign-off ir |
-| static IR drop at 1.25 times parallel BIST | 2% | 0.627% on VDD | 0.63% on VDD, 0.51% on VSS | `make check-ir-margin` |
-| idle standard-cell power against full load | 15% | 7.0% | 7.0% | `make check-power` |
-| one port against full-load core power | 40% | 28.5% | 28.6% (SRAMs an estimate) | `make check-power` |
-| flops behind clock gates | 90% | 97.7% of 10,297 | 97.6% (10,072 of 10,317) | `make check-clock-gating` |
-| bench coverage, lines and branches | 90% | 100% and 99.66% | 100% and 99.66% | sign-off coverage |
-| mutants caught, all and control | 85% and 70% | 90% and 80% | 90% (27 of 30) and 80% (16 of 20) | sign-off mutants |
-| DRC, LVS and antennas | clean | clean | clean, with density on | sign-off drc, lvs, antenna |
-| ECO cells added, its own goal | 560 | | 274 | sign-off frozen |
-| ECO nets rerouted, its own goal | 1,600 | | 961 | sign-off frozen |
-| start cells moved or removed | only those listed | | 2 moved, 40 swept, all listed | sign-off frozen |
+| target | limit | 1.0 | 1.1 | 1.2 | from |
+| --- | --- | --- | --- | --- | --- |
+| core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.51 ns; 1.2: 8.000 ns | setup slack +0.142 ns | +0.173 ns | +0.208 ns | sign-off slack |
+| hold, slow and fast corners | 0 ns | +0.015 and +0.040 ns | +0.152 and +0.039 ns | +0.182 and +0.074 ns | sign-off slack |
+| scan shift at 40 ns, setup and hold | 40 ns | +0.812 and +0.040 ns | +0.809 and +0.039 ns | +0.791 and +0.074 ns | sign-off slack |
+| vector data against strobe, at 10 pF, smaller side at slow and fast | 6.8 ns each side; 1.2: centred in the 2.4 ns budget at P = 2 | +0.015 and +0.859 ns | +0.648 and +1.053 ns | +0.188 (port 2) and +0.523 ns (flow) | sign-off slack; 1.2 `make grade-port-window` |
+| strobe leaves its pin within its cycle, worst port, slow | 0 ns | -0.042 ns (flow's timing) | +0.562 ns (flow's timing) | +0.345 ns (port 2, flow) | `flow/port_window.tcl` |
+| bank macro clock against its capture registers, slow | leads (1.2) | lags (bank 6: 2.28 ns against 2.09 to 2.13 ns) | lags by up to 0.15 ns | leads by 0.04 to 0.24 ns; bank 1 level | `flow/bank_clock_report.tcl` |
+| clock insertion from the pad, every mode | 3.5 ns | 2.180 ns (`clk`, slow) | 2.187 ns (`clk`, slow) | 2.200 ns (`clk`, slow) | `make check-clock` |
+| clock skew, every mode, by clock edge, macros counted | 0.6 ns | 0.396 ns (`clk`, slow) | 0.404 ns (`clk`, slow) | 0.418 ns (`clk`, slow) | `make check-clock` |
+| data and strobe registers of a port | 0.2 ns | 0.096 ns at most | 0.096 ns at most | 0.105 ns at most | `make check-clock` |
+| flow slack against sign-off, 200 worst setup (slow) and hold (fast) endpoints | 50 ps | not measured | 187 of 200 within | 200 and 200 within, gaps -0.021 to +0.007 ns | `make grade-correlate` |
+| fail to stop of every named port | 3 edges after `FAIL` | none | 3, at the pins, at P = 2, 3, 17, 20 and 256 | the same, at 8.000 ns | bench `+test=fail_stop` (1.2: `fail_stop_125`) |
+| sustained rate at every port | 2 cycles a vector | 2 | 2 | 2 | bench `+test=workload` |
+| sync release to first strobe, sync skew | 4 cycles, 0 | 1, 0 | 1, 0 | 1, 0 | bench `+test=workload` |
+| die area | 7,572,700 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | sign-off goals |
+| power at parallel BIST, typical corner | | 73.4 mW | 73.4 mW | 81.9 mW | sign-off power |
+| static IR drop at parallel BIST | 1.6% | 0.43% | 0.43% | 0.49% | sign-off ir |
+| static IR drop at 1.25 times parallel BIST | 2% | 0.627% on VDD | 0.63% on VDD, 0.51% on VSS | 0.718% on VDD, 0.580% on VSS | `make check-ir-margin` |
+| idle standard-cell power against full load | 15% | 7.0% | 7.0% | 6.6% | `make check-power` |
+| one port against full-load core power | 40% | 28.5% | 28.6% (SRAMs an estimate) | 28.3% (SRAMs an estimate) | `make check-power` |
+| flops behind clock gates | 90% | 97.7% of 10,297 | 97.6% (10,072 of 10,317) | 97.7% (10,096 of 10,333) | `make check-clock-gating` |
+| bench coverage, lines and branches | 90% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | sign-off coverage |
+| mutants caught, all and control | 85% and 70% | 90% and 80% | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | sign-off mutants |
+| memory BIST on the final netlist, fault bench, scan shift | pass | pass | pass | pass, 5 of 5, all four chains | `make bist-sim`, `bist-fault`, `scan-sim` |
+| DRC, LVS and antennas | clean | clean | clean, with density on | clean, with density on | sign-off drc, lvs, antenna |
+| ECO cells added, its own goal | 560 | | 274 | | sign-off frozen |
+| ECO nets rerouted, its own goal | 1,600 | | 961 | | sign-off frozen |
+| start cells moved or removed | only those listed | | 2 moved, 40 swept, all listed | | sign-off frozen |
+| release 1.0 and 1.1 layouts | unchanged | | | DEF and GDS digests equal, on 7bfdeb7 | `make check-release-layouts` |
 
-Release 1.2 so far, from the development build (no release commit yet). Sign-off figures are from the run of
-every check but the decks on the routed grade of commit 6870245 (`runs/signoff_125.rst`); flow figures are from
-`flow/port_window.tcl`, `flow/bank_clock_report.tcl` and the clock check on the same layout
-(`runs/grade125_trial.rst`).
-
-| target | limit | 1.2 | from |
-| --- | --- | --- | --- |
-| core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.000 ns | setup slack +0.085 ns | sign-off slack, 6870245 |
-| hold, every mode and corner | 0 ns | +0.017 ns | sign-off slack, 6870245 |
-| vector data against strobe at P = 2, smaller side, slow | 6.8 ns each side | +0.032 ns (port 2) to +0.228 ns (port 0) | flow, 6870245 |
-| the same at the fast corner | 6.8 ns each side | +0.468 to +0.587 ns | flow, 6870245 |
-| strobe leaves its pin within its cycle, slow | 0 ns | +0.010 ns (port 2) to +0.398 ns | flow, 6870245 |
-| bank macro clock against its capture registers | leads | leads by 0.04 to 0.24 ns | flow, 6870245 |
-| clock skew over every sink, insertion | 0.6 ns, 3.5 ns | 0.414 ns, 2.205 ns (`clk`, func, slow) | clock check, 6870245 |
-| flow slack against sign-off, 200 worst setup and hold | 50 ps | within 20 ps and 7 ps | `make correlate-slack`, 6870245 |
-| bench, coverage, mutants at 8.000 ns | pass, 90%, 85% and 70% | pass, 100% and 99.66%, 27 of 30 and 16 of 20 | sign-off, 6870245 |
-| idle and one-port power against full load at 125 MHz | 15% and 40% | 6.6% and 28.3% | `make grade-own-checks`, 6870245 |
-| drop at 1.25 times parallel BIST, clock gating | 2%, 90% | within 2% on VDD and VSS, 97.7% | `make grade-own-checks`, 6870245 |
-| BIST on the final netlist, fault bench, scan shift | pass | pass, 5 of 5, all four chains | own checks, 6870245 |
-| release 1.0 and 1.1 layouts | unchanged | DEF and GDS digests equal after the grade's shared changes | `make check-release-layouts`, 5d59345 |
-
-Power at parallel BIST in sign-off is 73.4 mW in both releases. Equivalence of the ECO netlist with the
-resynthesized patched RTL, the four-state reset check of the patched RTL, scan shift through all four chains of
-the ECO chip, and memory BIST on its final netlist with the stuck-bit fault bench all pass.
+In 1.1, equivalence of the ECO netlist with the resynthesized patched RTL, the four-state reset check of the
+patched RTL, scan shift through all four chains of the ECO chip, and memory BIST on its final netlist with the
+stuck-bit fault bench all pass. In 1.2 sign-off proves the final netlist equal to the grade's synthesized one and
+matches it to the grade's RTL, and the four-state reset check runs on the grade's RTL.
 
 ## Closed and open
 
 Closed: the specification with the fail stop (`doc/interface.rst`) and the plan, RTL at full size, the
 self-checking testbench with its reference model, constraints for the func, mbist and shift modes, the layout
 flow to a routed GDS with seal ring and fill, the release 1.1 ECO stage (`flow/eco.tcl`) with its cone script,
-timing round and frozen table, and the hand-off views of both releases (`make handoff`, `make handoff-eco`).
-Every mode meets setup and hold at every corner on both chips, DRC, LVS and antennas are clean, and the project's
-own checks pass on both.
+timing round and frozen table, the 125 MHz grade with its patches, constraints, correlated extraction and flow
+settings, and the hand-off views of all three releases (`make handoff`, `make handoff-eco`, `make
+handoff-125`). Every mode meets setup and hold at every corner on all three chips, DRC, LVS and antennas are
+clean, and the project's own checks pass on each.
 
 Open:
 
 - `routing:top_layer` (in `signoff/pending`) stands open as a fault of the check, tried again with signoff 1.6d
-  on the 1.0 chip and on the 1.1 chip with the same result. It reports 80 nets above Metal5, which are the chip's 80 signal
+  on the 1.0 chip, the 1.1 chip and the 1.2 chip with the same result. It reports 80 nets above Metal5, which are the chip's 80 signal
   ports, whose only shapes are their bond pads on TopMetal2. What stands in for it is `make check-wiring`: every
   signal and clock wire lies on Metal1 to Metal5, and each of the 80 ports is one 70 um shape on TopMetal2 over
   its bond pad (`make check-wiring-bad` shows it failing on a moved port).
-- Sign-off's `clock_skew_ns` reads 1.09 ns, because it takes the rising-edge and falling-edge registers of
+- Sign-off's `clock_skew_ns` reads 1.09 ns in all three releases, because it takes the rising-edge and falling-edge registers of
   `sclk` together. They are apart by the input pad's fall delay less its rise delay, which no tree can balance
   in every mode. Each group meets 0.6 ns (`runs/clock_skew.rst`).
 - The ECO's cone script finds the changed registers by random patterns, so a register whose next state changes
@@ -126,19 +118,24 @@ Open:
   `response_q[20]`) 0.63 ns faster than sign-off did, and the ECO's setup repair had to take 1 ns of extra setup
   uncertainty on 56 registers to close. The causes are nominal capacitance at both corners and vias at a tenth of
   their resistance (`runs/rc_correlation.rst`). The released layouts keep that extraction. The grade's flow
-  extracts as sign-off does, and its 200 worst setup and hold endpoints lie within 20 ps of sign-off's.
+  extracts as sign-off does, and its 200 worst setup and hold endpoints lie within 21 ps of sign-off's on the released grade.
 - The `+test=mbist` check that a second `BIST_START` clears `BIST_RESULT` cannot fail, and the testbench is locked
   (`runs/bist_final_netlist.rst`).
 
 Release 1.2 (the 125 MHz grade), open and weak:
 
-- The clean-checkout runs, DRC and LVS of the grade, the hand-off views and the release run are not done. CI
-  (`.ci/run` with an empty HOME) passed on commit 991b72a.
-- `power` and `ir` of sign-off cannot run on the grade (pending, above); `make checks` stands in.
-- The smaller side of the vector window at P = 2 reads +0.032 to +0.228 ns at the slow corner in the flow (port 2
-  the least), and port 2's strobe bound +0.010 ns, which sign-off does not time.
+- The vector window's smaller side at P = 2 is +0.188 to +0.359 ns at the slow corner (port 2 the least,
+  flow). The strobe delay cells come in steps of about 0.2 ns, so port 0 (+0.207 against +0.421 ns) and port 2
+  (+0.378 against +0.188 ns) sit up to 0.1 ns off centre; the bits of one port spread by up to 0.18 ns with
+  where their registers sit (`runs/grade125_trial.rst`).
+- Sign-off's parallel-BIST run is the bench's `+test=mbist`, which reads the 8.51 ns case file. Its words equal
+  those of the grade's `mbist_125.hex`, which `make check-125-workload` checks; the locked limits name that run,
+  and a configuration that includes them cannot name another (`runs/grade125_cases.rst`).
 - The route repair's own rounds extract at nominal capacitance inside the router, and only its report takes the
-  corner's scale.
+  corner's scale. On this chip route repair changed no cell.
+- The fault bench and the four-state reset check keep their 8.51 ns clock, which in zero-delay simulation sets
+  only the ratio to the SPI clock.
+- CI (`.ci/run` with an empty HOME) passed on commit 7bfdeb7: 10 steps in 6 minutes.
 
 ## Building
 
@@ -148,7 +145,7 @@ synthesis, layout, simulation and equivalence tools are named in `tools/README.r
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: sign-off's function checks of both releases, the layout through placement with its checks, equivalence of the placed netlist, the four-state reset check, the patched generators' case files for 1.1 and the grade, and the grade's claim check on a bad input |
+| `make ci` | the test command: sign-off's function checks of both releases, the layout through placement with its checks, equivalence of the placed netlist, the four-state reset check, the patched generators' case files for 1.1 and the grade, the grade's claim check on a bad input, and the compare of the parallel-BIST case files with its bad input |
 | `make signoff` | the whole chip from a clean checkout, the sign-off command and the project's own checks; it exits 0 only on SIGNOFF PASS |
 | `make signoff-eco` | release 1.1: the 1.0 chip, the ECO on it to GDS, the sign-off command with `signoff/vpg_chip_eco.toml` and the project's own checks on the ECO chip; it exits 0 only on SIGNOFF PASS |
 | `make handoff-eco` | the views of release 1.1 into `build/eco/handoff/` |
