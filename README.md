@@ -135,7 +135,7 @@ Release 1.2 (the 125 MHz grade), open and weak:
   corner's scale. On this chip route repair changed no cell.
 - The fault bench and the four-state reset check keep their 8.51 ns clock, which in zero-delay simulation sets
   only the ratio to the SPI clock.
-- CI (`.ci/run` with an empty HOME) passed on commit 7bfdeb7: 10 steps in 6 minutes.
+- CI (`.ci/run` with an empty HOME) passed on commit 7bfdeb7 (10 steps in 6 minutes) and again on d3dd329, whose changes are records only.
 
 ## Building
 
