@@ -80,3 +80,27 @@ one empty build folder:
 Both releases end as recorded, each with its record check passing: 1.0 with setup +0.142 ns and hold
 +0.015 ns, 73.4 mW and a drop of 0.43%; 1.1 with setup +0.173 ns and hold +0.039 ns, 274 cells added and 961
 nets rerouted, 73.4 mW and 0.43%.
+
+Before the low-power build
+--------------------------
+
+Release 1.3 shares the flow scripts, make and constraints with the three releases, so the digests of the 1.2
+chip joined the record before the low-power build's first change. They were taken from the clean build of the
+release commit 7bfdeb7 (a fresh clone beside the locked limits, empty build folder) that ran ``make
+signoff-125`` and ``make handoff-125`` for release 1.2 (``runs/signoff_125.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - view
+     - SHA-256
+   * - 1.2
+     - 6_final.def
+     - 4adda83351e2b15d78bc6b69cacaa7db138628d6b7f5865b691e7f8475b81237
+   * - 1.2
+     - vpg_chip.gds, dates cleared
+     - c23ad5444a3813f329e83b5d825c4d5b4e037cf526b9e7ff7c28123d3e450f09
+
+``make check-release-layouts`` now also rebuilds the 1.2 chip (``make grade-gds``) and compares all six
+digests. Its run after the low-power build's last change is recorded below.
