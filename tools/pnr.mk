@@ -40,9 +40,25 @@ $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/route.stamp
 	FLOW_DB=$(LAYOUT_DIR)/4_global_route.odb FLOW_SDC="$(FLOW_SDC)" $(call pnr_run,route)
 	@grep -E '^(Route):' $(LAYOUT_DIR)/route.log
 
+# Route repair runs once at the slow corner, or a pass at each corner of
+# ROUTE_REPAIR_PASSES in turn, fill in the last
 $(LAYOUT_DIR)/5_repair.odb: $(LAYOUT_DIR)/repair.stamp
+ifeq ($(ROUTE_REPAIR_PASSES),)
 	FLOW_DB=$(LAYOUT_DIR)/5_route.odb FLOW_SDC="$(FLOW_SDC)" $(call pnr_run,route_repair)
 	@grep -E '^(Hold|Setup|Limits):' $(LAYOUT_DIR)/route_repair.log
+else
+	@input=$(LAYOUT_DIR)/5_route.odb; pass=0; \
+	for corner in $(ROUTE_REPAIR_PASSES); do \
+	  pass=$$((pass + 1)); output=$(LAYOUT_DIR)/5_repair_$$pass.odb; fill=0; \
+	  if [ $$pass -eq $(words $(ROUTE_REPAIR_PASSES)) ]; then output=$@; fill=1; fi; \
+	  echo "route repair pass $$pass at $$corner"; \
+	  FLOW_DB=$$input FLOW_SDC="$(FLOW_SDC)" FLOW_CORNER=$$corner REPAIR_DB=$$output REPAIR_FILL=$$fill \
+	    $(PNR) $(PNR_OPTIONS) flow/route_repair.tcl > $(LAYOUT_DIR)/route_repair_$$pass.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/route_repair_$$pass.log; exit 1; }; \
+	  grep -E '^(Hold|Setup|Limits):' $(LAYOUT_DIR)/route_repair_$$pass.log; \
+	  input=$$output; \
+	done
+endif
 
 # The release 1.1 ECO makes its final database itself, and its sub-makes
 # take it as given
