@@ -21,7 +21,7 @@ include $(wildcard checks/*.mk)
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(FLOW_HOOKS) $(FLOW_SETTINGS) $(FLOW_SETTINGS_INPUTS)
 FLOW_CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/scan_swap.tcl \
-	flow/pdn.tcl $(NETLIST) $(FLOW_CONSTRAINTS)
+	flow/gate_merge.tcl flow/pdn.tcl $(NETLIST) $(FLOW_CONSTRAINTS)
 PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl flow/place_anchors.tcl flow/scan_stitch.tcl $(LAYOUT_DIR)/1_floorplan.odb $(FLOW_CONSTRAINTS)
 CTS_INPUTS := $(FLOW_COMMON) flow/cts.tcl $(LAYOUT_DIR)/2_place.odb $(FLOW_CONSTRAINTS)
 GLOBAL_ROUTE_INPUTS := $(FLOW_COMMON) flow/global_route.tcl flow/shift_hold.tcl $(LAYOUT_DIR)/3_cts.odb $(FLOW_CONSTRAINTS)
@@ -54,7 +54,7 @@ $(LAYOUT_DIR)/route.stamp: STAGE_INPUTS = $(ROUTE_INPUTS)
 $(LAYOUT_DIR)/route.stamp: STAGE_COMMAND = $(call pnr_stage,route) $(FLOW_SDC)
 $(LAYOUT_DIR)/route.stamp: $(LAYOUT_DIR)/4_global_route.odb
 $(LAYOUT_DIR)/repair.stamp: STAGE_INPUTS = $(REPAIR_INPUTS)
-$(LAYOUT_DIR)/repair.stamp: STAGE_COMMAND = $(call pnr_stage,route_repair) $(FLOW_SDC)
+$(LAYOUT_DIR)/repair.stamp: STAGE_COMMAND = $(call pnr_stage,route_repair) $(FLOW_SDC) $(ROUTE_REPAIR_PASSES)
 $(LAYOUT_DIR)/repair.stamp: $(LAYOUT_DIR)/5_route.odb
 $(LAYOUT_DIR)/finish.stamp: STAGE_INPUTS = $(FINISH_INPUTS)
 $(LAYOUT_DIR)/finish.stamp: STAGE_COMMAND = $(call pnr_stage,finish) $(FLOW_SDC)
@@ -614,3 +614,49 @@ correlate-slack: $(CORR_DB)
 grade-correlate:
 	$(MAKE) --no-print-directory correlate-slack CORR_DB=$(GRADE_LAYOUT)/6_final.odb CORR_SDC=$(GRADE_SDC) \
 		CORR_DIR=$(GRADE_DIR)/correlate CORR_SIGNOFF=build/signoff/vpg_chip_125/timing/func FLOW_SETTINGS=grade125/settings.tcl
+
+# Release 1.3, power recovery of the 117.5 MHz part: the 1.1 RTL and
+# constraints, synthesized as for 1.1, through a layout of its own with one
+# inferred clock gate per enable
+LOWPOWER_DIR := build/lowpower
+LOWPOWER_LAYOUT := $(LOWPOWER_DIR)/layout
+LOWPOWER_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(LOWPOWER_LAYOUT) NETLIST=$(ECO_DIR)/synth/vpg_chip.v \
+	FLOW_SETTINGS=lowpower/settings.tcl FLOW_SETTINGS_INPUTS="grade125/wire_rc.tcl flow/signoff_rc.tcl" \
+	ROUTE_REPAIR_PASSES="slow fast slow"
+
+.PHONY: lowpower-layout
+
+lowpower-layout: eco-synth
+	$(LOWPOWER_MAKE) layout
+
+lowpower-%: eco-synth
+	$(LOWPOWER_MAKE) $*
+
+# Power of 1.1 and 1.3 measured alike: each routed chip extracted with
+# sign-off's rules at the typical scale, and the same bench runs (the 1.1
+# bench) through the same power scripts, into folders of their own, so that
+# the released targets' own checks keep their inputs
+COMPARE_DIR := $(LOWPOWER_DIR)/compare
+COMPARE_RUNS := idle one_port workload mbist
+COMPARE_FIGURES = $(foreach run,$(COMPARE_RUNS),power_$(run).json split_$(run).json)
+COMPARE_BASE := $(COMPARE_DIR)/1.1
+COMPARE_NEW := $(COMPARE_DIR)/1.3
+EXTRACT_INPUTS := flow/extract_typical.tcl flow/signoff_rc.tcl lowpower/settings.tcl grade125/wire_rc.tcl $(FLOW_COMMON)
+
+.PHONY: lowpower-compare
+
+$(COMPARE_BASE)/typ.spef: $(ECO_LAYOUT)/6_final.odb $(EXTRACT_INPUTS)
+$(COMPARE_NEW)/typ.spef: $(LOWPOWER_LAYOUT)/6_final.odb $(EXTRACT_INPUTS)
+$(COMPARE_BASE)/typ.spef $(COMPARE_NEW)/typ.spef:
+	@mkdir -p $(@D)
+	FLOW_DB=$< FLOW_SDC=$(FLOW_SDC) FLOW_SETTINGS=lowpower/settings.tcl LAYOUT_DIR=$(@D) EXTRACT_SPEF=$@ \
+		$(PNR) $(PNR_OPTIONS) flow/extract_typical.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
+	@grep -E '^Extract:' $(@D)/extract.log
+
+lowpower-compare: $(COMPARE_BASE)/typ.spef $(COMPARE_NEW)/typ.spef
+	$(ECO_MAKE) POWER_DIR=$(COMPARE_BASE) POWER_SPEF=$(COMPARE_BASE)/typ.spef POWER_TB=$(ECO_SRC)/tb/vpg_chip_tb.sv \
+		$(addprefix $(COMPARE_BASE)/,$(COMPARE_FIGURES))
+	$(LOWPOWER_MAKE) POWER_DIR=$(COMPARE_NEW) POWER_SPEF=$(COMPARE_NEW)/typ.spef POWER_TB=$(ECO_SRC)/tb/vpg_chip_tb.sv \
+		$(addprefix $(COMPARE_NEW)/,$(COMPARE_FIGURES))
+	python3 checks/power_compare.py --base $(COMPARE_BASE) --new $(COMPARE_NEW) > $(COMPARE_DIR)/compare.txt; \
+		status=$$?; cat $(COMPARE_DIR)/compare.txt; exit $$status

@@ -254,7 +254,36 @@ report_clock_latency -clock clk
 keep_pin_nets $block
 
 # Setup repair is bounded here: the long paths belong to the logic, not to the layout
-repair_timing -setup -repair_tns $setup_repair_tns -skip_last_gasp
+if {$setup_margin > 0} {
+  repair_timing -setup -repair_tns $setup_repair_tns -skip_last_gasp -setup_margin $setup_margin
+} else {
+  repair_timing -setup -repair_tns $setup_repair_tns -skip_last_gasp
+}
+
+# Slack beyond the margin goes to smaller cells. The pin registers, their pad
+# drivers and the window's delay cells keep their sizes, or the window moves.
+if {$power_recovery > 0} {
+  set kept {}
+  foreach {side port} $side_port {
+    foreach name [port_pin_names $port] {
+      lappend kept [pin_register $block $name]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[regexp {^port\d+_(pad_driver|strobe_delay|pins_clock|pins_delay)} [$inst getName]]} {
+      lappend kept $inst
+    }
+  }
+  set kept [lmap inst $kept {expr {[$inst isDoNotTouch] ? [continue] : $inst}}]
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
+  repair_timing -recover_power $power_recovery -setup_margin $setup_margin
+  foreach inst $kept {
+    $inst setDoNotTouch 0
+  }
+  puts "Sizing: [llength $kept] pin path cells kept out of power recovery"
+}
 repair_timing -hold -hold_margin $hold_margin
 repair_design -slew_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -73,6 +73,9 @@ source [file dirname [info script]]/macros.tcl
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 source [file dirname [info script]]/scan_swap.tcl
+if {$clock_gate_merge} {
+  source [file dirname [info script]]/gate_merge.tcl
+}
 source [file dirname [info script]]/pdn.tcl
 
 write_db $layout_dir/1_floorplan.odb

@@ -1,7 +1,9 @@
-# Repair on extracted wires at the slow corner, then fill cells
+# Repair on extracted wires at one corner, the slow one unless given, then fill cells
 
 set ::clock_tree_built 1
-set ::env(FLOW_CORNER) slow
+if {![info exists ::env(FLOW_CORNER)]} {
+  set ::env(FLOW_CORNER) slow
+}
 source [file dirname [info script]]/setup.tcl
 set block [ord::get_db_block]
 
@@ -20,13 +22,27 @@ foreach {side port} $side_port {
   }
 }
 lassign [split $signal_layers -] bottom_layer top_layer
+set rules $rc_rules
 if {$signoff_rc} {
   use_signoff_extraction
+  if {$route_repair_scaled} {
+    set rules [signoff_rules_at [lindex $corners 0]]
+  }
 }
-repair_routed $routed_hold_margin [list -ext_model_file $rc_rules] \
-  [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+repair_routed $routed_hold_margin [list -ext_model_file $rules] \
+  [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer] $setup_margin
 extract_wires
 report_figures route_repair
+
+# A pass before another corner's writes its database without fill
+set output $layout_dir/5_repair.odb
+if {[info exists ::env(REPAIR_DB)]} {
+  set output $::env(REPAIR_DB)
+}
+if {[info exists ::env(REPAIR_FILL)] && !$::env(REPAIR_FILL)} {
+  write_db $output
+  exit
+}
 
 # Plain fill only: decap cells break Metal1 spacing next to their neighbours
 filler_placement $fill_cells
@@ -35,4 +51,4 @@ check_placement -verbose
 detailed_route -check_only -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $layout_dir/5_repair_drc.rpt
 
-write_db $layout_dir/5_repair.odb
+write_db $output

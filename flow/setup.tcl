@@ -7,6 +7,10 @@ set signoff_rc 0
 set macro_clock_lead 0
 set pad_drivers {}
 set strobe_delay {}
+set clock_gate_merge 0
+set setup_margin 0
+set power_recovery 0
+set route_repair_scaled 0
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
   source $::env(FLOW_SETTINGS)
 }

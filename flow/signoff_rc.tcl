@@ -105,3 +105,31 @@ proc set_signoff_wire_rc {} {
     }
   }
 }
+
+# The kit's rules with every capacitance scaled to one corner, for a repair
+# that extracts as it goes and so can't take a scaled SPEF. Resistance and
+# the distance columns stay; the file goes into the layout folder.
+proc signoff_rules_at {corner} {
+  set scale [signoff_corner_scale $corner]
+  set path $::layout_dir/signoff_rules_[lindex [split $corner _] 0].rules
+  set input [open $::signoff_rc_rules r]
+  set output [open $path w]
+  set section ""
+  set scaled 0
+  while {[gets $input line] >= 0} {
+    if {[regexp {^Metal\s+\d+\s+(\w+)} $line -> kind]} {
+      set section $kind
+    } elseif {$section ne "RESOVER" && [llength $line] == 4 && [string is double -strict [lindex $line 0]]} {
+      lassign $line distance coupling fringe resistance
+      set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $scale}] [expr {$fringe * $scale}] $resistance]
+      incr scaled
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  if {$scaled == 0} {
+    utl::error FLW 122 "no capacitance rows found in $::signoff_rc_rules"
+  }
+  return $path
+}
