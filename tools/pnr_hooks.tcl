@@ -8,10 +8,13 @@ proc route_nets_on_layers {nets layers} {
 # Repair on extracted wires, with rerouting and extraction after each round.
 # Its slew repair stops laypnr 0.25.0 with an internal error (LPN-0009,
 # buf/sites.rs) on this design, so it is left out.
-proc repair_routed {hold_margin extract_args route_args {setup_margin 0}} {
+proc repair_routed {hold_margin extract_args route_args {setup_margin 0} {recover 0}} {
   set margins [list -hold_margin $hold_margin]
   if {$setup_margin > 0} {
     lappend margins -setup_margin $setup_margin
+  }
+  if {$recover} {
+    lappend margins -recover
   }
   repair_routed_timing -rounds 3 {*}$margins -skip_design \
     -extract_args $extract_args -route_args $route_args
