@@ -42,7 +42,7 @@ foreach inst [$block getInsts] {
 }
 
 # The root gates stay one per port and bank group, so the tree copies none
-clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_skew_aim -no_gate_clones
+clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_skew_aim -no_gate_clones {*}$clock_tree_options
 
 # Early clock branches (125 MHz grade). Each port's pin branch and each
 # bank macro's clock buffer is moved up its branch, one net of the same

@@ -30,7 +30,7 @@ if {$signoff_rc} {
   }
 }
 repair_routed $routed_hold_margin [list -ext_model_file $rules] \
-  [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer] $setup_margin
+  [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer] $setup_margin $route_repair_recover
 extract_wires
 report_figures route_repair
 

@@ -11,6 +11,8 @@ set clock_gate_merge 0
 set setup_margin 0
 set power_recovery 0
 set route_repair_scaled 0
+set clock_tree_options {}
+set route_repair_recover 0
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
   source $::env(FLOW_SETTINGS)
 }
