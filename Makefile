@@ -660,3 +660,69 @@ lowpower-compare: $(COMPARE_BASE)/typ.spef $(COMPARE_NEW)/typ.spef
 		$(addprefix $(COMPARE_NEW)/,$(COMPARE_FIGURES))
 	python3 checks/power_compare.py --base $(COMPARE_BASE) --new $(COMPARE_NEW) > $(COMPARE_DIR)/compare.txt; \
 		status=$$?; cat $(COMPARE_DIR)/compare.txt; exit $$status
+
+# Endpoint slacks of the 1.3 chip against its own sign-off run
+.PHONY: lowpower-correlate
+lowpower-correlate:
+	$(MAKE) --no-print-directory correlate-slack CORR_DB=$(LOWPOWER_LAYOUT)/6_final.odb CORR_DIR=$(LOWPOWER_DIR)/correlate \
+		CORR_SIGNOFF=build/signoff/vpg_chip_lowpower/timing/func FLOW_SETTINGS=lowpower/settings.tcl
+
+# The compare on a bad input: 1.3's full load raised above 85% of 1.1's must fail it
+.PHONY: lowpower-compare-bad
+lowpower-compare-bad:
+	$(MAKE) --no-print-directory check-power-compare-bad COMPARE_BASE=$(COMPARE_BASE) COMPARE_NEW=$(COMPARE_NEW)
+
+# Sign-off of release 1.3: the low-power layout to GDS, the sign-off command
+# with its configuration, then the project's own checks on the 1.3 chip with
+# the 1.1 bench and cases. Its power checks read the compare's runs and
+# typical extraction, so that every 1.3 figure comes from one run set.
+LOWPOWER_SIGNOFF_CONFIG := signoff/vpg_chip_lowpower.toml
+LOWPOWER_OWN_MAKE = $(LOWPOWER_MAKE) POWER_DIR=$(COMPARE_NEW) POWER_SPEF=$(COMPARE_NEW)/typ.spef \
+	SIM_DIR=$(LOWPOWER_DIR)/sim BIST_DIR=$(LOWPOWER_DIR)/bist SCAN_NETLIST=$(LOWPOWER_LAYOUT)/6_final.v \
+	SCAN_REPORT=$(LOWPOWER_LAYOUT)/scan_chains.rpt POWER_TB=$(ECO_SRC)/tb/vpg_chip_tb.sv \
+	BIST_TB=$(ECO_SRC)/tb/vpg_chip_tb.sv XCHECK_DESIGN="$(ECO_RTL)"
+LOWPOWER_CHECKS := lowpower-compare lowpower-compare-bad lowpower-correlate
+LOWPOWER_OWN_CHECKS := check-clock check-clock-bad check-floorplan check-wiring check-wiring-bad xcheck scan-sim \
+	bist-sim bist-fault checks
+
+.PHONY: signoff-lowpower handoff-lowpower lowpower-picture
+
+signoff-lowpower: lowpower-layout eco-src
+	signoff run $(LOWPOWER_SIGNOFF_CONFIG) --out build/signoff/vpg_chip_lowpower || true
+	@passed=0; failed=0; \
+	for step in $(LOWPOWER_CHECKS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	for step in $(LOWPOWER_OWN_CHECKS); do \
+		echo "== $$step"; \
+		if $(LOWPOWER_OWN_MAKE) $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	python3 -c 'import json, sys; sys.exit(json.load(open("build/signoff/vpg_chip_lowpower/report.json"))["verdict"] != "PASS")' \
+		&& test $$failed -eq 0
+
+# One of the 1.3 chip's own checks alone: make lowpower-own-check-clock
+lowpower-own-%:
+	$(LOWPOWER_OWN_MAKE) $*
+
+# Hand-off views of release 1.3, by the 1.0 rule on the 1.3 chip, with the
+# power reports and splits of all four bench runs
+LOWPOWER_HANDOFF := $(LOWPOWER_DIR)/handoff
+LOWPOWER_POWER_VIEWS := $(foreach run,$(COMPARE_RUNS),power_$(run).rpt split_$(run).rpt gates_$(run).txt)
+
+handoff-lowpower: lowpower-layout lowpower-compare
+	$(LOWPOWER_OWN_MAKE) handoff HANDOFF_DIR=$(LOWPOWER_HANDOFF)
+	cat $(COMPARE_NEW)/power_mbist.rpt $(COMPARE_NEW)/macros_mbist.txt > $(LOWPOWER_HANDOFF)/power_mbist.rpt
+	for run in $(COMPARE_RUNS); do cp $(COMPARE_NEW)/split_$$run.rpt $(COMPARE_NEW)/gates_$$run.txt $(LOWPOWER_HANDOFF)/; done
+	cp $(COMPARE_DIR)/compare.txt $(LOWPOWER_HANDOFF)/power_compare.txt
+	@missing=""; for view in $(LOWPOWER_POWER_VIEWS) power_compare.txt; do \
+		[ -s $(LOWPOWER_HANDOFF)/$$view ] || missing="$$missing $$view"; done; \
+		if [ -n "$$missing" ]; then echo "Handoff: FAIL, missing or empty:$$missing"; exit 1; fi
+	@echo "Handoff: every view and the power reports of $(COMPARE_RUNS) in $(LOWPOWER_HANDOFF)"
+
+# Picture of the routed 1.3 chip for the README
+lowpower-picture: eco-synth
+	$(LOWPOWER_MAKE) picture PICTURE=doc/layout_1.3.png

@@ -7,6 +7,12 @@ source [file join [file dirname [info script]] .. grade125 wire_rc.tcl]
 # One inferred clock gate per enable, with its own subtree
 set clock_gate_merge 1
 
+# Clock edges of 0.2 ns at the registers, far inside the slow corner's
+# limit of 2.5 ns less the slew margin. The builder's own aim gave edges of
+# 85 ps from 17 levels of inverters of size 4 to 16 in the always-toggling
+# part; 0.3 ns moved the tree 0.5 ns later and past the skew limit in shift.
+set clock_tree_options {-max_slew 0.2}
+
 # Pin timing as in the 125 MHz grade: a strong buffer drives each data and
 # strobe pad, the strobe register is a double-drive cell, and each pin
 # register's other loads sit behind a buffer
