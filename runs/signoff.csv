@@ -74,3 +74,28 @@ vpg_chip_eco,setup_slack_ns,0.171413
 vpg_chip_eco,synth_cells,28058
 vpg_chip_eco,timed_endpoints,94002
 vpg_chip_eco,wire_length_um,4.16323e+06
+vpg_chip_lowpower,bench_bist_end_ns,87889
+vpg_chip_lowpower,bench_bist_start_ns,40343
+vpg_chip_lowpower,bench_idle_end_ns,47924
+vpg_chip_lowpower,bench_idle_start_ns,26649
+vpg_chip_lowpower,bench_one_port_end_ns,224894
+vpg_chip_lowpower,bench_one_port_start_ns,205353
+vpg_chip_lowpower,bench_sync_release_cycles,1
+vpg_chip_lowpower,bench_sync_skew_cycles,0
+vpg_chip_lowpower,bench_vector_interval_cycles,2
+vpg_chip_lowpower,bench_workload_end_ns,377679
+vpg_chip_lowpower,bench_workload_start_ns,341913
+vpg_chip_lowpower,cell_area_um2,952063
+vpg_chip_lowpower,core_area_um2,4.105e+06
+vpg_chip_lowpower,die_area_um2,7.57262e+06
+vpg_chip_lowpower,excepted_endpoints,1544
+vpg_chip_lowpower,exceptions,24
+vpg_chip_lowpower,hold_slack_ns,0.048794
+vpg_chip_lowpower,max_delays_ns,8.51
+vpg_chip_lowpower,multicycles,3
+vpg_chip_lowpower,period_ns,8.51
+vpg_chip_lowpower,power_mw,67.3388
+vpg_chip_lowpower,setup_slack_ns,0.295799
+vpg_chip_lowpower,synth_cells,28058
+vpg_chip_lowpower,timed_endpoints,89952
+vpg_chip_lowpower,wire_length_um,4.01006e+06
