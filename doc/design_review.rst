@@ -287,3 +287,90 @@ clean-checkout runs that ``runs/signoff_125.rst`` records, and from the run reco
        before the grade's first change, the moved cell changes the digest, and ``make signoff`` and ``make
        signoff-eco`` end in SIGNOFF OPEN on the routing row alone with 29 and 30 checks and all ten and eleven
        own checks passing, as recorded (``runs/release_layouts.rst``)
+
+Release 1.3
+-----------
+
+The review of the power recovery took the requirements, the plan's section on release 1.3 and the released power,
+clock and correlation records. Results are from the clean-checkout runs of the release commit 9310d4d that
+``runs/signoff_lowpower.rst`` records, and from the power record ``runs/lowpower_power.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 25 18 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - P1
+     - The register power read as an edge on every flop in every cycle, and enables on ``capture_q``,
+       ``word_q`` and ``vector_q`` were to recover it. Those already load only on a valid word, so the target
+       would rest on nothing.
+     - serious
+     - The clock tree is the main item. Each change's gain is estimated from the measured split before it is
+       made, and the target is 85% of 1.1's full-load standard-cell power.
+     - the split by unit, kind, gate and tree level of both chips in one run set (``make lowpower-compare``),
+       with each trial's estimate against its result (``runs/lowpower_power.rst``)
+     - full load 14.85 mW against 1.1's 21.34 mW (69.6%), the clock tree 4.89 against 11.13 mW and the
+       registers 8.11 against 8.20 mW; gate merging was estimated at 3.8 mW and gave 5.05 mW
+   * - P2
+     - The power check reads the layout's slow SPEF, the flow's nominal extraction on 1.1 and sign-off's
+       scaled by 1.12 on a chip built as 1.2 is, so 1.3 would carry about 9.5% more wire load for the same
+       wires, and its reports would not be typical.
+     - serious
+     - Both routed chips are extracted once with sign-off's rules at the typical scale
+       (``flow/extract_typical.tcl``), and that SPEF feeds the same scripts and bench runs for both, in
+       folders of their own. The 1.3 chip's own power checks read the same run set.
+     - ``make lowpower-compare`` and its bad input ``make lowpower-compare-bad``; the record names the
+       extraction and commit of each figure
+     - both chips extracted with sign-off's rules at the typical scale in one run set from a clean checkout of
+       9310d4d; every target of the compare passes, and the bad input fails at 90%
+   * - P3
+     - Clock pins trimmed to 150 ps at typical exceed the slow corner's limit and add insertion and skew
+       there.
+     - serious
+     - The tree is built and judged at the slow corner. Its slew aim of 0.2 ns at the registers lies far
+       inside the 2.5 ns limit less the 50% slew margin, and skew, insertion and hold are confirmed at both
+       corners. A trial at 0.3 ns failed the clock check and was dropped.
+     - sign-off's clocks and electrical checks; ``make check-clock`` in every mode and corner
+     - clocks, electrical and the clock check pass in every mode and corner: slew at the registers 133 ps at
+       typical against sign-off's 150 ps, insertion 2.406 ns and skew 0.479 ns (``func``, slow), 0.575 ns in
+       ``shift``; the 0.3 ns trial read 0.636 ns in ``shift`` and was dropped
+   * - P4
+     - Route repair loads the slow corner alone and its rounds extract at nominal capacitance, 12% light
+       at slow, so with cells downsized on spare slack sign-off would read below the floors.
+     - serious
+     - Route repair extracts with the kit's rules scaled to its corner (exactly 1.12 times nominal
+       capacitance at slow, 0.88 at fast) in three passes: setup and hold at slow, hold at fast, then slow
+       again. Hold repair before routing keeps its 0.1 ns margin at both corners, and the tree step and route
+       repair keep 0.25 ns of setup margin.
+     - ``make lowpower-correlate`` (200 worst setup endpoints at slow and hold endpoints at fast in ``func``
+       within 50 ps of sign-off); sign-off's slack in every mode and corner against +0.173 and +0.039 ns
+     - 200 of 200 setup and hold endpoints within 50 ps (gaps -0.017 to +0.012 ns at slow, -0.006 to +0.006
+       ns at fast); sign-off setup +0.296 ns and hold +0.049 ns in every mode and corner
+   * - P5
+     - A new enable that a mutant holds high gives back 1.1's behaviour, which the locked bench passes, so
+       mutants could fall below their floor with no test allowed.
+     - serious
+     - Release 1.3 keeps the 1.1 RTL byte for byte and recovers power in the layout alone. The BIST
+       expansion registers, which load whenever their bank group runs (0.37 mW at full load on 1.1), are
+       recorded as a change for a later functional release.
+     - sign-off's equivalence of the 1.3 netlist with the 1.1 RTL, and its mutants check on that RTL
+     - equivalence passes; mutants 27 of 30 and 16 of 20, coverage 100% and 99.66%, as in 1.1
+   * - P6
+     - Downsizing and hold repair could move the vector window. The plan's baseline came from older
+       layouts. Sign-off's ``clock_skew_ns`` takes the ``sclk`` rise and fall groups together. The release
+       layouts record covered only 1.0 and 1.1.
+     - minor
+     - The pin registers, their pad drivers and the pin branch cells are kept out of power recovery, and each
+       port's window is recorded on 1.1 and 1.3. 1.1 is measured again in the same run set. Skew is judged
+       per clock edge group by the project's clock check. The 1.2 digests joined the record before the first
+       change.
+     - ``make lowpower-port-window`` and ``make eco-port-window``; ``make check-clock``; ``make
+       check-release-layouts``
+     - windows' smaller side at slow +0.789 to +0.825 ns on 1.3 against +0.652 to +0.765 ns on 1.1, strobe
+       bound +0.906 to +1.020 ns against +0.244 to +0.562 ns; the 1.0, 1.1 and 1.2 digests are unchanged
+       (``runs/release_layouts.rst``)

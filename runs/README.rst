@@ -260,3 +260,57 @@ row says otherwise, hold at slow and fast. Overflow counts tracks over the globa
      - not recorded
      - 0 router; deck clean with density
      - 1,004,827 (sign-off cell area)
+   * - release 1.3, trial 1: one inferred gate per enable (development build)
+     - lowpower_power
+     - routed, flow timing
+     - 0.163 (flow)
+     - 0.00
+     - 0.040 (flow, fast)
+     - not recorded
+     - 0 router
+     - not recorded
+   * - release 1.3, trial 2: early bank clocks, 0.25 ns setup margin, route repair at each corner's scale
+     - lowpower_power
+     - routed, sign-off slack and clocks
+     - 0.323 (sign-off); 0.317 (flow)
+     - 0.00
+     - 0.066 (sign-off)
+     - not recorded
+     - 0 router
+     - not recorded
+   * - release 1.3, trial 3: clock edges aimed at 0.3 ns
+     - lowpower_power
+     - routed, flow timing and clock check
+     - 0.356 (flow); clock check failed (shift skew 0.636 ns)
+     - 0.00
+     - 0.052 (flow, fast)
+     - not recorded
+     - 0 router
+     - not recorded
+   * - release 1.3, trial 4: clock edges aimed at 0.2 ns (commit f914f78, kept)
+     - lowpower_power, signoff_lowpower, rc_correlation
+     - sign-off with the decks (development build)
+     - 0.296 (sign-off)
+     - 0.00
+     - 0.049 (sign-off, fast)
+     - not recorded
+     - 0 router; deck clean with density
+     - 952,063 (sign-off cell area)
+   * - release 1.3, trial 5: route repair's slack recovery
+     - lowpower_power
+     - routed, flow timing
+     - -1.035 (flow)
+     - -174.41
+     - 0.049 (flow, fast)
+     - not recorded
+     - 0 router
+     - not recorded
+   * - release 1.3, clean checkout of 9310d4d (same layout as trial 4)
+     - signoff_lowpower, lowpower_power, rc_correlation, release_layouts
+     - sign-off, release run and hand-off from a clean checkout
+     - 0.296 (sign-off)
+     - 0.00
+     - 0.130 / 0.049 (sign-off)
+     - not recorded
+     - 0 router; deck clean with density
+     - 952,063 (sign-off cell area)

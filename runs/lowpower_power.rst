@@ -20,7 +20,8 @@ chip's own power checks (``make signoff-lowpower``) read this same run set. ``ch
 targets, and ``make lowpower-compare-bad`` raises the 1.3 full load to 90% of 1.1's in a copy and must see it fail.
 
 The figures below come from the development build of commit f914f78 (the 1.3 layout settings that the release
-keeps) with the scripts of e1a366e. The clean-checkout figures are in ``runs/signoff_lowpower.rst``.
+keeps) with the scripts of e1a366e. The clean checkout of the release commit 9310d4d gave the same final DEF and the same compare table, line for line
+(``runs/signoff_lowpower.rst``).
 
 The released 1.1 chip
 ---------------------

@@ -307,12 +307,34 @@ path from ``addr_q[9]`` as the worst: +1.906 ns at sign-off and +1.942 ns in the
 ``addr_q[2]`` reads +3.185 ns in the flow; sign-off's tables keep only the worst path of each endpoint, so
 they give no figure for it.
 
+Release 1.3
+-----------
+
+The 1.3 flow extracts as the grade's does, and its route repair now extracts at its corner's scale too: it writes
+a copy of the kit's rules with every capacitance scaled (``signoff_rules_at``), and the extraction of the routed
+chip with that copy gave 1.1200 times the nominal capacitance on all 40,195 nets at slow. Route repair runs at slow,
+then at fast, then at slow again. ``make lowpower-correlate`` compares the 1.3 chip with its own sign-off run in
+``func``. On the development build of f914f78, whose layout the release keeps:
+
+.. code-block:: text
+
+    slow_1p08V_125C setup, slack_slow.tsv: 200 of sign-off's 200 worst endpoints within 50 ps, 0 missing in the flow, 92 drivers unannotated
+      worst slack: sign-off +0.296 ns, flow +0.292 ns
+      flow minus sign-off: least -0.017, median -0.002, most +0.012 ns
+    fast_1p32V_m40C hold, slack_fast.tsv: 200 of sign-off's 200 worst endpoints within 50 ps, 0 missing in the flow, 92 drivers unannotated
+      worst slack: sign-off +0.049 ns, flow +0.049 ns
+      flow minus sign-off: least -0.006, median +0.001, most +0.006 ns
+
+The largest setup gaps are BIST's compare registers of banks 1 and 4, 17 ps below sign-off. 92 drivers have no parasitics,
+one more than on the grade's chip, and we did not list which one that is. The clean checkout of 9310d4d gave the
+same counts (``runs/signoff_lowpower.rst``).
+
 Not checked
 -----------
 
-* The route repair's own rounds (``repair_routed_timing``) extract inside the router at nominal capacitance,
-  so they see the slow corner's wires 12% lighter than sign-off does. Only the report after repair takes the
-  corner SPEF.
+* In releases 1.2 and earlier the route repair's own rounds (``repair_routed_timing``) extract inside the router
+  at nominal capacitance, so they see the slow corner's wires 12% lighter than sign-off does. Only the report
+  after repair takes the corner SPEF. Release 1.3 extracts them at the corner's scale.
 * The mbist and shift modes and the typical corner were not compared.
 * Only worst slack per endpoint was compared; slews and limits were not.
 * The estimate values were checked on the routed 1.1 chip alone, not on a grade run before routing. Estimated

@@ -104,3 +104,28 @@ signoff-125`` and ``make handoff-125`` for release 1.2 (``runs/signoff_125.rst``
 
 ``make check-release-layouts`` now also rebuilds the 1.2 chip (``make grade-gds``) and compares all six
 digests. Its run after the low-power build's last change is recorded below.
+
+After the low-power build
+-------------------------
+
+Commit 7d9af8a holds the low-power build's last change to files that the three releases read: the flow scripts
+(``flow/setup.tcl``, ``floorplan.tcl``, ``cts.tcl``, ``route_repair.tcl``, ``signoff_rc.tcl``), the layout hooks
+and the route repair rule. Each new step acts only under a setting that the releases leave off. Between 7d9af8a and
+the release commit 9310d4d only new files and new make rules were added (``git diff --stat`` lists additions
+alone, in the Makefile, ``checks/``, ``lowpower/`` and ``runs/``). A fresh clone of 7d9af8a beside the locked limits
+ran ``make signoff``, ``make signoff-eco``, ``make signoff-125`` and then ``make check-release-layouts
+check-release-layouts-bad`` in one empty build folder:
+
+.. code-block:: text
+
+    SIGNOFF OPEN vpg_chip (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+    10 passed, 0 failed
+    SIGNOFF OPEN vpg_chip_eco (not signed off): 30 passed; open: routing; not applicable: rebuilt, levels, faults
+    11 passed, 0 failed
+    SIGNOFF OPEN vpg_chip_125 (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+    15 passed, 0 failed
+    Release layouts: 1.0, 1.1 and 1.2 equal their recorded digests
+    Release layouts: the moved component changes the 1.0 DEF digest, as it must
+
+All three releases end as recorded, each with its record check passing. The development build of the release
+commit also rebuilt the 1.0 and 1.1 final DEF equal to their digests.

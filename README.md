@@ -7,10 +7,23 @@ each other at program-defined points, and are loaded over SPI. A DUT fail can st
 same DUT at once, while a second DUT on the other ports plays on. The chip is built flat with a 96-pad ring,
 seal ring and fill, and its core runs at 117.5 MHz.
 
-![routed chip, release 1.2 of commit 7bfdeb7](doc/layout_1.2.png)
+![routed chip, release 1.3 of commit 9310d4d](doc/layout_1.3.png)
 
-**Status: release 1.2 (the 125 MHz grade) comes from commit 7bfdeb7 and is not signed off only on the
-`routing:top_layer` tool: row; releases 1.0 and 1.1 stand as released.** Release 1.2 is a second part of the
+**Status: release 1.3 (power recovery of the 117.5 MHz part) comes from commit 9310d4d and is not signed off
+only on the `routing:top_layer` tool: row; releases 1.0, 1.1 and 1.2 stand as released.** Release 1.3 lays out the
+1.1 RTL again at 8.51 ns with the 1.1 constraints, bench and cases, and draws 69.6% of 1.1's standard-cell power at
+four-port full load (14.85 against 21.34 mW, both chips extracted with sign-off's rules at the typical scale and
+measured with the same scripts and bench runs). The recovery is in the layout alone (`lowpower/settings.tcl`): one
+inferred clock gate per enable in place of sets of at most eight, and a clock tree built for 0.2 ns edges, which
+take the clock tree from 11.13 to 4.89 mW. From a clean checkout of 9310d4d, `make signoff-lowpower` ended in
+SIGNOFF OPEN with 29 checks passing, DRC, LVS, equivalence with the 1.1 RTL, power (67.3 mW at parallel BIST) and
+drop among them, setup +0.296 ns and hold +0.049 ns in every mode and corner, and all 13 of the project's own checks
+on the 1.3 chip passed. The release run failed on the routing row alone, and `make handoff-lowpower` wrote every
+view. The runs are in `runs/signoff_lowpower.rst` and `runs/lowpower_power.rst`, and the release note is
+`doc/release_1.3.rst`.
+
+Release 1.2 (the 125 MHz grade) comes from commit 7bfdeb7 and is not signed off only on the
+`routing:top_layer` tool: row. It is a second part of the
 same chip whose core runs at 8.000 ns with the 1.1 function, built from RTL with its own patches in
 `grade125/`, constraints, flow settings and sign-off configuration (`signoff/vpg_chip_125.toml`). From a clean
 checkout of commit 7bfdeb7, `make signoff-125` ended in SIGNOFF OPEN with 29 checks passing, DRC, LVS,
@@ -41,7 +54,9 @@ constraints and flow scripts stand unchanged, and the 1.1 patch lives in `eco/`.
 
 ## Targets and results
 
-The 1.2 figures come from the clean-checkout run of `make signoff-125` on commit 7bfdeb7 (sign-off or the
+The 1.3 figures come from the clean-checkout run of `make signoff-lowpower` on commit 9310d4d (its sign-off, its own
+checks and `make lowpower-compare`, which measures 1.1 alongside; `runs/signoff_lowpower.rst`,
+`runs/lowpower_power.rst`), the window and strobe bound from `make lowpower-port-window` on the same chip. The 1.2 figures come from the clean-checkout run of `make signoff-125` on commit 7bfdeb7 (sign-off or the
 project's own check named in the last column; `runs/signoff_125.rst`), except those marked "flow", which
 `make grade-port-window`, `flow/bank_clock_report.tcl` and `make grade-correlate` read on the same routed chip
 (the flow is deterministic, and the clean checkout rebuilt the development chip's final DEF byte for byte;
@@ -50,36 +65,39 @@ project's own check named in the last column; `runs/signoff_125.rst`), except th
 (`runs/signoff_release.rst`). Slack is sign-off's worst over the modes and corners named. Where 1.2 has its
 own limit, the limit column gives it after the release's.
 
-| target | limit | 1.0 | 1.1 | 1.2 | from |
-| --- | --- | --- | --- | --- | --- |
-| core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.51 ns; 1.2: 8.000 ns | setup slack +0.142 ns | +0.173 ns | +0.208 ns | sign-off slack |
-| hold, slow and fast corners | 0 ns | +0.015 and +0.040 ns | +0.152 and +0.039 ns | +0.182 and +0.074 ns | sign-off slack |
-| scan shift at 40 ns, setup and hold | 40 ns | +0.812 and +0.040 ns | +0.809 and +0.039 ns | +0.791 and +0.074 ns | sign-off slack |
-| vector data against strobe, at 10 pF, smaller side at slow and fast | 6.8 ns each side; 1.2: centred in the 2.4 ns budget at P = 2 | +0.015 and +0.859 ns | +0.648 and +1.053 ns | +0.188 (port 2) and +0.523 ns (flow) | sign-off slack; 1.2 `make grade-port-window` |
-| strobe leaves its pin within its cycle, worst port, slow | 0 ns | -0.042 ns (flow's timing) | +0.562 ns (flow's timing) | +0.345 ns (port 2, flow) | `flow/port_window.tcl` |
-| bank macro clock against its capture registers, slow | leads (1.2) | lags (bank 6: 2.28 ns against 2.09 to 2.13 ns) | lags by up to 0.15 ns | leads by 0.04 to 0.24 ns; bank 1 level | `flow/bank_clock_report.tcl` |
-| clock insertion from the pad, every mode | 3.5 ns | 2.180 ns (`clk`, slow) | 2.187 ns (`clk`, slow) | 2.200 ns (`clk`, slow) | `make check-clock` |
-| clock skew, every mode, by clock edge, macros counted | 0.6 ns | 0.396 ns (`clk`, slow) | 0.404 ns (`clk`, slow) | 0.418 ns (`clk`, slow) | `make check-clock` |
-| data and strobe registers of a port | 0.2 ns | 0.096 ns at most | 0.096 ns at most | 0.105 ns at most | `make check-clock` |
-| flow slack against sign-off, 200 worst setup (slow) and hold (fast) endpoints | 50 ps | not measured | 187 of 200 within | 200 and 200 within, gaps -0.021 to +0.007 ns | `make grade-correlate` |
-| fail to stop of every named port | 3 edges after `FAIL` | none | 3, at the pins, at P = 2, 3, 17, 20 and 256 | the same, at 8.000 ns | bench `+test=fail_stop` (1.2: `fail_stop_125`) |
-| sustained rate at every port | 2 cycles a vector | 2 | 2 | 2 | bench `+test=workload` |
-| sync release to first strobe, sync skew | 4 cycles, 0 | 1, 0 | 1, 0 | 1, 0 | bench `+test=workload` |
-| die area | 7,572,700 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | sign-off goals |
-| power at parallel BIST, typical corner | | 73.4 mW | 73.4 mW | 81.9 mW | sign-off power |
-| static IR drop at parallel BIST | 1.6% | 0.43% | 0.43% | 0.49% | sign-off ir |
-| static IR drop at 1.25 times parallel BIST | 2% | 0.627% on VDD | 0.63% on VDD, 0.51% on VSS | 0.718% on VDD, 0.580% on VSS | `make check-ir-margin` |
-| idle standard-cell power against full load | 15% | 7.0% | 7.0% | 6.6% | `make check-power` |
-| one port against full-load core power | 40% | 28.5% | 28.6% (SRAMs an estimate) | 28.3% (SRAMs an estimate) | `make check-power` |
-| flops behind clock gates | 90% | 97.7% of 10,297 | 97.6% (10,072 of 10,317) | 97.7% (10,096 of 10,333) | `make check-clock-gating` |
-| bench coverage, lines and branches | 90% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | sign-off coverage |
-| mutants caught, all and control | 85% and 70% | 90% and 80% | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | sign-off mutants |
-| memory BIST on the final netlist, fault bench, scan shift | pass | pass | pass | pass, 5 of 5, all four chains | `make bist-sim`, `bist-fault`, `scan-sim` |
-| DRC, LVS and antennas | clean | clean | clean, with density on | clean, with density on | sign-off drc, lvs, antenna |
-| ECO cells added, its own goal | 560 | | 274 | | sign-off frozen |
-| ECO nets rerouted, its own goal | 1,600 | | 961 | | sign-off frozen |
-| start cells moved or removed | only those listed | | 2 moved, 40 swept, all listed | | sign-off frozen |
-| release 1.0 and 1.1 layouts | unchanged | | | DEF and GDS digests equal, on 7bfdeb7 | `make check-release-layouts` |
+| target | limit | 1.0 | 1.1 | 1.2 | 1.3 | from |
+| --- | --- | --- | --- | --- | --- | --- |
+| core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.51 ns; 1.2: 8.000 ns | setup slack +0.142 ns | +0.173 ns | +0.208 ns | +0.296 ns (floor: 1.1's +0.173) | sign-off slack |
+| hold, slow and fast corners | 0 ns | +0.015 and +0.040 ns | +0.152 and +0.039 ns | +0.182 and +0.074 ns | +0.130 and +0.049 ns (floor: 1.1's +0.039) | sign-off slack |
+| scan shift at 40 ns, setup and hold | 40 ns | +0.812 and +0.040 ns | +0.809 and +0.039 ns | +0.791 and +0.074 ns | +0.939 and +0.049 ns | sign-off slack |
+| vector data against strobe, at 10 pF, smaller side at slow and fast | 6.8 ns each side; 1.2: centred in the 2.4 ns budget at P = 2 | +0.015 and +0.859 ns | +0.648 and +1.053 ns | +0.188 (port 2) and +0.523 ns (flow) | +0.791 and +1.044 ns | sign-off slack; 1.2 `make grade-port-window` |
+| strobe leaves its pin within its cycle, worst port, slow | 0 ns | -0.042 ns (flow's timing) | +0.562 ns (flow's timing) | +0.345 ns (port 2, flow) | +0.906 ns (port 2, flow's timing) | `flow/port_window.tcl` |
+| bank macro clock against its capture registers, slow | leads (1.2) | lags (bank 6: 2.28 ns against 2.09 to 2.13 ns) | lags by up to 0.15 ns | leads by 0.04 to 0.24 ns; bank 1 level | leads (macros taken earlier, as in 1.2) | `flow/bank_clock_report.tcl` |
+| clock insertion from the pad, every mode | 3.5 ns | 2.180 ns (`clk`, slow) | 2.187 ns (`clk`, slow) | 2.200 ns (`clk`, slow) | 2.406 ns (`clk`, slow) | `make check-clock` |
+| clock skew, every mode, by clock edge, macros counted | 0.6 ns | 0.396 ns (`clk`, slow) | 0.404 ns (`clk`, slow) | 0.418 ns (`clk`, slow) | 0.479 ns (`clk`, slow); 0.575 ns in shift | `make check-clock` |
+| data and strobe registers of a port | 0.2 ns | 0.096 ns at most | 0.096 ns at most | 0.105 ns at most | 0.134 ns at most | `make check-clock` |
+| flow slack against sign-off, 200 worst setup (slow) and hold (fast) endpoints | 50 ps | not measured | 187 of 200 within | 200 and 200 within, gaps -0.021 to +0.007 ns | 200 and 200 within, gaps -0.017 to +0.012 ns | `make grade-correlate` |
+| fail to stop of every named port | 3 edges after `FAIL` | none | 3, at the pins, at P = 2, 3, 17, 20 and 256 | the same, at 8.000 ns | the same (1.1 RTL and bench) | bench `+test=fail_stop` (1.2: `fail_stop_125`) |
+| sustained rate at every port | 2 cycles a vector | 2 | 2 | 2 | 2 | bench `+test=workload` |
+| sync release to first strobe, sync skew | 4 cycles, 0 | 1, 0 | 1, 0 | 1, 0 | 1, 0 | bench `+test=workload` |
+| die area | 7,572,700 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | sign-off goals |
+| power at parallel BIST, typical corner | 1.3: 1.1's 73.4 mW | 73.4 mW | 73.4 mW | 81.9 mW | 67.3 mW | sign-off power |
+| static IR drop at parallel BIST | 1.6% | 0.43% | 0.43% | 0.49% | 0.39% | sign-off ir |
+| static IR drop at 1.25 times parallel BIST | 2% | 0.627% on VDD | 0.63% on VDD, 0.51% on VSS | 0.718% on VDD, 0.580% on VSS | 0.585% on VDD, 0.481% on VSS (typical extraction) | `make check-ir-margin` |
+| idle standard-cell power against full load | 15% | 7.0% | 7.0% | 6.6% | 7.5% | `make check-power` |
+| one port against full-load core power | 40% | 28.5% | 28.6% (SRAMs an estimate) | 28.3% (SRAMs an estimate) | 28.6% (SRAMs an estimate) | `make check-power` |
+| flops behind clock gates | 90% | 97.7% of 10,297 | 97.6% (10,072 of 10,317) | 97.7% (10,096 of 10,333) | 97.7% (10,076 of 10,317) | `make check-clock-gating` |
+| bench coverage, lines and branches | 90% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | sign-off coverage |
+| mutants caught, all and control | 85% and 70% | 90% and 80% | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | sign-off mutants |
+| memory BIST on the final netlist, fault bench, scan shift | pass | pass | pass | pass, 5 of 5, all four chains | pass, 5 of 5, all four chains | `make bist-sim`, `bist-fault`, `scan-sim` |
+| DRC, LVS and antennas | clean | clean | clean, with density on | clean, with density on | clean, with density on | sign-off drc, lvs, antenna |
+| ECO cells added, its own goal | 560 | | 274 | | | sign-off frozen |
+| ECO nets rerouted, its own goal | 1,600 | | 961 | | | sign-off frozen |
+| start cells moved or removed | only those listed | | 2 moved, 40 swept, all listed | | | sign-off frozen |
+| release 1.0, 1.1 and 1.2 layouts | unchanged | | | DEF and GDS digests equal, on 7bfdeb7 | 1.0, 1.1 and 1.2 digests equal, on 7d9af8a | `make check-release-layouts` |
+| standard-cell power at four-port full load, typical, against 1.1 alike | 85% | | 21.34 mW | | 14.85 mW (69.6%) | `make lowpower-compare` |
+| idle standard-cell power, one-port core power, against 1.1 alike | no higher | | 1.50 mW, 7.50 mW | | 1.11 mW, 5.66 mW | `make lowpower-compare` |
+| clock tree power at full load, typical | | | 11.13 mW (1,680 gates) | | 4.89 mW (330 gates) | `make lowpower-compare` |
 
 In 1.1, equivalence of the ECO netlist with the resynthesized patched RTL, the four-state reset check of the
 patched RTL, scan shift through all four chains of the ECO chip, and memory BIST on its final netlist with the
@@ -92,18 +110,19 @@ Closed: the specification with the fail stop (`doc/interface.rst`) and the plan,
 self-checking testbench with its reference model, constraints for the func, mbist and shift modes, the layout
 flow to a routed GDS with seal ring and fill, the release 1.1 ECO stage (`flow/eco.tcl`) with its cone script,
 timing round and frozen table, the 125 MHz grade with its patches, constraints, correlated extraction and flow
-settings, and the hand-off views of all three releases (`make handoff`, `make handoff-eco`, `make
-handoff-125`). Every mode meets setup and hold at every corner on all three chips, DRC, LVS and antennas are
+settings, the low-power layout of release 1.3 with its merged clock gates, clock tree settings and power compare,
+and the hand-off views of all four releases (`make handoff`, `make handoff-eco`, `make handoff-125`, `make
+handoff-lowpower`). Every mode meets setup and hold at every corner on all four chips, DRC, LVS and antennas are
 clean, and the project's own checks pass on each.
 
 Open:
 
 - `routing:top_layer` (in `signoff/pending`) stands open as a fault of the check, tried again with signoff 1.6d
-  on the 1.0 chip, the 1.1 chip and the 1.2 chip with the same result. It reports 80 nets above Metal5, which are the chip's 80 signal
+  on the 1.0, 1.1, 1.2 and 1.3 chips with the same result. It reports 80 nets above Metal5, which are the chip's 80 signal
   ports, whose only shapes are their bond pads on TopMetal2. What stands in for it is `make check-wiring`: every
   signal and clock wire lies on Metal1 to Metal5, and each of the 80 ports is one 70 um shape on TopMetal2 over
   its bond pad (`make check-wiring-bad` shows it failing on a moved port).
-- Sign-off's `clock_skew_ns` reads 1.09 ns in all three releases, because it takes the rising-edge and falling-edge registers of
+- Sign-off's `clock_skew_ns` reads 1.09 ns in releases 1.0 to 1.2 and 0.94 ns in 1.3, because it takes the rising-edge and falling-edge registers of
   `sclk` together. They are apart by the input pad's fall delay less its rise delay, which no tree can balance
   in every mode. Each group meets 0.6 ns (`runs/clock_skew.rst`).
 - The ECO's cone script finds the changed registers by random patterns, so a register whose next state changes
@@ -121,6 +140,18 @@ Open:
   extracts as sign-off does, and its 200 worst setup and hold endpoints lie within 21 ps of sign-off's on the released grade.
 - The `+test=mbist` check that a second `BIST_START` clears `BIST_RESULT` cannot fail, and the testbench is locked
   (`runs/bist_final_netlist.rst`).
+
+Release 1.3 (power recovery), open and weak:
+
+- Clock skew in shift is 0.575 ns against the 0.6 ns limit, because the SPI registers take `clk` through the test
+  multiplexer, which the tree builder does not balance. In `func` and `mbist` it is 0.479 ns.
+- Sizing recovered nothing: power recovery after the tree took every move back, and route repair's own recovery broke
+  setup by 1.035 ns (`runs/lowpower_power.rst`).
+- The register power (8.1 mW at full load) stays as in 1.1. An enable on BIST's per-bank expansion registers would
+  save about 0.37 mW, but it changes the RTL and waits for a functional release whose bench can test it.
+- The power splits attribute a logic cell to the unit of the registers it feeds, and idle figures of a few microwatts
+  per port are noise of the idle window.
+- CI (`.ci/run` with an empty HOME) passed on commit 9310d4d (10 steps).
 
 Release 1.2 (the 125 MHz grade), open and weak:
 
@@ -150,7 +181,9 @@ synthesis, layout, simulation and equivalence tools are named in `tools/README.r
 | `make signoff-eco` | release 1.1: the 1.0 chip, the ECO on it to GDS, the sign-off command with `signoff/vpg_chip_eco.toml` and the project's own checks on the ECO chip; it exits 0 only on SIGNOFF PASS |
 | `make handoff-eco` | the views of release 1.1 into `build/eco/handoff/` |
 | `make signoff-125`, `make handoff-125` | release 1.2, the 125 MHz grade: its layout in `build/grade125/`, sign-off with `signoff/vpg_chip_125.toml` and the own checks on its bench, cases and period; its views into `build/grade125/handoff/` |
-| `make check-release-layouts` | the 1.0 and 1.1 final DEF and GDS against the digests taken before the grade (`runs/release_layouts.rst`) |
+| `make signoff-lowpower`, `make handoff-lowpower` | release 1.3: its layout in `build/lowpower/`, sign-off with `signoff/vpg_chip_lowpower.toml` and the own checks on the 1.3 chip with the 1.1 bench; its views and the power reports and splits of the four bench runs into `build/lowpower/handoff/` |
+| `make lowpower-compare` | both the 1.1 and the 1.3 chip extracted at the typical scale with sign-off's rules, the four bench runs, their power and split, and the compare with the 1.3 targets |
+| `make check-release-layouts` | the 1.0, 1.1 and 1.2 final DEF and GDS against their recorded digests (`runs/release_layouts.rst`) |
 | `make eco-src`, `make eco-layout` | the patched copy of RTL, bench and model in `build/eco/src/`; the ECO database in `build/eco/layout/` |
 | `make handoff` | GDS, abstract, timing models and parasitics at the slow, typical and fast corners, final netlist, constraints of each mode and the power reports, into `build/handoff/` |
 | `make synth` | synthesis into `build/synth/` |
@@ -166,11 +199,13 @@ synthesis, layout, simulation and equivalence tools are named in `tools/README.r
 | --- | --- |
 | `doc/` | the plan, the interface specification, integration notes, the design review, the release notes |
 | `eco/` | release 1.1: the patches to RTL, model and bench, and the ECO's design description |
+| `grade125/` | release 1.2: the grade's patches, settings and design description |
+| `lowpower/` | release 1.3: the layout settings and design description |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/`, `tests/cases/`, `tb/` | reference model, generated test inputs, testbenches |
 | `constraints/` | one SDC per mode |
 | `flow/` | the layout scripts, by stage, and the ECO stage with its cone and frozen-table scripts |
-| `checks/` | the project's own power, drop and gating checks |
+| `checks/` | the project's own power, drop and gating checks, the power split and the 1.1 against 1.3 compare |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the tools, with their versions |
