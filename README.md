@@ -151,7 +151,7 @@ Release 1.3 (power recovery), open and weak:
   save about 0.37 mW, but it changes the RTL and waits for a functional release whose bench can test it.
 - The power splits attribute a logic cell to the unit of the registers it feeds, and idle figures of a few microwatts
   per port are noise of the idle window.
-- CI (`.ci/run` with an empty HOME) passed on commit 9310d4d (10 steps).
+- CI (`.ci/run` with an empty HOME) passed on commit 9310d4d (10 steps) and again on d8751fb, whose changes are records only.
 
 Release 1.2 (the 125 MHz grade), open and weak:
 
