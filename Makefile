@@ -455,20 +455,21 @@ $(GRADE_DIR)/synth/vpg_chip.v: $(GRADE_SRC)/patched.stamp $(GRADE_SDC)
 	$(MAKE) --no-print-directory ECO_SUBMAKE=1 synth SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_RTL="$(GRADE_RTL)" SYNTH_SDC=$(GRADE_SDC)
 endif
 
-# Releases 1.0, 1.1 and 1.2 stay as released: their final DEF and GDS (dates
+# Releases 1.0 to 1.3 stay as released: their final DEF and GDS (dates
 # cleared) against the digests of clean builds, 1.0 and 1.1 taken before the
-# grade's first change and 1.2 before the low-power build's
-# (runs/release_layouts.rst)
+# grade's first change, 1.2 before the low-power build's and 1.3 before the
+# spare-cell base's (runs/release_layouts.rst)
 RELEASE_LAYOUTS := 1.0/6_final.def=$(BASE_LAYOUT)/6_final.def 1.0/vpg_chip.gds=$(BASE_LAYOUT)/vpg_chip.gds \
 	1.1/6_final.def=$(ECO_LAYOUT)/6_final.def 1.1/vpg_chip.gds=$(ECO_LAYOUT)/vpg_chip.gds \
-	1.2/6_final.def=$(GRADE_DIR)/layout/6_final.def 1.2/vpg_chip.gds=$(GRADE_DIR)/layout/vpg_chip.gds
+	1.2/6_final.def=$(GRADE_DIR)/layout/6_final.def 1.2/vpg_chip.gds=$(GRADE_DIR)/layout/vpg_chip.gds \
+	1.3/6_final.def=build/lowpower/layout/6_final.def 1.3/vpg_chip.gds=build/lowpower/layout/vpg_chip.gds
 
 .PHONY: check-release-layouts check-release-layouts-bad
 
-check-release-layouts: gds eco-gds grade-gds
+check-release-layouts: gds eco-gds grade-gds lowpower-gds
 	python3 flow/layout_digest.py $(RELEASE_LAYOUTS) > build/release_layouts.sha256
 	@diff runs/release_layouts.sha256 build/release_layouts.sha256 \
-		&& echo "Release layouts: 1.0, 1.1 and 1.2 equal their recorded digests" \
+		&& echo "Release layouts: 1.0, 1.1, 1.2 and 1.3 equal their recorded digests" \
 		|| { echo "Release layouts: FAIL, a digest differs from runs/release_layouts.sha256"; exit 1; }
 
 # The same compare on a 1.0 DEF with one component moved by a grid step: it must fail

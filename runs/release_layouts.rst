@@ -129,3 +129,28 @@ check-release-layouts-bad`` in one empty build folder:
 
 All three releases end as recorded, each with its record check passing. The development build of the release
 commit also rebuilt the 1.0 and 1.1 final DEF equal to their digests.
+
+Before the spare-cell base
+--------------------------
+
+Release 1.4's base shares the flow scripts, make and the 1.3 settings with the four releases, so the digests of
+the 1.3 chip joined the record before the base's first change. They were taken from the clean build of the
+release commit 9310d4d (a fresh clone beside the locked limits, empty build folder) that ran ``make
+signoff-lowpower`` and ``make handoff-lowpower`` for release 1.3 (``runs/signoff_lowpower.rst``). The
+development build of 9310d4d gave the same two digests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - view
+     - SHA-256
+   * - 1.3
+     - 6_final.def
+     - 37704db21a083f664b309e794e40c9c73aa46d6ca36730f51fcb6f519190da7f
+   * - 1.3
+     - vpg_chip.gds, dates cleared
+     - 3072b33538dfcd15d5bd4a1781eb85a046ad916048bf9cf9d77f5d9e24b7ea13
+
+``make check-release-layouts`` now also rebuilds the 1.3 chip (``make lowpower-gds``) and compares all eight
+digests.
