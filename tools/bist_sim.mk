@@ -4,9 +4,10 @@ BIST_DIR ?= build/bist
 BIST_NETLIST ?= $(LAYOUT_DIR)/6_final.v
 BIST_CLK_NS ?= 8.51
 BIST_TB ?= tb/vpg_chip_tb.sv
+BIST_FAULT_TB ?= tb/mbist_fault_tb.sv
 BIST_CASE ?= mbist
 BIST_BENCH_SIM = $(SIM) --threads 4 --build-threads 4 $(SIM_MODELS) $(BIST_NETLIST) $(BIST_TB) --top vpg_chip_tb
-BIST_FAULT_SIM = $(SIM) --threads 1 --build-threads 1 $(SIM_MODELS) $(BIST_NETLIST) tb/mbist_fault_tb.sv \
+BIST_FAULT_SIM = $(SIM) --threads 1 --build-threads 1 $(SIM_MODELS) $(BIST_NETLIST) $(BIST_FAULT_TB) \
 	--top mbist_fault_tb
 
 # Fault cases as macro:bit:stuck value, with macros bank0 to bank7 and prog0 to prog3
@@ -29,7 +30,7 @@ bist-sim: bist-netlist $(BIST_TB) tests/cases/$(BIST_CASE).hex
 		end - start, (end - start) / $(BIST_CLK_NS) }' $(BIST_DIR)/mbist.log
 
 # One case at a time, so that the runs keep to four simulator threads
-bist-fault: bist-netlist tb/mbist_fault_tb.sv
+bist-fault: bist-netlist $(BIST_FAULT_TB)
 	@mkdir -p $(BIST_DIR)
 	@passed=0; failed=0; \
 	for fault in $(BIST_FAULTS); do \
@@ -48,7 +49,7 @@ bist-fault: bist-netlist tb/mbist_fault_tb.sv
 
 # The bench is told to expect a fault that is never forced. It must fail, and
 # for that reason alone, so a bench that cannot see a missing fail shows here.
-bist-fault-negative: bist-netlist tb/mbist_fault_tb.sv
+bist-fault-negative: bist-netlist $(BIST_FAULT_TB)
 	@mkdir -p $(BIST_DIR)
 	@set -- $$(echo $(BIST_NEGATIVE) | tr ':' ' '); \
 	log=$(BIST_DIR)/fault_negative.log; \

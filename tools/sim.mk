@@ -16,6 +16,7 @@ SIM_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 SIM := poppy sim -DFUNCTIONAL --timescale 1ns/1ps -nospecify
 
 XCHECK_DESIGN ?= $(SIM_RTL)
+XCHECK_TB ?= tb/xcheck_tb.sv
 XCHECK_NAME := $(if $(filter $(SIM_RTL),$(XCHECK_DESIGN)),rtl,$(basename $(notdir $(firstword $(XCHECK_DESIGN)))))
 
 SCAN_NETLIST ?= $(lastword $(wildcard $(LAYOUT_DIR)/2_place.v $(LAYOUT_DIR)/6_final.v))
@@ -24,9 +25,9 @@ SCAN_REPORT ?= $(LAYOUT_DIR)/scan_chains.rpt
 .PHONY: xcheck scan-sim
 
 # The design is taken as it stands, so that no synthesis or layout rule runs from here
-xcheck: tb/xcheck_tb.sv
+xcheck: $(XCHECK_TB)
 	@mkdir -p $(SIM_DIR)
-	$(SIM) $(SIM_MODELS) $(XCHECK_DESIGN) tb/xcheck_tb.sv --top xcheck_tb > $(SIM_DIR)/xcheck_$(XCHECK_NAME).log 2>&1; \
+	$(SIM) $(SIM_MODELS) $(XCHECK_DESIGN) $(XCHECK_TB) --top xcheck_tb > $(SIM_DIR)/xcheck_$(XCHECK_NAME).log 2>&1; \
 		status=$$?; grep -E '^(ERROR|XCHECK)' $(SIM_DIR)/xcheck_$(XCHECK_NAME).log | tail -12; exit $$status
 
 # The chain lengths and ends come from the stitching report, the clock edges from the netlist

@@ -28,6 +28,21 @@ set_dont_use {
     sg13g2_antennanp sg13g2_decap* sg13g2_fill*
 }
 
+# A revision built from spare cells maps its logic onto the islands' kinds
+# alone: every other combinational cell of the library is left out
+if {[info exists ::env(SYNTH_ONLY_CELLS)]} {
+    set library [open $lib_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+    set kept [concat $::env(SYNTH_ONLY_CELLS) sg13g2_dfrbpq_1 sg13g2_dlhrq_1 sg13g2_slgcp_1 sg13g2_tielo sg13g2_tiehi]
+    set excluded {}
+    foreach {- cell} [regexp -all -inline {cell\s*\(\s*"?(sg13g2_\w+)"?\s*\)} [read $library]] {
+        if {$cell ni $kept} {
+            lappend excluded $cell
+        }
+    }
+    close $library
+    set_dont_use $excluded
+}
+
 read_rtl -top vpg_chip $rtl_files
 
 # Registers keep their RTL names and polarity, so that the sign-off's
