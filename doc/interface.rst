@@ -7,13 +7,48 @@ beside the data. A host loads programs, vectors and registers over SPI and start
 everything that can be seen at the pins and through SPI, and it is the reference for the testbench and the
 reference model in ``model/``.
 
-Speed grades
-------------
+Releases
+--------
 
-Two parts share this page. The standard part runs its core clock at up to 117.5 MHz (8.51 ns), and the 125 MHz
-grade (release 1.2) at up to 125 MHz (8.000 ns). The grade has the same pinout, pads, register map, SPI timing and
-scan shift timing, and everything given below holds for it unchanged: values, their order, and every latency
-that is counted in core cycles, such as the three-edge fail stop, the sync release and the sustained rate of one
+All releases share this page. They have the same pinout, pads, register map and SPI timing, and the text marks
+each register bit that a release adds. Firmware tells the 1.4 revision from its base by ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - part
+     - ``ID``
+     - function
+   * - 1.0
+     - 117.5 MHz
+     - ``0x56504701``
+     - everything on this page but ``FAIL_STOP`` and ``FAIL_LOW``
+   * - 1.1
+     - 117.5 MHz
+     - ``0x56504701``
+     - adds the fail stop (``FAIL_STOP``)
+   * - 1.2
+     - 125 MHz grade
+     - ``0x56504701``
+     - as 1.1
+   * - 1.3
+     - 117.5 MHz, lower power
+     - ``0x56504701``
+     - as 1.1
+   * - 1.4 base
+     - 117.5 MHz, with spare cells
+     - ``0x56504701``
+     - as 1.1
+   * - 1.4 revision
+     - 117.5 MHz, the base with new metal masks
+     - ``0x56504702``
+     - adds the active-low fail flag (``FAIL_LOW``)
+
+Speed grades. The standard part runs its core clock at up to 117.5 MHz (8.51 ns), and the 125 MHz grade
+(release 1.2) at up to 125 MHz (8.000 ns). The grade has the same pinout, pads, register map, SPI timing and scan
+shift timing, and everything given below holds for it unchanged: values, their order, and every latency that is
+counted in core cycles, such as the three-edge fail stop, the sync release and the sustained rate of one
 vector every P cycles. At P = 2 the grade's strobe period is therefore 16.0 ns, and the data is still valid 6.8 ns
 before and after each rising strobe. SPI is asynchronous to the core, so a host sees the same results on both
 parts, though a frame spans more core cycles on the faster one.
@@ -55,7 +90,8 @@ All signal pads are 3.3 V I/O cells. Outputs use ``sg13g2_IOPadOut16mA`` and are
      - strobe of port N, one rising edge per vector
    * - ``portN_fail``
      - in
-     - fail flag of port N, asynchronous, active high, at least two ``clk`` cycles long; scan input N in shift
+     - fail flag of port N, asynchronous, active high (active low with ``FAIL_LOW`` set), at least two ``clk``
+       cycles long; scan input N in shift
    * - ``scan_en``
      - in
      - scan shift enable; 0 in operation
@@ -200,7 +236,19 @@ Fail flags
 
 Each ``portN_fail`` passes a two-stage synchronizer on ``clk``. A high level that lasts at least two ``clk``
 cycles sets the sticky ``FAIL`` bit of port N. Shorter pulses may be missed. ``FAIL`` sets on the second ``clk``
-edge after the first edge that samples the pin high.
+edge after the first edge that samples the pin high. While the pin stays high, ``FAIL`` sets again on every edge,
+so a ``STATUS`` write cannot clear it.
+
+Some timing devices signal a fail with a low level. For them the host sets ``FAIL_LOW`` (bit 20 of ``PORT_CFG`` N),
+and a low level on ``portN_fail`` is then the fail, with the same timing as a high one above. The inversion acts
+behind the synchronizer, so the sticky ``FAIL`` bit and the fail stop both see the inverted flag, while the
+synchronizer timing and scan-in on the pin stay as they are. ``FAIL_LOW`` acts at once, also while the port runs. A
+``PORT_CFG`` write on edge W that changes ``FAIL_LOW`` applies to the pin's samples from edge W-1 on, so with the
+pin steady at its new fail level ``FAIL`` sets on W+1. For example, a port whose pin idles low gets ``FAIL`` on W+1
+when ``FAIL_LOW`` is set on W, and a ``STATUS`` write cannot clear it until the pin goes high.
+
+``FAIL_LOW`` is new in the 1.4 revision. Earlier releases and the 1.4 base read bit 20 as 0 and ignore writes
+to it.
 
 Fail stop
 ---------
@@ -226,6 +274,14 @@ the port runs. A fail stop sets no status bit of its own: ``FAIL`` of the named 
 Ports whose masks do not name the failing port run on. A port that waits at a sync for a port that a fail stop
 has stopped gets ``SYNC_ERR`` by the sync rules above, unless its own mask names the failing port too, in which
 case both stop on the same edge and neither gets ``SYNC_ERR``.
+
+A ``FAIL_LOW`` write can stop ports too. When a ``PORT_CFG`` N write on edge W changes ``FAIL_LOW`` of N while
+the pin is steady at its new fail level, ``FAIL`` of N sets on W+1, and every running port whose mask names N
+then stops on W+4. Take one DUT on ports 2 and 3, both with ``FAIL_STOP`` = 1100. Port 3 is stopped and port 2
+plays when the host writes ``PORT_CFG`` 3 with ``FAIL_LOW`` going from 1 to 0 on W, while pin 3 idles high.
+``FAIL`` of port 3 sets on W+1 and port 2 stops on W+4, although its DUT has not failed. The host therefore
+changes ``FAIL_LOW`` of port N only while every port whose mask names N is stopped, or after taking N out of
+those masks, and then clears ``FAIL`` of N in ``STATUS``.
 
 The ``FAIL_STOP`` bits are new in release 1.1. In release 1.0 they read 0 and writes to them are ignored.
 
@@ -290,7 +346,7 @@ Registers
      - reset
    * - ``0x3000``
      - ``ID``
-     - ``0x56504701``
+     - the release's value (see `Releases`_)
      - read
      - constant
    * - ``0x3001``
@@ -311,13 +367,13 @@ Registers
      - 0
    * - ``0x3004`` + N
      - ``PORT_CFG`` N
-     - [7:0] ``PERIOD_M1`` (P - 1), [15:8] ``START_PC``, [19:16] ``FAIL_STOP``
+     - [7:0] ``PERIOD_M1`` (P - 1), [15:8] ``START_PC``, [19:16] ``FAIL_STOP``, [20] ``FAIL_LOW``
      - read and write
-     - ``PERIOD_M1`` = 1, ``START_PC`` = 0, ``FAIL_STOP`` = 0
+     - ``PERIOD_M1`` = 1, ``START_PC`` = 0, ``FAIL_STOP`` = 0, ``FAIL_LOW`` = 0
 
 ``PERIOD_M1`` = 0 acts as 1. A ``PORT_CFG`` write to a running port changes its period and start address at its
-next start, and its ``FAIL_STOP`` mask at once. Bits that the table leaves out read 0. When a write to ``STATUS`` meets an event that sets the same bit in the same cycle, the
-bit stays set.
+next start, and its ``FAIL_STOP`` mask and ``FAIL_LOW`` at once. Bits that the table leaves out read 0. When a
+write to ``STATUS`` meets an event that sets the same bit in the same cycle, the bit stays set.
 
 Memory BIST
 -----------
@@ -394,6 +450,8 @@ port q sets.
      - port N stops on F+3
    * - q = N
      - port N stops on its own fail, on F+3
+   * - ``PORT_CFG`` q write that changes ``FAIL_LOW`` of q
+     - ``FAIL`` of q can set, and port N then stops on F+3, as the host rule in `Fail stop`_ describes
    * - ``FAIL`` sets while BIST runs
      - nothing stops, since no port runs; a port started after BIST while the bit is still set stops on S+3
    * - reset
