@@ -18,15 +18,19 @@ include $(sort $(wildcard tools/*.mk))
 # The project's own checks of power, drop, gating and memory enables
 include $(wildcard checks/*.mk)
 
+# Release 1.4's revision: its bench cases and bad designs
+include $(wildcard metal/*.mk)
+
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(FLOW_HOOKS) $(FLOW_SETTINGS) $(FLOW_SETTINGS_INPUTS)
 FLOW_CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/scan_swap.tcl \
-	flow/gate_merge.tcl flow/pdn.tcl $(NETLIST) $(FLOW_CONSTRAINTS)
+	flow/gate_merge.tcl flow/spares.tcl flow/pdn.tcl $(NETLIST) $(FLOW_CONSTRAINTS)
 PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl flow/place_anchors.tcl flow/scan_stitch.tcl $(LAYOUT_DIR)/1_floorplan.odb $(FLOW_CONSTRAINTS)
 CTS_INPUTS := $(FLOW_COMMON) flow/cts.tcl $(LAYOUT_DIR)/2_place.odb $(FLOW_CONSTRAINTS)
 GLOBAL_ROUTE_INPUTS := $(FLOW_COMMON) flow/global_route.tcl flow/shift_hold.tcl $(LAYOUT_DIR)/3_cts.odb $(FLOW_CONSTRAINTS)
 ROUTE_INPUTS := $(FLOW_COMMON) flow/route.tcl $(LAYOUT_DIR)/4_global_route.odb
-REPAIR_INPUTS := $(FLOW_COMMON) flow/route_repair.tcl $(LAYOUT_DIR)/5_route.odb $(FLOW_CONSTRAINTS)
+REPAIR_INPUTS := $(FLOW_COMMON) flow/route_repair.tcl flow/spare_access.tcl flow/metal_ports.tcl flow/eco_route.tcl \
+	$(LAYOUT_DIR)/5_route.odb $(FLOW_CONSTRAINTS)
 FINISH_INPUTS := $(FLOW_COMMON) flow/finish.tcl $(LAYOUT_DIR)/5_repair.odb $(FLOW_CONSTRAINTS)
 
 .PHONY: floorplan place cts global-route route route-repair final timing gds layout picture check-place check-clock \
@@ -353,7 +357,7 @@ eco-function: eco-src
 check-eco-cases: eco-src
 	cd $(ECO_SRC) && python3 tests/cases/generate.py > generate.log
 	@failed=0; for case in tests/cases/*.hex; do \
-		case $$case in *_125.hex) continue;; esac; \
+		case $$case in *_125.hex|*/metal_*.hex) continue;; esac; \
 		cmp -s $$case $(ECO_SRC)/$$case || { echo "$$case differs from the patched generator's"; failed=1; }; \
 	done; \
 	for case in $(ECO_SRC)/tests/cases/*.hex; do \
@@ -550,6 +554,7 @@ check-125-cases: grade-src
 	rm -f $(GRADE_SRC)/tests/cases/*.hex
 	cd $(GRADE_SRC) && python3 tests/cases/generate.py > generate.log && python3 tests/cases/generate.py --period-ns 8.0 > generate_125.log
 	@failed=0; for case in tests/cases/*.hex; do \
+		case $$case in */metal_*.hex) continue;; esac; \
 		cmp -s $$case $(GRADE_SRC)/$$case || { echo "$$case differs from the grade generator's"; failed=1; }; \
 	done; \
 	for case in $(GRADE_SRC)/tests/cases/*.hex; do \
@@ -727,3 +732,189 @@ handoff-lowpower: lowpower-layout lowpower-compare
 # Picture of the routed 1.3 chip for the README
 lowpower-picture: eco-synth
 	$(LOWPOWER_MAKE) picture PICTURE=doc/layout_1.3.png
+
+# Release 1.4's revision, FAIL_LOW and the new ID by metal and via masks
+# alone on the spare-cell base. The eco/ patches and then the revision's own
+# in metal/ are applied to a copy of the RTL, bench, model and case
+# generator, and only files whose content changed are rewritten.
+METAL_DIR := build/metal
+METAL_SRC := $(METAL_DIR)/src
+METAL_PATCHES := $(ECO_PATCHES) $(sort $(wildcard metal/*.patch))
+METAL_RTL := $(addprefix $(METAL_SRC)/,$(BASE_RTL))
+METAL_SIGNOFF_CONFIG := signoff/vpg_chip_metal.toml
+
+.PHONY: metal-src metal-function
+
+metal-src: $(METAL_SRC)/patched.stamp
+
+$(METAL_SRC)/patched.stamp: $(METAL_PATCHES) $(BASE_RTL) $(wildcard tb/*.sv model/*.py) tests/cases/generate.py FORCE
+	@rm -rf $(METAL_DIR)/src.new && mkdir -p $(METAL_DIR)/src.new/tests/cases
+	@cp -r rtl tb model $(METAL_DIR)/src.new/
+	@cp tests/cases/generate.py $(METAL_DIR)/src.new/tests/cases/
+	@for patch in $(METAL_PATCHES); do \
+		patch -s -d $(METAL_DIR)/src.new -p1 --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@mkdir -p $(METAL_SRC) && rsync -rc --delete --exclude patched.stamp $(METAL_DIR)/src.new/ $(METAL_SRC)/
+	@rm -rf $(METAL_DIR)/src.new
+	@cat $(METAL_PATCHES) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Function checks of sign-off on the patched RTL and bench
+metal-function: metal-src
+	signoff run $(METAL_SIGNOFF_CONFIG) --only design,bench,coverage,mutants --out build/signoff_metal_function
+
+# Release 1.4's base: the 1.1 RTL and constraints through the 1.3 layout,
+# with spare cell islands, routing room over them and decap fill
+SPARE_DIR := build/spare
+SPARE_LAYOUT := $(SPARE_DIR)/layout
+SPARE_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(SPARE_LAYOUT) NETLIST=$(ECO_DIR)/synth/vpg_chip.v \
+	FLOW_SETTINGS=spare/settings.tcl \
+	FLOW_SETTINGS_INPUTS="lowpower/settings.tcl grade125/wire_rc.tcl flow/signoff_rc.tcl metal/patch_ports.tcl" \
+	ROUTE_REPAIR_PASSES="slow fast slow"
+SPARE_SIGNOFF_CONFIG := signoff/vpg_chip_spare.toml
+
+.PHONY: spare-layout
+
+spare-layout: eco-synth
+	$(SPARE_MAKE) layout
+
+spare-%: eco-synth
+	$(SPARE_MAKE) $*
+
+# The revision's RTL, synthesized with the 1.1 settings: the netlist that
+# sign-off proves the revision's layout equal to
+.PHONY: metal-synth metal-cones
+
+metal-synth: $(METAL_DIR)/synth/vpg_chip.v
+
+# The same RTL mapped onto the spare islands' kinds alone, for the cones
+# that the revision builds from spares (design review M1)
+SPARE_KINDS := sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_8
+
+ifndef ECO_SUBMAKE
+$(METAL_DIR)/synth/vpg_chip.v: $(METAL_SRC)/patched.stamp
+	$(MAKE) --no-print-directory ECO_SUBMAKE=1 synth SYNTH_DIR=$(METAL_DIR)/synth SYNTH_RTL="$(METAL_RTL)"
+
+$(METAL_DIR)/synth_spare/vpg_chip.v: $(METAL_SRC)/patched.stamp
+	SYNTH_ONLY_CELLS="$(SPARE_KINDS)" $(MAKE) --no-print-directory ECO_SUBMAKE=1 synth \
+		SYNTH_DIR=$(METAL_DIR)/synth_spare SYNTH_RTL="$(METAL_RTL)"
+endif
+
+# Registers whose next state the revision changes and the cones that the
+# islands' kinds give them, against the base's final netlist
+METAL_LAYOUT := $(METAL_DIR)/layout
+
+metal-cones: $(METAL_LAYOUT)/patch.tcl
+
+$(METAL_LAYOUT)/patch.tcl: flow/eco_cones.py $(SPARE_LAYOUT)/6_final.v $(METAL_DIR)/synth_spare/vpg_chip.v
+	@mkdir -p $(METAL_LAYOUT)
+	python3 flow/eco_cones.py --old $(SPARE_LAYOUT)/6_final.v --new $(METAL_DIR)/synth_spare/vpg_chip.v \
+		--liberty $(ECO_LIBERTY) --prefix metal_ --out $@ --report $(METAL_LAYOUT)/patch.rpt
+
+# The revision's patch logic on the islands' kinds, and its cells as a list
+# for the ECO stage
+METAL_PATCH_DIR := $(METAL_DIR)/patch
+
+$(METAL_PATCH_DIR)/patch.tcl: metal/patch_logic.sv flow/metal_patch.py tools/synth_patch.tcl
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory metal-patch-synth
+	python3 flow/metal_patch.py $(METAL_PATCH_DIR)/patch_logic.v --out $@ --report $(METAL_PATCH_DIR)/patch.rpt
+
+# The ECO stage on the base's final database, then the release flow's finish
+METAL_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(METAL_LAYOUT) NETLIST=$(ECO_DIR)/synth/vpg_chip.v \
+	FLOW_SETTINGS=metal/settings.tcl \
+	FLOW_SETTINGS_INPUTS="spare/settings.tcl lowpower/settings.tcl grade125/wire_rc.tcl flow/signoff_rc.tcl"
+METAL_INPUTS := $(FLOW_COMMON) flow/metal_eco.tcl flow/metal_ports.tcl flow/eco_route.tcl flow/finish.tcl metal/settings.tcl \
+	spare/settings.tcl lowpower/settings.tcl metal/patch_ports.tcl $(FLOW_CONSTRAINTS) \
+	$(SPARE_LAYOUT)/6_final.odb $(METAL_PATCH_DIR)/patch.tcl
+
+.PHONY: metal-layout metal-eco
+
+ifndef ECO_SUBMAKE
+$(METAL_LAYOUT)/eco.stamp: STAGE_INPUTS = $(METAL_INPUTS)
+$(METAL_LAYOUT)/eco.stamp: STAGE_COMMAND = $(call pnr_stage,metal_eco) $(FLOW_SDC)
+$(METAL_LAYOUT)/eco.stamp: $(METAL_PATCH_DIR)/patch.tcl $(SPARE_LAYOUT)/6_final.odb
+
+$(METAL_LAYOUT)/6_final.odb: $(METAL_LAYOUT)/eco.stamp
+	@mkdir -p $(METAL_LAYOUT)
+	FLOW_DB=$(SPARE_LAYOUT)/6_final.odb FLOW_SDC="$(FLOW_SDC)" LAYOUT_DIR=$(METAL_LAYOUT) FLOW_SETTINGS=metal/settings.tcl \
+		METAL_PATCH=$(METAL_PATCH_DIR)/patch.tcl METAL_PORTS=metal/patch_ports.tcl \
+		$(PNR) $(PNR_OPTIONS) flow/metal_eco.tcl > $(METAL_LAYOUT)/metal_eco.log 2>&1 \
+		|| { tail -20 $(METAL_LAYOUT)/metal_eco.log; exit 1; }
+	@grep -E '^(FAIL_LOW|Spares in reach|  sg13g2|Metal ECO)' $(METAL_LAYOUT)/metal_eco.log
+	FLOW_DB=$(METAL_LAYOUT)/7_eco.odb FLOW_SDC="$(FLOW_SDC)" LAYOUT_DIR=$(METAL_LAYOUT) FLOW_SETTINGS=metal/settings.tcl \
+		$(PNR) $(PNR_OPTIONS) flow/finish.tcl > $(METAL_LAYOUT)/finish.log 2>&1 || { tail -20 $(METAL_LAYOUT)/finish.log; exit 1; }
+	@# the outline, floorplan and chains are the base's
+	cp $(SPARE_LAYOUT)/1_floorplan.def $(SPARE_LAYOUT)/floorplan.log $(SPARE_LAYOUT)/scan_chains.rpt $(METAL_LAYOUT)/
+
+$(METAL_LAYOUT)/6_final.def $(METAL_LAYOUT)/6_final.v: $(METAL_LAYOUT)/6_final.odb
+	@test -f $@
+endif
+
+metal-eco: $(METAL_LAYOUT)/6_final.odb
+
+metal-layout: metal-eco
+	$(METAL_MAKE) ECO_SUBMAKE=1 gds timing check-clock
+
+# Sign-off of release 1.4's base: its layout to GDS, the sign-off command
+# with its configuration, then the project's own checks on the base with the
+# 1.1 bench and cases. Power is measured as for 1.3, in one run set with it.
+SPARE_COMPARE := $(SPARE_DIR)/compare
+SPARE_OWN_MAKE = $(SPARE_MAKE) POWER_DIR=$(SPARE_COMPARE) POWER_SPEF=$(SPARE_COMPARE)/typ.spef \
+	SIM_DIR=$(SPARE_DIR)/sim BIST_DIR=$(SPARE_DIR)/bist SCAN_NETLIST=$(SPARE_LAYOUT)/6_final.v \
+	SCAN_REPORT=$(SPARE_LAYOUT)/scan_chains.rpt POWER_TB=$(ECO_SRC)/tb/vpg_chip_tb.sv \
+	BIST_TB=$(ECO_SRC)/tb/vpg_chip_tb.sv XCHECK_DESIGN="$(ECO_RTL)"
+SPARE_CHECKS := spare-compare spare-correlate
+SPARE_OWN_CHECKS := check-clock check-clock-bad check-floorplan check-wiring check-wiring-bad xcheck scan-sim \
+	bist-sim bist-fault checks
+
+.PHONY: signoff-spare handoff-spare spare-compare spare-correlate spare-picture
+
+# The base's standard-cell power against 1.3's, both extracted with sign-off's
+# rules at the typical scale and run on the same 1.1 bench runs
+$(SPARE_COMPARE)/typ.spef: $(SPARE_LAYOUT)/6_final.odb $(EXTRACT_INPUTS)
+	@mkdir -p $(@D)
+	FLOW_DB=$< FLOW_SDC=$(FLOW_SDC) FLOW_SETTINGS=lowpower/settings.tcl LAYOUT_DIR=$(@D) EXTRACT_SPEF=$@ \
+		$(PNR) $(PNR_OPTIONS) flow/extract_typical.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
+	@grep -E '^Extract:' $(@D)/extract.log
+
+spare-compare: $(COMPARE_NEW)/typ.spef $(SPARE_COMPARE)/typ.spef
+	$(LOWPOWER_MAKE) POWER_DIR=$(COMPARE_NEW) POWER_SPEF=$(COMPARE_NEW)/typ.spef POWER_TB=$(ECO_SRC)/tb/vpg_chip_tb.sv \
+		$(addprefix $(COMPARE_NEW)/,$(COMPARE_FIGURES))
+	$(SPARE_MAKE) POWER_DIR=$(SPARE_COMPARE) POWER_SPEF=$(SPARE_COMPARE)/typ.spef POWER_TB=$(ECO_SRC)/tb/vpg_chip_tb.sv \
+		$(addprefix $(SPARE_COMPARE)/,$(COMPARE_FIGURES))
+	python3 checks/power_compare.py --base $(COMPARE_NEW) --new $(SPARE_COMPARE) --base-label 1.3 --new-label 1.4 \
+		--full-load-max 1.03 --shares-only > $(SPARE_DIR)/compare.txt; \
+		status=$$?; cat $(SPARE_DIR)/compare.txt; exit $$status
+
+spare-correlate:
+	$(MAKE) --no-print-directory correlate-slack CORR_DB=$(SPARE_LAYOUT)/6_final.odb CORR_DIR=$(SPARE_DIR)/correlate \
+		CORR_SIGNOFF=build/signoff/vpg_chip_spare/timing/func FLOW_SETTINGS=spare/settings.tcl
+
+signoff-spare: spare-layout eco-src
+	signoff run $(SPARE_SIGNOFF_CONFIG) --out build/signoff/vpg_chip_spare || true
+	@passed=0; failed=0; \
+	for step in $(SPARE_CHECKS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	for step in $(SPARE_OWN_CHECKS); do \
+		echo "== $$step"; \
+		if $(SPARE_OWN_MAKE) $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	python3 -c 'import json, sys; sys.exit(json.load(open("build/signoff/vpg_chip_spare/report.json"))["verdict"] != "PASS")' \
+		&& test $$failed -eq 0
+
+# One of the base's own checks alone: make spare-own-check-clock
+spare-own-%:
+	$(SPARE_OWN_MAKE) $*
+
+# Hand-off views of the base, by the 1.0 rule, with its power reports
+handoff-spare: spare-layout spare-compare
+	$(SPARE_OWN_MAKE) handoff HANDOFF_DIR=$(SPARE_DIR)/handoff
+
+spare-picture: eco-synth
+	$(SPARE_MAKE) picture PICTURE=doc/layout_1.4.png

@@ -129,16 +129,20 @@ def compare(args):
 
     if have((base, "workload"), (new, "workload")) and base["workload"]["cells"] > 0:
         ratio = new["workload"]["cells"] / base["workload"]["cells"]
-        judge("standard cells at full load", ratio <= FULL_LOAD_MAX_RATIO,
-              f"{100 * ratio:.1f}% of {args.base_label}, at most {100 * FULL_LOAD_MAX_RATIO:.0f}%")
+        judge("standard cells at full load", ratio <= args.full_load_max,
+              f"{100 * ratio:.1f}% of {args.base_label}, at most {100 * args.full_load_max:.0f}%")
     else:
         judge("standard cells at full load", False, "no figures")
-    if have((base, "idle"), (new, "idle")):
+    if args.shares_only:
+        pass
+    elif have((base, "idle"), (new, "idle")):
         judge("idle standard cells", new["idle"]["cells"] <= base["idle"]["cells"],
               f"{1e3 * new['idle']['cells']:.4f} mW against {1e3 * base['idle']['cells']:.4f} mW")
     else:
         judge("idle standard cells", False, "no figures")
-    if have((base, "one_port"), (new, "one_port")):
+    if args.shares_only:
+        pass
+    elif have((base, "one_port"), (new, "one_port")):
         judge("one-port core power", new["one_port"]["core"] <= base["one_port"]["core"],
               f"{1e3 * new['one_port']['core']:.4f} mW against {1e3 * base['one_port']['core']:.4f} mW, "
               f"SRAMs estimated")
@@ -208,6 +212,10 @@ def main():
     parser.add_argument("--raise-full-load", type=float, metavar="SHARE",
                         help="write a copy of the new chip's figures with its full load at SHARE of the base")
     parser.add_argument("--out", help="folder of that copy")
+    parser.add_argument("--full-load-max", type=float, default=FULL_LOAD_MAX_RATIO, metavar="RATIO",
+                        help="largest full-load standard-cell power of the new chip, as a share of the base")
+    parser.add_argument("--shares-only", action="store_true",
+                        help="judge idle and one port as shares of full load, not against the base's")
     args = parser.parse_args()
     if args.raise_full_load is not None:
         if not args.out:

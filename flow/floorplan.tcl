@@ -76,6 +76,9 @@ source [file dirname [info script]]/scan_swap.tcl
 if {$clock_gate_merge} {
   source [file dirname [info script]]/gate_merge.tcl
 }
+if {[llength $spare_sites] > 0 || [llength $spare_grid_cells] > 0} {
+  source [file dirname [info script]]/spares.tcl
+}
 source [file dirname [info script]]/pdn.tcl
 
 write_db $layout_dir/1_floorplan.odb

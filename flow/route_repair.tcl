@@ -44,7 +44,11 @@ if {[info exists ::env(REPAIR_FILL)] && !$::env(REPAIR_FILL)} {
   exit
 }
 
-# Plain fill only: decap cells break Metal1 spacing next to their neighbours
+if {$spare_access_ports ne ""} {
+  source [file dirname [info script]]/spare_access.tcl
+}
+
+# Fill cells, decap first where the settings list them
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

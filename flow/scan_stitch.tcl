@@ -61,10 +61,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend chain_ends [$last($chain) getName]
 }
 
-# Registers by their clockwise angle from the core's north-west diagonal
+# Registers by their clockwise angle from the core's north-west diagonal.
+# Spare flops whose clock is tied stay off the chains.
 set registers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $scan_masters || [$inst getName] in $chain_ends} {
+    continue
+  }
+  if {[string match spare_*_tie_* [[[$inst findITerm CLK] getNet] getName]]} {
     continue
   }
   lassign [center $inst] x y

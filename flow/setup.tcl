@@ -13,6 +13,11 @@ set power_recovery 0
 set route_repair_scaled 0
 set clock_tree_options {}
 set route_repair_recover 0
+set spare_sites {}
+set spare_grid_cells {}
+set spare_room {}
+set spare_room_margin 10.0
+set spare_access_ports {}
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
   source $::env(FLOW_SETTINGS)
 }
@@ -239,4 +244,40 @@ proc pin_branch_loads {block port} {
     }
   }
   return $loads
+}
+
+# Routing room over and beside the spare islands, which a revision's nets
+# need to reach their pins without moving neighbours
+proc spare_room_adjustments {block} {
+  if {[llength $::spare_room] == 0} {
+    return
+  }
+  set dbu [$block getDefUnits]
+  set islands [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_[a-z0-9]+(_[0-9]+)?)_} [$inst getName] -> island]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[dict exists $islands $island]} {
+      lassign [dict get $islands $island] left bottom right top
+      dict set islands $island [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+        [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
+    } else {
+      dict set islands $island [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set margin [expr {$::spare_room_margin * $dbu}]
+  dict for {island box} $islands {
+    lassign $box left bottom right top
+    set region [list [expr {($left - $margin) / double($dbu)}] [expr {($bottom - $margin) / double($dbu)}] \
+      [expr {($right + $margin) / double($dbu)}] [expr {($top + $margin) / double($dbu)}]]
+    foreach {layer adjustment} $::spare_room {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+    }
+  }
+  puts "Spares: routing room over [dict size $islands] islands"
+}
+if {[info exists ::env(FLOW_DB)]} {
+  spare_room_adjustments [ord::get_db_block]
 }
