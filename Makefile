@@ -147,7 +147,7 @@ handoff: gds timing
 
 # Continuous integration: every step runs, and the last line counts them
 CI_STEPS := signoff-function ci-layout equivalence-place xcheck eco-function check-eco-cases check-125-cases check-125-claims-bad \
-	check-125-workload check-125-workload-bad
+	check-125-workload check-125-workload-bad metal-function check-metal-cases check-metal-cases-bad metal-bench-bad
 
 .PHONY: ci equivalence-place signoff-function signoff handoff check-wiring check-wiring-bad
 
