@@ -918,3 +918,20 @@ handoff-spare: spare-layout spare-compare
 
 spare-picture: eco-synth
 	$(SPARE_MAKE) picture PICTURE=doc/layout_1.4.png
+
+# The base's nets that the patch reads as decodes carry them, proved over
+# every combination of the bridge's address and state registers
+.PHONY: check-metal-nets check-metal-nets-bad
+
+check-metal-nets: $(SPARE_LAYOUT)/6_final.v
+	python3 flow/find_nets.py --netlist $< --liberty $(ECO_LIBERTY) --check metal/patch_ports.tcl
+
+# The same on a port list that names the inverted idle net: it must fail
+check-metal-nets-bad: $(SPARE_LAYOUT)/6_final.v
+	@mkdir -p $(METAL_DIR)
+	sed 's/{net _03837_}/{net _03836_}/' metal/patch_ports.tcl > $(METAL_DIR)/patch_ports_bad.tcl
+	@! cmp -s metal/patch_ports.tcl $(METAL_DIR)/patch_ports_bad.tcl || { echo "the bad copy equals the port list"; exit 1; }
+	@if python3 flow/find_nets.py --netlist $< --liberty $(ECO_LIBERTY) --check $(METAL_DIR)/patch_ports_bad.tcl \
+		> $(METAL_DIR)/nets_bad.log; then cat $(METAL_DIR)/nets_bad.log; \
+		echo "Nets: the wrong net went unseen, which it must not"; exit 1; fi
+	@grep -x "Nets: FAIL idle names _03836_, which is not proved to carry it" $(METAL_DIR)/nets_bad.log

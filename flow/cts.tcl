@@ -92,6 +92,9 @@ proc lead_branch {buffer sink floor} {
     $input connect $net
     estimate_parasitics -placement
     set arrival [clock_arrival $sink]
+    if {$arrival < $floor} {
+      set early $net
+    }
     if {$arrival < $floor || $arrival >= $best} {
       break
     }
@@ -103,6 +106,46 @@ proc lead_branch {buffer sink floor} {
     $input connect $tap
     estimate_parasitics -placement
   }
+
+  # Where the next free net up is too early, the branch may take it through
+  # buffers until the sink is back at the floor, if it then leads further
+  if {$::macro_clock_steps == 0 || ![info exists early]} {
+    return
+  }
+  $input disconnect
+  $input connect $early
+  set added {}
+  for {set step 0} {$step < $::macro_clock_steps} {incr step} {
+    set pad [insert_buffer -buffer_cell $::clock_branch_cell -load_pins [get_pins [$buffer getName]/A] \
+      -buffer_name macro_clock_step -net_name macro_clock_step]
+    set pad [[ord::get_db_block] findInst [get_full_name $pad]]
+    lappend added $pad
+    estimate_parasitics -placement
+    if {[clock_arrival $sink] >= $floor} {
+      break
+    }
+  }
+  set arrival [clock_arrival $sink]
+  if {$arrival >= $floor && $arrival < $best} {
+    puts [format "Clock: %s from %.3f to %.3f ns through %d buffers" $sink $best $arrival [llength $added]]
+    return
+  }
+  # no gain: the buffers go and the branch returns to its tap
+  foreach pad $added {
+    set output [[$pad findITerm X] getNet]
+    set pad_input [[$pad findITerm A] getNet]
+    foreach term [$output getITerms] {
+      if {[$term isInputSignal]} {
+        $term disconnect
+        $term connect $pad_input
+      }
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $output
+  }
+  $input disconnect
+  $input connect $tap
+  estimate_parasitics -placement
 }
 
 if {$macro_clock_lead} {

@@ -22,6 +22,70 @@ foreach line $flop_notes {
   note $line
 }
 
+# Spares whose pins lie under another net's wires on Metal1 or Metal2 are
+# taken last: those wires are held, and a pin under them may be out of reach
+set pin_boxes [dict create]
+set margin [expr {round(0.2 * $dbu)}]
+dict for {kind insts} $spares {
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set y1 [expr {[$box yMin] - $margin}]
+      set y2 [expr {[$box yMax] + $margin}]
+      for {set row [expr {$y1 / $row_height}]} {$row <= $y2 / $row_height} {incr row} {
+        dict lappend pin_boxes $row [list [expr {[$box xMin] - $margin}] $y1 [expr {[$box xMax] + $margin}] $y2 $inst]
+      }
+    }
+  }
+}
+set covered [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [string match spare_*_tie_* [$net getName]]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set own [lmap iterm [$net getITerms] {$iterm getInst}]
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set layer [[$via getBottomLayer] getName]
+    } else {
+      set layer [[$shape getTechLayer] getName]
+    }
+    if {$layer ni {Metal1 Metal2}} {
+      continue
+    }
+    set x1 [$shape xMin]
+    set y1 [$shape yMin]
+    set x2 [$shape xMax]
+    set y2 [$shape yMax]
+    for {set row [expr {$y1 / $row_height}]} {$row <= $y2 / $row_height} {incr row} {
+      if {![dict exists $pin_boxes $row]} {
+        continue
+      }
+      foreach box [dict get $pin_boxes $row] {
+        lassign $box bx1 by1 bx2 by2 inst
+        if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1 && $inst ni $own} {
+          dict set covered [$inst getName] 1
+        }
+      }
+    }
+  }
+}
+note "Spares with a pin under another net's wire: [dict size $covered]"
+
 # Places that pull each patch cell: the base pins of its nets
 proc cell_pull {cell mapped} {
   lassign $cell name master connections
@@ -112,6 +176,9 @@ while {[llength $left] > 0} {
       }
       lassign [center $inst] sx sy
       set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {[dict exists $covered [$inst getName]]} {
+        set distance [expr {$distance + $metal_covered_penalty * $dbu}]
+      }
       if {$best eq "" || $distance < $best_distance} {
         set best $inst
         set best_distance $distance
@@ -219,44 +286,10 @@ dict for {name net} $changed {
 }
 note "Metal ECO: [llength $patch_cells] patch cells on spares, [dict size $changed] nets changed"
 
-# Route the changed nets alone, every other wire held, on Metal1 to Metal4.
-# A held net that the router's violations name is released and routed with
-# them in the next pass, unless it has wires above Metal4.
-set_routing_layers -signal Metal1-Metal4 -clock Metal2-Metal4
-set free_halo 0
-set drc_report $layout_dir/metal_route_drc.rpt
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set held [hold_wires $released {}]
-  global_route -allow_congestion
-  detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal4 -output_drc $drc_report -verbose 1
-  lassign [read_violations $drc_report $held] conflicts violations
-  release_wires $held
-  note "Metal ECO route: pass $pass, [llength $released] nets routed, $violations violations, [llength $conflicts] on held nets"
-  if {$violations == 0 || [llength $conflicts] == 0} {
-    break
-  }
-  foreach name $conflicts {
-    set net [$block findNet $name]
-    if {[upper_shapes $net]} {
-      utl::error FLW 107 "held net $name is in the way and has wires above Metal4"
-    }
-    odb::dbWire_destroy [$net getWire]
-    lappend released $name
-  }
-  foreach name $released {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-if {$violations > 0} {
-  utl::error FLW 103 "the revision's route leaves $violations violations ($drc_report)"
-}
-set unrouted [unrouted_nets]
-if {[llength $unrouted] > 0} {
-  utl::error FLW 104 "[llength $unrouted] nets left unrouted: [lrange $unrouted 0 9]"
-}
+# Route the changed nets alone, every other wire held, on Metal1 to Metal4;
+# a held net in the way is routed too, unless it has wires above Metal4
+set released [route_below_via4 $released $layout_dir/metal_route_drc.rpt 1]
+note "Metal ECO route: [llength $released] nets routed"
 
 # Cells and nets for the records and the frozen table
 set listing [open $layout_dir/metal_nets.rpt w]

@@ -119,6 +119,7 @@ foreach {port form} $patch_inputs {
     data {set net [[[find_inst $where] findITerm D] getNet]}
     gate_enable {set net [gate_enable_net [find_inst $where]]}
     spare_flop {set net [[[dict get $flop_of $where] findITerm Q] getNet]}
+    net {set net [$block findNet $where]}
     default {utl::error FLW 93 "patch input $port: unknown form $kind"}
   }
   if {$net eq "NULL"} {
@@ -182,3 +183,46 @@ foreach {port form} $patch_outputs {
   dict set output_pins $port $pins
 }
 
+
+# Routes the named nets alone on Metal1 to Metal4, every other signal wire
+# held. A held net that the router's violations name is routed with them in
+# the next pass; with keep_upper set, one that has wires above Metal4 stops
+# the route instead. Returns the nets routed.
+proc route_below_via4 {names drc_report keep_upper} {
+  global free_halo
+  set block [ord::get_db_block]
+  set free_halo 0
+  set_routing_layers -signal Metal1-Metal4 -clock Metal2-Metal4
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    foreach name $names {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set held [hold_wires $names {}]
+    global_route -allow_congestion
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal4 -output_drc $drc_report -verbose 1
+    lassign [read_violations $drc_report $held] conflicts violations
+    release_wires $held
+    puts "Below Via4: pass $pass, [llength $names] nets routed, $violations violations, [llength $conflicts] on held nets"
+    if {$violations == 0 || [llength $conflicts] == 0} {
+      break
+    }
+    foreach name $conflicts {
+      if {$keep_upper && [upper_shapes [$block findNet $name]]} {
+        utl::error FLW 107 "held net $name is in the way and has wires above Metal4"
+      }
+      lappend names $name
+    }
+  }
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  if {$violations > 0} {
+    utl::error FLW 103 "the route below Via4 leaves $violations violations ($drc_report)"
+  }
+  set unrouted [unrouted_nets]
+  if {[llength $unrouted] > 0} {
+    utl::error FLW 104 "[llength $unrouted] nets left unrouted: [lrange $unrouted 0 9]"
+  }
+  return $names
+}

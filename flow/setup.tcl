@@ -18,6 +18,7 @@ set spare_grid_cells {}
 set spare_room {}
 set spare_room_margin 10.0
 set spare_access_ports {}
+set macro_clock_steps 0
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
   source $::env(FLOW_SETTINGS)
 }

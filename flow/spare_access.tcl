@@ -32,25 +32,11 @@ dict for {port pins} $output_pins {
 puts "Spares: [dict size $access] nets that the revision meets are routed below Via4"
 
 if {[dict size $access] > 0} {
-  foreach name [dict keys $access] {
-    set net [$block findNet $name]
-    odb::dbWire_destroy [$net getWire]
-  }
-  set free_halo 0
-  set held [hold_wires [dict keys $access] {}]
-  set_routing_layers -signal Metal1-Metal4 -clock Metal2-Metal4
-  global_route -allow_congestion
-  set access_drc $layout_dir/spare_access_drc.rpt
-  detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal4 -output_drc $access_drc -verbose 1
-  lassign [read_violations $access_drc $held] conflicts violations
-  release_wires $held
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  if {$violations > 0 || [llength [unrouted_nets]] > 0} {
-    utl::error FLW 105 "the revision's nets below Via4 leave $violations violations and [llength [unrouted_nets]] unrouted nets"
-  }
-  dict for {name port} $access {
+  set routed [route_below_via4 [dict keys $access] $layout_dir/spare_access_drc.rpt 0]
+  foreach name $routed {
     if {[upper_shapes [$block findNet $name]]} {
-      utl::error FLW 106 "$name ($port) still has wires above Metal4"
+      utl::error FLW 106 "$name still has wires above Metal4"
     }
   }
+  puts "Spares: [llength $routed] nets routed below Via4, [expr {[llength $routed] - [dict size $access]}] of them to make room"
 }

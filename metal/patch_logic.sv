@@ -8,8 +8,10 @@ module metal_patch (
     input  logic [3:0]  fail_low,
     input  logic [3:0]  port_cfg_write,
     input  logic        wdata_20,
-    input  logic [15:0] addr,
-    input  logic [1:0]  state,
+    input  logic [2:0]  addr,
+    input  logic        register_space,
+    input  logic        idle,
+    input  logic        id_read_n,
     input  logic        response_0_old,
     input  logic        response_1_old,
     input  logic        response_20_old,
@@ -23,9 +25,10 @@ module metal_patch (
     logic register_read;
     logic id_read;
 
-    // Reads of the register space from the bridge's idle state
-    assign register_read = (state == 2'd0) && (addr[15:3] == 13'h0600);
-    assign id_read       = register_read && (addr[2:0] == 3'd0);
+    // Reads of the register space from the bridge's idle state; the base
+    // already decodes the ID read
+    assign register_read = register_space && idle;
+    assign id_read       = !id_read_n;
 
     // FAIL_LOW
     for (genvar p = 0; p < 4; p++) begin : g_port

@@ -11,11 +11,16 @@ for {set port 0} {$port < 4} {incr port} {
     [list gate_enable "u_core.u_reg_file.fail_stop_mask_q\[[expr {4 * $port}]\]\$_DFFE_PN0P_"]
 }
 lappend patch_inputs wdata_20 [list output {u_core.u_bridge.wdata_q[20]$_DFFE_PN0P_}]
-for {set bit 0} {$bit < 16} {incr bit} {
+for {set bit 0} {$bit < 3} {incr bit} {
   lappend patch_inputs "addr\[$bit\]" [list output "u_core.u_bridge.addr_q\[$bit\]\$_DFFE_PN0P_"]
 }
-lappend patch_inputs {state[0]} [list output {u_core.u_bridge.state_q[0]$_DFFE_PN0P_}]
-lappend patch_inputs {state[1]} [list output {u_core.u_bridge.state_q[1]$_DFFE_PN0P_}]
+
+# Decodes that the base already has, found by their function of the
+# bridge's address and state registers (flow/find_nets.py): the register
+# space (addr_q[15:3] = 0x0600), the idle state and the ID read, inverted
+lappend patch_inputs register_space {net _03832_}
+lappend patch_inputs idle {net _03837_}
+lappend patch_inputs id_read_n {net _17648_}
 foreach bit {0 1 20} {
   lappend patch_inputs "response_${bit}_old" [list data "u_core.u_bridge.response_q\[$bit\]\$_DFFE_PN0P_"]
 }

@@ -2,6 +2,10 @@
 
 source [file join [file dirname [info script]] .. lowpower settings.tcl]
 
+# A bank macro whose clock buffer finds no free net between its own and one
+# that is too early takes the early net through up to four buffers
+set macro_clock_steps 4
+
 # Spare islands on a grid over the standard-cell area; their flops have the
 # clock tied and stay off the chains, so they cost no clock power
 set spare_pitch 200.0
@@ -27,9 +31,9 @@ set spare_sites {
 set spare_site_cells {sg13g2_inv_2 2 sg13g2_nand2_1 3 sg13g2_nor2_1 3 sg13g2_a21oi_1 2 sg13g2_mux2_1 2
   sg13g2_xor2_1 2 sg13g2_buf_8 1 sg13g2_sdfrbpq_1 2}
 
-# Half of the Metal2 to Metal4 tracks over each island and 10 um round it
+# Four fifths of the Metal2 to Metal4 tracks over each island and 10 um round it
 # kept from the base's global route; the revision's route lifts it
-set spare_room {Metal2 0.5 Metal3 0.5 Metal4 0.5}
+set spare_room {Metal2 0.8 Metal3 0.8 Metal4 0.8}
 set spare_room_margin 10.0
 
 # The nets that the 1.4 revision meets stay below Via4 (design review M3)
