@@ -19,6 +19,7 @@ set spare_room {}
 set spare_room_margin 10.0
 set spare_access_ports {}
 set macro_clock_steps 0
+set shift_hold_margin {}
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
   source $::env(FLOW_SETTINGS)
 }

@@ -41,7 +41,11 @@ puts "Shift: $kept nets of the reset cone kept from hold repair"
 # the first register of each chain
 estimate_parasitics -placement
 report_figures shift
-repair_timing -hold -hold_margin $hold_margin
+if {$shift_hold_margin ne ""} {
+  repair_timing -hold -hold_margin $shift_hold_margin
+} else {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 
 global_route -congestion_report_file $layout_dir/congestion.rpt

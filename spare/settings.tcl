@@ -6,6 +6,10 @@ source [file join [file dirname [info script]] .. lowpower settings.tcl]
 # that is too early takes the early net through up to four buffers
 set macro_clock_steps 4
 
+# Shift hold kept 0.15 ns in hand at global route: with 0.1 the routed base
+# held 0.029 ns at the fast corner, under 1.1's 0.039 ns
+set shift_hold_margin 0.15
+
 # Spare islands on a grid over the standard-cell area; their flops have the
 # clock tied and stay off the chains, so they cost no clock power
 set spare_pitch 200.0
