@@ -93,8 +93,10 @@ PICTURE := doc/layout.png
 
 picture: $(PICTURE)
 
+PICTURE_MARK ?=
+
 $(PICTURE): $(LAYOUT_DIR)/6_final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_SIZE=900 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_SIZE=900 PICTURE_MARK='$(PICTURE_MARK)' \
 		openroad -exit -no_splash flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
 # Floorplan and scan targets held against the placed design and the settings
@@ -916,8 +918,9 @@ spare-own-%:
 handoff-spare: spare-layout spare-compare
 	$(SPARE_OWN_MAKE) handoff HANDOFF_DIR=$(SPARE_DIR)/handoff
 
+# Picture of the base with its spare islands marked on TopMetal1
 spare-picture: eco-synth
-	$(SPARE_MAKE) picture PICTURE=doc/layout_1.4.png
+	$(SPARE_MAKE) picture PICTURE=doc/layout_1.4.png PICTURE_MARK='^(spare_[a-z0-9]+(_[0-9]+)?)_'
 
 # The base's nets that the patch reads as decodes carry them, proved over
 # every combination of the bridge's address and state registers
@@ -935,3 +938,62 @@ check-metal-nets-bad: $(SPARE_LAYOUT)/6_final.v
 		> $(METAL_DIR)/nets_bad.log; then cat $(METAL_DIR)/nets_bad.log; \
 		echo "Nets: the wrong net went unseen, which it must not"; exit 1; fi
 	@grep -x "Nets: FAIL idle names _03836_, which is not proved to carry it" $(METAL_DIR)/nets_bad.log
+
+# Release 1.4's base as signed off: its rebuilt final DEF and GDS against the
+# digests that the release layouts record holds for it (design review M4)
+BASE_LAYOUTS := 1.4-base/6_final.def=$(SPARE_LAYOUT)/6_final.def 1.4-base/vpg_chip.gds=$(SPARE_LAYOUT)/vpg_chip.gds
+
+.PHONY: check-spare-layout
+
+check-spare-layout: spare-gds
+	python3 flow/layout_digest.py $(BASE_LAYOUTS) > $(SPARE_DIR)/layout.sha256
+	@grep ' 1.4-base/' runs/release_layouts.sha256 > $(SPARE_DIR)/layout_recorded.sha256 \
+		|| { echo "Base layout: FAIL, runs/release_layouts.sha256 holds no 1.4-base digests"; exit 1; }
+	@diff $(SPARE_DIR)/layout_recorded.sha256 $(SPARE_DIR)/layout.sha256 \
+		&& echo "Base layout: the rebuilt base equals its recorded digests" \
+		|| { echo "Base layout: FAIL, the rebuilt base differs from runs/release_layouts.sha256"; exit 1; }
+
+# Sign-off of release 1.4's revision: the base rebuilt and compared with its
+# digests first, then the ECO on it to GDS, the sign-off command with the
+# revision's configuration, and the project's own checks on the revision
+# with its bench copy and cases
+METAL_OWN_MAKE = $(METAL_MAKE) ECO_SUBMAKE=1 POWER_DIR=$(METAL_DIR)/power SIM_DIR=$(METAL_DIR)/sim BIST_DIR=$(METAL_DIR)/bist \
+	SCAN_NETLIST=$(METAL_LAYOUT)/6_final.v SCAN_REPORT=$(METAL_LAYOUT)/scan_chains.rpt \
+	POWER_TB=$(METAL_SRC)/tb/vpg_chip_tb.sv BIST_TB=$(METAL_SRC)/tb/vpg_chip_tb.sv \
+	BIST_FAULT_TB=$(METAL_SRC)/tb/mbist_fault_tb.sv XCHECK_TB=$(METAL_SRC)/tb/xcheck_tb.sv XCHECK_DESIGN="$(METAL_RTL)"
+METAL_CHECKS := check-mask-changes check-mask-changes-bad check-metal-nets check-metal-nets-bad metal-correlate
+METAL_OWN_CHECKS := check-clock check-clock-bad check-wiring check-wiring-bad xcheck scan-sim bist-sim bist-fault checks
+
+.PHONY: signoff-metal handoff-metal metal-correlate
+
+metal-correlate:
+	$(MAKE) --no-print-directory correlate-slack CORR_DB=$(METAL_LAYOUT)/6_final.odb CORR_DIR=$(METAL_DIR)/correlate \
+		CORR_SIGNOFF=build/signoff/vpg_chip_metal/timing/func FLOW_SETTINGS=metal/settings.tcl
+
+signoff-metal: check-spare-layout metal-src
+	$(MAKE) --no-print-directory metal-layout
+	signoff run $(METAL_SIGNOFF_CONFIG) --out build/signoff/vpg_chip_metal || true
+	@passed=0; failed=0; \
+	for step in $(METAL_CHECKS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	for step in $(METAL_OWN_CHECKS); do \
+		echo "== $$step"; \
+		if $(METAL_OWN_MAKE) $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	python3 -c 'import json, sys; sys.exit(json.load(open("build/signoff/vpg_chip_metal/report.json"))["verdict"] != "PASS")' \
+		&& test $$failed -eq 0
+
+# One of the revision's own checks alone: make metal-own-check-clock
+metal-own-%: metal-src
+	$(METAL_OWN_MAKE) $*
+
+# Hand-off views of the revision, by the 1.0 rule, with the mask change list
+handoff-metal: metal-layout
+	$(METAL_OWN_MAKE) handoff HANDOFF_DIR=$(METAL_DIR)/handoff
+	$(MAKE) --no-print-directory check-mask-changes
+	cp build/mask/mask_changes.log $(METAL_DIR)/handoff/mask_changes.txt

@@ -52,7 +52,8 @@ $(POWER_DIR)/%.pins.saif: $(POWER_DIR)/%.nets.saif checks/pin_activity.py
 	python3 checks/pin_activity.py --netlist $(POWER_NETLIST) --top $(DESIGN) --activity $< --scope $(POWER_SCOPE) --out $@
 
 # Power of one run at the typical corner, with the SRAMs' counted power in its split
-$(POWER_DIR)/power_%.json: $(POWER_DIR)/%.pins.saif $(POWER_DIR)/macros_%.json checks/power.tcl $(CHECK_CONSTRAINTS)
+$(POWER_DIR)/power_%.json: $(POWER_DIR)/%.pins.saif $(POWER_DIR)/macros_%.json checks/power.tcl checks/parasitics.tcl \
+		$(CHECK_CONSTRAINTS)
 	POWER_RUN=$* POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_SDC="$(POWER_SDC_$*)" \
 		POWER_ACTIVITY=$< POWER_MACROS=$(POWER_DIR)/macros_$*.json POWER_WINDOW="$(POWER_WINDOW_$*)" \
 		POWER_JSON=$@ POWER_REPORT=$(POWER_DIR)/power_$*.rpt \

@@ -44,11 +44,9 @@ foreach sdc $::env(POWER_SDC) {
 }
 set_propagated_clock [all_clocks]
 
-sta::redirect_string_begin
-read_spef $::env(POWER_SPEF)
-report_parasitic_annotation
-set spef_log [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $spef_log -> unannotated]} {
+source [file join [file dirname [info script]] parasitics.tcl]
+set unannotated [unannotated_drivers $::env(POWER_SPEF)]
+if {$unannotated < 0} {
   fail "no parasitic annotation figure for $::env(POWER_SPEF)"
 }
 set driven [llength [get_nets -hierarchical *]]

@@ -11,7 +11,7 @@ COMPARE_BAD_SHARE := 0.90
 power-split: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/split_$(run).json)
 
 $(POWER_DIR)/split_%.json: $(POWER_DIR)/power_%.json $(POWER_DIR)/%.pins.saif $(POWER_DIR)/%.run.log \
-		checks/power_split.tcl $(CHECK_CONSTRAINTS)
+		checks/power_split.tcl checks/parasitics.tcl $(CHECK_CONSTRAINTS)
 	POWER_RUN=$* POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_SDC="$(POWER_SDC_$*)" \
 		POWER_ACTIVITY=$(POWER_DIR)/$*.pins.saif POWER_LOG=$(POWER_DIR)/$*.run.log POWER_WINDOW="$(POWER_WINDOW_$*)" \
 		POWER_JSON=$< SPLIT_JSON=$@ SPLIT_REPORT=$(POWER_DIR)/split_$*.rpt SPLIT_GATES=$(POWER_DIR)/gates_$*.txt \

@@ -128,6 +128,18 @@ proc lead_branch {buffer sink floor} {
   set arrival [clock_arrival $sink]
   if {$arrival >= $floor && $arrival < $best} {
     puts [format "Clock: %s from %.3f to %.3f ns through %d buffers" $sink $best $arrival [llength $added]]
+    # the tree's buffers that drove the branch alone now drive nothing
+    set net $tap
+    while {[llength [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]] == 0} {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+        break
+      }
+      set upper [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $upper
+    }
     return
   }
   # no gain: the buffers go and the branch returns to its tap

@@ -15,4 +15,31 @@ set options {}
 foreach control $hidden {
   lappend options -display_option [list $control false]
 }
+# Islands of the instances to mark, such as the spare cells, drawn as
+# placement blockages 15 um wider than the island on each side
+if {[info exists ::env(PICTURE_MARK)] && $::env(PICTURE_MARK) ne ""} {
+  set block [ord::get_db_block]
+  set widen [expr {15 * [$block getDefUnits]}]
+  set islands [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp $::env(PICTURE_MARK) [$inst getName] -> island]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set extent [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[dict exists $islands $island]} {
+      lassign [dict get $islands $island] x1 y1 x2 y2
+      set extent [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+        [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+    }
+    dict set islands $island $extent
+  }
+  dict for {island extent} $islands {
+    lassign $extent x1 y1 x2 y2
+    odb::dbObstruction_create $block [[$block getTech] findLayer TopMetal1] [expr {$x1 - $widen}] [expr {$y1 - $widen}] \
+      [expr {$x2 + $widen}] [expr {$y2 + $widen}]
+  }
+  puts "Picture: [dict size $islands] islands marked"
+  set options [lmap option $options {expr {$option eq {Layers/TopMetal1 false} ? {Layers/TopMetal1 true} : $option}}]
+}
 save_image -width $::env(PICTURE_SIZE) {*}$options $::env(PICTURE_PNG)
