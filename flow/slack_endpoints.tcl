@@ -21,10 +21,13 @@ switch -- $::env(FLOW_RC) {
   }
 }
 
-# Drivers without parasitics
+# Drivers without parasitics, listed beside the slacks
 utl::redirectStringBegin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [utl::redirectStringEnd]
+set listing [open $::env(SLACK_FILE).unannotated w]
+puts $listing $annotation
+close $listing
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   utl::error FLW 124 "cannot read report_parasitic_annotation: $annotation"
 }
