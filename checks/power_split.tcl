@@ -100,6 +100,7 @@ foreach unit $units {
   dict set unit_bits $unit $bit
   set bit [expr {$bit << 1}]
 }
+# Spare flops of a base count with the hub, which their clocked ones stand beside
 set name_rules {
   {^u_core\.g_port\[(\d)\]\.} port
   {^u_core\.u_xbar\.g_port\[(\d)\]\.} port
@@ -108,6 +109,7 @@ set name_rules {
   {^u_core\.u_mbist\.} bist
   {^u_core\.(u_spi_slave|u_bridge|u_reg_file|u_request_sync)\.} spi
   {^u_core\.(u_clock_ctrl|u_xbar|g_fail_sync\[\d\]|u_reset_sync|u_spi_reset)\.} hub
+  {^spare_} hub
 }
 proc name_unit {name} {
   foreach {pattern unit} $::name_rules {

@@ -128,14 +128,14 @@ foreach {port form} $patch_inputs {
   dict set input_net $port $net
 }
 
-# Copies of a net through non-inverting buffers carry the same value; a
+# Copies of a net through non-inverting buffers and delay cells carry the same value; a
 # patch pin may take the nearest copy that has no wires above Metal4
 proc net_copies {net} {
   set copies [list $net]
   for {set index 0} {$index < [llength $copies]} {incr index} {
     foreach iterm [[lindex $copies $index] getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || ![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
         continue
       }
       set output [$inst findITerm X]
@@ -166,7 +166,7 @@ foreach {port form} $patch_outputs {
       foreach copy [net_copies [[[find_inst $where] findITerm Q] getNet]] {
         foreach iterm [$copy getITerms] {
           if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD" || \
-            [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+            [regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
             continue
           }
           lappend pins $iterm
