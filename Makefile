@@ -461,21 +461,23 @@ $(GRADE_DIR)/synth/vpg_chip.v: $(GRADE_SRC)/patched.stamp $(GRADE_SDC)
 	$(MAKE) --no-print-directory ECO_SUBMAKE=1 synth SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_RTL="$(GRADE_RTL)" SYNTH_SDC=$(GRADE_SDC)
 endif
 
-# Releases 1.0 to 1.3 stay as released: their final DEF and GDS (dates
-# cleared) against the digests of clean builds, 1.0 and 1.1 taken before the
-# grade's first change, 1.2 before the low-power build's and 1.3 before the
-# spare-cell base's (runs/release_layouts.rst)
+# Releases 1.0 to 1.3 and the 1.4 base stay as released: their final DEF
+# and GDS (dates cleared) against the digests of clean builds, 1.0 and 1.1
+# taken before the grade's first change, 1.2 before the low-power build's,
+# 1.3 before the spare-cell base's and the base at its sign-off
+# (runs/release_layouts.rst)
 RELEASE_LAYOUTS := 1.0/6_final.def=$(BASE_LAYOUT)/6_final.def 1.0/vpg_chip.gds=$(BASE_LAYOUT)/vpg_chip.gds \
 	1.1/6_final.def=$(ECO_LAYOUT)/6_final.def 1.1/vpg_chip.gds=$(ECO_LAYOUT)/vpg_chip.gds \
 	1.2/6_final.def=$(GRADE_DIR)/layout/6_final.def 1.2/vpg_chip.gds=$(GRADE_DIR)/layout/vpg_chip.gds \
-	1.3/6_final.def=build/lowpower/layout/6_final.def 1.3/vpg_chip.gds=build/lowpower/layout/vpg_chip.gds
+	1.3/6_final.def=build/lowpower/layout/6_final.def 1.3/vpg_chip.gds=build/lowpower/layout/vpg_chip.gds \
+	1.4-base/6_final.def=build/spare/layout/6_final.def 1.4-base/vpg_chip.gds=build/spare/layout/vpg_chip.gds
 
 .PHONY: check-release-layouts check-release-layouts-bad
 
-check-release-layouts: gds eco-gds grade-gds lowpower-gds
+check-release-layouts: gds eco-gds grade-gds lowpower-gds spare-gds
 	python3 flow/layout_digest.py $(RELEASE_LAYOUTS) > build/release_layouts.sha256
 	@diff runs/release_layouts.sha256 build/release_layouts.sha256 \
-		&& echo "Release layouts: 1.0, 1.1, 1.2 and 1.3 equal their recorded digests" \
+		&& echo "Release layouts: 1.0, 1.1, 1.2, 1.3 and the 1.4 base equal their recorded digests" \
 		|| { echo "Release layouts: FAIL, a digest differs from runs/release_layouts.sha256"; exit 1; }
 
 # The same compare on a 1.0 DEF with one component moved by a grid step: it must fail
@@ -961,7 +963,8 @@ METAL_OWN_MAKE = $(METAL_MAKE) ECO_SUBMAKE=1 POWER_DIR=$(METAL_DIR)/power SIM_DI
 	SCAN_NETLIST=$(METAL_LAYOUT)/6_final.v SCAN_REPORT=$(METAL_LAYOUT)/scan_chains.rpt \
 	POWER_TB=$(METAL_SRC)/tb/vpg_chip_tb.sv BIST_TB=$(METAL_SRC)/tb/vpg_chip_tb.sv \
 	BIST_FAULT_TB=$(METAL_SRC)/tb/mbist_fault_tb.sv XCHECK_TB=$(METAL_SRC)/tb/xcheck_tb.sv XCHECK_DESIGN="$(METAL_RTL)"
-METAL_CHECKS := check-mask-changes check-mask-changes-bad check-metal-nets check-metal-nets-bad metal-correlate
+METAL_CHECKS := check-spare-layout-bad check-mask-changes check-mask-changes-bad check-metal-nets check-metal-nets-bad \
+	metal-correlate
 METAL_OWN_CHECKS := check-clock check-clock-bad check-wiring check-wiring-bad xcheck scan-sim bist-sim bist-fault checks
 
 .PHONY: signoff-metal handoff-metal metal-correlate
@@ -997,3 +1000,12 @@ handoff-metal: metal-layout
 	$(METAL_OWN_MAKE) handoff HANDOFF_DIR=$(METAL_DIR)/handoff
 	$(MAKE) --no-print-directory check-mask-changes
 	cp build/mask/mask_changes.log $(METAL_DIR)/handoff/mask_changes.txt
+
+# The same compare on the base's DEF with one component moved by a site: it must fail
+.PHONY: check-spare-layout-bad
+check-spare-layout-bad: $(SPARE_LAYOUT)/6_final.def
+	python3 tests/cases/move_component.py $< $(SPARE_DIR)/moved.def
+	python3 flow/layout_digest.py 1.4-base/6_final.def=$(SPARE_DIR)/moved.def > $(SPARE_DIR)/moved.sha256
+	@if grep -qxF "$$(grep ' 1.4-base/6_final.def$$' runs/release_layouts.sha256)" $(SPARE_DIR)/moved.sha256; then \
+		echo "Base layout: the moved component went unseen, which it must not"; exit 1; fi
+	@echo "Base layout: the moved component changes the base's DEF digest, as it must"

@@ -374,3 +374,63 @@ clock and correlation records. Results are from the clean-checkout runs of the r
      - windows' smaller side at slow +0.789 to +0.825 ns on 1.3 against +0.652 to +0.765 ns on 1.1, strobe
        bound +0.906 to +1.020 ns against +0.244 to +0.562 ns; the 1.0, 1.1 and 1.2 digests are unchanged
        (``runs/release_layouts.rst``)
+
+Release 1.4
+-----------
+
+The review of the metal-only revision took the requirements, the plan's section on release 1.4 and the project as
+released at 1.3. Results are from the development builds that ``runs/spare_base.rst`` and
+``runs/metal_revision.rst`` record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 25 18 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - M1
+     - Synthesis of the patched RTL with the whole library gives read-mux gates that no island holds, and the
+       nearest spare flop to port 2's synchronizer may sit on port 2's gated branch, whose gate is closed while
+       the host writes ``FAIL_LOW``, so the write is lost.
+     - serious
+     - The patch logic (``metal/patch_logic.sv``) is synthesized on the islands' seven kinds alone and counted by
+       kind against the free spares within 400 um before any change; the ECO stops if a kind falls short. The
+       ``FAIL_LOW`` flops are spare flops on the always-on tree with a spare multiplexer as load enable, driven by
+       the ``PORT_CFG`` N write gate's enable.
+     - sign-off's equivalence of the revision with the patched RTL; ``+test=fail_low`` writes and reads back
+       ``FAIL_LOW`` at every port with the port stopped and its gate closed
+     - 20 cells needed (4 ``xor2_1``, 7 ``mux2_1``, 4 ``nand2_1``, 2 ``nor2_1``, 3 ``inv_2``), at least 16 of each
+       kind free in reach; equivalence passes; ``+test=fail_low`` passes on the patched RTL
+   * - M2
+     - Ports 2 and 3 drive one DUT with ``FAIL_STOP`` = 1100. A ``FAIL_LOW`` write to port 3 (stopped) from 1 to 0
+       while its pin idles high sets ``FAIL`` of port 3 on W+1, and port 2 stops on W+4 though its DUT never
+       failed.
+     - serious
+     - The specification states the outcome and the host rule: change ``FAIL_LOW`` of N only while every port
+       whose mask names N is stopped, or after taking N out of those masks, then clear ``FAIL``.
+     - ``+test=fail_low``: the write with a named port running (its stop one edge after a reference port that
+       stops on W+3), and the review's ports 2 and 3 case with both remedies
+     - passes on the patched RTL; ``bad_fail_low_late`` (``FAIL`` one edge late) fails it
+   * - M3
+     - The read-back lands in the crowded read mux, the incremental route of 1.1 moved about 800 neighbours,
+       holding every wire left violations, and a neighbour with Metal5 or Via4 shapes may not move.
+     - serious
+     - The base keeps four fifths of the Metal2 to Metal4 tracks over and round each island in global routing,
+       keeps two free sites after each spare, and routes the nets that the revision meets below Via4. The
+       revision routes only its changed nets, every other wire held, and releases no net with Via4 or Metal5
+       shapes. Trial revisions ran on each routed base before the next change.
+     - the trial revisions' record (``runs/spare_base.rst``); sign-off's frozen layers; the GDS mask change list
+     - four trials, each of which changed the base; on the final base 60 nets routed with no violation in one
+       pass, frozen passes with Via4 and the layers above unchanged
+   * - M4
+     - ``make signoff-metal`` rebuilds the base and compares the revision with it, so a later change to a
+       shared script would give a base other than the masks already made while both checks pass.
+     - serious
+     - ``make handoff-spare`` writes the base's views, the base's final DEF and GDS digests join the release
+       layouts record, and ``make signoff-metal`` first runs ``make check-spare-layout`` against them.
+     - ``make check-spare-layout`` and ``check-spare-layout-bad``
+     - the rebuilt base equals its digests; the moved component changes the DEF digest

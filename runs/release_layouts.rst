@@ -154,3 +154,28 @@ development build of 9310d4d gave the same two digests.
 
 ``make check-release-layouts`` now also rebuilds the 1.3 chip (``make lowpower-gds``) and compares all eight
 digests.
+
+Release 1.4's base
+------------------
+
+The base's final DEF and GDS joined the record at its sign-off, so that ``make signoff-metal`` proves the revision
+against the base that was signed off and not against a rebuilt one (design review M4). ``make check-spare-layout``
+rebuilds the base and compares both digests, and ``make signoff-metal`` runs it first. ``make
+check-spare-layout-bad`` moves one component of the base's DEF by a site and must see the digest change. ``make
+check-release-layouts`` now compares all five layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - view
+     - SHA-256
+   * - 1.4 base
+     - 6_final.def
+     - 8754230eda2d8bce83f944c4e92da15384f7b0167b3fcfb32ad9e2cf36406a4f
+   * - 1.4 base
+     - vpg_chip.gds, dates cleared
+     - 26a297dcb8675030203c9fcb7d27084727dcd53e3b1506bdfd4ea3e93d1ab762
+
+Both were taken from the development build at four threads a step, whose base scripts and settings are those of the
+release commit.
