@@ -99,3 +99,53 @@ vpg_chip_lowpower,setup_slack_ns,0.295799
 vpg_chip_lowpower,synth_cells,28058
 vpg_chip_lowpower,timed_endpoints,89952
 vpg_chip_lowpower,wire_length_um,4.01006e+06
+vpg_chip_metal,bench_bist_end_ns,87889
+vpg_chip_metal,bench_bist_start_ns,40343
+vpg_chip_metal,bench_idle_end_ns,47924
+vpg_chip_metal,bench_idle_start_ns,26649
+vpg_chip_metal,bench_one_port_end_ns,224894
+vpg_chip_metal,bench_one_port_start_ns,205353
+vpg_chip_metal,bench_sync_release_cycles,1
+vpg_chip_metal,bench_sync_skew_cycles,0
+vpg_chip_metal,bench_vector_interval_cycles,2
+vpg_chip_metal,bench_workload_end_ns,377679
+vpg_chip_metal,bench_workload_start_ns,341913
+vpg_chip_metal,cell_area_um2,978386
+vpg_chip_metal,core_area_um2,4.105e+06
+vpg_chip_metal,die_area_um2,7.57262e+06
+vpg_chip_metal,excepted_endpoints,1552
+vpg_chip_metal,exceptions,24
+vpg_chip_metal,hold_slack_ns,0.087228
+vpg_chip_metal,max_delays_ns,8.51
+vpg_chip_metal,multicycles,3
+vpg_chip_metal,period_ns,8.51
+vpg_chip_metal,power_mw,67.6946
+vpg_chip_metal,setup_slack_ns,0.368398
+vpg_chip_metal,synth_cells,28077
+vpg_chip_metal,timed_endpoints,90010
+vpg_chip_metal,wire_length_um,4.29563e+06
+vpg_chip_spare,bench_bist_end_ns,87889
+vpg_chip_spare,bench_bist_start_ns,40343
+vpg_chip_spare,bench_idle_end_ns,47924
+vpg_chip_spare,bench_idle_start_ns,26649
+vpg_chip_spare,bench_one_port_end_ns,224894
+vpg_chip_spare,bench_one_port_start_ns,205353
+vpg_chip_spare,bench_sync_release_cycles,1
+vpg_chip_spare,bench_sync_skew_cycles,0
+vpg_chip_spare,bench_vector_interval_cycles,2
+vpg_chip_spare,bench_workload_end_ns,377679
+vpg_chip_spare,bench_workload_start_ns,341913
+vpg_chip_spare,cell_area_um2,978386
+vpg_chip_spare,core_area_um2,4.105e+06
+vpg_chip_spare,die_area_um2,7.57262e+06
+vpg_chip_spare,excepted_endpoints,1552
+vpg_chip_spare,exceptions,24
+vpg_chip_spare,hold_slack_ns,0.087228
+vpg_chip_spare,max_delays_ns,8.51
+vpg_chip_spare,multicycles,3
+vpg_chip_spare,period_ns,8.51
+vpg_chip_spare,power_mw,67.6919
+vpg_chip_spare,setup_slack_ns,0.375071
+vpg_chip_spare,synth_cells,28058
+vpg_chip_spare,timed_endpoints,89998
+vpg_chip_spare,wire_length_um,4.28996e+06
