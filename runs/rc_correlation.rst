@@ -329,6 +329,38 @@ The largest setup gaps are BIST's compare registers of banks 1 and 4, 17 ps belo
 one more than on the grade's chip, and we did not list which one that is. The clean checkout of 9310d4d gave the
 same counts (``runs/signoff_lowpower.rst``).
 
+Release 1.4
+-----------
+
+The base and the revision use the 1.3 extraction. ``make spare-correlate`` and ``make metal-correlate`` compare
+each chip with its own sign-off run in ``func``. On the development builds of 3dd5281, against the sign-off record
+runs of the same builds:
+
+.. code-block:: text
+
+    base      slow_1p08V_125C setup: 200 of sign-off's 200 worst endpoints within 50 ps, 0 missing in the flow, 998 drivers unannotated
+      worst slack: sign-off +0.375 ns, flow +0.365 ns
+      flow minus sign-off: least -0.030, median +0.002, most +0.019 ns
+    base      fast_1p32V_m40C hold: 200 of sign-off's 200 worst endpoints within 50 ps, 0 missing in the flow, 998 drivers unannotated
+    revision  slow_1p08V_125C setup: 200 of 200 within 50 ps, 980 drivers unannotated
+    revision  fast_1p32V_m40C hold: 200 of 200 within 50 ps, 980 drivers unannotated
+
+The 92 drivers without parasitics on the 1.3 chip are now listed (``slack_slow.tsv.unannotated`` beside the
+slacks). None of them has a routed wire:
+
+* 80 are the ``pad`` pins of the signal pads, which drive the chip's ports. A pad and its bond pad abut, so the
+  net from the pin to the port has no wire to extract, and the SDC gives its load.
+* 11 are the input ports, whose nets reach only an input pad's ``pad`` pin through its bond pad, for the same
+  reason.
+* 1 is ``_34311_``, a ``tielo`` of synthesis that tied the test enables of the inferred clock gates. The floorplan
+  step moves every test enable to ``scan_en``, which leaves the tie cell without a load.
+
+The base adds 903 open spare outputs and three tree buffers that the macro steps leave without loads
+(``runs/spare_base.rst``); the revision takes 20 spare outputs into use and leaves two of the islands' tie cells
+without a load. The power checks now count only the
+drivers that have a load to wire among them (``checks/parasitics.tcl``), which leaves the 11 input ports on every
+chip.
+
 Not checked
 -----------
 

@@ -120,3 +120,60 @@ simulation took the spares as built, so no spare needed naming in the configurat
 The 38-cell patch decoded the register space from 16 address bits and the bridge state, so it tapped 18
 high-fanout nets and put 1.4 ns on the SPI read path (sign-off setup -0.90 ns). The base already has those
 decodes, so the final patch reads three of its nets instead (``runs/metal_revision.rst``).
+
+Clock tree against 1.3
+----------------------
+
+The target is 1.3's clock figures or better in every mode, judged per clock edge group by ``make check-clock``.
+The final base misses two of them (slow corner, extracted wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.3
+     - final base and revision
+     - limit
+   * - ``clk`` rising skew, ``func``
+     - 0.479 ns
+     - 0.586 ns, bank 2's macro clock (1.835 ns) to bank 4's ``wdata_high_q[16]`` (2.422 ns)
+     - 0.6 ns
+   * - ``clk`` rising skew, ``shift``
+     - 0.575 ns
+     - 0.586 ns, the same two sinks; the SPI registers arrive at 1.957 to 2.022 ns, no longer the earliest
+     - 0.6 ns
+   * - insertion, ``clk``
+     - 2.406 ns
+     - 2.422 ns
+     - 3.5 ns
+   * - port pin registers
+     - 0.134 ns
+     - 0.142 ns at most (port 3)
+     - 0.2 ns
+
+The skew comes from the macro branches that now lead their registers by up to 0.59 ns, which the floor allows (the
+latest register less the 0.6 ns limit plus a 0.15 ns margin, judged on the placement estimate). Three attempts:
+
+- Without the macro steps (the third trial base): bank 3's macro lagged its registers and setup fell to
+  +0.091 ns, under 1.1's +0.173 ns, so the steps stay.
+- A margin of 0.3 ns in a scratch build: the early moves of the port branches changed, the tree came out
+  differently, skew 1.153 ns and setup -0.252 ns (flow). Dropped.
+- A margin of 0.25 ns in a scratch build: skew 0.527 ns with a register (``u_core.g_port[0].u_sequencer.queue_head_q[0]``
+  at 1.850 ns) the earliest sink, insertion 2.377 ns, setup +0.258 ns (flow). It meets insertion but not skew, and
+  it came after the release candidate's clean runs had started, so it was not taken.
+
+So the skew target stays open at 0.586 ns, limited by the macro lead that setup needs and, below that, by the
+registers' own spread of about 0.53 ns on this placement. Insertion is open at 2.422 ns against 2.406 ns.
+
+In shift the SPI registers take ``clk`` through the test multiplexer, whose clk input the tree hangs near the root
+(1.14 ns at the placement estimate). On the first base they were the earliest sinks (1.716 ns against 1.729 ns for
+the earliest other sink, a bank macro led on purpose). We tried moving that input down the always-on tree at the
+tree step, where the SPI interface's own sclk timing stays untouched, but the placement estimate there puts the
+SPI registers mid-range (2.10 to 2.14 ns against 1.44 to 3.00 ns), so it finds nothing to move; a move judged on
+extracted wires would need a clock ECO after routing. On the final base the SPI registers are no longer the
+earliest sinks, so moving them would not lower the shift skew.
+
+The macro steps leave three tree buffers without loads (``clkbuf_leaf_3__00678_``, ``clkbuf_leaf_12__00680_``,
+``clkbuf_leaf_26__00679_``): the first move up a branch orphans the branch's old net, and the clean-up after the
+steps looks only at the net that the branch last left. They toggle with the clock and drive nothing. This is open
+for the next base.
