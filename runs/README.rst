@@ -314,3 +314,48 @@ row says otherwise, hold at slow and fast. Overflow counts tracks over the globa
      - not recorded
      - 0 router; deck clean with density
      - 952,063 (sign-off cell area)
+   * - release 1.4, first base: islands, half the tracks kept, decap fill
+     - spare_base
+     - sign-off without the decks, then DRC and LVS on its GDS (development build)
+     - 0.378 (sign-off)
+     - 0.00
+     - 0.040 (sign-off, shift fast)
+     - not recorded
+     - 0 router; deck clean with density
+     - not recorded
+   * - release 1.4, trial bases 2 and 3 (revision's nets below Via4; spares two sites apart)
+     - spare_base
+     - routed, flow timing, trial revision
+     - 0.345 and 0.091 (flow)
+     - 0.00
+     - not recorded
+     - not recorded
+     - 0 router
+     - not recorded
+   * - release 1.4, final base (macro steps, four fifths of the tracks, shift hold margin 0.15)
+     - spare_base, rc_correlation, release_layouts
+     - sign-off record run without the decks (development build of 3dd5281)
+     - 0.375 (sign-off)
+     - 0.00
+     - 0.087 (sign-off, shift fast)
+     - not recorded
+     - 0 router
+     - not recorded
+   * - release 1.4, revision on the final base (20 spares, 60 nets)
+     - metal_revision, rc_correlation
+     - sign-off record run without the decks, mask change list (development build of 3dd5281)
+     - 0.368 (sign-off)
+     - 0.00
+     - 0.087 (sign-off, shift fast)
+     - not recorded
+     - 0 router
+     - not recorded
+   * - release 1.4, base with a macro clock margin of 0.25 ns (scratch)
+     - spare_base
+     - routed, flow timing and clock check
+     - 0.258 (flow)
+     - 0.00
+     - 0.070 (flow, fast)
+     - not recorded
+     - not run
+     - not recorded
