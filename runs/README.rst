@@ -326,7 +326,7 @@ row says otherwise, hold at slow and fast. Overflow counts tracks over the globa
    * - release 1.4, trial bases 2 and 3 (revision's nets below Via4; spares two sites apart)
      - spare_base
      - routed, flow timing, trial revision
-     - 0.345 and 0.091 (flow)
+     - 0.375 and 0.091 (flow)
      - 0.00
      - not recorded
      - not recorded
