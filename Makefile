@@ -875,14 +875,16 @@ SPARE_OWN_CHECKS := check-clock check-clock-bad check-floorplan check-wiring che
 .PHONY: signoff-spare handoff-spare spare-compare spare-correlate spare-picture
 
 # The base's standard-cell power against 1.3's, both extracted with sign-off's
-# rules at the typical scale and run on the same 1.1 bench runs
+# rules at the typical scale and run on the same 1.1 bench runs; the 1.3
+# chip is laid out first where a clean build lacks it
 $(SPARE_COMPARE)/typ.spef: $(SPARE_LAYOUT)/6_final.odb $(EXTRACT_INPUTS)
 	@mkdir -p $(@D)
 	FLOW_DB=$< FLOW_SDC=$(FLOW_SDC) FLOW_SETTINGS=lowpower/settings.tcl LAYOUT_DIR=$(@D) EXTRACT_SPEF=$@ \
 		$(PNR) $(PNR_OPTIONS) flow/extract_typical.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
 	@grep -E '^Extract:' $(@D)/extract.log
 
-spare-compare: $(COMPARE_NEW)/typ.spef $(SPARE_COMPARE)/typ.spef
+spare-compare: lowpower-final
+	$(MAKE) --no-print-directory $(COMPARE_NEW)/typ.spef $(SPARE_COMPARE)/typ.spef
 	$(LOWPOWER_MAKE) POWER_DIR=$(COMPARE_NEW) POWER_SPEF=$(COMPARE_NEW)/typ.spef POWER_TB=$(ECO_SRC)/tb/vpg_chip_tb.sv \
 		$(addprefix $(COMPARE_NEW)/,$(COMPARE_FIGURES))
 	$(SPARE_MAKE) POWER_DIR=$(SPARE_COMPARE) POWER_SPEF=$(SPARE_COMPARE)/typ.spef POWER_TB=$(ECO_SRC)/tb/vpg_chip_tb.sv \

@@ -257,6 +257,9 @@ def main():
             loads.setdefault(inst, {})[pin] = net
     scan_masters = set(settings["scan_flop_map"].split()[1::2])
     scan_flops = {n for n, c in components.items() if c["master"] in scan_masters}
+    # Spare flops whose clock an island's tie cell holds are no registers yet and stay off the chains
+    idle_spares = {f for f in scan_flops if re.match(r"spare_\w+_tie_\d+$", loads.get(f, {}).get("CLK", ""))}
+    scan_flops -= idle_spares
 
     def source(net):
         """The driver of a net, seen through the buffers that repair put in."""
@@ -273,7 +276,8 @@ def main():
     scan_enable = core_net("scan_en", "p2c")
     off_enable = [f for f in scan_flops if source(loads[f].get("SCE"))[2] != scan_enable]
     report.check("scan enable", not off_enable, f"{len(off_enable)} scan registers off scan_en" if off_enable
-                 else f"all {len(scan_flops)} scan registers on {scan_enable}")
+                 else f"all {len(scan_flops)} scan registers on {scan_enable}"
+                 + (f", {len(idle_spares)} spare flops with a tied clock left out" if idle_spares else ""))
     gates = sorted(n for n, c in components.items() if c["master"] == settings["clock_gate_cell"])
     other_gates = sorted(n for n, c in components.items() if re.search(r"gcp", c["master"]) and c["master"] != settings["clock_gate_cell"])
     loose = [g for g in gates if source(loads[g].get("SCE"))[2] != scan_enable]
