@@ -103,8 +103,10 @@ puts [format "IR: %s load %.4f mW, %s times the run's power" $::env(IR_RUN) [exp
 # activity and the clocks are cleared once the figures are taken. Only the leakage then counts twice.
 delete_clock [all_clocks]
 set_power_activity -pins [get_pins *] -density 0.0 -duty 0.0
-set residual [lindex [sta::design_power $scene] 3]
-puts [format "IR: %.4f mW of the analysis' own power left beside the set load" [expr {1e3 * $residual}]]
+lassign [sta::design_power $scene] internal switching leakage
+set residual [expr {$internal + $switching}]
+puts [format "IR: %.4f mW of the analysis' own switching power and %.4f mW of leakage left beside the set load" \
+  [expr {1e3 * $residual}] [expr {1e3 * $leakage}]]
 if {$residual > 1e-3 * max($load, 1e-9)} {
   puts "IR: FAIL, the analysis' own power is not cleared"
   exit 1
