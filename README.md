@@ -7,10 +7,24 @@ each other at program-defined points, and are loaded over SPI. A DUT fail can st
 same DUT at once, while a second DUT on the other ports plays on. The chip is built flat with a 96-pad ring,
 seal ring and fill, and its core runs at 117.5 MHz.
 
-![routed chip, release 1.3 of commit 9310d4d](doc/layout_1.3.png)
+![routed base of release 1.4, development build of 3dd5281, with its 74 spare islands marked in blue on TopMetal1](doc/layout_1.4.png)
 
-**Status: release 1.3 (power recovery of the 117.5 MHz part) comes from commit 9310d4d and is not signed off
-only on the `routing:top_layer` tool: row; releases 1.0, 1.1 and 1.2 stand as released.** Release 1.3 lays out the
+**Status: release 1.4 (a base with spare cells and decap fill, and a metal-only revision on it that adds
+`FAIL_LOW`) is built and passes sign-off but for the `routing:top_layer` tool: row in its development build; its
+clean-checkout runs are recorded in `runs/signoff_spare.rst`. Releases 1.0 to 1.3 stand as released.** The base,
+`vpg_chip_spare` (`make signoff-spare`), is the 1.1 RTL laid out with the 1.3 settings plus 913 spare cells in 74
+islands (2.1% of the other cells), routing room over them and 53,463 decap cells in the free sites; its full-load
+standard-cell power is 102.2% of 1.3's (limit 103%). The revision, `vpg_chip_metal` (`make signoff-metal`), maps a
+20-cell patch onto the base's spares and changes Metal1 to Metal4 and Via1 to Via3 alone: sign-off's frozen check
+finds the base layers, pins, outline and every layer from Via4 up unchanged, with 0 cells added, removed, moved or
+resized and 60 nets rerouted (goal 130). In the development build of 3dd5281 both chips pass equivalence, the
+function, timing, layout and power checks (setup +0.375 and +0.368 ns, hold +0.087 ns, 67.7 mW at parallel BIST),
+and the base's DRC and LVS passed on its first routed GDS. Two targets are missed and stay open: clock skew (0.586
+ns against 1.3's 0.479 ns) and insertion (2.422 against 2.406 ns), below. The records are `runs/spare_base.rst`,
+`runs/metal_revision.rst` and `doc/release_1.4.rst`.
+
+Release 1.3 (power recovery of the 117.5 MHz part) comes from commit 9310d4d and is not signed off only on the
+`routing:top_layer` tool: row. Release 1.3 lays out the
 1.1 RTL again at 8.51 ns with the 1.1 constraints, bench and cases, and draws 69.6% of 1.1's standard-cell power at
 four-port full load (14.85 against 21.34 mW, both chips extracted with sign-off's rules at the typical scale and
 measured with the same scripts and bench runs). The recovery is in the layout alone (`lowpower/settings.tcl`): one
@@ -54,7 +68,11 @@ constraints and flow scripts stand unchanged, and the 1.1 patch lives in `eco/`.
 
 ## Targets and results
 
-The 1.3 figures come from the clean-checkout run of `make signoff-lowpower` on commit 9310d4d (its sign-off, its own
+The 1.4 figures come from the development build of commit 3dd5281, whose layouts the later commits keep: sign-off's
+record runs of both chips (without the decks), `make spare-compare`, `make spare-port-window` and
+`metal-own-port-window`, `make check-clock`, the correlation runs and the revision's own checks
+(`runs/spare_base.rst`, `runs/metal_revision.rst`, `runs/rc_correlation.rst`); the clean-checkout runs are in
+`runs/signoff_spare.rst`. The 1.3 figures come from the clean-checkout run of `make signoff-lowpower` on commit 9310d4d (its sign-off, its own
 checks and `make lowpower-compare`, which measures 1.1 alongside; `runs/signoff_lowpower.rst`,
 `runs/lowpower_power.rst`), the window and strobe bound from `make lowpower-port-window` on the same chip. The 1.2 figures come from the clean-checkout run of `make signoff-125` on commit 7bfdeb7 (sign-off or the
 project's own check named in the last column; `runs/signoff_125.rst`), except those marked "flow", which
@@ -65,39 +83,39 @@ project's own check named in the last column; `runs/signoff_125.rst`), except th
 (`runs/signoff_release.rst`). Slack is sign-off's worst over the modes and corners named. Where 1.2 has its
 own limit, the limit column gives it after the release's.
 
-| target | limit | 1.0 | 1.1 | 1.2 | 1.3 | from |
-| --- | --- | --- | --- | --- | --- | --- |
-| core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.51 ns; 1.2: 8.000 ns | setup slack +0.142 ns | +0.173 ns | +0.208 ns | +0.296 ns (floor: 1.1's +0.173) | sign-off slack |
-| hold, slow and fast corners | 0 ns | +0.015 and +0.040 ns | +0.152 and +0.039 ns | +0.182 and +0.074 ns | +0.130 and +0.049 ns (floor: 1.1's +0.039) | sign-off slack |
-| scan shift at 40 ns, setup and hold | 40 ns | +0.812 and +0.040 ns | +0.809 and +0.039 ns | +0.791 and +0.074 ns | +0.939 and +0.049 ns | sign-off slack |
-| vector data against strobe, at 10 pF, smaller side at slow and fast | 6.8 ns each side; 1.2: centred in the 2.4 ns budget at P = 2 | +0.015 and +0.859 ns | +0.648 and +1.053 ns | +0.188 (port 2) and +0.523 ns (flow) | +0.791 and +1.044 ns | sign-off slack; 1.2 `make grade-port-window` |
-| strobe leaves its pin within its cycle, worst port, slow | 0 ns | -0.042 ns (flow's timing) | +0.562 ns (flow's timing) | +0.345 ns (port 2, flow) | +0.906 ns (port 2, flow's timing) | `flow/port_window.tcl` |
-| bank macro clock against its capture registers, slow | leads (1.2) | lags (bank 6: 2.28 ns against 2.09 to 2.13 ns) | lags by up to 0.15 ns | leads by 0.04 to 0.24 ns; bank 1 level | leads (macros taken earlier, as in 1.2) | `flow/bank_clock_report.tcl` |
-| clock insertion from the pad, every mode | 3.5 ns | 2.180 ns (`clk`, slow) | 2.187 ns (`clk`, slow) | 2.200 ns (`clk`, slow) | 2.406 ns (`clk`, slow) | `make check-clock` |
-| clock skew, every mode, by clock edge, macros counted | 0.6 ns | 0.396 ns (`clk`, slow) | 0.404 ns (`clk`, slow) | 0.418 ns (`clk`, slow) | 0.479 ns (`clk`, slow); 0.575 ns in shift | `make check-clock` |
-| data and strobe registers of a port | 0.2 ns | 0.096 ns at most | 0.096 ns at most | 0.105 ns at most | 0.134 ns at most | `make check-clock` |
-| flow slack against sign-off, 200 worst setup (slow) and hold (fast) endpoints | 50 ps | not measured | 187 of 200 within | 200 and 200 within, gaps -0.021 to +0.007 ns | 200 and 200 within, gaps -0.017 to +0.012 ns | `make grade-correlate` |
-| fail to stop of every named port | 3 edges after `FAIL` | none | 3, at the pins, at P = 2, 3, 17, 20 and 256 | the same, at 8.000 ns | the same (1.1 RTL and bench) | bench `+test=fail_stop` (1.2: `fail_stop_125`) |
-| sustained rate at every port | 2 cycles a vector | 2 | 2 | 2 | 2 | bench `+test=workload` |
-| sync release to first strobe, sync skew | 4 cycles, 0 | 1, 0 | 1, 0 | 1, 0 | 1, 0 | bench `+test=workload` |
-| die area | 7,572,700 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | sign-off goals |
-| power at parallel BIST, typical corner | 1.3: 1.1's 73.4 mW | 73.4 mW | 73.4 mW | 81.9 mW | 67.3 mW | sign-off power |
-| static IR drop at parallel BIST | 1.6% | 0.43% | 0.43% | 0.49% | 0.39% | sign-off ir |
-| static IR drop at 1.25 times parallel BIST | 2% | 0.627% on VDD | 0.63% on VDD, 0.51% on VSS | 0.718% on VDD, 0.580% on VSS | 0.585% on VDD, 0.481% on VSS (typical extraction) | `make check-ir-margin` |
-| idle standard-cell power against full load | 15% | 7.0% | 7.0% | 6.6% | 7.5% | `make check-power` |
-| one port against full-load core power | 40% | 28.5% | 28.6% (SRAMs an estimate) | 28.3% (SRAMs an estimate) | 28.6% (SRAMs an estimate) | `make check-power` |
-| flops behind clock gates | 90% | 97.7% of 10,297 | 97.6% (10,072 of 10,317) | 97.7% (10,096 of 10,333) | 97.7% (10,076 of 10,317) | `make check-clock-gating` |
-| bench coverage, lines and branches | 90% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | sign-off coverage |
-| mutants caught, all and control | 85% and 70% | 90% and 80% | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | sign-off mutants |
-| memory BIST on the final netlist, fault bench, scan shift | pass | pass | pass | pass, 5 of 5, all four chains | pass, 5 of 5, all four chains | `make bist-sim`, `bist-fault`, `scan-sim` |
-| DRC, LVS and antennas | clean | clean | clean, with density on | clean, with density on | clean, with density on | sign-off drc, lvs, antenna |
-| ECO cells added, its own goal | 560 | | 274 | | | sign-off frozen |
-| ECO nets rerouted, its own goal | 1,600 | | 961 | | | sign-off frozen |
-| start cells moved or removed | only those listed | | 2 moved, 40 swept, all listed | | | sign-off frozen |
-| release 1.0, 1.1 and 1.2 layouts | unchanged | | | DEF and GDS digests equal, on 7bfdeb7 | 1.0, 1.1 and 1.2 digests equal, on 7d9af8a | `make check-release-layouts` |
-| standard-cell power at four-port full load, typical, against 1.1 alike | 85% | | 21.34 mW | | 14.85 mW (69.6%) | `make lowpower-compare` |
-| idle standard-cell power, one-port core power, against 1.1 alike | no higher | | 1.50 mW, 7.50 mW | | 1.11 mW, 5.66 mW | `make lowpower-compare` |
-| clock tree power at full load, typical | | | 11.13 mW (1,680 gates) | | 4.89 mW (330 gates) | `make lowpower-compare` |
+| target | limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 base / revision | from |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.51 ns; 1.2: 8.000 ns | setup slack +0.142 ns | +0.173 ns | +0.208 ns | +0.296 ns (floor: 1.1's +0.173) | +0.375 / +0.368 ns | sign-off slack |
+| hold, slow and fast corners | 0 ns | +0.015 and +0.040 ns | +0.152 and +0.039 ns | +0.182 and +0.074 ns | +0.130 and +0.049 ns (floor: 1.1's +0.039) | +0.245 and +0.087 / +0.221 and +0.087 ns | sign-off slack |
+| scan shift at 40 ns, setup and hold | 40 ns | +0.812 and +0.040 ns | +0.809 and +0.039 ns | +0.791 and +0.074 ns | +10.013 and +0.049 ns | +9.860 and +0.087 ns, both | sign-off slack |
+| vector data against strobe, at 10 pF, smaller side at slow and fast | 6.8 ns each side; 1.2: centred in the 2.4 ns budget at P = 2 | +0.015 and +0.859 ns | +0.648 and +1.053 ns | +0.188 (port 2) and +0.523 ns (flow) | +0.791 and +1.044 ns | +0.778 and +1.057 ns, both (flow) | sign-off slack; 1.2 `make grade-port-window` |
+| strobe leaves its pin within its cycle, worst port, slow | 0 ns | -0.042 ns (flow's timing) | +0.562 ns (flow's timing) | +0.345 ns (port 2, flow) | +0.906 ns (port 2, flow's timing) | +1.006 ns (port 3, flow), both | `flow/port_window.tcl` |
+| bank macro clock against its capture registers, slow | leads (1.2) | lags (bank 6: 2.28 ns against 2.09 to 2.13 ns) | lags by up to 0.15 ns | leads by 0.04 to 0.24 ns; bank 1 level | leads (macros taken earlier, as in 1.2) | leads (every bank macro taken earlier, through buffers where its branch is full) | `flow/bank_clock_report.tcl` |
+| clock insertion from the pad, every mode | 3.5 ns | 2.180 ns (`clk`, slow) | 2.187 ns (`clk`, slow) | 2.200 ns (`clk`, slow) | 2.406 ns (`clk`, slow) | 2.422 ns, both (open: 1.3's 2.406 ns) | `make check-clock` |
+| clock skew, every mode, by clock edge, macros counted | 0.6 ns | 0.396 ns (`clk`, slow) | 0.404 ns (`clk`, slow) | 0.418 ns (`clk`, slow) | 0.479 ns (`clk`, slow); 0.575 ns in shift | 0.586 ns in func and shift, both (open: 1.3's 0.479 ns) | `make check-clock` |
+| data and strobe registers of a port | 0.2 ns | 0.096 ns at most | 0.096 ns at most | 0.105 ns at most | 0.134 ns at most | 0.142 ns at most, both | `make check-clock` |
+| flow slack against sign-off, 200 worst setup (slow) and hold (fast) endpoints | 50 ps | not measured | 187 of 200 within | 200 and 200 within, gaps -0.021 to +0.007 ns | 200 and 200 within, gaps -0.017 to +0.012 ns | 200 and 200 within on each chip | `make grade-correlate` |
+| fail to stop of every named port | 3 edges after `FAIL` | none | 3, at the pins, at P = 2, 3, 17, 20 and 256 | the same, at 8.000 ns | the same (1.1 RTL and bench) | the same; revision also with active-low fails, exact at F+3 against a reference port | bench `+test=fail_stop` (1.2: `fail_stop_125`) |
+| sustained rate at every port | 2 cycles a vector | 2 | 2 | 2 | 2 | 2 | bench `+test=workload` |
+| sync release to first strobe, sync skew | 4 cycles, 0 | 1, 0 | 1, 0 | 1, 0 | 1, 0 | 1, 0 | bench `+test=workload` |
+| die area | 7,572,700 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | sign-off goals |
+| power at parallel BIST, typical corner | 1.3: 1.1's 73.4 mW | 73.4 mW | 73.4 mW | 81.9 mW | 67.3 mW | 67.7 / 67.7 mW | sign-off power |
+| static IR drop at parallel BIST | 1.6% | 0.43% | 0.43% | 0.49% | 0.39% | 0.44%, both | sign-off ir |
+| static IR drop at 1.25 times parallel BIST | 2% | 0.627% on VDD | 0.63% on VDD, 0.51% on VSS | 0.718% on VDD, 0.580% on VSS | 0.585% on VDD, 0.481% on VSS (typical extraction) | within 2%, both (`make check-ir-margin`) | `make check-ir-margin` |
+| idle standard-cell power against full load | 15% | 7.0% | 7.0% | 6.6% | 7.5% | 8.0% / 8.1% | `make check-power` |
+| one port against full-load core power | 40% | 28.5% | 28.6% (SRAMs an estimate) | 28.3% (SRAMs an estimate) | 28.6% (SRAMs an estimate) | 28.6% / 28.7% | `make check-power` |
+| flops behind clock gates | 90% | 97.7% of 10,297 | 97.6% (10,072 of 10,317) | 97.7% (10,096 of 10,333) | 97.7% (10,076 of 10,317) | 96.3% (10,076 of 10,465, the 148 spare flops ungated) | `make check-clock-gating` |
+| bench coverage, lines and branches | 90% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66%, both benches | sign-off coverage |
+| mutants caught, all and control | 85% and 70% | 90% and 80% | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | 90% and 80%, both | sign-off mutants |
+| memory BIST on the final netlist, fault bench, scan shift | pass | pass | pass | pass, 5 of 5, all four chains | pass, 5 of 5, all four chains | pass, 5 of 5, all four chains, both | `make bist-sim`, `bist-fault`, `scan-sim` |
+| DRC, LVS and antennas | clean | clean | clean, with density on | clean, with density on | clean, with density on | clean on the first base (development build); clean runs in `runs/signoff_spare.rst` | sign-off drc, lvs, antenna |
+| ECO cells added, its own goal | 560 | | 274 | | | revision: 0 (goal 0) | sign-off frozen |
+| ECO nets rerouted, its own goal | 1,600 | | 961 | | | revision: 60 (goal 130) | sign-off frozen |
+| start cells moved or removed | only those listed | | 2 moved, 40 swept, all listed | | | revision: none; base layers, pins, outline and Via4 up unchanged | sign-off frozen |
+| release 1.0, 1.1 and 1.2 layouts | unchanged | | | DEF and GDS digests equal, on 7bfdeb7 | 1.0, 1.1 and 1.2 digests equal, on 7d9af8a | 1.2 and 1.3 rebuilt equal in development builds; clean run in `runs/release_layouts.rst` | `make check-release-layouts` |
+| standard-cell power at four-port full load, typical, against 1.1 alike | 85% | | 21.34 mW | | 14.85 mW (69.6%) | base 15.17 mW (102.2% of 1.3, limit 103%) | `make lowpower-compare` |
+| idle standard-cell power, one-port core power, against 1.1 alike | no higher | | 1.50 mW, 7.50 mW | | 1.11 mW, 5.66 mW | base 1.22 mW, 5.76 mW | `make lowpower-compare` |
+| clock tree power at full load, typical | | | 11.13 mW (1,680 gates) | | 4.89 mW (330 gates) | base 5.11 mW (330 gates) | `make lowpower-compare` |
 
 In 1.1, equivalence of the ECO netlist with the resynthesized patched RTL, the four-state reset check of the
 patched RTL, scan shift through all four chains of the ECO chip, and memory BIST on its final netlist with the
@@ -141,6 +159,24 @@ Open:
 - The `+test=mbist` check that a second `BIST_START` clears `BIST_RESULT` cannot fail, and the testbench is locked
   (`runs/bist_final_netlist.rst`).
 
+Release 1.4 (spare-cell base and metal-only revision), open and weak:
+
+- Clock skew is 0.586 ns in `func`, `mbist` and `shift` on both chips, under the 0.6 ns limit but over 1.3's
+  0.479 ns, and insertion is 2.422 ns against 1.3's 2.406 ns. The bank macros now lead their registers through
+  buffers, which setup needs (without it bank 3's read left +0.091 ns). Three attempts are recorded; a macro
+  clock margin of 0.25 ns gave 0.527 ns and 2.377 ns in a scratch build and was not taken
+  (`runs/spare_base.rst`). In `shift` the SPI registers are no longer the earliest sinks.
+- The macro steps leave three tree buffers without loads, which toggle with the clock and drive nothing.
+- 436 of the 913 spares have a pin under another net's wire on Metal1 or Metal2, despite the routing room; the
+  revision takes them last, and a later revision near them may need to reroute a neighbour.
+- Sign-off's equivalence compares with `scan_en` at 0, so a revision that rewires a scan path is caught only by
+  the scan shift simulation, which caught one.
+- The grid spare flops have their clock tied, so a revision that uses one routes a clock leaf to it; only the ten
+  clocked spare flops beside the register file and the synchronizers are ready as registers.
+- The patch reads three decodes of the base by their net names, which `make check-metal-nets` proves by function.
+- The revision's bench has no mutant in the `FAIL_LOW` logic from sign-off's draw; four hand-made ones were caught
+  but are not committed.
+
 Release 1.3 (power recovery), open and weak:
 
 - Clock skew in shift is 0.575 ns against the 0.6 ns limit, because the SPI registers take `clk` through the test
@@ -176,14 +212,18 @@ synthesis, layout, simulation and equivalence tools are named in `tools/README.r
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: sign-off's function checks of both releases, the layout through placement with its checks, equivalence of the placed netlist, the four-state reset check, the patched generators' case files for 1.1 and the grade, the grade's claim check on a bad input, and the compare of the parallel-BIST case files with its bad input |
+| `make ci` | the test command: sign-off's function checks of 1.0, 1.1 and the 1.4 revision, the layout through placement with its checks, equivalence of the placed netlist, the four-state reset check, the patched generators' case files for 1.1, the grade and the revision with their bad inputs, the grade's claim check on a bad input, the compare of the parallel-BIST case files with its bad input, and the revision's bench on five bad designs |
 | `make signoff` | the whole chip from a clean checkout, the sign-off command and the project's own checks; it exits 0 only on SIGNOFF PASS |
 | `make signoff-eco` | release 1.1: the 1.0 chip, the ECO on it to GDS, the sign-off command with `signoff/vpg_chip_eco.toml` and the project's own checks on the ECO chip; it exits 0 only on SIGNOFF PASS |
 | `make handoff-eco` | the views of release 1.1 into `build/eco/handoff/` |
 | `make signoff-125`, `make handoff-125` | release 1.2, the 125 MHz grade: its layout in `build/grade125/`, sign-off with `signoff/vpg_chip_125.toml` and the own checks on its bench, cases and period; its views into `build/grade125/handoff/` |
 | `make signoff-lowpower`, `make handoff-lowpower` | release 1.3: its layout in `build/lowpower/`, sign-off with `signoff/vpg_chip_lowpower.toml` and the own checks on the 1.3 chip with the 1.1 bench; its views and the power reports and splits of the four bench runs into `build/lowpower/handoff/` |
+| `make signoff-spare`, `make handoff-spare` | release 1.4's base: its layout in `build/spare/`, sign-off with `signoff/vpg_chip_spare.toml`, the power compare with 1.3 and the own checks; its views into `build/spare/handoff/` |
+| `make signoff-metal`, `make handoff-metal` | release 1.4's revision: the base rebuilt and compared with its recorded digests, the ECO onto its spares in `build/metal/`, sign-off with `signoff/vpg_chip_metal.toml` (frozen against the base), the mask change list and the own checks with the revision's bench; its views into `build/metal/handoff/` |
+| `make metal-function` | sign-off's function checks on the revision's RTL and bench |
+| `make check-mask-changes` | the base's and the revision's GDS compared layer by layer |
 | `make lowpower-compare` | both the 1.1 and the 1.3 chip extracted at the typical scale with sign-off's rules, the four bench runs, their power and split, and the compare with the 1.3 targets |
-| `make check-release-layouts` | the 1.0, 1.1 and 1.2 final DEF and GDS against their recorded digests (`runs/release_layouts.rst`) |
+| `make check-release-layouts` | the 1.0 to 1.3 and the 1.4 base final DEF and GDS against their recorded digests (`runs/release_layouts.rst`) |
 | `make eco-src`, `make eco-layout` | the patched copy of RTL, bench and model in `build/eco/src/`; the ECO database in `build/eco/layout/` |
 | `make handoff` | GDS, abstract, timing models and parasitics at the slow, typical and fast corners, final netlist, constraints of each mode and the power reports, into `build/handoff/` |
 | `make synth` | synthesis into `build/synth/` |
@@ -201,6 +241,8 @@ synthesis, layout, simulation and equivalence tools are named in `tools/README.r
 | `eco/` | release 1.1: the patches to RTL, model and bench, and the ECO's design description |
 | `grade125/` | release 1.2: the grade's patches, settings and design description |
 | `lowpower/` | release 1.3: the layout settings and design description |
+| `spare/` | release 1.4's base: the layout settings with the spare islands and decap fill |
+| `metal/` | release 1.4's revision: the patches to RTL, model and bench, the patch logic and its port list, and the ECO's settings |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/`, `tests/cases/`, `tb/` | reference model, generated test inputs, testbenches |
 | `constraints/` | one SDC per mode |
