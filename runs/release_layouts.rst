@@ -179,3 +179,22 @@ check-release-layouts`` now compares all five layouts.
 
 Both were taken from the development build at four threads a step, whose base scripts and settings are those of the
 release commit.
+
+After release 1.4's base and revision
+-------------------------------------
+
+Commit 3dd5281 holds every change of release 1.4 to files that the earlier releases read: ``flow/setup.tcl``,
+``floorplan.tcl``, ``scan_stitch.tcl``, ``cts.tcl``, ``shift_hold.tcl``, ``route_repair.tcl``, ``picture.tcl``,
+the new ``spares.tcl``, ``spare_access.tcl`` and ``metal_ports.tcl``, the synthesis script and the make rules. Each
+new step acts only under a setting of the base's. Later commits changed only checks, records and make rules of the
+1.4 targets. A fresh clone of 3dd5281 beside the locked limits ran ``make check-release-layouts
+check-release-layouts-bad`` in one empty build folder, which rebuilt all five chips from synthesis:
+
+.. code-block:: text
+
+    Release layouts: 1.0, 1.1, 1.2, 1.3 and the 1.4 base equal their recorded digests
+    Release layouts: the moved component changes the 1.0 DEF digest, as it must
+
+So the base's digests, taken from the development build, are those of a clean build too. ``make signoff``,
+``signoff-eco``, ``signoff-125`` and ``signoff-lowpower`` were not run again in this release; their chips are
+byte for byte the released ones.
