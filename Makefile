@@ -975,7 +975,7 @@ metal-correlate:
 	$(MAKE) --no-print-directory correlate-slack CORR_DB=$(METAL_LAYOUT)/6_final.odb CORR_DIR=$(METAL_DIR)/correlate \
 		CORR_SIGNOFF=build/signoff/vpg_chip_metal/timing/func FLOW_SETTINGS=metal/settings.tcl
 
-signoff-metal: check-spare-layout metal-src
+signoff-metal: check-spare-layout metal-src metal-synth
 	$(MAKE) --no-print-directory metal-layout
 	signoff run $(METAL_SIGNOFF_CONFIG) --out build/signoff/vpg_chip_metal || true
 	@passed=0; failed=0; \
