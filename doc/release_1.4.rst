@@ -1,7 +1,7 @@
 Release 1.4: spare cells, decap fill and a metal-only revision
 ==============================================================
 
-Release 1.4 is two chips of the 117.5 MHz part. The base, ``vpg_chip_spare``, is the 1.1 RTL laid out with the 1.3
+Release 1.4 is two chips of the 117.5 MHz part, from commit 628f71e. The base, ``vpg_chip_spare``, is the 1.1 RTL laid out with the 1.3
 settings, with spare cell islands and decap cells in the free sites, so that a fix after tapeout needs only new
 metal masks. The revision, ``vpg_chip_metal``, is such a fix: it adds ``FAIL_LOW`` (an active-low fail flag for each
 port) and the new ``ID`` ``0x56504702`` using the base's spares, and changes only the masks of Metal1 to Metal4 and
@@ -61,8 +61,55 @@ copy of the base with one cell moved by a site fails the compare (``make check-m
 Results
 -------
 
-Sign-off and the project's own checks of both chips are recorded in ``runs/signoff_spare.rst``. The release
-commit, the verdicts and every open row are given there and in the README.
+From clean checkouts (``runs/signoff_spare.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - base
+     - revision
+   * - sign-off
+     - SIGNOFF PASS
+     - OPEN, 29 passed, ``routing:top_layer`` open
+     - OPEN, 30 passed, ``routing:top_layer`` open
+   * - setup and hold, every mode and corner
+     - +0.173 and +0.039 ns (1.1's)
+     - +0.375 and +0.087 ns
+     - +0.368 and +0.087 ns
+   * - power at parallel BIST
+     - 73.4 mW (1.1's)
+     - 67.7 mW
+     - 67.7 mW
+   * - standard cells at full load against 1.3
+     - 103%
+     - 102.2%
+     -
+   * - clock skew and insertion, slow
+     - 1.3's 0.479 and 2.406 ns
+     - 0.586 and 2.422 ns (open)
+     - the same
+   * - port pin registers, window's smaller side, strobe bound
+     - 0.2 ns; recorded per port
+     - 0.142 ns; +0.778 ns (port 0, slow); +1.006 ns (port 3)
+     - the same
+   * - flow slack against sign-off, 200 worst setup and hold endpoints
+     - 50 ps
+     - 200 and 200 within
+     - 200 and 200 within
+   * - cells added, removed, resized, moved; nets rerouted
+     - 0; the estimate's bound of 130
+     -
+     - 0, 0, 0, 0; 60
+   * - the project's own checks
+     - all pass
+     - 12 of 12
+     - 15 of 15
+
+What is open: the ``routing:top_layer`` tool row on both chips (the 80 bond-pad ports, as in every release;
+``make check-wiring`` stands in), the clock skew and insertion against 1.3's figures, and the three tree buffers
+that the macro steps leave without loads (``runs/spare_base.rst``).
 
 Views
 -----

@@ -7,20 +7,23 @@ each other at program-defined points, and are loaded over SPI. A DUT fail can st
 same DUT at once, while a second DUT on the other ports plays on. The chip is built flat with a 96-pad ring,
 seal ring and fill, and its core runs at 117.5 MHz.
 
-![routed base of release 1.4, development build of 3dd5281, with its 74 spare islands marked in blue on TopMetal1](doc/layout_1.4.png)
+![routed base of release 1.4 of commit 628f71e, with its 74 spare islands marked in blue on TopMetal1](doc/layout_1.4.png)
 
 **Status: release 1.4 (a base with spare cells and decap fill, and a metal-only revision on it that adds
-`FAIL_LOW`) is built and passes sign-off but for the `routing:top_layer` tool: row in its development build; its
-clean-checkout runs are recorded in `runs/signoff_spare.rst`. Releases 1.0 to 1.3 stand as released.** The base,
-`vpg_chip_spare` (`make signoff-spare`), is the 1.1 RTL laid out with the 1.3 settings plus 913 spare cells in 74
-islands (2.1% of the other cells), routing room over them and 53,463 decap cells in the free sites; its full-load
-standard-cell power is 102.2% of 1.3's (limit 103%). The revision, `vpg_chip_metal` (`make signoff-metal`), maps a
-20-cell patch onto the base's spares and changes Metal1 to Metal4 and Via1 to Via3 alone: sign-off's frozen check
-finds the base layers, pins, outline and every layer from Via4 up unchanged, with 0 cells added, removed, moved or
-resized and 60 nets rerouted (goal 130). In the development build of 3dd5281 both chips pass equivalence, the
-function, timing, layout and power checks (setup +0.375 and +0.368 ns, hold +0.087 ns, 67.7 mW at parallel BIST),
-and the base's DRC and LVS passed on its first routed GDS. Two targets are missed and stay open: clock skew (0.586
-ns against 1.3's 0.479 ns) and insertion (2.422 against 2.406 ns), below. The records are `runs/spare_base.rst`,
+`FAIL_LOW`) comes from commit 628f71e and is not signed off only on the `routing:top_layer` tool: row; releases
+1.0 to 1.3 stand as released.** The base, `vpg_chip_spare`, is the 1.1 RTL laid out with the 1.3 settings plus 913
+spare cells in 74 islands (2.1% of the other cells), routing room over them and 53,463 decap cells in the free
+sites. From a clean checkout, `make signoff-spare` ended in SIGNOFF OPEN with 29 checks passing, DRC, LVS,
+equivalence with the 1.1 RTL, power (67.7 mW at parallel BIST) and drop among them, setup +0.375 ns and hold
++0.087 ns in every mode and corner, and all 12 of the project's own checks passed; its full-load standard-cell
+power is 102.2% of 1.3's (limit 103%). The revision, `vpg_chip_metal`, maps a 20-cell patch onto the base's spares
+and changes Metal1 to Metal4 and Via1 to Via3 alone: sign-off's frozen check finds the base layers, pins, outline
+and every layer from Via4 up unchanged, with 0 cells added, removed, moved or resized and 60 nets rerouted (goal
+130). From a clean checkout, `make signoff-metal` first rebuilt the base equal to its recorded digests and then
+ended in SIGNOFF OPEN with 30 checks passing, equivalence with the patched RTL, frozen, the goals, DRC and LVS
+among them (setup +0.368 ns, hold +0.087 ns), and all 15 own checks passed, the mask change list (Metal1 to
+Metal4, Via1 to Via3) among them. The base's release run failed on the routing row alone. Two targets are missed and stay open: clock skew (0.586 ns against 1.3's 0.479 ns) and
+insertion (2.422 against 2.406 ns), below. The records are `runs/signoff_spare.rst`, `runs/spare_base.rst`,
 `runs/metal_revision.rst` and `doc/release_1.4.rst`.
 
 Release 1.3 (power recovery of the 117.5 MHz part) comes from commit 9310d4d and is not signed off only on the
@@ -68,11 +71,11 @@ constraints and flow scripts stand unchanged, and the 1.1 patch lives in `eco/`.
 
 ## Targets and results
 
-The 1.4 figures come from the development build of commit 3dd5281, whose layouts the later commits keep: sign-off's
-record runs of both chips (without the decks), `make spare-compare`, `make spare-port-window` and
+The 1.4 sign-off figures (slack, power, drop, coverage, mutants, frozen and goals) come from the clean-checkout runs
+of `make signoff-spare` and `make signoff-metal` (`runs/signoff_spare.rst`); the others from the development build
+of commit 3dd5281, whose layouts the clean runs rebuilt byte for byte: `make spare-compare`, `make spare-port-window` and
 `metal-own-port-window`, `make check-clock`, the correlation runs and the revision's own checks
-(`runs/spare_base.rst`, `runs/metal_revision.rst`, `runs/rc_correlation.rst`); the clean-checkout runs are in
-`runs/signoff_spare.rst`. The 1.3 figures come from the clean-checkout run of `make signoff-lowpower` on commit 9310d4d (its sign-off, its own
+(`runs/spare_base.rst`, `runs/metal_revision.rst`, `runs/rc_correlation.rst`). The 1.3 figures come from the clean-checkout run of `make signoff-lowpower` on commit 9310d4d (its sign-off, its own
 checks and `make lowpower-compare`, which measures 1.1 alongside; `runs/signoff_lowpower.rst`,
 `runs/lowpower_power.rst`), the window and strobe bound from `make lowpower-port-window` on the same chip. The 1.2 figures come from the clean-checkout run of `make signoff-125` on commit 7bfdeb7 (sign-off or the
 project's own check named in the last column; `runs/signoff_125.rst`), except those marked "flow", which
@@ -108,11 +111,11 @@ own limit, the limit column gives it after the release's.
 | bench coverage, lines and branches | 90% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66%, both benches | sign-off coverage |
 | mutants caught, all and control | 85% and 70% | 90% and 80% | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | 90% and 80%, both | sign-off mutants |
 | memory BIST on the final netlist, fault bench, scan shift | pass | pass | pass | pass, 5 of 5, all four chains | pass, 5 of 5, all four chains | pass, 5 of 5, all four chains, both | `make bist-sim`, `bist-fault`, `scan-sim` |
-| DRC, LVS and antennas | clean | clean | clean, with density on | clean, with density on | clean, with density on | clean on the first base (development build); clean runs in `runs/signoff_spare.rst` | sign-off drc, lvs, antenna |
+| DRC, LVS and antennas | clean | clean | clean, with density on | clean, with density on | clean, with density on | clean, with density on, both | sign-off drc, lvs, antenna |
 | ECO cells added, its own goal | 560 | | 274 | | | revision: 0 (goal 0) | sign-off frozen |
 | ECO nets rerouted, its own goal | 1,600 | | 961 | | | revision: 60 (goal 130) | sign-off frozen |
 | start cells moved or removed | only those listed | | 2 moved, 40 swept, all listed | | | revision: none; base layers, pins, outline and Via4 up unchanged | sign-off frozen |
-| release 1.0, 1.1 and 1.2 layouts | unchanged | | | DEF and GDS digests equal, on 7bfdeb7 | 1.0, 1.1 and 1.2 digests equal, on 7d9af8a | 1.2 and 1.3 rebuilt equal in development builds; clean run in `runs/release_layouts.rst` | `make check-release-layouts` |
+| release 1.0, 1.1 and 1.2 layouts | unchanged | | | DEF and GDS digests equal, on 7bfdeb7 | 1.0, 1.1 and 1.2 digests equal, on 7d9af8a | 1.0 to 1.3 and the base equal their digests, on 3dd5281 | `make check-release-layouts` |
 | standard-cell power at four-port full load, typical, against 1.1 alike | 85% | | 21.34 mW | | 14.85 mW (69.6%) | base 15.17 mW (102.2% of 1.3, limit 103%) | `make lowpower-compare` |
 | idle standard-cell power, one-port core power, against 1.1 alike | no higher | | 1.50 mW, 7.50 mW | | 1.11 mW, 5.66 mW | base 1.22 mW, 5.76 mW | `make lowpower-compare` |
 | clock tree power at full load, typical | | | 11.13 mW (1,680 gates) | | 4.89 mW (330 gates) | base 5.11 mW (330 gates) | `make lowpower-compare` |
