@@ -132,9 +132,11 @@ self-checking testbench with its reference model, constraints for the func, mbis
 flow to a routed GDS with seal ring and fill, the release 1.1 ECO stage (`flow/eco.tcl`) with its cone script,
 timing round and frozen table, the 125 MHz grade with its patches, constraints, correlated extraction and flow
 settings, the low-power layout of release 1.3 with its merged clock gates, clock tree settings and power compare,
-and the hand-off views of all four releases (`make handoff`, `make handoff-eco`, `make handoff-125`, `make
-handoff-lowpower`). Every mode meets setup and hold at every corner on all four chips, DRC, LVS and antennas are
-clean, and the project's own checks pass on each.
+release 1.4's spare-cell base with decap fill and its metal-only revision (the patch logic, its mapping onto spares,
+the held route below Via4 and the mask change list), and the hand-off views of all six chips (`make handoff`,
+`make handoff-eco`, `make handoff-125`, `make handoff-lowpower`, `make handoff-spare`, `make handoff-metal`). Every
+mode meets setup and hold at every corner on all six chips, DRC, LVS and antennas are clean, and the project's own
+checks pass on each.
 
 Open:
 
