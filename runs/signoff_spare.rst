@@ -121,7 +121,7 @@ Each configuration's ``--release`` run had its own ``--out``. A release allows n
 .. code-block:: text
 
     SIGNOFF FAIL vpg_chip_spare (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
-    METAL_RELEASE
+    SIGNOFF FAIL vpg_chip_metal (not signed off): 30 passed; failed: routing; not applicable: rebuilt, levels, faults
 
 The revision's first release run at 628f71e stopped at once with ``SIGNOFF ERROR``: its ``--out`` still held files
 of the stopped run at 52b807a. It ran again into a new folder.

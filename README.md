@@ -22,7 +22,8 @@ and every layer from Via4 up unchanged, with 0 cells added, removed, moved or re
 130). From a clean checkout, `make signoff-metal` first rebuilt the base equal to its recorded digests and then
 ended in SIGNOFF OPEN with 30 checks passing, equivalence with the patched RTL, frozen, the goals, DRC and LVS
 among them (setup +0.368 ns, hold +0.087 ns), and all 15 own checks passed, the mask change list (Metal1 to
-Metal4, Via1 to Via3) among them. The base's release run failed on the routing row alone. Two targets are missed and stay open: clock skew (0.586 ns against 1.3's 0.479 ns) and
+Metal4, Via1 to Via3) among them. The release runs of both chips failed on the routing row alone, and `make handoff-spare` and `make handoff-metal`
+wrote every view. Two targets are missed and stay open: clock skew (0.586 ns against 1.3's 0.479 ns) and
 insertion (2.422 against 2.406 ns), below. The records are `runs/signoff_spare.rst`, `runs/spare_base.rst`,
 `runs/metal_revision.rst` and `doc/release_1.4.rst`.
 
@@ -181,6 +182,7 @@ Release 1.4 (spare-cell base and metal-only revision), open and weak:
 - The patch reads three decodes of the base by their net names, which `make check-metal-nets` proves by function.
 - The revision's bench has no mutant in the `FAIL_LOW` logic from sign-off's draw; four hand-made ones were caught
   but are not committed.
+- CI (`.ci/run` with an empty HOME) passed on commits 52b807a and 91e65bd, 14 steps each, with the revision's function checks, cases and bad designs among them.
 
 Release 1.3 (power recovery), open and weak:
 
