@@ -69,9 +69,25 @@ proc latest_register {} {
   return $latest
 }
 
+# The tree's buffers that drove a moved branch alone now drive nothing: from
+# the branch's first net up, each net without a load goes with its driver
+proc drop_unloaded {net} {
+  while {[llength [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]] == 0} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      break
+    }
+    set upper [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upper
+  }
+}
+
 proc lead_branch {buffer sink floor} {
   set input [$buffer findITerm A]
   set tap [$input getNet]
+  set origin $tap
   set best [clock_arrival $sink]
   set net $tap
   set inverted 0
@@ -109,7 +125,11 @@ proc lead_branch {buffer sink floor} {
 
   # Where the next free net up is too early, the branch may take it through
   # buffers until the sink is back at the floor, if it then leads further
-  if {$::macro_clock_steps == 0 || ![info exists early]} {
+  if {$::macro_clock_steps == 0} {
+    return
+  }
+  if {![info exists early]} {
+    drop_unloaded $origin
     return
   }
   $input disconnect
@@ -128,18 +148,7 @@ proc lead_branch {buffer sink floor} {
   set arrival [clock_arrival $sink]
   if {$arrival >= $floor && $arrival < $best} {
     puts [format "Clock: %s from %.3f to %.3f ns through %d buffers" $sink $best $arrival [llength $added]]
-    # the tree's buffers that drove the branch alone now drive nothing
-    set net $tap
-    while {[llength [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]] == 0} {
-      set driver [net_driver $net]
-      if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
-        break
-      }
-      set upper [[$driver findITerm A] getNet]
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $net
-      set net $upper
-    }
+    drop_unloaded $origin
     return
   }
   # no gain: the buffers go and the branch returns to its tap
@@ -157,6 +166,7 @@ proc lead_branch {buffer sink floor} {
   }
   $input disconnect
   $input connect $tap
+  drop_unloaded $origin
   estimate_parasitics -placement
 }
 
@@ -178,10 +188,10 @@ if {$macro_clock_lead} {
   }
   set latest [latest_register]
   set floor [expr {$latest - $clock_skew_limit + $macro_clock_margin}]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $vector_sram} {
-      lead_branch [net_driver [[$inst findITerm A_CLK] getNet]] [$inst getName]/A_CLK $floor
-    }
+  # the macros first, since a lead may remove tree buffers
+  set banks [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $vector_sram ? $inst : [continue]}}]
+  foreach inst $banks {
+    lead_branch [net_driver [[$inst findITerm A_CLK] getNet]] [$inst getName]/A_CLK $floor
   }
   estimate_parasitics -placement
   foreach inst [$block getInsts] {

@@ -179,7 +179,8 @@ proc read_violations {drc_report held} {
 }
 
 # Routes the cleared nets alone, and those that cross the cells placed in
-# this round, with antenna repair on their global routes. Passes that stop
+# this round, with antenna repair on their global routes (by jumpers alone,
+# with no diode cells, where diodes is 0). Passes that stop
 # after route_trial_iterations iterations find the held nets that the route's
 # violations name; these are routed too, with all the round's nets, in the
 # next pass. Once a pass names none, or after route_passes passes, every wire
@@ -188,7 +189,7 @@ proc read_violations {drc_report held} {
 # Antenna violations on the detailed wires are then bridged and routed again.
 set route_passes 3
 set route_trial_iterations 12
-proc route_held {placed drc_report} {
+proc route_held {placed drc_report {diodes 1}} {
   global bottom_layer top_layer antenna_diode antenna_margin
   global route_passes route_trial_iterations
   set block [ord::get_db_block]
@@ -204,7 +205,11 @@ proc route_held {placed drc_report} {
     set route_names [unrouted_nets]
     puts "ECO route: pass $pass, [llength $route_names] nets routed, [expr {[llength $held] / 2}] held"
     global_route -allow_congestion
-    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    if {$diodes} {
+      repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    } else {
+      repair_antennas $antenna_diode -ratio_margin $antenna_margin -jumper_only
+    }
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
       -droute_end_iter $route_trial_iterations -output_drc $drc_report -verbose 1
     lassign [read_violations $drc_report $held] conflicts violations

@@ -29,6 +29,11 @@ if {$signoff_rc} {
     set rules [signoff_rules_at [lindex $corners 0]]
   }
 }
+
+# The routed tree's early branches are trimmed before the first pass's repairs
+if {$clock_trim_skew > 0 && [file tail $::env(FLOW_DB)] eq "5_route.odb"} {
+  source [file dirname [info script]]/clock_trim.tcl
+}
 repair_routed $routed_hold_margin [list -ext_model_file $rules] \
   [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer] $setup_margin $route_repair_recover
 extract_wires

@@ -81,6 +81,16 @@ set clock_trunk_layers Metal4-Metal5
 set pin_branch_aim 0.06
 set pin_branch_rounds 4
 set pin_branch_delay_cell sg13g2_buf_1
+# Skew trim on the routed tree (flow/clock_trim.tcl), off at 0: early parts
+# of the tree get a delay cell until their sinks lie within clock_trim_skew
+# of the latest, which keeps clock_trim_guard in hand
+set clock_trim_skew 0
+set clock_trim_guard 0.02
+set clock_trim_rounds 2
+# the test clock multiplexer, whose clk input clocks the SPI registers in shift
+set test_clock_mux {u_core.u_sclk_mux.u_cell}
+# in about the order of their delay, the strong buffers the shortest
+set clock_trim_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 
 # Timing repair; the SRAM inputs need about 1 ns of hold at the slow corner
 set hold_margin 0.1

@@ -3,8 +3,15 @@
 source [file join [file dirname [info script]] .. lowpower settings.tcl]
 
 # A bank macro whose clock buffer finds no free net between its own and one
-# that is too early takes the early net through up to four buffers
+# that is too early takes the early net through up to four buffers, and
+# leads the latest register by at most 0.35 ns on the placement estimate
 set macro_clock_steps 4
+set macro_clock_margin 0.25
+
+# Skew trim on the routed tree: early parts of the tree get a delay cell
+# until every clk sink lies within 0.42 ns of the latest, on extracted wires
+# (runs/clock_trim.rst)
+set clock_trim_skew 0.42
 
 # Shift hold kept 0.15 ns in hand at global route: with 0.1 the routed base
 # held 0.029 ns at the fast corner, under 1.1's 0.039 ns
