@@ -3,7 +3,7 @@ Memory BIST on the final netlist
 
 The chip's BIST engine runs March C- on all twelve SRAMs at once, and each macro's own BIST site compares its
 reads and keeps a sticky fail bit, which the host reads in ``BIST_RESULT`` (bits 0 to 7 for vector banks 0 to
-7, bits 8 to 11 for the program memories of ports 0 to 3). We ran the BIST on the final netlist with scan in
+7, bits 8 to 11 for the program memories of ports 0 to 3). The BIST ran on the final netlist with scan in
 two ways: the testbench's ``+test=mbist`` case, which drives only the chip's pins, and a fault testbench of its
 own (``tb/mbist_fault_tb.sv``) that holds one read data bit of one macro stuck for the whole run. Both passed.
 
@@ -84,7 +84,7 @@ values:
      - pass (each bit 0)
 
 The negative run of the fault testbench (below) reads and prints the same register on the same netlist with no
-fault forced and shows ``BIST_RESULT 00000000``. To see that the testbench would catch a fail, we also ran it once
+fault forced and shows ``BIST_RESULT 00000000``. To see that the testbench would catch a fail, it also ran once
 on a copy of the netlist in ``build/bist/dev/`` in which ``A_DOUT[0]`` of bank 2 was cut from its net and the net
 tied to 1. That run ended in ``BENCH FAIL``, and ``make bist-sim`` failed::
 
@@ -145,7 +145,7 @@ missing fail::
    FAULT FAIL with 1 errors
    the fault bench failed as it must
 
-We also ran the fault testbench once outside make over every bit of every macro, stuck at 0 and at 1, with the
+The fault testbench also ran once outside make over every bit of every macro, stuck at 0 and at 1, with the
 same simulator options as ``bist-fault``: 1,280 runs, each of which ended in ``FAULT PASS`` with only the
 forced macro's bit set. This reaches every four-bit compare in every BIST site of the netlist.
 

@@ -37,7 +37,7 @@ Metal5. It adds about eight minutes to the GDS, which took about eight before.
 Results
 -------
 
-The windows were measured with our own script on the GDS and the counts agree with the kit's deck, which was
+The windows were measured with the project's own script on the GDS and the counts agree with the kit's deck, which was
 run with ``run_drc.py --density_only`` on 4 threads (about 12 minutes before and 8 after).
 
 .. list-table:: Local and global metal density, before and after

@@ -4,7 +4,7 @@ The 125 MHz grade, from trial to closure
 The first trial synthesized the 1.1 RTL at 8.000 ns (28,147 cells, 10,330 registers, synthesis estimate 0.14 ns
 short on the SPI reset latch's path, which layout times from its own clock) and took it through the 1.0 flow and
 floorplan with the grade's extraction and estimates (``runs/rc_correlation.rst``). The whole flow takes about
-two minutes, so the trial went to the routed chip, and we sorted its worst 50 setup endpoints at the slow corner
+two minutes, so the trial went to the routed chip, and its worst 50 setup endpoints were sorted at the slow corner
 by class with ``flow/slack_endpoints.tcl`` (sign-off's extraction, one corner a session).
 
 .. list-table:: Worst 50 setup endpoints of the first routed trial, slow corner

@@ -1,8 +1,8 @@
 Power of release 1.3 against 1.1
 =================================
 
-Release 1.3 lays out the 1.1 RTL again at 8.51 ns to draw less core power. We measured the released 1.1 chip first,
-named what makes its clock tree heavy, and then changed the layout flow one step at a time, with a layout of the whole
+Release 1.3 lays out the 1.1 RTL again at 8.51 ns to draw less core power. The released 1.1 chip was measured first,
+what makes its clock tree heavy was named, and then the layout flow changed one step at a time, with a layout of the whole
 chip after each step. This record gives the measurement, the cause, each change with its estimate and its result, and
 the final compare.
 
@@ -164,7 +164,7 @@ the flow's 50% slew margin. An aim of 0.3 ns cut the always-toggling part from 4
 tree 0.5 ns later (insertion 2.79 ns), and the SPI registers, which take ``clk`` through the test multiplexer in
 shift, stayed early, so shift skew reached 0.636 ns, and port 3's pin registers spread 0.206 ns. At 0.2 ns the tree
 has 2,393 cells in 15 levels, insertion 2.406 ns and skew 0.479 ns (func, slow), and the always-toggling part
-draws 3.58 mW. We made no estimate before trial 3. Afterwards, from trial 2's split, the always-toggling cells'
+draws 3.58 mW. No estimate was made before trial 3. Afterwards, from trial 2's split, the always-toggling cells'
 internal power (2.15 mW) was the part that the cell sizes set, and it fell to 1.35 mW.
 
 Sizing (trials 2 and 5). ``repair_timing -recover_power 100`` after the tree, with the pin registers, their pad

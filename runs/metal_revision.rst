@@ -8,7 +8,7 @@ revised layout equal to that RTL, synthesized as for 1.1 (``make metal-synth``).
 The patch logic (M1)
 --------------------
 
-The RTL change is small, but a resynthesis of the whole patched RTL restructures the read mux. We tried that
+The RTL change is small, but a resynthesis of the whole patched RTL restructures the read mux. That was tried
 first: the patched RTL synthesized onto the islands' seven kinds (``SYNTH_ONLY_CELLS``, 40,833 cells) and the
 1.1 ECO's cone copy (``make metal-cones``) against the 1.3 netlist gave 7 changed and 4 added registers and 166
 cone cells, most of them a copy of the ID bits' read mux, more than the islands near the register file hold.

@@ -62,7 +62,7 @@ about 1 s together, against the bench's 10 s.
 Survivors that stay
 -------------------
 
-Each of these changes nothing that the pins or SPI show, as far as we can tell. Comparing the pin traces of
+Each of these changes nothing that the pins or SPI show, as far as the runs below show. Comparing the pin traces of
 every bench run between the unmutated build and each of them gave identical traces. So did a probe that
 stopped and restarted port 1 at three periods, read and wrote its program while it was stopped, and ran BIST
 afterwards.

@@ -14,13 +14,13 @@ Power split
 -----------
 
 The testbench runs ``idle``, ``one_port``, ``workload`` and ``mbist`` on the final netlist, and the analysis
-works at the typical corner with the extracted wires, as ``runs/power_checks.rst`` describes. We sort the cells
+works at the typical corner with the extracted wires, as ``runs/power_checks.rst`` describes. The cells are sorted
 the same way the analysis does. A cell whose outputs all lie on clock nets belongs to the clock tree, and the
 switching of a net goes with the cell that drives it. The clock tree is counted from the clock pad's output to
 the register clock pins, root and inferred gates included, as the plan counts it. It holds 1,680 clock gates,
 827 buffers, 3,479 inverters and the test clock mux. The 10,298 registers keep the internal power of their own
 clock pins. The nets from the ``clk`` and ``spi_sclk`` pads into the tree (0.0049 mW) are switched by the pads
-and stay in the pads' row. Our sort must give back the analysis' own groups within 0.1%, and the ratio check
+and stay in the pads' row. The sort must give back the analysis' own groups within 0.1%, and the ratio check
 fails if the split does not add up to its figures.
 
 .. list-table:: Total power in mW, typical corner
@@ -122,7 +122,7 @@ The first run of the new margin check scaled every cell of the BIST run by 1.25,
 power that the script sets for it, and the reported total shows only the set power. With the SRAMs' activity
 cleared, the zero-power drop fell to 2.49 mV, and with every pin's activity and the clocks cleared, to 1 uV.
 The earlier script therefore drew the standard cells once and the SRAMs twice (their counted 70.5 mW and the
-analysis' 55.1 mW). Our zero-power map, which holds the analysis' own power alone, reads the same as the
+analysis' 55.1 mW). The project's zero-power map, which holds the analysis' own power alone, reads the same as the
 sign-off run of 018e185 (0.48% and 0.34%, ``runs/signoff_second.rst``).
 
 ``checks/ir_drop.tcl`` now takes each cell's power from the analysis, the SRAMs' from their counted accesses
@@ -172,7 +172,7 @@ scales with the load, 1.249 times at 1.25 on both rails.
 
 Sign-off's ``ir_drop_pct`` limit is 1.6% at the load itself. Because the drop scales with the load, that is the
 same as 2% at 1.25 times, as the plan says. Sign-off judges the analysis' own power at parallel BIST (73.7 mW,
-0.43% in the run of a2f166b), with the SRAMs weighed by pin probabilities. Our figure at 1.0 times, 0.558% at
+0.43% in the run of a2f166b), with the SRAMs weighed by pin probabilities. The project's figure at 1.0 times, 0.558% at
 89.06 mW with the SRAMs counted, is the higher one, and both lie well inside the limit. Sign-off was not run
 for this record.
 

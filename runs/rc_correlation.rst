@@ -3,8 +3,8 @@ Flow timing against sign-off's parasitics
 
 At 125 MHz the grade has far less slack to spare than release 1.0 had, so the layout flow must read the
 routed chip as sign-off does. It did not: release 1.1's flow read 1.0's worst path (``addr_q[2]`` to
-``response_q[20]`` in ``u_core.u_bridge``) 0.63 ns faster than sign-off did (``runs/eco_fail_stop.rst``). We
-compared the two endpoint by endpoint on the routed 1.1 chip, found the causes and gave the grade's flow an
+``response_q[20]`` in ``u_core.u_bridge``) 0.63 ns faster than sign-off did (``runs/eco_fail_stop.rst``). The
+two were compared endpoint by endpoint on the routed 1.1 chip, the causes found, and the grade's flow given an
 extraction and wire estimates that follow sign-off's.
 
 How sign-off builds each corner
@@ -131,7 +131,7 @@ that no per-length value can carry.
      - 2.49
      - 0.145
 
-We checked the values on the routed 1.1 chip. Estimated from its global routes at the slow corner, the nets'
+The values were checked on the routed 1.1 chip. Estimated from its global routes at the slow corner, the nets'
 capacitance came to 699 pF against sign-off's 685 pF (setRC.tcl: 604 pF), and the resistors' sum to 1.12
 times sign-off's (setRC.tcl: 0.84 times). Estimated from the placement, 174 of sign-off's 200 worst setup
 endpoints at slow and 197 of the 200 worst hold endpoints at fast fell within 50 ps of sign-off, against 139
@@ -156,7 +156,7 @@ Before: the routed 1.1 chip
 ---------------------------
 
 The database is ``build/eco/layout/6_final.odb``, whose DEF has the same checksum as the clean-checkout 1.1
-build whose sign-off we compared against (setup +0.173 ns at slow, hold +0.039 ns at fast), in the func mode.
+build whose sign-off they were compared against (setup +0.173 ns at slow, hold +0.039 ns at fast), in the func mode.
 Gaps are the flow's slack less sign-off's (ns).
 
 .. list-table::
@@ -326,7 +326,7 @@ then at fast, then at slow again. ``make lowpower-correlate`` compares the 1.3 c
       flow minus sign-off: least -0.006, median +0.001, most +0.006 ns
 
 The largest setup gaps are BIST's compare registers of banks 1 and 4, 17 ps below sign-off. 92 drivers have no parasitics,
-one more than on the grade's chip, and we did not list which one that is. The clean checkout of 9310d4d gave the
+one more than on the grade's chip; the section on release 1.4 below lists them all. The clean checkout of 9310d4d gave the
 same counts (``runs/signoff_lowpower.rst``).
 
 Release 1.4

@@ -1,8 +1,8 @@
 Release layouts before the 125 MHz grade
 ========================================
 
-The 125 MHz grade shares the flow scripts, make and constraints with releases 1.0 and 1.1, so we took the digests of
-both released layouts from a clean build before the grade's first change. A later change to a shared file is kept only
+The 125 MHz grade shares the flow scripts, make and constraints with releases 1.0 and 1.1, so the digests of
+both released layouts were taken from a clean build before the grade's first change. A later change to a shared file is kept only
 if both layouts still give the same digests.
 
 The build was a fresh clone of commit 2a80eee with an empty build folder, running ``make gds eco-gds`` at four threads

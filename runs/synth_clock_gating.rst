@@ -2,8 +2,8 @@ Synthesis: inferred clock gates
 ===============================
 
 The first synthesis inferred no clock gate below the seven root gates, and its log said that no enable could
-be taken. We synthesized the RTL as it stood after commit eef45e4 with cut-down constraint files, about five
-seconds a run, and added one group of constraints at a time.
+be taken. The RTL as it stood after commit eef45e4 was synthesized with cut-down constraint files, about five
+seconds a run, adding one group of constraints at a time.
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,7 @@ First synthesis and FIFO depth
 ==============================
 
 The first full synthesis of the RTL at commit 22916e5, at the slow corner with the functional constraints, on 4
-threads. Each run took under five seconds. We synthesized the chip at five FIFO depths to choose ``FIFO_DEPTH``
+threads. Each run took under five seconds. The chip was synthesized at five FIFO depths to choose ``FIFO_DEPTH``
 against the requirements' estimate of 31,000 cells. Slack is synthesis's own figure, with ideal clocks and wires by
 fan-out, and area includes the twelve SRAMs and the 96 pads.
 
