@@ -39,9 +39,9 @@ multiplexer, an XOR and a strong buffer for a long net) and the revision's patch
 four XORs, seven multiplexers and a few NAND, NOR and inverters near the register file and the synchronizers.
 
 The flops are the design's scan flop with reset. A revision register needs a clock, a reset and scan, and a
-clock leaf costs power whether the flop is used or not. We clocked only the ten flops of the five revision islands,
-on the always-on tree next to the register file's sticky bits (``u_core.u_reg_file.fail_q[0]``), with that
-register's reset and on the scan chains, so that a revision's register is tested by scan and takes a load enable
+clock leaf costs power whether the flop is used or not. Only the ten flops of the five revision islands are
+clocked, on the always-on tree next to the register file's sticky bits (``u_core.u_reg_file.fail_q[0]``), with
+that register's reset and on the scan chains, so that a revision's register is tested by scan and takes a load enable
 from a spare multiplexer. The 138 grid flops have their clock tied, draw no clock power and stay off the chains; a
 revision that needs one routes a clock leaf to it. The chains hold 2,581 to 2,582 registers, within one of each
 other, with the ten clocked spares among them.
@@ -124,56 +124,65 @@ decodes, so the final patch reads three of its nets instead (``runs/metal_revisi
 Clock tree against 1.3
 ----------------------
 
-The target is 1.3's clock figures or better in every mode, judged per clock edge group by ``make check-clock``.
-The final base misses two of them (slow corner, extracted wires):
+The target is 1.3's clock figures or better in every mode, judged per clock edge group by ``make check-clock``
+(slow corner, extracted wires). The first base missed two of them; the trimmed base meets both
+(``runs/clock_trim.rst``):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - 1.3
-     - final base and revision
+     - first base (3dd5281) and its revision
+     - trimmed base (development build of 12f5c09)
      - limit
-   * - ``clk`` rising skew, ``func``
+   * - ``clk`` rising skew, ``func`` and ``mbist``
      - 0.479 ns
      - 0.586 ns, bank 2's macro clock (1.835 ns) to bank 4's ``wdata_high_q[16]`` (2.422 ns)
+     - 0.402 ns, 1.969 to 2.371 ns
      - 0.6 ns
    * - ``clk`` rising skew, ``shift``
      - 0.575 ns
-     - 0.586 ns, the same two sinks; the SPI registers arrive at 1.957 to 2.022 ns, no longer the earliest
+     - 0.586 ns, the same two sinks; the SPI registers at 1.957 to 2.022 ns
+     - 0.402 ns; the SPI registers at 1.969 to 2.022 ns
      - 0.6 ns
    * - insertion, ``clk``
      - 2.406 ns
      - 2.422 ns
+     - 2.371 ns
      - 3.5 ns
    * - port pin registers
      - 0.134 ns
      - 0.142 ns at most (port 3)
+     - 0.145 ns at most (port 3)
      - 0.2 ns
 
-The skew comes from the macro branches that now lead their registers by up to 0.59 ns, which the floor allows (the
-latest register less the 0.6 ns limit plus a 0.15 ns margin, judged on the placement estimate). Three attempts:
+On the first base the skew came from the macro branches, which led their registers by up to 0.59 ns, as the floor
+allowed (the latest register less the 0.6 ns limit plus a 0.15 ns margin, judged on the placement estimate), and
+from the registers' own routed spread. Three attempts at the tree step missed:
 
 - Without the macro steps (the third trial base): bank 3's macro lagged its registers and setup fell to
   +0.091 ns, under 1.1's +0.173 ns, so the steps stay.
 - A margin of 0.3 ns in a scratch build: the early moves of the port branches changed, the tree came out
   differently, skew 1.153 ns and setup -0.252 ns (flow). Dropped.
 - A margin of 0.25 ns in a scratch build: skew 0.527 ns with a register (``u_core.g_port[0].u_sequencer.queue_head_q[0]``
-  at 1.850 ns) the earliest sink, insertion 2.377 ns, setup +0.258 ns (flow). It meets insertion but not skew, and
-  it came after the release candidate's clean runs had started, so it was not taken.
+  at 1.850 ns) the earliest sink, insertion 2.377 ns, setup +0.258 ns (flow). It met insertion but not skew.
 
-So the skew target stays open at 0.586 ns, limited by the macro lead that setup needs and, below that, by the
-registers' own spread of about 0.53 ns on this placement. Insertion is open at 2.422 ns against 2.406 ns.
+The cause of the registers' spread is the estimate that the tree is balanced on: on 1.3 and on the first base alike,
+single branches route up to 0.25 ns faster or 0.17 ns slower than their placement estimate, so a tree balanced to
+0.38 or 0.48 ns spreads by another 0.1 ns once routed. The fix is a skew trim on the routed, extracted chip, with a
+margin of 0.25 ns at the tree step: delay cells behind the early parts of the tree until every sink lies within
+0.42 ns of the latest (``flow/clock_trim.tcl``, ``runs/clock_trim.rst``). Only early sinks move, so insertion stays
+as the tree built it.
 
-In shift the SPI registers take ``clk`` through the test multiplexer, whose clk input the tree hangs near the root
-(1.14 ns at the placement estimate). On the first base they were the earliest sinks (1.716 ns against 1.729 ns for
-the earliest other sink, a bank macro led on purpose). We tried moving that input down the always-on tree at the
-tree step, where the SPI interface's own sclk timing stays untouched, but the placement estimate there puts the
-SPI registers mid-range (2.10 to 2.14 ns against 1.44 to 3.00 ns), so it finds nothing to move; a move judged on
-extracted wires would need a clock ECO after routing. On the final base the SPI registers are no longer the
-earliest sinks, so moving them would not lower the shift skew.
+In shift the SPI registers take ``clk`` through the test multiplexer, whose ``clk`` input the tree hangs near the
+root, and in the trimmed build without a cell there they were the earliest sinks (1.858 ns, shift skew 0.512 ns).
+A move of that input down the tree at the tree step finds nothing to move, since the placement estimate puts the
+SPI registers mid-range (2.10 to 2.14 ns against 1.44 to 3.00 ns). The trim therefore puts a delay cell on the
+multiplexer's ``clk`` input after routing: it moves the SPI registers in shift alone and leaves the SPI
+interface's sclk paths untouched, so that interface's timing allows the fix at its cause.
 
-The macro steps leave three tree buffers without loads (``clkbuf_leaf_3__00678_``, ``clkbuf_leaf_12__00680_``,
-``clkbuf_leaf_26__00679_``): the first move up a branch orphans the branch's old net, and the clean-up after the
-steps looks only at the net that the branch last left. They toggle with the clock and drive nothing. This is open
-for the next base.
+The first base's macro steps left three tree buffers without loads (``clkbuf_leaf_3__00678_``,
+``clkbuf_leaf_12__00680_``, ``clkbuf_leaf_26__00679_``): the first move up a branch orphaned the branch's old net,
+and the clean-up after the steps looked only at the net that the branch last left. The clean-up now starts at the
+branch's first net, and the trimmed base has no tree buffer without loads.
