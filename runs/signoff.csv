@@ -135,17 +135,17 @@ vpg_chip_spare,bench_sync_skew_cycles,0
 vpg_chip_spare,bench_vector_interval_cycles,2
 vpg_chip_spare,bench_workload_end_ns,377679
 vpg_chip_spare,bench_workload_start_ns,341913
-vpg_chip_spare,cell_area_um2,978386
+vpg_chip_spare,cell_area_um2,982322
 vpg_chip_spare,core_area_um2,4.105e+06
 vpg_chip_spare,die_area_um2,7.57262e+06
-vpg_chip_spare,excepted_endpoints,1552
+vpg_chip_spare,excepted_endpoints,1556
 vpg_chip_spare,exceptions,24
-vpg_chip_spare,hold_slack_ns,0.087228
+vpg_chip_spare,hold_slack_ns,0.071909
 vpg_chip_spare,max_delays_ns,8.51
 vpg_chip_spare,multicycles,3
 vpg_chip_spare,period_ns,8.51
-vpg_chip_spare,power_mw,67.6919
-vpg_chip_spare,setup_slack_ns,0.375071
+vpg_chip_spare,power_mw,67.7836
+vpg_chip_spare,setup_slack_ns,0.333217
 vpg_chip_spare,synth_cells,28058
-vpg_chip_spare,timed_endpoints,89998
-vpg_chip_spare,wire_length_um,4.28996e+06
+vpg_chip_spare,timed_endpoints,90000
+vpg_chip_spare,wire_length_um,4.31313e+06
