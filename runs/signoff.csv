@@ -110,20 +110,20 @@ vpg_chip_metal,bench_sync_skew_cycles,0
 vpg_chip_metal,bench_vector_interval_cycles,2
 vpg_chip_metal,bench_workload_end_ns,377679
 vpg_chip_metal,bench_workload_start_ns,341913
-vpg_chip_metal,cell_area_um2,978386
+vpg_chip_metal,cell_area_um2,982322
 vpg_chip_metal,core_area_um2,4.105e+06
 vpg_chip_metal,die_area_um2,7.57262e+06
-vpg_chip_metal,excepted_endpoints,1552
+vpg_chip_metal,excepted_endpoints,1556
 vpg_chip_metal,exceptions,24
-vpg_chip_metal,hold_slack_ns,0.087228
+vpg_chip_metal,hold_slack_ns,0.071908
 vpg_chip_metal,max_delays_ns,8.51
 vpg_chip_metal,multicycles,3
 vpg_chip_metal,period_ns,8.51
-vpg_chip_metal,power_mw,67.6946
-vpg_chip_metal,setup_slack_ns,0.368398
+vpg_chip_metal,power_mw,67.7844
+vpg_chip_metal,setup_slack_ns,0.333218
 vpg_chip_metal,synth_cells,28077
-vpg_chip_metal,timed_endpoints,90010
-vpg_chip_metal,wire_length_um,4.29563e+06
+vpg_chip_metal,timed_endpoints,90012
+vpg_chip_metal,wire_length_um,4.31832e+06
 vpg_chip_spare,bench_bist_end_ns,87889
 vpg_chip_spare,bench_bist_start_ns,40343
 vpg_chip_spare,bench_idle_end_ns,47924
