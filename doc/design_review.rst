@@ -424,8 +424,8 @@ released at 1.3. Results are from the development builds that ``runs/spare_base.
        revision routes only its changed nets, every other wire held, and releases no net with Via4 or Metal5
        shapes. Trial revisions ran on each routed base before the next change.
      - the trial revisions' record (``runs/spare_base.rst``); sign-off's frozen layers; the GDS mask change list
-     - four trials, each of which changed the base; on the final base 60 nets routed with no violation in one
-       pass, frozen passes with Via4 and the layers above unchanged
+     - four trials, each of which changed the base; on the first base and on the trimmed base of 4ec8ec7 60 nets
+       routed with no violation in one pass, frozen passes with Via4 and the layers above unchanged
    * - M4
      - ``make signoff-metal`` rebuilds the base and compares the revision with it, so a later change to a
        shared script would give a base other than the masks already made while both checks pass.
@@ -433,4 +433,6 @@ released at 1.3. Results are from the development builds that ``runs/spare_base.
      - ``make handoff-spare`` writes the base's views, the base's final DEF and GDS digests join the release
        layouts record, and ``make signoff-metal`` first runs ``make check-spare-layout`` against them.
      - ``make check-spare-layout`` and ``check-spare-layout-bad``
-     - the rebuilt base equals its digests; the moved component changes the DEF digest
+     - the rebuilt base equals its digests; the moved component changes the DEF digest. The skew trim changed the
+       base before its sign-off, and its digests replaced the first base's in the record before the clean runs of
+       4ec8ec7, whose ``make signoff-metal`` rebuilt it equal (``runs/release_layouts.rst``)

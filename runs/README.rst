@@ -359,3 +359,39 @@ row says otherwise, hold at slow and fast. Overflow counts tracks over the globa
      - not recorded
      - not run
      - not recorded
+   * - release 1.4, first base and 1.3: clock arrivals on the placement estimate against extracted wires
+     - clock_trim
+     - database reads, no layout change
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - not run
+     - not recorded
+   * - release 1.4, skew trim trials (margins 0.15 and 0.25 ns, cells in front of or behind the node)
+     - clock_trim
+     - routed, trimmed, route repair; two stopped on a diode cell of the trim's antenna repair
+     - 0.336 (flow, margin 0.25)
+     - 0.00
+     - 0.073 (flow, fast, margin 0.25)
+     - not recorded
+     - router left Metal1 shorts in one trial
+     - not recorded
+   * - release 1.4, trimmed base (margin 0.25, trim 0.42 ns, 8 cells, jumpers alone)
+     - clock_trim, spare_base, signoff_spare, rc_correlation, release_layouts
+     - sign-off record run without the decks (development build of 12f5c09), then the clean checkout of 4ec8ec7
+     - 0.333 (sign-off)
+     - 0.00
+     - 0.072 (sign-off, fast)
+     - not recorded
+     - 0 router
+     - 982,322 (sign-off cell area)
+   * - release 1.4, revision on the trimmed base (20 spares, 60 nets)
+     - metal_revision, signoff_spare, rc_correlation
+     - sign-off record run without the decks (development build of 12f5c09), then the clean checkout of 4ec8ec7
+     - 0.333 (sign-off)
+     - 0.00
+     - 0.072 (sign-off, fast)
+     - not recorded
+     - 0 router
+     - 982,322 (sign-off cell area)

@@ -1,5 +1,5 @@
 Clock skew trim on the routed base
-=================================
+==================================
 
 Release 1.4's first base missed two clock targets of 1.3's figures: skew 0.586 ns against 0.479 ns and insertion
 2.422 ns against 2.406 ns (``clk``, rising, slow corner, extracted wires, ``make check-clock``;
@@ -182,3 +182,7 @@ arrivals reads about 0.06 ns late (1.916 ns before the cell against the clock ch
 it against 1.969 ns): the multiplexer's delay from its ``clk`` input is not the one from its ``sclk`` input that
 the estimate borrows. So the trim leaves them at the floor rather than above it. Sign-off's timing in ``shift``
 judges the result (``runs/signoff_spare.rst``).
+
+The clean checkouts of 4ec8ec7 (``runs/signoff_spare.rst``) rebuilt this base equal to its recorded digests, and
+their clock checks passed in every mode and corner on both chips. The revision reads skew 0.404 ns and insertion
+2.371 ns in every mode at the slow corner (its earliest sink bank 2's ``bist_fail`` register at 1.967 ns).

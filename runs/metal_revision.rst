@@ -44,7 +44,7 @@ flops run on the always-on tree, so a write is never lost behind a closed gate, 
 enable. The patch cells then go to the nearest free spare of their kind, pulled by the base pins of their nets. The
 pins that an output takes over pull four times as hard, so a load enable's multiplexer stays by its flop. A spare
 with a pin under another net's wire on Metal1 or Metal2 counts as 100 um further away, since that wire stays where
-it is (436 of 913 spares on the final base).
+it is (436 of 913 spares on the first base, 445 on the trimmed base).
 
 .. code-block:: text
 
@@ -52,13 +52,16 @@ it is (436 of 913 spares on the final base).
     FAIL_LOW 1: spare_read_sdfrbpq_1_1, 74 um from the synchronizer
     FAIL_LOW 2: spare_port2_sdfrbpq_1_0, 40 um from the synchronizer
     FAIL_LOW 3: spare_port3_sdfrbpq_1_1, 8 um from the synchronizer
-    Spares in reach: within 400 um of the patch's pins, centred at 1490 1343 um
+    Spares in reach: within 400 um of the patch's pins, centred at 1490 1343 um (1489 1343 um on the trimmed base)
       sg13g2_xor2_1      needed   4, free in reach  16
       sg13g2_mux2_1      needed   7, free in reach  16
       sg13g2_nand2_1     needed   4, free in reach  20
       sg13g2_nor2_1      needed   2, free in reach  20
       sg13g2_inv_2       needed   3, free in reach  18
     Metal ECO: 20 patch cells on spares, 60 nets changed
+
+On the trimmed base (``runs/clock_trim.rst``) the same stage, unchanged, took the same four flops and the same
+counts of spares in reach, changed 60 nets and routed them in one pass.
 
 The 20 cells sit on nine islands: ``read``, ``port1`` and ``05_03`` to ``06_04`` round the register file.
 

@@ -333,8 +333,25 @@ Release 1.4
 -----------
 
 The base and the revision use the 1.3 extraction. ``make spare-correlate`` and ``make metal-correlate`` compare
-each chip with its own sign-off run in ``func``. On the development builds of 3dd5281, against the sign-off record
-runs of the same builds:
+each chip with its own sign-off run in ``func``. On the trimmed base and its revision, in the clean-checkout runs
+of 4ec8ec7 (``runs/signoff_spare.rst``):
+
+.. code-block:: text
+
+    base      slow_1p08V_125C setup: 200 of sign-off's 200 worst endpoints within 50 ps, 0 missing in the flow, 995 drivers unannotated
+      worst slack: sign-off +0.333 ns, flow +0.339 ns
+      flow minus sign-off: least -0.017, median +0.000, most +0.014 ns
+    base      fast_1p32V_m40C hold: 200 of sign-off's 200 worst endpoints within 50 ps, 0 missing in the flow, 995 drivers unannotated
+      worst slack: sign-off +0.072 ns, flow +0.074 ns
+      flow minus sign-off: least -0.009, median +0.001, most +0.007 ns
+    revision  slow_1p08V_125C setup: 200 of sign-off's 200 worst endpoints within 50 ps, 0 missing in the flow, 977 drivers unannotated
+      worst slack: sign-off +0.333 ns, flow +0.338 ns
+      flow minus sign-off: least -0.017, median +0.000, most +0.014 ns
+    revision  fast_1p32V_m40C hold: 200 of sign-off's 200 worst endpoints within 50 ps, 0 missing in the flow, 977 drivers unannotated
+      worst slack: sign-off +0.072 ns, flow +0.074 ns
+      flow minus sign-off: least -0.009, median +0.001, most +0.007 ns
+
+On the first base, the development builds of 3dd5281, against the sign-off record runs of the same builds:
 
 .. code-block:: text
 
@@ -355,9 +372,9 @@ slacks). None of them has a routed wire:
 * 1 is ``_34311_``, a ``tielo`` of synthesis that tied the test enables of the inferred clock gates. The floorplan
   step moves every test enable to ``scan_en``, which leaves the tie cell without a load.
 
-The base adds 903 open spare outputs and three tree buffers that the macro steps leave without loads
-(``runs/spare_base.rst``); the revision takes 20 spare outputs into use and leaves two of the islands' tie cells
-without a load. The power checks now count only the
+The trimmed base adds 903 open spare outputs to the 92 (995); the first base also had three tree buffers that its
+macro steps left without loads (998, ``runs/spare_base.rst``). The revision takes 20 spare outputs into use and
+leaves two of the islands' tie cells without a load (977). The power checks now count only the
 drivers that have a load to wire among them (``checks/parasitics.tcl``), which leaves the 11 input ports on every
 chip.
 

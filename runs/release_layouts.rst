@@ -177,8 +177,23 @@ check-release-layouts`` now compares all five layouts.
      - vpg_chip.gds, dates cleared
      - 26a297dcb8675030203c9fcb7d27084727dcd53e3b1506bdfd4ea3e93d1ab762
 
-Both were taken from the development build at four threads a step, whose base scripts and settings are those of the
-release commit.
+Both were taken from the development build at four threads a step, whose base scripts and settings are those of
+628f71e. That base missed 1.3's clock figures, and the skew trim (``runs/clock_trim.rst``) changed it, so its
+digests gave way to the trimmed base's before that base's sign-off, from the development build of 12f5c09 (commit
+a6176e3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - view
+     - SHA-256
+   * - 1.4 base, trimmed
+     - 6_final.def
+     - 6a3dc461a728a5482e80fcbb8910681008ba82dd209d3d122f3cc6844da0d1b9
+   * - 1.4 base, trimmed
+     - vpg_chip.gds, dates cleared
+     - e697f9115f740102ff9740035c3da014345205677bf1e6b1792cb4b58e138e72
 
 After release 1.4's base and revision
 -------------------------------------
@@ -195,6 +210,25 @@ check-release-layouts-bad`` in one empty build folder, which rebuilt all five ch
     Release layouts: 1.0, 1.1, 1.2, 1.3 and the 1.4 base equal their recorded digests
     Release layouts: the moved component changes the 1.0 DEF digest, as it must
 
-So the base's digests, taken from the development build, are those of a clean build too. ``make signoff``,
-``signoff-eco``, ``signoff-125`` and ``signoff-lowpower`` were not run again in this release; their chips are
-byte for byte the released ones.
+So the first base's digests, taken from the development build, were those of a clean build too.
+
+After the clock skew trim
+-------------------------
+
+Commit a6176e3 holds the trim's changes to files that the earlier releases read: ``flow/settings.tcl`` (new
+settings, the trim off), ``cts.tcl`` (the macro list taken before the macro moves, and the removal of tree buffers
+without loads, which acts only under the base's macro steps), ``route_repair.tcl`` (the trim, only under
+``clock_trim_skew``), ``eco_route.tcl`` (an option for jumpers alone, off by default) and the route repair rule's
+inputs. The release commit 4ec8ec7 changes only records after it. A fresh clone of a6176e3 beside the locked
+limits ran ``make check-release-layouts check-release-layouts-bad`` in one empty build folder:
+
+.. code-block:: text
+
+    Release layouts: 1.0, 1.1, 1.2, 1.3 and the 1.4 base equal their recorded digests
+    Release layouts: the moved component changes the 1.0 DEF digest, as it must
+
+So the trim leaves the four released layouts as they were, and the trimmed base's digests, taken from the
+development build, are those of a clean build too.
+
+Clean checkouts of d8bfa93 (before the trim) ran ``make signoff``, ``signoff-eco``, ``signoff-125`` and
+``signoff-lowpower``, and clean checkouts of a6176e3 ran them again (``runs/signoff_spare.rst``).

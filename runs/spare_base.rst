@@ -60,9 +60,12 @@ Decap fill
 ----------
 
 Route repair fills the free sites with ``decap_8``, then ``decap_4``, and plain fill where no decap fits, after the
-last repair and detailed route, as the releases place their plain fill. On the final base that is 46,523
-``decap_8`` and 6,940 ``decap_4`` (353,421 sites, 70% of the free sites) beside 71,469 ``fill_2`` and 10,751
-``fill_1`` in gaps of one to three sites.
+last repair and detailed route, as the releases place their plain fill. On the first base that was 46,523
+``decap_8`` and 6,940 ``decap_4`` (399,944 sites, 72% of the 553,633 free sites) beside 71,469 ``fill_2`` and
+10,751 ``fill_1`` in gaps of one to three sites; this record first gave 353,421 sites and 70%, which the counts do
+not bear out. On the trimmed base it is 46,681 ``decap_8`` and 6,693 ``decap_4`` (400,220 sites, 73% of the
+551,622 free sites) beside 70,425 ``fill_2`` and 10,552 ``fill_1``, counted in its final DEF with the sites of each
+cell (eight, four, two and one).
 
 The flow's comment that decap cells break Metal1 spacing next to their neighbours had no run behind it. Three runs
 say otherwise:
@@ -111,10 +114,15 @@ simulation took the spares as built, so no spare needed naming in the configurat
      - 20-cell patch, 59 nets, 0 violations in one pass
      - sign-off's equivalence, frozen and slack checks pass on the revision; shift hold 0.029 ns at fast on both
      - shift hold repaired with 0.15 ns in hand at global route
-   * - final base
+   * - first base (628f71e)
      - 20 cells, 60 nets, 0 violations
      - setup +0.375 ns and hold +0.087 ns on the base, +0.367 ns and +0.087 ns on the revision, in sign-off's
-       timing groups
+       timing groups; clock skew 0.586 ns and insertion 2.422 ns, over 1.3's figures
+     - macro margin 0.25 ns and a skew trim on the routed chip (below)
+   * - trimmed base (4ec8ec7)
+     - 20 cells, 60 nets, 0 violations
+     - setup +0.333 ns and hold +0.072 ns on both chips (sign-off); skew 0.402 ns (base) and 0.404 ns (revision),
+       insertion 2.371 ns
      -
 
 The 38-cell patch decoded the register space from 16 address bits and the bridge state, so it tapped 18
