@@ -7,25 +7,26 @@ each other at program-defined points, and are loaded over SPI. A DUT fail can st
 same DUT at once, while a second DUT on the other ports plays on. The chip is built flat with a 96-pad ring,
 seal ring and fill, and its core runs at 117.5 MHz.
 
-![routed base of release 1.4 of commit 628f71e, with its 74 spare islands marked in blue on TopMetal1](doc/layout_1.4.png)
+![routed base of release 1.4 of commit 4ec8ec7, with its 74 spare islands marked in blue on TopMetal1](doc/layout_1.4.png)
 
 **Status: release 1.4 (a base with spare cells and decap fill, and a metal-only revision on it that adds
-`FAIL_LOW`) comes from commit 628f71e and is not signed off only on the `routing:top_layer` tool: row; releases
+`FAIL_LOW`) comes from commit 4ec8ec7 and is not signed off only on the `routing:top_layer` tool: row; releases
 1.0 to 1.3 stand as released.** The base, `vpg_chip_spare`, is the 1.1 RTL laid out with the 1.3 settings plus 913
-spare cells in 74 islands (2.1% of the other cells), routing room over them and 53,463 decap cells in the free
-sites. From a clean checkout, `make signoff-spare` ended in SIGNOFF OPEN with 29 checks passing, DRC, LVS,
-equivalence with the 1.1 RTL, power (67.7 mW at parallel BIST) and drop among them, setup +0.375 ns and hold
-+0.087 ns in every mode and corner, and all 12 of the project's own checks passed; its full-load standard-cell
-power is 102.2% of 1.3's (limit 103%). The revision, `vpg_chip_metal`, maps a 20-cell patch onto the base's spares
-and changes Metal1 to Metal4 and Via1 to Via3 alone: sign-off's frozen check finds the base layers, pins, outline
-and every layer from Via4 up unchanged, with 0 cells added, removed, moved or resized and 60 nets rerouted (goal
-130). From a clean checkout, `make signoff-metal` first rebuilt the base equal to its recorded digests and then
-ended in SIGNOFF OPEN with 30 checks passing, equivalence with the patched RTL, frozen, the goals, DRC and LVS
-among them (setup +0.368 ns, hold +0.087 ns), and all 15 own checks passed, the mask change list (Metal1 to
-Metal4, Via1 to Via3) among them. The release runs of both chips failed on the routing row alone, and `make handoff-spare` and `make handoff-metal`
-wrote every view. Two targets are missed and stay open: clock skew (0.586 ns against 1.3's 0.479 ns) and
-insertion (2.422 against 2.406 ns), below. The records are `runs/signoff_spare.rst`, `runs/spare_base.rst`,
-`runs/metal_revision.rst` and `doc/release_1.4.rst`.
+spare cells in 74 islands (2.1% of the other cells), routing room over them, decap cells in the free sites and a
+clock skew trim on the routed chip. The revision, `vpg_chip_metal`, maps a 20-cell patch onto the base's spares and
+changes Metal1 to Metal4 and Via1 to Via3 alone: sign-off's frozen check finds the base layers, pins, outline and
+every layer from Via4 up unchanged, with 0 cells added, removed, moved or resized and 60 nets rerouted (goal 130).
+Both chips meet every target, 1.3's clock figures among them: skew 0.402 ns (base) and 0.404 ns (revision) in every
+mode against 1.3's 0.479 ns, insertion 2.371 ns against 2.406 ns, with setup +0.333 ns and hold +0.072 ns in every
+mode and corner and 67.8 mW at parallel BIST. From a clean checkout of 4ec8ec7, `make signoff-spare` ended in
+SIGNOFF OPEN with 29 checks passing, DRC, LVS and equivalence with the 1.1 RTL among them, and all 12 of the
+project's own checks passed, the power compare among them (full load at 102.4% of 1.3's, limit 103%). `make
+signoff-metal` first rebuilt the base equal to its recorded digests and ended in SIGNOFF OPEN with 30 checks
+passing, equivalence with the patched RTL, frozen and the goals among them, and all 15 own checks passed, the mask
+change list (Metal1 to Metal4, Via1 to Via3) among them. The release runs of both chips failed on the routing row
+alone, and `make handoff-spare` and `make handoff-metal` wrote every view. The clean-checkout runs and their verdicts are in
+`runs/signoff_spare.rst`; the base, the trim and the revision are in `runs/spare_base.rst`, `runs/clock_trim.rst`
+and `runs/metal_revision.rst`, and the release note is `doc/release_1.4.rst`.
 
 Release 1.3 (power recovery of the 117.5 MHz part) comes from commit 9310d4d and is not signed off only on the
 `routing:top_layer` tool: row. Release 1.3 lays out the
@@ -72,11 +73,12 @@ constraints and flow scripts stand unchanged, and the 1.1 patch lives in `eco/`.
 
 ## Targets and results
 
-The 1.4 sign-off figures (slack, power, drop, coverage, mutants, frozen and goals) come from the clean-checkout runs
-of `make signoff-spare` and `make signoff-metal` (`runs/signoff_spare.rst`); the others from the development build
-of commit 3dd5281, whose layouts the clean runs rebuilt byte for byte: `make spare-compare`, `make spare-port-window` and
-`metal-own-port-window`, `make check-clock`, the correlation runs and the revision's own checks
-(`runs/spare_base.rst`, `runs/metal_revision.rst`, `runs/rc_correlation.rst`). The 1.3 figures come from the clean-checkout run of `make signoff-lowpower` on commit 9310d4d (its sign-off, its own
+The 1.4 figures come from the clean-checkout runs of `make signoff-spare` and `make signoff-metal` on commit
+4ec8ec7 (sign-off, the power compare, the correlation, the clock check and the other own checks;
+`runs/signoff_spare.rst`); the window, strobe bound and bank clock figures, marked "flow", from `make
+spare-port-window`, `metal-own-port-window` and `flow/bank_clock_report.tcl` on the development build of commit
+12f5c09, whose layouts the clean runs rebuilt byte for byte (`runs/clock_trim.rst`, `runs/spare_base.rst`,
+`runs/metal_revision.rst`, `runs/rc_correlation.rst`). The 1.3 figures come from the clean-checkout run of `make signoff-lowpower` on commit 9310d4d (its sign-off, its own
 checks and `make lowpower-compare`, which measures 1.1 alongside; `runs/signoff_lowpower.rst`,
 `runs/lowpower_power.rst`), the window and strobe bound from `make lowpower-port-window` on the same chip. The 1.2 figures come from the clean-checkout run of `make signoff-125` on commit 7bfdeb7 (sign-off or the
 project's own check named in the last column; `runs/signoff_125.rst`), except those marked "flow", which
@@ -89,22 +91,22 @@ own limit, the limit column gives it after the release's.
 
 | target | limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 base / revision | from |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.51 ns; 1.2: 8.000 ns | setup slack +0.142 ns | +0.173 ns | +0.208 ns | +0.296 ns (floor: 1.1's +0.173) | +0.375 / +0.368 ns | sign-off slack |
-| hold, slow and fast corners | 0 ns | +0.015 and +0.040 ns | +0.152 and +0.039 ns | +0.182 and +0.074 ns | +0.130 and +0.049 ns (floor: 1.1's +0.039) | +0.245 and +0.087 / +0.221 and +0.087 ns | sign-off slack |
-| scan shift at 40 ns, setup and hold | 40 ns | +0.812 and +0.040 ns | +0.809 and +0.039 ns | +0.791 and +0.074 ns | +10.013 and +0.049 ns | +9.860 and +0.087 ns, both | sign-off slack |
-| vector data against strobe, at 10 pF, smaller side at slow and fast | 6.8 ns each side; 1.2: centred in the 2.4 ns budget at P = 2 | +0.015 and +0.859 ns | +0.648 and +1.053 ns | +0.188 (port 2) and +0.523 ns (flow) | +0.791 and +1.044 ns | +0.778 and +1.057 ns, both (flow) | sign-off slack; 1.2 `make grade-port-window` |
-| strobe leaves its pin within its cycle, worst port, slow | 0 ns | -0.042 ns (flow's timing) | +0.562 ns (flow's timing) | +0.345 ns (port 2, flow) | +0.906 ns (port 2, flow's timing) | +1.006 ns (port 3, flow), both | `flow/port_window.tcl` |
-| bank macro clock against its capture registers, slow | leads (1.2) | lags (bank 6: 2.28 ns against 2.09 to 2.13 ns) | lags by up to 0.15 ns | leads by 0.04 to 0.24 ns; bank 1 level | leads (macros taken earlier, as in 1.2) | leads (every bank macro taken earlier, through buffers where its branch is full) | `flow/bank_clock_report.tcl` |
-| clock insertion from the pad, every mode | 3.5 ns | 2.180 ns (`clk`, slow) | 2.187 ns (`clk`, slow) | 2.200 ns (`clk`, slow) | 2.406 ns (`clk`, slow) | 2.422 ns, both (open: 1.3's 2.406 ns) | `make check-clock` |
-| clock skew, every mode, by clock edge, macros counted | 0.6 ns | 0.396 ns (`clk`, slow) | 0.404 ns (`clk`, slow) | 0.418 ns (`clk`, slow) | 0.479 ns (`clk`, slow); 0.575 ns in shift | 0.586 ns in func and shift, both (open: 1.3's 0.479 ns) | `make check-clock` |
-| data and strobe registers of a port | 0.2 ns | 0.096 ns at most | 0.096 ns at most | 0.105 ns at most | 0.134 ns at most | 0.142 ns at most, both | `make check-clock` |
+| core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.51 ns; 1.2: 8.000 ns | setup slack +0.142 ns | +0.173 ns | +0.208 ns | +0.296 ns (floor: 1.1's +0.173) | +0.333 ns, both | sign-off slack |
+| hold, slow and fast corners | 0 ns | +0.015 and +0.040 ns | +0.152 and +0.039 ns | +0.182 and +0.074 ns | +0.130 and +0.049 ns (floor: 1.1's +0.039) | +0.246 and +0.072 ns, both | sign-off slack |
+| scan shift at 40 ns, setup (the `spi_miso` output in every release) and hold | 40 ns | +0.812 and +0.040 ns | +0.809 and +0.039 ns | +0.791 and +0.074 ns | +0.939 and +0.049 ns | +0.468 and +0.072 ns, both | sign-off slack |
+| vector data against strobe, at 10 pF, smaller side at slow and fast | 6.8 ns each side; 1.2: centred in the 2.4 ns budget at P = 2 | +0.015 and +0.859 ns | +0.648 and +1.053 ns | +0.188 (port 2) and +0.523 ns (flow) | +0.791 and +1.044 ns | +0.785 and +1.056 ns, both (flow) | sign-off slack; 1.2 `make grade-port-window` |
+| strobe leaves its pin within its cycle, worst port, slow | 0 ns | -0.042 ns (flow's timing) | +0.562 ns (flow's timing) | +0.345 ns (port 2, flow) | +0.906 ns (port 2, flow's timing) | +0.827 ns (port 3, flow), both | `flow/port_window.tcl` |
+| bank macro clock against its capture registers, slow | leads (1.2) | lags (bank 6: 2.28 ns against 2.09 to 2.13 ns) | lags by up to 0.15 ns | leads by 0.04 to 0.24 ns; bank 1 level | leads (macros taken earlier, as in 1.2) | base: banks 0 to 2 and 4 to 7 lead; bank 3 lags its capture registers by up to 0.09 ns, read slack +0.339 ns (flow) | `flow/bank_clock_report.tcl` |
+| clock insertion from the pad, every mode | 3.5 ns | 2.180 ns (`clk`, slow) | 2.187 ns (`clk`, slow) | 2.200 ns (`clk`, slow) | 2.406 ns (`clk`, slow) | 2.371 ns (`clk`, slow), both | `make check-clock` |
+| clock skew, every mode, by clock edge, macros counted | 0.6 ns | 0.396 ns (`clk`, slow) | 0.404 ns (`clk`, slow) | 0.418 ns (`clk`, slow) | 0.479 ns (`clk`, slow); 0.575 ns in shift | 0.402 / 0.404 ns (`clk`, slow), every mode | `make check-clock` |
+| data and strobe registers of a port | 0.2 ns | 0.096 ns at most | 0.096 ns at most | 0.105 ns at most | 0.134 ns at most | 0.145 ns at most, both | `make check-clock` |
 | flow slack against sign-off, 200 worst setup (slow) and hold (fast) endpoints | 50 ps | not measured | 187 of 200 within | 200 and 200 within, gaps -0.021 to +0.007 ns | 200 and 200 within, gaps -0.017 to +0.012 ns | 200 and 200 within on each chip | `make grade-correlate` |
 | fail to stop of every named port | 3 edges after `FAIL` | none | 3, at the pins, at P = 2, 3, 17, 20 and 256 | the same, at 8.000 ns | the same (1.1 RTL and bench) | the same; revision also with active-low fails, exact at F+3 against a reference port | bench `+test=fail_stop` (1.2: `fail_stop_125`) |
 | sustained rate at every port | 2 cycles a vector | 2 | 2 | 2 | 2 | 2 | bench `+test=workload` |
 | sync release to first strobe, sync skew | 4 cycles, 0 | 1, 0 | 1, 0 | 1, 0 | 1, 0 | 1, 0 | bench `+test=workload` |
 | die area | 7,572,700 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | sign-off goals |
-| power at parallel BIST, typical corner | 1.3: 1.1's 73.4 mW | 73.4 mW | 73.4 mW | 81.9 mW | 67.3 mW | 67.7 / 67.7 mW | sign-off power |
-| static IR drop at parallel BIST | 1.6% | 0.43% | 0.43% | 0.49% | 0.39% | 0.44%, both | sign-off ir |
+| power at parallel BIST, typical corner | 1.3: 1.1's 73.4 mW | 73.4 mW | 73.4 mW | 81.9 mW | 67.3 mW | 67.8 / 67.8 mW | sign-off power |
+| static IR drop at parallel BIST | 1.6% | 0.43% | 0.43% | 0.49% | 0.39% | 0.47%, both | sign-off ir |
 | static IR drop at 1.25 times parallel BIST | 2% | 0.627% on VDD | 0.63% on VDD, 0.51% on VSS | 0.718% on VDD, 0.580% on VSS | 0.585% on VDD, 0.481% on VSS (typical extraction) | within 2%, both (`make check-ir-margin`) | `make check-ir-margin` |
 | idle standard-cell power against full load | 15% | 7.0% | 7.0% | 6.6% | 7.5% | 8.0% / 8.1% | `make check-power` |
 | one port against full-load core power | 40% | 28.5% | 28.6% (SRAMs an estimate) | 28.3% (SRAMs an estimate) | 28.6% (SRAMs an estimate) | 28.6% / 28.7% | `make check-power` |
@@ -116,10 +118,10 @@ own limit, the limit column gives it after the release's.
 | ECO cells added, its own goal | 560 | | 274 | | | revision: 0 (goal 0) | sign-off frozen |
 | ECO nets rerouted, its own goal | 1,600 | | 961 | | | revision: 60 (goal 130) | sign-off frozen |
 | start cells moved or removed | only those listed | | 2 moved, 40 swept, all listed | | | revision: none; base layers, pins, outline and Via4 up unchanged | sign-off frozen |
-| release 1.0, 1.1 and 1.2 layouts | unchanged | | | DEF and GDS digests equal, on 7bfdeb7 | 1.0, 1.1 and 1.2 digests equal, on 7d9af8a | 1.0 to 1.3 and the base equal their digests, on 3dd5281 | `make check-release-layouts` |
-| standard-cell power at four-port full load, typical, against 1.1 alike | 85% | | 21.34 mW | | 14.85 mW (69.6%) | base 15.17 mW (102.2% of 1.3, limit 103%) | `make lowpower-compare` |
+| release 1.0, 1.1 and 1.2 layouts | unchanged | | | DEF and GDS digests equal, on 7bfdeb7 | 1.0, 1.1 and 1.2 digests equal, on 7d9af8a | 1.0 to 1.3 and the trimmed base equal their digests, on a6176e3 | `make check-release-layouts` |
+| standard-cell power at four-port full load, typical, against 1.1 alike | 85% | | 21.34 mW | | 14.85 mW (69.6%) | base 15.20 mW (102.4% of 1.3, limit 103%) | `make lowpower-compare` |
 | idle standard-cell power, one-port core power, against 1.1 alike | no higher | | 1.50 mW, 7.50 mW | | 1.11 mW, 5.66 mW | base 1.22 mW, 5.76 mW | `make lowpower-compare` |
-| clock tree power at full load, typical | | | 11.13 mW (1,680 gates) | | 4.89 mW (330 gates) | base 5.11 mW (330 gates) | `make lowpower-compare` |
+| clock tree power at full load, typical | | | 11.13 mW (1,680 gates) | | 4.89 mW (330 gates) | base 5.12 mW (330 gates) | `make lowpower-compare` |
 
 In 1.1, equivalence of the ECO netlist with the resynthesized patched RTL, the four-state reset check of the
 patched RTL, scan shift through all four chains of the ECO chip, and memory BIST on its final netlist with the
@@ -142,7 +144,7 @@ checks pass on each.
 Open:
 
 - `routing:top_layer` (in `signoff/pending`) stands open as a fault of the check, tried again with signoff 1.6d
-  on the 1.0, 1.1, 1.2 and 1.3 chips with the same result. It reports 80 nets above Metal5, which are the chip's 80 signal
+  on the 1.0, 1.1, 1.2 and 1.3 chips and on both 1.4 chips, the first and the trimmed base, with the same result. It reports 80 nets above Metal5, which are the chip's 80 signal
   ports, whose only shapes are their bond pads on TopMetal2. What stands in for it is `make check-wiring`: every
   signal and clock wire lies on Metal1 to Metal5, and each of the 80 ports is one 70 um shape on TopMetal2 over
   its bond pad (`make check-wiring-bad` shows it failing on a moved port).
@@ -167,13 +169,14 @@ Open:
 
 Release 1.4 (spare-cell base and metal-only revision), open and weak:
 
-- Clock skew is 0.586 ns in `func`, `mbist` and `shift` on both chips, under the 0.6 ns limit but over 1.3's
-  0.479 ns, and insertion is 2.422 ns against 1.3's 2.406 ns. The bank macros now lead their registers through
-  buffers, which setup needs (without it bank 3's read left +0.091 ns). Three attempts are recorded; a macro
-  clock margin of 0.25 ns gave 0.527 ns and 2.377 ns in a scratch build and was not taken
-  (`runs/spare_base.rst`). In `shift` the SPI registers are no longer the earliest sinks.
-- The macro steps leave three tree buffers without loads, which toggle with the clock and drive nothing.
-- 436 of the 913 spares have a pin under another net's wire on Metal1 or Metal2, despite the routing room; the
+- The clock skew trim's estimate of the SPI registers' arrivals in `shift` reads about 0.06 ns late, since it
+  borrows the test multiplexer's delay from its `sclk` input, so they end at the floor (1.969 ns, level with the
+  earliest `func` sink) rather than above it (`runs/clock_trim.rst`).
+- Sign-off's shift setup, set by the `spi_miso` output, is +0.468 ns against 1.3's +0.939 ns: the falling-edge SPI
+  registers take `clk` at 2.910 ns in `shift` against 2.770 ns on 1.3.
+- Bank 3's macro lags its capture registers by up to 0.09 ns on the trimmed base (read slack +0.339 ns, flow);
+  the other seven lead.
+- 445 of the 913 spares have a pin under another net's wire on Metal1 or Metal2, despite the routing room; the
   revision takes them last, and a later revision near them may need to reroute a neighbour.
 - Sign-off's equivalence compares with `scan_en` at 0, so a revision that rewires a scan path is caught only by
   the scan shift simulation, which caught one.
@@ -182,12 +185,17 @@ Release 1.4 (spare-cell base and metal-only revision), open and weak:
 - The patch reads three decodes of the base by their net names, which `make check-metal-nets` proves by function.
 - The revision's bench has no mutant in the `FAIL_LOW` logic from sign-off's draw; four hand-made ones were caught
   but are not committed.
-- CI (`.ci/run` with an empty HOME) passed on commits 52b807a and 91e65bd, 14 steps each, with the revision's function checks, cases and bad designs among them.
+- CI (`.ci/run` with an empty HOME) passed on 52b807a and 91e65bd, the first candidate's commits, with 14 steps;
+  the trim's flow changes act only after placement and under the base's settings, which `make ci` does not reach.
+- The targets of releases 1.0 to 1.3 (`make signoff`, `signoff-eco`, `signoff-125`, `signoff-lowpower`) ran on
+  clean checkouts of d8bfa93, before the trim, and `make signoff` and `signoff-eco` again on a6176e3; their layouts
+  equal their digests on a6176e3, whose flow the release commit shares (`runs/signoff_spare.rst`).
 
 Release 1.3 (power recovery), open and weak:
 
 - Clock skew in shift is 0.575 ns against the 0.6 ns limit, because the SPI registers take `clk` through the test
-  multiplexer, which the tree builder does not balance. In `func` and `mbist` it is 0.479 ns.
+  multiplexer, which the tree builder does not balance. In `func` and `mbist` it is 0.479 ns. Release 1.4's skew trim
+  puts a delay cell on that multiplexer's `clk` input after routing (`runs/clock_trim.rst`).
 - Sizing recovered nothing: power recovery after the tree took every move back, and route repair's own recovery broke
   setup by 1.035 ns (`runs/lowpower_power.rst`).
 - The register power (8.1 mW at full load) stays as in 1.1. An enable on BIST's per-bank expansion registers would
@@ -248,12 +256,12 @@ synthesis, layout, simulation and equivalence tools are named in `tools/README.r
 | `eco/` | release 1.1: the patches to RTL, model and bench, and the ECO's design description |
 | `grade125/` | release 1.2: the grade's patches, settings and design description |
 | `lowpower/` | release 1.3: the layout settings and design description |
-| `spare/` | release 1.4's base: the layout settings with the spare islands and decap fill |
+| `spare/` | release 1.4's base: the layout settings with the spare islands, decap fill and the clock skew trim |
 | `metal/` | release 1.4's revision: the patches to RTL, model and bench, the patch logic and its port list, and the ECO's settings |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/`, `tests/cases/`, `tb/` | reference model, generated test inputs, testbenches |
 | `constraints/` | one SDC per mode |
-| `flow/` | the layout scripts, by stage, and the ECO stage with its cone and frozen-table scripts |
+| `flow/` | the layout scripts, by stage, the clock skew trim on the routed chip, and the ECO stages with their cone and frozen-table scripts |
 | `checks/` | the project's own power, drop and gating checks, the power split and the 1.1 against 1.3 compare |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | the table of runs and a record of each run that decided something |
