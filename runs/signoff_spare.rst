@@ -182,8 +182,8 @@ Their targets ran on fresh clones beside the locked limits, each in an empty bui
      - SIGNOFF OPEN, 29 passed, routing open; 10 own checks passed
    * - ``make signoff-eco`` (1.1)
      - SIGNOFF OPEN, 30 passed, routing open; 11 own checks passed
-     - the sign-off stopped by the machine's memory limit, set to yield to the release runs; 11 own checks
-       passed; a second run had not ended when this record was written
+     - SIGNOFF OPEN, 30 passed, routing open; 11 own checks passed (the second run; the first lost its sign-off
+       to the memory limit)
    * - ``make signoff-125`` (1.2)
      - SIGNOFF OPEN, 29 passed, routing open; 15 own checks passed
      - had not ended when this record was written
