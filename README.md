@@ -185,8 +185,9 @@ Release 1.4 (spare-cell base and metal-only revision), open and weak:
 - The patch reads three decodes of the base by their net names, which `make check-metal-nets` proves by function.
 - The revision's bench has no mutant in the `FAIL_LOW` logic from sign-off's draw; four hand-made ones were caught
   but are not committed.
-- CI (`.ci/run` with an empty HOME) passed on 52b807a and 91e65bd, the first candidate's commits, with 14 steps;
-  the trim's flow changes act only after placement and under the base's settings, which `make ci` does not reach.
+- CI (`.ci/run` with an empty HOME) passed on 52b807a and 91e65bd, the first candidate's commits, with 14 steps,
+  and in a fresh local clone of 137f16f, the release's records on 4ec8ec7; the trim's flow changes act only after
+  placement and under the base's settings, which `make ci` does not reach.
 - The targets of releases 1.0 to 1.3 (`make signoff`, `signoff-eco`, `signoff-125`, `signoff-lowpower`) ran on
   clean checkouts of d8bfa93, before the trim, and `make signoff`, `signoff-eco` and `signoff-lowpower` again on
   a6176e3, each ending as recorded; their layouts equal their digests on a6176e3, whose flow the release commit
