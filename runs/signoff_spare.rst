@@ -186,12 +186,12 @@ Their targets ran on fresh clones beside the locked limits, each in an empty bui
        to the memory limit)
    * - ``make signoff-125`` (1.2)
      - SIGNOFF OPEN, 29 passed, routing open; 15 own checks passed
-     - had not ended when this record was written
+     - SIGNOFF OPEN, 29 passed, routing open; 15 own checks passed
    * - ``make signoff-lowpower`` (1.3)
      - SIGNOFF OPEN, 29 passed, routing open; 13 own checks passed
      - SIGNOFF OPEN, 29 passed, routing open; 13 own checks passed
 
-Each run that ended, ended as recorded. The first ``make signoff-eco`` at d8bfa93 lost its sign-off to the
+Each ends as recorded. The first ``make signoff-eco`` at d8bfa93 lost its sign-off to the
 machine's memory limit, with three sign-off runs side by side; its second run in the same clone gave the row
 above. The runs on a6176e3 shared the machine with the release runs, with their memory score set so that they,
 not the release runs, would stop at the limit, which the first ``make signoff-eco`` there did. ``make

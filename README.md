@@ -189,8 +189,7 @@ Release 1.4 (spare-cell base and metal-only revision), open and weak:
   and in a fresh local clone of 137f16f, the release's records on 4ec8ec7; the trim's flow changes act only after
   placement and under the base's settings, which `make ci` does not reach.
 - The targets of releases 1.0 to 1.3 (`make signoff`, `signoff-eco`, `signoff-125`, `signoff-lowpower`) ran on
-  clean checkouts of d8bfa93, before the trim, and `make signoff`, `signoff-eco` and `signoff-lowpower` again on
-  a6176e3, each ending as recorded; their layouts equal their digests on a6176e3, whose flow the release commit
+  clean checkouts of d8bfa93, before the trim, and all four again on a6176e3, each ending as recorded; their layouts equal their digests on a6176e3, whose flow the release commit
   shares (`runs/signoff_spare.rst`).
 
 Release 1.3 (power recovery), open and weak:
