@@ -590,8 +590,8 @@ A board brings the chip up in this order:
 
 1. Hold ``rst_n`` low for at least four ``clk`` cycles with ``clk`` running, ``scan_en`` and ``test_mode`` low and
    ``spi_cs_n`` high.
-2. Release ``rst_n``, wait at least two ``clk`` cycles, and read ``ID`` at ``0x3000``, which returns
-   ``0x56504701``.
+2. Release ``rst_n``, wait at least two ``clk`` cycles, and read ``ID`` at ``0x3000``, which returns the release's
+   value (interface specification, Releases).
 3. Run the memory BIST if wanted (below). It leaves every memory at zero, so it comes before any loading.
 4. Load vectors and programs, set each ``PORT_CFG``, and write the ``START`` bits of the ports that should run.
 

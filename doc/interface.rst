@@ -45,13 +45,15 @@ each register bit that a release adds. Firmware tells the 1.4 revision from its 
      - ``0x56504702``
      - adds the active-low fail flag (``FAIL_LOW``)
 
-Speed grades. The standard part runs its core clock at up to 117.5 MHz (8.51 ns), and the 125 MHz grade
-(release 1.2) at up to 125 MHz (8.000 ns). The grade has the same pinout, pads, register map, SPI timing and scan
-shift timing, and everything given below holds for it unchanged: values, their order, and every latency that is
-counted in core cycles, such as the three-edge fail stop, the sync release and the sustained rate of one
-vector every P cycles. At P = 2 the grade's strobe period is therefore 16.0 ns, and the data is still valid 6.8 ns
-before and after each rising strobe. SPI is asynchronous to the core, so a host sees the same results on both
-parts, though a frame spans more core cycles on the faster one.
+Speed grades. The standard part runs its core clock at up to 117.5 MHz (8.51 ns), and the 125 MHz grade (release
+1.2) at up to 125 MHz (8.000 ns). The grade has the same pinout, pads, register map, SPI timing and scan shift
+timing, and everything given below holds for it unchanged: values, their order, and every latency that is counted
+in core cycles, such as the three-edge fail stop, the sync release and the sustained rate of one vector every P
+cycles. The one exception is the BIST run, which takes one cycle more on the grade: ``BIST_DONE`` sets 5,130 edges
+after the ``BIST_START`` write takes effect, against 5,129 on the 117.5 MHz part. At P = 2 the grade's strobe
+period is therefore 16.0 ns, and the data is still valid 6.8 ns before and after each rising strobe. SPI is
+asynchronous to the core, so a host sees the same results on both parts, though a frame spans more core cycles on
+the faster one.
 
 Chip ports
 ----------
@@ -72,7 +74,8 @@ All signal pads are 3.3 V I/O cells. Outputs use ``sg13g2_IOPadOut16mA`` and are
      - chip reset, active low, asserted asynchronously, released through a two-stage synchronizer
    * - ``spi_sclk``
      - in
-     - SPI clock, up to 20 MHz, asynchronous to ``clk``, idle low
+     - SPI clock, up to 20 MHz, asynchronous to ``clk``, idle low; SPI at up to 20 MHz needs ``clk`` at 25 MHz or
+       faster
    * - ``spi_cs_n``
      - in
      - SPI chip select, active low
@@ -150,7 +153,9 @@ Each port has 256 instructions of 32 bits. Bit 31 is the loop-end flag ``L`` and
      - none
      - acts as ``END`` and sets the port's ``PROG_ERR``
 
-Each played vector takes one strobe period, so ``REP`` with C = 5 gives five strobes with the same data.
+Each played vector takes one strobe period, so ``REP`` with C = 5 gives five strobes with the same data. Bits
+outside an instruction's fields are ignored. ``PROG_ERR`` sets when the sequencer reaches the instruction. That
+can be before the vectors ahead of it have played, and also when the port stops before playing them.
 
 Loops. A loop body runs from the instruction after ``LOOP`` up to and including the next instruction whose ``L``
 bit is set at the same nesting level. When that instruction has played all its vectors, the sequencer returns to
@@ -173,9 +178,9 @@ before and 6.8 ns after each rising strobe at 10 pF.
 A stopped port holds the data of its last vector and holds its strobe low. After reset every port shows data 0
 and strobe low.
 
-Sustained rate. Every port plays one vector every P cycles with no gap, all four ports at P = 2 together, for
-any program in which each ``VEC`` and ``REP`` plays at least four vectors, with loops and syncs anywhere. Shorter
-instructions are legal, but may run the prefetch dry.
+Sustained rate. Every port plays one vector every P cycles with no gap, all four ports at P = 2 together, for any
+program in which each ``VEC`` and ``REP`` plays at least four vectors and every ``NOP`` carries ``L``, with loops
+and syncs anywhere. Shorter instructions are legal, but may run the prefetch dry.
 
 Underrun. When a port needs its next vector and the word holding it has not arrived, the port holds its data and
 keeps its strobe low, sets its sticky ``UNDERRUN`` bit and plays the vector on the first edge at which the word
@@ -187,11 +192,14 @@ Starting and stopping
 Writing 1 to a ``START`` bit of ``CONTROL`` starts that port if it is stopped and no BIST runs; otherwise the bit
 is ignored. The port takes its period and start address from ``PORT_CFG``, begins fetching at the start address,
 and plays its first vector once the words ahead of it are in its prefetch buffer (see the lead rule below).
-Ports started by one write that begin with the same ``SYNC`` start together on one edge.
+The time from ``START`` to the first vector is free beyond the lead rule. Ports started by one write that begin
+with the same ``SYNC`` start together on one edge.
 
-Writing 1 to a ``STOP`` bit stops that port at once. Its data holds, its strobe goes low on the next edge if it
-was high, words still in flight to it are dropped, and a sync it was waiting in is left. A port also stops by
-itself after the last vector before an ``END``. ``RUNNING`` shows which ports run.
+Writing 1 to a ``STOP`` bit stops that port at once, and its pins stop one edge after the write takes effect.
+``START`` and ``BIST_START`` act two cycles later than a ``STOP`` in the same write. A stopped port's data holds,
+its strobe goes low on the next edge if it was high, words still in flight to it are dropped, and a sync it was
+waiting in is left. A port that reaches ``END`` plays its last vector's whole period and stops at its end. A
+``START`` whose write takes effect from that edge on starts it again. ``RUNNING`` shows which ports run.
 
 Syncs
 -----
@@ -307,9 +315,13 @@ low. ``spi_cs_n`` stays high for at least 50 ns between frames.
      - ``0x03``, address (16), 8 turnaround bits (ignored)
      - 32 data bits after the turnaround, the first on the falling edge after the 32nd rising edge
 
-A write takes effect once its 56th bit has been sampled. A frame with any other command, or one that ends early,
-is ignored. Bits after the last one of a frame are ignored. A read gives the value at the address when the core
-takes the request, a few core cycles after the 24th bit.
+A frame with any other command, or one that ends early, is ignored. Bits after the last one of a frame are
+ignored. Counting the first ``clk`` edge after the 56th rising ``spi_sclk`` edge as edge 1, a register write
+takes effect on edge 4. Counting likewise from the 24th rising edge, a register read returns the register's
+value as it stands after edge 3. A memory access comes later. A write to a vector or program memory reaches the
+memory on edge 6, and a read takes the memory's word on edge 6, counted in the same way. A vector access can
+come up to four cycles later still, while the bank's arbiter grants the ports first (see `Where requests
+meet`_).
 
 While the core is in reset the bridge refuses every frame: writes are dropped and reads return 0. A host can read
 ``ID`` to see that the core answers.
@@ -371,9 +383,9 @@ Registers
      - read and write
      - ``PERIOD_M1`` = 1, ``START_PC`` = 0, ``FAIL_STOP`` = 0, ``FAIL_LOW`` = 0
 
-``PERIOD_M1`` = 0 acts as 1. A ``PORT_CFG`` write to a running port changes its period and start address at its
-next start, and its ``FAIL_STOP`` mask and ``FAIL_LOW`` at once. Bits that the table leaves out read 0. When a
-write to ``STATUS`` meets an event that sets the same bit in the same cycle, the bit stays set.
+``PERIOD_M1`` = 0 acts as 1 and reads back 0. A ``PORT_CFG`` write to a running port changes its period and start
+address at its next start, and its ``FAIL_STOP`` mask and ``FAIL_LOW`` at once. Bits that the table leaves out read
+0. When a write to ``STATUS`` meets an event that sets the same bit in the same cycle, the bit stays set.
 
 Memory BIST
 -----------
@@ -401,7 +413,9 @@ Where requests meet
    * - four ports and SPI on one bank
      - a round-robin arbiter grants one request per cycle per bank, so each requester waits at most four grants
    * - SPI write to the program of a running port
-     - the write takes a cycle from the sequencer, whether the port executes the old or the new instruction is free
+     - the write takes a cycle from the sequencer, whether the port executes the old or the new instruction is free,
+       and the first instruction of a loop body can run in its old form until the port leaves that loop, since the
+       port keeps a copy of that instruction
    * - SPI read of a program or vector word that a port uses
      - the value at the time of the access, old or new relative to a write in flight is free
    * - ``BIST_START`` while ports run
@@ -416,6 +430,8 @@ Where requests meet
      - the port stops and starts again from its ``START_PC``, with the period then in ``PORT_CFG``
    * - ``START`` of a port and ``BIST_START`` in one ``CONTROL`` write
      - the port starts and ``BIST_START`` is ignored, as while ports run
+   * - ``STOP`` of every running port and ``BIST_START`` in one ``CONTROL`` write
+     - the ports stop and BIST runs
 
 The rows below hold for a port N whose ``FAIL_STOP`` mask names port q, with F the edge at which ``FAIL`` of
 port q sets.
@@ -477,7 +493,7 @@ Resets
      - the SPI shift register and bit counter only
      - 50 ns
 
-The core's reset is released on the second ``clk`` edge after ``rst_n`` rises. The first SPI frame after reset
-must begin with ``spi_cs_n`` falling at least 2 ``clk`` cycles after ``rst_n`` rises; a frame that began earlier
-is ignored. In ``test_mode`` the reset synchronizer and the SPI domain's reset logic are bypassed, so scan controls
-every register.
+The core's reset is released on the second ``clk`` edge after ``rst_n`` rises. The first SPI frame after reset must
+begin with ``spi_cs_n`` falling at least 2 ``clk`` cycles after ``rst_n`` rises. A frame that begins before the
+core's reset is released is ignored, and one that begins after it is taken. In ``test_mode`` the reset synchronizer
+and the SPI domain's reset logic are bypassed, so scan controls every register.
