@@ -1,0 +1,109 @@
+# Release 1.5's bench: its case files, and its runs on both parts before and after the sequencer and sync mends
+
+R15_BENCH_DIR = build/r15/bench
+R15_CASE_DIR ?= tests/cases
+R15_TESTS := rate sync_chain sync_stop underrun
+R15_CASES := $(addprefix metal_,$(addsuffix .hex,$(R15_TESTS))) $(addsuffix _125.hex,$(R15_TESTS))
+
+# The ERROR line that each run must print on the unmended sources, one pattern per fault it covers
+R15_FAULT_gap := ^ERROR .*: vector [0-9]+ follows after [0-9]+ cycles at period [0-9]+, a gap at the sustained rate$$
+R15_FAULT_release := ^ERROR .*: release to first strobe [0-9]+ cycles, at most 1$$
+R15_FAULT_skew := ^ERROR .*: first strobes after it differ by [0-9]+ cycles$$
+R15_FAULT_sync_err := ^ERROR .*: port [0-3]: SYNC_ERR reads 0, expected 1$$
+R15_FAULT_underrun := ^ERROR .*: port [0-3]: UNDERRUN is set but no vector came late at the pins$$
+R15_FAULTS_rate := gap
+R15_FAULTS_sync_chain := release skew
+R15_FAULTS_sync_stop := sync_err
+R15_FAULTS_underrun := underrun
+
+# A stop that missed its edge against the release makes the sync_stop run prove nothing
+R15_MISPLACED := expected E-[0-9]+$$|so the stop edge is unknown$$
+
+.PHONY: check-r15-cases check-r15-cases-bad r15-unmended-src r15-bench-unmended r15-bench-mended
+
+# Both patched generators must write every committed case file of their part as it stands, the new ones from
+# R15_CASE_DIR and the others from tests/cases
+check-r15-cases: r15-src r15g-src
+	@rm -f $(R15_SRC)/tests/cases/*.hex $(R15G_SRC)/tests/cases/*.hex
+	cd $(R15_SRC) && python3 tests/cases/generate.py > generate.log
+	cd $(R15G_SRC) && python3 tests/cases/generate.py --period-ns 8.0 > generate_125.log
+	@failed=0; for case in $(R15_CASES); do \
+		[ -f $(R15_SRC)/tests/cases/$$case ] || [ -f $(R15G_SRC)/tests/cases/$$case ] \
+			|| { echo "$$case is not written by the patched generators"; failed=1; }; \
+	done; \
+	for case in $(R15_SRC)/tests/cases/*.hex $(R15G_SRC)/tests/cases/*.hex; do \
+		name=$$(basename $$case); \
+		case " $(R15_CASES) " in *" $$name "*) committed=$(R15_CASE_DIR)/$$name;; *) committed=tests/cases/$$name;; esac; \
+		if [ ! -f $$committed ]; then echo "$$name is not committed"; failed=1; \
+		elif ! cmp -s $$case $$committed; then echo "$$name differs from the patched generator's"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0 && echo "Case files: every case of both parts equals the patched generators'"
+
+# The same compare with one word of metal_sync_stop.hex changed and underrun_125.hex missing: it must fail on both
+check-r15-cases-bad: r15-src r15g-src
+	@rm -rf $(R15_BENCH_DIR)/cases_bad && mkdir -p $(R15_BENCH_DIR)/cases_bad
+	@cp $(addprefix tests/cases/,$(R15_CASES)) $(R15_BENCH_DIR)/cases_bad/
+	@rm $(R15_BENCH_DIR)/cases_bad/underrun_125.hex
+	@python3 -c 'import sys; lines = open(sys.argv[1]).read().split("\n"); \
+		lines[-2] = "%08x" % (int(lines[-2], 16) ^ 1); open(sys.argv[1], "w").write("\n".join(lines))' \
+		$(R15_BENCH_DIR)/cases_bad/metal_sync_stop.hex
+	@! cmp -s tests/cases/metal_sync_stop.hex $(R15_BENCH_DIR)/cases_bad/metal_sync_stop.hex \
+		|| { echo "the changed copy equals the case file"; exit 1; }
+	@if $(MAKE) --no-print-directory check-r15-cases R15_CASE_DIR=$(R15_BENCH_DIR)/cases_bad \
+		> $(R15_BENCH_DIR)/cases_bad.log 2>&1; then \
+		cat $(R15_BENCH_DIR)/cases_bad.log; echo "Case files: the bad copies went unseen, which they must not"; exit 1; fi
+	@grep -x "metal_sync_stop.hex differs from the patched generator's" $(R15_BENCH_DIR)/cases_bad.log
+	@grep -x "underrun_125.hex is not committed" $(R15_BENCH_DIR)/cases_bad.log
+	@echo "Case files: the changed and the missing case fail the compare, as they must"
+
+# Both parts without the mends: every patch of their stacks but the RTL patches, so that the new bench and
+# cases run on the present sequencer and sync logic
+R15_UNMENDED := $(R15_BENCH_DIR)/unmended
+
+r15-unmended-src:
+	@for part in 117 125; do \
+		if [ $$part = 117 ]; then patches="$(METAL_PATCHES) $(filter-out %/rtl.patch,$(sort $(wildcard r15/*.patch)))"; \
+		else patches="$(GRADE_PATCHES) $(filter-out %/rtl.patch,$(sort $(wildcard r15/125/*.patch)))"; fi; \
+		rm -rf $(R15_UNMENDED)/$$part && mkdir -p $(R15_UNMENDED)/$$part/src/tests/cases; \
+		cp -r rtl tb model $(R15_UNMENDED)/$$part/src/; \
+		cp tests/cases/generate.py $(R15_UNMENDED)/$$part/src/tests/cases/; \
+		for patch in $$patches; do \
+			patch -s -d $(R15_UNMENDED)/$$part/src -p1 --no-backup-if-mismatch < $$patch \
+				|| { echo "$$patch does not apply"; exit 1; }; \
+		done; \
+	done
+
+# Each run must fail on the unmended sources of both parts, with the ERROR line of every fault that it covers
+R15_UNMENDED_LOGS := $(foreach test,$(R15_TESTS),$(R15_UNMENDED)/117/logs/$(test).log \
+	$(R15_UNMENDED)/125/logs/$(test)_125.log)
+
+r15-bench-unmended: r15-unmended-src
+	@$(MAKE) --no-print-directory r15-bench-run R15_RUN_SRC=$(R15_UNMENDED)/117/src R15_RUN_TESTS="$(R15_TESTS)" \
+		R15_RUN_PERIOD=8.51 R15_RUN_LOGS=$(R15_UNMENDED)/117/logs
+	@$(MAKE) --no-print-directory r15-bench-run R15_RUN_SRC=$(R15_UNMENDED)/125/src \
+		R15_RUN_TESTS="$(addsuffix _125,$(R15_TESTS))" R15_RUN_PERIOD=8.0 R15_RUN_LOGS=$(R15_UNMENDED)/125/logs
+	@failed=0; \
+	for log in $(R15_UNMENDED_LOGS); do \
+		if tail -1 $$log | grep -qx 'BENCH PASS'; then echo "unmended: $$log passed, which it must not"; failed=1; \
+		elif ! tail -1 $$log | grep -qx 'BENCH FAIL'; then echo "unmended: $$log did not finish"; failed=1; fi; \
+		if grep -qE '$(R15_MISPLACED)' $$log; then echo "unmended: $$log misses its stop edge"; failed=1; fi; \
+	done; \
+	$(foreach test,$(R15_TESTS),$(foreach fault,$(R15_FAULTS_$(test)), \
+	for log in $(R15_UNMENDED)/117/logs/$(test).log $(R15_UNMENDED)/125/logs/$(test)_125.log; do \
+		line=$$(grep -m 1 -E '$(R15_FAULT_$(fault))' $$log) \
+			&& echo "$(test), $(fault): $$line" || { echo "unmended: $$log lacks the $(fault) line"; failed=1; }; \
+	done;)) \
+	test $$failed -eq 0 && echo "Unmended: every run fails on both parts with the line of each fault it covers"
+
+# The mended sources of both parts must pass every run
+r15-bench-mended: r15-src r15g-src
+	@$(MAKE) --no-print-directory r15-bench-run R15_RUN_SRC=$(R15_SRC) R15_RUN_TESTS="$(R15_TESTS)" \
+		R15_RUN_PERIOD=8.51 R15_RUN_LOGS=$(R15_BENCH_DIR)/mended/117
+	@$(MAKE) --no-print-directory r15-bench-run R15_RUN_SRC=$(R15G_SRC) R15_RUN_TESTS="$(addsuffix _125,$(R15_TESTS))" \
+		R15_RUN_PERIOD=8.0 R15_RUN_LOGS=$(R15_BENCH_DIR)/mended/125
+	@failed=0; for test in $(R15_TESTS); do \
+		for log in $(R15_BENCH_DIR)/mended/117/$$test.log $(R15_BENCH_DIR)/mended/125/$${test}_125.log; do \
+			tail -1 $$log | grep -qx 'BENCH PASS' || { echo "mended: $$log fails"; grep -m 3 '^ERROR' $$log; failed=1; }; \
+		done; \
+	done; \
+	test $$failed -eq 0 && echo "Mended: every run passes on both parts"
