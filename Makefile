@@ -21,6 +21,9 @@ include $(wildcard checks/*.mk)
 # Release 1.4's revision: its bench cases and bad designs
 include $(wildcard metal/*.mk)
 
+# Release 1.5: the sequencer and sync mends, their bench cases and checks
+include $(wildcard r15/*.mk)
+
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(FLOW_HOOKS) $(FLOW_SETTINGS) $(FLOW_SETTINGS_INPUTS)
 FLOW_CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/scan_swap.tcl \
@@ -551,7 +554,7 @@ grade-picture: grade-synth
 	$(GRADE_MAKE) picture PICTURE=doc/layout_1.2.png
 
 # The grade's generator writes every committed case, the 8.51 ns ones
-# unchanged and the *_125 ones at 8.000 ns
+# unchanged and the *_125 ones at 8.000 ns, release 1.5's aside
 .PHONY: check-125-cases check-125-claims-bad
 
 check-125-cases: grade-src
@@ -559,6 +562,7 @@ check-125-cases: grade-src
 	cd $(GRADE_SRC) && python3 tests/cases/generate.py > generate.log && python3 tests/cases/generate.py --period-ns 8.0 > generate_125.log
 	@failed=0; for case in tests/cases/*.hex; do \
 		case $$case in */metal_*.hex) continue;; esac; \
+		case " $(R15_CASES) " in *" $$(basename $$case) "*) continue;; esac; \
 		cmp -s $$case $(GRADE_SRC)/$$case || { echo "$$case differs from the grade generator's"; failed=1; }; \
 	done; \
 	for case in $(GRADE_SRC)/tests/cases/*.hex; do \
@@ -1011,3 +1015,166 @@ check-spare-layout-bad: $(SPARE_LAYOUT)/6_final.def
 	@if grep -qxF "$$(grep ' 1.4-base/6_final.def$$' runs/release_layouts.sha256)" $(SPARE_DIR)/moved.sha256; then \
 		echo "Base layout: the moved component went unseen, which it must not"; exit 1; fi
 	@echo "Base layout: the moved component changes the base's DEF digest, as it must"
+
+# Release 1.5: the sequencer and sync mends in r15/ on the 1.4 revision's
+# sources (the 117.5 MHz part) and on the grade's (the 125 MHz part), each
+# laid out anew. Only files whose content changed are rewritten.
+R15_DIR := build/r15
+R15_SRC := $(R15_DIR)/src
+R15_PATCHES := $(METAL_PATCHES) $(sort $(wildcard r15/*.patch))
+R15_RTL := $(addprefix $(R15_SRC)/,$(BASE_RTL))
+R15G_DIR := build/r15_125
+R15G_SRC := $(R15G_DIR)/src
+R15G_PATCHES := $(GRADE_PATCHES) r15/rtl.patch $(sort $(wildcard r15/125/*.patch))
+R15G_RTL := $(addprefix $(R15G_SRC)/,$(BASE_RTL))
+
+.PHONY: r15-src r15g-src
+
+r15-src: $(R15_SRC)/patched.stamp
+
+r15g-src: $(R15G_SRC)/patched.stamp
+
+$(R15_SRC)/patched.stamp: $(R15_PATCHES) $(BASE_RTL) $(wildcard tb/*.sv model/*.py) tests/cases/generate.py FORCE
+	@rm -rf $(R15_DIR)/src.new && mkdir -p $(R15_DIR)/src.new/tests/cases
+	@cp -r rtl tb model $(R15_DIR)/src.new/
+	@cp tests/cases/generate.py $(R15_DIR)/src.new/tests/cases/
+	@for patch in $(R15_PATCHES); do \
+		patch -s -d $(R15_DIR)/src.new -p1 --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@mkdir -p $(R15_SRC) && rsync -rc --delete --exclude patched.stamp $(R15_DIR)/src.new/ $(R15_SRC)/
+	@rm -rf $(R15_DIR)/src.new
+	@cat $(R15_PATCHES) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(R15G_SRC)/patched.stamp: $(R15G_PATCHES) $(BASE_RTL) $(wildcard tb/*.sv model/*.py) tests/cases/generate.py FORCE
+	@rm -rf $(R15G_DIR)/src.new && mkdir -p $(R15G_DIR)/src.new/tests/cases
+	@cp -r rtl tb model $(R15G_DIR)/src.new/
+	@cp tests/cases/generate.py $(R15G_DIR)/src.new/tests/cases/
+	@for patch in $(R15G_PATCHES); do \
+		patch -s -d $(R15G_DIR)/src.new -p1 --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@mkdir -p $(R15G_SRC) && rsync -rc --delete --exclude patched.stamp $(R15G_DIR)/src.new/ $(R15G_SRC)/
+	@rm -rf $(R15G_DIR)/src.new
+	@cat $(R15G_PATCHES) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Both parts' RTL, each synthesized against its part's constraints
+.PHONY: r15-synth r15g-synth
+
+r15-synth: $(R15_DIR)/synth/vpg_chip.v
+
+r15g-synth: $(R15G_DIR)/synth/vpg_chip.v
+
+ifndef ECO_SUBMAKE
+$(R15_DIR)/synth/vpg_chip.v: $(R15_SRC)/patched.stamp
+	$(MAKE) --no-print-directory ECO_SUBMAKE=1 synth SYNTH_DIR=$(R15_DIR)/synth SYNTH_RTL="$(R15_RTL)"
+
+$(R15G_DIR)/synth/vpg_chip.v: $(R15G_SRC)/patched.stamp $(GRADE_SDC)
+	$(MAKE) --no-print-directory ECO_SUBMAKE=1 synth SYNTH_DIR=$(R15G_DIR)/synth SYNTH_RTL="$(R15G_RTL)" SYNTH_SDC=$(GRADE_SDC)
+endif
+
+# The 117.5 MHz part through the 1.4 base's flow and settings, spare islands,
+# decap fill and clock skew trim included; the 125 MHz part through the
+# grade's
+R15_LAYOUT := $(R15_DIR)/layout
+R15_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(R15_LAYOUT) NETLIST=$(R15_DIR)/synth/vpg_chip.v \
+	FLOW_SETTINGS=r15/settings.tcl \
+	FLOW_SETTINGS_INPUTS="spare/settings.tcl lowpower/settings.tcl grade125/wire_rc.tcl flow/signoff_rc.tcl" \
+	ROUTE_REPAIR_PASSES="slow fast slow"
+R15G_LAYOUT := $(R15G_DIR)/layout
+R15G_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(R15G_LAYOUT) NETLIST=$(R15G_DIR)/synth/vpg_chip.v \
+	FLOW_SDC=$(GRADE_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) FLOW_SETTINGS=grade125/settings.tcl \
+	FLOW_SETTINGS_INPUTS="grade125/wire_rc.tcl flow/signoff_rc.tcl" CLOCK_SDC_PREFIX=constraints/vpg_chip_125
+
+.PHONY: r15-layout r15g-layout
+
+r15-layout: r15-synth
+	$(R15_MAKE) layout
+
+r15g-layout: r15g-synth
+	$(R15G_MAKE) layout
+
+r15-%: r15-synth
+	$(R15_MAKE) $*
+
+r15g-%: r15g-synth
+	$(R15G_MAKE) $*
+
+# Sign-off of release 1.5: each part's layout to GDS, the sign-off command
+# with the part's configuration, then the project's own checks on the part
+# with its bench copy, cases and period
+R15_SIGNOFF_CONFIG := signoff/vpg_chip_r15.toml
+R15G_SIGNOFF_CONFIG := signoff/vpg_chip_r15_125.toml
+R15_OWN_MAKE = $(R15_MAKE) POWER_DIR=$(R15_DIR)/power SIM_DIR=$(R15_DIR)/sim BIST_DIR=$(R15_DIR)/bist \
+	SCAN_NETLIST=$(R15_LAYOUT)/6_final.v SCAN_REPORT=$(R15_LAYOUT)/scan_chains.rpt \
+	POWER_TB=$(R15_SRC)/tb/vpg_chip_tb.sv BIST_TB=$(R15_SRC)/tb/vpg_chip_tb.sv \
+	BIST_FAULT_TB=$(R15_SRC)/tb/mbist_fault_tb.sv XCHECK_TB=$(R15_SRC)/tb/xcheck_tb.sv XCHECK_DESIGN="$(R15_RTL)"
+R15G_OWN_MAKE = $(R15G_MAKE) POWER_DIR=$(R15G_DIR)/power SIM_DIR=$(R15G_DIR)/sim BIST_DIR=$(R15G_DIR)/bist \
+	SCAN_NETLIST=$(R15G_LAYOUT)/6_final.v SCAN_REPORT=$(R15G_LAYOUT)/scan_chains.rpt \
+	POWER_TB=$(R15G_SRC)/tb/vpg_chip_tb.sv POWER_CASE_SUFFIX=_125 POWER_PERIOD_ARGS=+period_ns=8.0 \
+	POWER_SDC_PREFIX=constraints/vpg_chip_125 BIST_TB=$(R15G_SRC)/tb/vpg_chip_tb.sv BIST_CASE=mbist_125 BIST_CLK_NS=8.0 \
+	XCHECK_DESIGN="$(R15G_RTL)" HANDOFF_GRADE_SDC="$(wildcard constraints/vpg_chip_125.*.sdc)"
+R15_OWN_CHECKS := check-clock check-clock-bad check-floorplan check-wiring check-wiring-bad xcheck scan-sim \
+	bist-sim bist-fault checks
+R15G_OWN_CHECKS := $(R15_OWN_CHECKS)
+R15_CHECKS := r15-correlate $(R15_BENCH_CHECKS)
+R15G_CHECKS := check-125-workload check-125-workload-bad r15g-correlate $(R15G_BENCH_CHECKS)
+
+.PHONY: signoff-r15 signoff-r15-125 handoff-r15 handoff-r15-125 r15-correlate r15g-correlate
+
+r15-correlate:
+	$(MAKE) --no-print-directory correlate-slack CORR_DB=$(R15_LAYOUT)/6_final.odb CORR_DIR=$(R15_DIR)/correlate \
+		CORR_SIGNOFF=build/signoff/vpg_chip_r15/timing/func FLOW_SETTINGS=r15/settings.tcl
+
+r15g-correlate:
+	$(MAKE) --no-print-directory correlate-slack CORR_DB=$(R15G_LAYOUT)/6_final.odb CORR_SDC=$(GRADE_SDC) \
+		CORR_DIR=$(R15G_DIR)/correlate CORR_SIGNOFF=build/signoff/vpg_chip_r15_125/timing/func \
+		FLOW_SETTINGS=grade125/settings.tcl
+
+signoff-r15: r15-layout r15-src
+	signoff run $(R15_SIGNOFF_CONFIG) --out build/signoff/vpg_chip_r15 || true
+	@passed=0; failed=0; \
+	for step in $(R15_CHECKS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	for step in $(R15_OWN_CHECKS); do \
+		echo "== $$step"; \
+		if $(R15_OWN_MAKE) $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	python3 -c 'import json, sys; sys.exit(json.load(open("build/signoff/vpg_chip_r15/report.json"))["verdict"] != "PASS")' \
+		&& test $$failed -eq 0
+
+signoff-r15-125: r15g-layout r15g-src
+	signoff run $(R15G_SIGNOFF_CONFIG) --out build/signoff/vpg_chip_r15_125 || true
+	@passed=0; failed=0; \
+	for step in $(R15G_CHECKS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	for step in $(R15G_OWN_CHECKS); do \
+		echo "== $$step"; \
+		if $(R15G_OWN_MAKE) $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	python3 -c 'import json, sys; sys.exit(json.load(open("build/signoff/vpg_chip_r15_125/report.json"))["verdict"] != "PASS")' \
+		&& test $$failed -eq 0
+
+# One of a part's own checks alone: make r15-own-check-clock, r15g-own-checks
+r15-own-%: r15-src
+	$(R15_OWN_MAKE) $*
+
+r15g-own-%: r15g-src
+	$(R15G_OWN_MAKE) $*
+
+# Hand-off views of both parts, by the 1.0 rule
+handoff-r15: r15-layout
+	$(R15_OWN_MAKE) handoff HANDOFF_DIR=$(R15_DIR)/handoff
+
+handoff-r15-125: r15g-layout
+	$(R15G_OWN_MAKE) handoff HANDOFF_DIR=$(R15G_DIR)/handoff
