@@ -63,7 +63,11 @@
       "tests/cases/metal_resets.hex",
       "tests/cases/metal_traffic.hex",
       "tests/cases/metal_fail_stop.hex",
-      "tests/cases/metal_fail_low.hex"
+      "tests/cases/metal_fail_low.hex",
+      "tests/cases/metal_rate.hex",
+      "tests/cases/metal_sync_chain.hex",
+      "tests/cases/metal_sync_stop.hex",
+      "tests/cases/metal_underrun.hex"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps",
@@ -79,7 +83,11 @@
       "+test=resets",
       "+test=traffic",
       "+test=fail_stop",
-      "+test=fail_low"
+      "+test=fail_low",
+      "+test=rate",
+      "+test=sync_chain",
+      "+test=sync_stop",
+      "+test=underrun"
     ]
   },
   "spec": "doc/interface.rst",

@@ -62,7 +62,11 @@
       "tests/cases/faults_125.hex",
       "tests/cases/resets_125.hex",
       "tests/cases/traffic_125.hex",
-      "tests/cases/fail_stop_125.hex"
+      "tests/cases/fail_stop_125.hex",
+      "tests/cases/rate_125.hex",
+      "tests/cases/sync_chain_125.hex",
+      "tests/cases/sync_stop_125.hex",
+      "tests/cases/underrun_125.hex"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps",
@@ -77,7 +81,11 @@
       "+test=faults_125",
       "+test=resets_125",
       "+test=traffic_125",
-      "+test=fail_stop_125"
+      "+test=fail_stop_125",
+      "+test=rate_125",
+      "+test=sync_chain_125",
+      "+test=sync_stop_125",
+      "+test=underrun_125"
     ]
   },
   "spec": "doc/interface.rst",
