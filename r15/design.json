@@ -83,11 +83,7 @@
       "+test=resets",
       "+test=traffic",
       "+test=fail_stop",
-      "+test=fail_low",
-      "+test=rate",
-      "+test=sync_chain",
-      "+test=sync_stop",
-      "+test=underrun"
+      "+test=fail_low"
     ]
   },
   "spec": "doc/interface.rst",

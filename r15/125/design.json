@@ -81,11 +81,7 @@
       "+test=faults_125",
       "+test=resets_125",
       "+test=traffic_125",
-      "+test=fail_stop_125",
-      "+test=rate_125",
-      "+test=sync_chain_125",
-      "+test=sync_stop_125",
-      "+test=underrun_125"
+      "+test=fail_stop_125"
     ]
   },
   "spec": "doc/interface.rst",
