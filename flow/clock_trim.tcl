@@ -325,6 +325,11 @@ for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
   }
   if {[llength $trim_added] == 0} {
     puts "Clock trim: round $round adds no cell"
+    # A trial cell that was taken out again leaves its input net without
+    # wires, which no added cell's route brings back
+    if {[llength [unrouted_nets]] > 0} {
+      route_held {} $layout_dir/clock_trim_drc.rpt 0
+    }
     break
   }
   # the new cells beside their drivers, every other cell locked
