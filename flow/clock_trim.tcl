@@ -357,6 +357,57 @@ for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
   puts "Clock trim: round $round adds [llength $trim_added] cells"
   route_held $trim_added $layout_dir/clock_trim_drc.rpt 0
 }
+
+# Leaf drivers of slow edges one size up, routed as the trim's cells are
+if {$clock_leaf_slew > 0} {
+  extract_wires
+  set resized {}
+  foreach pin [get_pins [all_registers -clock_pins]] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $clock_leaf_slew} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      if {$inst eq "NULL" || $inst in $resized} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {^sg13g2_buf_(1|2|4|8)$} $master -> size]} {
+        utl::warn FLW 113 "[$inst getName] ($master) drives a clock pin at $slew ns and has no larger size"
+        continue
+      }
+      set stronger sg13g2_buf_[expr {$size * 2}]
+      replace_cell [$inst getName] $stronger
+      lappend resized $inst
+      puts [format "Clock slew: %s, %s to %s, its sinks at %.3f ns" [$inst getName] $master $stronger $slew]
+    }
+  }
+  if {[llength $resized] > 0} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {$inst ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    foreach inst $resized {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    route_held $resized $layout_dir/clock_trim_drc.rpt 0
+  }
+}
 extract_wires
 trim_tree
 trim_figures "after"
