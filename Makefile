@@ -152,7 +152,8 @@ handoff: gds timing
 
 # Continuous integration: every step runs, and the last line counts them
 CI_STEPS := signoff-function ci-layout equivalence-place xcheck eco-function check-eco-cases check-125-cases check-125-claims-bad \
-	check-125-workload check-125-workload-bad metal-function check-metal-cases check-metal-cases-bad metal-bench-bad
+	check-125-workload check-125-workload-bad metal-function check-metal-cases check-metal-cases-bad metal-bench-bad \
+	r15-function r15g-function check-r15-cases check-r15-cases-bad r15-bench-unmended r15-bench-mended
 
 .PHONY: ci equivalence-place signoff-function signoff handoff check-wiring check-wiring-bad
 
@@ -1057,6 +1058,16 @@ $(R15G_SRC)/patched.stamp: $(R15G_PATCHES) $(BASE_RTL) $(wildcard tb/*.sv model/
 	@rm -rf $(R15G_DIR)/src.new
 	@cat $(R15G_PATCHES) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Sign-off's function checks on both parts' patched RTL and bench; the
+# grade shares the mended logic, so its mutants are left to its sign-off
+.PHONY: r15-function r15g-function
+
+r15-function: r15-src
+	signoff run $(R15_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_r15_function
+
+r15g-function: r15g-src
+	signoff run $(R15G_SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff_r15g_function
 
 # Both parts' RTL, each synthesized against its part's constraints
 .PHONY: r15-synth r15g-synth
