@@ -385,19 +385,44 @@ if {$clock_leaf_slew > 0} {
     }
   }
   if {[llength $resized] > 0} {
+    # The larger cell rarely fits where the smaller stood, so the standard
+    # cells within clock_leaf_room of it may make way, and their nets are
+    # routed again with its own
+    set room [expr {round($clock_leaf_room * [$block getDbUnitsPerMicron])}]
+    set free {}
+    foreach inst $resized {
+      lassign [$inst getLocation] x y
+      foreach other [$block getInsts] {
+        if {$other in $resized || [$other getPlacementStatus] ne "PLACED" || [[$other getMaster] isBlock]} {
+          continue
+        }
+        lassign [$other getLocation] ox oy
+        if {abs($ox - $x) <= $room && abs($oy - $y) <= $room} {
+          lappend free $other [$other getLocation]
+        }
+      }
+    }
     set locked {}
     foreach inst [$block getInsts] {
-      if {$inst ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
+      if {$inst ni $resized && [dict exists $free $inst] == 0 && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
       }
     }
-    detailed_placement
+    set reach [expr {int($clock_leaf_room)}]
+    detailed_placement -max_displacement [list $reach $reach]
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
     check_placement -verbose
-    foreach inst $resized {
+    set moved $resized
+    dict for {inst location} $free {
+      if {[$inst getLocation] ne $location} {
+        lappend moved $inst
+      }
+    }
+    puts "Clock slew: [llength $resized] cells resized, [expr {[llength $moved] - [llength $resized]}] beside them moved"
+    foreach inst $moved {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -405,7 +430,7 @@ if {$clock_leaf_slew > 0} {
         }
       }
     }
-    route_held $resized $layout_dir/clock_trim_drc.rpt 0
+    route_held $moved $layout_dir/clock_trim_drc.rpt 0
   }
 }
 extract_wires
