@@ -11,7 +11,13 @@ Releases
 --------
 
 All releases share this page. They have the same pinout, pads, register map and SPI timing, and the text marks
-each register bit that a release adds. Firmware tells the 1.4 revision from its base by ``ID``.
+each register bit that a release adds. Firmware tells the 1.4 revision from its base by ``ID``. Release 1.5 keeps
+the ``ID`` of the part that it mends, so firmware cannot tell it apart by ``ID``.
+
+The sustained rate, sync, lead rule and ``UNDERRUN`` rules below are those of release 1.5. Earlier releases lose the
+rate through nested loops and ``SYNC`` lines in a row, start a port two cycles late behind a second ``SYNC``,
+release a sync although a named port stopped one edge before, and set ``UNDERRUN`` while a port waits at a sync or
+runs late into its ``END``.
 
 .. list-table::
    :header-rows: 1
@@ -44,6 +50,14 @@ each register bit that a release adds. Firmware tells the 1.4 revision from its 
      - 117.5 MHz, the base with new metal masks
      - ``0x56504702``
      - adds the active-low fail flag (``FAIL_LOW``)
+   * - 1.5
+     - 117.5 MHz
+     - ``0x56504702``
+     - as the 1.4 revision, with the sequencer and sync mends
+   * - 1.5
+     - 125 MHz grade
+     - ``0x56504701``
+     - as 1.2, with the sequencer and sync mends
 
 Speed grades. The standard part runs its core clock at up to 117.5 MHz (8.51 ns), and the 125 MHz grade (release
 1.2) at up to 125 MHz (8.000 ns). The grade has the same pinout, pads, register map, SPI timing and scan shift
@@ -183,8 +197,11 @@ program in which each ``VEC`` and ``REP`` plays at least four vectors and every 
 and syncs anywhere. Shorter instructions are legal, but may run the prefetch dry.
 
 Underrun. When a port needs its next vector and the word holding it has not arrived, the port holds its data and
-keeps its strobe low, sets its sticky ``UNDERRUN`` bit and plays the vector on the first edge at which the word
-is there, with a full period from that edge.
+keeps its strobe low, and plays the vector on the first edge at which the word is there, with a full period from
+that edge. It sets its sticky ``UNDERRUN`` bit on the edge on which the late vector loads, one edge before its data
+changes. If the entry that arrives is a ``SYNC`` or ``END`` marker, no vector was needed and nothing is set: the
+port reaches the sync late, or stops at the ``END``. How long an underrun lasts, and how long the lead rule holds
+back a release, is free.
 
 Starting and stopping
 ---------------------
@@ -215,11 +232,26 @@ if there were no ``SYNC``. The release-to-first-strobe figure of a sync is the n
 the last named port's last pre-sync period (the edge at which its data would next change) to the first
 post-sync strobe. It is 1 when the sync costs no time and at most 4 whenever the lead rule holds at that edge.
 
+SYNCs in a row. A ``SYNC`` that names only its own port costs no time anywhere, also right behind another ``SYNC``.
+A port whose ``SYNC`` has a second ``SYNC`` right behind it arrives at both at once. It passes both in one release
+when every port named by the first waits there at its own first ``SYNC`` or passes it in the same release, and
+every port named by the second is there too. Otherwise it is released from the first and waits at the second,
+which then costs one cycle more than it would alone. The design looks no further ahead than that: a third
+``SYNC`` in a row that names other ports costs two cycles, and a second ``SYNC`` whose partners can pass only
+after another port passes its own first ``SYNC`` costs one. The port's first post-sync vector then changes that
+many edges after those of its partners at the earlier ``SYNC``, against the rule above. This is a known fault of
+release 1.5 (``+test=sync_row``). Programs that must keep every port of a sync on one edge put at most two
+``SYNC`` lines that name other ports in a row, or a vector between them.
+
 Lead rule. A port plays its first vector after a start, and counts as arrived at a ``SYNC``, only when the words
 behind the current point in its prefetch buffer that have already been read from the vector memory, taken in
-order up to the first one still in flight, hold at least five vectors, or end at a ``SYNC`` or ``END``. Five
-vectors cover the longest fetch latency (four cycles of arbitration and five of pipeline) at the shortest period,
-so a released port never runs dry on words that were in flight at the release.
+order up to the first one still in flight, end at a ``SYNC`` or ``END``, or hold at least five vectors while the
+sequencer is not behind. The sequencer is behind unless, in the same cycle, a further word is queued for the
+banks and not yet written, or the buffer has at most one free entry. Five vectors cover the longest fetch latency
+(four cycles of arbitration and five of pipeline) at the shortest period, and the second condition keeps a port
+from starting while its sequencer still steps through ``LOOP`` and ``NOP`` lines towards the next word, so a
+released port never runs dry. A ``SYNC`` that names only its own port is no entry of the buffer and never a point
+of this rule, and a ``SYNC`` right behind another is judged with it (see `SYNCs in a row`_).
 
 Masks that differ. A port that reaches ``SYNC M`` while a named port waits with another mask keeps waiting. This
 lets a pair of ports pass a sync of their own while a third port already waits for all three. The sticky
@@ -232,12 +264,22 @@ lets a pair of ports pass a sync of their own while a third port already waits f
 
 A port that stops this way may cause the ports waiting on it to stop in the following cycles, through the second
 rule. A port never is released while another named port has not arrived with the same mask, so masks that
-disagree cannot release some ports early and strand the rest.
+disagree cannot release some ports early and strand the rest. A named port whose pins stop before the edge on
+which the first post-sync data would change counts as not arrived, however it stopped. The ports waiting for it
+are then not released, and they get ``SYNC_ERR`` and stop. A named port whose pins stop on that edge or later
+was released with the others.
+
+``SYNC_ERR`` sets at these edges. A waiting port gets it one edge after the ``RUNNING`` bit of a port named in its
+mask clears, however that port stopped, and its own ``RUNNING`` clears one edge later, so each step of a cascade
+takes two cycles. With a mask that lacks the port's own bit, or names a port that has already stopped,
+``SYNC_ERR`` sets on the edge on which the port's last pre-sync period ends, and the port stops on the next edge. The ports of a cycle of waiting ports get
+``SYNC_ERR`` on the edge on which the last of them to arrive ends its last pre-sync period, and stop on the next
+edge.
 
 Example. Ports 0 and 1 run ``SYNC 0011``, some vectors and then ``SYNC 0111``. Port 2 runs only ``SYNC 0111`` and
 arrives first. Port 2 waits while ports 0 and 1 are released from their own sync, and all three are released
 together when ports 0 and 1 reach ``SYNC 0111``. If port 2 had ``SYNC 0011`` instead (a mask without its own bit),
-it would stop at once with ``SYNC_ERR`` set.
+it would get ``SYNC_ERR`` on the edge on which its last pre-sync period ends, and stop on the next edge.
 
 Fail flags
 ----------
