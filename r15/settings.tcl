@@ -6,8 +6,8 @@ source [file join [file dirname [info script]] .. spare settings.tcl]
 # netlist does not have, so no net is kept below Via4
 set spare_access_ports {}
 
-# The routed tree left one leaf buffer of bank 3 with edges of 0.245 ns at
-# the slow corner, which sign-off reads as 154 ps at typical against its
-# limit of 150 ps. Typical edges run at about 0.63 of slow ones on these
-# leaves, so 0.23 ns keeps them under 145 ps.
-set clock_leaf_slew 0.23
+# Clock tree of the low-power build without the single-drive buffer. Its
+# tree put a buf_1 leaf before seven of bank 3's registers, which sign-off
+# reads at 154 ps at typical against the limit of 150 ps; the other leaves
+# lie at 145 ps and below.
+set clock_tree_options {-max_slew 0.2 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}}
