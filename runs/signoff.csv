@@ -124,6 +124,31 @@ vpg_chip_metal,setup_slack_ns,0.333218
 vpg_chip_metal,synth_cells,28077
 vpg_chip_metal,timed_endpoints,90012
 vpg_chip_metal,wire_length_um,4.31832e+06
+vpg_chip_r15_125,bench_bist_end_ns,84642
+vpg_chip_r15_125,bench_bist_start_ns,40341
+vpg_chip_r15_125,bench_idle_end_ns,46644
+vpg_chip_r15_125,bench_idle_start_ns,26644
+vpg_chip_r15_125,bench_one_port_end_ns,224892
+vpg_chip_r15_125,bench_one_port_start_ns,205351
+vpg_chip_r15_125,bench_sync_release_cycles,1
+vpg_chip_r15_125,bench_sync_skew_cycles,0
+vpg_chip_r15_125,bench_vector_interval_cycles,2
+vpg_chip_r15_125,bench_workload_end_ns,377677
+vpg_chip_r15_125,bench_workload_start_ns,341911
+vpg_chip_r15_125,cell_area_um2,1.04919e+06
+vpg_chip_r15_125,core_area_um2,4.105e+06
+vpg_chip_r15_125,die_area_um2,7.57262e+06
+vpg_chip_r15_125,excepted_endpoints,1576
+vpg_chip_r15_125,exceptions,24
+vpg_chip_r15_125,hold_slack_ns,0.026398
+vpg_chip_r15_125,max_delays_ns,8
+vpg_chip_r15_125,multicycles,3
+vpg_chip_r15_125,period_ns,8
+vpg_chip_r15_125,power_mw,83.1016
+vpg_chip_r15_125,setup_slack_ns,0.135424
+vpg_chip_r15_125,synth_cells,31024
+vpg_chip_r15_125,timed_endpoints,95917
+vpg_chip_r15_125,wire_length_um,4.47758e+06
 vpg_chip_spare,bench_bist_end_ns,87889
 vpg_chip_spare,bench_bist_start_ns,40343
 vpg_chip_spare,bench_idle_end_ns,47924
