@@ -349,6 +349,46 @@ if {$power_recovery > 0} {
   }
   puts "Sizing: [llength $kept] pin path cells kept out of power recovery"
 }
+
+# Leaf buffers whose registers see edges slower than clock_leaf_slew on the
+# placement estimate take the next size, after power recovery, which would
+# take them down again, and while the cells round them can still make way.
+# The routed wires slow these edges by a further 10 to 15%.
+if {$clock_leaf_slew > 0} {
+  estimate_parasitics -placement
+  set resized {}
+  set slowest 0.0
+  foreach pin [get_pins [all_registers -clock_pins -clock clk]] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} {
+      continue
+    }
+    set slowest [expr {max($slowest, $slew)}]
+    if {$slew <= $clock_leaf_slew} {
+      continue
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      if {$inst eq "NULL" || $inst in $resized} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {^sg13g2_buf_(1|2|4|8)$} $master -> size]} {
+        utl::warn FLW 64 "[$inst getName] ($master) drives a clock pin at $slew ns and is no buffer to size up"
+        continue
+      }
+      replace_cell [$inst getName] sg13g2_buf_[expr {$size * 2}]
+      lappend resized $inst
+      puts [format "Clock: leaf %s from %s, its registers at %.3f ns" [$inst getName] $master $slew]
+    }
+  }
+  puts [format "Clock: slowest register edge %.3f ns, %d leaves resized" $slowest [llength $resized]]
+  if {[llength $resized] > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
 repair_timing -hold -hold_margin $hold_margin
 repair_design -slew_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -92,6 +92,10 @@ set test_clock_mux {u_core.u_sclk_mux.u_cell}
 # in about the order of their delay, the strong buffers the shortest
 set clock_trim_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 
+# Clock tree leaf buffers whose registers see slower edges on the placement
+# estimate take the next size (flow/cts.tcl), off at 0
+set clock_leaf_slew 0
+
 # Timing repair; the SRAM inputs need about 1 ns of hold at the slow corner
 set hold_margin 0.1
 set slew_margin 50

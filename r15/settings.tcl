@@ -6,8 +6,9 @@ source [file join [file dirname [info script]] .. spare settings.tcl]
 # netlist does not have, so no net is kept below Via4
 set spare_access_ports {}
 
-# Clock tree of the low-power build without the single-drive buffer. Its
-# tree put a buf_1 leaf before seven of bank 3's registers, which sign-off
-# reads at 154 ps at typical against the limit of 150 ps; the other leaves
-# lie at 145 ps and below.
-set clock_tree_options {-max_slew 0.2 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}}
+# The low-power tree left buf_1 leaves before seven registers of banks 1 and
+# 3 whose edges came out slowest on the tree stage's estimate, 0.198 ns for
+# bank 3. Routed, that leaf read 0.245 ns at the slow corner and 154 ps at
+# typical, against sign-off's 150 ps, while leaves up to 0.186 ns routed
+# under 140 ps, so leaves over 0.19 ns take the next size.
+set clock_leaf_slew 0.19
