@@ -1190,3 +1190,9 @@ handoff-r15: r15-layout
 
 handoff-r15-125: r15g-layout
 	$(R15G_OWN_MAKE) handoff HANDOFF_DIR=$(R15G_DIR)/handoff
+
+# Picture of the 117.5 MHz part with its spare islands marked on TopMetal1
+.PHONY: r15-picture
+
+r15-picture: r15-synth
+	$(R15_MAKE) picture PICTURE=doc/layout_1.5.png PICTURE_MARK='^(spare_[a-z0-9]+(_[0-9]+)?)_'

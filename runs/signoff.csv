@@ -124,6 +124,31 @@ vpg_chip_metal,setup_slack_ns,0.333218
 vpg_chip_metal,synth_cells,28077
 vpg_chip_metal,timed_endpoints,90012
 vpg_chip_metal,wire_length_um,4.31832e+06
+vpg_chip_r15,bench_bist_end_ns,87889
+vpg_chip_r15,bench_bist_start_ns,40343
+vpg_chip_r15,bench_idle_end_ns,47924
+vpg_chip_r15,bench_idle_start_ns,26649
+vpg_chip_r15,bench_one_port_end_ns,224894
+vpg_chip_r15,bench_one_port_start_ns,205353
+vpg_chip_r15,bench_sync_release_cycles,1
+vpg_chip_r15,bench_sync_skew_cycles,0
+vpg_chip_r15,bench_vector_interval_cycles,2
+vpg_chip_r15,bench_workload_end_ns,377679
+vpg_chip_r15,bench_workload_start_ns,341913
+vpg_chip_r15,cell_area_um2,1.03218e+06
+vpg_chip_r15,core_area_um2,4.105e+06
+vpg_chip_r15,die_area_um2,7.57262e+06
+vpg_chip_r15,excepted_endpoints,1508
+vpg_chip_r15,exceptions,24
+vpg_chip_r15,hold_slack_ns,0.071625
+vpg_chip_r15,max_delays_ns,8.51
+vpg_chip_r15,multicycles,3
+vpg_chip_r15,period_ns,8.51
+vpg_chip_r15,power_mw,68.3552
+vpg_chip_r15,setup_slack_ns,0.142968
+vpg_chip_r15,synth_cells,31042
+vpg_chip_r15,timed_endpoints,91748
+vpg_chip_r15,wire_length_um,4.61383e+06
 vpg_chip_r15_125,bench_bist_end_ns,84642
 vpg_chip_r15_125,bench_bist_start_ns,40341
 vpg_chip_r15_125,bench_idle_end_ns,46644
