@@ -153,8 +153,11 @@ their plusargs (``+test=sync``), and flow steps by their make target.
      - serious
      - The lead rule asks for five written vectors rather than every entry written, and the sequencer writes
        a marker and fetches on instead of parking at a ``SYNC``.
-     - ``+test=workload``: ``vector_interval_cycles`` across back-to-back syncs at P = 2
-     - vector_interval_cycles 2 and sync_release_cycles 1 (sign-off bench, 233631a)
+     - ``+test=workload``: ``vector_interval_cycles`` across back-to-back syncs at P = 2; from release 1.5,
+       ``+test=sync_chain`` and the random programs of ``+test=rate`` with up to three ``SYNC`` lines in a row
+       (row F2 of release 1.5)
+     - vector_interval_cycles 2 and sync_release_cycles 1 (sign-off bench, 233631a); the workload has no two
+       ``SYNC`` lines in a row, and releases 1.0 to 1.4 lose two cycles at each (row F2)
 
 Release 1.1
 -----------
@@ -436,3 +439,68 @@ released at 1.3. Results are from the development builds that ``runs/spare_base.
      - the rebuilt base equals its digests; the moved component changes the DEF digest. The skew trim changed the
        base before its sign-off, and its digests replaced the first base's in the record before the clean runs of
        4ec8ec7, whose ``make signoff-metal`` rebuilt it equal (``runs/release_layouts.rst``)
+
+Release 1.5
+-----------
+
+Release 1.5 mends four faults of the sequencer and the sync logic that programs of the specification's rate class
+showed at the pins of the 1.4 revision and of the 125 MHz grade. The mend changes how the sequencer steps through
+loops, how a port arrives at syncs and when ``UNDERRUN`` sets, so it took the same review, with the requirements,
+the plan and the interface specification as context. Each row's test is a bench case of release 1.5 that fails on
+the unmended RTL of both parts (``make r15-bench-unmended``) and passes on the mended one (``make
+r15-bench-mended``). Results are from the runs that ``runs/sequencer_mend.rst`` records and from the
+clean-checkout runs of both parts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 25 18 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - F1
+     - One port at P = 2 runs ``LOOP 400; LOOP 1; LOOP 1; VEC 8,4 (L); NOP (L); NOP (L); END``. Each ``LOOP`` spends
+       two cycles in the execute register and reads pause while a ``LOOP`` or an instruction with ``L`` waits in
+       the queue, so a pass takes longer than its four vectors: 2.99 cycles a vector, 4.48 four deep, with
+       ``UNDERRUN``. After a start the lead rule counts written vectors only, so a port starts while its
+       sequencer still steps through loops and runs dry after the fifth vector.
+     - serious
+     - A ``LOOP`` completes in one cycle, with the depth check registered as it enters execute. Reads pause only
+       at an ``END``, and once a loop's end is known the fetch turns back to the body's second instruction while
+       passes remain. The lead rule also waits until the sequencer is not behind.
+     - ``+test=rate``: input A three and four deep at P = 2 to 4, input B and its variants, and seeded random
+       programs of the rate class on all four ports; ``+test=loops``, which it follows in sign-off
+     - fails on the unmended RTL of both parts (a gap of 6 cycles at P = 2); passes on both mended parts, interval 2, release figure 1, skew 0
+   * - F2
+     - Port 0 runs ``VEC 0,4; SYNC 0011; SYNC 0001; VEC 8,8; END`` and port 1 arrives last at ``SYNC 0011``. Each
+       ``SYNC`` marker needs an arrival and a release cycle of its own, so port 0 starts two cycles after port 1,
+       and ``SYNC`` lines of a port's own in a row cost two cycles each.
+     - serious
+     - A ``SYNC`` that names only its own port writes no entry. A port whose ``SYNC`` marker has a second one right
+       behind it arrives at both at once and passes both in one release where the second's ports wait too; the
+       ports that each release needs are registered a cycle ahead, so the release stays a flat AND of flops.
+     - ``+test=sync_chain``: input C, the two-sync case at P = 2 to 4 and looped, the ``SYNC 0101`` variant, and a
+       port that passes the first of two syncs and waits at the second
+     - fails unmended (release 3 where 1 is due, skew 2); passes mended. Three ``SYNC`` lines in a row that name other ports still give skew 2, kept as ``+test=sync_row`` (``make r15-bench-open``, open)
+   * - F3
+     - Port 0 waits at ``SYNC 0011`` and its pins stop on E-1 (a ``STOP`` write or a fail stop), while port 1's
+       last pre-sync period ends on E. The release was decided in the cycle in which port 0's stop registered,
+       so port 1 played on without ``SYNC_ERR``.
+     - serious
+     - A port's arrival flag clears on the edge on which its stop registers, so no release is decided in that
+       cycle. The release decision itself is unchanged.
+     - ``+test=sync_stop``: stops on E-2 and E-1 by fail stop and by ``STOP`` write, of the waiting and of the last
+       port, each placed against a witness port that checks the stop edge
+     - fails unmended (``SYNC_ERR`` reads 0, 408 vectors where 400 are due); passes mended, the stop edge confirmed by the witness port
+   * - F4
+     - Port 1 reaches ``SYNC 1011`` on time and waits about 450 cycles for port 0. ``UNDERRUN`` was raised at the due
+       edge whenever the buffer head was empty, although the next entry was the ``SYNC`` marker; at a late
+       ``END`` likewise.
+     - minor
+     - An empty head at the due edge only marks the port late, and ``UNDERRUN`` sets when the entry that then
+       arrives is a vector.
+     - ``+test=underrun``: a late ``SYNC`` marker with ``STATUS`` read during and after the wait, and a late ``END``
+     - fails unmended (``UNDERRUN`` set with no late vector); passes mended

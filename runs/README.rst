@@ -395,3 +395,48 @@ row says otherwise, hold at slow and fast. Overflow counts tracks over the globa
      - not recorded
      - 0 router
      - 982,322 (sign-off cell area)
+   * - release 1.5, both parts' flows on the unmended RTL (a check of the new targets)
+     - r15_layouts
+     - routed; the 125 MHz part's final DEF equals 1.2's digest
+     - 0.060 and 0.145 (flow, after route repair)
+     - 0.00
+     - 0.149 and 0.250 (flow, slow)
+     - not recorded
+     - 0 router
+     - not recorded
+   * - release 1.5, first stage of the mend, both parts
+     - r15_layouts
+     - routed and timed by the flow
+     - -0.124 (125 MHz) and +0.254 (117.5 MHz), flow; 125 MHz final report +0.098
+     - -0.12
+     - 0.169 and 0.274 (flow, slow)
+     - not recorded
+     - 0 router
+     - not recorded
+   * - release 1.5, 117.5 MHz part: the trim's rolled-back trial, a leaf resized after routing, a tree without buf_1
+     - r15_layouts
+     - route repair; sign-off on the first (clocks failed, 154 ps clock slew at typical)
+     - 0.011, -0.309 without buf_1 (flow)
+     - -0.83 without buf_1
+     - 0.291 (flow, slow)
+     - not recorded
+     - 0 router
+     - not recorded
+   * - release 1.5, 125 MHz part (clean checkout of b2246b6)
+     - sequencer_mend, r15_layouts
+     - sign-off, SIGNOFF OPEN on routing:top_layer alone
+     - 0.135 (sign-off, shift; func 0.231)
+     - 0.00
+     - 0.026 (sign-off, fast)
+     - not recorded
+     - 0 router
+     - 1,049,191 (sign-off cell area)
+   * - release 1.5, 117.5 MHz part with leaves over 0.19 ns sized up at the tree stage
+     - sequencer_mend, r15_layouts
+     - sign-off; clean checkout of 617c112 SIGNOFF FAIL on record alone (no row), then SIGNOFF OPEN on the same build at 829736d
+     - 0.143 (sign-off)
+     - 0.00
+     - 0.072 (sign-off, fast)
+     - not recorded
+     - 0 router
+     - 1,032,181 (sign-off cell area)

@@ -7,26 +7,47 @@ each other at program-defined points, and are loaded over SPI. A DUT fail can st
 same DUT at once, while a second DUT on the other ports plays on. The chip is built flat with a 96-pad ring,
 seal ring and fill, and its core runs at 117.5 MHz.
 
-![routed base of release 1.4 of commit 4ec8ec7, with its 74 spare islands marked in blue on TopMetal1](doc/layout_1.4.png)
+![routed 117.5 MHz part of release 1.5 of commit 829736d, with its 74 spare islands marked in blue on TopMetal1](doc/layout_1.5.png)
 
-**Status: release 1.4 (a base with spare cells and decap fill, and a metal-only revision on it that adds
-`FAIL_LOW`) comes from commit 4ec8ec7 and is not signed off only on the `routing:top_layer` tool: row; releases
-1.0 to 1.3 stand as released.** The base, `vpg_chip_spare`, is the 1.1 RTL laid out with the 1.3 settings plus 913
-spare cells in 74 islands (2.1% of the other cells), routing room over them, decap cells in the free sites and a
-clock skew trim on the routed chip. The revision, `vpg_chip_metal`, maps a 20-cell patch onto the base's spares and
-changes Metal1 to Metal4 and Via1 to Via3 alone: sign-off's frozen check finds the base layers, pins, outline and
-every layer from Via4 up unchanged, with 0 cells added, removed, moved or resized and 60 nets rerouted (goal 130).
-Both chips meet every target, 1.3's clock figures among them: skew 0.402 ns (base) and 0.404 ns (revision) in every
-mode against 1.3's 0.479 ns, insertion 2.371 ns against 2.406 ns, with setup +0.333 ns and hold +0.072 ns in every
-mode and corner and 67.8 mW at parallel BIST. From a clean checkout of 4ec8ec7, `make signoff-spare` ended in
-SIGNOFF OPEN with 29 checks passing, DRC, LVS and equivalence with the 1.1 RTL among them, and all 12 of the
-project's own checks passed, the power compare among them (full load at 102.4% of 1.3's, limit 103%). `make
-signoff-metal` first rebuilt the base equal to its recorded digests and ended in SIGNOFF OPEN with 30 checks
-passing, equivalence with the patched RTL, frozen and the goals among them, and all 15 own checks passed, the mask
-change list (Metal1 to Metal4, Via1 to Via3) among them. The release runs of both chips failed on the routing row
-alone, and `make handoff-spare` and `make handoff-metal` wrote every view. The clean-checkout runs and their verdicts are in
-`runs/signoff_spare.rst`; the base, the trim and the revision are in `runs/spare_base.rst`, `runs/clock_trim.rst`
-and `runs/metal_revision.rst`, and the release note is `doc/release_1.4.rst`.
+**Status: release 1.5 (the sequencer and sync mends, in new layouts of both parts) comes from commit 829736d and is
+not signed off on the `routing:top_layer` tool: row, and one known fault of the sync release stays open in both
+parts (`sync_row` below); releases 1.0 to 1.4 stand as released.** A `LOOP` now completes in one cycle and the
+fetch turns back at a known loop end, the lead rule waits until the sequencer is no longer behind, a `SYNC` that
+names only its own port costs nothing, a port arrives at two `SYNC` markers at once, a sync no longer releases
+against a port that stopped one edge before, and `UNDERRUN` sets only when a vector loads late
+(`runs/sequencer_mend.rst`). Four new bench runs fail on the unmended RTL of both parts and pass on the mended one.
+`vpg_chip_r15`, the 117.5 MHz part with the 1.4 revision's function, is laid out with the 1.4 base's settings,
+spare islands, decap fill and skew trim; `vpg_chip_r15_125`, the 125 MHz part with the 1.2 function, with the
+grade's. On a clean checkout of 617c112, `make signoff-r15` built the 117.5 MHz part and ended in SIGNOFF FAIL on
+the `record` row alone beside the routing row, since the part had no row in `runs/signoff.csv` yet; sign-off on the
+same build at 829736d, which adds the row, ended in SIGNOFF OPEN with 29 checks passing, setup +0.143 ns
+and hold +0.072 ns in every mode and corner. On a clean checkout of b2246b6, `make signoff-r15-125` ended in
+SIGNOFF OPEN with 29 checks passing, setup +0.135 ns and hold +0.026 ns. DRC, LVS, equivalence, power and drop pass
+on both. Of the project's own checks 15 on the 117.5 MHz part and 17 on the 125 MHz part passed; the one that fails
+on each is `make r15-bench-open`, the known fault. The release runs failed on the routing row alone, and `make
+handoff-r15` and `make handoff-r15-125` wrote every view. A port with three `SYNC` lines in a row that name other
+ports still starts two edges after its partners at the earlier syncs: the design looks one marker ahead, the deeper
+look-aheads tried either failed some shapes too or missed the grade's clock, and the specification states the limit
+(interface specification, Syncs). The release note is `doc/release_1.5.rst`.
+
+Release 1.4 (a base with spare cells and decap fill, and a metal-only revision on it that adds `FAIL_LOW`) comes
+from commit 4ec8ec7 and is not signed off only on the `routing:top_layer` tool: row. The base, `vpg_chip_spare`, is
+the 1.1 RTL laid out with the 1.3 settings plus 913 spare cells in 74 islands (2.1% of the other cells), routing
+room over them, decap cells in the free sites and a clock skew trim on the routed chip. The revision,
+`vpg_chip_metal`, maps a 20-cell patch onto the base's spares and changes Metal1 to Metal4 and Via1 to Via3 alone:
+sign-off's frozen check finds the base layers, pins, outline and every layer from Via4 up unchanged, with 0 cells
+added, removed, moved or resized and 60 nets rerouted (goal 130). Both chips meet every target, 1.3's clock figures
+among them: skew 0.402 ns (base) and 0.404 ns (revision) in every mode against 1.3's 0.479 ns, insertion 2.371 ns
+against 2.406 ns, with setup +0.333 ns and hold +0.072 ns in every mode and corner and 67.8 mW at parallel BIST.
+From a clean checkout of 4ec8ec7, `make signoff-spare` ended in SIGNOFF OPEN with 29 checks passing, DRC, LVS and
+equivalence with the 1.1 RTL among them, and all 12 of the project's own checks passed, the power compare among
+them (full load at 102.4% of 1.3's, limit 103%). `make signoff-metal` first rebuilt the base equal to its recorded
+digests and ended in SIGNOFF OPEN with 30 checks passing, equivalence with the patched RTL, frozen and the goals
+among them, and all 15 own checks passed, the mask change list (Metal1 to Metal4, Via1 to Via3) among them. The
+release runs of both chips failed on the routing row alone, and `make handoff-spare` and `make handoff-metal` wrote
+every view. The clean-checkout runs and their verdicts are in `runs/signoff_spare.rst`; the base, the trim and the
+revision are in `runs/spare_base.rst`, `runs/clock_trim.rst` and `runs/metal_revision.rst`, and the release note is
+`doc/release_1.4.rst`.
 
 Release 1.3 (power recovery of the 117.5 MHz part) comes from commit 9310d4d and is not signed off only on the
 `routing:top_layer` tool: row. Release 1.3 lays out the
@@ -73,55 +94,63 @@ constraints and flow scripts stand unchanged, and the 1.1 patch lives in `eco/`.
 
 ## Targets and results
 
-The 1.4 figures come from the clean-checkout runs of `make signoff-spare` and `make signoff-metal` on commit
-4ec8ec7 (sign-off, the power compare, the correlation, the clock check and the other own checks;
-`runs/signoff_spare.rst`); the window, strobe bound and bank clock figures, marked "flow", from `make
-spare-port-window`, `metal-own-port-window` and `flow/bank_clock_report.tcl` on the development build of commit
-12f5c09, whose layouts the clean runs rebuilt byte for byte (`runs/clock_trim.rst`, `runs/spare_base.rst`,
-`runs/metal_revision.rst`, `runs/rc_correlation.rst`). The 1.3 figures come from the clean-checkout run of `make signoff-lowpower` on commit 9310d4d (its sign-off, its own
+The 1.5 figures come from the clean-checkout runs of both parts (the 125 MHz part's `make signoff-r15-125` on
+b2246b6, the 117.5 MHz part's `make signoff-r15` on 617c112 with its sign-off run again on 829736d, whose code is
+the same; `runs/r15_layouts.rst`); those marked "flow" from `make r15-port-window`, `make r15g-port-window` and
+`flow/bank_clock_report.tcl` on the development builds, which the clean runs rebuilt to the same sign-off figures.
+The 1.4 drop at 1.25 times parallel BIST and the memory enables come from `make spare-own-checks` and `make
+metal-own-checks` on a rebuild at commit 1ada14f, whose base equals its recorded digests. The 1.4 figures come from
+the clean-checkout runs of `make signoff-spare` and `make signoff-metal` on commit 4ec8ec7 (sign-off, the power
+compare, the correlation, the clock check and the other own checks; `runs/signoff_spare.rst`); the window, strobe
+bound and bank clock figures, marked "flow", from `make spare-port-window`, `metal-own-port-window` and
+`flow/bank_clock_report.tcl` on the development build of commit 12f5c09, whose layouts the clean runs rebuilt byte
+for byte (`runs/clock_trim.rst`, `runs/spare_base.rst`, `runs/metal_revision.rst`, `runs/rc_correlation.rst`). The
+1.3 figures come from the clean-checkout run of `make signoff-lowpower` on commit 9310d4d (its sign-off, its own
 checks and `make lowpower-compare`, which measures 1.1 alongside; `runs/signoff_lowpower.rst`,
-`runs/lowpower_power.rst`), the window and strobe bound from `make lowpower-port-window` on the same chip. The 1.2 figures come from the clean-checkout run of `make signoff-125` on commit 7bfdeb7 (sign-off or the
-project's own check named in the last column; `runs/signoff_125.rst`), except those marked "flow", which
-`make grade-port-window`, `flow/bank_clock_report.tcl` and `make grade-correlate` read on the same routed chip
-(the flow is deterministic, and the clean checkout rebuilt the development chip's final DEF byte for byte;
-`runs/grade125_trial.rst`, `runs/rc_correlation.rst`). The 1.1 figures come from the clean-checkout run of
-`make signoff-eco` on commit 5ee5f9f, the 1.0 figures from the release run of commit 233631a
-(`runs/signoff_release.rst`). Slack is sign-off's worst over the modes and corners named. Where 1.2 has its
-own limit, the limit column gives it after the release's.
+`runs/lowpower_power.rst`), the window and strobe bound from `make lowpower-port-window` on the same chip. The 1.2
+figures come from the clean-checkout run of `make signoff-125` on commit 7bfdeb7 (sign-off or the project's own
+check named in the last column; `runs/signoff_125.rst`), except those marked "flow", which `make
+grade-port-window`, `flow/bank_clock_report.tcl` and `make grade-correlate` read on the same routed chip (the flow
+is deterministic, and the clean checkout rebuilt the development chip's final DEF byte for byte;
+`runs/grade125_trial.rst`, `runs/rc_correlation.rst`). The 1.1 figures come from the clean-checkout run of `make
+signoff-eco` on commit 5ee5f9f, the 1.0 figures from the release run of commit 233631a
+(`runs/signoff_release.rst`). Slack is sign-off's worst over the modes and corners named. Where 1.2 has its own
+limit, the limit column gives it after the release's.
 
-| target | limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 base / revision | from |
-| --- | --- | --- | --- | --- | --- | --- | --- |
-| core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.51 ns; 1.2: 8.000 ns | setup slack +0.142 ns | +0.173 ns | +0.208 ns | +0.296 ns (floor: 1.1's +0.173) | +0.333 ns, both | sign-off slack |
-| hold, slow and fast corners | 0 ns | +0.015 and +0.040 ns | +0.152 and +0.039 ns | +0.182 and +0.074 ns | +0.130 and +0.049 ns (floor: 1.1's +0.039) | +0.246 and +0.072 ns, both | sign-off slack |
-| scan shift at 40 ns, setup (the `spi_miso` output in every release) and hold | 40 ns | +0.812 and +0.040 ns | +0.809 and +0.039 ns | +0.791 and +0.074 ns | +0.939 and +0.049 ns | +0.468 and +0.072 ns, both | sign-off slack |
-| vector data against strobe, at 10 pF, smaller side at slow and fast | 6.8 ns each side; 1.2: centred in the 2.4 ns budget at P = 2 | +0.015 and +0.859 ns | +0.648 and +1.053 ns | +0.188 (port 2) and +0.523 ns (flow) | +0.791 and +1.044 ns | +0.785 and +1.056 ns, both (flow) | sign-off slack; 1.2 `make grade-port-window` |
-| strobe leaves its pin within its cycle, worst port, slow | 0 ns | -0.042 ns (flow's timing) | +0.562 ns (flow's timing) | +0.345 ns (port 2, flow) | +0.906 ns (port 2, flow's timing) | +0.827 ns (port 3, flow), both | `flow/port_window.tcl` |
-| bank macro clock against its capture registers, slow | leads (1.2) | lags (bank 6: 2.28 ns against 2.09 to 2.13 ns) | lags by up to 0.15 ns | leads by 0.04 to 0.24 ns; bank 1 level | leads (macros taken earlier, as in 1.2) | base: banks 0 to 2 and 4 to 7 lead; bank 3 lags its capture registers by up to 0.09 ns, read slack +0.339 ns (flow) | `flow/bank_clock_report.tcl` |
-| clock insertion from the pad, every mode | 3.5 ns | 2.180 ns (`clk`, slow) | 2.187 ns (`clk`, slow) | 2.200 ns (`clk`, slow) | 2.406 ns (`clk`, slow) | 2.371 ns (`clk`, slow), both | `make check-clock` |
-| clock skew, every mode, by clock edge, macros counted | 0.6 ns | 0.396 ns (`clk`, slow) | 0.404 ns (`clk`, slow) | 0.418 ns (`clk`, slow) | 0.479 ns (`clk`, slow); 0.575 ns in shift | 0.402 / 0.404 ns (`clk`, slow), every mode | `make check-clock` |
-| data and strobe registers of a port | 0.2 ns | 0.096 ns at most | 0.096 ns at most | 0.105 ns at most | 0.134 ns at most | 0.145 ns at most, both | `make check-clock` |
-| flow slack against sign-off, 200 worst setup (slow) and hold (fast) endpoints | 50 ps | not measured | 187 of 200 within | 200 and 200 within, gaps -0.021 to +0.007 ns | 200 and 200 within, gaps -0.017 to +0.012 ns | 200 and 200 within on each chip | `make grade-correlate` |
-| fail to stop of every named port | 3 edges after `FAIL` | none | 3, at the pins, at P = 2, 3, 17, 20 and 256 | the same, at 8.000 ns | the same (1.1 RTL and bench) | the same; revision also with active-low fails, exact at F+3 against a reference port | bench `+test=fail_stop` (1.2: `fail_stop_125`) |
-| sustained rate at every port | 2 cycles a vector | 2 | 2 | 2 | 2 | 2 | bench `+test=workload` |
-| sync release to first strobe, sync skew | 4 cycles, 0 | 1, 0 | 1, 0 | 1, 0 | 1, 0 | 1, 0 | bench `+test=workload` |
-| die area | 7,572,700 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | sign-off goals |
-| power at parallel BIST, typical corner | 1.3: 1.1's 73.4 mW | 73.4 mW | 73.4 mW | 81.9 mW | 67.3 mW | 67.8 / 67.8 mW | sign-off power |
-| static IR drop at parallel BIST | 1.6% | 0.43% | 0.43% | 0.49% | 0.39% | 0.47%, both | sign-off ir |
-| static IR drop at 1.25 times parallel BIST | 2% | 0.627% on VDD | 0.63% on VDD, 0.51% on VSS | 0.718% on VDD, 0.580% on VSS | 0.585% on VDD, 0.481% on VSS (typical extraction) | within 2%, both (`make check-ir-margin`) | `make check-ir-margin` |
-| idle standard-cell power against full load | 15% | 7.0% | 7.0% | 6.6% | 7.5% | 8.0% / 8.1% | `make check-power` |
-| one port against full-load core power | 40% | 28.5% | 28.6% (SRAMs an estimate) | 28.3% (SRAMs an estimate) | 28.6% (SRAMs an estimate) | 28.6% / 28.7% | `make check-power` |
-| flops behind clock gates | 90% | 97.7% of 10,297 | 97.6% (10,072 of 10,317) | 97.7% (10,096 of 10,333) | 97.7% (10,076 of 10,317) | 96.3% (10,076 of 10,465, the 148 spare flops ungated) | `make check-clock-gating` |
-| bench coverage, lines and branches | 90% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66%, both benches | sign-off coverage |
-| mutants caught, all and control | 85% and 70% | 90% and 80% | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | 90% and 80%, both | sign-off mutants |
-| memory BIST on the final netlist, fault bench, scan shift | pass | pass | pass | pass, 5 of 5, all four chains | pass, 5 of 5, all four chains | pass, 5 of 5, all four chains, both | `make bist-sim`, `bist-fault`, `scan-sim` |
-| DRC, LVS and antennas | clean | clean | clean, with density on | clean, with density on | clean, with density on | clean, with density on, both | sign-off drc, lvs, antenna |
-| ECO cells added, its own goal | 560 | | 274 | | | revision: 0 (goal 0) | sign-off frozen |
-| ECO nets rerouted, its own goal | 1,600 | | 961 | | | revision: 60 (goal 130) | sign-off frozen |
-| start cells moved or removed | only those listed | | 2 moved, 40 swept, all listed | | | revision: none; base layers, pins, outline and Via4 up unchanged | sign-off frozen |
-| release 1.0, 1.1 and 1.2 layouts | unchanged | | | DEF and GDS digests equal, on 7bfdeb7 | 1.0, 1.1 and 1.2 digests equal, on 7d9af8a | 1.0 to 1.3 and the trimmed base equal their digests, on a6176e3 | `make check-release-layouts` |
-| standard-cell power at four-port full load, typical, against 1.1 alike | 85% | | 21.34 mW | | 14.85 mW (69.6%) | base 15.20 mW (102.4% of 1.3, limit 103%) | `make lowpower-compare` |
-| idle standard-cell power, one-port core power, against 1.1 alike | no higher | | 1.50 mW, 7.50 mW | | 1.11 mW, 5.66 mW | base 1.22 mW, 5.76 mW | `make lowpower-compare` |
-| clock tree power at full load, typical | | | 11.13 mW (1,680 gates) | | 4.89 mW (330 gates) | base 5.12 mW (330 gates) | `make lowpower-compare` |
+| target | limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 base / revision | 1.5 117.5 MHz / 125 MHz | from |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.51 ns; 1.2: 8.000 ns | setup slack +0.142 ns | +0.173 ns | +0.208 ns | +0.296 ns (floor: 1.1's +0.173) | +0.333 ns, both | +0.143 / +0.135 ns (125 MHz: the `spi_miso` output in `shift`; `func` +0.231 ns) | sign-off slack |
+| hold, slow and fast corners | 0 ns | +0.015 and +0.040 ns | +0.152 and +0.039 ns | +0.182 and +0.074 ns | +0.130 and +0.049 ns (floor: 1.1's +0.039) | +0.246 and +0.072 ns, both | +0.238 and +0.072 ns / +0.151 and +0.026 ns | sign-off slack |
+| scan shift at 40 ns, setup (the `spi_miso` output in every release) and hold | 40 ns | +0.812 and +0.040 ns | +0.809 and +0.039 ns | +0.791 and +0.074 ns | +0.939 and +0.049 ns | +0.468 and +0.072 ns, both | +0.285 and +0.072 ns / +0.135 and +0.026 ns | sign-off slack |
+| vector data against strobe, at 10 pF, smaller side at slow and fast | 6.8 ns each side; 1.2: centred in the 2.4 ns budget at P = 2 | +0.015 and +0.859 ns | +0.648 and +1.053 ns | +0.188 (port 2) and +0.523 ns (flow) | +0.791 and +1.044 ns | +0.785 and +1.056 ns, both (flow) | +0.290 and +0.956 ns / +0.193 (port 2) and +0.528 ns (flow) | sign-off slack; 1.2 `make grade-port-window` |
+| strobe leaves its pin within its cycle, worst port, slow | 0 ns | -0.042 ns (flow's timing) | +0.562 ns (flow's timing) | +0.345 ns (port 2, flow) | +0.906 ns (port 2, flow's timing) | +0.827 ns (port 3, flow), both | +0.678 ns (port 3) / +0.270 ns (port 2), flow | `flow/port_window.tcl` |
+| bank macro clock against its capture registers, slow | leads (1.2) | lags (bank 6: 2.28 ns against 2.09 to 2.13 ns) | lags by up to 0.15 ns | leads by 0.04 to 0.24 ns; bank 1 level | leads (macros taken earlier, as in 1.2) | base: banks 0 to 2 and 4 to 7 lead; bank 3 lags its capture registers by up to 0.09 ns, read slack +0.339 ns (flow) | banks 4 to 7 lead, banks 0 to 3 lag by up to 0.19 ns (read slack +0.273 ns) / six lead, banks 2 and 4 lag by up to 0.21 ns (read slack +0.228 ns), flow | `flow/bank_clock_report.tcl` |
+| clock insertion from the pad, every mode | 3.5 ns | 2.180 ns (`clk`, slow) | 2.187 ns (`clk`, slow) | 2.200 ns (`clk`, slow) | 2.406 ns (`clk`, slow) | 2.371 ns (`clk`, slow), both | 2.505 / 2.455 ns (`clk`, slow) | `make check-clock` |
+| clock skew, every mode, by clock edge, macros counted | 0.6 ns | 0.396 ns (`clk`, slow) | 0.404 ns (`clk`, slow) | 0.418 ns (`clk`, slow) | 0.479 ns (`clk`, slow); 0.575 ns in shift | 0.402 / 0.404 ns (`clk`, slow), every mode | 0.398 / 0.530 ns (`clk`, slow), every mode | `make check-clock` |
+| data and strobe registers of a port | 0.2 ns | 0.096 ns at most | 0.096 ns at most | 0.105 ns at most | 0.134 ns at most | 0.145 ns at most, both | 0.183 / 0.131 ns at most | `make check-clock` |
+| flow slack against sign-off, 200 worst setup (slow) and hold (fast) endpoints | 50 ps | not measured | 187 of 200 within | 200 and 200 within, gaps -0.021 to +0.007 ns | 200 and 200 within, gaps -0.017 to +0.012 ns | 200 and 200 within on each chip | 200 and 200 within / 200 and 200 within | `make grade-correlate` |
+| fail to stop of every named port | 3 edges after `FAIL` | none | 3, at the pins, at P = 2, 3, 17, 20 and 256 | the same, at 8.000 ns | the same (1.1 RTL and bench) | the same; revision also with active-low fails, exact at F+3 against a reference port | the same as 1.4 / as 1.2 (`fail_stop_125`) | bench `+test=fail_stop` (1.2: `fail_stop_125`) |
+| sustained rate at every port | 2 cycles a vector | 2 in the workload; lost in nested loops and `SYNC` lines in a row | the same | the same | the same | the same | 2, also in the nested-loop and random programs of `+test=rate`, both | bench `+test=workload`; 1.5 also `+test=rate` |
+| sync release to first strobe, sync skew | 4 cycles, 0 | 1, 0 in the workload; skew 2 behind a second `SYNC` | the same | the same | the same | the same | 1, 0 in the workload and `+test=rate`, both; 3 and 2 with three `SYNC` lines in a row (`+test=sync_row`, open) | bench `+test=workload`; 1.5 also `+test=rate` and `+test=sync_row` |
+| die area | 7,572,700 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2, both | sign-off goals |
+| power at parallel BIST, typical corner | 1.3: 1.1's 73.4 mW | 73.4 mW | 73.4 mW | 81.9 mW | 67.3 mW | 67.8 / 67.8 mW | 68.4 / 83.1 mW | sign-off power |
+| static IR drop at parallel BIST | 1.6% | 0.43% | 0.43% | 0.49% | 0.39% | 0.47%, both | 0.55% / 0.50% | sign-off ir |
+| static IR drop at 1.25 times parallel BIST | 2% | 0.627% on VDD | 0.63% on VDD, 0.51% on VSS | 0.718% on VDD, 0.580% on VSS | 0.585% on VDD, 0.481% on VSS (typical extraction) | base 0.682% on VDD, 0.493% on VSS; revision 0.702% on VDD, 0.498% on VSS | 0.800% on VDD, 0.483% on VSS / 0.724% on VDD, 0.572% on VSS | `make check-ir-margin` |
+| SRAM enabled in a cycle without a read or a write | none | none | none | none | none | none of 3,270 enabled cycles at full load and 102,422 in parallel BIST, both | none, both (3,878 / 3,878 enabled cycles at full load, 102,422 in BIST) | `make check-memory-enables` |
+| idle standard-cell power against full load | 15% | 7.0% | 7.0% | 6.6% | 7.5% | 8.0% / 8.1% | 8.1% / 6.9% | `make check-power` |
+| one port against full-load core power | 40% | 28.5% | 28.6% (SRAMs an estimate) | 28.3% (SRAMs an estimate) | 28.6% (SRAMs an estimate) | 28.6% / 28.7% | 28.6% / 28.1% | `make check-power` |
+| flops behind clock gates | 90% | 97.7% of 10,297 | 97.6% (10,072 of 10,317) | 97.7% (10,096 of 10,333) | 97.7% (10,076 of 10,317) | 96.3% (10,076 of 10,465, the 148 spare flops ungated) | 96.2% (10,268 of 10,676, the 148 spare flops ungated) / 97.5% (10,280 of 10,541) | `make check-clock-gating` |
+| bench coverage, lines and branches | 90% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66%, both benches | 100% and 99.17% / 100% and 99.18% | sign-off coverage |
+| mutants caught, all and control | 85% and 70% | 90% and 80% | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | 90% and 80%, both | 90% and 85%, both | sign-off mutants |
+| memory BIST on the final netlist, fault bench, scan shift | pass | pass | pass | pass, 5 of 5, all four chains | pass, 5 of 5, all four chains | pass, 5 of 5, all four chains, both | pass, 5 of 5, all four chains / pass, 5 of 5, all four chains | `make bist-sim`, `bist-fault`, `scan-sim` |
+| DRC, LVS and antennas | clean | clean | clean, with density on | clean, with density on | clean, with density on | clean, with density on, both | clean, with density on, both | sign-off drc, lvs, antenna |
+| ECO cells added, its own goal | 560 | | 274 | | | revision: 0 (goal 0) |  | sign-off frozen |
+| ECO nets rerouted, its own goal | 1,600 | | 961 | | | revision: 60 (goal 130) |  | sign-off frozen |
+| start cells moved or removed | only those listed | | 2 moved, 40 swept, all listed | | | revision: none; base layers, pins, outline and Via4 up unchanged |  | sign-off frozen |
+| release 1.0, 1.1 and 1.2 layouts | unchanged | | | DEF and GDS digests equal, on 7bfdeb7 | 1.0, 1.1 and 1.2 digests equal, on 7d9af8a | 1.0 to 1.3 and the trimmed base equal their digests, on a6176e3 | 1.0 to 1.3 and the 1.4 base equal their digests, on 617c112 | `make check-release-layouts` |
+| standard-cell power at four-port full load, typical, against 1.1 alike | 85% | | 21.34 mW | | 14.85 mW (69.6%) | base 15.20 mW (102.4% of 1.3, limit 103%) |  | `make lowpower-compare` |
+| idle standard-cell power, one-port core power, against 1.1 alike | no higher | | 1.50 mW, 7.50 mW | | 1.11 mW, 5.66 mW | base 1.22 mW, 5.76 mW |  | `make lowpower-compare` |
+| clock tree power at full load, typical | | | 11.13 mW (1,680 gates) | | 4.89 mW (330 gates) | base 5.12 mW (330 gates) |  | `make lowpower-compare` |
 
 In 1.1, equivalence of the ECO netlist with the resynthesized patched RTL, the four-state reset check of the
 patched RTL, scan shift through all four chains of the ECO chip, and memory BIST on its final netlist with the
@@ -136,10 +165,11 @@ flow to a routed GDS with seal ring and fill, the release 1.1 ECO stage (`flow/e
 timing round and frozen table, the 125 MHz grade with its patches, constraints, correlated extraction and flow
 settings, the low-power layout of release 1.3 with its merged clock gates, clock tree settings and power compare,
 release 1.4's spare-cell base with decap fill and its metal-only revision (the patch logic, its mapping onto spares,
-the held route below Via4 and the mask change list), and the hand-off views of all six chips (`make handoff`,
-`make handoff-eco`, `make handoff-125`, `make handoff-lowpower`, `make handoff-spare`, `make handoff-metal`). Every
-mode meets setup and hold at every corner on all six chips, DRC, LVS and antennas are clean, and the project's own
-checks pass on each.
+the held route below Via4 and the mask change list), release 1.5's sequencer and sync mends on both parts with
+their bench, and the hand-off views of all eight chips (`make handoff`, `make handoff-eco`, `make handoff-125`,
+`make handoff-lowpower`, `make handoff-spare`, `make handoff-metal`, `make handoff-r15`, `make handoff-r15-125`).
+Every mode meets setup and hold at every corner on all eight chips, and DRC, LVS and antennas are clean. The
+project's own checks pass on each, except the listed miss `make r15-bench-open` on both 1.5 parts.
 
 Open:
 
@@ -166,6 +196,34 @@ Open:
   extracts as sign-off does, and its 200 worst setup and hold endpoints lie within 21 ps of sign-off's on the released grade.
 - The `+test=mbist` check that a second `BIST_START` clears `BIST_RESULT` cannot fail, and the testbench is locked
   (`runs/bist_final_netlist.rst`).
+
+Release 1.5 (sequencer and sync mends), open and weak:
+
+- Known fault, kept as a listed miss (`sync_row` in `signoff/pending`): a port with three `SYNC` lines in a row
+  that name other ports starts two edges after its partners at the earlier syncs, and a second `SYNC` behind a
+  first that can pass only after another port passes its own first costs one edge (`make r15-bench-open` fails on
+  both parts with skews of 2 and 1 cycles). The design looks one marker ahead. Three designs were tried: the first
+  stage (own syncs only), the kept one, and a trial with three-marker windows and a look-ahead that deepens a level
+  a cycle, which cut the failing random programs with three syncs in a row from 30 to 6 of 48 but still failed some
+  shapes and read +0.196 ns on its release flag in the grade's synthesis estimate; a closure over any chain length
+  missed 8.0 ns by 0.65 to 1.68 ns (`runs/sequencer_mend.rst`). The specification states the limit.
+- A port whose sequencer still steps through `LOOP` and `NOP` lines when its last pre-sync period ends arrives a few
+  cycles late, within the release figure of 4.
+- The mend was not proved formally. Besides the committed cases, the new sync logic was run on random sync-chain
+  programs whose generator is not committed.
+- The 117.5 MHz part's vector window sits off centre at slow (setup side +0.290 ns, hold side +1.388 ns and more, on
+  every port), where the 1.4 base was centred; the cause was not found. Its clock slew at typical is 146.8 ps
+  against sign-off's 150 ps, after the tree stage sized up three leaves (`runs/r15_layouts.rst`).
+- The 125 MHz part keeps less margin than 1.2: setup +0.135 ns at `spi_miso` in `shift` (1.2: +0.791 ns), hold
+  +0.026 ns at fast (+0.074 ns), skew 0.530 ns (0.418 ns). Banks 0 to 3 of the 117.5 MHz part and banks 2 and 4 of
+  the 125 MHz part lag their capture registers by up to 0.19 and 0.21 ns (flow).
+- Both parts keep the `ID` of the part they mend, so firmware cannot tell release 1.5 by `ID`.
+- CI (`.ci/run` with an empty HOME) passed on 829736d with 20 steps, the 1.5 function checks and bench checks
+  among them. `make check-release-layouts` on a clean checkout of 617c112, whose flow the release shares, found the
+  1.0 to 1.3 and the 1.4 base layouts equal to their digests, so the flow's new steps, off unless set, change none
+  of them.
+- The first clean run of the 117.5 MHz part (617c112) ended in SIGNOFF FAIL on `record`, since `runs/signoff.csv` had
+  no row for the part yet; sign-off ran again on the same build at 829736d with the row.
 
 Release 1.4 (spare-cell base and metal-only revision), open and weak:
 
@@ -228,7 +286,7 @@ synthesis, layout, simulation and equivalence tools are named in `tools/README.r
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: sign-off's function checks of 1.0, 1.1 and the 1.4 revision, the layout through placement with its checks, equivalence of the placed netlist, the four-state reset check, the patched generators' case files for 1.1, the grade and the revision with their bad inputs, the grade's claim check on a bad input, the compare of the parallel-BIST case files with its bad input, and the revision's bench on five bad designs |
+| `make ci` | the test command: sign-off's function checks of 1.0, 1.1, the 1.4 revision and both 1.5 parts, the layout through placement with its checks, equivalence of the placed netlist, the four-state reset check, the patched generators' case files for 1.1, the grade, the revision and 1.5 with their bad inputs, the grade's claim check on a bad input, the compare of the parallel-BIST case files with its bad input, the revision's bench on five bad designs, and 1.5's bench runs on the unmended and the mended RTL |
 | `make signoff` | the whole chip from a clean checkout, the sign-off command and the project's own checks; it exits 0 only on SIGNOFF PASS |
 | `make signoff-eco` | release 1.1: the 1.0 chip, the ECO on it to GDS, the sign-off command with `signoff/vpg_chip_eco.toml` and the project's own checks on the ECO chip; it exits 0 only on SIGNOFF PASS |
 | `make handoff-eco` | the views of release 1.1 into `build/eco/handoff/` |
@@ -236,6 +294,9 @@ synthesis, layout, simulation and equivalence tools are named in `tools/README.r
 | `make signoff-lowpower`, `make handoff-lowpower` | release 1.3: its layout in `build/lowpower/`, sign-off with `signoff/vpg_chip_lowpower.toml` and the own checks on the 1.3 chip with the 1.1 bench; its views and the power reports and splits of the four bench runs into `build/lowpower/handoff/` |
 | `make signoff-spare`, `make handoff-spare` | release 1.4's base: its layout in `build/spare/`, sign-off with `signoff/vpg_chip_spare.toml`, the power compare with 1.3 and the own checks; its views into `build/spare/handoff/` |
 | `make signoff-metal`, `make handoff-metal` | release 1.4's revision: the base rebuilt and compared with its recorded digests, the ECO onto its spares in `build/metal/`, sign-off with `signoff/vpg_chip_metal.toml` (frozen against the base), the mask change list and the own checks with the revision's bench; its views into `build/metal/handoff/` |
+| `make signoff-r15`, `make handoff-r15` | release 1.5's 117.5 MHz part: its layout in `build/r15/`, sign-off with `signoff/vpg_chip_r15.toml` and the own checks; its views into `build/r15/handoff/` |
+| `make signoff-r15-125`, `make handoff-r15-125` | release 1.5's 125 MHz part: its layout in `build/r15_125/`, sign-off with `signoff/vpg_chip_r15_125.toml` and the own checks at 8.000 ns; its views into `build/r15_125/handoff/` |
+| `make r15-bench-unmended`, `r15-bench-mended`, `r15-bench-open` | 1.5's bench runs on both parts without the mends (each must fail with its fault's line), with them (each must pass), and the known fault `sync_row`, which fails |
 | `make metal-function` | sign-off's function checks on the revision's RTL and bench |
 | `make check-mask-changes` | the base's and the revision's GDS compared layer by layer |
 | `make lowpower-compare` | both the 1.1 and the 1.3 chip extracted at the typical scale with sign-off's rules, the four bench runs, their power and split, and the compare with the 1.3 targets |
@@ -259,6 +320,7 @@ synthesis, layout, simulation and equivalence tools are named in `tools/README.r
 | `lowpower/` | release 1.3: the layout settings and design description |
 | `spare/` | release 1.4's base: the layout settings with the spare islands, decap fill and the clock skew trim |
 | `metal/` | release 1.4's revision: the patches to RTL, model and bench, the patch logic and its port list, and the ECO's settings |
+| `r15/` | release 1.5: the sequencer and sync mends, the bench patches of both parts, their design descriptions and the 117.5 MHz part's layout settings |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/`, `tests/cases/`, `tb/` | reference model, generated test inputs, testbenches |
 | `constraints/` | one SDC per mode |
