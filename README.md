@@ -218,6 +218,9 @@ Release 1.5 (sequencer and sync mends), open and weak:
   +0.026 ns at fast (+0.074 ns), skew 0.530 ns (0.418 ns). Banks 0 to 3 of the 117.5 MHz part and banks 2 and 4 of
   the 125 MHz part lag their capture registers by up to 0.19 and 0.21 ns (flow).
 - Both parts keep the `ID` of the part they mend, so firmware cannot tell release 1.5 by `ID`.
+- Release 1.5 is a new layout, so it uses none of the 1.4 revision's metal-only change (`metal/`,
+  `flow/metal_eco.tcl`); those stay in the tree for release 1.4, whose clean runs are those of commit 4ec8ec7, and
+  `make signoff-metal` still runs them.
 - CI (`.ci/run` with an empty HOME) passed on 829736d with 20 steps, the 1.5 function checks and bench checks
   among them. `make check-release-layouts` on a clean checkout of 617c112, whose flow the release shares, found the
   1.0 to 1.3 and the 1.4 base layouts equal to their digests, so the flow's new steps, off unless set, change none
