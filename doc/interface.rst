@@ -227,21 +227,30 @@ together: the first vector after the ``SYNC`` changes on one and the same edge a
 port was doing before, and its strobe rises one cycle later at all of them.
 
 When every named port is already waiting, or reaches the end of its last pre-sync period in the same cycle, the
-sync costs no time. The first post-sync vector then follows the last pre-sync vector after exactly P cycles, as
-if there were no ``SYNC``. The release-to-first-strobe figure of a sync is the number of cycles from the end of
+sync costs no time, except for the releases that `SYNCs in a row`_ leaves to the search. The first post-sync
+vector then follows the last pre-sync vector after exactly P cycles, as if there were no ``SYNC``. The release-to-first-strobe figure of a sync is the number of cycles from the end of
 the last named port's last pre-sync period (the edge at which its data would next change) to the first
 post-sync strobe. It is 1 when the sync costs no time and at most 4 whenever the lead rule holds at that edge.
 
-SYNCs in a row. A ``SYNC`` that names only its own port costs no time anywhere, also right behind another ``SYNC``.
-A port whose ``SYNC`` has a second ``SYNC`` right behind it arrives at both at once. It passes both in one release
-when every port named by the first waits there at its own first ``SYNC`` or passes it in the same release, and
-every port named by the second is there too. Otherwise it is released from the first and waits at the second,
-which then costs one cycle more than it would alone. The design looks no further ahead than that: a third
-``SYNC`` in a row that names other ports costs two cycles, and a second ``SYNC`` whose partners can pass only
-after another port passes its own first ``SYNC`` costs one. The port's first post-sync vector then changes that
-many edges after those of its partners at the earlier ``SYNC``, against the rule above. This is a known fault of
-release 1.5 (``+test=sync_row``). Programs that must keep every port of a sync on one edge put at most two
-``SYNC`` lines that name other ports in a row, or a vector between them.
+SYNCs in a row. A ``SYNC`` that names only its own port costs no time anywhere, also inside a row of ``SYNC``
+lines. A port takes in up to four ``SYNC`` lines in a row that name other ports at once, and one release passes
+every ``SYNC`` of those rows that can pass. Each port goes through the ``SYNC`` lines of its row in program order
+until it reaches one whose named ports have not all arrived there with the same mask, and waits at that one. Every
+port that starts in the release changes its data on one edge, so each sync that it passed on the way keeps the
+rule above at every named port.
+
+Ports are linked when a ``SYNC`` line that one of them waits at names the other, directly or through further
+linked ports. A release costs no time, as above, when no port linked to it has three or more ``SYNC`` lines in a
+row, and every port with two has a first one whose named ports all wait at it as their first. The other releases
+are worked out by a search that takes one to three more cycles, so their release figure is 2 to 4, and all their
+ports still start on one edge. For example, port 0 with ``SYNC 0011``, ``SYNC 0101`` and ``SYNC 1001`` in a row,
+arriving last where ports 1, 2 and 3 already wait, starts on the same edge as the other three, with a release
+figure of 4 for all three syncs.
+
+A row of five or more ``SYNC`` lines that name other ports is taken in four at a time. The fifth is met once the
+first four have released, as if a vector stood before it, so the ports that start in that release do not wait for
+it. Programs that must keep every port of a sync on one edge put at most four ``SYNC`` lines that name other ports
+in a row.
 
 Lead rule. A port plays its first vector after a start, and counts as arrived at a ``SYNC``, only when the words
 behind the current point in its prefetch buffer that have already been read from the vector memory, taken in
@@ -251,7 +260,8 @@ banks and not yet written, or the buffer has at most one free entry. Five vector
 (four cycles of arbitration and five of pipeline) at the shortest period, and the second condition keeps a port
 from starting while its sequencer still steps through ``LOOP`` and ``NOP`` lines towards the next word, so a
 released port never runs dry. A ``SYNC`` that names only its own port is no entry of the buffer and never a point
-of this rule, and a ``SYNC`` right behind another is judged with it (see `SYNCs in a row`_).
+of this rule, and the ``SYNC`` lines of a row are judged together, by the words behind the last one that the port
+takes in.
 
 Masks that differ. A port that reaches ``SYNC M`` while a named port waits with another mask keeps waiting. This
 lets a pair of ports pass a sync of their own while a third port already waits for all three. The sticky

@@ -1,11 +1,9 @@
-# Release 1.5's bench: its case files, its runs on both parts before and after the sequencer and sync mends, and
-# the run that the mends still fail
+# Release 1.5's bench: its case files, and its runs on both parts before and after the sequencer and sync mends
 
 R15_BENCH_DIR = build/r15/bench
 R15_CASE_DIR ?= tests/cases
-R15_TESTS := rate sync_chain sync_stop underrun
-R15_OPEN := sync_row
-R15_CASES := $(foreach test,$(R15_TESTS) $(R15_OPEN),metal_$(test).hex $(test)_125.hex)
+R15_TESTS := rate sync_chain sync_stop underrun sync_row
+R15_CASES := $(foreach test,$(R15_TESTS),metal_$(test).hex $(test)_125.hex)
 
 # The ERROR line that each run must print on the unmended sources, one pattern per fault it covers
 R15_FAULT_gap := ^ERROR .*: vector [0-9]+ follows after [0-9]+ cycles at period [0-9]+, a gap at the sustained rate$$
@@ -17,11 +15,12 @@ R15_FAULTS_rate := gap
 R15_FAULTS_sync_chain := release skew
 R15_FAULTS_sync_stop := sync_err
 R15_FAULTS_underrun := underrun
+R15_FAULTS_sync_row := skew
 
 # A stop that missed its edge against the release makes the sync_stop run prove nothing
 R15_MISPLACED := expected E-[0-9]+$$|so the stop edge is unknown$$
 
-.PHONY: check-r15-cases check-r15-cases-bad r15-unmended-src r15-bench-unmended r15-bench-mended r15-bench-open
+.PHONY: check-r15-cases check-r15-cases-bad r15-unmended-src r15-bench-unmended r15-bench-mended
 
 # Both patched generators must write every committed case file of their part as it stands, the new ones from
 # R15_CASE_DIR and the others from tests/cases
@@ -109,21 +108,3 @@ r15-bench-mended: r15-src r15g-src
 		done; \
 	done; \
 	test $$failed -eq 0 && echo "Mended: every run passes on both parts"
-
-# Three SYNCs in a row at one port, and a second SYNC behind one that waits on another port's first, still start
-# the named ports on different edges. These runs are kept apart from the mended ones and must show as failing
-# until the RTL passes them.
-r15-bench-open: r15-src r15g-src
-	@$(MAKE) --no-print-directory r15-bench-run R15_RUN_SRC=$(R15_SRC) R15_RUN_TESTS="$(R15_OPEN)" \
-		R15_RUN_PERIOD=8.51 R15_RUN_LOGS=$(R15_BENCH_DIR)/open/117
-	@$(MAKE) --no-print-directory r15-bench-run R15_RUN_SRC=$(R15G_SRC) R15_RUN_TESTS="$(addsuffix _125,$(R15_OPEN))" \
-		R15_RUN_PERIOD=8.0 R15_RUN_LOGS=$(R15_BENCH_DIR)/open/125
-	@failed=0; for test in $(R15_OPEN); do \
-		for log in $(R15_BENCH_DIR)/open/117/$$test.log $(R15_BENCH_DIR)/open/125/$${test}_125.log; do \
-			verdict=$$(tail -1 $$log); echo "$$log: $$verdict"; \
-			grep -E '$(R15_FAULT_skew)|$(R15_FAULT_release)' $$log; \
-			[ "$$verdict" = "BENCH PASS" ] || failed=1; \
-		done; \
-	done; \
-	if [ $$failed -ne 0 ]; then echo "Open: the sync release still fails on the mended parts"; exit 1; fi; \
-	echo "Open: every run passes on both parts"

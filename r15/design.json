@@ -67,7 +67,8 @@
       "tests/cases/metal_rate.hex",
       "tests/cases/metal_sync_chain.hex",
       "tests/cases/metal_sync_stop.hex",
-      "tests/cases/metal_underrun.hex"
+      "tests/cases/metal_underrun.hex",
+      "tests/cases/metal_sync_row.hex"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps",

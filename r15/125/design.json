@@ -66,7 +66,8 @@
       "tests/cases/rate_125.hex",
       "tests/cases/sync_chain_125.hex",
       "tests/cases/sync_stop_125.hex",
-      "tests/cases/underrun_125.hex"
+      "tests/cases/underrun_125.hex",
+      "tests/cases/sync_row_125.hex"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps",
