@@ -32,7 +32,7 @@ PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl flow/place_anchors.tcl flow/scan_s
 CTS_INPUTS := $(FLOW_COMMON) flow/cts.tcl $(LAYOUT_DIR)/2_place.odb $(FLOW_CONSTRAINTS)
 GLOBAL_ROUTE_INPUTS := $(FLOW_COMMON) flow/global_route.tcl flow/shift_hold.tcl $(LAYOUT_DIR)/3_cts.odb $(FLOW_CONSTRAINTS)
 ROUTE_INPUTS := $(FLOW_COMMON) flow/route.tcl $(LAYOUT_DIR)/4_global_route.odb
-REPAIR_INPUTS := $(FLOW_COMMON) flow/route_repair.tcl flow/clock_trim.tcl flow/spare_access.tcl flow/metal_ports.tcl flow/eco_route.tcl \
+REPAIR_INPUTS := $(FLOW_COMMON) flow/route_repair.tcl flow/route_eco.tcl flow/clock_trim.tcl flow/spare_access.tcl flow/metal_ports.tcl flow/eco_route.tcl \
 	$(LAYOUT_DIR)/5_route.odb $(FLOW_CONSTRAINTS)
 FINISH_INPUTS := $(FLOW_COMMON) flow/finish.tcl $(LAYOUT_DIR)/5_repair.odb $(FLOW_CONSTRAINTS)
 

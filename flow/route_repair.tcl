@@ -53,6 +53,10 @@ if {$spare_access_ports ne ""} {
   source [file dirname [info script]]/spare_access.tcl
 }
 
+if {[llength $route_eco_pad_drivers] > 0 || [llength $route_eco_buffered_pins] > 0} {
+  source [file dirname [info script]]/route_eco.tcl
+}
+
 # Fill cells, decap first where the settings list them
 filler_placement $fill_cells
 global_connect

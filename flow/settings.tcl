@@ -92,6 +92,12 @@ set test_clock_mux {u_core.u_sclk_mux.u_cell}
 # in about the order of their delay, the strong buffers the shortest
 set clock_trim_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 
+# Sizing on the routed chip's last repair pass (flow/route_eco.tcl): output
+# ports with the cell that their pad driver takes, and pins with the buffer
+# that each takes, none by default
+set route_eco_pad_drivers {}
+set route_eco_buffered_pins {}
+
 # Clock tree leaf buffers whose registers see slower edges on the placement
 # estimate take the next size (flow/cts.tcl), off at 0
 set clock_leaf_slew 0

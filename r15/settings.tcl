@@ -12,3 +12,11 @@ set spare_access_ports {}
 # typical, against sign-off's 150 ps, while leaves up to 0.186 ns routed
 # under 140 ps, so leaves over 0.19 ns take the next size.
 set clock_leaf_slew 0.19
+
+# The test clock trim delays the SPI registers in shift by about 0.3 ns, and
+# spi_miso, which only the shift mode times, then missed its output bound by
+# 0.138 ns at the slow corner behind a buf_2 pad driver. The scan enable
+# reached the SCE pin of port 0's root gate at 2.546 ns of slew in sign-off's
+# extraction, against 2.507 ns.
+set route_eco_pad_drivers {spi_miso sg13g2_buf_8}
+set route_eco_buffered_pins {u_core.g_port_gate\[0\].u_gate.u_cell/SCE sg13g2_buf_4}

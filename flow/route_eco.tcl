@@ -1,0 +1,67 @@
+# Sizing and buffering on the routed chip, on the last repair pass. The
+# repairs before it load the func constraints and the flow's extraction, so
+# an output that only the shift mode times, or a pin that sign-off's
+# extraction finds a little slower, is left to this step. The changed cells
+# are placed with every other cell locked, and only their nets are routed
+# again, every other wire held (flow/eco_route.tcl).
+
+source [file dirname [info script]]/eco_route.tcl
+
+set eco_cells {}
+
+# Cells in front of output pads, by port, and their new size
+foreach {port master} $route_eco_pad_drivers {
+  set driver [net_driver [core_net_of_port $block $port]]
+  if {$driver eq ""} {
+    utl::error FLW 150 "no cell drives the $port pad"
+  }
+  set old [[$driver getMaster] getName]
+  if {$old ne $master} {
+    replace_cell [$driver getName] $master
+    lappend eco_cells $driver
+    puts "Route ECO: $port pad driver [$driver getName] from $old to $master"
+  }
+}
+
+# Input pins that take a buffer of their own, placed at the pin's cell
+foreach {pin master} $route_eco_buffered_pins {
+  set pins [get_pins $pin]
+  if {[llength $pins] != 1} {
+    utl::error FLW 151 "no single pin $pin"
+  }
+  set inst [$block findInst [get_full_name [get_property $pins instance]]]
+  set dbu [$block getDefUnits]
+  lassign [$inst getLocation] x y
+  set cell [insert_buffer -buffer_cell $master -load_pins $pins \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name route_eco -net_name route_eco]
+  lappend eco_cells [$block findInst [get_full_name $cell]]
+  puts "Route ECO: $pin behind [get_full_name $cell] ($master)"
+}
+
+if {[llength $eco_cells] > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $eco_cells && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  foreach inst $eco_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  set free_halo 0
+  route_held $eco_cells $layout_dir/route_eco_drc.rpt
+  extract_wires
+  report_figures route_eco
+}
