@@ -9,17 +9,21 @@ source [file dirname [info script]]/eco_route.tcl
 
 set eco_cells {}
 
-# Cells in front of output pads, by port, and their new size
+# The buffers between an output pad and its register, by port, and their
+# new size
 foreach {port master} $route_eco_pad_drivers {
   set driver [net_driver [core_net_of_port $block $port]]
   if {$driver eq ""} {
     utl::error FLW 150 "no cell drives the $port pad"
   }
-  set old [[$driver getMaster] getName]
-  if {$old ne $master} {
-    replace_cell [$driver getName] $master
-    lappend eco_cells $driver
-    puts "Route ECO: $port pad driver [$driver getName] from $old to $master"
+  while {$driver ne "" && [regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+    set old [[$driver getMaster] getName]
+    if {$old ne $master} {
+      replace_cell [$driver getName] $master
+      lappend eco_cells $driver
+      puts "Route ECO: $port pad buffer [$driver getName] from $old to $master"
+    }
+    set driver [net_driver [[$driver findITerm A] getNet]]
   }
 }
 
