@@ -82,12 +82,16 @@ layout: gds timing check-clock
 GDS_INPUTS := flow/gds.py flow/gds_fill.py flow/check_floorplan.py flow/settings.tcl
 
 $(LAYOUT_DIR)/gds.stamp: STAGE_INPUTS = $(LAYOUT_DIR)/6_final.def $(GDS_INPUTS)
-$(LAYOUT_DIR)/gds.stamp: STAGE_COMMAND = klayout flow/gds.py
+# A part may set the gap between the poly and Activ bars of the fill tile (um)
+GDS_FILL_GAP ?=
+GDS_OPTIONS = $(if $(GDS_FILL_GAP), -rd fill_gap=$(GDS_FILL_GAP))
+
+$(LAYOUT_DIR)/gds.stamp: STAGE_COMMAND = klayout flow/gds.py$(GDS_OPTIONS)
 $(LAYOUT_DIR)/gds.stamp: $(LAYOUT_DIR)/6_final.def
 
 $(LAYOUT_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/gds.stamp
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
-		klayout -zz -n sg13g2 -r flow/gds.py -rd def_file=$(LAYOUT_DIR)/6_final.def -rd gds=$@ -rd work=$(LAYOUT_DIR)/gds \
+		klayout -zz -n sg13g2 -r flow/gds.py -rd def_file=$(LAYOUT_DIR)/6_final.def -rd gds=$@ -rd work=$(LAYOUT_DIR)/gds$(GDS_OPTIONS) \
 		> $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
 	@grep -E '^GDS:' $(LAYOUT_DIR)/gds.log
 
@@ -1091,11 +1095,12 @@ R15_LAYOUT := $(R15_DIR)/layout
 R15_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(R15_LAYOUT) NETLIST=$(R15_DIR)/synth/vpg_chip.v \
 	FLOW_SETTINGS=r15/settings.tcl \
 	FLOW_SETTINGS_INPUTS="spare/settings.tcl lowpower/settings.tcl grade125/wire_rc.tcl flow/signoff_rc.tcl" \
-	ROUTE_REPAIR_PASSES="slow fast slow"
+	ROUTE_REPAIR_PASSES="slow fast slow" GDS_FILL_GAP=0.8
 R15G_LAYOUT := $(R15G_DIR)/layout
 R15G_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(R15G_LAYOUT) NETLIST=$(R15G_DIR)/synth/vpg_chip.v \
 	FLOW_SDC=$(GRADE_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) FLOW_SETTINGS=grade125/settings.tcl \
-	FLOW_SETTINGS_INPUTS="grade125/wire_rc.tcl flow/signoff_rc.tcl" CLOCK_SDC_PREFIX=constraints/vpg_chip_125
+	FLOW_SETTINGS_INPUTS="grade125/wire_rc.tcl flow/signoff_rc.tcl" CLOCK_SDC_PREFIX=constraints/vpg_chip_125 \
+	GDS_FILL_GAP=0.8
 
 .PHONY: r15-layout r15g-layout
 

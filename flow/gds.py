@@ -69,10 +69,14 @@ klayout(kit_scripts / "sealring.py", "-rd", f"width={die.width()}", "-rd", f"hei
         "-rd", f"offset_x={die.left}", "-rd", f"offset_y={die.bottom}")
 
 # Active and poly fill in tiles. The kit's own fill of that layer pair takes
-# far too long on a die this size.
+# far too long on a die this size. A part may set the gap between the poly
+# and Activ bars of a tile (-rd fill_gap=um).
 layout = pya.Layout()
 layout.read(str(sealed))
-fill_active(layout, layout.top_cell(), placed)
+if "fill_gap" in globals():
+    fill_active(layout, layout.top_cell(), placed, float(fill_gap))  # noqa: F821
+else:
+    fill_active(layout, layout.top_cell(), placed)
 active_filled = work_dir / "active_filled.gds"
 layout.write(str(active_filled))
 

@@ -31,9 +31,22 @@ PWELL_BLOCK_SPACE = 1.5
 # Main tile, 14.42 x 6 um: two Activ bars 0.42 apart, then a GatPoly bar
 # 1.1 um from them and from the next tile. The two bars of Activ to one of
 # poly bring both layers over their least global density on this die.
-TILE = (14.42, 6.0)
+# The kit's rules set no space between Activ fill and GatPoly fill (1.1 um
+# holds to drawn shapes only), so a part may take a narrower gap, which
+# raises both densities: at 0.8 um the tile is 13.82 um wide.
+TILE_HEIGHT = 6.0
 TILE_ACTIV = [(0.0, 0.25, 4.9, 5.75), (5.32, 0.25, 7.32, 5.75)]
-TILE_GATPOLY = [(8.42, 0.4, 13.32, 5.6)]
+TILE_POLY_WIDTH = 4.9
+TILE_POLY_Y = (0.4, 5.6)
+TILE_GAP = 1.1
+
+
+def main_tile(gap):
+    """Width of the main tile and its GatPoly bar for a poly-to-Activ gap"""
+    left = TILE_ACTIV[-1][2] + gap
+    right = left + TILE_POLY_WIDTH
+    return (right + gap, TILE_HEIGHT), [(left, TILE_POLY_Y[0], right, TILE_POLY_Y[1])]
+
 
 # Small Activ tile for the strips that the main tile leaves
 SMALL_TILE = (3.6, 3.6)
@@ -80,7 +93,7 @@ def tile_cell(layout, name, activ, gatpoly):
     return cell
 
 
-def fill_active(layout, top, placed):
+def fill_active(layout, top, placed, gap=TILE_GAP):
     def dbu(value):
         return int(round(value / layout.dbu))
 
@@ -97,10 +110,13 @@ def fill_active(layout, top, placed):
     keep_out += layer_region(layout, top, [PWELL_BLOCK]).sized(dbu(PWELL_BLOCK_SPACE))
     free = inside - keep_out
 
-    main = tile_cell(layout, "fill_tile_activ_poly", TILE_ACTIV, TILE_GATPOLY)
+    if not 0.0 <= gap <= TILE_GAP:
+        raise SystemExit(f"GDS: fill gap {gap} um outside 0 to {TILE_GAP} um")
+    tile, gatpoly = main_tile(gap)
+    main = tile_cell(layout, "fill_tile_activ_poly", TILE_ACTIV, gatpoly)
     small = tile_cell(layout, "fill_tile_activ", SMALL_ACTIV, [])
     rest = pya.Region()
-    free.fill(top, main.cell_index(), pya.Box(0, 0, dbu(TILE[0]), dbu(TILE[1])), None, rest, pya.Vector(), None)
+    free.fill(top, main.cell_index(), pya.Box(0, 0, dbu(tile[0]), dbu(tile[1])), None, rest, pya.Vector(), None)
     rest.fill(top, small.cell_index(), pya.Box(0, 0, dbu(SMALL_TILE[0]), dbu(SMALL_TILE[1])), None, None,
               pya.Vector(), None)
     for cell in (main, small):
