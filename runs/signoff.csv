@@ -135,20 +135,20 @@ vpg_chip_r15,bench_sync_skew_cycles,0
 vpg_chip_r15,bench_vector_interval_cycles,2
 vpg_chip_r15,bench_workload_end_ns,377679
 vpg_chip_r15,bench_workload_start_ns,341913
-vpg_chip_r15,cell_area_um2,1.03218e+06
+vpg_chip_r15,cell_area_um2,1.12037e+06
 vpg_chip_r15,core_area_um2,4.105e+06
 vpg_chip_r15,die_area_um2,7.57262e+06
-vpg_chip_r15,excepted_endpoints,1508
+vpg_chip_r15,excepted_endpoints,1428
 vpg_chip_r15,exceptions,24
-vpg_chip_r15,hold_slack_ns,0.071625
+vpg_chip_r15,hold_slack_ns,0.106632
 vpg_chip_r15,max_delays_ns,8.51
 vpg_chip_r15,multicycles,3
 vpg_chip_r15,period_ns,8.51
-vpg_chip_r15,power_mw,68.3552
-vpg_chip_r15,setup_slack_ns,0.142968
-vpg_chip_r15,synth_cells,31042
-vpg_chip_r15,timed_endpoints,91748
-vpg_chip_r15,wire_length_um,4.61383e+06
+vpg_chip_r15,power_mw,71.1057
+vpg_chip_r15,setup_slack_ns,0.168021
+vpg_chip_r15,synth_cells,35784
+vpg_chip_r15,timed_endpoints,94573
+vpg_chip_r15,wire_length_um,5.11559e+06
 vpg_chip_r15_125,bench_bist_end_ns,84642
 vpg_chip_r15_125,bench_bist_start_ns,40341
 vpg_chip_r15_125,bench_idle_end_ns,46644
@@ -160,20 +160,20 @@ vpg_chip_r15_125,bench_sync_skew_cycles,0
 vpg_chip_r15_125,bench_vector_interval_cycles,2
 vpg_chip_r15_125,bench_workload_end_ns,377677
 vpg_chip_r15_125,bench_workload_start_ns,341911
-vpg_chip_r15_125,cell_area_um2,1.04919e+06
+vpg_chip_r15_125,cell_area_um2,1.12391e+06
 vpg_chip_r15_125,core_area_um2,4.105e+06
 vpg_chip_r15_125,die_area_um2,7.57262e+06
-vpg_chip_r15_125,excepted_endpoints,1576
+vpg_chip_r15_125,excepted_endpoints,1512
 vpg_chip_r15_125,exceptions,24
-vpg_chip_r15_125,hold_slack_ns,0.026398
+vpg_chip_r15_125,hold_slack_ns,0.072076
 vpg_chip_r15_125,max_delays_ns,8
 vpg_chip_r15_125,multicycles,3
 vpg_chip_r15_125,period_ns,8
-vpg_chip_r15_125,power_mw,83.1016
-vpg_chip_r15_125,setup_slack_ns,0.135424
-vpg_chip_r15_125,synth_cells,31024
-vpg_chip_r15_125,timed_endpoints,95917
-vpg_chip_r15_125,wire_length_um,4.47758e+06
+vpg_chip_r15_125,power_mw,86.028
+vpg_chip_r15_125,setup_slack_ns,0.264533
+vpg_chip_r15_125,synth_cells,35729
+vpg_chip_r15_125,timed_endpoints,98781
+vpg_chip_r15_125,wire_length_um,4.73121e+06
 vpg_chip_spare,bench_bist_end_ns,87889
 vpg_chip_spare,bench_bist_start_ns,40343
 vpg_chip_spare,bench_idle_end_ns,47924
