@@ -389,50 +389,6 @@ if {$clock_leaf_slew > 0} {
   }
 }
 
-# Tree buffers and inverters whose own loads (further tree cells and clock
-# gates) see edges slower than clock_leaf_slew take the next size too. A
-# level that drives a long wire of the trunk with slow edges otherwise
-# delays every sink below it, and the whole tree with it once balanced: on
-# release 1.5's 117.5 MHz part with its gated marker meetings, a buf_8 at
-# the third level drove its five loads at 0.375 ns on this estimate, in a
-# tree 0.4 ns later than the one before the gating.
-if {$clock_leaf_slew > 0} {
-  estimate_parasitics -placement
-  set resized {}
-  set tree_pins {}
-  foreach inst [$block getInsts] {
-    if {[string match clkbuf_* [$inst getName]]} {
-      lappend tree_pins "[$inst getName]/A"
-    } elseif {[[$inst getMaster] getName] eq $clock_gate_cell} {
-      lappend tree_pins "[$inst getName]/CLK"
-    }
-  }
-  foreach name $tree_pins {
-    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
-    set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= $clock_leaf_slew} {
-      continue
-    }
-    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-      if {$inst eq "NULL" || $inst in $resized} {
-        continue
-      }
-      set master [[$inst getMaster] getName]
-      if {[regexp {^sg13g2_(buf|inv)_(1|2|4|8)$} $master -> kind size]} {
-        replace_cell [$inst getName] sg13g2_${kind}_[expr {$size * 2}]
-        lappend resized $inst
-        puts [format "Clock: tree cell %s from %s, its loads at %.3f ns" [$inst getName] $master $slew]
-      }
-    }
-  }
-  puts [format "Clock: %d tree cells resized" [llength $resized]]
-  if {[llength $resized] > 0} {
-    detailed_placement
-    estimate_parasitics -placement
-  }
-}
-
 repair_timing -hold -hold_margin $hold_margin
 repair_design -slew_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin
