@@ -160,20 +160,20 @@ vpg_chip_r15_125,bench_sync_skew_cycles,0
 vpg_chip_r15_125,bench_vector_interval_cycles,2
 vpg_chip_r15_125,bench_workload_end_ns,377677
 vpg_chip_r15_125,bench_workload_start_ns,341911
-vpg_chip_r15_125,cell_area_um2,1.12391e+06
+vpg_chip_r15_125,cell_area_um2,1.12507e+06
 vpg_chip_r15_125,core_area_um2,4.105e+06
 vpg_chip_r15_125,die_area_um2,7.57262e+06
-vpg_chip_r15_125,excepted_endpoints,1512
+vpg_chip_r15_125,excepted_endpoints,1464
 vpg_chip_r15_125,exceptions,24
-vpg_chip_r15_125,hold_slack_ns,0.072076
+vpg_chip_r15_125,hold_slack_ns,0.062405
 vpg_chip_r15_125,max_delays_ns,8
 vpg_chip_r15_125,multicycles,3
 vpg_chip_r15_125,period_ns,8
-vpg_chip_r15_125,power_mw,86.028
-vpg_chip_r15_125,setup_slack_ns,0.264533
-vpg_chip_r15_125,synth_cells,35729
-vpg_chip_r15_125,timed_endpoints,98781
-vpg_chip_r15_125,wire_length_um,4.73121e+06
+vpg_chip_r15_125,power_mw,86.4714
+vpg_chip_r15_125,setup_slack_ns,0.115885
+vpg_chip_r15_125,synth_cells,35811
+vpg_chip_r15_125,timed_endpoints,98917
+vpg_chip_r15_125,wire_length_um,4.7339e+06
 vpg_chip_spare,bench_bist_end_ns,87889
 vpg_chip_spare,bench_bist_start_ns,40343
 vpg_chip_spare,bench_idle_end_ns,47924
