@@ -154,8 +154,8 @@ their plusargs (``+test=sync``), and flow steps by their make target.
      - The lead rule asks for five written vectors rather than every entry written, and the sequencer writes
        a marker and fetches on instead of parking at a ``SYNC``.
      - ``+test=workload``: ``vector_interval_cycles`` across back-to-back syncs at P = 2; from release 1.5,
-       ``+test=sync_chain`` and the random programs of ``+test=rate`` with up to three ``SYNC`` lines in a row
-       (row F2 of release 1.5)
+       ``+test=sync_chain``, the random programs of ``+test=rate`` with up to three ``SYNC`` lines in a row and
+       those of ``+test=sync_row`` with rows up to four long (row F2 of release 1.5)
      - vector_interval_cycles 2 and sync_release_cycles 1 (sign-off bench, 233631a); the workload has no two
        ``SYNC`` lines in a row, and releases 1.0 to 1.4 lose two cycles at each (row F2)
 
@@ -470,21 +470,27 @@ clean-checkout runs of both parts.
      - serious
      - A ``LOOP`` completes in one cycle, with the depth check registered as it enters execute. Reads pause only
        at an ``END``, and once a loop's end is known the fetch turns back to the body's second instruction while
-       passes remain. The lead rule also waits until the sequencer is not behind.
+       passes remain. The lead rule also waits until the sequencer is not behind, and at a start until it is
+       still queueing entries.
      - ``+test=rate``: input A three and four deep at P = 2 to 4, input B and its variants, and seeded random
-       programs of the rate class on all four ports; ``+test=loops``, which it follows in sign-off
+       programs of the rate class on all four ports; ``+test=loops``, which it follows in sign-off; the starts of
+       ``+test=sync_row`` into loops, also behind a first ``VEC`` across three words
      - fails on the unmended RTL of both parts (a gap of 6 cycles at P = 2); passes on both mended parts, interval 2, release figure 1, skew 0
    * - F2
      - Port 0 runs ``VEC 0,4; SYNC 0011; SYNC 0001; VEC 8,8; END`` and port 1 arrives last at ``SYNC 0011``. Each
        ``SYNC`` marker needs an arrival and a release cycle of its own, so port 0 starts two cycles after port 1,
        and ``SYNC`` lines of a port's own in a row cost two cycles each.
      - serious
-     - A ``SYNC`` that names only its own port writes no entry. A port whose ``SYNC`` marker has a second one right
-       behind it arrives at both at once and passes both in one release where the second's ports wait too; the
-       ports that each release needs are registered a cycle ahead, so the release stays a flat AND of flops.
+     - A ``SYNC`` that names only its own port writes no entry. A port takes in up to four markers of a row at
+       once. Groups of ports whose rows are at most two long, with a first sync that releases on first syncs
+       alone, keep the pair logic, whose needs are registered a cycle ahead, so the release stays a flat AND of
+       flops. Other groups are released by a search over the four markers of each port, applied to the whole
+       group at once (release figure 2 to 4, skew 0).
      - ``+test=sync_chain``: input C, the two-sync case at P = 2 to 4 and looped, the ``SYNC 0101`` variant, and a
-       port that passes the first of two syncs and waits at the second
-     - fails unmended (release 3 where 1 is due, skew 2); passes mended. Three ``SYNC`` lines in a row that name other ports still give skew 2, kept as ``+test=sync_row`` (``make r15-bench-open``, open)
+       port that passes the first of two syncs and waits at the second; ``+test=sync_row``: three ``SYNC`` lines
+       in a row, a second sync behind a two-level dependency, and eight seeded random four-port programs with rows
+       up to four long
+     - fails unmended (release 3 where 1 is due, skew 2 to 4); passes mended on both parts, skew 0, release figures up to 4
    * - F3
      - Port 0 waits at ``SYNC 0011`` and its pins stop on E-1 (a ``STOP`` write or a fail stop), while port 1's
        last pre-sync period ends on E. The release was decided in the cycle in which port 0's stop registered,

@@ -226,11 +226,12 @@ periods, until every port named in M has reached a ``SYNC`` with the same mask M
 together: the first vector after the ``SYNC`` changes on one and the same edge at every named port, whatever each
 port was doing before, and its strobe rises one cycle later at all of them.
 
-When every named port is already waiting, or reaches the end of its last pre-sync period in the same cycle, the
-sync costs no time, except for the releases that `SYNCs in a row`_ leaves to the search. The first post-sync
-vector then follows the last pre-sync vector after exactly P cycles, as if there were no ``SYNC``. The release-to-first-strobe figure of a sync is the number of cycles from the end of
-the last named port's last pre-sync period (the edge at which its data would next change) to the first
-post-sync strobe. It is 1 when the sync costs no time and at most 4 whenever the lead rule holds at that edge.
+When every named port is already waiting, or reaches the end of its last pre-sync period in the same cycle, the sync
+costs no time, except for the releases that `SYNCs in a row`_ leaves to the search. The first post-sync vector then
+follows the last pre-sync vector after exactly P cycles, as if there were no ``SYNC``. The release-to-first-strobe
+figure of a sync is the number of cycles from the end of the last named port's last pre-sync period (the edge at
+which its data would next change) to the first post-sync strobe. It is 1 when the sync costs no time and at most 4
+whenever the lead rule holds at that edge.
 
 SYNCs in a row. A ``SYNC`` that names only its own port costs no time anywhere, also inside a row of ``SYNC``
 lines. A port takes in up to four ``SYNC`` lines in a row that name other ports at once, and one release passes
@@ -239,13 +240,13 @@ until it reaches one whose named ports have not all arrived there with the same 
 port that starts in the release changes its data on one edge, so each sync that it passed on the way keeps the
 rule above at every named port.
 
-Ports are linked when a ``SYNC`` line that one of them waits at names the other, directly or through further
-linked ports. A release costs no time, as above, when no port linked to it has three or more ``SYNC`` lines in a
-row, and every port with two has a first one whose named ports all wait at it as their first. The other releases
-are worked out by a search that takes one to three more cycles, so their release figure is 2 to 4, and all their
-ports still start on one edge. For example, port 0 with ``SYNC 0011``, ``SYNC 0101`` and ``SYNC 1001`` in a row,
-arriving last where ports 1, 2 and 3 already wait, starts on the same edge as the other three, with a release
-figure of 4 for all three syncs.
+Ports are linked when a ``SYNC`` line of the row that one of them waits at, or plays on towards, names the other,
+directly or through further linked ports. A release costs no time, as above, when no waiting port linked to it has
+three or more ``SYNC`` lines in a row, and every waiting port with two has a first one whose named ports all wait at
+it as their first. The other releases are worked out by a search that takes one to three more cycles after the last
+arrival, so their release figure is 2 to 4, and all their ports still start on one edge. For example, port 0 with
+``SYNC 0011``, ``SYNC 0101`` and ``SYNC 1001`` in a row, arriving last where ports 1, 2 and 3 already wait, starts
+on the same edge as the other three, with a release figure of 4 for all three syncs.
 
 A row of five or more ``SYNC`` lines that name other ports is taken in four at a time. The fifth is met once the
 first four have released, as if a vector stood before it, so the ports that start in that release do not wait for
@@ -256,7 +257,9 @@ Lead rule. A port plays its first vector after a start, and counts as arrived at
 behind the current point in its prefetch buffer that have already been read from the vector memory, taken in
 order up to the first one still in flight, end at a ``SYNC`` or ``END``, or hold at least five vectors while the
 sequencer is not behind. The sequencer is behind unless, in the same cycle, a further word is queued for the
-banks and not yet written, or the buffer has at most one free entry. Five vectors cover the longest fetch latency
+banks and not yet written, or the buffer has at most one free entry. At a start the sequencer must also have
+queued an entry in the cycle before, or the buffer be at most one entry from full, since the word in flight can be
+the last of a ``VEC`` in front of ``LOOP`` and ``NOP`` lines. Five vectors cover the longest fetch latency
 (four cycles of arbitration and five of pipeline) at the shortest period, and the second condition keeps a port
 from starting while its sequencer still steps through ``LOOP`` and ``NOP`` lines towards the next word, so a
 released port never runs dry. A ``SYNC`` that names only its own port is no entry of the buffer and never a point
@@ -281,10 +284,10 @@ was released with the others.
 
 ``SYNC_ERR`` sets at these edges. A waiting port gets it one edge after the ``RUNNING`` bit of a port named in its
 mask clears, however that port stopped, and its own ``RUNNING`` clears one edge later, so each step of a cascade
-takes two cycles. With a mask that lacks the port's own bit, or names a port that has already stopped,
-``SYNC_ERR`` sets on the edge on which the port's last pre-sync period ends, and the port stops on the next edge. The ports of a cycle of waiting ports get
-``SYNC_ERR`` on the edge on which the last of them to arrive ends its last pre-sync period, and stop on the next
-edge.
+takes two cycles. With a mask that lacks the port's own bit, or names a port that has already stopped, ``SYNC_ERR``
+sets on the edge on which the port's last pre-sync period ends, and the port stops on the next edge. The ports of a
+cycle of waiting ports get ``SYNC_ERR`` on the edge on which the last of them to arrive ends its last pre-sync
+period, and stop on the next edge.
 
 Example. Ports 0 and 1 run ``SYNC 0011``, some vectors and then ``SYNC 0111``. Port 2 runs only ``SYNC 0111`` and
 arrives first. Port 2 waits while ports 0 and 1 are released from their own sync, and all three are released

@@ -90,42 +90,133 @@ Synthesis
    * - 1.4 revision RTL, 8.51 ns
      - 28,105
      - 3,495,256 um2
-   * - release 1.5, 117.5 MHz part
+   * - release 1.5 pair logic, 117.5 MHz part
      - 31,070
      - 3,531,923 um2
+   * - release 1.5 with the search, 117.5 MHz part
+     - 35,812
+     - 3,592,423 um2
    * - 1.2 grade RTL, 8.000 ns
      - 28,070
      - 3,495,352 um2
-   * - release 1.5, 125 MHz part
+   * - release 1.5 pair logic, 125 MHz part
      - 31,052
      - 3,532,176 um2
+   * - release 1.5 with the search, 125 MHz part
+     - 35,757
+     - 3,592,581 um2
 
-About 200 registers were added on the grade (10,346 to 10,554). The grade's synthesis estimate puts the new paths
-at +0.24 ns (``reserved_q`` in the buffer, through the double pop) to +0.79 ns, with the release flags
-``release_able_q`` at +0.33 ns; the root gate enables keep +4.65 ns or more.
+The pair logic added about 200 registers on the grade (10,346 to 10,554), the search 376 more (10,930). Both
+parts' synthesis estimates of the layout keep the SPI path of 1.4 as the latest one, missed by 0.15 ns at most,
+as before the search.
 
-What is still lost
+Rows of SYNC lines
 ------------------
 
-One look-ahead level is kept. A port with three or more ``SYNC`` lines in a row that name other ports passes the
-first two in one release and needs two more cycles for each further one, so its first post-sync vector changes two
-edges after those of its partners at the earlier syncs. A second sync behind a first that can release only after
-another port passes its own first sync costs one cycle, with a skew of 1. And a port whose sequencer still steps
-through ``LOOP`` and ``NOP`` lines when its last pre-sync period ends arrives a few cycles late (release figure 3,
-within the bound of 4), which another port's next sync can show as a skew, in program order. A random set of 48
-four-port programs with three ``SYNC`` lines in a row failed 30 times on skew or release figure.
+The pair logic looks one marker ahead. A port with three or more ``SYNC`` lines in a row that name other ports
+passed the first two in one release and needed two more cycles for each further one, so its first post-sync
+vector changed two edges after those of its partners at the earlier syncs, and a second sync behind a first that
+could release only after another port passed its own first sync cost one cycle, with a skew of 1. A random set of
+48 four-port programs with three ``SYNC`` lines in a row failed 30 times on skew or release figure.
 
-A third trial registered up to three markers and let the look-ahead deepen one level a cycle while no marker
-window changed. On the same random set it failed 6 times instead of 30 and passed every committed run, but a
-fourth marker still cost two cycles, some three-marker shapes (a second and third marker with one mask) still
-failed, its release flag read +0.196 ns in the grade's synthesis estimate (an earlier form -0.54 ns), and it added
-189 registers. A closure over any chain length missed 8.0 ns by 0.65 to 1.68 ns. Neither was kept, since the grade
-routes with only about 0.1 ns of setup to spare. ``+test=sync_row`` keeps the three-in-a-row case and the
-two-level case as a listed miss (``make r15-bench-open``).
+Four designs were tried on the same sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - result
+   * - three-marker look-ahead deepening one level a cycle
+     - 6 of 48 random programs still failed; release flag +0.196 ns in the grade's estimate
+   * - exact closure over three markers a port, in one cycle
+     - synthesis slack -1.47 ns at 8.51 ns with five rounds, -0.43 ns with two
+   * - pair logic, with every freed port held until the row is stepped through
+     - skew 0, but release figures of 5 to 7 in 3 of the 8 random sets of ``+test=sync_row``
+   * - pair logic for simple groups, search for the others (kept)
+     - skew 0, release figures 1 to 4
+
+The kept design leaves the pair logic as it was for groups of ports in which every waiting port's row is at most
+two long and the first of two releases on first syncs alone. The buffer now registers up to four markers of a
+row, and the arrival takes them all out. A group flag, from the masks of the markers that the ports hold, marks
+the ports linked to a waiting port with a third marker or with a second behind a first that cannot release on
+first syncs alone. A search in ``clock_ctrl`` starts where the pair logic would pass a marker of such a port. It
+gives each marker the marker of every port that it names where they meet, and passes markers in rounds, two a
+cycle, from nothing passed, until a round adds nothing; ports that arrive meanwhile only add passes, so the search
+takes them in and waits one cycle after each. While it runs, every port linked to its ports is kept from the pair
+logic, and its result is applied to all of them at once, so every freed port starts on one edge; a port that
+passed only part of its row moves up by that many markers and waits, and shows the pair logic the first two of
+the markers left. The release to the ports stays a flat AND of registered flags and the group flag, and the
+buffer keeps the lead term of the row in a register, so the path from the release into the buffers is no longer
+than before. A search ends one to three cycles after the last arrival.
+
+``+test=sync_row`` holds the three-in-a-row case, the two-level case, eight seeded random four-port programs of
+rows up to four long, and 552 sections written from the specification: rows of one to four lines with a short
+tail behind them, with the row's last marker at every position of the buffer; ports held by the lead rule behind
+a row while the sequencer steps through loops of NOP lines; starts into loops up to four deep, also behind a first
+``VEC`` across three words; and ports arriving zero to five cycles apart into a group that the search handles. On
+the sources without the search, four of the eight random sets fail on skew or release figure, as do both directed
+cases. With it every section passes on both parts, with skew 0 and release figures up to 4. Outside the project,
+360 random programs of the same generator with rows up to four long (seeds from 5eed3000, 5eed4000 and 5eed6000,
+at 8.51 ns, on the sources before the start lead's change, which touches starts alone) ran with no error, skew 0
+and release figures of 1 (225), 2 (66), 3 (64) and 4 (5). The model keeps
+each port's coming ``SYNC`` rows, and the generator leaves a release out of the check for a figure of exactly 1
+where the specification's rule gives it to the search.
+
+The new sections found three faults of the first form of the search, each mended before the layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - program
+     - seen
+     - mend
+   * - ports 0 and 1 run ``VEC 0,8; SYNC 0011; SYNC 0011; VEC 64,4; END`` from one start at P = 2
+     - port 0 stops with ``SYNC_ERR`` after 8 of its 12 vectors: its search began before port 1's markers were
+       in view, and port 1, no longer in a search group a cycle later, was released alone
+     - a search starts only where the pair logic would pass a marker of a waiting port in a search group, and
+       keeps every port linked to its ports until it is applied
+   * - rows of three at every port, the last two ports arriving one or two cycles apart
+     - release figures of 5 and 6, as the second arrival waited for a second search
+     - a search takes in the ports that arrive while it runs
+   * - a start into ``VEC 11,6`` (three words) and NOP loops one to four deep
+     - gaps of 7 to 75 cycles at P = 2 and ``UNDERRUN``: the port started while the ``VEC``'s last word was in
+       flight, and ran dry in the loops
+     - at a start the lead also needs an entry queued in the cycle before, or the buffer at most one entry from
+       full
+
+Sign-off's mutant draw on the sources of the search's first form left 9 of 20 control mutants alive, among them
+the lead term of the row at single buffer positions, the end of a row at port 1, the start lead at port 2 and the
+search's trigger. Each of those six was made by hand in a copy of the sources, and the new sections fail five of
+them; the sixth, the end of a row at port 1 in one position, matched the unchanged sources in every case tried. On
+the final sources (``make r15-function``) the control draw catches 16 of 20. Three survivors are those of the
+earlier releases (``done`` of the memory BIST never reset, ``active_q`` of port 1 at a start, ``read_q`` of bank 0
+on writes). The fourth is the five-vector term of port 2's start lead stuck at 1: now that a start also needs the
+sequencer to be queueing, no program tried told it apart, four ports starting into words of one bank among them.
+The draw over all logic left, besides three survivors of the earlier releases, the link of port 0 to port 1 left
+out of a running search's group; ports arriving zero to five cycles into a search of ports 1 and 2 did not tell it
+apart either. Both stay as survivors.
+
+A row of five or more ``SYNC`` lines that name other ports is taken in four at a time, and the fifth is met after
+the first four have released, as the specification states. No program of the bench has such a row.
+
+The search's marker meetings first loaded on every edge. In the layouts of fe4228d, 380 of ``clock_ctrl``'s
+registers were behind no clock gate (71 on the pair logic's sources), and the project's power check failed: idle
+standard-cell power was 17.8% of full load on the 117.5 MHz part and 16.0% on the 125 MHz part, against the 15%
+target (3.46 against 19.47 mW on the 117.5 MHz part, where the sources before the search drew 1.35 mW idle). The
+meetings depend only on the markers in the ports' prefetch buffers, which run on the ports' gated clocks and so
+change only on an edge on which a root gate was open. Gated, they load only in the cycle after such an edge, which
+leaves their values those of registers that load on every edge: after an edge with every gate shut, the markers
+and so the meetings are those already held. An assertion compares them with registers that load on every edge
+(left out of synthesis, which has no load for them) and ends the run with ``FATAL`` on a difference; with the
+enable taken from the port starts alone, ``+test=sync_chain`` ends that way. In synthesis the ungated registers of
+``clock_ctrl`` fall to 124 (35,853 cells). All 17 runs of the 117.5 MHz bench and 16 of the 125 MHz bench pass
+with the assertion in place. The 125 MHz part takes the gating (``r15/125/rtl.patch``), and its idle power falls
+to 9.6% of full load (2.59 against 26.92 mW). The 117.5 MHz part does not: with it, its clock tree came out 0.4 to
+0.5 ns later in two layouts (``runs/r15_layouts.rst``), and it keeps the miss.
 
 Not checked
 -----------
 
-The mend was not proved formally. The new sync logic rests on the bench's cases and on random sync-chain
-programs run outside the project (60 programs for the second stage, up to 180 for the trial), whose generator is
-not committed.
+The mend was not proved formally. The sync logic rests on the bench's cases and on random sync programs run
+outside the project (60 programs for the second stage, 360 for the search), whose stress generator is not
+committed; the seeded random sets in ``+test=sync_row`` come from the committed one.

@@ -7,28 +7,35 @@ each other at program-defined points, and are loaded over SPI. A DUT fail can st
 same DUT at once, while a second DUT on the other ports plays on. The chip is built flat with a 96-pad ring,
 seal ring and fill, and its core runs at 117.5 MHz.
 
-![routed 117.5 MHz part of release 1.5 of commit 829736d, with its 74 spare islands marked in blue on TopMetal1](doc/layout_1.5.png)
+![routed 117.5 MHz part of release 1.5 of commit fe4228d, with its 74 spare islands marked in blue on TopMetal1](doc/layout_1.5.png)
 
-**Status: release 1.5 (the sequencer and sync mends, in new layouts of both parts) comes from commit 829736d and is
-not signed off on the `routing:top_layer` tool: row, and one known fault of the sync release stays open in both
-parts (`sync_row` below); releases 1.0 to 1.4 stand as released.** A `LOOP` now completes in one cycle and the
-fetch turns back at a known loop end, the lead rule waits until the sequencer is no longer behind, a `SYNC` that
-names only its own port costs nothing, a port arrives at two `SYNC` markers at once, a sync no longer releases
-against a port that stopped one edge before, and `UNDERRUN` sets only when a vector loads late
-(`runs/sequencer_mend.rst`). Four new bench runs fail on the unmended RTL of both parts and pass on the mended one.
-`vpg_chip_r15`, the 117.5 MHz part with the 1.4 revision's function, is laid out with the 1.4 base's settings,
-spare islands, decap fill and skew trim; `vpg_chip_r15_125`, the 125 MHz part with the 1.2 function, with the
-grade's. On a clean checkout of 617c112, `make signoff-r15` built the 117.5 MHz part and ended in SIGNOFF FAIL on
-the `record` row alone beside the routing row, since the part had no row in `runs/signoff.csv` yet; sign-off on the
-same build at 829736d, which adds the row, ended in SIGNOFF OPEN with 29 checks passing, setup +0.143 ns
-and hold +0.072 ns in every mode and corner. On a clean checkout of b2246b6, `make signoff-r15-125` ended in
-SIGNOFF OPEN with 29 checks passing, setup +0.135 ns and hold +0.026 ns. DRC, LVS, equivalence, power and drop pass
-on both. Of the project's own checks 15 on the 117.5 MHz part and 17 on the 125 MHz part passed; the one that fails
-on each is `make r15-bench-open`, the known fault. The release runs failed on the routing row alone, and `make
-handoff-r15` and `make handoff-r15-125` wrote every view. A port with three `SYNC` lines in a row that name other
-ports still starts two edges after its partners at the earlier syncs: the design looks one marker ahead, the deeper
-look-aheads tried either failed some shapes too or missed the grade's clock, and the specification states the limit
-(interface specification, Syncs). The release note is `doc/release_1.5.rst`.
+**Status: release 1.5 (the sequencer and sync mends, in new layouts of both parts) comes from commit 1d96c2a and is
+not signed off on the `routing:top_layer` tool: row; the 117.5 MHz part misses the idle power target (17.8% of full
+load against 15%), a listed miss; releases 1.0 to 1.4 stand as released.** A `LOOP` now completes in one cycle and
+the fetch turns back at a known loop end, the lead rule waits until the sequencer is no longer behind, a `SYNC` that
+names only its own port costs nothing, a port takes in up to four `SYNC` lines of a row at once and a search
+releases every port of a deeper row or dependency on one edge, a sync no longer releases against a port that stopped
+one edge before, and `UNDERRUN` sets only when a vector loads late (`runs/sequencer_mend.rst`). Five new bench runs,
+`sync_row` among them, fail on the unmended RTL of both parts and pass on the mended one. `vpg_chip_r15`, the 117.5
+MHz part with the 1.4 revision's function, is laid out with the 1.4 base's settings, spare islands, decap fill and
+skew trim, and a route ECO on the `spi_miso` pad buffers and a root gate's scan enable; `vpg_chip_r15_125`, the 125
+MHz part with the 1.2 function, with the grade's, and its search's marker meetings stand still with the ports
+(`r15/125/rtl.patch`). Both take a narrower fill tile for GatPoly density (`runs/r15_layouts.rst`). `make
+signoff-r15` on the build at 76e2ada, a copy of the build of e70ebd5 whose stages' inputs are unchanged, ended in
+SIGNOFF OPEN with 29 checks passing, setup +0.168 ns and hold +0.107 ns in every mode and corner, as on e70ebd5.
+`make signoff-r15-125` on the build at 51d1962, a copy of the build of 0a91ef7 in which only the tree stage reran,
+to the same result, ended in SIGNOFF OPEN with 29 checks passing, setup +0.116 ns and hold +0.062 ns. DRC, LVS,
+equivalence, power and drop pass on both. Of the project's targets, the 117.5 MHz part misses idle power alone
+(idle standard-cell power 17.8% of full load): the search's marker meetings clock on every edge there, and
+gating them as on the 125 MHz part made its clock tree 0.4 to 0.5 ns later in two layouts, the second with the SPI
+registers' insertion in `shift` at 3.800 ns against the 3.5 ns limit. On the 117.5 MHz part's build at 76e2ada 13
+own checks passed; `checks` stopped at the power check, and the ones behind it (drop, drop margin, gating, memory
+enables, utilization) passed run alone on the same layout; `r15-bench-unmended` failed there because the 125 MHz
+part's gating patch did not apply to the unmended sources, which 1d96c2a mends and CI ran. The 125 MHz part passed
+all 17 own checks on its build at 0a91ef7, and 16 at 51d1962, where
+`r15-bench-unmended` failed in the same way. `make handoff-r15-125` wrote every view; `make handoff-r15`
+stops at the power check after writing the GDS, netlist, constraints and corner views. The release note is
+`doc/release_1.5.rst`.
 
 Release 1.4 (a base with spare cells and decap fill, and a metal-only revision on it that adds `FAIL_LOW`) comes
 from commit 4ec8ec7 and is not signed off only on the `routing:top_layer` tool: row. The base, `vpg_chip_spare`, is
@@ -94,11 +101,11 @@ constraints and flow scripts stand unchanged, and the 1.1 patch lives in `eco/`.
 
 ## Targets and results
 
-The 1.5 figures come from the clean-checkout runs of both parts (the 125 MHz part's `make signoff-r15-125` on
-b2246b6, the 117.5 MHz part's `make signoff-r15` on 617c112 with its sign-off run again on 829736d, whose code is
-the same; `runs/r15_layouts.rst`); those marked "flow" from `make r15-port-window`, `make r15g-port-window` and
-`flow/bank_clock_report.tcl` on the development builds, which the clean runs rebuilt to the same sign-off figures.
-The 1.4 drop at 1.25 times parallel BIST and the memory enables come from `make spare-own-checks` and `make
+The 1.5 figures come from `make signoff-r15` on the build of e70ebd5 (whose stage inputs 76e2ada and later leave
+unchanged) and from `make signoff-r15-125` on the build of 0a91ef7 with its record at 51d1962, with the own
+checks that the 117.5 MHz part's failing power check held back run alone on the same build
+(`runs/r15_layouts.rst`); those marked "flow" from `make r15-port-window` and `make r15g-port-window` on the
+same builds. The 1.4 drop at 1.25 times parallel BIST and the memory enables come from `make spare-own-checks` and `make
 metal-own-checks` on a rebuild at commit 1ada14f, whose base equals its recorded digests. The 1.4 figures come from
 the clean-checkout runs of `make signoff-spare` and `make signoff-metal` on commit 4ec8ec7 (sign-off, the power
 compare, the correlation, the clock check and the other own checks; `runs/signoff_spare.rst`); the window, strobe
@@ -119,35 +126,35 @@ limit, the limit column gives it after the release's.
 
 | target | limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 base / revision | 1.5 117.5 MHz / 125 MHz | from |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.51 ns; 1.2: 8.000 ns | setup slack +0.142 ns | +0.173 ns | +0.208 ns | +0.296 ns (floor: 1.1's +0.173) | +0.333 ns, both | +0.143 / +0.135 ns (125 MHz: the `spi_miso` output in `shift`; `func` +0.231 ns) | sign-off slack |
-| hold, slow and fast corners | 0 ns | +0.015 and +0.040 ns | +0.152 and +0.039 ns | +0.182 and +0.074 ns | +0.130 and +0.049 ns (floor: 1.1's +0.039) | +0.246 and +0.072 ns, both | +0.238 and +0.072 ns / +0.151 and +0.026 ns | sign-off slack |
-| scan shift at 40 ns, setup (the `spi_miso` output in every release) and hold | 40 ns | +0.812 and +0.040 ns | +0.809 and +0.039 ns | +0.791 and +0.074 ns | +0.939 and +0.049 ns | +0.468 and +0.072 ns, both | +0.285 and +0.072 ns / +0.135 and +0.026 ns | sign-off slack |
-| vector data against strobe, at 10 pF, smaller side at slow and fast | 6.8 ns each side; 1.2: centred in the 2.4 ns budget at P = 2 | +0.015 and +0.859 ns | +0.648 and +1.053 ns | +0.188 (port 2) and +0.523 ns (flow) | +0.791 and +1.044 ns | +0.785 and +1.056 ns, both (flow) | +0.290 and +0.956 ns / +0.193 (port 2) and +0.528 ns (flow) | sign-off slack; 1.2 `make grade-port-window` |
-| strobe leaves its pin within its cycle, worst port, slow | 0 ns | -0.042 ns (flow's timing) | +0.562 ns (flow's timing) | +0.345 ns (port 2, flow) | +0.906 ns (port 2, flow's timing) | +0.827 ns (port 3, flow), both | +0.678 ns (port 3) / +0.270 ns (port 2), flow | `flow/port_window.tcl` |
-| bank macro clock against its capture registers, slow | leads (1.2) | lags (bank 6: 2.28 ns against 2.09 to 2.13 ns) | lags by up to 0.15 ns | leads by 0.04 to 0.24 ns; bank 1 level | leads (macros taken earlier, as in 1.2) | base: banks 0 to 2 and 4 to 7 lead; bank 3 lags its capture registers by up to 0.09 ns, read slack +0.339 ns (flow) | banks 4 to 7 lead, banks 0 to 3 lag by up to 0.19 ns (read slack +0.273 ns) / six lead, banks 2 and 4 lag by up to 0.21 ns (read slack +0.228 ns), flow | `flow/bank_clock_report.tcl` |
-| clock insertion from the pad, every mode | 3.5 ns | 2.180 ns (`clk`, slow) | 2.187 ns (`clk`, slow) | 2.200 ns (`clk`, slow) | 2.406 ns (`clk`, slow) | 2.371 ns (`clk`, slow), both | 2.505 / 2.455 ns (`clk`, slow) | `make check-clock` |
-| clock skew, every mode, by clock edge, macros counted | 0.6 ns | 0.396 ns (`clk`, slow) | 0.404 ns (`clk`, slow) | 0.418 ns (`clk`, slow) | 0.479 ns (`clk`, slow); 0.575 ns in shift | 0.402 / 0.404 ns (`clk`, slow), every mode | 0.398 / 0.530 ns (`clk`, slow), every mode | `make check-clock` |
-| data and strobe registers of a port | 0.2 ns | 0.096 ns at most | 0.096 ns at most | 0.105 ns at most | 0.134 ns at most | 0.145 ns at most, both | 0.183 / 0.131 ns at most | `make check-clock` |
+| core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.51 ns; 1.2: 8.000 ns | setup slack +0.142 ns | +0.173 ns | +0.208 ns | +0.296 ns (floor: 1.1's +0.173) | +0.333 ns, both | +0.168 / +0.116 ns (`func`) | sign-off slack |
+| hold, slow and fast corners | 0 ns | +0.015 and +0.040 ns | +0.152 and +0.039 ns | +0.182 and +0.074 ns | +0.130 and +0.049 ns (floor: 1.1's +0.039) | +0.246 and +0.072 ns, both | +0.254 and +0.107 ns / +0.191 and +0.062 ns | sign-off slack |
+| scan shift at 40 ns, setup (the `spi_miso` output in every release) and hold | 40 ns | +0.812 and +0.040 ns | +0.809 and +0.039 ns | +0.791 and +0.074 ns | +0.939 and +0.049 ns | +0.468 and +0.072 ns, both | +0.708 and +0.107 ns / +0.396 and +0.062 ns | sign-off slack |
+| vector data against strobe, at 10 pF, smaller side at slow and fast | 6.8 ns each side; 1.2: centred in the 2.4 ns budget at P = 2 | +0.015 and +0.859 ns | +0.648 and +1.053 ns | +0.188 (port 2) and +0.523 ns (flow) | +0.791 and +1.044 ns | +0.785 and +1.056 ns, both (flow) | +0.764 (port 2) and +1.043 ns / +0.207 (port 2) and +0.517 ns (flow) | sign-off slack; 1.2 `make grade-port-window` |
+| strobe leaves its pin within its cycle, worst port, slow | 0 ns | -0.042 ns (flow's timing) | +0.562 ns (flow's timing) | +0.345 ns (port 2, flow) | +0.906 ns (port 2, flow's timing) | +0.827 ns (port 3, flow), both | +0.462 ns (port 1) / +0.350 ns (port 2), flow | `flow/port_window.tcl` |
+| bank macro clock against its capture registers, slow | leads (1.2) | lags (bank 6: 2.28 ns against 2.09 to 2.13 ns) | lags by up to 0.15 ns | leads by 0.04 to 0.24 ns; bank 1 level | leads (macros taken earlier, as in 1.2) | base: banks 0 to 2 and 4 to 7 lead; bank 3 lags its capture registers by up to 0.09 ns, read slack +0.339 ns (flow) | not measured on these layouts | `flow/bank_clock_report.tcl` |
+| clock insertion from the pad, every mode | 3.5 ns | 2.180 ns (`clk`, slow) | 2.187 ns (`clk`, slow) | 2.200 ns (`clk`, slow) | 2.406 ns (`clk`, slow) | 2.371 ns (`clk`, slow), both | 2.723 / 2.389 ns (`clk`, slow) | `make check-clock` |
+| clock skew, every mode, by clock edge, macros counted | 0.6 ns | 0.396 ns (`clk`, slow) | 0.404 ns (`clk`, slow) | 0.418 ns (`clk`, slow) | 0.479 ns (`clk`, slow); 0.575 ns in shift | 0.402 / 0.404 ns (`clk`, slow), every mode | 0.448 / 0.555 ns (`clk`, slow, in `shift`; 0.401 and 0.555 ns in `func`) | `make check-clock` |
+| data and strobe registers of a port | 0.2 ns | 0.096 ns at most | 0.096 ns at most | 0.105 ns at most | 0.134 ns at most | 0.145 ns at most, both | not measured on these layouts | `make check-clock` |
 | flow slack against sign-off, 200 worst setup (slow) and hold (fast) endpoints | 50 ps | not measured | 187 of 200 within | 200 and 200 within, gaps -0.021 to +0.007 ns | 200 and 200 within, gaps -0.017 to +0.012 ns | 200 and 200 within on each chip | 200 and 200 within / 200 and 200 within | `make grade-correlate` |
 | fail to stop of every named port | 3 edges after `FAIL` | none | 3, at the pins, at P = 2, 3, 17, 20 and 256 | the same, at 8.000 ns | the same (1.1 RTL and bench) | the same; revision also with active-low fails, exact at F+3 against a reference port | the same as 1.4 / as 1.2 (`fail_stop_125`) | bench `+test=fail_stop` (1.2: `fail_stop_125`) |
-| sustained rate at every port | 2 cycles a vector | 2 in the workload; lost in nested loops and `SYNC` lines in a row | the same | the same | the same | the same | 2, also in the nested-loop and random programs of `+test=rate`, both | bench `+test=workload`; 1.5 also `+test=rate` |
-| sync release to first strobe, sync skew | 4 cycles, 0 | 1, 0 in the workload; skew 2 behind a second `SYNC` | the same | the same | the same | the same | 1, 0 in the workload and `+test=rate`, both; 3 and 2 with three `SYNC` lines in a row (`+test=sync_row`, open) | bench `+test=workload`; 1.5 also `+test=rate` and `+test=sync_row` |
+| sustained rate at every port | 2 cycles a vector | 2 in the workload; lost in nested loops and `SYNC` lines in a row | the same | the same | the same | the same | 2, also in the nested-loop and random programs of `+test=rate` and the rows of `+test=sync_row`, both | bench `+test=workload`; 1.5 also `+test=rate` |
+| sync release to first strobe, sync skew | 4 cycles, 0 | 1, 0 in the workload; skew 2 behind a second `SYNC` | the same | the same | the same | the same | 1, 0 in the workload and `+test=rate`; up to 4 and 0 in `+test=sync_row` (rows of `SYNC` lines), both | bench `+test=workload`; 1.5 also `+test=rate` and `+test=sync_row` |
 | die area | 7,572,700 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2, both | sign-off goals |
-| power at parallel BIST, typical corner | 1.3: 1.1's 73.4 mW | 73.4 mW | 73.4 mW | 81.9 mW | 67.3 mW | 67.8 / 67.8 mW | 68.4 / 83.1 mW | sign-off power |
-| static IR drop at parallel BIST | 1.6% | 0.43% | 0.43% | 0.49% | 0.39% | 0.47%, both | 0.55% / 0.50% | sign-off ir |
-| static IR drop at 1.25 times parallel BIST | 2% | 0.627% on VDD | 0.63% on VDD, 0.51% on VSS | 0.718% on VDD, 0.580% on VSS | 0.585% on VDD, 0.481% on VSS (typical extraction) | base 0.682% on VDD, 0.493% on VSS; revision 0.702% on VDD, 0.498% on VSS | 0.800% on VDD, 0.483% on VSS / 0.724% on VDD, 0.572% on VSS | `make check-ir-margin` |
+| power at parallel BIST, typical corner | 1.3: 1.1's 73.4 mW | 73.4 mW | 73.4 mW | 81.9 mW | 67.3 mW | 67.8 / 67.8 mW | 71.1 / 86.5 mW | sign-off power |
+| static IR drop at parallel BIST | 1.6% | 0.43% | 0.43% | 0.49% | 0.39% | 0.47%, both | 0.42% / 0.52% | sign-off ir |
+| static IR drop at 1.25 times parallel BIST | 2% | 0.627% on VDD | 0.63% on VDD, 0.51% on VSS | 0.718% on VDD, 0.580% on VSS | 0.585% on VDD, 0.481% on VSS (typical extraction) | base 0.682% on VDD, 0.493% on VSS; revision 0.702% on VDD, 0.498% on VSS | 0.63% on VDD, 0.49% on VSS / 0.75% on VDD, 0.63% on VSS | `make check-ir-margin` |
 | SRAM enabled in a cycle without a read or a write | none | none | none | none | none | none of 3,270 enabled cycles at full load and 102,422 in parallel BIST, both | none, both (3,878 / 3,878 enabled cycles at full load, 102,422 in BIST) | `make check-memory-enables` |
-| idle standard-cell power against full load | 15% | 7.0% | 7.0% | 6.6% | 7.5% | 8.0% / 8.1% | 8.1% / 6.9% | `make check-power` |
-| one port against full-load core power | 40% | 28.5% | 28.6% (SRAMs an estimate) | 28.3% (SRAMs an estimate) | 28.6% (SRAMs an estimate) | 28.6% / 28.7% | 28.6% / 28.1% | `make check-power` |
-| flops behind clock gates | 90% | 97.7% of 10,297 | 97.6% (10,072 of 10,317) | 97.7% (10,096 of 10,333) | 97.7% (10,076 of 10,317) | 96.3% (10,076 of 10,465, the 148 spare flops ungated) | 96.2% (10,268 of 10,676, the 148 spare flops ungated) / 97.5% (10,280 of 10,541) | `make check-clock-gating` |
-| bench coverage, lines and branches | 90% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66%, both benches | 100% and 99.17% / 100% and 99.18% | sign-off coverage |
-| mutants caught, all and control | 85% and 70% | 90% and 80% | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | 90% and 80%, both | 90% and 85%, both | sign-off mutants |
+| idle standard-cell power against full load | 15% | 7.0% | 7.0% | 6.6% | 7.5% | 8.0% / 8.1% | 17.8%, missed / 9.6% | `make check-power` |
+| one port against full-load core power | 40% | 28.5% | 28.6% (SRAMs an estimate) | 28.3% (SRAMs an estimate) | 28.6% (SRAMs an estimate) | 28.6% / 28.7% | 34.5% / 34.1% | `make check-power` |
+| flops behind clock gates | 90% | 97.7% of 10,297 | 97.6% (10,072 of 10,317) | 97.7% (10,096 of 10,333) | 97.7% (10,076 of 10,317) | 96.3% (10,076 of 10,465, the 148 spare flops ungated) | 93.5% (10,332 of 11,049, the 148 spare flops ungated) / 97.1% (10,603 of 10,916) | `make check-clock-gating` |
+| bench coverage, lines and branches | 90% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66%, both benches | 100% and 99.20% / 100% and 98.69% | sign-off coverage |
+| mutants caught, all and control | 85% and 70% | 90% and 80% | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | 90% and 80%, both | 86.7% and 80%, both | sign-off mutants |
 | memory BIST on the final netlist, fault bench, scan shift | pass | pass | pass | pass, 5 of 5, all four chains | pass, 5 of 5, all four chains | pass, 5 of 5, all four chains, both | pass, 5 of 5, all four chains / pass, 5 of 5, all four chains | `make bist-sim`, `bist-fault`, `scan-sim` |
 | DRC, LVS and antennas | clean | clean | clean, with density on | clean, with density on | clean, with density on | clean, with density on, both | clean, with density on, both | sign-off drc, lvs, antenna |
 | ECO cells added, its own goal | 560 | | 274 | | | revision: 0 (goal 0) |  | sign-off frozen |
 | ECO nets rerouted, its own goal | 1,600 | | 961 | | | revision: 60 (goal 130) |  | sign-off frozen |
 | start cells moved or removed | only those listed | | 2 moved, 40 swept, all listed | | | revision: none; base layers, pins, outline and Via4 up unchanged |  | sign-off frozen |
-| release 1.0, 1.1 and 1.2 layouts | unchanged | | | DEF and GDS digests equal, on 7bfdeb7 | 1.0, 1.1 and 1.2 digests equal, on 7d9af8a | 1.0 to 1.3 and the trimmed base equal their digests, on a6176e3 | 1.0 to 1.3 and the 1.4 base equal their digests, on 617c112 | `make check-release-layouts` |
+| release 1.0, 1.1 and 1.2 layouts | unchanged | |  | DEF and GDS digests equal, on 7bfdeb7 | 1.0, 1.1 and 1.2 digests equal, on 7d9af8a | 1.0 to 1.3 and the trimmed base equal their digests, on a6176e3 | 1.0 to 1.3 and the 1.4 base equal their digests, on fe4228d and 0a91ef7 | `make check-release-layouts` |
 | standard-cell power at four-port full load, typical, against 1.1 alike | 85% | | 21.34 mW | | 14.85 mW (69.6%) | base 15.20 mW (102.4% of 1.3, limit 103%) |  | `make lowpower-compare` |
 | idle standard-cell power, one-port core power, against 1.1 alike | no higher | | 1.50 mW, 7.50 mW | | 1.11 mW, 5.66 mW | base 1.22 mW, 5.76 mW |  | `make lowpower-compare` |
 | clock tree power at full load, typical | | | 11.13 mW (1,680 gates) | | 4.89 mW (330 gates) | base 5.12 mW (330 gates) |  | `make lowpower-compare` |
@@ -169,12 +176,14 @@ the held route below Via4 and the mask change list), release 1.5's sequencer and
 their bench, and the hand-off views of all eight chips (`make handoff`, `make handoff-eco`, `make handoff-125`,
 `make handoff-lowpower`, `make handoff-spare`, `make handoff-metal`, `make handoff-r15`, `make handoff-r15-125`).
 Every mode meets setup and hold at every corner on all eight chips, and DRC, LVS and antennas are clean. The
-project's own checks pass on each, except the listed miss `make r15-bench-open` on both 1.5 parts.
+project's own checks pass on each, except the power check of release 1.5's 117.5 MHz part (idle power, a listed
+miss).
 
 Open:
 
 - `routing:top_layer` (in `signoff/pending`) stands open as a fault of the check, tried again with signoff 1.6d
-  on the 1.0, 1.1, 1.2 and 1.3 chips and on both 1.4 chips, the first and the trimmed base, with the same result. It reports 80 nets above Metal5, which are the chip's 80 signal
+  on the 1.0, 1.1, 1.2 and 1.3 chips, on both 1.4 chips, the first and the trimmed base, and on both 1.5 parts of
+  fe4228d, with the same result. It reports 80 nets above Metal5, which are the chip's 80 signal
   ports, whose only shapes are their bond pads on TopMetal2. What stands in for it is `make check-wiring`: every
   signal and clock wire lies on Metal1 to Metal5, and each of the 80 ports is one 70 um shape on TopMetal2 over
   its bond pad (`make check-wiring-bad` shows it failing on a moved port).
@@ -199,34 +208,39 @@ Open:
 
 Release 1.5 (sequencer and sync mends), open and weak:
 
-- Known fault, kept as a listed miss (`sync_row` in `signoff/pending`): a port with three `SYNC` lines in a row
-  that name other ports starts two edges after its partners at the earlier syncs, and a second `SYNC` behind a
-  first that can pass only after another port passes its own first costs one edge (`make r15-bench-open` fails on
-  both parts with skews of 2 and 1 cycles). The design looks one marker ahead. Three designs were tried: the first
-  stage (own syncs only), the kept one, and a trial with three-marker windows and a look-ahead that deepens a level
-  a cycle, which cut the failing random programs with three syncs in a row from 30 to 6 of 48 but still failed some
-  shapes and read +0.196 ns on its release flag in the grade's synthesis estimate; a closure over any chain length
-  missed 8.0 ns by 0.65 to 1.68 ns (`runs/sequencer_mend.rst`). The specification states the limit.
+- A row of five or more `SYNC` lines that name other ports is taken in four at a time, and the ports that start
+  with the first four do not wait for the fifth; the specification states the rule (interface specification,
+  Syncs). No program of the bench has such a row.
+- Releases that the search handles cost one to three cycles after the last arrival (release figure 2 to 4, skew
+  0). The lead rule can hold a release for longer behind `NOP` walks, which the specification allows.
+- Two mutants of the new logic survive sign-off's draws (`runs/sequencer_mend.rst`): the five-vector term of port
+  2's start lead stuck at 1 (control draw, 16 of 20 caught) and the link of port 0 to port 1 left out of a running
+  search's group (the draw over all logic); no program tried told them apart.
+- Listed miss (`idle_power_r15` in `signoff/pending`): the 117.5 MHz part's idle standard-cell power is 17.8% of
+  full load against the 15% target (`make r15-own-checks` fails on `check-power`, and `make handoff-r15` stops there,
+  after writing the GDS, netlist, constraints and corner views, before its view list check). The search's marker meetings, 256 registers, clock on every edge there. The 125 MHz
+  part gates them (`r15/125/rtl.patch`, idle 9.6%); on the 117.5 MHz part the same gating gave a clock tree 0.4 to
+  0.5 ns later, strobes 0.18 ns late on the flow's timing, and with its tree cells sized up the SPI registers at
+  3.800 ns of insertion in `shift` against 3.5 ns (`runs/r15_layouts.rst`). Two attempts; the part keeps the
+  layout of e70ebd5.
+- The two parts' `clock_ctrl` differ by that gating alone. An assertion in every bench run of the 125 MHz part
+  holds the gated registers equal to ones that load on every edge; the 117.5 MHz part's RTL is that of fe4228d.
 - A port whose sequencer still steps through `LOOP` and `NOP` lines when its last pre-sync period ends arrives a few
   cycles late, within the release figure of 4.
 - The mend was not proved formally. Besides the committed cases, the new sync logic was run on random sync-chain
   programs whose generator is not committed.
-- The 117.5 MHz part's vector window sits off centre at slow (setup side +0.290 ns, hold side +1.388 ns and more, on
-  every port), where the 1.4 base was centred; the cause was not found. Its clock slew at typical is 146.8 ps
-  against sign-off's 150 ps, after the tree stage sized up three leaves (`runs/r15_layouts.rst`).
-- The 125 MHz part keeps less margin than 1.2: setup +0.135 ns at `spi_miso` in `shift` (1.2: +0.791 ns), hold
-  +0.026 ns at fast (+0.074 ns), skew 0.530 ns (0.418 ns). Banks 0 to 3 of the 117.5 MHz part and banks 2 and 4 of
-  the 125 MHz part lag their capture registers by up to 0.19 and 0.21 ns (flow).
+- The 125 MHz part keeps less margin than 1.2: setup +0.116 ns (1.2: +0.208 ns), hold +0.062 ns at fast (+0.074 ns),
+  skew 0.555 ns (0.418 ns), vector window +0.207 ns at port 2 (+0.188 ns). The bank clock figures and the pin
+  registers' skew were not measured on these layouts.
 - Both parts keep the `ID` of the part they mend, so firmware cannot tell release 1.5 by `ID`.
 - Release 1.5 is a new layout, so it uses none of the 1.4 revision's metal-only change (`metal/`,
   `flow/metal_eco.tcl`); those stay in the tree for release 1.4, whose clean runs are those of commit 4ec8ec7, and
   `make signoff-metal` still runs them.
-- CI (`.ci/run` with an empty HOME) passed on 829736d with 20 steps, the 1.5 function checks and bench checks
-  among them. `make check-release-layouts` on a clean checkout of 617c112, whose flow the release shares, found the
-  1.0 to 1.3 and the 1.4 base layouts equal to their digests, so the flow's new steps, off unless set, change none
-  of them.
-- The first clean run of the 117.5 MHz part (617c112) ended in SIGNOFF FAIL on `record`, since `runs/signoff.csv` had
-  no row for the part yet; sign-off ran again on the same build at 829736d with the row.
+- CI (`.ci/run` with an empty HOME) passed on fe4228d and 0a91ef7 with 20 steps, the 1.5 function checks and bench
+  checks among them, and on 1d96c2a, the release's commit (20 steps in 16 minutes). `make check-release-layouts` on fe4228d and on 0a91ef7, whose flow changes are off
+  unless a part's settings set them, found the 1.0 to 1.3 and the 1.4 base layouts equal to their digests.
+- The 1.5 runs are not clean checkouts: each part's build was copied from a clean build of 0425461 (both parts) or
+  be7eca6 (125 MHz part) and the stages whose inputs changed were rerun; the content stamps decided which.
 
 Release 1.4 (spare-cell base and metal-only revision), open and weak:
 
@@ -299,7 +313,7 @@ synthesis, layout, simulation and equivalence tools are named in `tools/README.r
 | `make signoff-metal`, `make handoff-metal` | release 1.4's revision: the base rebuilt and compared with its recorded digests, the ECO onto its spares in `build/metal/`, sign-off with `signoff/vpg_chip_metal.toml` (frozen against the base), the mask change list and the own checks with the revision's bench; its views into `build/metal/handoff/` |
 | `make signoff-r15`, `make handoff-r15` | release 1.5's 117.5 MHz part: its layout in `build/r15/`, sign-off with `signoff/vpg_chip_r15.toml` and the own checks; its views into `build/r15/handoff/` |
 | `make signoff-r15-125`, `make handoff-r15-125` | release 1.5's 125 MHz part: its layout in `build/r15_125/`, sign-off with `signoff/vpg_chip_r15_125.toml` and the own checks at 8.000 ns; its views into `build/r15_125/handoff/` |
-| `make r15-bench-unmended`, `r15-bench-mended`, `r15-bench-open` | 1.5's bench runs on both parts without the mends (each must fail with its fault's line), with them (each must pass), and the known fault `sync_row`, which fails |
+| `make r15-bench-unmended`, `r15-bench-mended` | 1.5's bench runs on both parts without the mends (each must fail with its fault's line, `sync_row` on skew or release figure) and with them (each must pass) |
 | `make metal-function` | sign-off's function checks on the revision's RTL and bench |
 | `make check-mask-changes` | the base's and the revision's GDS compared layer by layer |
 | `make lowpower-compare` | both the 1.1 and the 1.3 chip extracted at the typical scale with sign-off's rules, the four bench runs, their power and split, and the compare with the 1.3 targets |
