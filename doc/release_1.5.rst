@@ -12,7 +12,8 @@ register and no feature.
 What changed
 ------------
 
-The RTL (``r15/rtl.patch`` on both parts, ``r15/125/rtl.patch`` on the 125 MHz part alone, ``runs/sequencer_mend.rst``):
+The RTL (``r15/rtl.patch`` on both parts, ``r15/125/rtl.patch`` on the 125 MHz part alone,
+``runs/sequencer_mend.rst``):
 
 * A ``LOOP`` completes in one cycle, instruction reads pause only at ``END``, and once a loop's end is known the
   fetch turns back to the body's second instruction while passes remain. Programs with loops four deep keep one

@@ -199,8 +199,8 @@ The 125 MHz part, ``make signoff-r15-125`` on the build at 51d1962 (a copy of th
 Sign-off figures: the 117.5 MHz part setup +0.168 ns (``func``, slow), ``shift`` +0.708 ns, hold +0.107 ns (fast),
 71.1 mW at parallel BIST, drop 0.42%, clock slew 141.1 ps at typical; the 125 MHz part setup +0.116 ns, ``shift``
 +0.396 ns, hold +0.062 ns, 86.5 mW, drop 0.52%, clock slew 59.3 ps. The GDS densities are Activ 36.8% and GatPoly
-15.1% (117.5 MHz) and Activ 36.2% and GatPoly 15.3% (125 MHz). The release runs (``--release``) were not part of
-these runs (RELEASERUNS).
+15.1% (117.5 MHz) and Activ 36.2% and GatPoly 15.3% (125 MHz). The release runs (``--release``) were not run on these
+builds.
 
 Weak points
 -----------
