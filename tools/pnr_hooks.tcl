@@ -25,3 +25,9 @@ proc repair_routed {hold_margin extract_args route_args {setup_margin 0} {recove
 proc match_signoff_extraction {} {
   set_extraction_version e6c046fa
 }
+
+# Percent of cell area that one percent of the clock period is worth to the
+# sizing and buffering repairs
+proc set_repair_area_price {percent} {
+  set_opt_config -area_per_period $percent
+}
