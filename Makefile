@@ -157,7 +157,8 @@ handoff: gds timing
 # Continuous integration: every step runs, and the last line counts them
 CI_STEPS := signoff-function ci-layout equivalence-place xcheck eco-function check-eco-cases check-125-cases check-125-claims-bad \
 	check-125-workload check-125-workload-bad metal-function check-metal-cases check-metal-cases-bad metal-bench-bad \
-	r15-function r15g-function check-r15-cases check-r15-cases-bad r15-bench-unmended r15-bench-mended
+	r15-function r15g-function check-r15-cases check-r15-cases-bad r15-bench-unmended r15-bench-rows-before \
+	r15-bench-mended
 
 .PHONY: ci equivalence-place signoff-function signoff handoff check-wiring check-wiring-bad
 
@@ -1133,7 +1134,7 @@ R15G_OWN_MAKE = $(R15G_MAKE) POWER_DIR=$(R15G_DIR)/power SIM_DIR=$(R15G_DIR)/sim
 R15_OWN_CHECKS := check-clock check-clock-bad check-floorplan check-wiring check-wiring-bad xcheck scan-sim \
 	bist-sim bist-fault checks
 R15G_OWN_CHECKS := $(R15_OWN_CHECKS)
-R15_BENCH_CHECKS := check-r15-cases check-r15-cases-bad r15-bench-unmended r15-bench-mended
+R15_BENCH_CHECKS := check-r15-cases check-r15-cases-bad r15-bench-unmended r15-bench-rows-before r15-bench-mended
 R15_CHECKS := r15-correlate $(R15_BENCH_CHECKS)
 R15G_CHECKS := check-125-workload check-125-workload-bad r15g-correlate $(R15_BENCH_CHECKS)
 

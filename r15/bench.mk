@@ -20,7 +20,8 @@ R15_FAULTS_sync_row := skew
 # A stop that missed its edge against the release makes the sync_stop run prove nothing
 R15_MISPLACED := expected E-[0-9]+$$|so the stop edge is unknown$$
 
-.PHONY: check-r15-cases check-r15-cases-bad r15-unmended-src r15-bench-unmended r15-bench-mended
+.PHONY: check-r15-cases check-r15-cases-bad r15-unmended-src r15-bench-unmended r15-bench-mended r15-before-src \
+	r15-bench-rows-before
 
 # Both patched generators must write every committed case file of their part as it stands, the new ones from
 # R15_CASE_DIR and the others from tests/cases
@@ -60,11 +61,12 @@ check-r15-cases-bad: r15-src r15g-src
 # Both parts without the mends: every patch of their stacks but the RTL patches, so that the new bench and
 # cases run on the present sequencer and sync logic
 R15_UNMENDED := $(R15_BENCH_DIR)/unmended
+R15_MENDS := %/rtl.patch %/rtl2.patch
 
 r15-unmended-src:
 	@for part in 117 125; do \
-		if [ $$part = 117 ]; then patches="$(METAL_PATCHES) $(filter-out %/rtl.patch,$(sort $(wildcard r15/*.patch)))"; \
-		else patches="$(GRADE_PATCHES) $(filter-out %/rtl.patch,$(sort $(wildcard r15/125/*.patch)))"; fi; \
+		if [ $$part = 117 ]; then patches="$(METAL_PATCHES) $(filter-out $(R15_MENDS),$(sort $(wildcard r15/*.patch)))"; \
+		else patches="$(GRADE_PATCHES) $(filter-out $(R15_MENDS),$(sort $(wildcard r15/125/*.patch)))"; fi; \
 		rm -rf $(R15_UNMENDED)/$$part && mkdir -p $(R15_UNMENDED)/$$part/src/tests/cases; \
 		cp -r rtl tb model $(R15_UNMENDED)/$$part/src/; \
 		cp tests/cases/generate.py $(R15_UNMENDED)/$$part/src/tests/cases/; \
@@ -108,3 +110,58 @@ r15-bench-mended: r15-src r15g-src
 		done; \
 	done; \
 	test $$failed -eq 0 && echo "Mended: every run passes on both parts"
+
+# Both parts as released in 1.5: every patch of their stacks but the row mend, which lets a port take in rows of
+# up to eight SYNC lines at once
+R15_ROW_MEND ?= r15/rtl2.patch
+R15_BEFORE := $(R15_BENCH_DIR)/before
+
+r15-before-src:
+	@for part in 117 125; do \
+		if [ $$part = 117 ]; then patches="$(filter-out $(R15_ROW_MEND),$(R15_PATCHES))"; \
+		else patches="$(filter-out $(R15_ROW_MEND),$(R15G_PATCHES))"; fi; \
+		rm -rf $(R15_BEFORE)/$$part && mkdir -p $(R15_BEFORE)/$$part/src/tests/cases; \
+		cp -r rtl tb model $(R15_BEFORE)/$$part/src/; \
+		cp tests/cases/generate.py $(R15_BEFORE)/$$part/src/tests/cases/; \
+		for patch in $$patches; do \
+			patch -s -d $(R15_BEFORE)/$$part/src -p1 --no-backup-if-mismatch < $$patch \
+				|| { echo "$$patch does not apply"; exit 1; }; \
+		done; \
+	done
+
+# The rows of five and six in sync_row must fail there on both parts: the release figure over 4 in every such
+# section and a skew in one at least. A section's ERROR lines print ahead of its SECTION line, whose address
+# the case file gives after the section's note.
+R15_ROW_NOTE := ^// a row of [56] at port 0
+R15_ROW_release := ERROR .*: release to first strobe [0-9]+ cycles, at most 4$$
+R15_ROW_skew := ERROR .*: first strobes after it differ by [0-9]+ cycles$$
+
+r15-bench-rows-before: r15-before-src
+	@$(MAKE) --no-print-directory r15-bench-run R15_RUN_SRC=$(R15_BEFORE)/117/src R15_RUN_TESTS=sync_row \
+		R15_RUN_PERIOD=8.51 R15_RUN_LOGS=$(R15_BEFORE)/117/logs
+	@$(MAKE) --no-print-directory r15-bench-run R15_RUN_SRC=$(R15_BEFORE)/125/src R15_RUN_TESTS=sync_row_125 \
+		R15_RUN_PERIOD=8.0 R15_RUN_LOGS=$(R15_BEFORE)/125/logs
+	@failed=0; \
+	for run in 117/logs/sync_row.log:metal_sync_row.hex 125/logs/sync_row_125.log:sync_row_125.hex; do \
+		log=$(R15_BEFORE)/$${run%%:*}; cases=tests/cases/$${run#*:}; \
+		if tail -1 $$log | grep -qx 'BENCH PASS'; then echo "before: $$log passed, which it must not"; failed=1; \
+		elif ! tail -1 $$log | grep -qx 'BENCH FAIL'; then echo "before: $$log did not finish"; failed=1; fi; \
+		awk -v note='$(R15_ROW_NOTE)' ' \
+			FNR == NR && /^\/\// { title = $$0 ~ note ? substr($$0, 4) : ""; next } \
+			FNR == NR && title != "" && length($$0) == 8 && /^05/ { \
+				header = substr($$0, 3); sub(/^0+/, "", header); rows[header] = title; title = ""; next } \
+			FNR == NR { next } \
+			/^ERROR / { errors[count++] = $$0; next } \
+			/^SECTION at / { header = $$3; sub(/:$$/, "", header); \
+				if (header in rows) for (i = 0; i < count; i++) print rows[header] ": " errors[i] } \
+			/^(RUN|SECTION) / { count = 0 }' $$cases $$log > $$log.rows; \
+		sections=$$(grep -cE '$(R15_ROW_NOTE)' $$cases); \
+		released=$$(grep -E '$(R15_ROW_release)' $$log.rows | sed 's/: ERROR .*//' | sort -u | wc -l); \
+		if [ $$sections -eq 0 ] || [ $$released -ne $$sections ]; then \
+			echo "before: $$log shows the release figure over 4 in $$released of $$sections rows of five or six"; \
+			failed=1; fi; \
+		grep -m 1 -E '$(R15_ROW_skew)' $$log.rows | sed "s|^|$${run%%/*}, |" | grep . \
+			|| { echo "before: $$log shows no skew in a row of five or six"; failed=1; }; \
+		grep -E '$(R15_ROW_release)' $$log.rows | sed "s|^|$${run%%/*}, |"; \
+	done; \
+	test $$failed -eq 0 && echo "Before the row mend: sync_row fails on both parts in every row of five or six"
