@@ -1099,9 +1099,9 @@ R15_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(R15_LAYOUT) NETLIST=$(R15_D
 	ROUTE_REPAIR_PASSES="slow fast slow" GDS_FILL_GAP=0.8
 R15G_LAYOUT := $(R15G_DIR)/layout
 R15G_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(R15G_LAYOUT) NETLIST=$(R15G_DIR)/synth/vpg_chip.v \
-	FLOW_SDC=$(GRADE_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) FLOW_SETTINGS=grade125/settings.tcl \
-	FLOW_SETTINGS_INPUTS="grade125/wire_rc.tcl flow/signoff_rc.tcl" CLOCK_SDC_PREFIX=constraints/vpg_chip_125 \
-	GDS_FILL_GAP=0.8
+	FLOW_SDC=$(GRADE_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) FLOW_SETTINGS=r15/125/settings.tcl \
+	FLOW_SETTINGS_INPUTS="grade125/settings.tcl grade125/wire_rc.tcl flow/signoff_rc.tcl" \
+	CLOCK_SDC_PREFIX=constraints/vpg_chip_125 GDS_FILL_GAP=0.8
 
 .PHONY: r15-layout r15g-layout
 
@@ -1147,7 +1147,7 @@ r15-correlate:
 r15g-correlate:
 	$(MAKE) --no-print-directory correlate-slack CORR_DB=$(R15G_LAYOUT)/6_final.odb CORR_SDC=$(GRADE_SDC) \
 		CORR_DIR=$(R15G_DIR)/correlate CORR_SIGNOFF=build/signoff/vpg_chip_r15_125/timing/func \
-		FLOW_SETTINGS=grade125/settings.tcl
+		FLOW_SETTINGS=r15/125/settings.tcl
 
 signoff-r15: r15-layout r15-src
 	signoff run $(R15_SIGNOFF_CONFIG) --out build/signoff/vpg_chip_r15 || true

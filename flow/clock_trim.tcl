@@ -345,6 +345,34 @@ for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  # A new cell that found no free site near its driver goes again, and its
+  # loads take back the driver's net, which is routed anew: the detour would
+  # delay its sinks far more than the trim meant to.
+  if {$clock_trim_max_move > 0} {
+    set kept_cells {}
+    foreach inst $trim_added {
+      set input [[$inst findITerm A] getNet]
+      lassign [trim_location $inst] cell_x cell_y
+      lassign [trim_location [net_driver $input]] driver_x driver_y
+      set distance [expr {abs($cell_x - $driver_x) + abs($cell_y - $driver_y)}]
+      if {$distance <= $clock_trim_max_move} {
+        lappend kept_cells $inst
+        continue
+      }
+      puts [format "Clock trim: %s placed %.1f um from its driver, taken out" [$inst getName] $distance]
+      set output [[$inst findITerm X] getNet]
+      set terms [lmap term [$output getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+      odb::dbInst_destroy $inst
+      foreach term $terms {
+        $term connect $input
+      }
+      odb::dbNet_destroy $output
+      if {[$input getWire] ne "NULL"} {
+        odb::dbWire_destroy [$input getWire]
+      }
+    }
+    set trim_added $kept_cells
+  }
   # their nets are routed again, every other wire held
   foreach inst $trim_added {
     foreach iterm [$inst getITerms] {

@@ -4,7 +4,10 @@
 # the gate's fanout limit, so every enable's CLK pins toggle several times
 # over. Gates that share a clock, a test enable and an enable (through
 # buffers) are merged into one, whose registers the tree then reaches through
-# a subtree of their own that toggles only while the gate is open.
+# a subtree of their own that toggles only while the gate is open. Where
+# clock_gate_merge_flops is set, the gates of one enable are merged in runs
+# of consecutive names up to that many registers, since one gate over a
+# thousand registers takes a subtree that is deeper than the rest of the tree.
 
 proc enable_source {net} {
   while {1} {
@@ -14,6 +17,11 @@ proc enable_source {net} {
     }
     set net [[$driver findITerm A] getNet]
   }
+}
+
+proc register_count {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
 }
 
 set groups [dict create]
@@ -26,11 +34,32 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   dict lappend groups $key $inst
 }
 
+set runs {}
+dict for {key gates} $groups {
+  if {$clock_gate_merge_flops == 0} {
+    lappend runs $key $gates
+    continue
+  }
+  set run {}
+  set flops 0
+  foreach gate $gates {
+    set count [register_count $gate]
+    if {[llength $run] > 0 && $flops + $count > $clock_gate_merge_flops} {
+      lappend runs $key $run
+      set run {}
+      set flops 0
+    }
+    lappend run $gate
+    incr flops $count
+  }
+  lappend runs $key $run
+}
+
 set merged 0
 set freed {}
 set report [open $layout_dir/gate_merge.rpt w]
 puts $report [format "%-28s %6s %6s  %s" "clock gate" gates flops enable]
-dict for {key gates} $groups {
+foreach {key gates} $runs {
   lassign $key clock test_enable enable
   set keeper [lindex $gates 0]
   set gated [[$keeper findITerm GCLK] getNet]
@@ -73,4 +102,4 @@ while {[llength $freed] > 0} {
   odb::dbNet_destroy $net
   incr removed
 }
-puts "Clock gates: [dict size $groups] inferred gates after merging $merged, $removed enable buffers removed"
+puts "Clock gates: [expr {[llength $runs] / 2}] inferred gates after merging $merged, $removed enable buffers removed"

@@ -87,6 +87,8 @@ set pin_branch_delay_cell sg13g2_buf_1
 set clock_trim_skew 0
 set clock_trim_guard 0.02
 set clock_trim_rounds 2
+# a new cell placed further than this from its driver (um) is taken out, off at 0
+set clock_trim_max_move 0
 # the test clock multiplexer, whose clk input clocks the SPI registers in shift
 set test_clock_mux {u_core.u_sclk_mux.u_cell}
 # in about the order of their delay, the strong buffers the shortest

@@ -8,7 +8,9 @@ set macro_clock_lead 0
 set pad_drivers {}
 set strobe_delay {}
 set clock_gate_merge 0
+set clock_gate_merge_flops 0
 set setup_margin 0
+set repair_area_per_period 0
 set power_recovery 0
 set route_repair_scaled 0
 set clock_tree_options {}
@@ -98,6 +100,11 @@ if {$signoff_rc} {
   set_signoff_wire_rc
 }
 set_dont_use $dont_use
+
+# A part may price area lower against period for the repairs
+if {$repair_area_per_period > 0} {
+  set_repair_area_price $repair_area_per_period
+}
 
 # Pads and core nets of the chip ports
 proc pad_of_port {block name} {

@@ -20,3 +20,19 @@ set clock_leaf_slew 0.19
 # extraction, against 2.507 ns.
 set route_eco_pad_drivers {spi_miso sg13g2_buf_8}
 set route_eco_buffered_pins {u_core.g_port_gate\[0\].u_gate.u_cell/SCE sg13g2_buf_4}
+
+# The search's marker meetings share one enable over about a thousand
+# registers. Merged into one gate they took a subtree that left bank group
+# 1's macros and registers 0.4 to 1 ns behind the rest of the tree, so one
+# gate takes at most as many registers as the largest other enable.
+set clock_gate_merge_flops 64
+
+# The core is fuller than the base's, and the trim's detailed placement put
+# one delay cell 299 um from its driver, which left its branch 1.2 ns late.
+# A trim cell further than 40 um from its driver is taken out again.
+set clock_trim_max_move 40
+
+# The repairs stopped on area with 39 to 48% of the cell area free, and a
+# bank's compare path behind its macro missed by 0.14 ns routed, so area is
+# priced lower against period here too.
+set repair_area_per_period 20
