@@ -184,7 +184,7 @@ proc trim_earliest {node} {
 # above the node, and so every other branch, keeps its wire; else its
 # children and its early sinks one by one
 proc trim_node {node floor ceiling} {
-  global trim_children trim_direct trim_sinks trim_added
+  global trim_children trim_direct trim_sinks trim_added trim_origin trim_blocked
   lassign [trim_range $node] low high
   if {$low >= $floor} {
     return
@@ -193,7 +193,7 @@ proc trim_node {node floor ceiling} {
   set inst [$block findInst $node]
   set need [expr {$floor - $low}]
   set room [expr {$ceiling - $high}]
-  if {$room >= $need} {
+  if {$room >= $need && $node ni $trim_blocked} {
     set output ""
     foreach term [$inst getITerms] {
       if {[$term isOutputSignal]} {
@@ -205,6 +205,7 @@ proc trim_node {node floor ceiling} {
     set result [trim_insert $loads [trim_location $inst] [trim_earliest $node] $need $room]
     if {[llength $result] > 0} {
       lappend trim_added [lindex $result 0]
+      set trim_origin([[lindex $result 0] getName]) $node
       puts [format "Clock trim: %s, sinks %.3f to %.3f ns, %s moves them %.3f ns" $node $low $high \
         [[[lindex $result 0] getMaster] getName] [lindex $result 1]]
       return
@@ -218,7 +219,7 @@ proc trim_node {node floor ceiling} {
   if {[info exists trim_direct($node)]} {
     foreach sink $trim_direct($node) {
       set arrival $trim_sinks($sink)
-      if {$arrival >= $floor} {
+      if {$arrival >= $floor || $sink in $trim_blocked} {
         continue
       }
       set sink_inst [[$block findITerm [string map {\\ ""} $sink]] getInst]
@@ -226,6 +227,7 @@ proc trim_node {node floor ceiling} {
         [expr {$ceiling - $arrival}]]
       if {[llength $result] > 0} {
         lappend trim_added [lindex $result 0]
+        set trim_origin([[lindex $result 0] getName]) $sink
         puts [format "Clock trim: sink %s at %.3f ns, %s moves it %.3f ns" $sink $arrival \
           [[[lindex $result 0] getMaster] getName] [lindex $result 1]]
       }
@@ -298,6 +300,8 @@ proc trim_figures {label} {
 }
 
 set free_halo 0
+set trim_blocked {}
+array set trim_origin {}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -347,7 +351,8 @@ for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
   check_placement -verbose
   # A new cell that found no free site near its driver goes again, and its
   # loads take back the driver's net, which is routed anew: the detour would
-  # delay its sinks far more than the trim meant to.
+  # delay its sinks far more than the trim meant to. The next round trims
+  # below that point instead.
   if {$clock_trim_max_move > 0} {
     set kept_cells {}
     foreach inst $trim_added {
@@ -360,6 +365,9 @@ for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
         continue
       }
       puts [format "Clock trim: %s placed %.1f um from its driver, taken out" [$inst getName] $distance]
+      if {[info exists trim_origin([$inst getName])]} {
+        lappend trim_blocked $trim_origin([$inst getName])
+      }
       set output [[$inst findITerm X] getNet]
       set terms [lmap term [$output getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
       odb::dbInst_destroy $inst

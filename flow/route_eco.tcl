@@ -27,6 +27,18 @@ foreach {port master} $route_eco_pad_drivers {
   }
 }
 
+# Cells that take another size, by instance
+foreach {name master} $route_eco_sized_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 152 "no cell $name"
+  }
+  set old [[$inst getMaster] getName]
+  replace_cell $name $master
+  lappend eco_cells $inst
+  puts "Route ECO: $name from $old to $master"
+}
+
 # Input pins that take a buffer of their own, placed at the pin's cell
 foreach {pin master} $route_eco_buffered_pins {
   set pins [get_pins $pin]

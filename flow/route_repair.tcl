@@ -53,7 +53,11 @@ if {$spare_access_ports ne ""} {
   source [file dirname [info script]]/spare_access.tcl
 }
 
-if {[llength $route_eco_pad_drivers] > 0 || [llength $route_eco_buffered_pins] > 0} {
+# Cells that a part resizes on the routed chip, by instance and new master
+if {![info exists route_eco_sized_cells]} {
+  set route_eco_sized_cells {}
+}
+if {[llength $route_eco_pad_drivers] > 0 || [llength $route_eco_buffered_pins] > 0 || [llength $route_eco_sized_cells] > 0} {
   source [file dirname [info script]]/route_eco.tcl
 }
 

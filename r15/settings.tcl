@@ -31,8 +31,3 @@ set clock_gate_merge_flops 64
 # one delay cell 299 um from its driver, which left its branch 1.2 ns late.
 # A trim cell further than 40 um from its driver is taken out again.
 set clock_trim_max_move 40
-
-# The repairs stopped on area with 39 to 48% of the cell area free, and a
-# bank's compare path behind its macro missed by 0.14 ns routed, so area is
-# priced lower against period here too.
-set repair_area_per_period 20
