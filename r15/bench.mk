@@ -113,7 +113,7 @@ r15-bench-mended: r15-src r15g-src
 
 # Both parts as released in 1.5: every patch of their stacks but the row mend, which lets a port take in rows of
 # up to eight SYNC lines at once
-R15_ROW_MEND ?= r15/rtl2.patch
+R15_ROW_MEND ?= r15/rtl2.patch r15/125/rtl.patch
 R15_BEFORE := $(R15_BENCH_DIR)/before
 
 r15-before-src:
