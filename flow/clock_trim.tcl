@@ -300,6 +300,9 @@ proc trim_figures {label} {
 }
 
 set free_halo 0
+if {![info exists clock_trim_room]} {
+  set clock_trim_room 0
+}
 set trim_blocked {}
 array set trim_origin {}
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -336,10 +339,36 @@ for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
     }
     break
   }
-  # the new cells beside their drivers, every other cell locked
+  # The new cells beside their drivers, every other cell locked. Where
+  # clock_trim_room is set, the cells within that distance of a new cell's
+  # driver may make way for it, and their nets are routed anew with the new
+  # cells' ones, since a full core leaves no free site near the tree.
+  set spots {}
+  if {$clock_trim_room > 0} {
+    foreach inst $trim_added {
+      lappend spots [trim_location [net_driver [[$inst findITerm A] getNet]]]
+    }
+  }
   set locked {}
+  set loose {}
   foreach inst [$block getInsts] {
-    if {$inst ni $trim_added && [$inst getPlacementStatus] eq "PLACED"} {
+    if {$inst in $trim_added || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set near 0
+    if {[llength $spots] > 0 && [[$inst getMaster] getType] eq "CORE" && ![string match spare_* [$inst getName]]} {
+      lassign [trim_location $inst] x y
+      foreach spot $spots {
+        lassign $spot spot_x spot_y
+        if {abs($x - $spot_x) <= $clock_trim_room && abs($y - $spot_y) <= $clock_trim_room} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {$near} {
+      lappend loose [list $inst [$inst getLocation]]
+    } else {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -349,6 +378,23 @@ for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  set moved 0
+  foreach entry $loose {
+    lassign $entry inst location
+    if {[$inst getLocation] eq $location} {
+      continue
+    }
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  if {$clock_trim_room > 0} {
+    puts "Clock trim: $moved of [llength $loose] cells near the new ones made way"
+  }
   # A new cell that found no free site near its driver goes again, and its
   # loads take back the driver's net, which is routed anew: the detour would
   # delay its sinks far more than the trim meant to. The next round trims

@@ -31,3 +31,8 @@ set clock_gate_merge_flops 64
 # one delay cell 299 um from its driver, which left its branch 1.2 ns late.
 # A trim cell further than 40 um from its driver is taken out again.
 set clock_trim_max_move 40
+
+# With the larger sync logic the core holds no free site near most tree
+# buffers, and the trim's cells landed 130 to 480 um from their drivers, so
+# the cells within 10 um of a trim point may make way for its cell.
+set clock_trim_room 10
