@@ -192,9 +192,10 @@ before and 6.8 ns after each rising strobe at 10 pF.
 A stopped port holds the data of its last vector and holds its strobe low. After reset every port shows data 0
 and strobe low.
 
-Sustained rate. Every port plays one vector every P cycles with no gap, all four ports at P = 2 together, for any
-program in which each ``VEC`` and ``REP`` plays at least four vectors and every ``NOP`` carries ``L``, with loops
-and syncs anywhere. Shorter instructions are legal, but may run the prefetch dry.
+Sustained rate. Every port plays one vector every P cycles with no gap, all four ports at P = 2 together, apart
+from the cycles that a sync release may take (`Syncs`_), for any program in which each ``VEC`` and ``REP`` plays at
+least four vectors, every ``NOP`` carries ``L``, every loop body plays a vector, and at most seven lines that play
+no vector stand in a row, with loops and syncs anywhere. Other programs are legal, but may run the prefetch dry.
 
 Underrun. When a port needs its next vector and the word holding it has not arrived, the port holds its data and
 keeps its strobe low, and plays the vector on the first edge at which the word is there, with a full period from
@@ -216,7 +217,8 @@ Writing 1 to a ``STOP`` bit stops that port at once, and its pins stop one edge 
 ``START`` and ``BIST_START`` act two cycles later than a ``STOP`` in the same write. A stopped port's data holds,
 its strobe goes low on the next edge if it was high, words still in flight to it are dropped, and a sync it was
 waiting in is left. A port that reaches ``END`` plays its last vector's whole period and stops at its end. A
-``START`` whose write takes effect from that edge on starts it again. ``RUNNING`` shows which ports run.
+``START`` whose write takes effect from that edge on, or at P = 3 and more from the edge before it, starts it
+again. ``RUNNING`` shows which ports run.
 
 Syncs
 -----
@@ -231,26 +233,33 @@ costs no time, except for the releases that `SYNCs in a row`_ leaves to the sear
 follows the last pre-sync vector after exactly P cycles, as if there were no ``SYNC``. The release-to-first-strobe
 figure of a sync is the number of cycles from the end of the last named port's last pre-sync period (the edge at
 which its data would next change) to the first post-sync strobe. It is 1 when the sync costs no time and at most 4
-whenever the lead rule holds at that edge.
+whenever the lead rule holds at that edge, except for the searches of seven and eight rounds on the 125 MHz part
+(`SYNCs in a row`_), whose figure is 5.
 
-SYNCs in a row. A ``SYNC`` that names only its own port costs no time anywhere, also inside a row of ``SYNC``
-lines. A port takes in up to four ``SYNC`` lines in a row that name other ports at once, and one release passes
-every ``SYNC`` of those rows that can pass. Each port goes through the ``SYNC`` lines of its row in program order
-until it reaches one whose named ports have not all arrived there with the same mask, and waits at that one. Every
-port that starts in the release changes its data on one edge, so each sync that it passed on the way keeps the
-rule above at every named port.
+SYNCs in a row. ``SYNC`` lines with only ``LOOP`` or ``NOP`` lines between them are in a row. A ``SYNC`` that names
+only its own port costs no time anywhere, also inside a row of ``SYNC`` lines. A port takes in up to eight ``SYNC``
+lines in a row that name other ports at once, and one release passes every ``SYNC`` of those rows that can pass.
+Each port goes through the ``SYNC`` lines of its row in program order until it reaches one whose named ports have
+not all arrived there with the same mask, and waits at that one. Every port that starts in the release changes its
+data on one edge, so each sync that it passed on the way keeps the rule above at every named port.
 
 Ports are linked when a ``SYNC`` line of the row that one of them waits at, or plays on towards, names the other,
 directly or through further linked ports. A release costs no time, as above, when no waiting port linked to it has
-three or more ``SYNC`` lines in a row, and every waiting port with two has a first one whose named ports all wait at
-it as their first. The other releases are worked out by a search that takes one to three more cycles after the last
-arrival, so their release figure is 2 to 4, and all their ports still start on one edge. For example, port 0 with
-``SYNC 0011``, ``SYNC 0101`` and ``SYNC 1001`` in a row, arriving last where ports 1, 2 and 3 already wait, starts
-on the same edge as the other three, with a release figure of 4 for all three syncs.
+three or more ``SYNC`` lines in a row, and every waiting port with two has a first one whose named ports all wait
+at it as their first. The other releases are worked out by a search, and all their ports still start on one edge.
+The search passes ``SYNC`` lines in rounds: a round passes the next line of every port whose named ports have
+passed the lines before their meeting ones. The 117.5 MHz part runs three rounds a cycle and sees that a release is
+complete one round after the round that passes the last line, so a release of up to eight rounds has a release
+figure of 2 to 4. The 125 MHz part runs two rounds a cycle and sees it after the last round of the cycle, so a
+release of up to six rounds has a figure of 2 to 4, and one of seven or eight rounds a figure of 5. A row takes one
+round a line where its ports meet in the same order, as the rows of four to eight lines of the bench do. For
+example, port 0 with ``SYNC 0011``, ``SYNC 0101`` and ``SYNC 1001`` in a row, arriving last where ports 1, 2 and 3
+already wait at their first line, passes all three in one round and starts on the same edge as the other three,
+with a release figure of 2 for all three syncs.
 
-A row of five or more ``SYNC`` lines that name other ports is taken in four at a time. The fifth is met once the
-first four have released, as if a vector stood before it, so the ports that start in that release do not wait for
-it. Programs that must keep every port of a sync on one edge put at most four ``SYNC`` lines that name other ports
+A row of nine or more ``SYNC`` lines that name other ports is taken in eight at a time. The ninth is met once the
+first eight have released, as if a vector stood before it, so the ports that start in that release do not wait for
+it. Programs that must keep every port of a sync on one edge put at most eight ``SYNC`` lines that name other ports
 in a row.
 
 Lead rule. A port plays its first vector after a start, and counts as arrived at a ``SYNC``, only when the words
