@@ -233,8 +233,8 @@ costs no time, except for the releases that `SYNCs in a row`_ leaves to the sear
 follows the last pre-sync vector after exactly P cycles, as if there were no ``SYNC``. The release-to-first-strobe
 figure of a sync is the number of cycles from the end of the last named port's last pre-sync period (the edge at
 which its data would next change) to the first post-sync strobe. It is 1 when the sync costs no time and at most 4
-whenever the lead rule holds at that edge, except for the searches of seven and eight rounds on the 125 MHz part
-(`SYNCs in a row`_), whose figure is 5.
+whenever the lead rule holds at that edge, except for the searches of seven and eight rounds (`SYNCs in a row`_),
+whose figure is 5.
 
 SYNCs in a row. ``SYNC`` lines with only ``LOOP`` or ``NOP`` lines between them are in a row. A ``SYNC`` that names
 only its own port costs no time anywhere, also inside a row of ``SYNC`` lines. A port takes in up to eight ``SYNC``
@@ -248,13 +248,13 @@ directly or through further linked ports. A release costs no time, as above, whe
 three or more ``SYNC`` lines in a row, and every waiting port with two has a first one whose named ports all wait
 at it as their first. The other releases are worked out by a search, and all their ports still start on one edge.
 The search passes ``SYNC`` lines in rounds: a round passes the next line of every port whose named ports have
-passed the lines before their meeting ones. It sees that a release is complete after the last round of a cycle and
-releases one cycle later. The 117.5 MHz part runs three rounds a cycle, so a release of up to nine rounds has a
-release figure of 2 to 4. The 125 MHz part runs two, so a release of up to six rounds has a figure of 2 to 4, and
-one of seven or eight rounds a figure of 5. A row takes one round a line where its ports meet in the same order, as
-the rows of four to eight lines of the bench do. For example, port 0 with ``SYNC 0011``, ``SYNC 0101`` and ``SYNC
-1001`` in a row, arriving last where ports 1, 2 and 3 already wait at their first line, passes all three in one
-round and starts on the same edge as the other three, with a release figure of 2 for all three syncs.
+passed the lines before their meeting ones. It runs two rounds a cycle, sees after the second that a release is
+complete and releases one cycle later, so a release of up to six rounds has a release figure of 2 to 4, and one of
+seven or eight rounds a figure of 5. A row takes one round a line where its ports meet in the same order, as the
+rows of four to eight lines of the bench do (figure 3 for four lines, 4 for five and six, 5 for seven and eight).
+For example, port 0 with ``SYNC 0011``, ``SYNC 0101`` and ``SYNC 1001`` in a row, arriving last where ports 1, 2
+and 3 already wait at their first line, passes all three in one round and starts on the same edge as the other
+three, with a release figure of 2 for all three syncs.
 
 A row of nine or more ``SYNC`` lines that name other ports is taken in eight at a time. The ninth is met once the
 first eight have released, as if a vector stood before it, so the ports that start in that release do not wait for
