@@ -3,7 +3,8 @@
 R15_BENCH_DIR = build/r15/bench
 R15_CASE_DIR ?= tests/cases
 R15_TESTS := rate sync_chain sync_stop underrun sync_row
-R15_CASES := $(foreach test,$(R15_TESTS),metal_$(test).hex $(test)_125.hex)
+R15_OPEN_TESTS := sync_row_open
+R15_CASES := $(foreach test,$(R15_TESTS) $(R15_OPEN_TESTS),metal_$(test).hex $(test)_125.hex)
 
 # The ERROR line that each run must print on the unmended sources, one pattern per fault it covers
 R15_FAULT_gap := ^ERROR .*: vector [0-9]+ follows after [0-9]+ cycles at period [0-9]+, a gap at the sustained rate$$
@@ -76,7 +77,8 @@ r15-unmended-src:
 		done; \
 	done
 
-# Each run must fail on the unmended sources of both parts, with the ERROR line of every fault that it covers
+# Each run must fail on the unmended sources of both parts, with the ERROR line of every fault that it covers.
+# The open runs are left out, since they fail on the mended sources too and so show nothing that the mends fixed.
 R15_UNMENDED_LOGS := $(foreach test,$(R15_TESTS),$(R15_UNMENDED)/117/logs/$(test).log \
 	$(R15_UNMENDED)/125/logs/$(test)_125.log)
 
@@ -165,3 +167,4 @@ r15-bench-rows-before: r15-before-src
 		grep -E '$(R15_ROW_release)' $$log.rows | sed "s|^|$${run%%/*}, |"; \
 	done; \
 	test $$failed -eq 0 && echo "Before the row mend: sync_row fails on both parts in every row of five or six"
+
