@@ -1134,7 +1134,8 @@ R15G_OWN_MAKE = $(R15G_MAKE) POWER_DIR=$(R15G_DIR)/power SIM_DIR=$(R15G_DIR)/sim
 R15_OWN_CHECKS := check-clock check-clock-bad check-floorplan check-wiring check-wiring-bad xcheck scan-sim \
 	bist-sim bist-fault checks
 R15G_OWN_CHECKS := $(R15_OWN_CHECKS)
-R15_BENCH_CHECKS := check-r15-cases check-r15-cases-bad r15-bench-unmended r15-bench-rows-before r15-bench-mended
+R15_BENCH_CHECKS := check-r15-cases check-r15-cases-bad r15-bench-unmended r15-bench-rows-before r15-bench-mended \
+	r15-bench-open
 R15_CHECKS := r15-correlate $(R15_BENCH_CHECKS)
 R15G_CHECKS := check-125-workload check-125-workload-bad r15g-correlate $(R15_BENCH_CHECKS)
 

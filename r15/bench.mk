@@ -22,7 +22,7 @@ R15_FAULTS_sync_row := skew
 R15_MISPLACED := expected E-[0-9]+$$|so the stop edge is unknown$$
 
 .PHONY: check-r15-cases check-r15-cases-bad r15-unmended-src r15-bench-unmended r15-bench-mended r15-before-src \
-	r15-bench-rows-before
+	r15-bench-rows-before r15-bench-open
 
 # Both patched generators must write every committed case file of their part as it stands, the new ones from
 # R15_CASE_DIR and the others from tests/cases
@@ -168,3 +168,18 @@ r15-bench-rows-before: r15-before-src
 	done; \
 	test $$failed -eq 0 && echo "Before the row mend: sync_row fails on both parts in every row of five or six"
 
+# The open runs hold the syncs whose release figure the mended sources still miss, the searches of seven and eight
+# rounds. They are not among the sign-off runs or in CI, and this check passes only once both parts pass them.
+r15-bench-open: r15-src r15g-src
+	@$(MAKE) --no-print-directory r15-bench-run R15_RUN_SRC=$(R15_SRC) R15_RUN_TESTS="$(R15_OPEN_TESTS)" \
+		R15_RUN_PERIOD=8.51 R15_RUN_LOGS=$(R15_BENCH_DIR)/open/117
+	@$(MAKE) --no-print-directory r15-bench-run R15_RUN_SRC=$(R15G_SRC) R15_RUN_TESTS="$(addsuffix _125,$(R15_OPEN_TESTS))" \
+		R15_RUN_PERIOD=8.0 R15_RUN_LOGS=$(R15_BENCH_DIR)/open/125
+	@failed=0; for test in $(R15_OPEN_TESTS); do \
+		for log in $(R15_BENCH_DIR)/open/117/$$test.log $(R15_BENCH_DIR)/open/125/$${test}_125.log; do \
+			tail -1 $$log | grep -qx 'BENCH PASS' && continue; \
+			failed=1; echo "open: $$log fails with $$(grep -c '^ERROR' $$log) ERROR lines"; \
+			grep '^ERROR' $$log | sed 's/^ERROR [0-9.]* ns: //' | sort | uniq -c; \
+		done; \
+	done; \
+	test $$failed -eq 0 && echo "Open runs: both parts pass every open run"
