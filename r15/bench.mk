@@ -3,7 +3,8 @@
 R15_BENCH_DIR = build/r15/bench
 R15_CASE_DIR ?= tests/cases
 R15_TESTS := rate sync_chain sync_stop underrun sync_row
-R15_CASES := $(foreach test,$(R15_TESTS),metal_$(test).hex $(test)_125.hex)
+R15_OPEN_TESTS := sync_row_open
+R15_CASES := $(foreach test,$(R15_TESTS) $(R15_OPEN_TESTS),metal_$(test).hex $(test)_125.hex)
 
 # The ERROR line that each run must print on the unmended sources, one pattern per fault it covers
 R15_FAULT_gap := ^ERROR .*: vector [0-9]+ follows after [0-9]+ cycles at period [0-9]+, a gap at the sustained rate$$
@@ -21,7 +22,7 @@ R15_FAULTS_sync_row := skew
 R15_MISPLACED := expected E-[0-9]+$$|so the stop edge is unknown$$
 
 .PHONY: check-r15-cases check-r15-cases-bad r15-unmended-src r15-bench-unmended r15-bench-mended r15-before-src \
-	r15-bench-rows-before
+	r15-bench-rows-before r15-bench-open
 
 # Both patched generators must write every committed case file of their part as it stands, the new ones from
 # R15_CASE_DIR and the others from tests/cases
@@ -76,7 +77,8 @@ r15-unmended-src:
 		done; \
 	done
 
-# Each run must fail on the unmended sources of both parts, with the ERROR line of every fault that it covers
+# Each run must fail on the unmended sources of both parts, with the ERROR line of every fault that it covers.
+# The open runs are left out, since they fail on the mended sources too and so show nothing that the mends fixed.
 R15_UNMENDED_LOGS := $(foreach test,$(R15_TESTS),$(R15_UNMENDED)/117/logs/$(test).log \
 	$(R15_UNMENDED)/125/logs/$(test)_125.log)
 
@@ -165,3 +167,19 @@ r15-bench-rows-before: r15-before-src
 		grep -E '$(R15_ROW_release)' $$log.rows | sed "s|^|$${run%%/*}, |"; \
 	done; \
 	test $$failed -eq 0 && echo "Before the row mend: sync_row fails on both parts in every row of five or six"
+
+# The open runs hold the syncs whose release figure the mended sources still miss, the searches of seven and eight
+# rounds. They are not among the sign-off runs or in CI, and this check passes only once both parts pass them.
+r15-bench-open: r15-src r15g-src
+	@$(MAKE) --no-print-directory r15-bench-run R15_RUN_SRC=$(R15_SRC) R15_RUN_TESTS="$(R15_OPEN_TESTS)" \
+		R15_RUN_PERIOD=8.51 R15_RUN_LOGS=$(R15_BENCH_DIR)/open/117
+	@$(MAKE) --no-print-directory r15-bench-run R15_RUN_SRC=$(R15G_SRC) R15_RUN_TESTS="$(addsuffix _125,$(R15_OPEN_TESTS))" \
+		R15_RUN_PERIOD=8.0 R15_RUN_LOGS=$(R15_BENCH_DIR)/open/125
+	@failed=0; for test in $(R15_OPEN_TESTS); do \
+		for log in $(R15_BENCH_DIR)/open/117/$$test.log $(R15_BENCH_DIR)/open/125/$${test}_125.log; do \
+			tail -1 $$log | grep -qx 'BENCH PASS' && continue; \
+			failed=1; echo "open: $$log fails with $$(grep -c '^ERROR' $$log) ERROR lines"; \
+			grep '^ERROR' $$log | sed 's/^ERROR [0-9.]* ns: //' | sort | uniq -c; \
+		done; \
+	done; \
+	test $$failed -eq 0 && echo "Open runs: both parts pass every open run"
