@@ -36,3 +36,9 @@ set clock_trim_max_move 40
 # buffers, and the trim's cells landed 130 to 480 um from their drivers, so
 # the cells within 10 um of a trim point may make way for its cell.
 set clock_trim_room 10
+
+# The meeting registers can be the tree's latest sinks, and trimming to
+# within 0.42 ns of them delayed the ports' pin branches until ports 1 and 3
+# left their strobes 0.18 ns late. The trim aims at 0.55 ns, inside the clock
+# check's 0.6 ns.
+set clock_trim_skew 0.55
