@@ -8,7 +8,3 @@ source [file join [file dirname [info script]] .. .. grade125 settings.tcl]
 # slack was worth. The core has room (45% of the cell area free at the tree
 # stage), so area is priced lower against period.
 set repair_area_per_period 20
-
-# Route ECO: an SPI bridge read path missed by 0.073 ns behind an inv_1 that
-# drove six loads over 0.99 ns
-set route_eco_sized_cells {_042480_ sg13g2_inv_4}
