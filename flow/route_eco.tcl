@@ -39,6 +39,33 @@ foreach {name master} $route_eco_sized_cells {
   puts "Route ECO: $name from $old to $master"
 }
 
+# Cells whose output net takes a buffer placed at the cell, for a weak
+# driver in front of a long wire that has no larger size
+if {![info exists route_eco_driver_buffers]} {
+  set route_eco_driver_buffers {}
+}
+foreach {name master} $route_eco_driver_buffers {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 153 "no cell $name"
+  }
+  set output ""
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      set output [$term getNet]
+    }
+  }
+  set loads [lmap term [$output getITerms] {expr {[$term isInputSignal] ? \
+    [string cat [[$term getInst] getName] / [[$term getMTerm] getName]] : [continue]}}]
+  set dbu [$block getDefUnits]
+  lassign [$inst getLocation] x y
+  set cell [insert_buffer -buffer_cell $master -load_pins [get_pins $loads] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name route_eco -net_name route_eco]
+  lappend eco_cells [$block findInst [get_full_name $cell]]
+  puts "Route ECO: $name drives [llength $loads] loads behind [get_full_name $cell] ($master)"
+}
+
 # Input pins that take a buffer of their own, placed at the pin's cell
 foreach {pin master} $route_eco_buffered_pins {
   set pins [get_pins $pin]
