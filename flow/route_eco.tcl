@@ -49,13 +49,13 @@ foreach {name master} $route_eco_driver_buffers {
   if {$inst eq "NULL"} {
     utl::error FLW 153 "no cell $name"
   }
-  set output ""
+  set driven ""
   foreach term [$inst getITerms] {
     if {[$term isOutputSignal]} {
-      set output [$term getNet]
+      set driven [$term getNet]
     }
   }
-  set loads [lmap term [$output getITerms] {expr {[$term isInputSignal] ? \
+  set loads [lmap term [$driven getITerms] {expr {[$term isInputSignal] ? \
     [string cat [[$term getInst] getName] / [[$term getMTerm] getName]] : [continue]}}]
   set dbu [$block getDefUnits]
   lassign [$inst getLocation] x y

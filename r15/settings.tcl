@@ -42,3 +42,6 @@ set clock_trim_room 10
 # left their strobes 0.18 ns late. The trim aims at 0.55 ns, inside the clock
 # check's 0.6 ns.
 set clock_trim_skew 0.55
+
+# Tree
+set clock_tree_options {}
