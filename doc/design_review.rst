@@ -155,7 +155,8 @@ their plusargs (``+test=sync``), and flow steps by their make target.
        a marker and fetches on instead of parking at a ``SYNC``.
      - ``+test=workload``: ``vector_interval_cycles`` across back-to-back syncs at P = 2; from release 1.5,
        ``+test=sync_chain``, the random programs of ``+test=rate`` with up to three ``SYNC`` lines in a row and
-       those of ``+test=sync_row`` with rows up to four long (row F2 of release 1.5)
+       those of ``+test=sync_row`` with rows up to four long (row F2 of release 1.5), and from release 1.6 the rows
+       of four to eight lines of ``+test=sync_row`` and ``+test=sync_row_open`` (row H1)
      - vector_interval_cycles 2 and sync_release_cycles 1 (sign-off bench, 233631a); the workload has no two
        ``SYNC`` lines in a row, and releases 1.0 to 1.4 lose two cycles at each (row F2)
 
@@ -510,3 +511,46 @@ clean-checkout runs of both parts.
        arrives is a vector.
      - ``+test=underrun``: a late ``SYNC`` marker with ``STATUS`` read during and after the wait, and a late ``END``
      - fails unmended (``UNDERRUN`` set with no late vector); passes mended
+
+Release 1.6
+-----------
+
+Release 1.6 widens the sync search to rows of up to eight ``SYNC`` lines and gates its marker meetings by pairs of
+ports on both parts. It took the same review as release 1.5, with the requirements, the plan and the interface
+specification as context. Results are from the runs that ``runs/sync_rows.rst`` records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 25 18 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - H1
+     - Port 0 arrives last at ``SYNC 0011`` four times and ``SYNC 0101``, where ports 1 and 2 wait at four
+       ``SYNC 0011`` and one ``SYNC 0101``. A port took in four markers at once and met the fifth as if a vector
+       stood before it, so port 1 started on E+3 and ports 0 and 2 on E+5 (skew 2, release figure 6), and rows
+       of six to eight lines released with figures of 6 to 9.
+     - serious
+     - A port takes in eight markers at once, and each marker's order among the run's markers of its mask is
+       registered in the prefetch buffer, renewed on the edge of every move. The search runs two rounds a cycle
+       and settles as soon as every arrived port of it has passed its whole run. Three rounds a cycle, which
+       would keep searches of seven to nine rounds within 4, missed timing on both parts.
+     - ``+test=sync_row``: rows of four to six lines at P = 2, 3 and 4 and in a sweep of the buffer head, arrivals
+       0 to 16 cycles after a move-up; ``make r15-bench-rows-before`` holds the rows of five and six failing on
+       release 1.5's RTL; ``make r15-bench-open`` (``+test=sync_row_open``): the rows of seven and eight lines
+     - fails on release 1.5's RTL (figures 6 to 9, skew 2 at five lines); rows of four to six pass on both parts,
+       skew 0, figures 3 and 4; rows of seven and eight start on one edge with a figure of 5, a listed miss
+   * - H2
+     - The search's marker meetings clock on every edge on the 117.5 MHz part, so idle standard-cell power is
+       17.8% of full load against 15%; gated on any open root gate, eight markers a port put the 125 MHz part's
+       one-port power at 46.5% of full-load core power against 40%.
+     - serious
+     - A port's own flags load only after an edge of its own root gate, and the meetings of two ports only after
+       an edge of either's gate while either holds markers. The layout caps a merged clock gate at 64 registers.
+     - ``make r15-own-checks`` and ``make r15g-own-checks`` (``check-power``); the gating assertion in every bench
+       run
+     - see ``runs/sync_rows.rst``

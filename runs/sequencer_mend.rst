@@ -196,8 +196,9 @@ The draw over all logic left, besides three survivors of the earlier releases, t
 out of a running search's group; ports arriving zero to five cycles into a search of ports 1 and 2 did not tell it
 apart either. Both stay as survivors.
 
-A row of five or more ``SYNC`` lines that name other ports is taken in four at a time, and the fifth is met after
-the first four have released, as the specification states. No program of the bench has such a row.
+Release 1.5 took in four ``SYNC`` lines of a row at once and met the fifth after the first four had released.
+Release 1.6 takes in eight (``r15/rtl2.patch``, ``runs/sync_rows.rst``), and ``+test=sync_row`` plays rows of four
+to eight lines at P = 2, 3 and 4.
 
 The search's marker meetings first loaded on every edge. In the layouts of fe4228d, 380 of ``clock_ctrl``'s
 registers were behind no clock gate (71 on the pair logic's sources), and the project's power check failed: idle
@@ -210,9 +211,10 @@ and so the meetings are those already held. An assertion compares them with regi
 (left out of synthesis, which has no load for them) and ends the run with ``FATAL`` on a difference; with the
 enable taken from the port starts alone, ``+test=sync_chain`` ends that way. In synthesis the ungated registers of
 ``clock_ctrl`` fall to 124 (35,853 cells). All 17 runs of the 117.5 MHz bench and 16 of the 125 MHz bench pass
-with the assertion in place. The 125 MHz part takes the gating (``r15/125/rtl.patch``), and its idle power falls
-to 9.6% of full load (2.59 against 26.92 mW). The 117.5 MHz part does not: with it, its clock tree came out 0.4 to
-0.5 ns later in two layouts (``runs/r15_layouts.rst``), and it keeps the miss.
+with the assertion in place. In release 1.5 only the 125 MHz part took the gating, and its idle power fell to 9.6%
+of full load (2.59 against 26.92 mW); on the 117.5 MHz part the gating moved the clock tree 0.4 to 0.5 ns later in
+two layouts (``runs/r15_layouts.rst``). From release 1.6 both parts take it (``r15/rtl2.patch``,
+``runs/sync_rows.rst``).
 
 Not checked
 -----------

@@ -1,0 +1,123 @@
+Release 1.6: rows of up to eight SYNC lines and gated marker meetings
+======================================================================
+
+Release 1.5 took in four ``SYNC`` lines of a row at once. A fifth line was met as if a vector stood before it,
+so in the row ``SYNC 0011`` four times and ``SYNC 0101`` at port 0, with ports 1 and 2 waiting at four ``SYNC
+0011`` and one ``SYNC 0101``, port 1 started on E+3 and ports 0 and 2 on E+5, and rows of six to eight lines
+released with figures of 6 to 9. On the 117.5 MHz part the search's marker meetings also clocked on every edge,
+which put idle standard-cell power at 17.8% of full load against 15%.
+
+Release 1.6 (``r15/rtl2.patch`` on both parts) takes in eight lines (``RUN_MARKERS``). Each prefetch buffer
+registers every marker's order among the run's markers of its mask, and beside it the order for every count of
+markers taken off the front, so that a move of the pair logic or an advance of the search renews it on its own
+edge. The meetings then compare registered masks and orders. The search runs two rounds a cycle and settles as
+soon as every arrived port of it has passed its whole run. A port's own marker flags load only after an edge of
+its own root gate, and the meetings of two ports only after an edge of either's gate while either holds markers.
+
+Bench
+-----
+
+``+test=sync_row`` plays port 0 into rows of four to six lines of that shape at P = 2, 3 and 4, rows of six lines
+of the cross and all shapes with the buffer head at every slot, and an arrival 0 to 16 cycles after a search
+that moves two ports up without a release, at P = 2 to 5. ``make r15-bench-rows-before`` holds the rows of five
+and six failing on release 1.5's RTL of both parts (release figures 6 to 9, skew 2 at five lines).
+``+test=sync_row_open`` holds the rows of seven and eight lines, which fail, and ``make r15-bench-open`` runs it
+on both parts outside CI and sign-off's runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - release 1.5
+     - release 1.6, both parts
+   * - four lines
+     - 4, skew 0
+     - 3
+   * - five lines
+     - 6, skew 2
+     - 4
+   * - six lines
+     - 6
+     - 4
+   * - seven lines
+     - 8
+     - 5, over the bound of 4
+   * - eight lines
+     - 9
+     - 5, over the bound of 4
+
+Every section starts its ports on one edge. ``sync_row_open`` fails on its 78 sections a part with ``release to
+first strobe 5 cycles, at most 4``, a listed miss: a search of seven or eight rounds needs four cycles at two
+rounds a cycle.
+
+Two assertions run in every bench run: the gated meetings equal registers that load on every edge, and the
+registered orders equal the run's on every edge (with the search's advance made by hand to keep the order of the
+unmoved run, ``sync_row`` stops on it with ``FATAL`` at port 0's buffer). The pair logic moves a port only with two
+markers in its run, so its order update gives the one marker left order 0 either way, and no run can tell it
+apart.
+
+Three rounds a cycle
+--------------------
+
+Three rounds a cycle would keep searches of up to nine rounds within a figure of 4. They missed timing on both
+parts in every layout, at the paths behind the third round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - 117.5 MHz part
+     - 125 MHz part
+   * - settle check after the third round, the own flags and order counts in the meeting registers
+     - (not routed to the end)
+     - -0.344 ns, meeting flags and settle register
+   * - orders registered in the buffers, the own flags left to the search
+     - -0.141 ns, a bank's BIST compare
+     - -0.279 ns, pair logic and order registers
+   * - repairs pricing area lower
+     - trim failed (see below)
+     - -0.164 ns, order registers
+   * - a copy of the masks for the order logic
+     - settle and pass count registers -0.45 ns
+     - -0.181 ns, settle register; resizing five cells gained 0.02 ns
+   * - settle check after the second round
+     - (not routed to the end)
+     - -0.272 ns, pass count and finish registers
+
+With two rounds the search's depth is that of release 1.5, which closed on both parts.
+
+Layout
+------
+
+Four flow changes came out of these runs (``flow/gate_merge.tcl``, ``flow/clock_trim.tcl``, ``flow/setup.tcl``):
+
+* Merged clock gates are capped at 64 registers on both parts (``clock_gate_merge_flops``). With the meetings'
+  enable merged into one gate over 1,030 registers, the 117.5 MHz part's tree left bank group 1 at 3.19 to 3.75
+  ns against 2.76 ns for group 0 on the tree stage's estimate (setup -0.724 ns there); capped, the banks came out
+  at 2.80 to 2.96 ns.
+* The skew trim takes out a delay cell that the detailed placement put further than 40 um from its driver and
+  trims below that point in the next round, and lets the cells within 10 um of a trim point make way
+  (``clock_trim_max_move``, ``clock_trim_room``). With the fuller core one cell had landed 299 um away and left
+  1,900 sinks past half the period (routed setup -3.7 ns), and in a later layout 41 cells landed 126 to 480 um
+  away.
+* The 117.5 MHz part trims to 0.55 ns of the latest sink, not 0.42 ns: the meeting registers can be the latest
+  sinks, and trimming to 0.42 ns of them pushed the ports' pin branches from 2.62 to 2.92 ns, so ports 1 and 3
+  left their strobes 0.18 ns late.
+* The repairs of the 125 MHz part price area lower (``repair_area_per_period`` 20), since they stopped on area
+  with 45% of the cell area free and left chains of buf_1 cells on the sync logic's paths. On the 117.5 MHz part
+  the same setting filled the space that the trim's cells need, and the trimmed skew came out at 1.034 ns, so it
+  is not used there.
+* The 117.5 MHz part builds its tree with the builder's default edges, as the 125 MHz part does, not with the
+  low-power tree's 0.2 ns (``clock_tree_options``). On this netlist the low-power tree routed with 0.7 to 1.0 ns
+  between its earliest and latest sinks, which the trim could not close for want of sites (the layout before the
+  change read setup -0.767 ns, with ports' vector and gate enable paths among the misses). With the default edges
+  the routed tree spans 2.110 to 2.635 ns, the trim adds nothing, and the flow reads setup +0.199 ns and hold
+  +0.083 ns.
+* The 125 MHz part's last repair pass takes a route ECO (``route_eco_driver_buffers``,
+  ``route_eco_sized_cells``): a buf_8 behind an o21ai_1 and an a22oi_1 that each drove the search's advance
+  across the core to port 3's buffer for over a nanosecond, and an inv_4 for an inv_1 before a pass count
+  register. The flow's setup figure went from -0.193 to +0.007 ns.
+
+The runs also showed the variance of this flow: the same settings on netlists that differ by a few cells gave
+trees whose latest sinks lay 0.4 ns apart, so each change above was judged on its failing paths rather than on
+the slack figure alone.
