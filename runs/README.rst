@@ -440,3 +440,39 @@ row says otherwise, hold at slow and fast. Overflow counts tracks over the globa
      - not recorded
      - 0 router
      - 1,032,181 (sign-off cell area)
+   * - release 1.6, both parts, eight markers and three search rounds a cycle (five layouts each)
+     - sync_rows
+     - route repair and final timing
+     - -0.141 to -0.45 (117.5 MHz), -0.164 to -0.382 (125 MHz) (flow)
+     - -0.18 to -10.21
+     - 0.043 to 0.255 (flow)
+     - not recorded
+     - 0 router
+     - not recorded
+   * - release 1.6, 117.5 MHz part, two rounds, low-power tree with the trim's room
+     - sync_rows
+     - final timing
+     - -0.767 (flow)
+     - -10.21
+     - 0.036 (flow, fast)
+     - not recorded
+     - 0 router
+     - not recorded
+   * - release 1.6, 117.5 MHz part, two rounds, default tree edges
+     - sync_rows
+     - GDS, final timing
+     - 0.199 (flow)
+     - 0.00
+     - 0.083 (flow, fast)
+     - not recorded
+     - 0 router
+     - not recorded
+   * - release 1.6, 125 MHz part, two rounds, route ECO on the search's advance
+     - sync_rows
+     - GDS, final timing; clock check failed (skew 0.624 ns at slow)
+     - 0.007 (flow)
+     - 0.00
+     - 0.074 (flow, fast)
+     - not recorded
+     - 0 router
+     - not recorded

@@ -303,7 +303,7 @@ synthesis, layout, simulation and equivalence tools are named in `tools/README.r
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: sign-off's function checks of 1.0, 1.1, the 1.4 revision and both 1.5 parts, the layout through placement with its checks, equivalence of the placed netlist, the four-state reset check, the patched generators' case files for 1.1, the grade, the revision and 1.5 with their bad inputs, the grade's claim check on a bad input, the compare of the parallel-BIST case files with its bad input, the revision's bench on five bad designs, and 1.5's bench runs on the unmended and the mended RTL |
+| `make ci` | the test command: sign-off's function checks of 1.0, 1.1, the 1.4 revision and both 1.5 parts, the layout through placement with its checks, equivalence of the placed netlist, the four-state reset check, the patched generators' case files for 1.1, the grade, the revision and 1.5 with their bad inputs, the grade's claim check on a bad input, the compare of the parallel-BIST case files with its bad input, the revision's bench on five bad designs, and the bench runs of 1.5 and 1.6 on the unmended, the 1.5 and the mended RTL |
 | `make signoff` | the whole chip from a clean checkout, the sign-off command and the project's own checks; it exits 0 only on SIGNOFF PASS |
 | `make signoff-eco` | release 1.1: the 1.0 chip, the ECO on it to GDS, the sign-off command with `signoff/vpg_chip_eco.toml` and the project's own checks on the ECO chip; it exits 0 only on SIGNOFF PASS |
 | `make handoff-eco` | the views of release 1.1 into `build/eco/handoff/` |
@@ -311,9 +311,10 @@ synthesis, layout, simulation and equivalence tools are named in `tools/README.r
 | `make signoff-lowpower`, `make handoff-lowpower` | release 1.3: its layout in `build/lowpower/`, sign-off with `signoff/vpg_chip_lowpower.toml` and the own checks on the 1.3 chip with the 1.1 bench; its views and the power reports and splits of the four bench runs into `build/lowpower/handoff/` |
 | `make signoff-spare`, `make handoff-spare` | release 1.4's base: its layout in `build/spare/`, sign-off with `signoff/vpg_chip_spare.toml`, the power compare with 1.3 and the own checks; its views into `build/spare/handoff/` |
 | `make signoff-metal`, `make handoff-metal` | release 1.4's revision: the base rebuilt and compared with its recorded digests, the ECO onto its spares in `build/metal/`, sign-off with `signoff/vpg_chip_metal.toml` (frozen against the base), the mask change list and the own checks with the revision's bench; its views into `build/metal/handoff/` |
-| `make signoff-r15`, `make handoff-r15` | release 1.5's 117.5 MHz part: its layout in `build/r15/`, sign-off with `signoff/vpg_chip_r15.toml` and the own checks; its views into `build/r15/handoff/` |
-| `make signoff-r15-125`, `make handoff-r15-125` | release 1.5's 125 MHz part: its layout in `build/r15_125/`, sign-off with `signoff/vpg_chip_r15_125.toml` and the own checks at 8.000 ns; its views into `build/r15_125/handoff/` |
+| `make signoff-r15`, `make handoff-r15` | the 117.5 MHz part of releases 1.5 and 1.6: its layout in `build/r15/`, sign-off with `signoff/vpg_chip_r15.toml` and the own checks; its views into `build/r15/handoff/` |
+| `make signoff-r15-125`, `make handoff-r15-125` | the 125 MHz part of releases 1.5 and 1.6: its layout in `build/r15_125/`, sign-off with `signoff/vpg_chip_r15_125.toml` and the own checks at 8.000 ns; its views into `build/r15_125/handoff/` |
 | `make r15-bench-unmended`, `r15-bench-mended` | 1.5's bench runs on both parts without the mends (each must fail with its fault's line, `sync_row` on skew or release figure) and with them (each must pass) |
+| `make r15-bench-rows-before`, `r15-bench-open` | `sync_row` on release 1.5's RTL of both parts (its rows of five and six must fail on release figure and skew); `sync_row_open`, the rows of seven and eight lines, on the mended RTL (a listed miss: it fails on release figure 5) |
 | `make metal-function` | sign-off's function checks on the revision's RTL and bench |
 | `make check-mask-changes` | the base's and the revision's GDS compared layer by layer |
 | `make lowpower-compare` | both the 1.1 and the 1.3 chip extracted at the typical scale with sign-off's rules, the four bench runs, their power and split, and the compare with the 1.3 targets |
