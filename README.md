@@ -7,11 +7,22 @@ each other at program-defined points, and are loaded over SPI. A DUT fail can st
 same DUT at once, while a second DUT on the other ports plays on. The chip is built flat with a 96-pad ring,
 seal ring and fill, and its core runs at 117.5 MHz.
 
-![routed 117.5 MHz part of release 1.5 of commit fe4228d, with its 74 spare islands marked in blue on TopMetal1](doc/layout_1.5.png)
+![routed 117.5 MHz part of release 1.6, with its 74 spare islands marked in blue on TopMetal1](doc/layout_1.6.png)
 
-**Status: release 1.5 (the sequencer and sync mends, in new layouts of both parts) comes from commit 1d96c2a and is
-not signed off on the `routing:top_layer` tool: row; the 117.5 MHz part misses the idle power target (17.8% of full
-load against 15%), a listed miss; releases 1.0 to 1.4 stand as released.** A `LOOP` now completes in one cycle and
+**Status: release 1.6 (rows of up to eight `SYNC` lines and marker logic that stands still with idle ports, in new
+layouts of both parts) is not signed off; its open items are below and its figures come from the builds of commit
+RELCOMMIT. Releases 1.0 to 1.5 stand as released.** A port now takes in eight `SYNC` lines of a row at once, so the
+rows of five and six lines that started ports two cycles apart in release 1.5 start them on one edge within the
+release figure of 4; rows of seven and eight lines also start on one edge but with a figure of 5, a listed miss
+(`make r15-bench-open`), since the search runs two rounds a cycle and three did not fit either clock. The marker
+meetings load only when one of their ports' gates was open, so idle power is 11.1% of full load on the 117.5 MHz
+part (release 1.5: 17.8%, over the 15% target) and 12.7% on the 125 MHz part, with one port at 30.4% and 32.5%.
+The specification states the sustained class, the search's rounds and figures, rows across `LOOP` and `NOP` lines
+and a `START` at a port's `END` (`doc/interface.rst`, `doc/release_1.6.rst`, `runs/sync_rows.rst`). SIGNOFF117
+SIGNOFF125 Both parts' core utilization now exceeds the floorplan check's 60% (63.1% and 63.9%), a listed miss.
+
+Release 1.5 (the sequencer and sync mends, in new layouts of both parts) comes from commit 1d96c2a and is not signed
+off on the `routing:top_layer` tool: row; its 117.5 MHz part missed the idle power target. A `LOOP` now completes in one cycle and
 the fetch turns back at a known loop end, the lead rule waits until the sequencer is no longer behind, a `SYNC` that
 names only its own port costs nothing, a port takes in up to four `SYNC` lines of a row at once and a search
 releases every port of a deeper row or dependency on one edge, a sync no longer releases against a port that stopped
@@ -205,6 +216,32 @@ Open:
   extracts as sign-off does, and its 200 worst setup and hold endpoints lie within 21 ps of sign-off's on the released grade.
 - The `+test=mbist` check that a second `BIST_START` clears `BIST_RESULT` cannot fail, and the testbench is locked
   (`runs/bist_final_netlist.rst`).
+
+Release 1.6 (rows of up to eight `SYNC` lines, gated marker meetings), open and weak:
+
+- Listed miss (`sync_rows_r16`): a search of seven or eight rounds, as in rows of seven and eight `SYNC` lines,
+  releases with a figure of 5 against 4 on both parts (`make r15-bench-open`, 78 sections a part, skew 0). Three
+  rounds a cycle would meet it, but missed setup by 0.14 to 0.45 ns in five layouts of each part
+  (`runs/sync_rows.rst`). Rows of nine or more lines are taken eight at a time, as the specification states, and
+  no bench program has such a row.
+- Listed miss (`utilization_r16`): the core utilization of both parts is over the floorplan check's 60% (63.1% and
+  63.9% of the fixed core), since the search adds about 11,000 cells.
+- Listed miss (`clock_skew_r15_125`): the 125 MHz part's clock skew is 0.624 ns at the slow corner against 0.6 ns
+  (`make r15g-own-check-clock`); its flow has no skew trim.
+- Listed miss (`vpg_chip_r15:electrical:slew/*`): on the 117.5 MHz part the `test_mode` input pad drives its core
+  net at 1.327 ns of slew at the slow corner against 1.2 ns. Sign-off found it on the final build, and no layout
+  run was left to buffer it.
+- Listed miss (`vpg_chip_r15_125:gatesim:final/*`): sign-off's gate-level run of `test=sync_125` on the 125 MHz
+  part's final netlist gave no verdict within its 20 minutes for three of its starting states, while two sign-offs,
+  CI and the own checks shared the machine; its other runs and all 24 of the 117.5 MHz part's passed. The longer
+  `sync_row` of 1.6 is inside that run.
+- The 125 MHz part's flow setup slack is +0.007 ns after a route ECO on three cells, so its margin rests on the
+  correlation of the flow's extraction with sign-off's.
+- The mutant draws over the new logic leave the root gate enable of a running search (stuck at 1) alive: it
+  changes power alone, and the bench may not look inside the chip.
+- The pair logic's order update cannot be told apart from leaving the order as it is, since the pair logic moves a
+  port only with two markers in its run.
+- `make check-release-layouts` was not run on release 1.6's commits; every flow change of 1.6 is off by default.
 
 Release 1.5 (sequencer and sync mends), open and weak:
 
