@@ -45,8 +45,10 @@ Results
      - 117.5 MHz part
      - 125 MHz part
    * - sign-off
-     - SO117
-     - SO125
+     - SIGNOFF FAIL with ``--record``: 26 passed; ``drc`` (GatPoly 14.51%) and ``electrical`` (``test_mode`` pad slew)
+       failed, both now pending rows; setup +0.214 ns, hold +0.084 ns, 75.9 mW
+     - SIGNOFF FAIL with ``--record``: 26 passed; ``drc`` (GatPoly 14.58%) and ``gatesim`` (one run without a
+       verdict in 20 minutes) failed, both now pending rows; setup +0.016 ns, hold +0.063 ns, 92.5 mW
    * - setup and hold, flow's timing at slow and fast
      - +0.199 ns, +0.083 ns
      - +0.007 ns, +0.074 ns
@@ -73,6 +75,8 @@ Limits and open items
 * Core utilization is over the floorplan check's 60% on both parts.
 * The 125 MHz part's clock skew is 0.624 ns against 0.6 ns, and its flow setup slack is +0.007 ns.
 * The 117.5 MHz part's ``test_mode`` input pad drives its net at 1.327 ns of slew at slow against 1.2 ns.
+* Global GatPoly density is 14.51% and 14.58% against the kit's 15% (``drc``), since the fuller core leaves fewer
+  sites for fill tiles.
 * ``routing:top_layer`` stays a fault of the check, as in every release.
 
 Building

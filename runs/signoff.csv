@@ -135,20 +135,20 @@ vpg_chip_r15,bench_sync_skew_cycles,0
 vpg_chip_r15,bench_vector_interval_cycles,2
 vpg_chip_r15,bench_workload_end_ns,377679
 vpg_chip_r15,bench_workload_start_ns,341913
-vpg_chip_r15,cell_area_um2,1.12037e+06
+vpg_chip_r15,cell_area_um2,1.35903e+06
 vpg_chip_r15,core_area_um2,4.105e+06
 vpg_chip_r15,die_area_um2,7.57262e+06
-vpg_chip_r15,excepted_endpoints,1428
+vpg_chip_r15,excepted_endpoints,1512
 vpg_chip_r15,exceptions,24
-vpg_chip_r15,hold_slack_ns,0.106632
+vpg_chip_r15,hold_slack_ns,0.083952
 vpg_chip_r15,max_delays_ns,8.51
 vpg_chip_r15,multicycles,3
 vpg_chip_r15,period_ns,8.51
-vpg_chip_r15,power_mw,71.1057
-vpg_chip_r15,setup_slack_ns,0.168021
-vpg_chip_r15,synth_cells,35784
-vpg_chip_r15,timed_endpoints,94573
-vpg_chip_r15,wire_length_um,5.11559e+06
+vpg_chip_r15,power_mw,75.9318
+vpg_chip_r15,setup_slack_ns,0.214258
+vpg_chip_r15,synth_cells,50811
+vpg_chip_r15,timed_endpoints,104192
+vpg_chip_r15,wire_length_um,6.83275e+06
 vpg_chip_r15_125,bench_bist_end_ns,84642
 vpg_chip_r15_125,bench_bist_start_ns,40341
 vpg_chip_r15_125,bench_idle_end_ns,46644
@@ -160,20 +160,20 @@ vpg_chip_r15_125,bench_sync_skew_cycles,0
 vpg_chip_r15_125,bench_vector_interval_cycles,2
 vpg_chip_r15_125,bench_workload_end_ns,377677
 vpg_chip_r15_125,bench_workload_start_ns,341911
-vpg_chip_r15_125,cell_area_um2,1.12507e+06
+vpg_chip_r15_125,cell_area_um2,1.37564e+06
 vpg_chip_r15_125,core_area_um2,4.105e+06
 vpg_chip_r15_125,die_area_um2,7.57262e+06
-vpg_chip_r15_125,excepted_endpoints,1464
+vpg_chip_r15_125,excepted_endpoints,1644
 vpg_chip_r15_125,exceptions,24
-vpg_chip_r15_125,hold_slack_ns,0.062405
+vpg_chip_r15_125,hold_slack_ns,0.063262
 vpg_chip_r15_125,max_delays_ns,8
 vpg_chip_r15_125,multicycles,3
 vpg_chip_r15_125,period_ns,8
-vpg_chip_r15_125,power_mw,86.4714
-vpg_chip_r15_125,setup_slack_ns,0.115885
-vpg_chip_r15_125,synth_cells,35811
-vpg_chip_r15_125,timed_endpoints,98917
-vpg_chip_r15_125,wire_length_um,4.7339e+06
+vpg_chip_r15_125,power_mw,92.5251
+vpg_chip_r15_125,setup_slack_ns,0.016415
+vpg_chip_r15_125,synth_cells,50731
+vpg_chip_r15_125,timed_endpoints,109074
+vpg_chip_r15_125,wire_length_um,6.49333e+06
 vpg_chip_spare,bench_bist_end_ns,87889
 vpg_chip_spare,bench_bist_start_ns,40343
 vpg_chip_spare,bench_idle_end_ns,47924

@@ -121,3 +121,42 @@ Four flow changes came out of these runs (``flow/gate_merge.tcl``, ``flow/clock_
 The runs also showed the variance of this flow: the same settings on netlists that differ by a few cells gave
 trees whose latest sinks lay 0.4 ns apart, so each change above was judged on its failing paths rather than on
 the slack figure alone.
+
+Final runs
+----------
+
+Both parts were built at commit b875b12 and signed off with ``--record`` while the other part's sign-off, CI and
+the own checks shared the machine. Neither ended signed off:
+
+.. code-block:: text
+
+    117.5 MHz part
+    FAIL  electrical   25 of 28 items passed, 559 s
+            fail slew/func/slow_1p08V_125C: 1 pins over; worst u_pad_test_mode.u_cell/p2c 1.327 ns (at most 1.2)
+    PASS  slack        57 of 57 items passed, 572 s
+    PASS  gatesim      24 of 24 items passed, 1734 s
+    FAIL  drc          3 of 4 items passed, 2615 s
+            fail rule/GFil.g: 1 of '5.9. GFil.g: Min. global GatPoly density [%]: 15.00.' at (1375.92, 1375.92) in vpg_chip
+    PASS  lvs          22 of 22 items passed, 2680 s
+    SIGNOFF FAIL vpg_chip_r15 (not signed off): 26 passed; failed: drc, electrical; open: routing
+
+    125 MHz part
+    PASS  slack        57 of 57 items passed, 223 s
+    FAIL  gatesim      21 of 22 items passed, 1974 s
+            fail final/test=sync_125: fails from seed2, seed3, ones: no verdict after 20 minutes
+    FAIL  drc          3 of 4 items passed, 2742 s
+    PASS  lvs          22 of 22 items passed, 2811 s
+    SIGNOFF FAIL vpg_chip_r15_125 (not signed off): 26 passed; failed: gatesim, drc; open: routing
+
+Sign-off figures: the 117.5 MHz part setup +0.214 ns, hold +0.084 ns, 75.9 mW at parallel BIST; the 125 MHz part
+setup +0.016 ns, hold +0.063 ns, 92.5 mW. GatPoly density read 14.51% and 14.58% against 15%. Every failed item
+now has a row in ``signoff/pending``, added after the runs, which were not repeated.
+
+The own checks on the same builds: power (idle 11.1% and 12.7% of full load, one port 30.4% and 32.5%), drop at
+1.25 times parallel BIST, gating (96.0% and 97.2%), memory enables, scan shift, BIST on the final netlist and the
+fault bench, wiring and the four-state reset check pass on both; the clock check passes on the 117.5 MHz part
+(insertion 2.636 ns, skew 0.526 ns) and fails on the 125 MHz part (skew 0.624 ns against 0.6 ns); the floorplan
+check fails on utilization on both (61.1% and 61.9% placed). The bench checks pass (cases, unmended, rows
+before, mended) and ``make r15-bench-open`` fails as listed. CI passed on ce6a60b with 21 steps. The correlation
+of the flow's slack with sign-off's, the vector window, the release runs and ``make check-release-layouts`` were
+not run on these builds, and neither was the hand-off.
