@@ -83,8 +83,10 @@ GDS_INPUTS := flow/gds.py flow/gds_fill.py flow/check_floorplan.py flow/settings
 
 $(LAYOUT_DIR)/gds.stamp: STAGE_INPUTS = $(LAYOUT_DIR)/6_final.def $(GDS_INPUTS)
 # A part may set the gap between the poly and Activ bars of the fill tile (um)
+# and the count of Activ bars in the tile
 GDS_FILL_GAP ?=
-GDS_OPTIONS = $(if $(GDS_FILL_GAP), -rd fill_gap=$(GDS_FILL_GAP))
+GDS_FILL_BARS ?=
+GDS_OPTIONS = $(if $(GDS_FILL_GAP), -rd fill_gap=$(GDS_FILL_GAP))$(if $(GDS_FILL_BARS), -rd fill_bars=$(GDS_FILL_BARS))
 
 $(LAYOUT_DIR)/gds.stamp: STAGE_COMMAND = klayout flow/gds.py$(GDS_OPTIONS)
 $(LAYOUT_DIR)/gds.stamp: $(LAYOUT_DIR)/6_final.def

@@ -70,13 +70,16 @@ klayout(kit_scripts / "sealring.py", "-rd", f"width={die.width()}", "-rd", f"hei
 
 # Active and poly fill in tiles. The kit's own fill of that layer pair takes
 # far too long on a die this size. A part may set the gap between the poly
-# and Activ bars of a tile (-rd fill_gap=um).
+# and Activ bars of a tile (-rd fill_gap=um) and the count of Activ bars in
+# it (-rd fill_bars=1 or 2).
 layout = pya.Layout()
 layout.read(str(sealed))
+tile_options = {}
 if "fill_gap" in globals():
-    fill_active(layout, layout.top_cell(), placed, float(fill_gap))  # noqa: F821
-else:
-    fill_active(layout, layout.top_cell(), placed)
+    tile_options["gap"] = float(fill_gap)  # noqa: F821
+if "fill_bars" in globals():
+    tile_options["bars"] = int(fill_bars)  # noqa: F821
+fill_active(layout, layout.top_cell(), placed, **tile_options)
 active_filled = work_dir / "active_filled.gds"
 layout.write(str(active_filled))
 

@@ -33,7 +33,9 @@ PWELL_BLOCK_SPACE = 1.5
 # poly bring both layers over their least global density on this die.
 # The kit's rules set no space between Activ fill and GatPoly fill (1.1 um
 # holds to drawn shapes only), so a part may take a narrower gap, which
-# raises both densities: at 0.8 um the tile is 13.82 um wide.
+# raises both densities: at 0.8 um the tile is 13.82 um wide. A part whose
+# cells leave GatPoly short and Activ to spare may take one Activ bar a
+# tile, which gives poly 39% of the tile against 31% at that gap.
 TILE_HEIGHT = 6.0
 TILE_ACTIV = [(0.0, 0.25, 4.9, 5.75), (5.32, 0.25, 7.32, 5.75)]
 TILE_POLY_WIDTH = 4.9
@@ -41,11 +43,13 @@ TILE_POLY_Y = (0.4, 5.6)
 TILE_GAP = 1.1
 
 
-def main_tile(gap):
-    """Width of the main tile and its GatPoly bar for a poly-to-Activ gap"""
-    left = TILE_ACTIV[-1][2] + gap
+def main_tile(gap, bars):
+    """Width of the main tile, its Activ bars and its GatPoly bar for a
+    poly-to-Activ gap and a count of Activ bars"""
+    activ = TILE_ACTIV[:bars]
+    left = activ[-1][2] + gap
     right = left + TILE_POLY_WIDTH
-    return (right + gap, TILE_HEIGHT), [(left, TILE_POLY_Y[0], right, TILE_POLY_Y[1])]
+    return (right + gap, TILE_HEIGHT), activ, [(left, TILE_POLY_Y[0], right, TILE_POLY_Y[1])]
 
 
 # Small Activ tile for the strips that the main tile leaves
@@ -93,7 +97,7 @@ def tile_cell(layout, name, activ, gatpoly):
     return cell
 
 
-def fill_active(layout, top, placed, gap=TILE_GAP):
+def fill_active(layout, top, placed, gap=TILE_GAP, bars=len(TILE_ACTIV)):
     def dbu(value):
         return int(round(value / layout.dbu))
 
@@ -112,8 +116,10 @@ def fill_active(layout, top, placed, gap=TILE_GAP):
 
     if not 0.0 <= gap <= TILE_GAP:
         raise SystemExit(f"GDS: fill gap {gap} um outside 0 to {TILE_GAP} um")
-    tile, gatpoly = main_tile(gap)
-    main = tile_cell(layout, "fill_tile_activ_poly", TILE_ACTIV, gatpoly)
+    if bars not in range(1, len(TILE_ACTIV) + 1):
+        raise SystemExit(f"GDS: {bars} Activ bars a fill tile, not 1 to {len(TILE_ACTIV)}")
+    tile, activ, gatpoly = main_tile(gap, bars)
+    main = tile_cell(layout, "fill_tile_activ_poly", activ, gatpoly)
     small = tile_cell(layout, "fill_tile_activ", SMALL_ACTIV, [])
     rest = pya.Region()
     free.fill(top, main.cell_index(), pya.Box(0, 0, dbu(tile[0]), dbu(tile[1])), None, rest, pya.Vector(), None)
