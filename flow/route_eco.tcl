@@ -66,6 +66,36 @@ foreach {name master} $route_eco_driver_buffers {
   puts "Route ECO: $name drives [llength $loads] loads behind [get_full_name $cell] ($master)"
 }
 
+# Input pads whose core net takes a buffer at the pad's core-side pin, for a
+# pad whose own output drives a wire across the core
+if {![info exists route_eco_input_pad_buffers]} {
+  set route_eco_input_pad_buffers {}
+}
+foreach {port master} $route_eco_input_pad_buffers {
+  set net [core_net_of_port $block $port]
+  set pad [pad_of_port $block $port]
+  set out ""
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term getInst] eq $pad} {
+      set out $term
+    } elseif {[$term isInputSignal]} {
+      lappend loads [string cat [[$term getInst] getName] / [[$term getMTerm] getName]]
+    }
+  }
+  if {$out eq "" || [llength $loads] == 0} {
+    utl::error FLW 154 "the $port pad drives no core loads"
+  }
+  set dbu [$block getDefUnits]
+  set box [$out getBBox]
+  set x [expr {double([$box xCenter]) / $dbu}]
+  set y [expr {double([$box yCenter]) / $dbu}]
+  set cell [insert_buffer -buffer_cell $master -load_pins [get_pins $loads] -location [list $x $y] \
+    -buffer_name route_eco -net_name route_eco]
+  lappend eco_cells [$block findInst [get_full_name $cell]]
+  puts "Route ECO: $port pad drives [llength $loads] loads behind [get_full_name $cell] ($master)"
+}
+
 # Input pins that take a buffer of their own, placed at the pin's cell
 foreach {pin master} $route_eco_buffered_pins {
   set pins [get_pins $pin]

@@ -60,8 +60,11 @@ if {![info exists route_eco_sized_cells]} {
 if {![info exists route_eco_driver_buffers]} {
   set route_eco_driver_buffers {}
 }
+if {![info exists route_eco_input_pad_buffers]} {
+  set route_eco_input_pad_buffers {}
+}
 if {[llength $route_eco_pad_drivers] > 0 || [llength $route_eco_buffered_pins] > 0 || [llength $route_eco_sized_cells] > 0
-    || [llength $route_eco_driver_buffers] > 0} {
+    || [llength $route_eco_driver_buffers] > 0 || [llength $route_eco_input_pad_buffers] > 0} {
   source [file dirname [info script]]/route_eco.tcl
 }
 
