@@ -1098,12 +1098,12 @@ R15_LAYOUT := $(R15_DIR)/layout
 R15_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(R15_LAYOUT) NETLIST=$(R15_DIR)/synth/vpg_chip.v \
 	FLOW_SETTINGS=r15/settings.tcl \
 	FLOW_SETTINGS_INPUTS="spare/settings.tcl lowpower/settings.tcl grade125/wire_rc.tcl flow/signoff_rc.tcl" \
-	ROUTE_REPAIR_PASSES="slow fast slow" GDS_FILL_GAP=0.8
+	ROUTE_REPAIR_PASSES="slow fast slow" GDS_FILL_GAP=0.5 GDS_FILL_BARS=1
 R15G_LAYOUT := $(R15G_DIR)/layout
 R15G_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(R15G_LAYOUT) NETLIST=$(R15G_DIR)/synth/vpg_chip.v \
 	FLOW_SDC=$(GRADE_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) FLOW_SETTINGS=r15/125/settings.tcl \
 	FLOW_SETTINGS_INPUTS="grade125/settings.tcl grade125/wire_rc.tcl flow/signoff_rc.tcl" \
-	CLOCK_SDC_PREFIX=constraints/vpg_chip_125 GDS_FILL_GAP=0.8
+	CLOCK_SDC_PREFIX=constraints/vpg_chip_125 GDS_FILL_GAP=0.5 GDS_FILL_BARS=1
 
 .PHONY: r15-layout r15g-layout
 

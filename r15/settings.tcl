@@ -45,3 +45,9 @@ set clock_trim_skew 0.55
 
 # Tree
 set clock_tree_options {}
+
+# The test_mode pad's own output drove a wire of about 1.9 mm from the west
+# side to the reset bypasses and the test clock multiplexer at the hub, and
+# reached them at 1.327 ns of slew at sign-off's slow corner, against 1.2 ns.
+# A buffer at the pad's core-side pin takes the wire.
+set route_eco_input_pad_buffers {test_mode sg13g2_buf_8}

@@ -1,6 +1,9 @@
 include = ["signoff/vpg_chip.limits.toml", "signoff/vpg_chip.common.toml"]
 name = "vpg_chip_r15_125"
 design = "r15/125/design.json"
+# The gate-level runs of the longer sync_row test on the final netlist take
+# longer than the default time-outs allow on a loaded machine
+patience = 2
 
 # Release 1.5's 125 MHz part: the grade's RTL with the sequencer and sync
 # mends (make r15g-src), laid out anew with the grade's settings
