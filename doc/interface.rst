@@ -233,8 +233,10 @@ costs no time, except for the releases that `SYNCs in a row`_ leaves to the sear
 follows the last pre-sync vector after exactly P cycles, as if there were no ``SYNC``. The release-to-first-strobe
 figure of a sync is the number of cycles from the end of the last named port's last pre-sync period (the edge at
 which its data would next change) to the first post-sync strobe. It is 1 when the sync costs no time and at most 4
-whenever the lead rule holds at that edge, except for the searches of seven and eight rounds (`SYNCs in a row`_),
-whose figure is 5.
+whenever the lead rule holds at that edge, except for the longer searches of `SYNCs in a row`_, whose figure is 5
+to 9.
+
+.. _SYNCs in a row:
 
 SYNCs in a row. ``SYNC`` lines with only ``LOOP`` or ``NOP`` lines between them are in a row. A ``SYNC`` that names
 only its own port costs no time anywhere, also inside a row of ``SYNC`` lines. A port takes in up to eight ``SYNC``
@@ -247,11 +249,18 @@ Ports are linked when a ``SYNC`` line of the row that one of them waits at, or p
 directly or through further linked ports. A release costs no time, as above, when no waiting port linked to it has
 three or more ``SYNC`` lines in a row, and every waiting port with two has a first one whose named ports all wait
 at it as their first. The other releases are worked out by a search, and all their ports still start on one edge.
-The search passes ``SYNC`` lines in rounds: a round passes the next line of every port whose named ports have
-passed the lines before their meeting ones. It runs two rounds a cycle, sees after the second that a release is
-complete and releases one cycle later, so a release of up to six rounds has a release figure of 2 to 4, and one of
-seven or eight rounds a figure of 5. A row takes one round a line where its ports meet in the same order, as the
-rows of four to eight lines of the bench do (figure 3 for four lines, 4 for five and six, 5 for seven and eight).
+The search passes ``SYNC`` lines in rounds: in a round, each port passes the next lines of its row, in order, as
+long as every port that a line names had, after the round before, passed the lines before its meeting one (the
+line with the same mask and as many of that mask before it in its row). The search runs two rounds a cycle, sees at
+the end of a cycle that it is done, when every port of it has passed its whole row or a round has added nothing,
+and releases one cycle later. A search of R rounds in which every port passes its whole row therefore has a release
+figure of 1 + R/2, rounded up; where a port of it stays waiting, the round that adds nothing counts too, for
+1 + (R + 1)/2, rounded up. That is at most 4 for up to six rounds, or five where a port stays waiting. A row takes one
+round a line where its ports meet in the same order, as the rows of four to eight lines of the bench do in pairs,
+across all four ports and in the cross order (figure 3 for four lines, 4 for five and six, 5 for seven and eight).
+Where the four ports meet in changing orders, a search can take up to two rounds a line of the longest row: of the
+sequences that a search for the most rounds found, rows of up to three lines took at most five rounds (figure 4),
+and rows of four, five, six and eight lines took 8, 9, 12 and 16 rounds (figures 5, 6, 7 and 9).
 For example, port 0 with ``SYNC 0011``, ``SYNC 0101`` and ``SYNC 1001`` in a row, arriving last where ports 1, 2
 and 3 already wait at their first line, passes all three in one round and starts on the same edge as the other
 three, with a release figure of 2 for all three syncs.
