@@ -554,3 +554,18 @@ specification as context. Results are from the runs that ``runs/sync_rows.rst`` 
      - ``make r15-own-checks`` and ``make r15g-own-checks`` (``check-power``); the gating assertion in every bench
        run
      - see ``runs/sync_rows.rst``
+   * - H3
+     - Rows of ``SYNC`` lines that the four ports meet in changing orders. The search passes a port's lines
+       across ports one round at a time, and such rows take up to two rounds a line of the longest row: 8 rounds
+       for rows of four lines and 16 for rows of eight, so the release figure reaches 5 and 9. Where a port of the
+       search stays waiting, the search needs one round that adds nothing, and rows of three lines then release
+       with a figure of 5.
+     - serious
+     - None in release 1.6. A settle check on the second round's result passes the rows of three (figure 4) on
+       both parts' RTL, but its layout of the 117.5 MHz part built a clock tree 0.47 ns later and was not
+       closed. Figure 4 for rows of eight would need six rounds a cycle.
+     - ``r15/sync_rounds.py`` (the rounds of the search's model and the sequences that take the most);
+       ``+test=sync_row`` (rows of three, five rounds) and ``make r15-bench-open`` (``+test=sync_row_open``: rows
+       of four, five, six and eight lines, and rows of three with a port left waiting)
+     - rows of three pass (figure 4); rows of four, five, six and eight lines release with figures of 5, 6, 7
+       and 9, and the rows of three with a port left waiting with 5, on both parts, skew 0: a listed miss

@@ -46,9 +46,68 @@ on both parts outside CI and sign-off's runs.
      - 9
      - 5, over the bound of 4
 
-Every section starts its ports on one edge. ``sync_row_open`` fails on its 78 sections a part with ``release to
+Every section starts its ports on one edge. ``sync_row_open`` fails on these 78 sections a part with ``release to
 first strobe 5 cycles, at most 4``, a listed miss: a search of seven or eight rounds needs four cycles at two
 rounds a cycle.
+
+Rows that meet in changing orders
+---------------------------------
+
+The rows above meet in the same order at every port, so their search takes one round a line. ``r15/sync_rounds.py``
+counts the rounds of the search's model (a round passes a port's next lines while their named ports had passed the
+lines before the meeting ones after the round before) after the last port arrives, with every pass that the other
+ports could make before it already made, and searches from fixed seeds, by random local changes, for sequences of
+syncs among the four ports whose rows take the most rounds. Each port's row is the sequence's syncs that name it,
+so no sequence deadlocks. The longest searches that it found take two rounds a line of the longest row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - longest row
+     - rounds after the last arrival
+     - release figure, both parts' RTL (P = 2 and 3)
+     - run
+   * - three lines
+     - 5
+     - 4
+     - ``sync_row``, passes
+   * - four lines
+     - 8
+     - 5
+     - ``sync_row_open``, listed miss
+   * - five lines
+     - 9
+     - 6
+     - ``sync_row_open``, listed miss
+   * - six lines
+     - 12
+     - 7
+     - ``sync_row_open``, listed miss
+   * - eight lines
+     - 16
+     - 9
+     - ``sync_row_open``, listed miss
+
+Each figure is 1 + R/2, rounded up, as the search's two rounds a cycle and its release a cycle after the last give.
+Every port started on one edge (skew 0). Where a port of the search stays waiting, the search sees that it is done
+only from a round that adds nothing, and that round is the first of a cycle of its own when the last change fell
+in a cycle's second round. ``sync_row_open`` holds rows of up to three lines in which port 1 moves up to a ``SYNC
+1010`` that port 3 meets only after a ``VEC``: five rounds, and a release figure of 5 on both parts.
+
+A settle check on the second round's result instead of the first's (``assign settled = complete ||
+passes[ROUNDS] == passes[ROUNDS-1]``) passes those rows within ``sync_row`` on both parts' RTL (figure 4), and
+``rate``, ``sync_chain``, ``sync_stop`` and ``underrun`` passed with it on the 117.5 MHz part. Its 117.5 MHz layout built a clock tree whose sinks came out at 2.583 to
+3.071 ns after routing, against 2.110 to 2.635 ns for the released netlist with the same settings, through a branch
+to the sync logic's ungated registers of nine single-fanout buffers; setup read -0.976 ns after routing (port 1's
+strobe and the sequencers' request registers), and the first repair pass stopped on an internal error of the
+layout tool (an index out of bounds in its buffer sites). The mend was not taken, and the released RTL keeps the
+check on the first round.
+
+Figure 4 for every row of up to eight lines would need sixteen rounds in the three cycles from the last arrival to
+the release, six rounds a cycle. A trial synthesis of a lighter round, in which each marker's need of every other
+port is a threshold registered with the meetings so that a round is one select and one AND a port, gave six such
+rounds an estimate of about 5.7 ns of logic at the slow corner without wires, four rounds 4.2 ns, against 8.0 ns
+for the whole path on the 125 MHz part, whose present two rounds closed with +0.016 ns. That search was not built.
 
 Two assertions run in every bench run: the gated meetings equal registers that load on every edge, and the
 registered orders equal the run's on every edge (with the search's advance made by hand to keep the order of the
