@@ -135,7 +135,7 @@ vpg_chip_r15,bench_sync_skew_cycles,0
 vpg_chip_r15,bench_vector_interval_cycles,2
 vpg_chip_r15,bench_workload_end_ns,377679
 vpg_chip_r15,bench_workload_start_ns,341913
-vpg_chip_r15,cell_area_um2,1.35903e+06
+vpg_chip_r15,cell_area_um2,1.35906e+06
 vpg_chip_r15,core_area_um2,4.105e+06
 vpg_chip_r15,die_area_um2,7.57262e+06
 vpg_chip_r15,excepted_endpoints,1512
@@ -144,11 +144,11 @@ vpg_chip_r15,hold_slack_ns,0.083952
 vpg_chip_r15,max_delays_ns,8.51
 vpg_chip_r15,multicycles,3
 vpg_chip_r15,period_ns,8.51
-vpg_chip_r15,power_mw,75.9318
+vpg_chip_r15,power_mw,75.933
 vpg_chip_r15,setup_slack_ns,0.214258
 vpg_chip_r15,synth_cells,50811
 vpg_chip_r15,timed_endpoints,104192
-vpg_chip_r15,wire_length_um,6.83275e+06
+vpg_chip_r15,wire_length_um,6.83218e+06
 vpg_chip_r15_125,bench_bist_end_ns,84642
 vpg_chip_r15_125,bench_bist_start_ns,40341
 vpg_chip_r15_125,bench_idle_end_ns,46644

@@ -219,3 +219,58 @@ check fails on utilization on both (61.1% and 61.9% placed). The bench checks pa
 before, mended) and ``make r15-bench-open`` fails as listed. CI passed on ce6a60b with 21 steps. The correlation
 of the flow's slack with sign-off's, the vector window, the release runs and ``make check-release-layouts`` were
 not run on these builds, and neither was the hand-off.
+
+Second build
+------------
+
+Three sign-off misses of the first build had causes in the layout alone, and both parts were built again from the
+same RTL:
+
+* GatPoly density. The fill tile had two Activ bars and one poly bar 0.8 um apart. Refilled on the first build's
+  sealed GDS of the 117.5 MHz part, the tile with one Activ bar (``GDS_FILL_BARS=1``) read GatPoly 15.88% and Activ
+  36.00% at 0.8 um, and 16.29% and 36.41% at 0.5 um, against 14.51% and 37.05% before (minima 15% and 35%). Both
+  parts take one bar at 0.5 um: the new GDS files read GatPoly 16.3% and 16.4%, Activ 36.4% and 36.1%.
+* The ``test_mode`` pad's net. The pad sits on the west side and its own output drove about 1.9 mm of wire to the
+  two reset bypass multiplexers, the test clock multiplexer and two inverters near the east of the core. The
+  117.5 MHz part's last repair pass now puts a buf_8 at the pad's core-side pin (``route_eco_input_pad_buffers``);
+  sign-off's ``electrical`` then passed 28 of 28 items.
+* The gate-level time-out. Sign-off's time-outs are doubled (``patience = 2``) for the gate-level runs of the
+  longer ``sync_row``. The 125 MHz part's 22 gate-level runs passed in 890 s with no other sign-off running, the
+  117.5 MHz part's 24 in 987 s while the other part's DRC ran.
+
+The 125 MHz part's skew was tried too. A skew trim to 0.55 ns on its routed tree added a buf_1 behind port 2's root
+gate, a buf_2 behind port 0's and a buf_8 on port 0's pin branch and took skew from 0.623 to 0.527 ns, but the
+strobes of ports 2 and 3 then missed their bound (setup -0.256 ns after the route ECO), and larger leaf buffers
+(``clock_leaf_slew`` 0.19) resized none. That part went back to release 1.6's settings.
+
+The 117.5 MHz part's final DEF equals, byte for byte, the one that its layout wrote before the bench changes of this
+build (sha256 2490c59b...), and both parts were signed off with ``--record`` at commit 1159160:
+
+.. code-block:: text
+
+    117.5 MHz part
+    PASS  electrical   28 of 28 items passed, 243 s
+    PASS  slack        57 of 57 items passed, 246 s
+    PASS  gatesim      24 of 24 items passed, 987 s
+    PASS  drc          3 of 3 items passed, 1678 s
+    PASS  lvs          22 of 22 items passed, 1906 s
+    SIGNOFF OPEN vpg_chip_r15 (not signed off): 28 passed; open: routing
+
+    125 MHz part
+    PASS  slack        57 of 57 items passed, 178 s
+    PASS  gatesim      22 of 22 items passed, 890 s
+    PASS  drc          3 of 3 items passed, 1780 s
+    PASS  lvs          22 of 22 items passed, 1820 s
+    SIGNOFF OPEN vpg_chip_r15_125 (not signed off): 28 passed; open: routing
+
+Sign-off figures: setup +0.214 and +0.016 ns, hold +0.084 and +0.063 ns, 75.9 and 92.5 mW at parallel BIST, static
+drop 0.44% and 0.53% on VDD, coverage of lines 99.8% on both, mutants 86.7% and 70% on both. The own checks on the
+same builds: power (idle 11.1% and 12.7%, one port 30.4% and 32.5%), drop at 1.25 times parallel BIST, gating (96.0%
+and 97.2%), memory enables, scan shift, BIST on the final netlist and the fault bench, wiring and the four-state
+reset check pass on both, and so do the 125 MHz part's workload checks; the clock check passes on the 117.5 MHz part
+(insertion 2.636 ns, skew 0.526 ns, a port's pin registers within 0.156 ns) and fails on the 125 MHz part (skew
+0.624 ns); the floorplan check fails on utilization (61.1% and 61.9% placed); the slack correlation fails on 4 and
+1 of the 200 worst setup endpoints. The vector window's smaller side reads +0.732 ns (port 2) and +0.185 ns (port
+2) at slow, the strobe bound +0.738 and +0.085 ns (``make r15-port-window``, ``make r15g-port-window``). The bench
+checks pass (cases, bad cases, unmended, rows before, mended), and ``make r15-bench-open`` fails as listed. Both
+parts' hand-off views are written (``make r15-own-handoff``, ``make r15g-own-handoff``).

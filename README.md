@@ -10,23 +10,26 @@ seal ring and fill, and its core runs at 117.5 MHz.
 ![routed 117.5 MHz part of release 1.6, with its 74 spare islands marked in blue on TopMetal1](doc/layout_1.6.png)
 
 **Status: release 1.6 (rows of up to eight `SYNC` lines and marker logic that stands still with idle ports, in new
-layouts of both parts) is not signed off; its open items are below and its figures come from the builds of commit
-b875b12, whose successors change records and the picture target alone. Releases 1.0 to 1.5 stand as released.** A port now takes in eight `SYNC` lines of a row at once, so the
-rows of five and six lines that started ports two cycles apart in release 1.5 start them on one edge within the
-release figure of 4; rows of seven and eight lines also start on one edge but with a figure of 5, a listed miss
-(`make r15-bench-open`), since the search runs two rounds a cycle and three did not fit either clock. The marker
-meetings load only when one of their ports' gates was open, so idle power is 11.1% of full load on the 117.5 MHz
-part (release 1.5: 17.8%, over the 15% target) and 12.7% on the 125 MHz part, with one port at 30.4% and 32.5%.
-The specification states the sustained class, the search's rounds and figures, rows across `LOOP` and `NOP` lines
-and a `START` at a port's `END` (`doc/interface.rst`, `doc/release_1.6.rst`, `runs/sync_rows.rst`). Sign-off with `--record` on those builds ended in SIGNOFF FAIL on both parts, every failed item now a
-pending row: the 117.5 MHz part passed 26 checks with setup +0.214 ns, hold +0.084 ns and 75.9 mW at parallel BIST,
-and failed `drc` (global GatPoly density 14.51% against 15%) and `electrical` (the `test_mode` pad's core net at
-1.327 ns of slew against 1.2 ns); the 125 MHz part passed 26 with setup +0.016 ns, hold +0.063 ns and 92.5 mW, and
-failed `drc` (GatPoly 14.58%) and `gatesim` (one gate-level run without a verdict in 20 minutes on a loaded
-machine). LVS, equivalence, slack, power, drop, bench, coverage and mutants (86.7% and 70% on the 117.5 MHz part)
-pass on both. Own checks: power, drop, gating, memory enables, clock (117.5 MHz), scan, BIST and the bench checks
-pass; the 125 MHz part's clock skew (0.624 ns) and both parts' utilization fail. CI passed on ce6a60b (21 steps).
-Both parts' core utilization now exceeds the floorplan check's 60% (63.1% and 63.9%), a listed miss.
+layouts of both parts) is not signed off only on the `routing:top_layer` tool: row and misses the sync release
+figure for long searches and two of the project's own floorplan and clock checks, all listed below; its figures come
+from the second build of both parts, signed off at commit 1159160, whose successors change records and documents
+alone. Releases 1.0 to 1.5 stand as released.** `signoff run` with `--record` ended in SIGNOFF OPEN on both parts,
+28 checks passing each, DRC with density, LVS, equivalence, power, drop, gate-level runs, bench, coverage and
+mutants among them: the 117.5 MHz part with setup +0.214 ns, hold +0.084 ns and 75.9 mW at parallel BIST, the 125
+MHz part with setup +0.016 ns, hold +0.063 ns and 92.5 mW. The second build fills Activ and GatPoly with a tile of
+one Activ bar (GatPoly 16.3% and 16.4%, against 14.51% and 14.58% in the first build's failed `drc`), and buffers
+the `test_mode` pad's net at its core pin on the 117.5 MHz part (1.327 ns of slew before, which failed
+`electrical`). A port takes in eight `SYNC` lines of a row at once, and every port that a release starts changes
+its data on one edge. The search that works out the longer releases runs two rounds a cycle, for a release figure of
+1 + rounds/2: rows of up to six lines that meet in the same order release within 4, but rows of seven and eight
+such lines take 5, rows of four to eight lines that the four ports meet in changing orders take up to two rounds a
+line (figures 5 to 9), and rows of three in which a port stays waiting take 5, a listed miss (`make
+r15-bench-open`, `r15/sync_rounds.py`). Idle power is 11.1% (117.5 MHz) and 12.7% (125 MHz) of full load, one port
+30.4% and 32.5%. Own checks fail on both parts' core utilization (over the floorplan check's 60%), on the 125 MHz
+part's clock skew (0.624 ns against 0.6 ns), and on the flow's slack against sign-off's (196 and 199 of the 200
+worst setup endpoints within 50 ps); the rest pass. The specification states the sustained class, the search's
+rounds and figures, rows across `LOOP` and `NOP` lines and a `START` at a port's `END` (`doc/interface.rst`,
+`doc/release_1.6.rst`, `runs/sync_rows.rst`).
 
 Release 1.5 (the sequencer and sync mends, in new layouts of both parts) comes from commit 1d96c2a and is not signed
 off on the `routing:top_layer` tool: row; its 117.5 MHz part missed the idle power target. A `LOOP` now completes in one cycle and
@@ -119,8 +122,9 @@ constraints and flow scripts stand unchanged, and the 1.1 patch lives in `eco/`.
 
 ## Targets and results
 
-The 1.6 figures come from sign-off with `--record` and the project's own checks on the builds of commit b875b12
-(`runs/sync_rows.rst`). The 1.5 figures come from `make signoff-r15` on the build of e70ebd5 (whose stage inputs 76e2ada and later leave
+The 1.6 figures come from sign-off with `--record` at commit 1159160 and the project's own checks on the same
+builds, the second of release 1.6 (`runs/sync_rows.rst`); those marked "flow" from `make r15-port-window` and
+`make r15g-port-window` on them. The 1.5 figures come from `make signoff-r15` on the build of e70ebd5 (whose stage inputs 76e2ada and later leave
 unchanged) and from `make signoff-r15-125` on the build of 0a91ef7 with its record at 51d1962, with the own
 checks that the 117.5 MHz part's failing power check held back run alone on the same build
 (`runs/r15_layouts.rst`); those marked "flow" from `make r15-port-window` and `make r15g-port-window` on the
@@ -148,28 +152,28 @@ limit, the limit column gives it after the release's.
 | core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.51 ns; 1.2: 8.000 ns | setup slack +0.142 ns | +0.173 ns | +0.208 ns | +0.296 ns (floor: 1.1's +0.173) | +0.333 ns, both | +0.168 / +0.116 ns (`func`) | +0.214 / +0.016 ns (sign-off) | sign-off slack |
 | hold, slow and fast corners | 0 ns | +0.015 and +0.040 ns | +0.152 and +0.039 ns | +0.182 and +0.074 ns | +0.130 and +0.049 ns (floor: 1.1's +0.039) | +0.246 and +0.072 ns, both | +0.254 and +0.107 ns / +0.191 and +0.062 ns | +0.084 / +0.063 ns (sign-off) | sign-off slack |
 | scan shift at 40 ns, setup (the `spi_miso` output in every release) and hold | 40 ns | +0.812 and +0.040 ns | +0.809 and +0.039 ns | +0.791 and +0.074 ns | +0.939 and +0.049 ns | +0.468 and +0.072 ns, both | +0.708 and +0.107 ns / +0.396 and +0.062 ns | passes in sign-off's slack, figure not read | sign-off slack |
-| vector data against strobe, at 10 pF, smaller side at slow and fast | 6.8 ns each side; 1.2: centred in the 2.4 ns budget at P = 2 | +0.015 and +0.859 ns | +0.648 and +1.053 ns | +0.188 (port 2) and +0.523 ns (flow) | +0.791 and +1.044 ns | +0.785 and +1.056 ns, both (flow) | +0.764 (port 2) and +1.043 ns / +0.207 (port 2) and +0.517 ns (flow) | not measured | sign-off slack; 1.2 `make grade-port-window` |
-| strobe leaves its pin within its cycle, worst port, slow | 0 ns | -0.042 ns (flow's timing) | +0.562 ns (flow's timing) | +0.345 ns (port 2, flow) | +0.906 ns (port 2, flow's timing) | +0.827 ns (port 3, flow), both | +0.462 ns (port 1) / +0.350 ns (port 2), flow | met on the flow's timing (125 MHz: +0.08 ns at port 3) | `flow/port_window.tcl` |
+| vector data against strobe, at 10 pF, smaller side at slow and fast | 6.8 ns each side; 1.2: centred in the 2.4 ns budget at P = 2 | +0.015 and +0.859 ns | +0.648 and +1.053 ns | +0.188 (port 2) and +0.523 ns (flow) | +0.791 and +1.044 ns | +0.785 and +1.056 ns, both (flow) | +0.764 (port 2) and +1.043 ns / +0.207 (port 2) and +0.517 ns (flow) | +0.732 (port 2) and +1.049 ns / +0.185 (port 2) and +0.518 ns (flow) | sign-off slack; 1.2 `make grade-port-window` |
+| strobe leaves its pin within its cycle, worst port, slow | 0 ns | -0.042 ns (flow's timing) | +0.562 ns (flow's timing) | +0.345 ns (port 2, flow) | +0.906 ns (port 2, flow's timing) | +0.827 ns (port 3, flow), both | +0.462 ns (port 1) / +0.350 ns (port 2), flow | +0.738 ns (port 2) / +0.085 ns (port 3), flow | `flow/port_window.tcl` |
 | bank macro clock against its capture registers, slow | leads (1.2) | lags (bank 6: 2.28 ns against 2.09 to 2.13 ns) | lags by up to 0.15 ns | leads by 0.04 to 0.24 ns; bank 1 level | leads (macros taken earlier, as in 1.2) | base: banks 0 to 2 and 4 to 7 lead; bank 3 lags its capture registers by up to 0.09 ns, read slack +0.339 ns (flow) | not measured on these layouts | not measured | `flow/bank_clock_report.tcl` |
 | clock insertion from the pad, every mode | 3.5 ns | 2.180 ns (`clk`, slow) | 2.187 ns (`clk`, slow) | 2.200 ns (`clk`, slow) | 2.406 ns (`clk`, slow) | 2.371 ns (`clk`, slow), both | 2.723 / 2.389 ns (`clk`, slow) | 2.636 / 2.869 ns (`clk`, slow) | `make check-clock` |
 | clock skew, every mode, by clock edge, macros counted | 0.6 ns | 0.396 ns (`clk`, slow) | 0.404 ns (`clk`, slow) | 0.418 ns (`clk`, slow) | 0.479 ns (`clk`, slow); 0.575 ns in shift | 0.402 / 0.404 ns (`clk`, slow), every mode | 0.448 / 0.555 ns (`clk`, slow, in `shift`; 0.401 and 0.555 ns in `func`) | 0.526 / 0.624 ns (`clk`, slow), 125 MHz missed | `make check-clock` |
-| data and strobe registers of a port | 0.2 ns | 0.096 ns at most | 0.096 ns at most | 0.105 ns at most | 0.134 ns at most | 0.145 ns at most, both | not measured on these layouts | not measured | `make check-clock` |
-| flow slack against sign-off, 200 worst setup (slow) and hold (fast) endpoints | 50 ps | not measured | 187 of 200 within | 200 and 200 within, gaps -0.021 to +0.007 ns | 200 and 200 within, gaps -0.017 to +0.012 ns | 200 and 200 within on each chip | 200 and 200 within / 200 and 200 within | not run | `make grade-correlate` |
+| data and strobe registers of a port | 0.2 ns | 0.096 ns at most | 0.096 ns at most | 0.105 ns at most | 0.134 ns at most | 0.145 ns at most, both | not measured on these layouts | 0.156 / 0.116 ns at most | `make check-clock` |
+| flow slack against sign-off, 200 worst setup (slow) and hold (fast) endpoints | 50 ps | not measured | 187 of 200 within | 200 and 200 within, gaps -0.021 to +0.007 ns | 200 and 200 within, gaps -0.017 to +0.012 ns | 200 and 200 within on each chip | 200 and 200 within / 200 and 200 within | 196 and 200 within / 199 and 200 within, missed | `make grade-correlate` |
 | fail to stop of every named port | 3 edges after `FAIL` | none | 3, at the pins, at P = 2, 3, 17, 20 and 256 | the same, at 8.000 ns | the same (1.1 RTL and bench) | the same; revision also with active-low fails, exact at F+3 against a reference port | the same as 1.4 / as 1.2 (`fail_stop_125`) | the same as 1.5, both | bench `+test=fail_stop` (1.2: `fail_stop_125`) |
 | sustained rate at every port | 2 cycles a vector | 2 in the workload; lost in nested loops and `SYNC` lines in a row | the same | the same | the same | the same | 2, also in the nested-loop and random programs of `+test=rate` and the rows of `+test=sync_row`, both | 2, both (bench runs of 1.5 and 1.6) | bench `+test=workload`; 1.5 also `+test=rate` |
-| sync release to first strobe, sync skew | 4 cycles, 0 | 1, 0 in the workload; skew 2 behind a second `SYNC` | the same | the same | the same | the same | 1, 0 in the workload and `+test=rate`; up to 4 and 0 in `+test=sync_row` (rows of `SYNC` lines), both | up to 4 and 0 in `+test=sync_row`; 5 for searches of seven and eight rounds (`sync_row_open`), missed, both | bench `+test=workload`; 1.5 also `+test=rate` and `+test=sync_row` |
+| sync release to first strobe, sync skew | 4 cycles, 0 | 1, 0 in the workload; skew 2 behind a second `SYNC` | the same | the same | the same | the same | 1, 0 in the workload and `+test=rate`; up to 4 and 0 in `+test=sync_row` (rows of `SYNC` lines), both | up to 4 and 0 in `+test=sync_row`; 5 to 9 for searches of seven rounds and more (`sync_row_open`), missed, both | bench `+test=workload`; 1.5 also `+test=rate` and `+test=sync_row` |
 | die area | 7,572,700 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2, both | 7,572,623 um2, both | sign-off goals |
 | power at parallel BIST, typical corner | 1.3: 1.1's 73.4 mW | 73.4 mW | 73.4 mW | 81.9 mW | 67.3 mW | 67.8 / 67.8 mW | 71.1 / 86.5 mW | 75.9 / 92.5 mW | sign-off power |
-| static IR drop at parallel BIST | 1.6% | 0.43% | 0.43% | 0.49% | 0.39% | 0.47%, both | 0.42% / 0.52% | passes in sign-off, both | sign-off ir |
+| static IR drop at parallel BIST | 1.6% | 0.43% | 0.43% | 0.49% | 0.39% | 0.47%, both | 0.42% / 0.52% | 0.44% / 0.53% | sign-off ir |
 | static IR drop at 1.25 times parallel BIST | 2% | 0.627% on VDD | 0.63% on VDD, 0.51% on VSS | 0.718% on VDD, 0.580% on VSS | 0.585% on VDD, 0.481% on VSS (typical extraction) | base 0.682% on VDD, 0.493% on VSS; revision 0.702% on VDD, 0.498% on VSS | 0.63% on VDD, 0.49% on VSS / 0.75% on VDD, 0.63% on VSS | within 2.0%, both | `make check-ir-margin` |
 | SRAM enabled in a cycle without a read or a write | none | none | none | none | none | none of 3,270 enabled cycles at full load and 102,422 in parallel BIST, both | none, both (3,878 / 3,878 enabled cycles at full load, 102,422 in BIST) | none, both | `make check-memory-enables` |
 | idle standard-cell power against full load | 15% | 7.0% | 7.0% | 6.6% | 7.5% | 8.0% / 8.1% | 17.8%, missed / 9.6% | 11.1% / 12.7% | `make check-power` |
 | one port against full-load core power | 40% | 28.5% | 28.6% (SRAMs an estimate) | 28.3% (SRAMs an estimate) | 28.6% (SRAMs an estimate) | 28.6% / 28.7% | 34.5% / 34.1% | 30.4% / 32.5% | `make check-power` |
 | flops behind clock gates | 90% | 97.7% of 10,297 | 97.6% (10,072 of 10,317) | 97.7% (10,096 of 10,333) | 97.7% (10,076 of 10,317) | 96.3% (10,076 of 10,465, the 148 spare flops ungated) | 93.5% (10,332 of 11,049, the 148 spare flops ungated) / 97.1% (10,603 of 10,916) | 96.0% / 97.2% | `make check-clock-gating` |
-| bench coverage, lines and branches | 90% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66%, both benches | 100% and 99.20% / 100% and 98.69% | passes in sign-off, both | sign-off coverage |
-| mutants caught, all and control | 85% and 70% | 90% and 80% | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | 90% and 80%, both | 86.7% and 80%, both | 86.7% and 70% (117.5 MHz); passes (125 MHz) | sign-off mutants |
+| bench coverage, lines and branches | 90% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66%, both benches | 100% and 99.20% / 100% and 98.69% | 99.8% and 99.0% / 99.8% and 98.5% | sign-off coverage |
+| mutants caught, all and control | 85% and 70% | 90% and 80% | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | 90% and 80%, both | 86.7% and 80%, both | 86.7% and 70%, both | sign-off mutants |
 | memory BIST on the final netlist, fault bench, scan shift | pass | pass | pass | pass, 5 of 5, all four chains | pass, 5 of 5, all four chains | pass, 5 of 5, all four chains, both | pass, 5 of 5, all four chains / pass, 5 of 5, all four chains | pass, both | `make bist-sim`, `bist-fault`, `scan-sim` |
-| DRC, LVS and antennas | clean | clean | clean, with density on | clean, with density on | clean, with density on | clean, with density on, both | clean, with density on, both | LVS and antennas clean; DRC fails GFil.g (GatPoly 14.51% / 14.58%) | sign-off drc, lvs, antenna |
+| DRC, LVS and antennas | clean | clean | clean, with density on | clean, with density on | clean, with density on | clean, with density on, both | clean, with density on, both | clean, with density on, both (GatPoly 16.3% / 16.4%) | sign-off drc, lvs, antenna |
 | ECO cells added, its own goal | 560 | | 274 | | | revision: 0 (goal 0) |  |  | sign-off frozen |
 | ECO nets rerouted, its own goal | 1,600 | | 961 | | | revision: 60 (goal 130) |  |  | sign-off frozen |
 | start cells moved or removed | only those listed | | 2 moved, 40 swept, all listed | | | revision: none; base layers, pins, outline and Via4 up unchanged |  |  | sign-off frozen |
@@ -194,9 +198,11 @@ release 1.4's spare-cell base with decap fill and its metal-only revision (the p
 the held route below Via4 and the mask change list), release 1.5's sequencer and sync mends on both parts with
 their bench, and the hand-off views of all eight chips (`make handoff`, `make handoff-eco`, `make handoff-125`,
 `make handoff-lowpower`, `make handoff-spare`, `make handoff-metal`, `make handoff-r15`, `make handoff-r15-125`).
-Every mode meets setup and hold at every corner on all eight chips, and DRC, LVS and antennas are clean. The
-project's own checks pass on each, except the power check of release 1.5's 117.5 MHz part (idle power, a listed
-miss).
+Every mode meets setup and hold at every corner on all eight chips and on both parts of release 1.6, and DRC,
+LVS and antennas are clean on each. The project's own checks pass on each, except the power check of release 1.5's
+117.5 MHz part (idle power, a listed miss) and, on release 1.6, the floorplan check's utilization and the slack
+correlation of both parts and the 125 MHz part's clock skew (listed below). The hand-off targets of the two r15
+parts write release 1.6's views.
 
 Open:
 
@@ -227,29 +233,34 @@ Open:
 
 Release 1.6 (rows of up to eight `SYNC` lines, gated marker meetings), open and weak:
 
-- Listed miss (`sync_rows_r16`): a search of seven or eight rounds, as in rows of seven and eight `SYNC` lines,
-  releases with a figure of 5 against 4 on both parts (`make r15-bench-open`, 78 sections a part, skew 0). Three
-  rounds a cycle would meet it, but missed setup by 0.14 to 0.45 ns in five layouts of each part
-  (`runs/sync_rows.rst`). Rows of nine or more lines are taken eight at a time, as the specification states, and
-  no bench program has such a row.
+- Listed miss (`sync_rows_r16`): searches of seven rounds and more release with figures of 5 to 9 against 4 on
+  both parts (`make r15-bench-open`, skew 0 in every section): rows of seven and eight `SYNC` lines that meet in
+  the same order (figure 5), rows of four, five, six and eight lines that the four ports meet in changing orders
+  (8 to 16 rounds, figures 5 to 9), and rows of three lines in which a port stays waiting (figure 5). The search
+  runs two rounds a cycle; three missed setup by 0.14 to 0.45 ns in five layouts of each part, and figure 4 for
+  rows of eight would need six (`runs/sync_rows.rst`). A settle check on the second round's result mends the rows
+  of three on the bench of both parts, but its 117.5 MHz layout came out with a clock tree 0.47 ns later and was
+  not taken. The rounds of rows in changing orders come from `r15/sync_rounds.py`, a search over random
+  sequences, not from a proof. Rows of nine or more lines are taken eight at a time, as the specification states,
+  and no bench program has such a row.
 - Listed miss (`utilization_r16`): the core utilization of both parts is over the floorplan check's 60% (63.1% and
   63.9% of the fixed core), since the search adds about 11,000 cells.
 - Listed miss (`clock_skew_r15_125`): the 125 MHz part's clock skew is 0.624 ns at the slow corner against 0.6 ns
-  (`make r15g-own-check-clock`); its flow has no skew trim.
-- Listed miss (`vpg_chip_r15:electrical:slew/*`): on the 117.5 MHz part the `test_mode` input pad drives its core
-  net at 1.327 ns of slew at the slow corner against 1.2 ns. Sign-off found it on the final build, and no layout
-  run was left to buffer it.
-- Listed miss (`vpg_chip_r15_125:gatesim:final/*`): sign-off's gate-level run of `test=sync_125` on the 125 MHz
-  part's final netlist gave no verdict within its 20 minutes for three of its starting states, while two sign-offs,
-  CI and the own checks shared the machine; its other runs and all 24 of the 117.5 MHz part's passed. The longer
-  `sync_row` of 1.6 is inside that run.
-- The 125 MHz part's flow setup slack is +0.007 ns after a route ECO on three cells, so its margin rests on the
-  correlation of the flow's extraction with sign-off's.
+  (`make r15g-own-check-clock`), with the search's meeting registers behind their gates latest and the port pin
+  registers earliest. A skew trim to 0.55 ns reached 0.527 ns, but delayed port 2's root gate and port 0's pin
+  branch until the strobes of ports 2 and 3 missed their bound by up to 0.139 ns.
+- The flow's slack against sign-off's (`make r15-correlate`, `make r15g-correlate`) misses its 50 ps on 4 of the
+  200 worst setup endpoints of the 117.5 MHz part (the flow 0.071 ns optimistic at port 2's root gate enable, 0.084
+  ns pessimistic at port 3's buffer) and on 1 of the 125 MHz part's (0.075 ns pessimistic); hold is within on all
+  200 of both. Sign-off's slack stands; the flow's does not track it that closely on the sync logic's paths.
+- The 125 MHz part's flow setup slack is +0.007 ns after a route ECO on three cells (sign-off +0.016 ns), so its
+  margin rests on the correlation of the flow's extraction with sign-off's.
 - The mutant draws over the new logic leave the root gate enable of a running search (stuck at 1) alive: it
   changes power alone, and the bench may not look inside the chip.
 - The pair logic's order update cannot be told apart from leaving the order as it is, since the pair logic moves a
   port only with two markers in its run.
-- `make check-release-layouts` was not run on release 1.6's commits; every flow change of 1.6 is off by default.
+- `make check-release-layouts` and the release runs (`signoff run --release`) were not run on release 1.6; every
+  flow change of 1.6 is off by default, and a release run fails on the open routing row in any case.
 
 Release 1.5 (sequencer and sync mends), open and weak:
 
