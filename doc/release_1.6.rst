@@ -45,14 +45,15 @@ one Activ bar and one poly bar 0.5 um apart (two Activ bars 0.8 um from the poly
 a buf_8 at the ``test_mode`` pad's core-side pin, whose own output had driven 1.9 mm of wire to the reset bypasses
 and the test clock multiplexer at 1.327 ns of slew. Sign-off's time-outs are doubled for the gate-level runs of
 the longer ``sync_row``. A skew trim of the 125 MHz part to 0.55 ns reached 0.527 ns but left the strobes of ports
-2 and 3 up to 0.139 ns over their bound, and is not used.
+2 and 3 up to 0.139 ns over their bound, and is not used; the 125 MHz part's route ECO sizes 14 cells of the
+routed tree instead, which brings its skew from 0.624 to 0.589 ns.
 
 Results
 -------
 
-Figures from the second build of both parts, signed off with ``--record`` at commit 1159160, whose successors up to
-the release change records and documents alone, on the RTL of b875b12
-(``runs/sync_rows.rst``):
+Figures from the second build of both parts, signed off with ``--record``, the 117.5 MHz part at commit 1159160
+and the 125 MHz part, after the route ECO on its tree, at 58b86d4, whose successors up to the release change
+records and documents alone, on the RTL of b875b12 (``runs/sync_rows.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -63,17 +64,17 @@ the release change records and documents alone, on the RTL of b875b12
    * - sign-off
      - SIGNOFF OPEN: 28 checks passed, ``routing`` open on its tool row alone; setup +0.214 ns, hold +0.084 ns,
        75.9 mW at parallel BIST
-     - SIGNOFF OPEN: 28 checks passed, ``routing`` open on its tool row alone; setup +0.016 ns, hold +0.063 ns,
+     - SIGNOFF OPEN: 28 checks passed, ``routing`` open on its tool row alone; setup +0.020 ns, hold +0.063 ns,
        92.5 mW at parallel BIST
    * - DRC with density, LVS, antennas, equivalence
      - clean (GatPoly 16.3%, Activ 36.4%)
      - clean (GatPoly 16.4%, Activ 36.1%)
    * - setup and hold, flow's timing at slow and fast
      - +0.198 ns, +0.083 ns
-     - +0.007 ns, +0.074 ns
+     - +0.011 ns, +0.074 ns
    * - clock insertion and skew (``make check-clock``, slow); a port's pin registers
      - 2.636 ns, 0.526 ns; within 0.156 ns
-     - 2.869 ns, 0.624 ns (limit 0.6 ns, missed); within 0.116 ns
+     - 2.863 ns, 0.589 ns; within 0.152 ns
    * - idle, one port, gating
      - 11.1%, 30.4%, 96.0%
      - 12.7%, 32.5%, 97.2%
@@ -103,8 +104,9 @@ Limits and open items
   ports meet in changing orders, and rows of three in which a port stays waiting. Every port of a release starts
   on one edge.
 * Core utilization is over the floorplan check's 60% on both parts.
-* The 125 MHz part's clock skew is 0.624 ns against 0.6 ns, its flow setup slack +0.007 ns, and one of its 200
-  worst setup endpoints lies 0.075 ns apart between the flow's timing and sign-off's.
+* The 125 MHz part's flow setup slack is +0.011 ns, and its skew rests on 14 clock cells that its route ECO names
+  by instance.
+* The flow's slack misses sign-off's by more than 50 ps on a few of the 200 worst setup endpoints of each part.
 * ``routing:top_layer`` stays a fault of the check, as in every release.
 
 Building

@@ -476,3 +476,39 @@ row says otherwise, hold at slow and fast. Overflow counts tracks over the globa
      - not recorded
      - 0 router
      - not recorded
+   * - release 1.6, 117.5 MHz part, second build: one-bar fill tiles, a buf_8 at the ``test_mode`` pad
+     - sync_rows
+     - sign-off (SIGNOFF OPEN, routing tool row)
+     - 0.214 (sign-off)
+     - 0.00
+     - 0.084 (sign-off)
+     - not recorded
+     - 0 (sign-off DRC, density on)
+     - 1,359,060 (sign-off cell area)
+   * - release 1.6, 125 MHz part, second build: one-bar fill tiles, skew trim to 0.55 ns
+     - sync_rows
+     - route repair; not continued
+     - -0.256 (flow)
+     - -0.50
+     - 0.160 (flow, slow)
+     - not recorded
+     - 0 router
+     - not recorded
+   * - release 1.6, 117.5 MHz part, settle check on the second round (not taken)
+     - sync_rows
+     - route repair; stopped on an internal error of the layout tool
+     - -0.976 (flow, after routing)
+     - -55.7
+     - not recorded
+     - not recorded
+     - 0 router
+     - not recorded
+   * - release 1.6, 125 MHz part, second build with the route ECO on its tree (skew 0.589 ns)
+     - sync_rows
+     - sign-off (SIGNOFF OPEN, routing tool row)
+     - 0.020 (sign-off)
+     - 0.00
+     - 0.063 (sign-off)
+     - not recorded
+     - 0 (sign-off DRC, density on)
+     - 1,375,650 (sign-off cell area)

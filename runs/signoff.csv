@@ -160,7 +160,7 @@ vpg_chip_r15_125,bench_sync_skew_cycles,0
 vpg_chip_r15_125,bench_vector_interval_cycles,2
 vpg_chip_r15_125,bench_workload_end_ns,377677
 vpg_chip_r15_125,bench_workload_start_ns,341911
-vpg_chip_r15_125,cell_area_um2,1.37564e+06
+vpg_chip_r15_125,cell_area_um2,1.37565e+06
 vpg_chip_r15_125,core_area_um2,4.105e+06
 vpg_chip_r15_125,die_area_um2,7.57262e+06
 vpg_chip_r15_125,excepted_endpoints,1644
@@ -169,11 +169,11 @@ vpg_chip_r15_125,hold_slack_ns,0.063262
 vpg_chip_r15_125,max_delays_ns,8
 vpg_chip_r15_125,multicycles,3
 vpg_chip_r15_125,period_ns,8
-vpg_chip_r15_125,power_mw,92.5251
-vpg_chip_r15_125,setup_slack_ns,0.016415
+vpg_chip_r15_125,power_mw,92.5424
+vpg_chip_r15_125,setup_slack_ns,0.019662
 vpg_chip_r15_125,synth_cells,50731
 vpg_chip_r15_125,timed_endpoints,109074
-vpg_chip_r15_125,wire_length_um,6.49333e+06
+vpg_chip_r15_125,wire_length_um,6.49346e+06
 vpg_chip_spare,bench_bist_end_ns,87889
 vpg_chip_spare,bench_bist_start_ns,40343
 vpg_chip_spare,bench_idle_end_ns,47924

@@ -244,7 +244,8 @@ strobes of ports 2 and 3 then missed their bound (setup -0.256 ns after the rout
 (``clock_leaf_slew`` 0.19) resized none. That part went back to release 1.6's settings.
 
 The 117.5 MHz part's final DEF equals, byte for byte, the one that its layout wrote before the bench changes of this
-build (sha256 2490c59b...), and both parts were signed off with ``--record`` at commit 1159160:
+build (sha256 2490c59b...), and both parts were signed off with ``--record`` at commit 1159160 (the 125 MHz part
+again after the route ECO on its tree, below):
 
 .. code-block:: text
 
@@ -274,3 +275,46 @@ reset check pass on both, and so do the 125 MHz part's workload checks; the cloc
 2) at slow, the strobe bound +0.738 and +0.085 ns (``make r15-port-window``, ``make r15g-port-window``). The bench
 checks pass (cases, bad cases, unmended, rows before, mended), and ``make r15-bench-open`` fails as listed. Both
 parts' hand-off views are written (``make r15-own-handoff``, ``make r15g-own-handoff``).
+
+The 125 MHz part's skew
+-----------------------
+
+The clock check's 0.624 ns came from five meeting registers of the search behind two clock gates (2.858 to 2.869 ns
+at the slow corner, without derates) against port 2's data pin registers 6 to 10 (2.246 to 2.259 ns), all other
+sinks lying within 2.263 to 2.846 ns. Every path into and out of those meeting registers had over 0.9 ns of setup
+slack. Three route ECOs on the routed tree, each judged on the sinks' arrivals of the new final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change (``route_eco_sized_cells``)
+     - latest and earliest sinks
+   * - below both gates, inv_1 and inv_2 cells one size up
+     - the chain of four levels below one gate: 2.868 to 2.699 ns; below the other, an inv_4 after the gate loaded
+       its slgcp_1 output, and the latest registers came out at 2.890 ns
+   * - the second gate's cells as built, and the buf_2 in front of that gate as buf_4
+     - latest 2.863 ns (-0.006 ns), earliest 2.246 ns: skew 0.616 ns
+   * - and the buf_8 behind the clock gate of port 2's data pins 6 to 10 as buf_2
+     - those pins at 2.404 to 2.426 ns, earliest 2.274 ns (port 2's data pins 4 and 5): skew 0.589 ns
+
+The last delays five data pins of port 2 by 0.16 ns against its strobe register, whose branch is unchanged; at the
+slow corner that port's window was smaller on the hold side of those bits (0.185 to 0.207 ns against 0.58 to 0.61
+ns of setup), and its pin registers now spread over 0.152 ns against the 0.2 ns limit. ``make check-clock`` passes
+in every mode and corner (insertion 2.863 ns, skew 0.589 ns), with the flow's setup slack at +0.011 ns and hold at
++0.149 ns (slow) and +0.074 ns (fast). Port 2's window at slow now reads +0.386 ns of setup and +0.211 ns of hold
+on its smallest bits (+0.185 ns before), and at fast +0.725 and +0.520 ns.
+
+This build was signed off again with ``--record`` at commit 58b86d4:
+
+.. code-block:: text
+
+    PASS  slack        57 of 57 items passed, 226 s
+    PASS  gatesim      22 of 22 items passed, 1051 s
+    PASS  drc          3 of 3 items passed, 1694 s
+    PASS  lvs          22 of 22 items passed, 1782 s
+    SIGNOFF OPEN vpg_chip_r15_125 (not signed off): 28 passed; open: routing
+
+Setup +0.020 ns, hold +0.063 ns, 92.5 mW at parallel BIST, static drop 0.53% on VDD, coverage of lines 99.8% and of
+branches 98.5%, mutants 86.7% and 70%. Its own checks pass as before but for the clock check, which now passes,
+and the utilization and slack correlation (199 of 200), which fail as before; the hand-off views and the port
+window were written again.

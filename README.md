@@ -11,12 +11,12 @@ seal ring and fill, and its core runs at 117.5 MHz.
 
 **Status: release 1.6 (rows of up to eight `SYNC` lines and marker logic that stands still with idle ports, in new
 layouts of both parts) is not signed off only on the `routing:top_layer` tool: row and misses the sync release
-figure for long searches and two of the project's own floorplan and clock checks, all listed below; its figures come
-from the second build of both parts, signed off at commit 1159160, whose successors change records and documents
-alone. Releases 1.0 to 1.5 stand as released.** `signoff run` with `--record` ended in SIGNOFF OPEN on both parts,
+figure for long searches and two of the project's own checks, all listed below; its figures come from the second
+build of both parts, the 117.5 MHz part signed off at commit 1159160 and the 125 MHz part at 58b86d4, whose
+successors change records and documents alone. Releases 1.0 to 1.5 stand as released.** `signoff run` with `--record` ended in SIGNOFF OPEN on both parts,
 28 checks passing each, DRC with density, LVS, equivalence, power, drop, gate-level runs, bench, coverage and
 mutants among them: the 117.5 MHz part with setup +0.214 ns, hold +0.084 ns and 75.9 mW at parallel BIST, the 125
-MHz part with setup +0.016 ns, hold +0.063 ns and 92.5 mW. The second build fills Activ and GatPoly with a tile of
+MHz part with setup +0.020 ns, hold +0.063 ns and 92.5 mW. The second build fills Activ and GatPoly with a tile of
 one Activ bar (GatPoly 16.3% and 16.4%, against 14.51% and 14.58% in the first build's failed `drc`), and buffers
 the `test_mode` pad's net at its core pin on the 117.5 MHz part (1.327 ns of slew before, which failed
 `electrical`). A port takes in eight `SYNC` lines of a row at once, and every port that a release starts changes
@@ -25,9 +25,9 @@ its data on one edge. The search that works out the longer releases runs two rou
 such lines take 5, rows of four to eight lines that the four ports meet in changing orders take up to two rounds a
 line (figures 5 to 9), and rows of three in which a port stays waiting take 5, a listed miss (`make
 r15-bench-open`, `r15/sync_rounds.py`). Idle power is 11.1% (117.5 MHz) and 12.7% (125 MHz) of full load, one port
-30.4% and 32.5%. Own checks fail on both parts' core utilization (over the floorplan check's 60%), on the 125 MHz
-part's clock skew (0.624 ns against 0.6 ns), and on the flow's slack against sign-off's (196 and 199 of the 200
-worst setup endpoints within 50 ps); the rest pass. The specification states the sustained class, the search's
+30.4% and 32.5%. A route ECO on the 125 MHz part's tree brings its clock skew from 0.624 to 0.589 ns. Own checks
+fail on both parts' core utilization (over the floorplan check's 60%) and on the flow's slack against sign-off's
+(196 and 199 of the 200 worst setup endpoints within 50 ps); the rest pass. The specification states the sustained class, the search's
 rounds and figures, rows across `LOOP` and `NOP` lines and a `START` at a port's `END` (`doc/interface.rst`,
 `doc/release_1.6.rst`, `runs/sync_rows.rst`).
 
@@ -122,8 +122,8 @@ constraints and flow scripts stand unchanged, and the 1.1 patch lives in `eco/`.
 
 ## Targets and results
 
-The 1.6 figures come from sign-off with `--record` at commit 1159160 and the project's own checks on the same
-builds, the second of release 1.6 (`runs/sync_rows.rst`); those marked "flow" from `make r15-port-window` and
+The 1.6 figures come from sign-off with `--record` at commit 1159160 (117.5 MHz part) and 58b86d4 (125 MHz part)
+and the project's own checks on the same builds, the second of release 1.6 (`runs/sync_rows.rst`); those marked "flow" from `make r15-port-window` and
 `make r15g-port-window` on them. The 1.5 figures come from `make signoff-r15` on the build of e70ebd5 (whose stage inputs 76e2ada and later leave
 unchanged) and from `make signoff-r15-125` on the build of 0a91ef7 with its record at 51d1962, with the own
 checks that the 117.5 MHz part's failing power check held back run alone on the same build
@@ -149,15 +149,15 @@ limit, the limit column gives it after the release's.
 
 | target | limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 base / revision | 1.5 117.5 MHz / 125 MHz | 1.6 117.5 MHz / 125 MHz | from |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.51 ns; 1.2: 8.000 ns | setup slack +0.142 ns | +0.173 ns | +0.208 ns | +0.296 ns (floor: 1.1's +0.173) | +0.333 ns, both | +0.168 / +0.116 ns (`func`) | +0.214 / +0.016 ns (sign-off) | sign-off slack |
+| core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.51 ns; 1.2: 8.000 ns | setup slack +0.142 ns | +0.173 ns | +0.208 ns | +0.296 ns (floor: 1.1's +0.173) | +0.333 ns, both | +0.168 / +0.116 ns (`func`) | +0.214 / +0.020 ns (sign-off) | sign-off slack |
 | hold, slow and fast corners | 0 ns | +0.015 and +0.040 ns | +0.152 and +0.039 ns | +0.182 and +0.074 ns | +0.130 and +0.049 ns (floor: 1.1's +0.039) | +0.246 and +0.072 ns, both | +0.254 and +0.107 ns / +0.191 and +0.062 ns | +0.084 / +0.063 ns (sign-off) | sign-off slack |
 | scan shift at 40 ns, setup (the `spi_miso` output in every release) and hold | 40 ns | +0.812 and +0.040 ns | +0.809 and +0.039 ns | +0.791 and +0.074 ns | +0.939 and +0.049 ns | +0.468 and +0.072 ns, both | +0.708 and +0.107 ns / +0.396 and +0.062 ns | passes in sign-off's slack, figure not read | sign-off slack |
-| vector data against strobe, at 10 pF, smaller side at slow and fast | 6.8 ns each side; 1.2: centred in the 2.4 ns budget at P = 2 | +0.015 and +0.859 ns | +0.648 and +1.053 ns | +0.188 (port 2) and +0.523 ns (flow) | +0.791 and +1.044 ns | +0.785 and +1.056 ns, both (flow) | +0.764 (port 2) and +1.043 ns / +0.207 (port 2) and +0.517 ns (flow) | +0.732 (port 2) and +1.049 ns / +0.185 (port 2) and +0.518 ns (flow) | sign-off slack; 1.2 `make grade-port-window` |
+| vector data against strobe, at 10 pF, smaller side at slow and fast | 6.8 ns each side; 1.2: centred in the 2.4 ns budget at P = 2 | +0.015 and +0.859 ns | +0.648 and +1.053 ns | +0.188 (port 2) and +0.523 ns (flow) | +0.791 and +1.044 ns | +0.785 and +1.056 ns, both (flow) | +0.764 (port 2) and +1.043 ns / +0.207 (port 2) and +0.517 ns (flow) | +0.732 (port 2) and +1.049 ns / +0.211 (port 2) and +0.520 ns (flow) | sign-off slack; 1.2 `make grade-port-window` |
 | strobe leaves its pin within its cycle, worst port, slow | 0 ns | -0.042 ns (flow's timing) | +0.562 ns (flow's timing) | +0.345 ns (port 2, flow) | +0.906 ns (port 2, flow's timing) | +0.827 ns (port 3, flow), both | +0.462 ns (port 1) / +0.350 ns (port 2), flow | +0.738 ns (port 2) / +0.085 ns (port 3), flow | `flow/port_window.tcl` |
 | bank macro clock against its capture registers, slow | leads (1.2) | lags (bank 6: 2.28 ns against 2.09 to 2.13 ns) | lags by up to 0.15 ns | leads by 0.04 to 0.24 ns; bank 1 level | leads (macros taken earlier, as in 1.2) | base: banks 0 to 2 and 4 to 7 lead; bank 3 lags its capture registers by up to 0.09 ns, read slack +0.339 ns (flow) | not measured on these layouts | not measured | `flow/bank_clock_report.tcl` |
-| clock insertion from the pad, every mode | 3.5 ns | 2.180 ns (`clk`, slow) | 2.187 ns (`clk`, slow) | 2.200 ns (`clk`, slow) | 2.406 ns (`clk`, slow) | 2.371 ns (`clk`, slow), both | 2.723 / 2.389 ns (`clk`, slow) | 2.636 / 2.869 ns (`clk`, slow) | `make check-clock` |
-| clock skew, every mode, by clock edge, macros counted | 0.6 ns | 0.396 ns (`clk`, slow) | 0.404 ns (`clk`, slow) | 0.418 ns (`clk`, slow) | 0.479 ns (`clk`, slow); 0.575 ns in shift | 0.402 / 0.404 ns (`clk`, slow), every mode | 0.448 / 0.555 ns (`clk`, slow, in `shift`; 0.401 and 0.555 ns in `func`) | 0.526 / 0.624 ns (`clk`, slow), 125 MHz missed | `make check-clock` |
-| data and strobe registers of a port | 0.2 ns | 0.096 ns at most | 0.096 ns at most | 0.105 ns at most | 0.134 ns at most | 0.145 ns at most, both | not measured on these layouts | 0.156 / 0.116 ns at most | `make check-clock` |
+| clock insertion from the pad, every mode | 3.5 ns | 2.180 ns (`clk`, slow) | 2.187 ns (`clk`, slow) | 2.200 ns (`clk`, slow) | 2.406 ns (`clk`, slow) | 2.371 ns (`clk`, slow), both | 2.723 / 2.389 ns (`clk`, slow) | 2.636 / 2.863 ns (`clk`, slow) | `make check-clock` |
+| clock skew, every mode, by clock edge, macros counted | 0.6 ns | 0.396 ns (`clk`, slow) | 0.404 ns (`clk`, slow) | 0.418 ns (`clk`, slow) | 0.479 ns (`clk`, slow); 0.575 ns in shift | 0.402 / 0.404 ns (`clk`, slow), every mode | 0.448 / 0.555 ns (`clk`, slow, in `shift`; 0.401 and 0.555 ns in `func`) | 0.526 / 0.589 ns (`clk`, slow) | `make check-clock` |
+| data and strobe registers of a port | 0.2 ns | 0.096 ns at most | 0.096 ns at most | 0.105 ns at most | 0.134 ns at most | 0.145 ns at most, both | not measured on these layouts | 0.156 / 0.152 ns at most | `make check-clock` |
 | flow slack against sign-off, 200 worst setup (slow) and hold (fast) endpoints | 50 ps | not measured | 187 of 200 within | 200 and 200 within, gaps -0.021 to +0.007 ns | 200 and 200 within, gaps -0.017 to +0.012 ns | 200 and 200 within on each chip | 200 and 200 within / 200 and 200 within | 196 and 200 within / 199 and 200 within, missed | `make grade-correlate` |
 | fail to stop of every named port | 3 edges after `FAIL` | none | 3, at the pins, at P = 2, 3, 17, 20 and 256 | the same, at 8.000 ns | the same (1.1 RTL and bench) | the same; revision also with active-low fails, exact at F+3 against a reference port | the same as 1.4 / as 1.2 (`fail_stop_125`) | the same as 1.5, both | bench `+test=fail_stop` (1.2: `fail_stop_125`) |
 | sustained rate at every port | 2 cycles a vector | 2 in the workload; lost in nested loops and `SYNC` lines in a row | the same | the same | the same | the same | 2, also in the nested-loop and random programs of `+test=rate` and the rows of `+test=sync_row`, both | 2, both (bench runs of 1.5 and 1.6) | bench `+test=workload`; 1.5 also `+test=rate` |
@@ -201,7 +201,7 @@ their bench, and the hand-off views of all eight chips (`make handoff`, `make ha
 Every mode meets setup and hold at every corner on all eight chips and on both parts of release 1.6, and DRC,
 LVS and antennas are clean on each. The project's own checks pass on each, except the power check of release 1.5's
 117.5 MHz part (idle power, a listed miss) and, on release 1.6, the floorplan check's utilization and the slack
-correlation of both parts and the 125 MHz part's clock skew (listed below). The hand-off targets of the two r15
+correlation of both parts (listed below). The hand-off targets of the two r15
 parts write release 1.6's views.
 
 Open:
@@ -245,15 +245,15 @@ Release 1.6 (rows of up to eight `SYNC` lines, gated marker meetings), open and 
   and no bench program has such a row.
 - Listed miss (`utilization_r16`): the core utilization of both parts is over the floorplan check's 60% (63.1% and
   63.9% of the fixed core), since the search adds about 11,000 cells.
-- Listed miss (`clock_skew_r15_125`): the 125 MHz part's clock skew is 0.624 ns at the slow corner against 0.6 ns
-  (`make r15g-own-check-clock`), with the search's meeting registers behind their gates latest and the port pin
-  registers earliest. A skew trim to 0.55 ns reached 0.527 ns, but delayed port 2's root gate and port 0's pin
-  branch until the strobes of ports 2 and 3 missed their bound by up to 0.139 ns.
+- The 125 MHz part's skew closes by sizing 14 cells of its routed clock tree in the last repair pass's route ECO,
+  named by instance in `r15/125/settings.tcl` (`runs/sync_rows.rst`). The names are the tree builder's, so a change
+  ahead of the tree renames them and the ECO then stops on a missing cell. Five of port 2's data pin registers
+  take their clock 0.16 ns later than before, on the side of that port's window that had the less room.
 - The flow's slack against sign-off's (`make r15-correlate`, `make r15g-correlate`) misses its 50 ps on 4 of the
   200 worst setup endpoints of the 117.5 MHz part (the flow 0.071 ns optimistic at port 2's root gate enable, 0.084
   ns pessimistic at port 3's buffer) and on 1 of the 125 MHz part's (0.075 ns pessimistic); hold is within on all
   200 of both. Sign-off's slack stands; the flow's does not track it that closely on the sync logic's paths.
-- The 125 MHz part's flow setup slack is +0.007 ns after a route ECO on three cells (sign-off +0.016 ns), so its
+- The 125 MHz part's flow setup slack is +0.011 ns after its route ECO (sign-off +0.020 ns), so its
   margin rests on the correlation of the flow's extraction with sign-off's.
 - The mutant draws over the new logic leave the root gate enable of a running search (stuck at 1) alive: it
   changes power alone, and the bench may not look inside the chip.
