@@ -45,7 +45,7 @@ one Activ bar and one poly bar 0.5 um apart (two Activ bars 0.8 um from the poly
 a buf_8 at the ``test_mode`` pad's core-side pin, whose own output had driven 1.9 mm of wire to the reset bypasses
 and the test clock multiplexer at 1.327 ns of slew. Sign-off's time-outs are doubled for the gate-level runs of
 the longer ``sync_row``. A skew trim of the 125 MHz part to 0.55 ns reached 0.527 ns but left the strobes of ports
-2 and 3 up to 0.139 ns over their bound, and is not used; the 125 MHz part's route ECO sizes 14 cells of the
+2 and 3 up to 0.139 ns over their bound, and is not used; the 125 MHz part's route ECO sizes 10 cells of the
 routed tree instead, which brings its skew from 0.624 to 0.589 ns.
 
 Results
@@ -104,7 +104,7 @@ Limits and open items
   ports meet in changing orders, and rows of three in which a port stays waiting. Every port of a release starts
   on one edge.
 * Core utilization is over the floorplan check's 60% on both parts.
-* The 125 MHz part's flow setup slack is +0.011 ns, and its skew rests on 14 clock cells that its route ECO names
+* The 125 MHz part's flow setup slack is +0.011 ns, and its skew rests on 10 clock cells that its route ECO names
   by instance.
 * The flow's slack misses sign-off's by more than 50 ps on a few of the 200 worst setup endpoints of each part.
 * ``routing:top_layer`` stays a fault of the check, as in every release.

@@ -245,7 +245,7 @@ Release 1.6 (rows of up to eight `SYNC` lines, gated marker meetings), open and 
   and no bench program has such a row.
 - Listed miss (`utilization_r16`): the core utilization of both parts is over the floorplan check's 60% (63.1% and
   63.9% of the fixed core), since the search adds about 11,000 cells.
-- The 125 MHz part's skew closes by sizing 14 cells of its routed clock tree in the last repair pass's route ECO,
+- The 125 MHz part's skew closes by sizing 10 cells of its routed clock tree in the last repair pass's route ECO,
   named by instance in `r15/125/settings.tcl` (`runs/sync_rows.rst`). The names are the tree builder's, so a change
   ahead of the tree renames them and the ECO then stops on a missing cell. Five of port 2's data pin registers
   take their clock 0.16 ns later than before, on the side of that port's window that had the less room.
