@@ -27,7 +27,8 @@ line (figures 5 to 9), and rows of three in which a port stays waiting take 5, a
 r15-bench-open`, `r15/sync_rounds.py`). Idle power is 11.1% (117.5 MHz) and 12.7% (125 MHz) of full load, one port
 30.4% and 32.5%. A route ECO on the 125 MHz part's tree brings its clock skew from 0.624 to 0.589 ns. Own checks
 fail on both parts' core utilization (over the floorplan check's 60%) and on the flow's slack against sign-off's
-(196 and 199 of the 200 worst setup endpoints within 50 ps); the rest pass. The specification states the sustained class, the search's
+(196 and 199 of the 200 worst setup endpoints within 50 ps); the rest pass. CI (`.ci/run`, empty HOME) passed on
+3693139, 21 steps. The specification states the sustained class, the search's
 rounds and figures, rows across `LOOP` and `NOP` lines and a `START` at a port's `END` (`doc/interface.rst`,
 `doc/release_1.6.rst`, `runs/sync_rows.rst`).
 
