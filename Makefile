@@ -1033,7 +1033,7 @@ R15_PATCHES := $(METAL_PATCHES) $(sort $(wildcard r15/*.patch))
 R15_RTL := $(addprefix $(R15_SRC)/,$(BASE_RTL))
 R15G_DIR := build/r15_125
 R15G_SRC := $(R15G_DIR)/src
-R15G_PATCHES := $(GRADE_PATCHES) r15/rtl.patch r15/rtl2.patch $(sort $(wildcard r15/125/*.patch))
+R15G_PATCHES := $(GRADE_PATCHES) r15/rtl.patch r15/rtl2.patch r15/rtl3.patch $(sort $(wildcard r15/125/*.patch))
 R15G_RTL := $(addprefix $(R15G_SRC)/,$(BASE_RTL))
 
 .PHONY: r15-src r15g-src

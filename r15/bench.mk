@@ -62,7 +62,7 @@ check-r15-cases-bad: r15-src r15g-src
 # Both parts without the mends: every patch of their stacks but the RTL patches, so that the new bench and
 # cases run on the present sequencer and sync logic
 R15_UNMENDED := $(R15_BENCH_DIR)/unmended
-R15_MENDS := %/rtl.patch %/rtl2.patch
+R15_MENDS := %/rtl.patch %/rtl2.patch %/rtl3.patch
 
 r15-unmended-src:
 	@for part in 117 125; do \
@@ -115,7 +115,7 @@ r15-bench-mended: r15-src r15g-src
 
 # Both parts as released in 1.5: every patch of their stacks but the row mend, which lets a port take in rows of
 # up to eight SYNC lines at once
-R15_ROW_MEND ?= r15/rtl2.patch r15/125/rtl.patch
+R15_ROW_MEND ?= r15/rtl2.patch r15/rtl3.patch r15/125/rtl.patch
 R15_BEFORE := $(R15_BENCH_DIR)/before
 
 r15-before-src:
