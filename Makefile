@@ -160,7 +160,7 @@ handoff: gds timing
 CI_STEPS := signoff-function ci-layout equivalence-place xcheck eco-function check-eco-cases check-125-cases check-125-claims-bad \
 	check-125-workload check-125-workload-bad metal-function check-metal-cases check-metal-cases-bad metal-bench-bad \
 	r15-function r15g-function check-r15-cases check-r15-cases-bad r15-bench-unmended r15-bench-rows-before \
-	r15-bench-mended
+	r15-bench-search-before r15-bench-mended
 
 .PHONY: ci equivalence-place signoff-function signoff handoff check-wiring check-wiring-bad
 

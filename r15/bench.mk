@@ -2,9 +2,8 @@
 
 R15_BENCH_DIR = build/r15/bench
 R15_CASE_DIR ?= tests/cases
-R15_TESTS := rate sync_chain sync_stop underrun sync_row
-R15_OPEN_TESTS := sync_row_open
-R15_CASES := $(foreach test,$(R15_TESTS) $(R15_OPEN_TESTS),metal_$(test).hex $(test)_125.hex)
+R15_TESTS := rate sync_chain sync_stop underrun sync_row sync_search
+R15_CASES := $(foreach test,$(R15_TESTS),metal_$(test).hex $(test)_125.hex)
 
 # The ERROR line that each run must print on the unmended sources, one pattern per fault it covers
 R15_FAULT_gap := ^ERROR .*: vector [0-9]+ follows after [0-9]+ cycles at period [0-9]+, a gap at the sustained rate$$
@@ -12,17 +11,19 @@ R15_FAULT_release := ^ERROR .*: release to first strobe [0-9]+ cycles, at most 1
 R15_FAULT_skew := ^ERROR .*: first strobes after it differ by [0-9]+ cycles$$
 R15_FAULT_sync_err := ^ERROR .*: port [0-3]: SYNC_ERR reads 0, expected 1$$
 R15_FAULT_underrun := ^ERROR .*: port [0-3]: UNDERRUN is set but no vector came late at the pins$$
+R15_FAULT_search := ^ERROR .*: release to first strobe [0-9]+ cycles, at most 4$$
 R15_FAULTS_rate := gap
 R15_FAULTS_sync_chain := release skew
 R15_FAULTS_sync_stop := sync_err
 R15_FAULTS_underrun := underrun
 R15_FAULTS_sync_row := skew
+R15_FAULTS_sync_search := search
 
-# A stop that missed its edge against the release makes the sync_stop run prove nothing
-R15_MISPLACED := expected E-[0-9]+$$|so the stop edge is unknown$$
+# A stop that missed its edge against the release makes the sync_stop and sync_search runs prove nothing
+R15_MISPLACED := expected E[-+][0-9]+$$|so the stop edge is unknown$$
 
 .PHONY: check-r15-cases check-r15-cases-bad r15-unmended-src r15-bench-unmended r15-bench-mended r15-before-src \
-	r15-bench-rows-before r15-bench-open
+	r15-bench-rows-before r15-bench-search-before r15-search-before-logs
 
 # Both patched generators must write every committed case file of their part as it stands, the new ones from
 # R15_CASE_DIR and the others from tests/cases
@@ -77,8 +78,7 @@ r15-unmended-src:
 		done; \
 	done
 
-# Each run must fail on the unmended sources of both parts, with the ERROR line of every fault that it covers.
-# The open runs are left out, since they fail on the mended sources too and so show nothing that the mends fixed.
+# Each run must fail on the unmended sources of both parts, with the ERROR line of every fault that it covers
 R15_UNMENDED_LOGS := $(foreach test,$(R15_TESTS),$(R15_UNMENDED)/117/logs/$(test).log \
 	$(R15_UNMENDED)/125/logs/$(test)_125.log)
 
@@ -131,9 +131,21 @@ r15-before-src:
 		done; \
 	done
 
+# The ERROR lines of each section whose note matches the shell variable note, from a case file and its log, each
+# after the note. A section's ERROR lines print ahead of its SECTION line, whose address the case file gives after
+# the section's note.
+R15_SECTION_ERRORS = awk -v note="$$note" ' \
+	FNR == NR && /^\/\// { title = $$0 ~ note ? substr($$0, 4) : ""; next } \
+	FNR == NR && title != "" && length($$0) == 8 && /^05/ { \
+		header = substr($$0, 3); sub(/^0+/, "", header); rows[header] = title; title = ""; next } \
+	FNR == NR { next } \
+	/^ERROR / { errors[count++] = $$0; next } \
+	/^SECTION at / { header = $$3; sub(/:$$/, "", header); \
+		if (header in rows) for (i = 0; i < count; i++) print rows[header] ": " errors[i] } \
+	/^(RUN|SECTION) / { count = 0 }'
+
 # The rows of five and six in sync_row must fail there on both parts: the release figure over 4 in every such
-# section and a skew in one at least. A section's ERROR lines print ahead of its SECTION line, whose address
-# the case file gives after the section's note.
+# section and a skew in one at least
 R15_ROW_NOTE := ^// a row of [56] at port 0
 R15_ROW_release := ERROR .*: release to first strobe [0-9]+ cycles, at most 4$$
 R15_ROW_skew := ERROR .*: first strobes after it differ by [0-9]+ cycles$$
@@ -148,15 +160,7 @@ r15-bench-rows-before: r15-before-src
 		log=$(R15_BEFORE)/$${run%%:*}; cases=tests/cases/$${run#*:}; \
 		if tail -1 $$log | grep -qx 'BENCH PASS'; then echo "before: $$log passed, which it must not"; failed=1; \
 		elif ! tail -1 $$log | grep -qx 'BENCH FAIL'; then echo "before: $$log did not finish"; failed=1; fi; \
-		awk -v note='$(R15_ROW_NOTE)' ' \
-			FNR == NR && /^\/\// { title = $$0 ~ note ? substr($$0, 4) : ""; next } \
-			FNR == NR && title != "" && length($$0) == 8 && /^05/ { \
-				header = substr($$0, 3); sub(/^0+/, "", header); rows[header] = title; title = ""; next } \
-			FNR == NR { next } \
-			/^ERROR / { errors[count++] = $$0; next } \
-			/^SECTION at / { header = $$3; sub(/:$$/, "", header); \
-				if (header in rows) for (i = 0; i < count; i++) print rows[header] ": " errors[i] } \
-			/^(RUN|SECTION) / { count = 0 }' $$cases $$log > $$log.rows; \
+		note='$(R15_ROW_NOTE)'; $(R15_SECTION_ERRORS) $$cases $$log > $$log.rows; \
 		sections=$$(grep -cE '$(R15_ROW_NOTE)' $$cases); \
 		released=$$(grep -E '$(R15_ROW_release)' $$log.rows | sed 's/: ERROR .*//' | sort -u | wc -l); \
 		if [ $$sections -eq 0 ] || [ $$released -ne $$sections ]; then \
@@ -168,18 +172,36 @@ r15-bench-rows-before: r15-before-src
 	done; \
 	test $$failed -eq 0 && echo "Before the row mend: sync_row fails on both parts in every row of five or six"
 
-# The open runs hold the syncs whose release figure the mended sources still miss, the searches of seven and eight
-# rounds. They are not among the sign-off runs or in CI, and this check passes only once both parts pass them.
-r15-bench-open: r15-src r15g-src
-	@$(MAKE) --no-print-directory r15-bench-run R15_RUN_SRC=$(R15_SRC) R15_RUN_TESTS="$(R15_OPEN_TESTS)" \
-		R15_RUN_PERIOD=8.51 R15_RUN_LOGS=$(R15_BENCH_DIR)/open/117
-	@$(MAKE) --no-print-directory r15-bench-run R15_RUN_SRC=$(R15G_SRC) R15_RUN_TESTS="$(addsuffix _125,$(R15_OPEN_TESTS))" \
-		R15_RUN_PERIOD=8.0 R15_RUN_LOGS=$(R15_BENCH_DIR)/open/125
-	@failed=0; for test in $(R15_OPEN_TESTS); do \
-		for log in $(R15_BENCH_DIR)/open/117/$$test.log $(R15_BENCH_DIR)/open/125/$${test}_125.log; do \
-			tail -1 $$log | grep -qx 'BENCH PASS' && continue; \
-			failed=1; echo "open: $$log fails with $$(grep -c '^ERROR' $$log) ERROR lines"; \
-			grep '^ERROR' $$log | sed 's/^ERROR [0-9.]* ns: //' | sort | uniq -c; \
-		done; \
+# Both parts without the search mend, which runs six rounds a cycle: the sources of r15-before-src with that patch
+# left out in place of the row mend
+R15_SEARCH_MEND ?= r15/rtl3.patch
+R15_SEARCH_BEFORE := $(R15_BENCH_DIR)/search_before
+
+# sync_search must fail there on both parts, with the release figure over 4 in every section of the rows of seven
+# and eight at port 0, the rows of four and eight lines that meet in changing orders, and the rows that move
+# port 1 up
+R15_SEARCH_NOTE := ^// (a row of [78] at port 0|rows of up to [48] among four ports meeting|rows of up to 3 among four ports)
+
+r15-bench-search-before:
+	@$(MAKE) --no-print-directory r15-before-src R15_ROW_MEND="$(R15_SEARCH_MEND)" R15_BEFORE=$(R15_SEARCH_BEFORE)
+	@$(MAKE) --no-print-directory r15-bench-run R15_RUN_SRC=$(R15_SEARCH_BEFORE)/117/src R15_RUN_TESTS=sync_search \
+		R15_RUN_PERIOD=8.51 R15_RUN_LOGS=$(R15_SEARCH_BEFORE)/117/logs
+	@$(MAKE) --no-print-directory r15-bench-run R15_RUN_SRC=$(R15_SEARCH_BEFORE)/125/src \
+		R15_RUN_TESTS=sync_search_125 R15_RUN_PERIOD=8.0 R15_RUN_LOGS=$(R15_SEARCH_BEFORE)/125/logs
+	@$(MAKE) --no-print-directory r15-search-before-logs
+
+# The judgement alone, on the logs in R15_SEARCH_BEFORE
+r15-search-before-logs:
+	@failed=0; \
+	for run in 117/logs/sync_search.log:metal_sync_search.hex 125/logs/sync_search_125.log:sync_search_125.hex; do \
+		log=$(R15_SEARCH_BEFORE)/$${run%%:*}; cases=tests/cases/$${run#*:}; \
+		if tail -1 $$log | grep -qx 'BENCH PASS'; then echo "before: $$log passed, which it must not"; failed=1; \
+		elif ! tail -1 $$log | grep -qx 'BENCH FAIL'; then echo "before: $$log did not finish"; failed=1; fi; \
+		note='$(R15_SEARCH_NOTE)'; $(R15_SECTION_ERRORS) $$cases $$log > $$log.search; \
+		sections=$$(grep -cE '$(R15_SEARCH_NOTE)' $$cases); \
+		released=$$(grep -E '$(R15_ROW_release)' $$log.search | sed 's/: ERROR .*//' | sort -u | wc -l); \
+		if [ $$sections -eq 0 ] || [ $$released -ne $$sections ]; then \
+			echo "before: $$log shows the release figure over 4 in $$released of $$sections sections"; failed=1; fi; \
+		grep -E '$(R15_ROW_release)' $$log.search | sed "s|^|$${run%%/*}, |"; \
 	done; \
-	test $$failed -eq 0 && echo "Open runs: both parts pass every open run"
+	test $$failed -eq 0 && echo "Before the search mend: sync_search fails on both parts in every section of its rows"

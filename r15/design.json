@@ -68,7 +68,8 @@
       "tests/cases/metal_sync_chain.hex",
       "tests/cases/metal_sync_stop.hex",
       "tests/cases/metal_underrun.hex",
-      "tests/cases/metal_sync_row.hex"
+      "tests/cases/metal_sync_row.hex",
+      "tests/cases/metal_sync_search.hex"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps",

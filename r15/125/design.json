@@ -67,7 +67,8 @@
       "tests/cases/sync_chain_125.hex",
       "tests/cases/sync_stop_125.hex",
       "tests/cases/underrun_125.hex",
-      "tests/cases/sync_row_125.hex"
+      "tests/cases/sync_row_125.hex",
+      "tests/cases/sync_search_125.hex"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps",
