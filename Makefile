@@ -1137,7 +1137,7 @@ R15_OWN_CHECKS := check-clock check-clock-bad check-floorplan check-wiring check
 	bist-sim bist-fault checks
 R15G_OWN_CHECKS := $(R15_OWN_CHECKS)
 R15_BENCH_CHECKS := check-r15-cases check-r15-cases-bad r15-bench-unmended r15-bench-rows-before r15-bench-mended \
-	r15-bench-open
+	r15-bench-search-before
 R15_CHECKS := r15-correlate $(R15_BENCH_CHECKS)
 R15G_CHECKS := check-125-workload check-125-workload-bad r15g-correlate $(R15_BENCH_CHECKS)
 
