@@ -51,3 +51,12 @@ set clock_tree_options {}
 # reached them at 1.327 ns of slew at sign-off's slow corner, against 1.2 ns.
 # A buffer at the pad's core-side pin takes the wire.
 set route_eco_input_pad_buffers {test_mode sg13g2_buf_8}
+
+# The sync search's rounds are paths of about 25 cells whose nets each reach
+# eight markers. Power recovery on the tree stage's estimate took their
+# fan-out buffers down to the smallest sizes, and the repairs, which price
+# area against period, then left chains of them, which put the search's
+# settle register 1.8 ns late after routing. The part keeps its cell sizes,
+# and area is priced lower, as on the 125 MHz part.
+set power_recovery 0
+set repair_area_per_period 20
