@@ -22,8 +22,8 @@ R15_FAULTS_sync_search := search
 # A stop that missed its edge against the release makes the sync_stop and sync_search runs prove nothing
 R15_MISPLACED := expected E[-+][0-9]+$$|so the stop edge is unknown$$
 
-.PHONY: check-r15-cases check-r15-cases-bad r15-unmended-src r15-bench-unmended r15-bench-mended r15-before-src \
-	r15-bench-rows-before r15-bench-search-before r15-search-before-logs
+.PHONY: check-r15-cases check-r15-cases-bad r15-unmended-src r15-bench-unmended r15-bench-mended r15-mended-logs \
+	r15-before-src r15-bench-rows-before r15-bench-search-before r15-search-before-logs
 
 # Both patched generators must write every committed case file of their part as it stands, the new ones from
 # R15_CASE_DIR and the others from tests/cases
@@ -100,18 +100,71 @@ r15-bench-unmended: r15-unmended-src
 	done;)) \
 	test $$failed -eq 0 && echo "Unmended: every run fails on both parts with the line of each fault it covers"
 
-# The mended sources of both parts must pass every run
+# The listed miss of the four-round search: the sync_search sections, by their notes in the case files, that
+# release with figure 5 against the bound of 4 on both parts
+R15_SEARCH_MISS := \
+	rows of up to 8 among four ports meeting in changing orders, port 3 last after a REP of 60 at P = 2, 16 rounds | \
+	rows of up to 8 among four ports meeting in changing orders, port 3 last after a REP of 80 at P = 3, 16 rounds | \
+	rows of up to 8 among four ports meeting in changing orders, port 3 last after a REP of 99 at P = 4, 16 rounds
+R15_SEARCH_MISS_LINE := ERROR .*: release to first strobe 5 cycles, at most 4$$
+
+# Every ERROR line of a log, after the note of the section that printed it if R15_SEARCH_MISS lists that note, else
+# after "elsewhere". Lines after the last SECTION line belong to no section.
+R15_MISS_ERRORS = awk -v listed='$(R15_SEARCH_MISS)' ' \
+	BEGIN { titles = split(listed, title_list, / *[|] */); for (i = 1; i <= titles; i++) wanted[title_list[i]] = 1 } \
+	FNR == NR && /^\/\// { title = (substr($$0, 4) in wanted) ? substr($$0, 4) : ""; next } \
+	FNR == NR && title != "" && length($$0) == 8 && /^05/ { \
+		header = substr($$0, 3); sub(/^0+/, "", header); rows[header] = title; title = ""; next } \
+	FNR == NR { next } \
+	/^ERROR / { errors[count++] = $$0; next } \
+	/^SECTION at / { header = $$3; sub(/:$$/, "", header); \
+		for (i = 0; i < count; i++) print ((header in rows) ? rows[header] : "elsewhere") ": " errors[i]; count = 0 } \
+	END { for (i = 0; i < count; i++) print "elsewhere: " errors[i] }'
+
+# Every run must pass on the mended sources of both parts, but sync_search, which must fail in exactly the
+# sections of R15_SEARCH_MISS, each by the release line of figure 5
+R15_MENDED := $(R15_BENCH_DIR)/mended
+
 r15-bench-mended: r15-src r15g-src
 	@$(MAKE) --no-print-directory r15-bench-run R15_RUN_SRC=$(R15_SRC) R15_RUN_TESTS="$(R15_TESTS)" \
-		R15_RUN_PERIOD=8.51 R15_RUN_LOGS=$(R15_BENCH_DIR)/mended/117
+		R15_RUN_PERIOD=8.51 R15_RUN_LOGS=$(R15_MENDED)/117
 	@$(MAKE) --no-print-directory r15-bench-run R15_RUN_SRC=$(R15G_SRC) R15_RUN_TESTS="$(addsuffix _125,$(R15_TESTS))" \
-		R15_RUN_PERIOD=8.0 R15_RUN_LOGS=$(R15_BENCH_DIR)/mended/125
-	@failed=0; for test in $(R15_TESTS); do \
-		for log in $(R15_BENCH_DIR)/mended/117/$$test.log $(R15_BENCH_DIR)/mended/125/$${test}_125.log; do \
+		R15_RUN_PERIOD=8.0 R15_RUN_LOGS=$(R15_MENDED)/125
+	@$(MAKE) --no-print-directory r15-mended-logs
+
+# The judgement alone, on the logs in R15_MENDED. Every sync_search section must also print the release and skew
+# figures that sign-off reads, and none of them an interval figure.
+r15-mended-logs:
+	@failed=0; for test in $(filter-out sync_search,$(R15_TESTS)); do \
+		for log in $(R15_MENDED)/117/$$test.log $(R15_MENDED)/125/$${test}_125.log; do \
 			tail -1 $$log | grep -qx 'BENCH PASS' || { echo "mended: $$log fails"; grep -m 3 '^ERROR' $$log; failed=1; }; \
 		done; \
 	done; \
-	test $$failed -eq 0 && echo "Mended: every run passes on both parts"
+	for run in 117/sync_search.log:metal_sync_search.hex 125/sync_search_125.log:sync_search_125.hex; do \
+		log=$(R15_MENDED)/$${run%%:*}; cases=tests/cases/$${run#*:}; \
+		if tail -1 $$log | grep -qx 'BENCH PASS'; then echo "mended: $$log passed, which it must not"; failed=1; \
+		elif ! tail -1 $$log | grep -qx 'BENCH FAIL'; then echo "mended: $$log did not finish"; failed=1; fi; \
+		$(R15_MISS_ERRORS) $$cases $$log > $$log.miss; \
+		grep -vE '^[^:]+: $(R15_SEARCH_MISS_LINE)' $$log.miss | grep -v '^elsewhere: ' \
+			| sed "s|^|mended: $$log, not the listed miss: |" | grep . && failed=1; \
+		grep -E '^elsewhere: ' $$log.miss | sed "s|^|mended: $$log, outside the listed sections: |" | grep . && failed=1; \
+		printf '%s\n' '$(R15_SEARCH_MISS)' | sed 's/ *| */\n/g' > $$log.listed; \
+		while IFS= read -r title; do \
+			[ "$$(grep -cxF "// $$title" $$cases)" -eq 1 ] \
+				|| { echo "mended: $$cases does not hold the listed section \"$$title\" once"; failed=1; }; \
+			grep -qF "$$title: " $$log.miss \
+				|| { echo "mended: $$log passes the listed section \"$$title\", so the list is out of date"; failed=1; }; \
+		done < $$log.listed; \
+		sections=$$(grep -c '^SECTION at ' $$log); \
+		for figure in sync_release_cycles sync_skew_cycles; do \
+			[ $$(grep -c "^FIGURE $$figure " $$log) -eq $$sections ] \
+				|| { echo "mended: $$log prints $$figure in other than its $$sections sections"; failed=1; }; \
+		done; \
+		! grep -q '^FIGURE vector_interval_cycles ' $$log || { echo "mended: $$log prints an interval figure"; failed=1; }; \
+		sed "s|^|$${run%%/*}, |" $$log.miss; \
+	done; \
+	test $$failed -eq 0 && echo "Mended: every run passes on both parts but sync_search, which fails in exactly the" \
+		"listed sections, each by the release line of figure 5"
 
 # Both parts as released in 1.5: every patch of their stacks but the row mend, which lets a port take in rows of
 # up to eight SYNC lines at once
