@@ -132,8 +132,8 @@ r15-bench-mended: r15-src r15g-src
 		R15_RUN_PERIOD=8.0 R15_RUN_LOGS=$(R15_MENDED)/125
 	@$(MAKE) --no-print-directory r15-mended-logs
 
-# The judgement alone, on the logs in R15_MENDED. Every sync_search section must also print the release and skew
-# figures that sign-off reads, and none of them an interval figure.
+# The judgement alone, on the logs in R15_MENDED. Every sync_search section must also print its release and skew
+# figures but no interval figure, and the run must end with the largest of each, which is the one sign-off reads.
 r15-mended-logs:
 	@failed=0; for test in $(filter-out sync_search,$(R15_TESTS)); do \
 		for log in $(R15_MENDED)/117/$$test.log $(R15_MENDED)/125/$${test}_125.log; do \
@@ -157,8 +157,12 @@ r15-mended-logs:
 		done < $$log.listed; \
 		sections=$$(grep -c '^SECTION at ' $$log); \
 		for figure in sync_release_cycles sync_skew_cycles; do \
-			[ $$(grep -c "^FIGURE $$figure " $$log) -eq $$sections ] \
-				|| { echo "mended: $$log prints $$figure in other than its $$sections sections"; failed=1; }; \
+			grep "^FIGURE $$figure " $$log | awk -v sections=$$sections -v prefix="mended: $$log" ' \
+				{ value[++lines] = $$3 } \
+				END { most = -1; for (i = 1; i < lines; i++) if (value[i] > most) most = value[i]; \
+					if (lines != sections + 1 || value[lines] != most) \
+						print prefix ", " $$2 ": " lines " lines for " sections " sections, the last " value[lines] \
+							" where the largest is " most }' | grep . && failed=1; \
 		done; \
 		! grep -q '^FIGURE vector_interval_cycles ' $$log || { echo "mended: $$log prints an interval figure"; failed=1; }; \
 		sed "s|^|$${run%%/*}, |" $$log.miss; \
