@@ -60,3 +60,9 @@ set route_eco_input_pad_buffers {test_mode sg13g2_buf_8}
 # and area is priced lower, as on the 125 MHz part.
 set power_recovery 0
 set repair_area_per_period 20
+
+# Route ECO: the last SPI shift register drove the spi_miso pad across the
+# core from its own output, 0.33 pF at 1.04 ns of slew, and spi_miso, which
+# only the shift mode times, missed its output bound by 0.80 ns at the slow
+# corner. A buffer at the register takes the wire.
+set route_eco_driver_buffers {u_core.u_spi_slave.shift_out\[31\]$_DFF_NN0_ sg13g2_buf_8}
