@@ -63,7 +63,7 @@ check-r15-cases-bad: r15-src r15g-src
 # Both parts without the mends: every patch of their stacks but the RTL patches, so that the new bench and
 # cases run on the present sequencer and sync logic
 R15_UNMENDED := $(R15_BENCH_DIR)/unmended
-R15_MENDS := %/rtl.patch %/rtl2.patch %/rtl3.patch
+R15_MENDS := %/rtl.patch %/rtl2.patch %/rtl3.patch %/rtl4.patch
 
 r15-unmended-src:
 	@for part in 117 125; do \
@@ -101,28 +101,29 @@ r15-bench-unmended: r15-unmended-src
 	test $$failed -eq 0 && echo "Unmended: every run fails on both parts with the line of each fault it covers"
 
 # The listed miss of the four-round search: the sync_search sections, by their notes in the case files, that
-# release with figure 5 against the bound of 4 on both parts
+# release with figure 5 against the bound of 4 on both parts. The generator flags the same sections, which then
+# print that release on a MISS line that does not fail the run.
 R15_SEARCH_MISS := \
 	rows of up to 8 among four ports meeting in changing orders, port 3 last after a REP of 60 at P = 2, 16 rounds | \
 	rows of up to 8 among four ports meeting in changing orders, port 3 last after a REP of 80 at P = 3, 16 rounds | \
 	rows of up to 8 among four ports meeting in changing orders, port 3 last after a REP of 99 at P = 4, 16 rounds
-R15_SEARCH_MISS_LINE := ERROR .*: release to first strobe 5 cycles, at most 4$$
+R15_SEARCH_MISS_LINE := MISS .*: release to first strobe 5 cycles, at most 4 \(listed\)$$
 
-# Every ERROR line of a log, after the note of the section that printed it if R15_SEARCH_MISS lists that note, else
-# after "elsewhere". Lines after the last SECTION line belong to no section.
-R15_MISS_ERRORS = awk -v listed='$(R15_SEARCH_MISS)' ' \
+# Every ERROR and MISS line of a log, after the note of the section that printed it if R15_SEARCH_MISS lists that
+# note, else after "elsewhere". Lines after the last SECTION line belong to no section.
+R15_MISS_LINES = awk -v listed='$(R15_SEARCH_MISS)' ' \
 	BEGIN { titles = split(listed, title_list, / *[|] */); for (i = 1; i <= titles; i++) wanted[title_list[i]] = 1 } \
 	FNR == NR && /^\/\// { title = (substr($$0, 4) in wanted) ? substr($$0, 4) : ""; next } \
 	FNR == NR && title != "" && length($$0) == 8 && /^05/ { \
 		header = substr($$0, 3); sub(/^0+/, "", header); rows[header] = title; title = ""; next } \
 	FNR == NR { next } \
-	/^ERROR / { errors[count++] = $$0; next } \
+	/^(ERROR|MISS) / { errors[count++] = $$0; next } \
 	/^SECTION at / { header = $$3; sub(/:$$/, "", header); \
 		for (i = 0; i < count; i++) print ((header in rows) ? rows[header] : "elsewhere") ": " errors[i]; count = 0 } \
 	END { for (i = 0; i < count; i++) print "elsewhere: " errors[i] }'
 
-# Every run must pass on the mended sources of both parts, but sync_search, which must fail in exactly the
-# sections of R15_SEARCH_MISS, each by the release line of figure 5
+# Every run must pass on the mended sources of both parts, and sync_search must print the MISS line of figure 5
+# in exactly the sections of R15_SEARCH_MISS
 R15_MENDED := $(R15_BENCH_DIR)/mended
 
 r15-bench-mended: r15-src r15g-src
@@ -134,17 +135,16 @@ r15-bench-mended: r15-src r15g-src
 
 # The judgement alone, on the logs in R15_MENDED. Every sync_search section must also print its release and skew
 # figures but no interval figure, and the run must end with the largest of each, which is the one sign-off reads.
+# That release figure must be the listed miss's 5.
 r15-mended-logs:
-	@failed=0; for test in $(filter-out sync_search,$(R15_TESTS)); do \
+	@failed=0; for test in $(R15_TESTS); do \
 		for log in $(R15_MENDED)/117/$$test.log $(R15_MENDED)/125/$${test}_125.log; do \
 			tail -1 $$log | grep -qx 'BENCH PASS' || { echo "mended: $$log fails"; grep -m 3 '^ERROR' $$log; failed=1; }; \
 		done; \
 	done; \
 	for run in 117/sync_search.log:metal_sync_search.hex 125/sync_search_125.log:sync_search_125.hex; do \
 		log=$(R15_MENDED)/$${run%%:*}; cases=tests/cases/$${run#*:}; \
-		if tail -1 $$log | grep -qx 'BENCH PASS'; then echo "mended: $$log passed, which it must not"; failed=1; \
-		elif ! tail -1 $$log | grep -qx 'BENCH FAIL'; then echo "mended: $$log did not finish"; failed=1; fi; \
-		$(R15_MISS_ERRORS) $$cases $$log > $$log.miss; \
+		$(R15_MISS_LINES) $$cases $$log > $$log.miss; \
 		grep -vE '^[^:]+: $(R15_SEARCH_MISS_LINE)' $$log.miss | grep -v '^elsewhere: ' \
 			| sed "s|^|mended: $$log, not the listed miss: |" | grep . && failed=1; \
 		grep -E '^elsewhere: ' $$log.miss | sed "s|^|mended: $$log, outside the listed sections: |" | grep . && failed=1; \
@@ -152,8 +152,9 @@ r15-mended-logs:
 		while IFS= read -r title; do \
 			[ "$$(grep -cxF "// $$title" $$cases)" -eq 1 ] \
 				|| { echo "mended: $$cases does not hold the listed section \"$$title\" once"; failed=1; }; \
-			grep -qF "$$title: " $$log.miss \
-				|| { echo "mended: $$log passes the listed section \"$$title\", so the list is out of date"; failed=1; }; \
+			grep -F "$$title: " $$log.miss | grep -qE ': $(R15_SEARCH_MISS_LINE)' \
+				|| { echo "mended: $$log shows no miss in the listed section \"$$title\", so the list is out of date"; \
+					failed=1; }; \
 		done < $$log.listed; \
 		sections=$$(grep -c '^SECTION at ' $$log); \
 		for figure in sync_release_cycles sync_skew_cycles; do \
@@ -164,15 +165,17 @@ r15-mended-logs:
 						print prefix ", " $$2 ": " lines " lines for " sections " sections, the last " value[lines] \
 							" where the largest is " most }' | grep . && failed=1; \
 		done; \
+		grep '^FIGURE sync_release_cycles ' $$log | tail -1 | grep -qx 'FIGURE sync_release_cycles 5' \
+			|| { echo "mended: $$log does not end with the release figure 5"; failed=1; }; \
 		! grep -q '^FIGURE vector_interval_cycles ' $$log || { echo "mended: $$log prints an interval figure"; failed=1; }; \
 		sed "s|^|$${run%%/*}, |" $$log.miss; \
 	done; \
-	test $$failed -eq 0 && echo "Mended: every run passes on both parts but sync_search, which fails in exactly the" \
-		"listed sections, each by the release line of figure 5"
+	test $$failed -eq 0 && echo "Mended: every run passes on both parts, and sync_search prints the MISS line of" \
+		"figure 5 in exactly the listed sections"
 
 # Both parts as released in 1.5: every patch of their stacks but the row mend, which lets a port take in rows of
 # up to eight SYNC lines at once
-R15_ROW_MEND ?= r15/rtl2.patch r15/rtl3.patch r15/125/rtl.patch
+R15_ROW_MEND ?= r15/rtl2.patch r15/rtl3.patch r15/rtl4.patch r15/125/rtl.patch
 R15_BEFORE := $(R15_BENCH_DIR)/before
 
 r15-before-src:
@@ -188,15 +191,15 @@ r15-before-src:
 		done; \
 	done
 
-# The ERROR lines of each section whose note matches the shell variable note, from a case file and its log, each
-# after the note. A section's ERROR lines print ahead of its SECTION line, whose address the case file gives after
-# the section's note.
-R15_SECTION_ERRORS = awk -v note="$$note" ' \
+# The ERROR and MISS lines of each section whose note matches the shell variable note, from a case file and its
+# log, each after the note. A section's lines print ahead of its SECTION line, whose address the case file gives
+# after the section's note.
+R15_SECTION_LINES = awk -v note="$$note" ' \
 	FNR == NR && /^\/\// { title = $$0 ~ note ? substr($$0, 4) : ""; next } \
 	FNR == NR && title != "" && length($$0) == 8 && /^05/ { \
 		header = substr($$0, 3); sub(/^0+/, "", header); rows[header] = title; title = ""; next } \
 	FNR == NR { next } \
-	/^ERROR / { errors[count++] = $$0; next } \
+	/^(ERROR|MISS) / { errors[count++] = $$0; next } \
 	/^SECTION at / { header = $$3; sub(/:$$/, "", header); \
 		if (header in rows) for (i = 0; i < count; i++) print rows[header] ": " errors[i] } \
 	/^(RUN|SECTION) / { count = 0 }'
@@ -217,7 +220,7 @@ r15-bench-rows-before: r15-before-src
 		log=$(R15_BEFORE)/$${run%%:*}; cases=tests/cases/$${run#*:}; \
 		if tail -1 $$log | grep -qx 'BENCH PASS'; then echo "before: $$log passed, which it must not"; failed=1; \
 		elif ! tail -1 $$log | grep -qx 'BENCH FAIL'; then echo "before: $$log did not finish"; failed=1; fi; \
-		note='$(R15_ROW_NOTE)'; $(R15_SECTION_ERRORS) $$cases $$log > $$log.rows; \
+		note='$(R15_ROW_NOTE)'; $(R15_SECTION_LINES) $$cases $$log > $$log.rows; \
 		sections=$$(grep -cE '$(R15_ROW_NOTE)' $$cases); \
 		released=$$(grep -E '$(R15_ROW_release)' $$log.rows | sed 's/: ERROR .*//' | sort -u | wc -l); \
 		if [ $$sections -eq 0 ] || [ $$released -ne $$sections ]; then \
@@ -231,13 +234,14 @@ r15-bench-rows-before: r15-before-src
 
 # Both parts without the search mend, which runs six rounds a cycle: the sources of r15-before-src with that patch
 # left out in place of the row mend
-R15_SEARCH_MEND ?= r15/rtl3.patch
+R15_SEARCH_MEND ?= r15/rtl3.patch r15/rtl4.patch
 R15_SEARCH_BEFORE := $(R15_BENCH_DIR)/search_before
 
 # sync_search must fail there on both parts, with the release figure over 4 in every section of the rows of seven
 # and eight at port 0, the rows of four and eight lines that meet in changing orders, and the rows that move
-# port 1 up
+# port 1 up. The sections of the listed miss show it on their MISS line.
 R15_SEARCH_NOTE := ^// (a row of [78] at port 0|rows of up to [48] among four ports meeting|rows of up to 3 among four ports)
+R15_SEARCH_listed := MISS .*: release to first strobe [0-9]+ cycles, at most 4 \(listed\)$$
 
 r15-bench-search-before:
 	@$(MAKE) --no-print-directory r15-before-src R15_ROW_MEND="$(R15_SEARCH_MEND)" R15_BEFORE=$(R15_SEARCH_BEFORE)
@@ -254,11 +258,12 @@ r15-search-before-logs:
 		log=$(R15_SEARCH_BEFORE)/$${run%%:*}; cases=tests/cases/$${run#*:}; \
 		if tail -1 $$log | grep -qx 'BENCH PASS'; then echo "before: $$log passed, which it must not"; failed=1; \
 		elif ! tail -1 $$log | grep -qx 'BENCH FAIL'; then echo "before: $$log did not finish"; failed=1; fi; \
-		note='$(R15_SEARCH_NOTE)'; $(R15_SECTION_ERRORS) $$cases $$log > $$log.search; \
+		note='$(R15_SEARCH_NOTE)'; $(R15_SECTION_LINES) $$cases $$log > $$log.search; \
 		sections=$$(grep -cE '$(R15_SEARCH_NOTE)' $$cases); \
-		released=$$(grep -E '$(R15_ROW_release)' $$log.search | sed 's/: ERROR .*//' | sort -u | wc -l); \
+		released=$$(grep -E -e '$(R15_ROW_release)' -e '$(R15_SEARCH_listed)' $$log.search \
+			| sed -E 's/: (ERROR|MISS) .*//' | sort -u | wc -l); \
 		if [ $$sections -eq 0 ] || [ $$released -ne $$sections ]; then \
 			echo "before: $$log shows the release figure over 4 in $$released of $$sections sections"; failed=1; fi; \
-		grep -E '$(R15_ROW_release)' $$log.search | sed "s|^|$${run%%/*}, |"; \
+		grep -E -e '$(R15_ROW_release)' -e '$(R15_SEARCH_listed)' $$log.search | sed "s|^|$${run%%/*}, |"; \
 	done; \
 	test $$failed -eq 0 && echo "Before the search mend: sync_search fails on both parts in every section of its rows"
