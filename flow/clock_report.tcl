@@ -262,12 +262,13 @@ foreach {side port} $side_port {
     lappend registers [pin_register $block $name]
   }
 
-  # Buffers above each register, nearest first
+  # Buffers above each register, nearest first. The skew trim's delay cells
+  # are buffers of the tree as well, and one can sit at a pin branch's top.
   set chains {}
   foreach register $registers {
     set chain {}
     set driver [clock_driver $register]
-    while {$driver ne "" && ([regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]] || [clock_gate $driver])} {
+    while {$driver ne "" && ([regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_} [[$driver getMaster] getName]] || [clock_gate $driver])} {
       lappend chain $driver
       set driver [net_driver [[$driver findITerm [expr {[clock_gate $driver] ? "CLK" : "A"}]] getNet]]
     }
@@ -299,7 +300,7 @@ foreach {side port} $side_port {
           continue
         }
         set inst [$iterm getInst]
-        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] || [clock_gate $inst]} {
+        if {[regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_} [[$inst getMaster] getName]] || [clock_gate $inst]} {
           lappend below [output_net $inst]
         } else {
           incr sinks
