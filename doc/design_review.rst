@@ -536,14 +536,14 @@ specification as context. Results are from the runs that ``runs/sync_rows.rst`` 
        of six to eight lines released with figures of 6 to 9.
      - serious
      - A port takes in eight markers at once, and each marker's order among the run's markers of its mask is
-       registered in the prefetch buffer, renewed on the edge of every move. The search runs two rounds a cycle
-       and settles as soon as every arrived port of it has passed its whole run. Three rounds a cycle, which
-       would keep searches of seven to nine rounds within 4, missed timing on both parts.
+       registered in the prefetch buffer, renewed on the edge of every move. Since release 1.7 the search runs
+       four rounds a cycle, so rows of up to eight lines that meet in one order release within 3.
      - ``+test=sync_row``: rows of four to six lines at P = 2, 3 and 4 and in a sweep of the buffer head, arrivals
        0 to 16 cycles after a move-up; ``make r15-bench-rows-before`` holds the rows of five and six failing on
-       release 1.5's RTL; ``make r15-bench-open`` (``+test=sync_row_open``): the rows of seven and eight lines
-     - fails on release 1.5's RTL (figures 6 to 9, skew 2 at five lines); rows of four to six pass on both parts,
-       skew 0, figures 3 and 4; rows of seven and eight start on one edge with a figure of 5, a listed miss
+       release 1.5's RTL; ``+test=sync_search``: the rows of seven and eight lines behind words and at port 0,
+       and ``make r15-bench-search-before`` holds those at port 0 failing on release 1.6's RTL
+     - fails on release 1.5's RTL (figures 6 to 9, skew 2 at five lines) and, for seven and eight lines, on
+       release 1.6's (figure 5); rows of four to eight lines pass on both parts, skew 0, figures 3 and 4
    * - H2
      - The search's marker meetings clock on every edge on the 117.5 MHz part, so idle standard-cell power is
        17.8% of full load against 15%; gated on any open root gate, eight markers a port put the 125 MHz part's
@@ -561,11 +561,15 @@ specification as context. Results are from the runs that ``runs/sync_rows.rst`` 
        search stays waiting, the search needs one round that adds nothing, and rows of three lines then release
        with a figure of 5.
      - serious
-     - None in release 1.6. A settle check on the second round's result passes the rows of three (figure 4) on
-       both parts' RTL, but its layout of the 117.5 MHz part built a clock tree 0.47 ns later and was not
-       closed. Figure 4 for rows of eight would need six rounds a cycle.
+     - Release 1.7 runs the search four rounds a cycle on thresholds that keep, for each named port's
+       position, whether a meeting marker lies there or beyond, reads the ports' presence once a cycle and checks
+       the third round for settling. That keeps searches of up to 12 rounds within 4, or 10 where a port stays
+       waiting. A sync passes at most one round after the syncs ahead of it, so rows of up to eight lines take
+       at most 16 rounds. Six rounds a cycle, which figure 4 for 16 rounds needs, missed setup by 2.6 ns after
+       routing, and tables folded into themselves each cycle did not route (``runs/sync_search.rst``).
      - ``r15/sync_rounds.py`` (the rounds of the search's model and the sequences that take the most);
-       ``+test=sync_row`` (rows of three, five rounds) and ``make r15-bench-open`` (``+test=sync_row_open``: rows
-       of four, five, six and eight lines, and rows of three with a port left waiting)
-     - rows of three pass (figure 4); rows of four, five, six and eight lines release with figures of 5, 6, 7
-       and 9, and the rows of three with a port left waiting with 5, on both parts, skew 0: a listed miss
+       ``+test=sync_row`` (rows of three, five rounds) and ``+test=sync_search`` (rows of four, five, six and
+       eight lines at P = 2, 3 and 4, and rows of three with a port left waiting); ``make r15-bench-search-before``
+       holds them failing on release 1.6's RTL
+     - rows of three to six lines and rows with a port left waiting release within 4 on both parts, skew 0; the
+       rows of eight lines (16 rounds) release with figure 5, a listed miss

@@ -14,10 +14,12 @@ All releases share this page. They have the same pinout, pads, register map and 
 each register bit that a release adds. Firmware tells the 1.4 revision from its base by ``ID``. Release 1.5 keeps
 the ``ID`` of the part that it mends, so firmware cannot tell it apart by ``ID``.
 
-The sustained rate, sync, lead rule and ``UNDERRUN`` rules below are those of release 1.5. Earlier releases lose the
-rate through nested loops and ``SYNC`` lines in a row, start a port two cycles late behind a second ``SYNC``,
-release a sync although a named port stopped one edge before, and set ``UNDERRUN`` while a port waits at a sync or
-runs late into its ``END``.
+The sustained rate, sync, lead rule and ``UNDERRUN`` rules below are those of release 1.5, and the release figures
+of rows of ``SYNC`` lines those of release 1.7. Earlier releases lose the rate through nested loops and ``SYNC``
+lines in a row, start a port two cycles late behind a second ``SYNC``, release a sync although a named port
+stopped one edge before, and set ``UNDERRUN`` while a port waits at a sync or runs late into its ``END``. Releases
+1.5 and 1.6 take in four and eight ``SYNC`` lines of a row at once, and release the longer searches of a row with
+figures of 5 and more.
 
 .. list-table::
    :header-rows: 1
@@ -58,6 +60,14 @@ runs late into its ``END``.
      - 125 MHz grade
      - ``0x56504701``
      - as 1.2, with the sequencer and sync mends
+   * - 1.6, 1.7
+     - 117.5 MHz
+     - ``0x56504702``
+     - as 1.5, with rows of up to eight ``SYNC`` lines
+   * - 1.6, 1.7
+     - 125 MHz grade
+     - ``0x56504701``
+     - as 1.5, with rows of up to eight ``SYNC`` lines
 
 Speed grades. The standard part runs its core clock at up to 117.5 MHz (8.51 ns), and the 125 MHz grade (release
 1.2) at up to 125 MHz (8.000 ns). The grade has the same pinout, pads, register map, SPI timing and scan shift
@@ -233,8 +243,8 @@ costs no time, except for the releases that `SYNCs in a row`_ leaves to the sear
 follows the last pre-sync vector after exactly P cycles, as if there were no ``SYNC``. The release-to-first-strobe
 figure of a sync is the number of cycles from the end of the last named port's last pre-sync period (the edge at
 which its data would next change) to the first post-sync strobe. It is 1 when the sync costs no time and at most 4
-whenever the lead rule holds at that edge, except for the longer searches of `SYNCs in a row`_, whose figure is 5
-to 9.
+whenever the lead rule holds at that edge, except for the longest searches of `SYNCs in a row`_, whose figure is
+5, or 6 where a port of the search stays waiting.
 
 .. _SYNCs in a row:
 
@@ -251,16 +261,18 @@ three or more ``SYNC`` lines in a row, and every waiting port with two has a fir
 at it as their first. The other releases are worked out by a search, and all their ports still start on one edge.
 The search passes ``SYNC`` lines in rounds: in a round, each port passes the next lines of its row, in order, as
 long as every port that a line names had, after the round before, passed the lines before its meeting one (the
-line with the same mask and as many of that mask before it in its row). The search runs two rounds a cycle, sees at
-the end of a cycle that it is done, when every port of it has passed its whole row or a round has added nothing,
-and releases one cycle later. A search of R rounds in which every port passes its whole row therefore has a release
-figure of 1 + R/2, rounded up; where a port of it stays waiting, the round that adds nothing counts too, for
-1 + (R + 1)/2, rounded up. That is at most 4 for up to six rounds, or five where a port stays waiting. A row takes one
-round a line where its ports meet in the same order, as the rows of four to eight lines of the bench do in pairs,
-across all four ports and in the cross order (figure 3 for four lines, 4 for five and six, 5 for seven and eight).
-Where the four ports meet in changing orders, a search can take up to two rounds a line of the longest row: of the
-sequences that a search for the most rounds found, rows of up to three lines took at most five rounds (figure 4),
-and rows of four, five, six and eight lines took 8, 9, 12 and 16 rounds (figures 5, 6, 7 and 9).
+line with the same mask and as many of that mask before it in its row). The search runs four rounds a cycle. It is
+done at the end of a cycle when every port of it has passed its whole row after the fourth round, or when the third
+round added nothing, and it releases one cycle later. A search of R rounds in which every port passes its whole
+row therefore has a release figure of 1 + R/4, rounded up, and one in which a port stays waiting 1 + (R + 2)/4,
+rounded up: at most 4 for up to 12 rounds, or 10 where a port stays waiting. A sync passes at all its named ports
+at most one round after the last of the syncs ahead of it at those ports, so a search takes at most as many rounds
+as its longest chain of syncs that pass. Rows that meet in the same order take one round a line, so rows of up to
+eight lines release within 3. Where the four ports meet in changing orders a search can take up to two rounds a
+line of the longest row, and rows of up to eight lines can take up to 16 rounds, which release with figure 5 (the
+bench's rows of eight in changing orders, against the figure of 4 that the architecture sets). When a port of a
+search stops while its rounds run, the search starts its rounds again without that port, from the edge on which
+the stop is registered.
 For example, port 0 with ``SYNC 0011``, ``SYNC 0101`` and ``SYNC 1001`` in a row, arriving last where ports 1, 2
 and 3 already wait at their first line, passes all three in one round and starts on the same edge as the other
 three, with a release figure of 2 for all three syncs.

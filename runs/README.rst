@@ -512,3 +512,120 @@ row says otherwise, hold at slow and fast. Overflow counts tracks over the globa
      - not recorded
      - 0 (sign-off DRC, density on)
      - 1,375,650 (sign-off cell area)
+   * - release 1.7, 117.5 MHz part, six search rounds a cycle on binary thresholds
+     - sync_search
+     - global route; stopped in route repair
+     - -3.030 (flow)
+     - -163.27
+     - 0.249 (flow, slow)
+     - not recorded
+     - not run
+     - not recorded
+   * - release 1.7, 117.5 MHz part, tables folded into themselves each cycle, three rounds
+     - sync_search
+     - global route failed (congestion at the hub, up to 165%)
+     - -0.795 (flow, tree stage)
+     - -19.63
+     - 0.100 (flow, fast)
+     - 6% of the die over capacity
+     - not run
+     - not recorded
+   * - release 1.7, 117.5 MHz part, four rounds on binary thresholds
+     - sync_search
+     - route ECO
+     - -1.445 (flow)
+     - -33.42
+     - 0.120 (flow, slow)
+     - not recorded
+     - 0 router
+     - not recorded
+   * - release 1.7, 117.5 MHz part, six rounds, presence read once a cycle, area priced lower
+     - sync_search
+     - route ECO
+     - -2.563 (flow)
+     - -96.82
+     - 0.245 (flow, slow)
+     - not recorded
+     - 0 router
+     - not recorded
+   * - release 1.7, 117.5 MHz part, four rounds, presence read once a cycle, area priced lower
+     - sync_search
+     - route ECO
+     - -2.778 (``spi_mosi`` behind ten hold cells); -0.963 on the core clock (flow)
+     - -26.73
+     - 0.156 (flow, slow)
+     - not recorded
+     - 0 router
+     - not recorded
+   * - release 1.7, both parts, four rounds on thermometer thresholds
+     - sync_search
+     - route ECO (117.5 MHz), GDS (125 MHz)
+     - -1.817 (117.5 MHz), -0.012 (125 MHz, +0.049 on the flow's extraction) (flow)
+     - -161.45, -0.01
+     - 0.186, 0.178 (flow, slow)
+     - not recorded
+     - 0 router
+     - not recorded
+   * - release 1.7, 117.5 MHz part, the same with area priced lower
+     - sync_search
+     - route repair; stopped
+     - -1.834 (flow)
+     - -123.59
+     - 0.149 (flow, slow)
+     - not recorded
+     - 0 router
+     - not recorded
+   * - release 1.7, both parts, passes built per reading port; the 117.5 MHz part without power recovery
+     - sync_search
+     - route ECO (117.5 MHz), GDS (125 MHz)
+     - -0.010 (117.5 MHz, port 1's strobe, flow's extraction); -0.529 (125 MHz, route repair) (flow)
+     - -0.01, -8.39
+     - 0.167, 0.146 (flow, slow)
+     - not recorded
+     - 0 router
+     - not recorded
+   * - release 1.7, 117.5 MHz part, four rounds, one set of passes, no power recovery, area priced lower
+     - sync_search
+     - route repair; stopped
+     - -1.905 (``spi_mosi`` behind ten hold cells); -1.737 on the core clock (flow)
+     - -180.48
+     - 0.192 (flow, slow)
+     - not recorded
+     - 0 router
+     - not recorded
+   * - release 1.7, 117.5 MHz part, copies, skew trim aimed at 0.56 and 0.58 ns
+     - sync_search
+     - route repair; stopped (trimmed skew 1.018 ns)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0 router
+     - not recorded
+   * - release 1.7, 117.5 MHz part, copies, the strobe registers' clock chain or window buffer sized
+     - sync_search
+     - route ECO
+     - -0.103 (port 2's strobe) and -0.043 (port 1's), flow's extraction
+     - not recorded
+     - 0.167 (flow, slow)
+     - not recorded
+     - 0 router
+     - not recorded
+   * - release 1.7, 117.5 MHz part, final: copies, buf_8 at the last SPI shift register
+     - sync_search
+     - sign-off (SIGNOFF FAIL: mutants, clocks, electrical; slack, goals, routing open)
+     - +0.014 (func), -0.148 (shift, ``spi_miso``) (sign-off)
+     - -0.15
+     - 0.004 (sign-off, shift fast)
+     - not recorded
+     - 0 (sign-off DRC, density on)
+     - 1,362,382 (sign-off cell area)
+   * - release 1.7, 125 MHz part, final: one set of passes a round
+     - sync_search
+     - sign-off (SIGNOFF OPEN: routing tool row, release goal)
+     - 0.068 (sign-off)
+     - 0.00
+     - 0.083 (sign-off)
+     - not recorded
+     - 0 (sign-off DRC, density on)
+     - 1,409,431 (sign-off cell area)

@@ -135,20 +135,20 @@ vpg_chip_r15,bench_sync_skew_cycles,0
 vpg_chip_r15,bench_vector_interval_cycles,2
 vpg_chip_r15,bench_workload_end_ns,377679
 vpg_chip_r15,bench_workload_start_ns,341913
-vpg_chip_r15,cell_area_um2,1.35906e+06
+vpg_chip_r15,cell_area_um2,1.36238e+06
 vpg_chip_r15,core_area_um2,4.105e+06
 vpg_chip_r15,die_area_um2,7.57262e+06
 vpg_chip_r15,excepted_endpoints,1512
 vpg_chip_r15,exceptions,24
-vpg_chip_r15,hold_slack_ns,0.083952
+vpg_chip_r15,hold_slack_ns,0.004429
 vpg_chip_r15,max_delays_ns,8.51
 vpg_chip_r15,multicycles,3
 vpg_chip_r15,period_ns,8.51
-vpg_chip_r15,power_mw,75.933
-vpg_chip_r15,setup_slack_ns,0.214258
-vpg_chip_r15,synth_cells,50811
-vpg_chip_r15,timed_endpoints,104192
-vpg_chip_r15,wire_length_um,6.83218e+06
+vpg_chip_r15,power_mw,74.8664
+vpg_chip_r15,setup_slack_ns,-0.14775
+vpg_chip_r15,synth_cells,51657
+vpg_chip_r15,timed_endpoints,102466
+vpg_chip_r15,wire_length_um,6.80692e+06
 vpg_chip_r15_125,bench_bist_end_ns,84642
 vpg_chip_r15_125,bench_bist_start_ns,40341
 vpg_chip_r15_125,bench_idle_end_ns,46644
@@ -160,20 +160,20 @@ vpg_chip_r15_125,bench_sync_skew_cycles,0
 vpg_chip_r15_125,bench_vector_interval_cycles,2
 vpg_chip_r15_125,bench_workload_end_ns,377677
 vpg_chip_r15_125,bench_workload_start_ns,341911
-vpg_chip_r15_125,cell_area_um2,1.37565e+06
+vpg_chip_r15_125,cell_area_um2,1.40943e+06
 vpg_chip_r15_125,core_area_um2,4.105e+06
 vpg_chip_r15_125,die_area_um2,7.57262e+06
-vpg_chip_r15_125,excepted_endpoints,1644
+vpg_chip_r15_125,excepted_endpoints,1540
 vpg_chip_r15_125,exceptions,24
-vpg_chip_r15_125,hold_slack_ns,0.063262
+vpg_chip_r15_125,hold_slack_ns,0.083492
 vpg_chip_r15_125,max_delays_ns,8
 vpg_chip_r15_125,multicycles,3
 vpg_chip_r15_125,period_ns,8
-vpg_chip_r15_125,power_mw,92.5424
-vpg_chip_r15_125,setup_slack_ns,0.019662
-vpg_chip_r15_125,synth_cells,50731
-vpg_chip_r15_125,timed_endpoints,109074
-vpg_chip_r15_125,wire_length_um,6.49346e+06
+vpg_chip_r15_125,power_mw,89.2923
+vpg_chip_r15_125,setup_slack_ns,0.067987
+vpg_chip_r15_125,synth_cells,52349
+vpg_chip_r15_125,timed_endpoints,107932
+vpg_chip_r15_125,wire_length_um,6.55477e+06
 vpg_chip_spare,bench_bist_end_ns,87889
 vpg_chip_spare,bench_bist_start_ns,40343
 vpg_chip_spare,bench_idle_end_ns,47924

@@ -7,30 +7,29 @@ each other at program-defined points, and are loaded over SPI. A DUT fail can st
 same DUT at once, while a second DUT on the other ports plays on. The chip is built flat with a 96-pad ring,
 seal ring and fill, and its core runs at 117.5 MHz.
 
-![routed 117.5 MHz part of release 1.6, with its 74 spare islands marked in blue on TopMetal1](doc/layout_1.6.png)
+![routed 117.5 MHz part of release 1.7, with its 74 spare islands marked in blue on TopMetal1](doc/layout_1.7.png)
 
-**Status: release 1.6 (rows of up to eight `SYNC` lines and marker logic that stands still with idle ports, in new
-layouts of both parts) is not signed off only on the `routing:top_layer` tool: row and misses the sync release
-figure for long searches and two of the project's own checks, all listed below; its figures come from the second
-build of both parts, the 117.5 MHz part signed off at commit 1159160 and the 125 MHz part at 58b86d4, whose
-successors change records and documents alone. Releases 1.0 to 1.5 stand as released.** `signoff run` with `--record` ended in SIGNOFF OPEN on both parts,
-28 checks passing each, DRC with density, LVS, equivalence, power, drop, gate-level runs, bench, coverage and
-mutants among them: the 117.5 MHz part with setup +0.214 ns, hold +0.084 ns and 75.9 mW at parallel BIST, the 125
-MHz part with setup +0.020 ns, hold +0.063 ns and 92.5 mW. The second build fills Activ and GatPoly with a tile of
-one Activ bar (GatPoly 16.3% and 16.4%, against 14.51% and 14.58% in the first build's failed `drc`), and buffers
-the `test_mode` pad's net at its core pin on the 117.5 MHz part (1.327 ns of slew before, which failed
-`electrical`). A port takes in eight `SYNC` lines of a row at once, and every port that a release starts changes
-its data on one edge. The search that works out the longer releases runs two rounds a cycle, for a release figure of
-1 + rounds/2: rows of up to six lines that meet in the same order release within 4, but rows of seven and eight
-such lines take 5, rows of four to eight lines that the four ports meet in changing orders take up to two rounds a
-line (figures 5 to 9), and rows of three in which a port stays waiting take 5, a listed miss (`make
-r15-bench-open`, `r15/sync_rounds.py`). Idle power is 11.1% (117.5 MHz) and 12.7% (125 MHz) of full load, one port
-30.4% and 32.5%. A route ECO on the 125 MHz part's tree brings its clock skew from 0.624 to 0.589 ns. Own checks
-fail on both parts' core utilization (over the floorplan check's 60%) and on the flow's slack against sign-off's
-(196 and 199 of the 200 worst setup endpoints within 50 ps); the rest pass. CI (`.ci/run`, empty HOME) passed on
-3693139, 21 steps. The specification states the sustained class, the search's
-rounds and figures, rows across `LOOP` and `NOP` lines and a `START` at a port's `END` (`doc/interface.rst`,
-`doc/release_1.6.rst`, `runs/sync_rows.rst`).
+**Status: release 1.7 (a faster sync search, in new layouts of both parts) is not signed off: sign-off with `--record` ended in SIGNOFF FAIL on the 117.5 MHz part (layout of d7cb0bb, run at 6fe2d75) on mutants, clocks and electrical, with routing, slack and goals open on their rows, and in SIGNOFF OPEN on the 125 MHz part (layout of 3a25604, run at 915245c) on the `routing:top_layer` tool row and the release goal. Its figures come from those runs.
+Releases 1.0 to 1.6 stand as released.** The search that works out the longer releases of rows of `SYNC` lines runs
+four rounds a cycle (two in 1.6) on per-marker thresholds, reads the ports' presence once a cycle and checks for
+settling beside its last round, so a search of R rounds releases with a figure of 1 + R/4, rounded up (1 + (R + 2)/4
+where a port of it stays waiting). Every port of a release starts on one edge. Rows of up to eight lines in one
+order release within 3, and rows of three to six lines that the four ports meet in changing orders, or in which a
+port stays waiting, within 4; the bench's rows of eight lines in changing orders take 16 rounds and release with
+figure 5, a listed miss against the architecture's 4 that sign-off's release goal reports (`runs/sync_search.rst`).
+Six rounds a cycle, which 16 rounds need, missed setup by 2.6 ns after routing, and tables folded into themselves
+each cycle, which reached every row within 4, did not route. The bench run `sync_search` holds every such release of
+the bench, fails on release 1.6's RTL (`make r15-bench-search-before`) and runs in CI and in sign-off. The starting
+utilization is 58.6% (117.5 MHz) and 59.0% (125 MHz) of the fixed core against 52%, a listed miss, since the locked
+die leaves no larger core inside the pad ring. The 117.5 MHz part has setup +0.014 ns in func and mbist, -0.148 ns in shift at `spi_miso`, hold +0.004 ns and 74.9 mW at parallel BIST; the 125 MHz part setup +0.068 ns, hold +0.083 ns and 89.3 mW. DRC with density, LVS, equivalence, power, drop, gate-level runs, bench and coverage pass on both; mutants pass on the 125 MHz part (86.7% and 75%) and miss on the 117.5 MHz part (83.3% against 85%). Of the own checks, idle power (13.5% and 13.9% of full load), one port (32.3% and 32.8%), drop margin, gating, memory enables, scan, BIST, wiring and xcheck pass; the floorplan check's utilization and the slack correlation fail on both, and the clock check fails on the 117.5 MHz part's falling-edge insertion in shift (3.765 ns against 3.5 ns). The specification gives the search's figures (interface
+specification, Syncs), and the release note is `doc/release_1.7.rst`.
+
+Release 1.6 (rows of up to eight `SYNC` lines and marker logic that stands still with idle ports) comes from commit
+65026a0 and is not signed off on the `routing:top_layer` tool row; it misses the sync release figure for searches of
+seven rounds and more (figures 5 to 9) and the floorplan check's utilization. Its 117.5 MHz part signed off at
+1159160 (SIGNOFF OPEN, setup +0.214 ns, hold +0.084 ns, 75.9 mW) and its 125 MHz part at 58b86d4 (setup +0.020 ns,
+hold +0.063 ns, 92.5 mW), with idle power at 11.1% and 12.7% of full load (`doc/release_1.6.rst`,
+`runs/sync_rows.rst`). The 125 MHz part's tree ECO names cells of that netlist and runs at 58b86d4.
 
 Release 1.5 (the sequencer and sync mends, in new layouts of both parts) comes from commit 1d96c2a and is not signed
 off on the `routing:top_layer` tool: row; its 117.5 MHz part missed the idle power target. A `LOOP` now completes in one cycle and
@@ -123,7 +122,9 @@ constraints and flow scripts stand unchanged, and the 1.1 patch lives in `eco/`.
 
 ## Targets and results
 
-The 1.6 figures come from sign-off with `--record` at commit 1159160 (117.5 MHz part) and 58b86d4 (125 MHz part)
+The 1.7 figures come from sign-off with `--record` at commit 6fe2d75 on the layout of d7cb0bb (117.5 MHz part) and 915245c on the layout of 3a25604 (125 MHz part) and
+the project's own checks on the same builds (`runs/sync_search.rst`); those marked "flow" from `make r15-port-window`
+and `make r15g-port-window` on them. The 1.6 figures come from sign-off with `--record` at commit 1159160 (117.5 MHz part) and 58b86d4 (125 MHz part)
 and the project's own checks on the same builds, the second of release 1.6 (`runs/sync_rows.rst`); those marked "flow" from `make r15-port-window` and
 `make r15g-port-window` on them. The 1.5 figures come from `make signoff-r15` on the build of e70ebd5 (whose stage inputs 76e2ada and later leave
 unchanged) and from `make signoff-r15-125` on the build of 0a91ef7 with its record at 51d1962, with the own
@@ -148,40 +149,41 @@ signoff-eco` on commit 5ee5f9f, the 1.0 figures from the release run of commit 2
 (`runs/signoff_release.rst`). Slack is sign-off's worst over the modes and corners named. Where 1.2 has its own
 limit, the limit column gives it after the release's.
 
-| target | limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 base / revision | 1.5 117.5 MHz / 125 MHz | 1.6 117.5 MHz / 125 MHz | from |
-| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.51 ns; 1.2: 8.000 ns | setup slack +0.142 ns | +0.173 ns | +0.208 ns | +0.296 ns (floor: 1.1's +0.173) | +0.333 ns, both | +0.168 / +0.116 ns (`func`) | +0.214 / +0.020 ns (sign-off) | sign-off slack |
-| hold, slow and fast corners | 0 ns | +0.015 and +0.040 ns | +0.152 and +0.039 ns | +0.182 and +0.074 ns | +0.130 and +0.049 ns (floor: 1.1's +0.039) | +0.246 and +0.072 ns, both | +0.254 and +0.107 ns / +0.191 and +0.062 ns | +0.084 / +0.063 ns (sign-off) | sign-off slack |
-| scan shift at 40 ns, setup (the `spi_miso` output in every release) and hold | 40 ns | +0.812 and +0.040 ns | +0.809 and +0.039 ns | +0.791 and +0.074 ns | +0.939 and +0.049 ns | +0.468 and +0.072 ns, both | +0.708 and +0.107 ns / +0.396 and +0.062 ns | passes in sign-off's slack, figure not read | sign-off slack |
-| vector data against strobe, at 10 pF, smaller side at slow and fast | 6.8 ns each side; 1.2: centred in the 2.4 ns budget at P = 2 | +0.015 and +0.859 ns | +0.648 and +1.053 ns | +0.188 (port 2) and +0.523 ns (flow) | +0.791 and +1.044 ns | +0.785 and +1.056 ns, both (flow) | +0.764 (port 2) and +1.043 ns / +0.207 (port 2) and +0.517 ns (flow) | +0.732 (port 2) and +1.049 ns / +0.211 (port 2) and +0.520 ns (flow) | sign-off slack; 1.2 `make grade-port-window` |
-| strobe leaves its pin within its cycle, worst port, slow | 0 ns | -0.042 ns (flow's timing) | +0.562 ns (flow's timing) | +0.345 ns (port 2, flow) | +0.906 ns (port 2, flow's timing) | +0.827 ns (port 3, flow), both | +0.462 ns (port 1) / +0.350 ns (port 2), flow | +0.738 ns (port 2) / +0.085 ns (port 3), flow | `flow/port_window.tcl` |
-| bank macro clock against its capture registers, slow | leads (1.2) | lags (bank 6: 2.28 ns against 2.09 to 2.13 ns) | lags by up to 0.15 ns | leads by 0.04 to 0.24 ns; bank 1 level | leads (macros taken earlier, as in 1.2) | base: banks 0 to 2 and 4 to 7 lead; bank 3 lags its capture registers by up to 0.09 ns, read slack +0.339 ns (flow) | not measured on these layouts | not measured | `flow/bank_clock_report.tcl` |
-| clock insertion from the pad, every mode | 3.5 ns | 2.180 ns (`clk`, slow) | 2.187 ns (`clk`, slow) | 2.200 ns (`clk`, slow) | 2.406 ns (`clk`, slow) | 2.371 ns (`clk`, slow), both | 2.723 / 2.389 ns (`clk`, slow) | 2.636 / 2.863 ns (`clk`, slow) | `make check-clock` |
-| clock skew, every mode, by clock edge, macros counted | 0.6 ns | 0.396 ns (`clk`, slow) | 0.404 ns (`clk`, slow) | 0.418 ns (`clk`, slow) | 0.479 ns (`clk`, slow); 0.575 ns in shift | 0.402 / 0.404 ns (`clk`, slow), every mode | 0.448 / 0.555 ns (`clk`, slow, in `shift`; 0.401 and 0.555 ns in `func`) | 0.526 / 0.589 ns (`clk`, slow) | `make check-clock` |
-| data and strobe registers of a port | 0.2 ns | 0.096 ns at most | 0.096 ns at most | 0.105 ns at most | 0.134 ns at most | 0.145 ns at most, both | not measured on these layouts | 0.156 / 0.152 ns at most | `make check-clock` |
-| flow slack against sign-off, 200 worst setup (slow) and hold (fast) endpoints | 50 ps | not measured | 187 of 200 within | 200 and 200 within, gaps -0.021 to +0.007 ns | 200 and 200 within, gaps -0.017 to +0.012 ns | 200 and 200 within on each chip | 200 and 200 within / 200 and 200 within | 196 and 200 within / 199 and 200 within, missed | `make grade-correlate` |
-| fail to stop of every named port | 3 edges after `FAIL` | none | 3, at the pins, at P = 2, 3, 17, 20 and 256 | the same, at 8.000 ns | the same (1.1 RTL and bench) | the same; revision also with active-low fails, exact at F+3 against a reference port | the same as 1.4 / as 1.2 (`fail_stop_125`) | the same as 1.5, both | bench `+test=fail_stop` (1.2: `fail_stop_125`) |
-| sustained rate at every port | 2 cycles a vector | 2 in the workload; lost in nested loops and `SYNC` lines in a row | the same | the same | the same | the same | 2, also in the nested-loop and random programs of `+test=rate` and the rows of `+test=sync_row`, both | 2, both (bench runs of 1.5 and 1.6) | bench `+test=workload`; 1.5 also `+test=rate` |
-| sync release to first strobe, sync skew | 4 cycles, 0 | 1, 0 in the workload; skew 2 behind a second `SYNC` | the same | the same | the same | the same | 1, 0 in the workload and `+test=rate`; up to 4 and 0 in `+test=sync_row` (rows of `SYNC` lines), both | up to 4 and 0 in `+test=sync_row`; 5 to 9 for searches of seven rounds and more (`sync_row_open`), missed, both | bench `+test=workload`; 1.5 also `+test=rate` and `+test=sync_row` |
-| die area | 7,572,700 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2, both | 7,572,623 um2, both | sign-off goals |
-| power at parallel BIST, typical corner | 1.3: 1.1's 73.4 mW | 73.4 mW | 73.4 mW | 81.9 mW | 67.3 mW | 67.8 / 67.8 mW | 71.1 / 86.5 mW | 75.9 / 92.5 mW | sign-off power |
-| static IR drop at parallel BIST | 1.6% | 0.43% | 0.43% | 0.49% | 0.39% | 0.47%, both | 0.42% / 0.52% | 0.44% / 0.53% | sign-off ir |
-| static IR drop at 1.25 times parallel BIST | 2% | 0.627% on VDD | 0.63% on VDD, 0.51% on VSS | 0.718% on VDD, 0.580% on VSS | 0.585% on VDD, 0.481% on VSS (typical extraction) | base 0.682% on VDD, 0.493% on VSS; revision 0.702% on VDD, 0.498% on VSS | 0.63% on VDD, 0.49% on VSS / 0.75% on VDD, 0.63% on VSS | within 2.0%, both | `make check-ir-margin` |
-| SRAM enabled in a cycle without a read or a write | none | none | none | none | none | none of 3,270 enabled cycles at full load and 102,422 in parallel BIST, both | none, both (3,878 / 3,878 enabled cycles at full load, 102,422 in BIST) | none, both | `make check-memory-enables` |
-| idle standard-cell power against full load | 15% | 7.0% | 7.0% | 6.6% | 7.5% | 8.0% / 8.1% | 17.8%, missed / 9.6% | 11.1% / 12.7% | `make check-power` |
-| one port against full-load core power | 40% | 28.5% | 28.6% (SRAMs an estimate) | 28.3% (SRAMs an estimate) | 28.6% (SRAMs an estimate) | 28.6% / 28.7% | 34.5% / 34.1% | 30.4% / 32.5% | `make check-power` |
-| flops behind clock gates | 90% | 97.7% of 10,297 | 97.6% (10,072 of 10,317) | 97.7% (10,096 of 10,333) | 97.7% (10,076 of 10,317) | 96.3% (10,076 of 10,465, the 148 spare flops ungated) | 93.5% (10,332 of 11,049, the 148 spare flops ungated) / 97.1% (10,603 of 10,916) | 96.0% / 97.2% | `make check-clock-gating` |
-| bench coverage, lines and branches | 90% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66%, both benches | 100% and 99.20% / 100% and 98.69% | 99.8% and 99.0% / 99.8% and 98.5% | sign-off coverage |
-| mutants caught, all and control | 85% and 70% | 90% and 80% | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | 90% and 80%, both | 86.7% and 80%, both | 86.7% and 70%, both | sign-off mutants |
-| memory BIST on the final netlist, fault bench, scan shift | pass | pass | pass | pass, 5 of 5, all four chains | pass, 5 of 5, all four chains | pass, 5 of 5, all four chains, both | pass, 5 of 5, all four chains / pass, 5 of 5, all four chains | pass, both | `make bist-sim`, `bist-fault`, `scan-sim` |
-| DRC, LVS and antennas | clean | clean | clean, with density on | clean, with density on | clean, with density on | clean, with density on, both | clean, with density on, both | clean, with density on, both (GatPoly 16.3% / 16.4%) | sign-off drc, lvs, antenna |
-| ECO cells added, its own goal | 560 | | 274 | | | revision: 0 (goal 0) |  |  | sign-off frozen |
-| ECO nets rerouted, its own goal | 1,600 | | 961 | | | revision: 60 (goal 130) |  |  | sign-off frozen |
-| start cells moved or removed | only those listed | | 2 moved, 40 swept, all listed | | | revision: none; base layers, pins, outline and Via4 up unchanged |  |  | sign-off frozen |
-| release 1.0, 1.1 and 1.2 layouts | unchanged | |  | DEF and GDS digests equal, on 7bfdeb7 | 1.0, 1.1 and 1.2 digests equal, on 7d9af8a | 1.0 to 1.3 and the trimmed base equal their digests, on a6176e3 | 1.0 to 1.3 and the 1.4 base equal their digests, on fe4228d and 0a91ef7 |  | `make check-release-layouts` |
-| standard-cell power at four-port full load, typical, against 1.1 alike | 85% | | 21.34 mW | | 14.85 mW (69.6%) | base 15.20 mW (102.4% of 1.3, limit 103%) |  |  | `make lowpower-compare` |
-| idle standard-cell power, one-port core power, against 1.1 alike | no higher | | 1.50 mW, 7.50 mW | | 1.11 mW, 5.66 mW | base 1.22 mW, 5.76 mW |  | 11.1% / 12.7% | `make lowpower-compare` |
-| clock tree power at full load, typical | | | 11.13 mW (1,680 gates) | | 4.89 mW (330 gates) | base 5.12 mW (330 gates) |  |  | `make lowpower-compare` |
+| target | limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 base / revision | 1.5 117.5 MHz / 125 MHz | 1.6 117.5 MHz / 125 MHz | 1.7 117.5 MHz / 125 MHz | from |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.51 ns; 1.2: 8.000 ns | setup slack +0.142 ns | +0.173 ns | +0.208 ns | +0.296 ns (floor: 1.1's +0.173) | +0.333 ns, both | +0.168 / +0.116 ns (`func`) | +0.214 / +0.020 ns (sign-off) | +0.014 / +0.068 ns (sign-off) | sign-off slack |
+| hold, slow and fast corners | 0 ns | +0.015 and +0.040 ns | +0.152 and +0.039 ns | +0.182 and +0.074 ns | +0.130 and +0.049 ns (floor: 1.1's +0.039) | +0.246 and +0.072 ns, both | +0.254 and +0.107 ns / +0.191 and +0.062 ns | +0.084 / +0.063 ns (sign-off) | +0.004 (shift, fast) / +0.083 ns (sign-off) | sign-off slack |
+| scan shift at 40 ns, setup (the `spi_miso` output in every release) and hold | 40 ns | +0.812 and +0.040 ns | +0.809 and +0.039 ns | +0.791 and +0.074 ns | +0.939 and +0.049 ns | +0.468 and +0.072 ns, both | +0.708 and +0.107 ns / +0.396 and +0.062 ns | passes in sign-off's slack, figure not read | -0.148 ns at `spi_miso`, missed, and +0.004 ns / +0.427 and +0.083 ns | sign-off slack |
+| vector data against strobe, at 10 pF, smaller side at slow and fast | 6.8 ns each side; 1.2: centred in the 2.4 ns budget at P = 2 | +0.015 and +0.859 ns | +0.648 and +1.053 ns | +0.188 (port 2) and +0.523 ns (flow) | +0.791 and +1.044 ns | +0.785 and +1.056 ns, both (flow) | +0.764 (port 2) and +1.043 ns / +0.207 (port 2) and +0.517 ns (flow) | +0.732 (port 2) and +1.049 ns / +0.211 (port 2) and +0.520 ns (flow) | +0.784 (port 1) and +1.071 ns / +0.217 (port 2) and +0.532 ns (flow) | sign-off slack; 1.2 `make grade-port-window` |
+| strobe leaves its pin within its cycle, worst port, slow | 0 ns | -0.042 ns (flow's timing) | +0.562 ns (flow's timing) | +0.345 ns (port 2, flow) | +0.906 ns (port 2, flow's timing) | +0.827 ns (port 3, flow), both | +0.462 ns (port 1) / +0.350 ns (port 2), flow | +0.738 ns (port 2) / +0.085 ns (port 3), flow | -0.011 ns (port 1), where sign-off's setup at the pin passes / +0.273 ns (port 2), flow | `flow/port_window.tcl` |
+| bank macro clock against its capture registers, slow | leads (1.2) | lags (bank 6: 2.28 ns against 2.09 to 2.13 ns) | lags by up to 0.15 ns | leads by 0.04 to 0.24 ns; bank 1 level | leads (macros taken earlier, as in 1.2) | base: banks 0 to 2 and 4 to 7 lead; bank 3 lags its capture registers by up to 0.09 ns, read slack +0.339 ns (flow) | not measured on these layouts | not measured | not measured | `flow/bank_clock_report.tcl` |
+| clock insertion from the pad, every mode | 3.5 ns | 2.180 ns (`clk`, slow) | 2.187 ns (`clk`, slow) | 2.200 ns (`clk`, slow) | 2.406 ns (`clk`, slow) | 2.371 ns (`clk`, slow), both | 2.723 / 2.389 ns (`clk`, slow) | 2.636 / 2.863 ns (`clk`, slow) | 3.284 ns, but 3.765 ns for the SPI registers' falling edge in `shift`, missed / 2.464 ns (`clk`, slow) | `make check-clock` |
+| clock skew, every mode, by clock edge, macros counted | 0.6 ns | 0.396 ns (`clk`, slow) | 0.404 ns (`clk`, slow) | 0.418 ns (`clk`, slow) | 0.479 ns (`clk`, slow); 0.575 ns in shift | 0.402 / 0.404 ns (`clk`, slow), every mode | 0.448 / 0.555 ns (`clk`, slow, in `shift`; 0.401 and 0.555 ns in `func`) | 0.526 / 0.589 ns (`clk`, slow) | 0.588 / 0.453 ns (`clk`, slow) | `make check-clock` |
+| data and strobe registers of a port | 0.2 ns | 0.096 ns at most | 0.096 ns at most | 0.105 ns at most | 0.134 ns at most | 0.145 ns at most, both | not measured on these layouts | 0.156 / 0.152 ns at most | 0.102 / 0.096 ns at most | `make check-clock` |
+| flow slack against sign-off, 200 worst setup (slow) and hold (fast) endpoints | 50 ps | not measured | 187 of 200 within | 200 and 200 within, gaps -0.021 to +0.007 ns | 200 and 200 within, gaps -0.017 to +0.012 ns | 200 and 200 within on each chip | 200 and 200 within / 200 and 200 within | 196 and 200 within / 199 and 200 within, missed | 198 and 200 within / 198 and 200 within, missed | `make grade-correlate` |
+| fail to stop of every named port | 3 edges after `FAIL` | none | 3, at the pins, at P = 2, 3, 17, 20 and 256 | the same, at 8.000 ns | the same (1.1 RTL and bench) | the same; revision also with active-low fails, exact at F+3 against a reference port | the same as 1.4 / as 1.2 (`fail_stop_125`) | the same as 1.5, both | the same as 1.5, both | bench `+test=fail_stop` (1.2: `fail_stop_125`) |
+| sustained rate at every port | 2 cycles a vector | 2 in the workload; lost in nested loops and `SYNC` lines in a row | the same | the same | the same | the same | 2, also in the nested-loop and random programs of `+test=rate` and the rows of `+test=sync_row`, both | 2, both (bench runs of 1.5 and 1.6) | 2, both (bench runs of 1.7) | bench `+test=workload`; 1.5 also `+test=rate` |
+| sync release to first strobe, sync skew | 4 cycles, 0 | 1, 0 in the workload; skew 2 behind a second `SYNC` | the same | the same | the same | the same | 1, 0 in the workload and `+test=rate`; up to 4 and 0 in `+test=sync_row` (rows of `SYNC` lines), both | up to 4 and 0 in `+test=sync_row`; 5 to 9 for searches of seven rounds and more (`sync_row_open`), missed, both | up to 4 and 0 in `+test=sync_row` and `+test=sync_search`, but 5 for the rows of eight lines in changing orders (16 rounds), missed, both | bench `+test=workload`; 1.5 also `+test=rate` and `+test=sync_row` |
+| die area | 7,572,700 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2, both | 7,572,623 um2, both | 7,572,623 um2, both | sign-off goals |
+| starting utilization: cells and macros over the core at the floorplan | 52% | 51.1% |  |  |  |  |  | 58.7% / not recorded | 58.6% / 59.0%, missed | `flow/floorplan.tcl` |
+| power at parallel BIST, typical corner | 1.3: 1.1's 73.4 mW | 73.4 mW | 73.4 mW | 81.9 mW | 67.3 mW | 67.8 / 67.8 mW | 71.1 / 86.5 mW | 75.9 / 92.5 mW | 74.9 / 89.3 mW | sign-off power |
+| static IR drop at parallel BIST | 1.6% | 0.43% | 0.43% | 0.49% | 0.39% | 0.47%, both | 0.42% / 0.52% | 0.44% / 0.53% | 0.46% / 0.52% | sign-off ir |
+| static IR drop at 1.25 times parallel BIST | 2% | 0.627% on VDD | 0.63% on VDD, 0.51% on VSS | 0.718% on VDD, 0.580% on VSS | 0.585% on VDD, 0.481% on VSS (typical extraction) | base 0.682% on VDD, 0.493% on VSS; revision 0.702% on VDD, 0.498% on VSS | 0.63% on VDD, 0.49% on VSS / 0.75% on VDD, 0.63% on VSS | within 2.0%, both | within 2.0%, both | `make check-ir-margin` |
+| SRAM enabled in a cycle without a read or a write | none | none | none | none | none | none of 3,270 enabled cycles at full load and 102,422 in parallel BIST, both | none, both (3,878 / 3,878 enabled cycles at full load, 102,422 in BIST) | none, both | none, both | `make check-memory-enables` |
+| idle standard-cell power against full load | 15% | 7.0% | 7.0% | 6.6% | 7.5% | 8.0% / 8.1% | 17.8%, missed / 9.6% | 11.1% / 12.7% | 13.5% / 13.9% | `make check-power` |
+| one port against full-load core power | 40% | 28.5% | 28.6% (SRAMs an estimate) | 28.3% (SRAMs an estimate) | 28.6% (SRAMs an estimate) | 28.6% / 28.7% | 34.5% / 34.1% | 30.4% / 32.5% | 32.3% / 32.8% | `make check-power` |
+| flops behind clock gates | 90% | 97.7% of 10,297 | 97.6% (10,072 of 10,317) | 97.7% (10,096 of 10,333) | 97.7% (10,076 of 10,317) | 96.3% (10,076 of 10,465, the 148 spare flops ungated) | 93.5% (10,332 of 11,049, the 148 spare flops ungated) / 97.1% (10,603 of 10,916) | 96.0% / 97.2% | 95.4% / 97.2% | `make check-clock-gating` |
+| bench coverage, lines and branches | 90% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66%, both benches | 100% and 99.20% / 100% and 98.69% | 99.8% and 99.0% / 99.8% and 98.5% | 99.4% and 98.6% / 99.6% and 98.3% | sign-off coverage |
+| mutants caught, all and control | 85% and 70% | 90% and 80% | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | 90% and 80%, both | 86.7% and 80%, both | 86.7% and 70%, both | 83.3% and 70%, missed / 86.7% and 75% | sign-off mutants |
+| memory BIST on the final netlist, fault bench, scan shift | pass | pass | pass | pass, 5 of 5, all four chains | pass, 5 of 5, all four chains | pass, 5 of 5, all four chains, both | pass, 5 of 5, all four chains / pass, 5 of 5, all four chains | pass, both | pass, both | `make bist-sim`, `bist-fault`, `scan-sim` |
+| DRC, LVS and antennas | clean | clean | clean, with density on | clean, with density on | clean, with density on | clean, with density on, both | clean, with density on, both | clean, with density on, both (GatPoly 16.3% / 16.4%) | clean, with density on, both | sign-off drc, lvs, antenna |
+| ECO cells added, its own goal | 560 | | 274 | | | revision: 0 (goal 0) |  |  |  | sign-off frozen |
+| ECO nets rerouted, its own goal | 1,600 | | 961 | | | revision: 60 (goal 130) |  |  |  | sign-off frozen |
+| start cells moved or removed | only those listed | | 2 moved, 40 swept, all listed | | | revision: none; base layers, pins, outline and Via4 up unchanged |  |  |  | sign-off frozen |
+| release 1.0, 1.1 and 1.2 layouts | unchanged | |  | DEF and GDS digests equal, on 7bfdeb7 | 1.0, 1.1 and 1.2 digests equal, on 7d9af8a | 1.0 to 1.3 and the trimmed base equal their digests, on a6176e3 | 1.0 to 1.3 and the 1.4 base equal their digests, on fe4228d and 0a91ef7 |  |  | `make check-release-layouts` |
+| standard-cell power at four-port full load, typical, against 1.1 alike | 85% | | 21.34 mW | | 14.85 mW (69.6%) | base 15.20 mW (102.4% of 1.3, limit 103%) |  |  |  | `make lowpower-compare` |
+| idle standard-cell power, one-port core power, against 1.1 alike | no higher | | 1.50 mW, 7.50 mW | | 1.11 mW, 5.66 mW | base 1.22 mW, 5.76 mW |  | 11.1% / 12.7% |  | `make lowpower-compare` |
+| clock tree power at full load, typical | | | 11.13 mW (1,680 gates) | | 4.89 mW (330 gates) | base 5.12 mW (330 gates) |  |  |  | `make lowpower-compare` |
 
 In 1.1, equivalence of the ECO netlist with the resynthesized patched RTL, the four-state reset check of the
 patched RTL, scan shift through all four chains of the ECO chip, and memory BIST on its final netlist with the
@@ -199,11 +201,12 @@ release 1.4's spare-cell base with decap fill and its metal-only revision (the p
 the held route below Via4 and the mask change list), release 1.5's sequencer and sync mends on both parts with
 their bench, and the hand-off views of all eight chips (`make handoff`, `make handoff-eco`, `make handoff-125`,
 `make handoff-lowpower`, `make handoff-spare`, `make handoff-metal`, `make handoff-r15`, `make handoff-r15-125`).
-Every mode meets setup and hold at every corner on all eight chips and on both parts of release 1.6, and DRC,
-LVS and antennas are clean on each. The project's own checks pass on each, except the power check of release 1.5's
-117.5 MHz part (idle power, a listed miss) and, on release 1.6, the floorplan check's utilization and the slack
-correlation of both parts (listed below). The hand-off targets of the two r15
-parts write release 1.6's views.
+Every mode meets setup and hold at every corner on all eight chips, on both parts of release 1.6 and on release
+1.7's 125 MHz part; release 1.7's 117.5 MHz part meets them in func and mbist and misses setup in shift at
+`spi_miso` (listed below). DRC, LVS and antennas are clean on each. The project's own checks pass on each, except
+the power check of release 1.5's 117.5 MHz part (idle power, a listed miss), the floorplan check's utilization and
+the slack correlation of both parts of releases 1.6 and 1.7, and the clock check's shift insertion on release 1.7's
+117.5 MHz part (listed below). The hand-off targets of the two r15 parts write release 1.7's views.
 
 Open:
 
@@ -232,9 +235,43 @@ Open:
 - The `+test=mbist` check that a second `BIST_START` clears `BIST_RESULT` cannot fail, and the testbench is locked
   (`runs/bist_final_netlist.rst`).
 
+Release 1.7 (a faster sync search), open and weak:
+
+- Listed miss (`vpg_chip_r15*:goals:bench_max_sync_release_cycles`): the bench's rows of eight `SYNC` lines that
+  four ports meet in changing orders take 16 search rounds and release with figure 5 on both parts (P = 2, 3 and
+  4, skew 0); any search of 13 to 16 rounds does the same, and one of 11 to 15 rounds in which a port stays waiting
+  releases with 5 or 6. The `sync_search` run marks these three sections as its listed miss, prints a MISS line for
+  them and reports their figure to sign-off, whose release goal reads 5; `make r15-bench-mended` fails if any other
+  section misses or a listed one meets the bound. Figure 4 for 16 rounds needs six rounds a cycle, which missed
+  setup by 2.6 ns after routing on the 117.5 MHz part; tables folded into themselves each cycle (three rounds on
+  F, F² and F⁴) released every row within 4 but grew synthesis from 56,189 to 79,810 cells and did not route
+  (`runs/sync_search.rst`). The bound of 16 rounds is proved for rows of up to eight lines (a sync passes at most
+  one round after the syncs ahead of it, and such rows hold at most 16 syncs); the sequences that reach it come
+  from `r15/sync_rounds.py`.
+- Listed miss (`utilization_r17`): the starting utilization is 58.6% (117.5 MHz) and 59.0% (125 MHz) of the fixed
+  core against 52%, and 63.0% and 64.3% placed against the floorplan check's 60%. The core of 2,026.08 um is the
+  largest that the locked die of 2,751.84 um leaves inside the pad ring's 360 um; 52% would need a core of about
+  2,158 um and a die of about 2,878 um.
+- The parts' searches differ in structure alone. The 117.5 MHz part builds each round's passes once for every
+  port that reads them (`r15/rtl4.patch`), which met the search's paths there, where one set of passes missed by
+  1.9 ns after routing. On the 125 MHz part the copies put the latest registers near 3.2 ns on the tree builder's
+  estimate (2.6 ns without them) and missed setup by 0.529 ns, so that part keeps one set. An assertion in every
+  bench run of the 117.5 MHz part holds the copies equal.
+- The 117.5 MHz part misses four of sign-off's items, each listed in `signoff/pending`: `spi_miso` in shift by 0.148 ns, one clock pin at 153.98 ps against 150 ps at the typical corner, two repair buffers on bank 0's address bits at up to 385.8 fF against 300 fF, and the mutant draw over all modules (25 of 30, one survivor in the copies of the search's rounds). The own clock check misses the SPI registers' falling-edge insertion in shift (3.765 ns against 3.5 ns). The shift misses come from the tree's latest registers at 3.28 ns (2.64 ns in 1.6), to within 0.55 ns of which the skew trim lifts the rest; a buffer at the last SPI shift register, which drove the pad from its own output, took `spi_miso` from -0.80 ns. Route ECOs that size the lone leaf and the address buffers were not run, nor a test for the surviving mutant.
+- When a port of a search stops while its rounds run, the rounds start again without it from the edge on which
+  the stop is registered, so the other ports can start more than four cycles after the last arrival; the
+  specification states it. `sync_search` covers a stop on each edge from E-3 to E+3 around a row of three lines,
+  whose search is done in one cycle. The reference model takes a stop to act at once and releases on E, which
+  agrees with the specification's stop rule where the release figure is 2, as in those sections, and would not for
+  a search that releases later.
+- The 117.5 MHz part's layout takes no power recovery and prices area lower in repair, as the 125 MHz part does;
+  with power recovery the search's settle register missed setup by 1.8 ns after routing.
+- `make check-release-layouts` and the release runs (`signoff run --release`) were not run on release 1.7; its flow
+  changes are settings of the r15 parts alone, and a release run fails on the open routing row in any case.
+
 Release 1.6 (rows of up to eight `SYNC` lines, gated marker meetings), open and weak:
 
-- Listed miss (`sync_rows_r16`): searches of seven rounds and more release with figures of 5 to 9 against 4 on
+- Mended in release 1.7 for searches of up to 12 rounds (listed as `sync_rows_r16` until then): searches of seven rounds and more release with figures of 5 to 9 against 4 on
   both parts (`make r15-bench-open`, skew 0 in every section): rows of seven and eight `SYNC` lines that meet in
   the same order (figure 5), rows of four, five, six and eight lines that the four ports meet in changing orders
   (8 to 16 rounds, figures 5 to 9), and rows of three lines in which a port stays waiting (figure 5). The search
@@ -244,8 +281,8 @@ Release 1.6 (rows of up to eight `SYNC` lines, gated marker meetings), open and 
   not taken. The rounds of rows in changing orders come from `r15/sync_rounds.py`, a search over random
   sequences, not from a proof. Rows of nine or more lines are taken eight at a time, as the specification states,
   and no bench program has such a row.
-- Listed miss (`utilization_r16`): the core utilization of both parts is over the floorplan check's 60% (63.1% and
-  63.9% of the fixed core), since the search adds about 11,000 cells.
+- Listed miss (`utilization_r16`, now `utilization_r17`): the core utilization of both parts is over the floorplan
+  check's 60% (63.1% and 63.9% of the fixed core), since the search adds about 11,000 cells.
 - The 125 MHz part's skew closes by sizing 10 cells of its routed clock tree in the last repair pass's route ECO,
   named by instance in `r15/125/settings.tcl` (`runs/sync_rows.rst`). The names are the tree builder's, so a change
   ahead of the tree renames them and the ECO then stops on a missing cell. Five of port 2's data pin registers
@@ -360,7 +397,7 @@ synthesis, layout, simulation and equivalence tools are named in `tools/README.r
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: sign-off's function checks of 1.0, 1.1, the 1.4 revision and both 1.5 parts, the layout through placement with its checks, equivalence of the placed netlist, the four-state reset check, the patched generators' case files for 1.1, the grade, the revision and 1.5 with their bad inputs, the grade's claim check on a bad input, the compare of the parallel-BIST case files with its bad input, the revision's bench on five bad designs, and the bench runs of 1.5 and 1.6 on the unmended, the 1.5 and the mended RTL |
+| `make ci` | the test command: sign-off's function checks of 1.0, 1.1, the 1.4 revision and both 1.5 parts, the layout through placement with its checks, equivalence of the placed netlist, the four-state reset check, the patched generators' case files for 1.1, the grade, the revision and 1.5 with their bad inputs, the grade's claim check on a bad input, the compare of the parallel-BIST case files with its bad input, the revision's bench on five bad designs, and the r15 bench runs on the unmended, the 1.5, the 1.6 and the mended RTL |
 | `make signoff` | the whole chip from a clean checkout, the sign-off command and the project's own checks; it exits 0 only on SIGNOFF PASS |
 | `make signoff-eco` | release 1.1: the 1.0 chip, the ECO on it to GDS, the sign-off command with `signoff/vpg_chip_eco.toml` and the project's own checks on the ECO chip; it exits 0 only on SIGNOFF PASS |
 | `make handoff-eco` | the views of release 1.1 into `build/eco/handoff/` |
@@ -368,10 +405,10 @@ synthesis, layout, simulation and equivalence tools are named in `tools/README.r
 | `make signoff-lowpower`, `make handoff-lowpower` | release 1.3: its layout in `build/lowpower/`, sign-off with `signoff/vpg_chip_lowpower.toml` and the own checks on the 1.3 chip with the 1.1 bench; its views and the power reports and splits of the four bench runs into `build/lowpower/handoff/` |
 | `make signoff-spare`, `make handoff-spare` | release 1.4's base: its layout in `build/spare/`, sign-off with `signoff/vpg_chip_spare.toml`, the power compare with 1.3 and the own checks; its views into `build/spare/handoff/` |
 | `make signoff-metal`, `make handoff-metal` | release 1.4's revision: the base rebuilt and compared with its recorded digests, the ECO onto its spares in `build/metal/`, sign-off with `signoff/vpg_chip_metal.toml` (frozen against the base), the mask change list and the own checks with the revision's bench; its views into `build/metal/handoff/` |
-| `make signoff-r15`, `make handoff-r15` | the 117.5 MHz part of releases 1.5 and 1.6: its layout in `build/r15/`, sign-off with `signoff/vpg_chip_r15.toml` and the own checks; its views into `build/r15/handoff/` |
-| `make signoff-r15-125`, `make handoff-r15-125` | the 125 MHz part of releases 1.5 and 1.6: its layout in `build/r15_125/`, sign-off with `signoff/vpg_chip_r15_125.toml` and the own checks at 8.000 ns; its views into `build/r15_125/handoff/` |
-| `make r15-bench-unmended`, `r15-bench-mended` | 1.5's bench runs on both parts without the mends (each must fail with its fault's line, `sync_row` on skew or release figure) and with them (each must pass) |
-| `make r15-bench-rows-before`, `r15-bench-open` | `sync_row` on release 1.5's RTL of both parts (its rows of five and six must fail on release figure and skew); `sync_row_open`, the rows of seven and eight lines, on the mended RTL (a listed miss: it fails on release figure 5) |
+| `make signoff-r15`, `make handoff-r15` | the 117.5 MHz part of releases 1.5 to 1.7: its layout in `build/r15/`, sign-off with `signoff/vpg_chip_r15.toml` and the own checks; its views into `build/r15/handoff/` |
+| `make signoff-r15-125`, `make handoff-r15-125` | the 125 MHz part of releases 1.5 to 1.7: its layout in `build/r15_125/`, sign-off with `signoff/vpg_chip_r15_125.toml` and the own checks at 8.000 ns; its views into `build/r15_125/handoff/` |
+| `make r15-bench-unmended`, `r15-bench-mended` | the r15 bench runs on both parts without the mends (each must fail with its fault's line) and with them (each must pass, `sync_search` with exactly its listed miss) |
+| `make r15-bench-rows-before`, `r15-bench-search-before` | `sync_row` on release 1.5's RTL of both parts (its rows of five and six must fail on release figure and skew); `sync_search` on release 1.6's RTL (its rows at port 0, its rows in changing orders and its moved-up rows must release over figure 4) |
 | `make metal-function` | sign-off's function checks on the revision's RTL and bench |
 | `make check-mask-changes` | the base's and the revision's GDS compared layer by layer |
 | `make lowpower-compare` | both the 1.1 and the 1.3 chip extracted at the typical scale with sign-off's rules, the four bench runs, their power and split, and the compare with the 1.3 targets |
@@ -395,7 +432,7 @@ synthesis, layout, simulation and equivalence tools are named in `tools/README.r
 | `lowpower/` | release 1.3: the layout settings and design description |
 | `spare/` | release 1.4's base: the layout settings with the spare islands, decap fill and the clock skew trim |
 | `metal/` | release 1.4's revision: the patches to RTL, model and bench, the patch logic and its port list, and the ECO's settings |
-| `r15/` | release 1.5: the sequencer and sync mends, the bench patches of both parts, their design descriptions and the 117.5 MHz part's layout settings |
+| `r15/` | releases 1.5 to 1.7: the sequencer, sync and search mends, the bench patches of both parts, their design descriptions, the layout settings of both parts and the search's round counter (`sync_rounds.py`) |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/`, `tests/cases/`, `tb/` | reference model, generated test inputs, testbenches |
 | `constraints/` | one SDC per mode |
