@@ -156,7 +156,7 @@ their plusargs (``+test=sync``), and flow steps by their make target.
      - ``+test=workload``: ``vector_interval_cycles`` across back-to-back syncs at P = 2; from release 1.5,
        ``+test=sync_chain``, the random programs of ``+test=rate`` with up to three ``SYNC`` lines in a row and
        those of ``+test=sync_row`` with rows up to four long (row F2 of release 1.5), and from release 1.6 the rows
-       of four to eight lines of ``+test=sync_row`` and ``+test=sync_row_open`` (row H1)
+       of four to eight lines of ``+test=sync_row`` and, from release 1.7, ``+test=sync_search`` (row H1)
      - vector_interval_cycles 2 and sync_release_cycles 1 (sign-off bench, 233631a); the workload has no two
        ``SYNC`` lines in a row, and releases 1.0 to 1.4 lose two cycles at each (row F2)
 

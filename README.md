@@ -272,7 +272,7 @@ Release 1.7 (a faster sync search), open and weak:
 Release 1.6 (rows of up to eight `SYNC` lines, gated marker meetings), open and weak:
 
 - Mended in release 1.7 for searches of up to 12 rounds (listed as `sync_rows_r16` until then): searches of seven rounds and more release with figures of 5 to 9 against 4 on
-  both parts (`make r15-bench-open`, skew 0 in every section): rows of seven and eight `SYNC` lines that meet in
+  both parts (`make r15-bench-open` of release 1.6, whose runs `sync_search` now holds; skew 0 in every section): rows of seven and eight `SYNC` lines that meet in
   the same order (figure 5), rows of four, five, six and eight lines that the four ports meet in changing orders
   (8 to 16 rounds, figures 5 to 9), and rows of three lines in which a port stays waiting (figure 5). The search
   runs two rounds a cycle; three missed setup by 0.14 to 0.45 ns in five layouts of each part, and figure 4 for
