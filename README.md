@@ -21,7 +21,7 @@ Six rounds a cycle, which 16 rounds need, missed setup by 2.6 ns after routing, 
 each cycle, which reached every row within 4, did not route. The bench run `sync_search` holds every such release of
 the bench, fails on release 1.6's RTL (`make r15-bench-search-before`) and runs in CI and in sign-off. The starting
 utilization is 58.6% (117.5 MHz) and 59.0% (125 MHz) of the fixed core against 52%, a listed miss, since the locked
-die leaves no larger core inside the pad ring. The 117.5 MHz part has setup +0.014 ns in func and mbist, -0.148 ns in shift at `spi_miso`, hold +0.004 ns and 74.9 mW at parallel BIST; the 125 MHz part setup +0.068 ns, hold +0.083 ns and 89.3 mW. DRC with density, LVS, equivalence, power, drop, gate-level runs, bench and coverage pass on both; mutants pass on the 125 MHz part (86.7% and 75%) and miss on the 117.5 MHz part (83.3% against 85%). Of the own checks, idle power (13.5% and 13.9% of full load), one port (32.3% and 32.8%), drop margin, gating, memory enables, scan, BIST, wiring and xcheck pass; the floorplan check's utilization and the slack correlation fail on both, and the clock check fails on the 117.5 MHz part's falling-edge insertion in shift (3.765 ns against 3.5 ns). The specification gives the search's figures (interface
+die leaves no larger core inside the pad ring. The 117.5 MHz part has setup +0.014 ns in func and mbist, -0.148 ns in shift at `spi_miso`, hold +0.004 ns and 74.9 mW at parallel BIST; the 125 MHz part setup +0.068 ns, hold +0.083 ns and 89.3 mW. DRC with density, LVS, equivalence, power, drop, gate-level runs, bench and coverage pass on both; mutants pass on the 125 MHz part (86.7% and 75%) and miss on the 117.5 MHz part (83.3% against 85%). Of the own checks, idle power (13.5% and 13.9% of full load), one port (32.3% and 32.8%), drop margin, gating, memory enables, scan, BIST, wiring and xcheck pass; the floorplan check's utilization and the slack correlation fail on both, and the clock check fails on the 117.5 MHz part's falling-edge insertion in shift (3.765 ns against 3.5 ns). CI (`.ci/run` in a fresh clone with an empty HOME) passed on 400d654, 22 steps in about 56 minutes, the `sync_search` runs of both parts among them; its successors change documents alone. The specification gives the search's figures (interface
 specification, Syncs), and the release note is `doc/release_1.7.rst`.
 
 Release 1.6 (rows of up to eight `SYNC` lines and marker logic that stands still with idle ports) comes from commit
