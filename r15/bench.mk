@@ -23,7 +23,8 @@ R15_FAULTS_sync_search := search
 R15_MISPLACED := expected E[-+][0-9]+$$|so the stop edge is unknown$$
 
 .PHONY: check-r15-cases check-r15-cases-bad r15-unmended-src r15-bench-unmended r15-bench-mended r15-mended-logs \
-	r15-before-src r15-bench-rows-before r15-bench-search-before r15-search-before-logs
+	r15-before-src r15-bench-rows-before r15-bench-search-before r15-search-before-logs r15-bench-thresholds-before \
+	r15-thresholds-before-logs
 
 # Both patched generators must write every committed case file of their part as it stands, the new ones from
 # R15_CASE_DIR and the others from tests/cases
@@ -267,3 +268,39 @@ r15-search-before-logs:
 		grep -E -e '$(R15_ROW_release)' -e '$(R15_SEARCH_listed)' $$log.search | sed "s|^|$${run%%/*}, |"; \
 	done; \
 	test $$failed -eq 0 && echo "Before the search mend: sync_search fails on both parts in every section of its rows"
+
+# Both parts with their mended stacks and the search's threshold load and its assertion as they were before the
+# mend, in which a port's thresholds toward another load only while both hold markers
+R15_THRESHOLDS_FAULT := tests/cases/thresholds_fault.patch
+R15_THRESHOLDS_BEFORE := $(R15_BENCH_DIR)/thresholds_before
+
+# sync_search must fail there on both parts at the pins of every section in which ports 2 and 3 pass SYNC 1100
+# three times after port 3's SYNC_ERR at SYNC 1001
+R15_THRESHOLDS_NOTE := ^// ports 2 and 3 pass SYNC 1100 three times after
+R15_THRESHOLDS_PINS := ERROR .*: (port [0-3]: (played|vector|data|pins|strobe)|sync [0-9]+ \(mask [01]+\): )
+
+r15-bench-thresholds-before:
+	@$(MAKE) --no-print-directory r15-before-src R15_ROW_MEND= R15_BEFORE=$(R15_THRESHOLDS_BEFORE) \
+		R15_PATCHES="$(R15_PATCHES) $(R15_THRESHOLDS_FAULT)" R15G_PATCHES="$(R15G_PATCHES) $(R15_THRESHOLDS_FAULT)"
+	@$(MAKE) --no-print-directory r15-bench-run R15_RUN_SRC=$(R15_THRESHOLDS_BEFORE)/117/src \
+		R15_RUN_TESTS=sync_search R15_RUN_PERIOD=8.51 R15_RUN_LOGS=$(R15_THRESHOLDS_BEFORE)/117/logs
+	@$(MAKE) --no-print-directory r15-bench-run R15_RUN_SRC=$(R15_THRESHOLDS_BEFORE)/125/src \
+		R15_RUN_TESTS=sync_search_125 R15_RUN_PERIOD=8.0 R15_RUN_LOGS=$(R15_THRESHOLDS_BEFORE)/125/logs
+	@$(MAKE) --no-print-directory r15-thresholds-before-logs
+
+# The judgement alone, on the logs in R15_THRESHOLDS_BEFORE
+r15-thresholds-before-logs:
+	@failed=0; \
+	for run in 117/logs/sync_search.log:metal_sync_search.hex 125/logs/sync_search_125.log:sync_search_125.hex; do \
+		log=$(R15_THRESHOLDS_BEFORE)/$${run%%:*}; cases=tests/cases/$${run#*:}; \
+		if tail -1 $$log | grep -qx 'BENCH PASS'; then echo "before: $$log passed, which it must not"; failed=1; \
+		elif ! tail -1 $$log | grep -qx 'BENCH FAIL'; then echo "before: $$log did not finish"; failed=1; fi; \
+		note='$(R15_THRESHOLDS_NOTE)'; $(R15_SECTION_LINES) $$cases $$log > $$log.thresholds; \
+		sections=$$(grep -cE '$(R15_THRESHOLDS_NOTE)' $$cases); \
+		failing=$$(grep -E '$(R15_THRESHOLDS_PINS)' $$log.thresholds | sed 's/: ERROR .*//' | sort -u | wc -l); \
+		if [ $$sections -eq 0 ] || [ $$failing -ne $$sections ]; then \
+			echo "before: $$log fails at the pins in $$failing of $$sections sections after the SYNC_ERR"; failed=1; fi; \
+		grep -E '$(R15_THRESHOLDS_PINS)' $$log.thresholds | sed "s|^|$${run%%/*}, |"; \
+	done; \
+	test $$failed -eq 0 && echo "Before the threshold mend: sync_search fails on both parts at the pins in every" \
+		"section after the SYNC_ERR"
