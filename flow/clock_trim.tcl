@@ -281,11 +281,19 @@ proc trim_test_mux {floor ceiling} {
   if {$low >= $floor} {
     return
   }
-  set result [trim_insert [list $clock_pin] [trim_location $mux] $clock_pin [expr {$floor - $low}] \
-    [expr {$ceiling - $high}]]
+  # Where the clk input leads, the falling-edge registers stay early and the
+  # cell goes below the multiplexer, in front of the rising-edge ones alone
+  set loads [list $clock_pin]
+  set location [trim_location $mux]
+  if {$::test_clock_lead > 0} {
+    set terms [test_clock_rise_loads $block]
+    set loads [lmap term $terms {string cat [[$term getInst] getName] / [[$term getMTerm] getName]}]
+    set location [trim_location [net_driver [[lindex $terms 0] getNet]]]
+  }
+  set result [trim_insert $loads $location [lindex $loads 0] [expr {$floor - $low}] [expr {$ceiling - $high}]]
   if {[llength $result] > 0} {
     lappend trim_added [lindex $result 0]
-    puts [format "Clock trim: %s, %s moves the SPI registers in shift %.3f ns" $clock_pin \
+    puts [format "Clock trim: %s, %s moves the SPI registers in shift %.3f ns" [lindex $loads 0] \
       [[[lindex $result 0] getMaster] getName] [lindex $result 1]]
   }
 }

@@ -313,6 +313,95 @@ unset_clock_latency -source [all_clocks]
 read_constraints
 estimate_parasitics -placement
 
+# Test clock lead (117.5 MHz part). In shift the SPI registers take clk
+# through the test clock multiplexer, whose clk input the tree puts on a
+# leaf, and the falling-edge ones come about 1.1 ns later still, as the clk
+# pad's falling edge is that much slower than its rising one. Their insertion
+# then runs over the limit once routed. The multiplexer's clk input moves up
+# the tree by up to test_clock_lead, and buffers below the multiplexer hold
+# the rising-edge registers where they were, within the skew of the rest.
+proc shift_spi_earliest {clock_pin sclk_pin} {
+  set period [get_property [get_clocks sclk] period]
+  set earliest 1e9
+  foreach pin [get_pins [all_registers -clock_pins -clock sclk]] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival < $period / 2} {
+      set earliest [expr {min($earliest, $arrival)}]
+    }
+  }
+  return [expr {$earliest + [clock_arrival $clock_pin] - [clock_arrival $sclk_pin]}]
+}
+
+if {$test_clock_lead > 0} {
+  estimate_parasitics -placement
+  set mux [$block findInst $test_clock_mux]
+  set clock_pin ""
+  foreach term {A0 A1} {
+    set clocks [lmap clock [get_property [get_pins [$mux getName]/$term] clocks] {get_name $clock}]
+    if {"clk" in $clocks} {
+      set clock_pin [$mux getName]/$term
+    } elseif {"sclk" in $clocks} {
+      set sclk_pin [$mux getName]/$term
+    }
+  }
+  if {$clock_pin eq "" || ![info exists sclk_pin]} {
+    utl::error FLW 115 "the test clock multiplexer takes clk and sclk on no two inputs"
+  }
+  set input [$block findITerm $clock_pin]
+  set origin [$input getNet]
+  set start [clock_arrival $clock_pin]
+  set rise_start [shift_spi_earliest $clock_pin $sclk_pin]
+
+  # up the tree, one net of the same polarity with room for a load at a time,
+  # short of the routed trunk
+  set tap $origin
+  set net $origin
+  set inverted 0
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      break
+    }
+    if {[string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[$driver findITerm A] getNet]
+    set loads [llength [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]
+    if {$inverted || [net_driver $net] eq "" || $loads >= $clock_fanout || $net in $trunk_nets} {
+      continue
+    }
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    if {[clock_arrival $clock_pin] < $start - $test_clock_lead} {
+      break
+    }
+    set tap $net
+  }
+  if {[$input getNet] ne $tap} {
+    $input disconnect
+    $input connect $tap
+  }
+  drop_unloaded $origin
+  estimate_parasitics -placement
+  set lead_arrival [clock_arrival $clock_pin]
+
+  # the rising-edge registers back to where they were
+  set loads [get_pins [lmap term [test_clock_rise_loads $block] {string cat [[$term getInst] getName] / [[$term getMTerm] getName]}]]
+  set steps 0
+  while {[shift_spi_earliest $clock_pin $sclk_pin] < $rise_start - $clock_trim_guard && $steps < $test_clock_steps} {
+    set step [insert_buffer -buffer_cell $clock_branch_cell -load_pins $loads \
+      -buffer_name test_clock_step -net_name test_clock_step]
+    set loads [get_pins [get_full_name $step]/A]
+    incr steps
+    estimate_parasitics -placement
+  }
+  puts [format "Clock: test clock multiplexer's clk input from %.3f to %.3f ns, rising-edge SPI registers in shift from %.3f to %.3f ns through %d buffers" \
+    $start $lead_arrival $rise_start [shift_spi_earliest $clock_pin $sclk_pin] $steps]
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 report_clock_skew -setup -clock clk
 report_clock_latency -clock clk
 

@@ -15,9 +15,18 @@ global_route -congestion_report_file $layout_dir/congestion.rpt
 estimate_parasitics -global_routing
 report_figures global_route
 
+# Setup on routed wire lengths where the settings ask for it: detours
+# round crowded regions can cost the long nets more than placement showed.
 # Hold again on routed wire lengths. Slow delay cells on long wires can
 # break the slew limit at the SRAM inputs, so slew is repaired in between.
 global_route -start_incremental
+if {$global_route_setup_repair} {
+  if {$setup_margin > 0} {
+    repair_timing -setup -repair_tns $setup_repair_tns -skip_last_gasp -setup_margin $setup_margin
+  } else {
+    repair_timing -setup -repair_tns $setup_repair_tns -skip_last_gasp
+  }
+}
 repair_timing -hold -hold_margin $hold_margin
 repair_design -slew_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin

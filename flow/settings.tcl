@@ -91,6 +91,9 @@ set clock_trim_rounds 2
 set clock_trim_max_move 0
 # the test clock multiplexer, whose clk input clocks the SPI registers in shift
 set test_clock_mux {u_core.u_sclk_mux.u_cell}
+# at most this many buffers hold the rising-edge SPI registers in shift
+# where they were, once the multiplexer's clk input leads (test_clock_lead)
+set test_clock_steps 12
 # in about the order of their delay, the strong buffers the shortest
 set clock_trim_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 

@@ -21,6 +21,8 @@ set spare_room {}
 set spare_room_margin 10.0
 set spare_access_ports {}
 set macro_clock_steps 0
+set test_clock_lead 0
+set global_route_setup_repair 0
 set shift_hold_margin {}
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
   source $::env(FLOW_SETTINGS)
@@ -253,6 +255,68 @@ proc pin_branch_loads {block port} {
     }
   }
   return $loads
+}
+
+# Loads below the test clock multiplexer that lead only to rising-edge
+# registers, at the first net down from its output whose loads part the two
+# edges: the falling-edge SPI registers hang behind an inverter of their own
+proc test_clock_rise_loads {block} {
+  set mux [$block findInst $::test_clock_mux]
+  if {$mux eq "NULL"} {
+    utl::error FLW 113 "no test clock multiplexer $::test_clock_mux"
+  }
+  set net [[$mux findITerm X] getNet]
+  while {1} {
+    set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    set rising {}
+    set mixed {}
+    foreach load $loads {
+      set edges [tree_edges $load]
+      if {$edges eq "rise"} {
+        lappend rising $load
+      } elseif {$edges ne "fall"} {
+        lappend mixed $load
+      }
+    }
+    if {[llength $loads] == 1 && [llength $mixed] == 1} {
+      set net [[lindex [lmap term [[[lindex $loads 0] getInst] getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getNet]
+      continue
+    }
+    if {[llength $mixed] > 0 || [llength $rising] == 0 || [llength $rising] == [llength $loads]} {
+      utl::error FLW 114 "no net below $::test_clock_mux parts its rising and falling registers"
+    }
+    return $rising
+  }
+}
+
+# Edges of the registers below a clock input pin, counted from the pin:
+# rise, fall, or both
+proc tree_edges {term} {
+  set found {}
+  set pending [list [list $term 0]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] load parity
+    set pending [lrange $pending 1 end]
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv|dlygate4sd[0-9]|slgcp)_} $master]} {
+      set next [expr {[regexp {^sg13g2_inv_} $master] ? 1 - $parity : $parity}]
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        foreach below [[$output getNet] getITerms] {
+          if {[$below isInputSignal]} {
+            lappend pending [list $below $next]
+          }
+        }
+      }
+    } else {
+      lappend found [expr {$parity ? "fall" : "rise"}]
+    }
+  }
+  set found [lsort -unique $found]
+  return [expr {[llength $found] == 1 ? [lindex $found 0] : "both"}]
 }
 
 # Routing room over and beside the spare islands, which a revision's nets

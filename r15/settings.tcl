@@ -66,3 +66,18 @@ set repair_area_per_period 20
 # only the shift mode times, missed its output bound by 0.80 ns at the slow
 # corner. A buffer at the register takes the wire.
 set route_eco_driver_buffers {u_core.u_spi_slave.shift_out\[31\]$_DFF_NN0_ sg13g2_buf_8}
+
+# Clock tree: in shift the SPI registers take clk through the test clock
+# multiplexer, whose clk input the tree put on a leaf at 1.7 ns, and the
+# falling-edge ones then reached 3.49 ns on the tree stage's estimate and
+# 3.765 ns routed, over the insertion limit of 3.5 ns, since the clk pad's
+# falling edge comes 1.1 ns after its rising one. The input is moved up the
+# tree by 0.5 ns, and buffers below the multiplexer hold the rising-edge
+# SPI registers where they were.
+set test_clock_lead 0.5
+
+# Global route: the crowded hub sends the sync search's nets from the port
+# buffers round detours, and setup read -1.68 ns on the routed estimate
+# against +0.26 ns after the tree. With no setup repair before detailed
+# routing, the routed repairs stopped at -0.92 ns.
+set global_route_setup_repair 1
