@@ -1096,12 +1096,12 @@ endif
 # grade's
 R15_LAYOUT := $(R15_DIR)/layout
 R15_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(R15_LAYOUT) NETLIST=$(R15_DIR)/synth/vpg_chip.v \
-	FLOW_SETTINGS=r15/settings.tcl \
+	FLOW_SETTINGS=r15/settings.tcl SHIFT_SDC=constraints/vpg_chip_r15.shift.sdc \
 	FLOW_SETTINGS_INPUTS="spare/settings.tcl lowpower/settings.tcl grade125/wire_rc.tcl flow/signoff_rc.tcl" \
 	ROUTE_REPAIR_PASSES="slow fast slow" GDS_FILL_GAP=0.5 GDS_FILL_BARS=1
 R15G_LAYOUT := $(R15G_DIR)/layout
 R15G_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(R15G_LAYOUT) NETLIST=$(R15G_DIR)/synth/vpg_chip.v \
-	FLOW_SDC=$(GRADE_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) FLOW_SETTINGS=r15/125/settings.tcl \
+	FLOW_SDC=$(GRADE_SDC) SHIFT_SDC=constraints/vpg_chip_r15.shift.sdc FLOW_SETTINGS=r15/125/settings.tcl \
 	FLOW_SETTINGS_INPUTS="grade125/settings.tcl grade125/wire_rc.tcl flow/signoff_rc.tcl" \
 	CLOCK_SDC_PREFIX=constraints/vpg_chip_125 GDS_FILL_GAP=0.5 GDS_FILL_BARS=1
 
@@ -1127,12 +1127,13 @@ R15G_SIGNOFF_CONFIG := signoff/vpg_chip_r15_125.toml
 R15_OWN_MAKE = $(R15_MAKE) POWER_DIR=$(R15_DIR)/power SIM_DIR=$(R15_DIR)/sim BIST_DIR=$(R15_DIR)/bist \
 	SCAN_NETLIST=$(R15_LAYOUT)/6_final.v SCAN_REPORT=$(R15_LAYOUT)/scan_chains.rpt \
 	POWER_TB=$(R15_SRC)/tb/vpg_chip_tb.sv BIST_TB=$(R15_SRC)/tb/vpg_chip_tb.sv \
-	BIST_FAULT_TB=$(R15_SRC)/tb/mbist_fault_tb.sv XCHECK_TB=$(R15_SRC)/tb/xcheck_tb.sv XCHECK_DESIGN="$(R15_RTL)"
+	BIST_FAULT_TB=$(R15_SRC)/tb/mbist_fault_tb.sv XCHECK_TB=$(R15_SRC)/tb/xcheck_tb.sv XCHECK_DESIGN="$(R15_RTL)" \
+	HANDOFF_GRADE_SDC=constraints/vpg_chip_r15.shift.sdc
 R15G_OWN_MAKE = $(R15G_MAKE) POWER_DIR=$(R15G_DIR)/power SIM_DIR=$(R15G_DIR)/sim BIST_DIR=$(R15G_DIR)/bist \
 	SCAN_NETLIST=$(R15G_LAYOUT)/6_final.v SCAN_REPORT=$(R15G_LAYOUT)/scan_chains.rpt \
 	POWER_TB=$(R15G_SRC)/tb/vpg_chip_tb.sv POWER_CASE_SUFFIX=_125 POWER_PERIOD_ARGS=+period_ns=8.0 \
 	POWER_SDC_PREFIX=constraints/vpg_chip_125 BIST_TB=$(R15G_SRC)/tb/vpg_chip_tb.sv BIST_CASE=mbist_125 BIST_CLK_NS=8.0 \
-	XCHECK_DESIGN="$(R15G_RTL)" HANDOFF_GRADE_SDC="$(wildcard constraints/vpg_chip_125.*.sdc)"
+	XCHECK_DESIGN="$(R15G_RTL)" HANDOFF_GRADE_SDC="$(wildcard constraints/vpg_chip_125.*.sdc) constraints/vpg_chip_r15.shift.sdc"
 R15_OWN_CHECKS := check-clock check-clock-bad check-floorplan check-wiring check-wiring-bad xcheck scan-sim \
 	bist-sim bist-fault checks
 R15G_OWN_CHECKS := $(R15_OWN_CHECKS)

@@ -1,4 +1,4 @@
-include = ["signoff/vpg_chip.limits.toml", "signoff/vpg_chip.common.toml", "signoff/vpg_chip.modes.toml"]
+include = ["signoff/vpg_chip.limits.toml", "signoff/vpg_chip.common.toml", "signoff/vpg_chip_r15.modes.toml"]
 name = "vpg_chip_r15"
 design = "r15/design.json"
 # The gate-level runs of the longer sync_row test on the final netlist take

@@ -27,4 +27,4 @@ sdc = ["constraints/vpg_chip_125.mbist.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/vpg_chip_125.shift.sdc"]
+sdc = ["constraints/vpg_chip_r15.shift.sdc"]
