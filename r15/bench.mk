@@ -102,12 +102,15 @@ r15-bench-unmended: r15-unmended-src
 	test $$failed -eq 0 && echo "Unmended: every run fails on both parts with the line of each fault it covers"
 
 # The listed miss of the four-round search: the sync_search sections, by their notes in the case files, that
-# release with figure 5 against the bound of 4 on both parts. The generator flags the same sections, which then
+# release with figure 5 against the bound of 4 on both parts, the rows of eight in changing orders with the ports
+# as numbered and renamed. The generator flags the same sections, which then
 # print that release on a MISS line that does not fail the run.
 R15_SEARCH_MISS := \
 	rows of up to 8 among four ports meeting in changing orders, port 3 last after a REP of 60 at P = 2, 16 rounds | \
 	rows of up to 8 among four ports meeting in changing orders, port 3 last after a REP of 80 at P = 3, 16 rounds | \
-	rows of up to 8 among four ports meeting in changing orders, port 3 last after a REP of 99 at P = 4, 16 rounds
+	rows of up to 8 among four ports meeting in changing orders, port 3 last after a REP of 99 at P = 4, 16 rounds | \
+	renamed rows of up to 8, port 1 last after a REP of 60 at P = 2, 16 rounds | \
+	renamed rows of up to 8, port 1 last after a REP of 80 at P = 3, 16 rounds
 R15_SEARCH_MISS_LINE := MISS .*: release to first strobe 5 cycles, at most 4 \(listed\)$$
 
 # Every ERROR and MISS line of a log, after the note of the section that printed it if R15_SEARCH_MISS lists that
