@@ -1103,7 +1103,7 @@ R15G_LAYOUT := $(R15G_DIR)/layout
 R15G_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(R15G_LAYOUT) NETLIST=$(R15G_DIR)/synth/vpg_chip.v \
 	FLOW_SDC=$(GRADE_SDC) SHIFT_SDC=constraints/vpg_chip_r15.shift.sdc FLOW_SETTINGS=r15/125/settings.tcl \
 	FLOW_SETTINGS_INPUTS="grade125/settings.tcl grade125/wire_rc.tcl flow/signoff_rc.tcl" \
-	CLOCK_SDC_PREFIX=constraints/vpg_chip_125 GDS_FILL_GAP=0.5 GDS_FILL_BARS=1
+	CLOCK_SDC_PREFIX=constraints/vpg_chip_125 ROUTE_REPAIR_PASSES="slow fast slow" GDS_FILL_GAP=0.5 GDS_FILL_BARS=1
 
 .PHONY: r15-layout r15g-layout
 

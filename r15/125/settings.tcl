@@ -8,3 +8,26 @@ source [file join [file dirname [info script]] .. .. grade125 settings.tcl]
 # slack was worth. The core has room (45% of the cell area free at the tree
 # stage), so area is priced lower against period.
 set repair_area_per_period 20
+
+# Global route: the crowded hub sends the sync search's nets from the port
+# buffers round detours, and with no setup repair before detailed routing
+# the routed repairs left the search's thresholds 1.74 ns short.
+set global_route_setup_repair 1
+
+# Route repair: its working parasitics left out the wires' couplings and
+# read -0.194 ns where the extraction read -0.498 ns, so it stopped short.
+# The repair prices the wires by sign-off's rules at its corner, over three
+# passes (slow, fast, slow), as on the 117.5 MHz part.
+set route_repair_scaled 1
+
+# Repairs aim at 0.25 ns of setup slack, as on the 117.5 MHz part. Without a
+# margin the routed chip kept one read of bank 6 0.013 ns late in sign-off,
+# and sizing its buffer by route ECO moved the buffer 0.16 pF of wire away
+# from the macro's pin (-0.360 ns).
+set setup_margin 0.25
+
+# Route ECO: a buf_1 that fans out a read word bit of bank 7 to the bridge's
+# response logic drives 0.32 pF of wire at sign-off's slow corner, against
+# its limit of 0.3 pF; it takes the next size (3 ns of setup slack there).
+# The name is this netlist's.
+set route_eco_sized_cells {fanout5302 sg13g2_buf_2}
