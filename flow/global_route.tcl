@@ -21,8 +21,8 @@ report_figures global_route
 # break the slew limit at the SRAM inputs, so slew is repaired in between.
 global_route -start_incremental
 if {$global_route_setup_repair} {
-  if {$setup_margin > 0} {
-    repair_timing -setup -repair_tns $setup_repair_tns -skip_last_gasp -setup_margin $setup_margin
+  if {$global_route_setup_margin > 0} {
+    repair_timing -setup -repair_tns $setup_repair_tns -skip_last_gasp -setup_margin $global_route_setup_margin
   } else {
     repair_timing -setup -repair_tns $setup_repair_tns -skip_last_gasp
   }

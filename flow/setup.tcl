@@ -27,6 +27,14 @@ set shift_hold_margin {}
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
   source $::env(FLOW_SETTINGS)
 }
+
+# The setup margin of the global route and routed repairs, where a part
+# sets them apart from the tree stage's
+foreach stage {global_route route_repair} {
+  if {![info exists ${stage}_setup_margin]} {
+    set ${stage}_setup_margin $setup_margin
+  }
+}
 set layout_dir $::env(LAYOUT_DIR)
 set_thread_count $::env(FLOW_THREADS)
 
