@@ -1205,4 +1205,4 @@ handoff-r15-125: r15g-layout
 .PHONY: r15-picture
 
 r15-picture: r15-synth
-	$(R15_MAKE) picture PICTURE=doc/layout_1.7.png PICTURE_MARK='^(spare_[a-z0-9]+(_[0-9]+)?)_'
+	$(R15_MAKE) picture PICTURE=doc/layout_1.8.png PICTURE_MARK='^(spare_[a-z0-9]+(_[0-9]+)?)_'

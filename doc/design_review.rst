@@ -573,3 +573,34 @@ specification as context. Results are from the runs that ``runs/sync_rows.rst`` 
        holds them failing on release 1.6's RTL
      - rows of three to six lines and rows with a port left waiting release within 4 on both parts, skew 0; the
        rows of eight lines (16 rounds) release with figure 5, a listed miss
+
+Release 1.8
+-----------
+
+Release 1.8 mends a fault of release 1.7's search, in which a port could be released from a sync of two without
+its partner, and closes the 117.5 MHz part's layout. Results are from the runs that ``runs/search_thresholds.rst``
+records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 25 18 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - H4
+     - A ``STOP`` of port 0 behind its ``REP`` while port 3 waits for it at ``SYNC 1001``; then ports 2 and 3 meet
+       three ``SYNC 1100`` lines, port 3 last. Port 3's thresholds toward port 0 kept the values of its earlier
+       ``SYNC 1001``, since they loaded only while both ports held markers, so the search passed port 2 alone
+       through all three lines and port 3 got ``SYNC_ERR``.
+     - serious
+     - A port's thresholds toward another port load while either holds markers, so they follow the port's own
+       markers, and ``thresholds_right`` covers every pair in which the reading port holds markers.
+     - ``+test=sync_search``: the stop and ``STATUS`` clear, then the rows at ports 2 and 3 after a ``REP`` of 60,
+       80 and 99 at P = 2; ``make r15-bench-thresholds-before`` holds those sections failing at the pins with the
+       old load condition and assertion
+     - fails with the old load on both parts (port 3 plays n vectors, not n + 8; release figure 8); passes mended,
+       figure 2, skew 0

@@ -629,3 +629,75 @@ row says otherwise, hold at slow and fast. Overflow counts tracks over the globa
      - not recorded
      - 0 (sign-off DRC, density on)
      - 1,409,431 (sign-off cell area)
+   * - release 1.8, 117.5 MHz part, release 1.7's flow on the mended RTL
+     - search_thresholds
+     - route ECO
+     - -0.918 (flow); MOSI -0.499 behind 3.3 ns of hold cells
+     - -31.46
+     - 0.244 (flow, slow)
+     - not recorded
+     - not recorded
+     - not recorded
+   * - release 1.8, 117.5 MHz part, final: setup repair at global route, ``spi_mosi`` held in shift, test clock lead, scan enable buffers sized
+     - search_thresholds
+     - sign-off (SIGNOFF OPEN: routing tool row, release goal)
+     - +0.201 (sign-off)
+     - 0.00
+     - 0.027 (sign-off)
+     - not recorded
+     - 0 (sign-off DRC, density on)
+     - 1,368,722 (sign-off cell area)
+   * - release 1.8, 125 MHz part, release 1.7's flow on the mended RTL
+     - search_thresholds
+     - route repair
+     - -1.921 (``spi_mosi``), -1.74 on the search's thresholds (flow)
+     - -202.38
+     - 0.082 (flow, slow)
+     - not recorded
+     - not recorded
+     - not recorded
+   * - release 1.8, 125 MHz part, setup repair at global route, ``spi_mosi`` held in shift
+     - search_thresholds
+     - route repair
+     - -0.498 (flow)
+     - -3.29
+     - 0.087 (flow, slow)
+     - not recorded
+     - not recorded
+     - not recorded
+   * - release 1.8, 125 MHz part, the same with the route repair on sign-off's rules over three passes
+     - search_thresholds
+     - sign-off slack only
+     - -0.013 (sign-off, bank 6 read); -0.293 (flow)
+     - -0.01
+     - 0.038 (sign-off)
+     - not recorded
+     - not run
+     - not recorded
+   * - release 1.8, 125 MHz part, the same with that read's buffer sized by route ECO
+     - search_thresholds
+     - sign-off slack only
+     - -0.360 (sign-off, the buffer moved away from the macro)
+     - -0.36
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
+   * - release 1.8, 125 MHz part, final: setup margin 0.25 ns, one fan-out buffer sized
+     - search_thresholds
+     - sign-off (SIGNOFF OPEN: routing tool row, release goal); own clock check fails on skew
+     - +0.069 (sign-off)
+     - 0.00
+     - 0.046 (sign-off)
+     - not recorded
+     - 0 (sign-off DRC, density on)
+     - 1,412,610 (sign-off cell area)
+   * - release 1.8, 125 MHz part, the same with the 117.5 MHz part's skew trim
+     - search_thresholds
+     - route ECO; stopped (skew 1.091 ns)
+     - -1.101 (flow)
+     - -98.17
+     - 0.075 (flow, slow)
+     - not recorded
+     - not recorded
+     - not recorded

@@ -1,0 +1,116 @@
+Release 1.8: the search's thresholds, and both parts closed again
+=================================================================
+
+Release 1.8 mends a fault of release 1.7's sync search on both parts, ``vpg_chip_r15`` (117.5 MHz, the 1.4
+revision's function) and ``vpg_chip_r15_125`` (125 MHz, the 1.2 function), and lays both out anew. The package,
+pinout, pad ring, die, macro places, chains and root gates are those of release 1.7, and both parts keep their
+``ID``.
+
+What changed
+------------
+
+The RTL (``r15/rtl3.patch``, both parts, ``runs/search_thresholds.rst``):
+
+* A port's search thresholds toward another port (``need_q``, ``further_q``) load while either port holds
+  markers, so they follow the port's own markers whether or not the other port holds any. In release 1.7 they
+  loaded only while both did, and after a ``STOP`` of a partner a port's stale need toward it could let the
+  search release the port's other partners without it.
+* ``thresholds_right`` compares every pair in which the reading port holds markers.
+
+The bench:
+
+* ``sync_search`` plays the input that showed the fault, a ``STOP`` of port 0 while port 3 waits for it at
+  ``SYNC 1001`` and then three ``SYNC 1100`` lines at ports 2 and 3, and ``make r15-bench-thresholds-before`` holds
+  those sections failing at the pins with the old load condition (``tests/cases/thresholds_fault.patch``).
+* ``sync_search`` and ``underrun`` hold three inputs that catch surviving mutants: rows of eight with ports 1 to 3
+  renamed, a search that port 0 joins through port 1, and a port that starts on a word of one vector while the
+  others start on the next bank.
+
+The layouts:
+
+* Setup is repaired at global route on both parts, where the search's nets from the port buffers detour round the
+  crowded hub.
+* In shift both parts hold ``spi_mosi`` low, as the tester does (``constraints/vpg_chip_r15.shift.sdc``), so hold
+  repair no longer puts about 3 ns of delay cells in front of the SPI registers, which broke MOSI's setup in func.
+* The tree stage moves the test clock multiplexer's clk input 0.5 ns up the tree and holds the rising-edge SPI
+  registers where they were with buffers below the multiplexer, so the falling-edge SPI registers stay within the
+  insertion limit in shift. The skew trim puts its cells for the SPI registers below the multiplexer too.
+* The 125 MHz part's route repair prices the wires by sign-off's rules over three passes, its repairs keep a
+  setup margin of 0.25 ns, and it takes the skew trim of the 117.5 MHz part.
+* The route ECO sizes three scan enable buffers on the 117.5 MHz part and one fan-out buffer on the 125 MHz part.
+
+The search is the one of release 1.7. Rows of eight ``SYNC`` lines that four ports meet in changing orders still
+take 16 rounds and release with figure 5, a listed miss.
+
+Results
+-------
+
+Figures from sign-off with ``--record`` on the 117.5 MHz part's layout of 7f59199 (run at fc76268) and the 125 MHz
+part's at abc66e3 on the layout of abc66e3, and from the project's own checks on the same layouts (``runs/search_thresholds.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 117.5 MHz part
+     - 125 MHz part
+   * - sign-off
+     - SIGNOFF OPEN: 27 checks passed, ``routing`` open on its tool row and ``goals`` on the release figure (5
+       against 4)
+     - SIGNOFF OPEN: 27 checks passed, ``routing`` open on its tool row and ``goals`` on the release figure (5
+       against 4)
+   * - setup and hold (sign-off, every mode and corner)
+     - +0.201 ns (shift +0.726 ns), +0.027 ns
+     - +0.069 ns (shift +0.117 ns), +0.046 ns
+   * - DRC with density, LVS, antennas, equivalence
+     - clean
+     - clean
+   * - clock insertion and skew (``make check-clock``, slow); a port's pin registers
+     - 2.899 ns (3.009 ns for the SPI registers' falling edge in shift), 0.452 ns; within 0.119 ns
+     - 3.062 ns (3.303 ns falling in shift), 0.819 ns, a listed miss; within 0.129 ns
+   * - vector window, smaller side at slow and fast; strobe against its cycle (flow)
+     - +0.757 ns (port 2), +1.063 ns; +0.444 ns (port 0)
+     - +0.129 ns (port 2), +0.492 ns; -0.040 ns at port 2, where sign-off's setup at the pin passes
+   * - power at parallel BIST, static drop
+     - 75.1 mW, 0.48%
+     - 89.8 mW, 0.53%
+   * - idle, one port, gating
+     - 13.6%, 31.7%, 95.4%
+     - 13.0%, 32.4%, 97.2%
+   * - static drop at 1.25 times parallel BIST (own check)
+     - within 2.0%
+     - within 2.0%
+   * - starting utilization; placed (floorplan check, limit 60%)
+     - 58.7%; 63.1%, missed
+     - 59.0%; 64.3%, missed
+   * - coverage, lines and branches; mutants, all and control
+     - 99.4% and 98.6%; 90% and 75%
+     - 99.6% and 98.3%; 90% and 80%
+   * - flow slack against sign-off, 200 worst endpoints within 50 ps
+     - setup 196 of 200, hold 200 of 200: the check fails
+     - setup 200 of 200, but 2 of the flow's own 200 worst outside; hold 200 of 200: the check fails
+   * - bench
+     - every r15 run passes, ``sync_search`` with its listed miss (release 5 for the rows of eight in changing
+       orders)
+     - the same
+
+Limits and open items
+---------------------
+
+* The bench's rows of eight ``SYNC`` lines that four ports meet in changing orders release with figure 5 on both
+  parts, as would any search of 13 to 16 rounds, or 11 to 15 where a port stays waiting.
+* On the 125 MHz part clk's registers lie 0.819 ns apart against 0.6 ns at the slow corner.
+* On the 125 MHz part the flow reads port 2's strobe 0.040 ns after its cycle, where sign-off's setup at the pin
+  passes.
+* Starting utilization is over the requirement's 52% on both parts, and the placed utilization over the
+  floorplan check's 60%.
+* The flow's slack misses sign-off's by more than 50 ps on a few of the 200 worst setup endpoints.
+* The route ECOs name cells of these netlists.
+* ``routing:top_layer`` stays a fault of the check, as in every release.
+
+Building
+--------
+
+``make signoff-r15`` and ``make signoff-r15-125`` lay out each part, run sign-off with ``signoff/vpg_chip_r15.toml``
+or ``signoff/vpg_chip_r15_125.toml`` and the project's own checks. ``make handoff-r15`` and ``make handoff-r15-125``
+write the views.

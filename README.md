@@ -7,22 +7,44 @@ each other at program-defined points, and are loaded over SPI. A DUT fail can st
 same DUT at once, while a second DUT on the other ports plays on. The chip is built flat with a 96-pad ring,
 seal ring and fill, and its core runs at 117.5 MHz.
 
-![routed 117.5 MHz part of release 1.7, with its 74 spare islands marked in blue on TopMetal1](doc/layout_1.7.png)
+![routed 117.5 MHz part of release 1.8, with its 74 spare islands marked in blue on TopMetal1](doc/layout_1.8.png)
 
-**Status: release 1.7 (a faster sync search, in new layouts of both parts) is not signed off: sign-off with `--record` ended in SIGNOFF FAIL on the 117.5 MHz part (layout of d7cb0bb, run at 6fe2d75) on mutants, clocks and electrical, with routing, slack and goals open on their rows, and in SIGNOFF OPEN on the 125 MHz part (layout of 3a25604, run at 915245c) on the `routing:top_layer` tool row and the release goal. Its figures come from those runs.
-Releases 1.0 to 1.6 stand as released.** The search that works out the longer releases of rows of `SYNC` lines runs
-four rounds a cycle (two in 1.6) on per-marker thresholds, reads the ports' presence once a cycle and checks for
-settling beside its last round, so a search of R rounds releases with a figure of 1 + R/4, rounded up (1 + (R + 2)/4
-where a port of it stays waiting). Every port of a release starts on one edge. Rows of up to eight lines in one
-order release within 3, and rows of three to six lines that the four ports meet in changing orders, or in which a
-port stays waiting, within 4; the bench's rows of eight lines in changing orders take 16 rounds and release with
-figure 5, a listed miss against the architecture's 4 that sign-off's release goal reports (`runs/sync_search.rst`).
-Six rounds a cycle, which 16 rounds need, missed setup by 2.6 ns after routing, and tables folded into themselves
-each cycle, which reached every row within 4, did not route. The bench run `sync_search` holds every such release of
-the bench, fails on release 1.6's RTL (`make r15-bench-search-before`) and runs in CI and in sign-off. The starting
-utilization is 58.6% (117.5 MHz) and 59.0% (125 MHz) of the fixed core against 52%, a listed miss, since the locked
-die leaves no larger core inside the pad ring. The 117.5 MHz part has setup +0.014 ns in func and mbist, -0.148 ns in shift at `spi_miso`, hold +0.004 ns and 74.9 mW at parallel BIST; the 125 MHz part setup +0.068 ns, hold +0.083 ns and 89.3 mW. DRC with density, LVS, equivalence, power, drop, gate-level runs, bench and coverage pass on both; mutants pass on the 125 MHz part (86.7% and 75%) and miss on the 117.5 MHz part (83.3% against 85%). Of the own checks, idle power (13.5% and 13.9% of full load), one port (32.3% and 32.8%), drop margin, gating, memory enables, scan, BIST, wiring and xcheck pass; the floorplan check's utilization and the slack correlation fail on both, and the clock check fails on the 117.5 MHz part's falling-edge insertion in shift (3.765 ns against 3.5 ns). CI (`.ci/run` in a fresh clone with an empty HOME) passed on 400d654, 22 steps in about 56 minutes, the `sync_search` runs of both parts among them; its successors change documents alone. The specification gives the search's figures (interface
-specification, Syncs), and the release note is `doc/release_1.7.rst`.
+**Status: release 1.8 (the sync search's threshold mend, in new layouts of both parts) is not signed off. Sign-off
+with `--record` ended in SIGNOFF OPEN on the 117.5 MHz part (layout of 7f59199, run at fc76268), open on the
+`routing:top_layer` tool row and on the release goal alone, and its own clock check passes again. The 125 MHz part
+ended in SIGNOFF OPEN on the same two rows (layout of abc66e3, run at abc66e3), but its own clock check fails on
+skew (0.819 ns against 0.6 ns), a listed miss. Releases 1.0 to 1.7 stand as released.** A port's search thresholds
+toward another port now follow the port's own markers whether or not the other port holds any: in release 1.7,
+after a `STOP` of a partner, a port's stale need toward it let the search release the port's other partners
+without it (`runs/search_thresholds.rst`). `sync_search` plays that input, and `make r15-bench-thresholds-before`
+holds it failing at the pins with the old load condition on both parts. The search is release 1.7's, four rounds a
+cycle, so a search of R rounds releases with a figure of 1 + R/4, rounded up (1 + (R + 2)/4 where a port of it stays
+waiting), every port of a release on one edge; the bench's rows of eight `SYNC` lines that four ports meet in
+changing orders take 16 rounds and release with figure 5, a listed miss against the architecture's 4 that
+sign-off's release goal reports. Six rounds a cycle missed setup by 2.6 ns after routing, tables folded into
+themselves each cycle did not route, and counting the last port as present from its last load before its row
+reached figure 4 only where that load is a `REP`'s last repeat (`runs/sync_search.rst`,
+`runs/search_thresholds.rst`). On the 117.5 MHz part, setup is +0.201 ns (shift +0.726 ns), hold +0.027 ns, power
+75.1 mW at parallel BIST and the static drop 0.48%; mutants catch 27 of 30 (90%) and 15 of 20 (75%); DRC with
+density, LVS, antennas, equivalence, gate-level runs, bench and coverage pass. Its clock check passes in every mode
+(insertion 2.899 ns, skew 0.452 ns, the SPI registers' falling edge in shift at 3.009 ns), since the test clock
+multiplexer's clk input now leads and setup is repaired at global route. Of its own checks, idle power (13.6% of
+full load), one port (31.7%), drop, drop margin, gating (95.4%), memory enables, scan, BIST, wiring and xcheck pass;
+the floorplan check's utilization (63.1% against 60%) and the slack correlation (196 of 200 setup endpoints within
+50 ps) fail, as in releases 1.6 and 1.7. The 125 MHz part has setup +0.069 ns (shift +0.117 ns), hold +0.046 ns,
+89.8 mW and 0.53%, mutants at 90% and 80%, and the same own checks pass and fail there, with its clock check's skew
+besides. The starting utilization is over 52% on both parts, a listed miss, since
+the locked die leaves no larger core inside the pad ring. CI (`.ci/run` in a fresh clone with an empty HOME) last
+passed on 400d654, 22 steps in about 56 minutes; release 1.8 adds the step `r15-bench-thresholds-before`, and no CI
+has run on its commits yet. The specification gives the search's figures (interface specification, Syncs), and the
+release note is `doc/release_1.8.rst`.
+
+Release 1.7 (a faster sync search) comes from commit a83ecb7 and is not signed off: its 117.5 MHz part ended in
+SIGNOFF FAIL at 6fe2d75 on the layout of d7cb0bb (mutants, a clock pin's slew and two buffers' load, with
+`spi_miso` in shift open) and its 125 MHz part in SIGNOFF OPEN at 915245c on the layout of 3a25604 (the tool row and
+the release goal). Its search could release a port's partners without it after a `STOP` (mended in 1.8), and its
+117.5 MHz part missed the falling-edge SPI insertion in shift (3.765 ns against 3.5 ns; `doc/release_1.7.rst`,
+`runs/sync_search.rst`).
 
 Release 1.6 (rows of up to eight `SYNC` lines and marker logic that stands still with idle ports) comes from commit
 65026a0 and is not signed off on the `routing:top_layer` tool row; it misses the sync release figure for searches of
@@ -122,7 +144,9 @@ constraints and flow scripts stand unchanged, and the 1.1 patch lives in `eco/`.
 
 ## Targets and results
 
-The 1.7 figures come from sign-off with `--record` at commit 6fe2d75 on the layout of d7cb0bb (117.5 MHz part) and 915245c on the layout of 3a25604 (125 MHz part) and
+The 1.8 figures come from sign-off with `--record` at commit fc76268 on the layout of 7f59199 (117.5 MHz part) and
+at abc66e3 on the layout of abc66e3 (125 MHz part) and the project's own checks on the same builds (`runs/search_thresholds.rst`); those
+marked "flow" from `make r15-own-port-window` and `make r15g-own-port-window` on them. The 1.7 figures come from sign-off with `--record` at commit 6fe2d75 on the layout of d7cb0bb (117.5 MHz part) and 915245c on the layout of 3a25604 (125 MHz part) and
 the project's own checks on the same builds (`runs/sync_search.rst`); those marked "flow" from `make r15-port-window`
 and `make r15g-port-window` on them. The 1.6 figures come from sign-off with `--record` at commit 1159160 (117.5 MHz part) and 58b86d4 (125 MHz part)
 and the project's own checks on the same builds, the second of release 1.6 (`runs/sync_rows.rst`); those marked "flow" from `make r15-port-window` and
@@ -149,41 +173,41 @@ signoff-eco` on commit 5ee5f9f, the 1.0 figures from the release run of commit 2
 (`runs/signoff_release.rst`). Slack is sign-off's worst over the modes and corners named. Where 1.2 has its own
 limit, the limit column gives it after the release's.
 
-| target | limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 base / revision | 1.5 117.5 MHz / 125 MHz | 1.6 117.5 MHz / 125 MHz | 1.7 117.5 MHz / 125 MHz | from |
-| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.51 ns; 1.2: 8.000 ns | setup slack +0.142 ns | +0.173 ns | +0.208 ns | +0.296 ns (floor: 1.1's +0.173) | +0.333 ns, both | +0.168 / +0.116 ns (`func`) | +0.214 / +0.020 ns (sign-off) | +0.014 / +0.068 ns (sign-off) | sign-off slack |
-| hold, slow and fast corners | 0 ns | +0.015 and +0.040 ns | +0.152 and +0.039 ns | +0.182 and +0.074 ns | +0.130 and +0.049 ns (floor: 1.1's +0.039) | +0.246 and +0.072 ns, both | +0.254 and +0.107 ns / +0.191 and +0.062 ns | +0.084 / +0.063 ns (sign-off) | +0.004 (shift, fast) / +0.083 ns (sign-off) | sign-off slack |
-| scan shift at 40 ns, setup (the `spi_miso` output in every release) and hold | 40 ns | +0.812 and +0.040 ns | +0.809 and +0.039 ns | +0.791 and +0.074 ns | +0.939 and +0.049 ns | +0.468 and +0.072 ns, both | +0.708 and +0.107 ns / +0.396 and +0.062 ns | passes in sign-off's slack, figure not read | -0.148 ns at `spi_miso`, missed, and +0.004 ns / +0.427 and +0.083 ns | sign-off slack |
-| vector data against strobe, at 10 pF, smaller side at slow and fast | 6.8 ns each side; 1.2: centred in the 2.4 ns budget at P = 2 | +0.015 and +0.859 ns | +0.648 and +1.053 ns | +0.188 (port 2) and +0.523 ns (flow) | +0.791 and +1.044 ns | +0.785 and +1.056 ns, both (flow) | +0.764 (port 2) and +1.043 ns / +0.207 (port 2) and +0.517 ns (flow) | +0.732 (port 2) and +1.049 ns / +0.211 (port 2) and +0.520 ns (flow) | +0.784 (port 1) and +1.071 ns / +0.217 (port 2) and +0.532 ns (flow) | sign-off slack; 1.2 `make grade-port-window` |
-| strobe leaves its pin within its cycle, worst port, slow | 0 ns | -0.042 ns (flow's timing) | +0.562 ns (flow's timing) | +0.345 ns (port 2, flow) | +0.906 ns (port 2, flow's timing) | +0.827 ns (port 3, flow), both | +0.462 ns (port 1) / +0.350 ns (port 2), flow | +0.738 ns (port 2) / +0.085 ns (port 3), flow | -0.011 ns (port 1), where sign-off's setup at the pin passes / +0.273 ns (port 2), flow | `flow/port_window.tcl` |
-| bank macro clock against its capture registers, slow | leads (1.2) | lags (bank 6: 2.28 ns against 2.09 to 2.13 ns) | lags by up to 0.15 ns | leads by 0.04 to 0.24 ns; bank 1 level | leads (macros taken earlier, as in 1.2) | base: banks 0 to 2 and 4 to 7 lead; bank 3 lags its capture registers by up to 0.09 ns, read slack +0.339 ns (flow) | not measured on these layouts | not measured | not measured | `flow/bank_clock_report.tcl` |
-| clock insertion from the pad, every mode | 3.5 ns | 2.180 ns (`clk`, slow) | 2.187 ns (`clk`, slow) | 2.200 ns (`clk`, slow) | 2.406 ns (`clk`, slow) | 2.371 ns (`clk`, slow), both | 2.723 / 2.389 ns (`clk`, slow) | 2.636 / 2.863 ns (`clk`, slow) | 3.284 ns, but 3.765 ns for the SPI registers' falling edge in `shift`, missed / 2.464 ns (`clk`, slow) | `make check-clock` |
-| clock skew, every mode, by clock edge, macros counted | 0.6 ns | 0.396 ns (`clk`, slow) | 0.404 ns (`clk`, slow) | 0.418 ns (`clk`, slow) | 0.479 ns (`clk`, slow); 0.575 ns in shift | 0.402 / 0.404 ns (`clk`, slow), every mode | 0.448 / 0.555 ns (`clk`, slow, in `shift`; 0.401 and 0.555 ns in `func`) | 0.526 / 0.589 ns (`clk`, slow) | 0.588 / 0.453 ns (`clk`, slow) | `make check-clock` |
-| data and strobe registers of a port | 0.2 ns | 0.096 ns at most | 0.096 ns at most | 0.105 ns at most | 0.134 ns at most | 0.145 ns at most, both | not measured on these layouts | 0.156 / 0.152 ns at most | 0.102 / 0.096 ns at most | `make check-clock` |
-| flow slack against sign-off, 200 worst setup (slow) and hold (fast) endpoints | 50 ps | not measured | 187 of 200 within | 200 and 200 within, gaps -0.021 to +0.007 ns | 200 and 200 within, gaps -0.017 to +0.012 ns | 200 and 200 within on each chip | 200 and 200 within / 200 and 200 within | 196 and 200 within / 199 and 200 within, missed | 198 and 200 within / 198 and 200 within, missed | `make grade-correlate` |
-| fail to stop of every named port | 3 edges after `FAIL` | none | 3, at the pins, at P = 2, 3, 17, 20 and 256 | the same, at 8.000 ns | the same (1.1 RTL and bench) | the same; revision also with active-low fails, exact at F+3 against a reference port | the same as 1.4 / as 1.2 (`fail_stop_125`) | the same as 1.5, both | the same as 1.5, both | bench `+test=fail_stop` (1.2: `fail_stop_125`) |
-| sustained rate at every port | 2 cycles a vector | 2 in the workload; lost in nested loops and `SYNC` lines in a row | the same | the same | the same | the same | 2, also in the nested-loop and random programs of `+test=rate` and the rows of `+test=sync_row`, both | 2, both (bench runs of 1.5 and 1.6) | 2, both (bench runs of 1.7) | bench `+test=workload`; 1.5 also `+test=rate` |
-| sync release to first strobe, sync skew | 4 cycles, 0 | 1, 0 in the workload; skew 2 behind a second `SYNC` | the same | the same | the same | the same | 1, 0 in the workload and `+test=rate`; up to 4 and 0 in `+test=sync_row` (rows of `SYNC` lines), both | up to 4 and 0 in `+test=sync_row`; 5 to 9 for searches of seven rounds and more (`sync_row_open`), missed, both | up to 4 and 0 in `+test=sync_row` and `+test=sync_search`, but 5 for the rows of eight lines in changing orders (16 rounds), missed, both | bench `+test=workload`; 1.5 also `+test=rate` and `+test=sync_row` |
-| die area | 7,572,700 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2, both | 7,572,623 um2, both | 7,572,623 um2, both | sign-off goals |
-| starting utilization: cells and macros over the core at the floorplan | 52% | 51.1% |  |  |  |  |  | 58.7% / not recorded | 58.6% / 59.0%, missed | `flow/floorplan.tcl` |
-| power at parallel BIST, typical corner | 1.3: 1.1's 73.4 mW | 73.4 mW | 73.4 mW | 81.9 mW | 67.3 mW | 67.8 / 67.8 mW | 71.1 / 86.5 mW | 75.9 / 92.5 mW | 74.9 / 89.3 mW | sign-off power |
-| static IR drop at parallel BIST | 1.6% | 0.43% | 0.43% | 0.49% | 0.39% | 0.47%, both | 0.42% / 0.52% | 0.44% / 0.53% | 0.46% / 0.52% | sign-off ir |
-| static IR drop at 1.25 times parallel BIST | 2% | 0.627% on VDD | 0.63% on VDD, 0.51% on VSS | 0.718% on VDD, 0.580% on VSS | 0.585% on VDD, 0.481% on VSS (typical extraction) | base 0.682% on VDD, 0.493% on VSS; revision 0.702% on VDD, 0.498% on VSS | 0.63% on VDD, 0.49% on VSS / 0.75% on VDD, 0.63% on VSS | within 2.0%, both | within 2.0%, both | `make check-ir-margin` |
-| SRAM enabled in a cycle without a read or a write | none | none | none | none | none | none of 3,270 enabled cycles at full load and 102,422 in parallel BIST, both | none, both (3,878 / 3,878 enabled cycles at full load, 102,422 in BIST) | none, both | none, both | `make check-memory-enables` |
-| idle standard-cell power against full load | 15% | 7.0% | 7.0% | 6.6% | 7.5% | 8.0% / 8.1% | 17.8%, missed / 9.6% | 11.1% / 12.7% | 13.5% / 13.9% | `make check-power` |
-| one port against full-load core power | 40% | 28.5% | 28.6% (SRAMs an estimate) | 28.3% (SRAMs an estimate) | 28.6% (SRAMs an estimate) | 28.6% / 28.7% | 34.5% / 34.1% | 30.4% / 32.5% | 32.3% / 32.8% | `make check-power` |
-| flops behind clock gates | 90% | 97.7% of 10,297 | 97.6% (10,072 of 10,317) | 97.7% (10,096 of 10,333) | 97.7% (10,076 of 10,317) | 96.3% (10,076 of 10,465, the 148 spare flops ungated) | 93.5% (10,332 of 11,049, the 148 spare flops ungated) / 97.1% (10,603 of 10,916) | 96.0% / 97.2% | 95.4% / 97.2% | `make check-clock-gating` |
-| bench coverage, lines and branches | 90% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66%, both benches | 100% and 99.20% / 100% and 98.69% | 99.8% and 99.0% / 99.8% and 98.5% | 99.4% and 98.6% / 99.6% and 98.3% | sign-off coverage |
-| mutants caught, all and control | 85% and 70% | 90% and 80% | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | 90% and 80%, both | 86.7% and 80%, both | 86.7% and 70%, both | 83.3% and 70%, missed / 86.7% and 75% | sign-off mutants |
-| memory BIST on the final netlist, fault bench, scan shift | pass | pass | pass | pass, 5 of 5, all four chains | pass, 5 of 5, all four chains | pass, 5 of 5, all four chains, both | pass, 5 of 5, all four chains / pass, 5 of 5, all four chains | pass, both | pass, both | `make bist-sim`, `bist-fault`, `scan-sim` |
-| DRC, LVS and antennas | clean | clean | clean, with density on | clean, with density on | clean, with density on | clean, with density on, both | clean, with density on, both | clean, with density on, both (GatPoly 16.3% / 16.4%) | clean, with density on, both | sign-off drc, lvs, antenna |
-| ECO cells added, its own goal | 560 | | 274 | | | revision: 0 (goal 0) |  |  |  | sign-off frozen |
-| ECO nets rerouted, its own goal | 1,600 | | 961 | | | revision: 60 (goal 130) |  |  |  | sign-off frozen |
-| start cells moved or removed | only those listed | | 2 moved, 40 swept, all listed | | | revision: none; base layers, pins, outline and Via4 up unchanged |  |  |  | sign-off frozen |
-| release 1.0, 1.1 and 1.2 layouts | unchanged | |  | DEF and GDS digests equal, on 7bfdeb7 | 1.0, 1.1 and 1.2 digests equal, on 7d9af8a | 1.0 to 1.3 and the trimmed base equal their digests, on a6176e3 | 1.0 to 1.3 and the 1.4 base equal their digests, on fe4228d and 0a91ef7 |  |  | `make check-release-layouts` |
-| standard-cell power at four-port full load, typical, against 1.1 alike | 85% | | 21.34 mW | | 14.85 mW (69.6%) | base 15.20 mW (102.4% of 1.3, limit 103%) |  |  |  | `make lowpower-compare` |
-| idle standard-cell power, one-port core power, against 1.1 alike | no higher | | 1.50 mW, 7.50 mW | | 1.11 mW, 5.66 mW | base 1.22 mW, 5.76 mW |  | 11.1% / 12.7% |  | `make lowpower-compare` |
-| clock tree power at full load, typical | | | 11.13 mW (1,680 gates) | | 4.89 mW (330 gates) | base 5.12 mW (330 gates) |  |  |  | `make lowpower-compare` |
+| target | limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 base / revision | 1.5 117.5 MHz / 125 MHz | 1.6 117.5 MHz / 125 MHz | 1.7 117.5 MHz / 125 MHz | 1.8 117.5 MHz / 125 MHz | from |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.51 ns; 1.2: 8.000 ns | setup slack +0.142 ns | +0.173 ns | +0.208 ns | +0.296 ns (floor: 1.1's +0.173) | +0.333 ns, both | +0.168 / +0.116 ns (`func`) | +0.214 / +0.020 ns (sign-off) | +0.014 / +0.068 ns (sign-off) | +0.201 / +0.069 ns (sign-off) | sign-off slack |
+| hold, slow and fast corners | 0 ns | +0.015 and +0.040 ns | +0.152 and +0.039 ns | +0.182 and +0.074 ns | +0.130 and +0.049 ns (floor: 1.1's +0.039) | +0.246 and +0.072 ns, both | +0.254 and +0.107 ns / +0.191 and +0.062 ns | +0.084 / +0.063 ns (sign-off) | +0.004 (shift, fast) / +0.083 ns (sign-off) | +0.027 / +0.046 ns (sign-off) | sign-off slack |
+| scan shift at 40 ns, setup (the `spi_miso` output in every release) and hold | 40 ns | +0.812 and +0.040 ns | +0.809 and +0.039 ns | +0.791 and +0.074 ns | +0.939 and +0.049 ns | +0.468 and +0.072 ns, both | +0.708 and +0.107 ns / +0.396 and +0.062 ns | passes in sign-off's slack, figure not read | -0.148 ns at `spi_miso`, missed, and +0.004 ns / +0.427 and +0.083 ns | +0.726 and +0.027 ns / +0.117 and +0.046 ns (sign-off) | sign-off slack |
+| vector data against strobe, at 10 pF, smaller side at slow and fast | 6.8 ns each side; 1.2: centred in the 2.4 ns budget at P = 2 | +0.015 and +0.859 ns | +0.648 and +1.053 ns | +0.188 (port 2) and +0.523 ns (flow) | +0.791 and +1.044 ns | +0.785 and +1.056 ns, both (flow) | +0.764 (port 2) and +1.043 ns / +0.207 (port 2) and +0.517 ns (flow) | +0.732 (port 2) and +1.049 ns / +0.211 (port 2) and +0.520 ns (flow) | +0.784 (port 1) and +1.071 ns / +0.217 (port 2) and +0.532 ns (flow) | +0.757 (port 2) and +1.063 ns / +0.129 (port 2) and +0.492 ns (flow) | sign-off slack; 1.2 `make grade-port-window` |
+| strobe leaves its pin within its cycle, worst port, slow | 0 ns | -0.042 ns (flow's timing) | +0.562 ns (flow's timing) | +0.345 ns (port 2, flow) | +0.906 ns (port 2, flow's timing) | +0.827 ns (port 3, flow), both | +0.462 ns (port 1) / +0.350 ns (port 2), flow | +0.738 ns (port 2) / +0.085 ns (port 3), flow | -0.011 ns (port 1), where sign-off's setup at the pin passes / +0.273 ns (port 2), flow | +0.444 ns (port 0) / -0.040 ns (port 2), where sign-off's setup at the pin passes, flow | `flow/port_window.tcl` |
+| bank macro clock against its capture registers, slow | leads (1.2) | lags (bank 6: 2.28 ns against 2.09 to 2.13 ns) | lags by up to 0.15 ns | leads by 0.04 to 0.24 ns; bank 1 level | leads (macros taken earlier, as in 1.2) | base: banks 0 to 2 and 4 to 7 lead; bank 3 lags its capture registers by up to 0.09 ns, read slack +0.339 ns (flow) | not measured on these layouts | not measured | not measured | not measured | `flow/bank_clock_report.tcl` |
+| clock insertion from the pad, every mode | 3.5 ns | 2.180 ns (`clk`, slow) | 2.187 ns (`clk`, slow) | 2.200 ns (`clk`, slow) | 2.406 ns (`clk`, slow) | 2.371 ns (`clk`, slow), both | 2.723 / 2.389 ns (`clk`, slow) | 2.636 / 2.863 ns (`clk`, slow) | 3.284 ns, but 3.765 ns for the SPI registers' falling edge in `shift`, missed / 2.464 ns (`clk`, slow) | 2.899 ns (3.009 ns for the SPI registers' falling edge in `shift`) / 3.062 ns (3.303 ns falling in `shift`) | `make check-clock` |
+| clock skew, every mode, by clock edge, macros counted | 0.6 ns | 0.396 ns (`clk`, slow) | 0.404 ns (`clk`, slow) | 0.418 ns (`clk`, slow) | 0.479 ns (`clk`, slow); 0.575 ns in shift | 0.402 / 0.404 ns (`clk`, slow), every mode | 0.448 / 0.555 ns (`clk`, slow, in `shift`; 0.401 and 0.555 ns in `func`) | 0.526 / 0.589 ns (`clk`, slow) | 0.588 / 0.453 ns (`clk`, slow) | 0.452 / 0.819 ns (`clk`, slow), the second missed | `make check-clock` |
+| data and strobe registers of a port | 0.2 ns | 0.096 ns at most | 0.096 ns at most | 0.105 ns at most | 0.134 ns at most | 0.145 ns at most, both | not measured on these layouts | 0.156 / 0.152 ns at most | 0.102 / 0.096 ns at most | 0.119 / 0.129 ns at most | `make check-clock` |
+| flow slack against sign-off, 200 worst setup (slow) and hold (fast) endpoints | 50 ps | not measured | 187 of 200 within | 200 and 200 within, gaps -0.021 to +0.007 ns | 200 and 200 within, gaps -0.017 to +0.012 ns | 200 and 200 within on each chip | 200 and 200 within / 200 and 200 within | 196 and 200 within / 199 and 200 within, missed | 198 and 200 within / 198 and 200 within, missed | 196 and 200 within / 200 and 200 within, 2 of the flow's own 200 worst outside, missed | `make grade-correlate` |
+| fail to stop of every named port | 3 edges after `FAIL` | none | 3, at the pins, at P = 2, 3, 17, 20 and 256 | the same, at 8.000 ns | the same (1.1 RTL and bench) | the same; revision also with active-low fails, exact at F+3 against a reference port | the same as 1.4 / as 1.2 (`fail_stop_125`) | the same as 1.5, both | the same as 1.5, both | the same as 1.5, both | bench `+test=fail_stop` (1.2: `fail_stop_125`) |
+| sustained rate at every port | 2 cycles a vector | 2 in the workload; lost in nested loops and `SYNC` lines in a row | the same | the same | the same | the same | 2, also in the nested-loop and random programs of `+test=rate` and the rows of `+test=sync_row`, both | 2, both (bench runs of 1.5 and 1.6) | 2, both (bench runs of 1.7) | 2, both (bench runs of 1.8) | bench `+test=workload`; 1.5 also `+test=rate` |
+| sync release to first strobe, sync skew | 4 cycles, 0 | 1, 0 in the workload; skew 2 behind a second `SYNC` | the same | the same | the same | the same | 1, 0 in the workload and `+test=rate`; up to 4 and 0 in `+test=sync_row` (rows of `SYNC` lines), both | up to 4 and 0 in `+test=sync_row`; 5 to 9 for searches of seven rounds and more (`sync_row_open`), missed, both | up to 4 and 0 in `+test=sync_row` and `+test=sync_search`, but 5 for the rows of eight lines in changing orders (16 rounds), missed, both | up to 4 and 0 in `+test=sync_row` and `+test=sync_search`, but 5 for the rows of eight lines in changing orders (16 rounds), missed, both | bench `+test=workload`; 1.5 also `+test=rate` and `+test=sync_row` |
+| die area | 7,572,700 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2, both | 7,572,623 um2, both | 7,572,623 um2, both | 7,572,623 um2, both | sign-off goals |
+| starting utilization: cells and macros over the core at the floorplan | 52% | 51.1% |  |  |  |  |  | 58.7% / not recorded | 58.6% / 59.0%, missed | 58.7% / 59.0%, missed | `flow/floorplan.tcl` |
+| power at parallel BIST, typical corner | 1.3: 1.1's 73.4 mW | 73.4 mW | 73.4 mW | 81.9 mW | 67.3 mW | 67.8 / 67.8 mW | 71.1 / 86.5 mW | 75.9 / 92.5 mW | 74.9 / 89.3 mW | 75.1 / 89.8 mW | sign-off power |
+| static IR drop at parallel BIST | 1.6% | 0.43% | 0.43% | 0.49% | 0.39% | 0.47%, both | 0.42% / 0.52% | 0.44% / 0.53% | 0.46% / 0.52% | 0.48% / 0.53% | sign-off ir |
+| static IR drop at 1.25 times parallel BIST | 2% | 0.627% on VDD | 0.63% on VDD, 0.51% on VSS | 0.718% on VDD, 0.580% on VSS | 0.585% on VDD, 0.481% on VSS (typical extraction) | base 0.682% on VDD, 0.493% on VSS; revision 0.702% on VDD, 0.498% on VSS | 0.63% on VDD, 0.49% on VSS / 0.75% on VDD, 0.63% on VSS | within 2.0%, both | within 2.0%, both | within 2.0%, both | `make check-ir-margin` |
+| SRAM enabled in a cycle without a read or a write | none | none | none | none | none | none of 3,270 enabled cycles at full load and 102,422 in parallel BIST, both | none, both (3,878 / 3,878 enabled cycles at full load, 102,422 in BIST) | none, both | none, both | none, both | `make check-memory-enables` |
+| idle standard-cell power against full load | 15% | 7.0% | 7.0% | 6.6% | 7.5% | 8.0% / 8.1% | 17.8%, missed / 9.6% | 11.1% / 12.7% | 13.5% / 13.9% | 13.6% / 13.0% | `make check-power` |
+| one port against full-load core power | 40% | 28.5% | 28.6% (SRAMs an estimate) | 28.3% (SRAMs an estimate) | 28.6% (SRAMs an estimate) | 28.6% / 28.7% | 34.5% / 34.1% | 30.4% / 32.5% | 32.3% / 32.8% | 31.7% / 32.4% | `make check-power` |
+| flops behind clock gates | 90% | 97.7% of 10,297 | 97.6% (10,072 of 10,317) | 97.7% (10,096 of 10,333) | 97.7% (10,076 of 10,317) | 96.3% (10,076 of 10,465, the 148 spare flops ungated) | 93.5% (10,332 of 11,049, the 148 spare flops ungated) / 97.1% (10,603 of 10,916) | 96.0% / 97.2% | 95.4% / 97.2% | 95.4% / 97.2% | `make check-clock-gating` |
+| bench coverage, lines and branches | 90% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66%, both benches | 100% and 99.20% / 100% and 98.69% | 99.8% and 99.0% / 99.8% and 98.5% | 99.4% and 98.6% / 99.6% and 98.3% | 99.4% and 98.6% / 99.6% and 98.3% | sign-off coverage |
+| mutants caught, all and control | 85% and 70% | 90% and 80% | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | 90% and 80%, both | 86.7% and 80%, both | 86.7% and 70%, both | 83.3% and 70%, missed / 86.7% and 75% | 90% (27 of 30) and 75% (15 of 20) / 90% (27 of 30) and 80% (16 of 20) | sign-off mutants |
+| memory BIST on the final netlist, fault bench, scan shift | pass | pass | pass | pass, 5 of 5, all four chains | pass, 5 of 5, all four chains | pass, 5 of 5, all four chains, both | pass, 5 of 5, all four chains / pass, 5 of 5, all four chains | pass, both | pass, both | pass / pass | `make bist-sim`, `bist-fault`, `scan-sim` |
+| DRC, LVS and antennas | clean | clean | clean, with density on | clean, with density on | clean, with density on | clean, with density on, both | clean, with density on, both | clean, with density on, both (GatPoly 16.3% / 16.4%) | clean, with density on, both | clean, with density on / clean, with density on | sign-off drc, lvs, antenna |
+| ECO cells added, its own goal | 560 |  | 274 |  |  | revision: 0 (goal 0) |  |  |  |  | sign-off frozen |
+| ECO nets rerouted, its own goal | 1,600 |  | 961 |  |  | revision: 60 (goal 130) |  |  |  |  | sign-off frozen |
+| start cells moved or removed | only those listed |  | 2 moved, 40 swept, all listed |  |  | revision: none; base layers, pins, outline and Via4 up unchanged |  |  |  |  | sign-off frozen |
+| release 1.0, 1.1 and 1.2 layouts | unchanged |  |  | DEF and GDS digests equal, on 7bfdeb7 | 1.0, 1.1 and 1.2 digests equal, on 7d9af8a | 1.0 to 1.3 and the trimmed base equal their digests, on a6176e3 | 1.0 to 1.3 and the 1.4 base equal their digests, on fe4228d and 0a91ef7 |  |  |  | `make check-release-layouts` |
+| standard-cell power at four-port full load, typical, against 1.1 alike | 85% |  | 21.34 mW |  | 14.85 mW (69.6%) | base 15.20 mW (102.4% of 1.3, limit 103%) |  |  |  |  | `make lowpower-compare` |
+| idle standard-cell power, one-port core power, against 1.1 alike | no higher |  | 1.50 mW, 7.50 mW |  | 1.11 mW, 5.66 mW | base 1.22 mW, 5.76 mW |  | 11.1% / 12.7% |  | 13.6% / 13.0% | `make lowpower-compare` |
+| clock tree power at full load, typical |  |  | 11.13 mW (1,680 gates) |  | 4.89 mW (330 gates) | base 5.12 mW (330 gates) |  |  |  |  | `make lowpower-compare` |
 
 In 1.1, equivalence of the ECO netlist with the resynthesized patched RTL, the four-state reset check of the
 patched RTL, scan shift through all four chains of the ECO chip, and memory BIST on its final netlist with the
@@ -201,12 +225,13 @@ release 1.4's spare-cell base with decap fill and its metal-only revision (the p
 the held route below Via4 and the mask change list), release 1.5's sequencer and sync mends on both parts with
 their bench, and the hand-off views of all eight chips (`make handoff`, `make handoff-eco`, `make handoff-125`,
 `make handoff-lowpower`, `make handoff-spare`, `make handoff-metal`, `make handoff-r15`, `make handoff-r15-125`).
-Every mode meets setup and hold at every corner on all eight chips, on both parts of release 1.6 and on release
-1.7's 125 MHz part; release 1.7's 117.5 MHz part meets them in func and mbist and misses setup in shift at
-`spi_miso` (listed below). DRC, LVS and antennas are clean on each. The project's own checks pass on each, except
-the power check of release 1.5's 117.5 MHz part (idle power, a listed miss), the floorplan check's utilization and
-the slack correlation of both parts of releases 1.6 and 1.7, and the clock check's shift insertion on release 1.7's
-117.5 MHz part (listed below). The hand-off targets of the two r15 parts write release 1.7's views.
+Every mode meets setup and hold at every corner on all eight chips, on both parts of releases 1.6 and 1.8 and on
+release 1.7's 125 MHz part; release 1.7's 117.5 MHz part meets them in func and mbist and misses setup in shift at
+`spi_miso`. DRC, LVS and antennas are clean on each. The project's own checks pass on each, except the power check
+of release 1.5's 117.5 MHz part (idle power, a listed miss), the floorplan check's utilization and the slack
+correlation of both parts of releases 1.6 to 1.8, the clock check's shift insertion on release 1.7's 117.5 MHz part,
+and the clock check's skew on release 1.8's 125 MHz part (listed below). The hand-off targets of the two r15 parts
+write release 1.8's views.
 
 Open:
 
@@ -235,7 +260,43 @@ Open:
 - The `+test=mbist` check that a second `BIST_START` clears `BIST_RESULT` cannot fail, and the testbench is locked
   (`runs/bist_final_netlist.rst`).
 
-Release 1.7 (a faster sync search), open and weak:
+Release 1.8 (the search's threshold mend), open and weak:
+
+- Listed miss (`vpg_chip_r15*:goals:bench_max_sync_release_cycles`): the bench's rows of eight `SYNC` lines that
+  four ports meet in changing orders, numbered as in release 1.7 (P = 2, 3 and 4) and with ports 1 to 3 renamed
+  (P = 2 and 3), take 16 search rounds and release with figure 5 on both parts, skew 0. `sync_search` prints their
+  MISS lines and `make r15-bench-mended` holds exactly those five sections to the miss. Counting the last port as
+  present for the search from its last load before its row reached figure 4 where that load is a `REP`'s last
+  repeat, but not for a fetched `VEC` at P = 2, and was not laid out (`runs/search_thresholds.rst`).
+- Listed miss (`clock_skew_r18_125`): on the 125 MHz part clk's registers lie 0.819 ns apart at the slow corner
+  against 0.6 ns, so its own clock check fails, while sign-off's clocks check passes. Release 1.7's flow on the
+  mended RTL gave 0.766 ns, and the 117.5 MHz part's skew trim made it worse (1.091 and 0.752 ns).
+- Listed miss (`utilization_r17`): the starting utilization is 58.7% and 59.0% of the fixed core against 52%, and
+  63.1% and 64.3% placed against the floorplan check's 60%.
+- The flow's slack against sign-off's misses its 50 ps on 4 of the 200 worst setup endpoints of the 117.5 MHz part
+  (the flow pessimistic by up to 0.083 ns on the search's thresholds) and on 2 of the endpoints that the 125 MHz part's flow puts among its own 200 worst; hold is
+  within on all 200 of both.
+- On the 125 MHz part the flow reads port 2's strobe leaving its pin 0.040 ns after its cycle at the slow corner
+  (`make r15g-own-port-window`), where sign-off's setup at the pin passes; the window's smaller side is +0.129 ns
+  at port 2 (release 1.7: +0.217 ns).
+- The route ECOs name cells of these netlists: three scan enable buffers on the 117.5 MHz part and one fan-out
+  buffer on the 125 MHz part (`r15/settings.tcl`, `r15/125/settings.tcl`). A change ahead of the repairs renames
+  them, and the ECO then stops on a missing cell.
+- Of the mutants over all modules, BIST's clear stuck at 1 after a start stays alive: it shows only with a failing
+  memory, which the bench could make only from inside the design. A fail synchronizer's second stage and BIST's
+  done flag without a reset, and the test clock multiplexer's clk input inverted, show at no pin of the RTL bench.
+- A `STOP` of one port of a cost-free `SYNC 0011` on E: the chip releases the other port, since the release is
+  decided the cycle before the stop registers, while the bench's model counts the stopped port as not arrived and
+  expects `SYNC_ERR` in `STATUS`. The vectors at the pins agree; the bench has no such section, and the interface
+  specification does not settle which reading it means.
+- `make r15g-layout`, and so `make signoff-r15-125` and `make handoff-r15-125`, stop on the 125 MHz part's clock
+  check, which the layout target runs; that part's sign-off ran as `signoff run signoff/vpg_chip_r15_125.toml
+  --record`, its own checks one by one (`make r15g-own-CHECK`) and its views with `make r15g-own-handoff`.
+- `make check-release-layouts` and the release runs (`signoff run --release`) were not run on release 1.8, and a
+  release run fails on the open routing row in any case.
+
+Release 1.7 (a faster sync search), open and weak (the threshold fault and the 117.5 MHz part's sign-off misses are
+mended in release 1.8):
 
 - Listed miss (`vpg_chip_r15*:goals:bench_max_sync_release_cycles`): the bench's rows of eight `SYNC` lines that
   four ports meet in changing orders take 16 search rounds and release with figure 5 on both parts (P = 2, 3 and
