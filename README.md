@@ -458,7 +458,7 @@ synthesis, layout, simulation and equivalence tools are named in `tools/README.r
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: sign-off's function checks of 1.0, 1.1, the 1.4 revision and both 1.5 parts, the layout through placement with its checks, equivalence of the placed netlist, the four-state reset check, the patched generators' case files for 1.1, the grade, the revision and 1.5 with their bad inputs, the grade's claim check on a bad input, the compare of the parallel-BIST case files with its bad input, the revision's bench on five bad designs, and the r15 bench runs on the unmended, the 1.5, the 1.6 and the mended RTL |
+| `make ci` | the test command: sign-off's function checks of 1.0, 1.1, the 1.4 revision and both 1.5 parts, the layout through placement with its checks, equivalence of the placed netlist, the four-state reset check, the patched generators' case files for 1.1, the grade, the revision and 1.5 with their bad inputs, the grade's claim check on a bad input, the compare of the parallel-BIST case files with its bad input, the revision's bench on five bad designs, and the r15 bench runs on the unmended, the 1.5, the 1.6, the 1.7 threshold load and the mended RTL |
 | `make signoff` | the whole chip from a clean checkout, the sign-off command and the project's own checks; it exits 0 only on SIGNOFF PASS |
 | `make signoff-eco` | release 1.1: the 1.0 chip, the ECO on it to GDS, the sign-off command with `signoff/vpg_chip_eco.toml` and the project's own checks on the ECO chip; it exits 0 only on SIGNOFF PASS |
 | `make handoff-eco` | the views of release 1.1 into `build/eco/handoff/` |
@@ -466,10 +466,10 @@ synthesis, layout, simulation and equivalence tools are named in `tools/README.r
 | `make signoff-lowpower`, `make handoff-lowpower` | release 1.3: its layout in `build/lowpower/`, sign-off with `signoff/vpg_chip_lowpower.toml` and the own checks on the 1.3 chip with the 1.1 bench; its views and the power reports and splits of the four bench runs into `build/lowpower/handoff/` |
 | `make signoff-spare`, `make handoff-spare` | release 1.4's base: its layout in `build/spare/`, sign-off with `signoff/vpg_chip_spare.toml`, the power compare with 1.3 and the own checks; its views into `build/spare/handoff/` |
 | `make signoff-metal`, `make handoff-metal` | release 1.4's revision: the base rebuilt and compared with its recorded digests, the ECO onto its spares in `build/metal/`, sign-off with `signoff/vpg_chip_metal.toml` (frozen against the base), the mask change list and the own checks with the revision's bench; its views into `build/metal/handoff/` |
-| `make signoff-r15`, `make handoff-r15` | the 117.5 MHz part of releases 1.5 to 1.7: its layout in `build/r15/`, sign-off with `signoff/vpg_chip_r15.toml` and the own checks; its views into `build/r15/handoff/` |
-| `make signoff-r15-125`, `make handoff-r15-125` | the 125 MHz part of releases 1.5 to 1.7: its layout in `build/r15_125/`, sign-off with `signoff/vpg_chip_r15_125.toml` and the own checks at 8.000 ns; its views into `build/r15_125/handoff/` |
+| `make signoff-r15`, `make handoff-r15` | the 117.5 MHz part of releases 1.5 to 1.8: its layout in `build/r15/`, sign-off with `signoff/vpg_chip_r15.toml` and the own checks; its views into `build/r15/handoff/` |
+| `make signoff-r15-125`, `make handoff-r15-125` | the 125 MHz part of releases 1.5 to 1.8: its layout in `build/r15_125/`, sign-off with `signoff/vpg_chip_r15_125.toml` and the own checks at 8.000 ns; its views into `build/r15_125/handoff/` (release 1.8: both stop on the layout's clock check, so `signoff run` and `make r15g-own-handoff` stand in) |
 | `make r15-bench-unmended`, `r15-bench-mended` | the r15 bench runs on both parts without the mends (each must fail with its fault's line) and with them (each must pass, `sync_search` with exactly its listed miss) |
-| `make r15-bench-rows-before`, `r15-bench-search-before` | `sync_row` on release 1.5's RTL of both parts (its rows of five and six must fail on release figure and skew); `sync_search` on release 1.6's RTL (its rows at port 0, its rows in changing orders and its moved-up rows must release over figure 4) |
+| `make r15-bench-rows-before`, `r15-bench-search-before`, `r15-bench-thresholds-before` | `sync_row` on release 1.5's RTL of both parts (its rows of five and six must fail on release figure and skew); `sync_search` on release 1.6's RTL (its rows at port 0, its rows in changing orders and its moved-up rows must release over figure 4); `sync_search` with release 1.7's threshold load (its rows after a `SYNC_ERR` must fail at the pins) |
 | `make metal-function` | sign-off's function checks on the revision's RTL and bench |
 | `make check-mask-changes` | the base's and the revision's GDS compared layer by layer |
 | `make lowpower-compare` | both the 1.1 and the 1.3 chip extracted at the typical scale with sign-off's rules, the four bench runs, their power and split, and the compare with the 1.3 targets |
@@ -493,10 +493,10 @@ synthesis, layout, simulation and equivalence tools are named in `tools/README.r
 | `lowpower/` | release 1.3: the layout settings and design description |
 | `spare/` | release 1.4's base: the layout settings with the spare islands, decap fill and the clock skew trim |
 | `metal/` | release 1.4's revision: the patches to RTL, model and bench, the patch logic and its port list, and the ECO's settings |
-| `r15/` | releases 1.5 to 1.7: the sequencer, sync and search mends, the bench patches of both parts, their design descriptions, the layout settings of both parts and the search's round counter (`sync_rounds.py`) |
+| `r15/` | releases 1.5 to 1.8: the sequencer, sync, search and threshold mends, the bench patches of both parts, their design descriptions, the layout settings of both parts and the search's round counter (`sync_rounds.py`) |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/`, `tests/cases/`, `tb/` | reference model, generated test inputs, testbenches |
-| `constraints/` | one SDC per mode |
+| `constraints/` | one SDC per mode, the grade's, and the shift SDC of release 1.8's parts |
 | `flow/` | the layout scripts, by stage, the clock skew trim on the routed chip, and the ECO stages with their cone and frozen-table scripts |
 | `checks/` | the project's own power, drop and gating checks, the power split and the 1.1 against 1.3 compare |
 | `signoff/` | sign-off configuration, locked limits and open items |
