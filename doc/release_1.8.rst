@@ -111,6 +111,8 @@ Limits and open items
 Building
 --------
 
-``make signoff-r15`` and ``make signoff-r15-125`` lay out each part, run sign-off with ``signoff/vpg_chip_r15.toml``
-or ``signoff/vpg_chip_r15_125.toml`` and the project's own checks. ``make handoff-r15`` and ``make handoff-r15-125``
-write the views.
+``make signoff-r15`` lays out the 117.5 MHz part, runs sign-off with ``signoff/vpg_chip_r15.toml`` and the
+project's own checks, and ``make handoff-r15`` writes its views. The 125 MHz part's layout target stops on its clock
+check, so ``make signoff-r15-125`` and ``make handoff-r15-125`` stop there too; its sign-off runs as ``signoff run
+signoff/vpg_chip_r15_125.toml``, its own checks as ``make r15g-own-CHECK`` and its views as ``make
+r15g-own-handoff``.
