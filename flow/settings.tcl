@@ -44,9 +44,12 @@ set bank_column_gap 260.0
 set hub_height 400.0
 set macro_orients {R0 MX}
 
-# Power grid
+# Power grid. The ring's VDD and VSS lines are 10 um wide and run side by
+# side along each side of the core, so they keep the 5.0 um that the kit's
+# layout rules ask beside a TopMetal2 line wider than 5.0 um over a run of
+# more than 50 um (SG13G2 layout rules, section 5.25 TopMetal2, TM2.bR)
 set core_ring_width 10.0
-set core_ring_spacing 3.0
+set core_ring_spacing 5.0
 set core_ring_offset 3.0
 set rail_width 0.44
 set mesh_width 4.0
