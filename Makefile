@@ -160,9 +160,9 @@ handoff: gds timing
 CI_STEPS := signoff-function ci-layout equivalence-place xcheck eco-function check-eco-cases check-125-cases check-125-claims-bad \
 	check-125-workload check-125-workload-bad metal-function check-metal-cases check-metal-cases-bad metal-bench-bad \
 	r15-function r15g-function check-r15-cases check-r15-cases-bad r15-bench-unmended r15-bench-rows-before \
-	r15-bench-search-before r15-bench-thresholds-before r15-bench-mended
+	r15-bench-search-before r15-bench-thresholds-before r15-bench-mended check-wide-space-bad
 
-.PHONY: ci equivalence-place signoff-function signoff handoff check-wiring check-wiring-bad
+.PHONY: ci equivalence-place signoff-function signoff handoff check-wiring check-wiring-bad check-wide-space check-wide-space-bad
 
 ci:
 	@passed=0; failed=0; \
@@ -175,7 +175,7 @@ ci:
 	test $$failed -eq 0
 
 # Sign-off from a clean checkout: the chip to GDS, the sign-off command, then the project's own checks
-OWN_CHECKS := check-clock check-clock-bad check-floorplan check-wiring check-wiring-bad xcheck scan-sim bist-sim bist-fault checks
+OWN_CHECKS := check-clock check-clock-bad check-floorplan check-wiring check-wiring-bad check-wide-space xcheck scan-sim bist-sim bist-fault checks
 
 # Signal wiring of the routed chip on Metal1 to Metal5; the chip's ports are
 # the bond pads on TopMetal2 and are not wiring
@@ -189,6 +189,25 @@ check-wiring-bad: $(LAYOUT_DIR)/6_final.def
 		--only "port pads" > $(LAYOUT_DIR)/bad_port_pad.log; then \
 		cat $(LAYOUT_DIR)/bad_port_pad.log; echo "Wiring check on the moved port: passed, which it must not"; exit 1; fi
 	@grep -E '^FAIL port pads: clk has shapes' $(LAYOUT_DIR)/bad_port_pad.log
+
+# TopMetal2 space beside lines wider than 5.0 um (the kit's recommended rule
+# TM2.bR), the project's own deck that the sign-off's DRC runs as well
+WIDE_SPACE_DIR = $(LAYOUT_DIR)/wide_space
+WIDE_SPACE_RUN = klayout -b -r checks/wide_metal_space.drc -rd top_cell=$(DESIGN)
+
+check-wide-space: $(LAYOUT_DIR)/$(DESIGN).gds
+	@mkdir -p $(WIDE_SPACE_DIR) && rm -f $(WIDE_SPACE_DIR)/chip.lyrdb
+	$(WIDE_SPACE_RUN) -rd input=$(abspath $<) -rd report=$(abspath $(WIDE_SPACE_DIR))/chip.lyrdb > $(WIDE_SPACE_DIR)/chip.log 2>&1 \
+		|| { tail -20 $(WIDE_SPACE_DIR)/chip.log; exit 1; }
+	python3 checks/drc_markers.py $(WIDE_SPACE_DIR)/chip.lyrdb --rule TM2.bR
+
+# The same deck on line pairs of which two break the rule: it must mark those two
+check-wide-space-bad:
+	@mkdir -p build/wide_space && rm -f build/wide_space/bad.gds build/wide_space/bad.lyrdb
+	python3 tests/cases/wide_metal_space.py build/wide_space/bad.gds
+	$(WIDE_SPACE_RUN) -rd input=$(abspath build/wide_space/bad.gds) -rd report=$(abspath build/wide_space)/bad.lyrdb > build/wide_space/bad.log 2>&1 \
+		|| { tail -20 build/wide_space/bad.log; exit 1; }
+	python3 checks/drc_markers.py build/wide_space/bad.lyrdb --rule TM2.bR --expect 2
 
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) || true
@@ -317,7 +336,7 @@ check-eco-frozen: eco-layout
 ECO_SIGNOFF_CONFIG := signoff/vpg_chip_eco.toml
 ECO_OWN_MAKE = $(ECO_MAKE) POWER_DIR=$(ECO_DIR)/power SCAN_NETLIST=$(ECO_LAYOUT)/6_final.v \
 	SCAN_REPORT=$(ECO_LAYOUT)/scan_chains.rpt
-ECO_OWN_CHECKS := check-clock check-clock-bad check-wiring check-wiring-bad scan-sim bist-sim bist-fault checks
+ECO_OWN_CHECKS := check-clock check-clock-bad check-wiring check-wiring-bad check-wide-space scan-sim bist-sim bist-fault checks
 
 .PHONY: signoff-eco handoff-eco eco-check-floorplan eco-xcheck
 
@@ -526,7 +545,7 @@ GRADE_OWN_MAKE = $(GRADE_MAKE) POWER_DIR=$(GRADE_DIR)/power SIM_DIR=$(GRADE_DIR)
 	POWER_TB=$(GRADE_SRC)/tb/vpg_chip_tb.sv POWER_CASE_SUFFIX=_125 POWER_PERIOD_ARGS=+period_ns=8.0 \
 	POWER_SDC_PREFIX=constraints/vpg_chip_125 BIST_TB=$(GRADE_SRC)/tb/vpg_chip_tb.sv BIST_CASE=mbist_125 BIST_CLK_NS=8.0 \
 	XCHECK_DESIGN="$(GRADE_RTL)" HANDOFF_GRADE_SDC="$(wildcard constraints/vpg_chip_125.*.sdc)"
-GRADE_OWN_CHECKS := check-clock check-clock-bad check-floorplan check-wiring check-wiring-bad xcheck scan-sim \
+GRADE_OWN_CHECKS := check-clock check-clock-bad check-floorplan check-wiring check-wiring-bad check-wide-space xcheck scan-sim \
 	bist-sim bist-fault checks
 GRADE_CHECKS := check-125-cases check-125-claims-bad check-125-workload check-125-workload-bad grade-correlate
 
@@ -704,7 +723,7 @@ LOWPOWER_OWN_MAKE = $(LOWPOWER_MAKE) POWER_DIR=$(COMPARE_NEW) POWER_SPEF=$(COMPA
 	SCAN_REPORT=$(LOWPOWER_LAYOUT)/scan_chains.rpt POWER_TB=$(ECO_SRC)/tb/vpg_chip_tb.sv \
 	BIST_TB=$(ECO_SRC)/tb/vpg_chip_tb.sv XCHECK_DESIGN="$(ECO_RTL)"
 LOWPOWER_CHECKS := lowpower-compare lowpower-compare-bad lowpower-correlate
-LOWPOWER_OWN_CHECKS := check-clock check-clock-bad check-floorplan check-wiring check-wiring-bad xcheck scan-sim \
+LOWPOWER_OWN_CHECKS := check-clock check-clock-bad check-floorplan check-wiring check-wiring-bad check-wide-space xcheck scan-sim \
 	bist-sim bist-fault checks
 
 .PHONY: signoff-lowpower handoff-lowpower lowpower-picture
@@ -881,7 +900,7 @@ SPARE_OWN_MAKE = $(SPARE_MAKE) POWER_DIR=$(SPARE_COMPARE) POWER_SPEF=$(SPARE_COM
 	SCAN_REPORT=$(SPARE_LAYOUT)/scan_chains.rpt POWER_TB=$(ECO_SRC)/tb/vpg_chip_tb.sv \
 	BIST_TB=$(ECO_SRC)/tb/vpg_chip_tb.sv XCHECK_DESIGN="$(ECO_RTL)"
 SPARE_CHECKS := spare-compare spare-correlate
-SPARE_OWN_CHECKS := check-clock check-clock-bad check-floorplan check-wiring check-wiring-bad xcheck scan-sim \
+SPARE_OWN_CHECKS := check-clock check-clock-bad check-floorplan check-wiring check-wiring-bad check-wide-space xcheck scan-sim \
 	bist-sim bist-fault checks
 
 .PHONY: signoff-spare handoff-spare spare-compare spare-correlate spare-picture
@@ -979,7 +998,7 @@ METAL_OWN_MAKE = $(METAL_MAKE) ECO_SUBMAKE=1 POWER_DIR=$(METAL_DIR)/power SIM_DI
 	BIST_FAULT_TB=$(METAL_SRC)/tb/mbist_fault_tb.sv XCHECK_TB=$(METAL_SRC)/tb/xcheck_tb.sv XCHECK_DESIGN="$(METAL_RTL)"
 METAL_CHECKS := check-spare-layout-bad check-mask-changes check-mask-changes-bad check-metal-nets check-metal-nets-bad \
 	metal-correlate
-METAL_OWN_CHECKS := check-clock check-clock-bad check-wiring check-wiring-bad xcheck scan-sim bist-sim bist-fault checks
+METAL_OWN_CHECKS := check-clock check-clock-bad check-wiring check-wiring-bad check-wide-space xcheck scan-sim bist-sim bist-fault checks
 
 .PHONY: signoff-metal handoff-metal metal-correlate
 
@@ -1134,7 +1153,7 @@ R15G_OWN_MAKE = $(R15G_MAKE) POWER_DIR=$(R15G_DIR)/power SIM_DIR=$(R15G_DIR)/sim
 	POWER_TB=$(R15G_SRC)/tb/vpg_chip_tb.sv POWER_CASE_SUFFIX=_125 POWER_PERIOD_ARGS=+period_ns=8.0 \
 	POWER_SDC_PREFIX=constraints/vpg_chip_125 BIST_TB=$(R15G_SRC)/tb/vpg_chip_tb.sv BIST_CASE=mbist_125 BIST_CLK_NS=8.0 \
 	XCHECK_DESIGN="$(R15G_RTL)" HANDOFF_GRADE_SDC="$(wildcard constraints/vpg_chip_125.*.sdc) constraints/vpg_chip_r15.shift.sdc"
-R15_OWN_CHECKS := check-clock check-clock-bad check-floorplan check-wiring check-wiring-bad xcheck scan-sim \
+R15_OWN_CHECKS := check-clock check-clock-bad check-floorplan check-wiring check-wiring-bad check-wide-space xcheck scan-sim \
 	bist-sim bist-fault checks
 R15G_OWN_CHECKS := $(R15_OWN_CHECKS)
 R15_BENCH_CHECKS := check-r15-cases check-r15-cases-bad r15-bench-unmended r15-bench-rows-before r15-bench-mended \

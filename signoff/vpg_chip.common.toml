@@ -50,9 +50,12 @@ text = ["reduce && |nibble_mismatch"]
 reason = "a BIST fail bit sets only on a read that differs from the background, which needs a faulty macro"
 
 # The deck's extra rules run on one core and take over an hour on this die;
-# a release leaves them out at this size as well
+# a release leaves them out at this size as well. The project's own deck
+# holds the space beside wide TopMetal2 lines, the kit's recommended rule
+# TM2.bR, which the core ring's lines fall under.
 [decks]
 extra_rules = false
+own = ["checks/wide_metal_space.drc"]
 
 # The SPI domain's reset is released by a latch that is transparent while
 # spi_cs_n is high, so that no SPI register leaves reset near an sclk edge
