@@ -13,12 +13,13 @@ set spare_access_ports {}
 # under 140 ps, so leaves over 0.19 ns take the next size.
 set clock_leaf_slew 0.19
 
-# The test clock trim delays the SPI registers in shift by about 0.3 ns, and
-# spi_miso, which only the shift mode times, then missed its output bound by
-# 0.138 ns at the slow corner behind a buf_2 pad driver. The scan enable
+# spi_miso, which only the shift mode times, follows the falling-edge SPI
+# registers, 3.35 ns down the tree in shift at the slow corner, and missed
+# its output bound by 0.010 ns in sign-off behind a buf_8 that drives 0.31 pF
+# of wire to the pad; the pad's drivers take a buf_16. The scan enable
 # reached the SCE pin of port 0's root gate at 2.546 ns of slew in sign-off's
 # extraction, against 2.507 ns.
-set route_eco_pad_drivers {spi_miso sg13g2_buf_8}
+set route_eco_pad_drivers {spi_miso sg13g2_buf_16}
 set route_eco_buffered_pins {u_core.g_port_gate\[0\].u_gate.u_cell/SCE sg13g2_buf_4}
 
 # The search's marker meetings share one enable over about a thousand
@@ -84,7 +85,8 @@ set global_route_setup_repair 1
 
 # Route ECO: scan_en is a constant in every mode, so the repairs see no
 # edge on its buffer tree, and the tree stage moved clock gates up to 1.3 mm
-# from the buf_1 cells that repair had put in front of them. Three such
-# buffers reached 2.53 to 2.59 ns of slew at sign-off's slow corner against
+# from the buf_1 cells that repair had put in front of them. Such buffers
+# left SCE pins at up to 2.71 ns of slew at sign-off's slow corner against
 # 2.507 ns. They take the next sizes but one. The names are this netlist's.
-set route_eco_sized_cells {max_cap2557 sg13g2_buf_4 max_cap2457 sg13g2_buf_4 max_cap2468 sg13g2_buf_4}
+set route_eco_sized_cells {max_cap2557 sg13g2_buf_4 max_cap2457 sg13g2_buf_4 max_cap2468 sg13g2_buf_4
+  max_cap2611 sg13g2_buf_4}
