@@ -638,7 +638,7 @@ row says otherwise, hold at slow and fast. Overflow counts tracks over the globa
      - not recorded
      - not recorded
      - not recorded
-   * - release 1.8, 117.5 MHz part, final: setup repair at global route, ``spi_mosi`` held in shift, test clock lead, scan enable buffers sized
+   * - release 1.8, 117.5 MHz part, first layout (7f59199): setup repair at global route, ``spi_mosi`` held in shift, test clock lead, scan enable buffers sized
      - search_thresholds
      - sign-off (SIGNOFF OPEN: routing tool row, release goal)
      - +0.201 (sign-off)
@@ -683,7 +683,7 @@ row says otherwise, hold at slow and fast. Overflow counts tracks over the globa
      - not recorded
      - not run
      - not recorded
-   * - release 1.8, 125 MHz part, final: setup margin 0.25 ns, one fan-out buffer sized
+   * - release 1.8, 125 MHz part, first layout (abc66e3): setup margin 0.25 ns, one fan-out buffer sized
      - search_thresholds
      - sign-off (SIGNOFF OPEN: routing tool row, release goal); own clock check fails on skew
      - +0.069 (sign-off)
@@ -701,3 +701,39 @@ row says otherwise, hold at slow and fast. Overflow counts tracks over the globa
      - not recorded
      - not recorded
      - not recorded
+   * - release 1.8, 117.5 MHz part, core ring lines 5.0 um apart, with the first layout's route ECO
+     - core_ring
+     - sign-off slack and electrical only
+     - -0.010 (sign-off, ``spi_miso`` in shift); nine SCE pins over their slew limit
+     - -0.01
+     - 0.027 (sign-off)
+     - not recorded
+     - not run
+     - not recorded
+   * - release 1.8, 117.5 MHz part, final (8d58e34): core ring lines 5.0 um apart, ``spi_miso`` pad driver buf_16, a fourth scan enable buffer sized
+     - core_ring
+     - sign-off (SIGNOFF OPEN: routing tool row, release goal)
+     - +0.106 (sign-off)
+     - 0.00
+     - 0.025 (sign-off)
+     - not recorded
+     - 0 (sign-off DRC, density on, own deck of TM2.bR)
+     - 1,371,775 (sign-off cell area)
+   * - release 1.8, 125 MHz part, core ring lines 5.0 um apart, with the first layout's route ECO
+     - core_ring
+     - sign-off slack, electrical and clocks only
+     - -0.086 (sign-off, the search's settle register); ``spi_miso`` -0.022 in shift; 15 SCE pins over their slew limit
+     - -0.09
+     - 0.032 (sign-off)
+     - not recorded
+     - not run
+     - not recorded
+   * - release 1.8, 125 MHz part, final (8d58e34): core ring lines 5.0 um apart, three scan enable buffers, three settle path cells and the ``spi_miso`` pad driver sized
+     - core_ring
+     - sign-off (SIGNOFF OPEN: routing tool row, release goal); own clock check fails on skew
+     - +0.030 (sign-off)
+     - 0.00
+     - 0.032 (sign-off)
+     - not recorded
+     - 0 (sign-off DRC, density on, own deck of TM2.bR)
+     - 1,407,958 (sign-off cell area)

@@ -9,35 +9,37 @@ seal ring and fill, and its core runs at 117.5 MHz.
 
 ![routed 117.5 MHz part of release 1.8, with its 74 spare islands marked in blue on TopMetal1](doc/layout_1.8.png)
 
-**Status: release 1.8 (the sync search's threshold mend, in new layouts of both parts) is not signed off. Sign-off
-with `--record` ended in SIGNOFF OPEN on the 117.5 MHz part (layout of 7f59199, run at fc76268), open on the
-`routing:top_layer` tool row and on the release goal alone, and its own clock check passes again. The 125 MHz part
-ended in SIGNOFF OPEN on the same two rows (layout of abc66e3, run at abc66e3), but its own clock check fails on
-skew (0.819 ns against 0.6 ns), a listed miss. Releases 1.0 to 1.7 stand as released.** A port's search thresholds
-toward another port now follow the port's own markers whether or not the other port holds any: in release 1.7,
-after a `STOP` of a partner, a port's stale need toward it let the search release the port's other partners
-without it (`runs/search_thresholds.rst`). `sync_search` plays that input, and `make r15-bench-thresholds-before`
-holds it failing at the pins with the old load condition on both parts. The search is release 1.7's, four rounds a
-cycle, so a search of R rounds releases with a figure of 1 + R/4, rounded up (1 + (R + 2)/4 where a port of it stays
-waiting), every port of a release on one edge; the bench's rows of eight `SYNC` lines that four ports meet in
-changing orders take 16 rounds and release with figure 5, a listed miss against the architecture's 4 that
-sign-off's release goal reports. Six rounds a cycle missed setup by 2.6 ns after routing, tables folded into
-themselves each cycle did not route, and counting the last port as present from its last load before its row
-reached figure 4 only where that load is a `REP`'s last repeat (`runs/sync_search.rst`,
-`runs/search_thresholds.rst`). On the 117.5 MHz part, setup is +0.201 ns (shift +0.726 ns), hold +0.027 ns, power
-75.1 mW at parallel BIST and the static drop 0.48%; mutants catch 27 of 30 (90%) and 15 of 20 (75%); DRC with
-density, LVS, antennas, equivalence, gate-level runs, bench and coverage pass. Its clock check passes in every mode
-(insertion 2.899 ns, skew 0.452 ns, the SPI registers' falling edge in shift at 3.009 ns), since the test clock
-multiplexer's clk input now leads and setup is repaired at global route. Of its own checks, idle power (13.6% of
-full load), one port (31.7%), drop, drop margin, gating (95.4%), memory enables, scan, BIST, wiring and xcheck pass;
-the floorplan check's utilization (63.1% against 60%) and the slack correlation (196 of 200 setup endpoints within
-50 ps) fail, as in releases 1.6 and 1.7. The 125 MHz part has setup +0.069 ns (shift +0.117 ns), hold +0.046 ns,
-89.8 mW and 0.53%, mutants at 90% and 80%, and the same own checks pass and fail there, with its clock check's skew
-besides. The starting utilization is over 52% on both parts, a listed miss, since
-the locked die leaves no larger core inside the pad ring. CI (`.ci/run` in a fresh clone with an empty HOME) last
-passed on 400d654, 22 steps in about 56 minutes; release 1.8 adds the step `r15-bench-thresholds-before`, and no CI
-has run on its commits yet. The specification gives the search's figures (interface specification, Syncs), and the
-release note is `doc/release_1.8.rst`.
+**Status: release 1.8 (the sync search's threshold mend) is not signed off. Both parts are laid out with the
+core ring's VDD and VSS lines 5.0 um apart, as the kit's recommended rule TM2.bR asks beside TopMetal2 lines wider
+than 5.0 um; sign-off's DRC runs the project's own deck for that rule (`runs/core_ring.rst`). Sign-off with
+`--record` at 8d58e34 on the layouts of 8d58e34 ended in SIGNOFF OPEN on the 117.5 MHz part, open on the
+`routing:top_layer` tool row and on the release goal alone, and its own clock check passes. The 125 MHz part
+ended in SIGNOFF OPEN on the same two rows, but its own clock check fails on skew (0.676 ns against 0.6 ns), a
+listed miss. Releases 1.0 to 1.7 stand as released; their rings have the lines 3.0 um apart, which breaks TM2.bR
+(listed below).** A port's search thresholds toward another port follow the port's own markers whether or not
+the other port holds any: in release 1.7, after a `STOP` of a partner, a port's stale need toward it let the
+search release the port's other partners without it (`runs/search_thresholds.rst`). `sync_search` plays that input, and `make
+r15-bench-thresholds-before` holds it failing at the pins with the old load condition on both parts. The search is
+release 1.7's, four rounds a cycle, so a search of R rounds releases with a figure of 1 + R/4, rounded up (1 + (R +
+2)/4 where a port of it stays waiting), every port of a release on one edge; the bench's rows of eight `SYNC` lines
+that four ports meet in changing orders take 16 rounds and release with figure 5, a listed miss against the
+architecture's 4 that sign-off's release goal reports. Six rounds a cycle missed setup by 2.6 ns after routing,
+tables folded into themselves each cycle did not route, and counting the last port as present from its last load
+before its row reached figure 4 only where that load is a `REP`'s last repeat (`runs/sync_search.rst`,
+`runs/search_thresholds.rst`). On the 117.5 MHz part, setup is +0.106 ns (shift +0.210 ns, at `spi_miso`), hold
++0.025 ns, power 75.3 mW at parallel BIST and the static drop 0.48%; mutants catch 27 of 30 (90%) and 15 of 20
+(75%); DRC with density and the own deck, LVS, antennas, equivalence, gate-level runs, bench and coverage pass. Its
+clock check passes in every mode (insertion 3.286 ns, skew 0.536 ns, the SPI registers' falling edge in shift at
+3.351 ns). Of its own checks, idle power (13.2% of full load), one port (31.3%), drop, drop margin, gating
+(95.4%), memory enables, scan, BIST, wiring, the wide-line space and xcheck pass; the floorplan check's utilization
+(63.0% placed against 60%, and 61.2% at the floorplan in `make checks`) and the slack correlation (198 of 200 setup
+endpoints within 50 ps) fail, as in releases 1.6 and 1.7. The 125 MHz part has setup +0.030 ns (shift +0.403 ns), hold
++0.032 ns, 89.8 mW and 0.55%, mutants at 90% and 80%, and the same own checks pass and fail there (64.3% placed, 62.2% at
+the floorplan; correlation 199 of 200), with its clock check's skew besides. The starting utilization is over 52% on
+both parts, a listed miss, since the locked die leaves no larger core inside the pad ring. CI (`.ci/run` in a fresh
+clone with an empty HOME) last passed on 346bb52, 23 steps in 2,365 s; the step `check-wide-space-bad` is new
+since, and no CI has run on it yet. The specification gives the search's figures (interface specification,
+Syncs), and the release note is `doc/release_1.8.rst`.
 
 Release 1.7 (a faster sync search) comes from commit a83ecb7 and is not signed off: its 117.5 MHz part ended in
 SIGNOFF FAIL at 6fe2d75 on the layout of d7cb0bb (mutants, a clock pin's slew and two buffers' load, with
@@ -144,8 +146,8 @@ constraints and flow scripts stand unchanged, and the 1.1 patch lives in `eco/`.
 
 ## Targets and results
 
-The 1.8 figures come from sign-off with `--record` at commit fc76268 on the layout of 7f59199 (117.5 MHz part) and
-at abc66e3 on the layout of abc66e3 (125 MHz part) and the project's own checks on the same builds (`runs/search_thresholds.rst`); those
+The 1.8 figures come from sign-off with `--record` at commit 8d58e34 on both parts' layouts of 8d58e34, with the
+core ring's lines 5.0 um apart, and the project's own checks on the same builds (`runs/core_ring.rst`); those
 marked "flow" from `make r15-own-port-window` and `make r15g-own-port-window` on them. The 1.7 figures come from sign-off with `--record` at commit 6fe2d75 on the layout of d7cb0bb (117.5 MHz part) and 915245c on the layout of 3a25604 (125 MHz part) and
 the project's own checks on the same builds (`runs/sync_search.rst`); those marked "flow" from `make r15-port-window`
 and `make r15g-port-window` on them. The 1.6 figures come from sign-off with `--record` at commit 1159160 (117.5 MHz part) and 58b86d4 (125 MHz part)
@@ -175,38 +177,39 @@ limit, the limit column gives it after the release's.
 
 | target | limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 base / revision | 1.5 117.5 MHz / 125 MHz | 1.6 117.5 MHz / 125 MHz | 1.7 117.5 MHz / 125 MHz | 1.8 117.5 MHz / 125 MHz | from |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.51 ns; 1.2: 8.000 ns | setup slack +0.142 ns | +0.173 ns | +0.208 ns | +0.296 ns (floor: 1.1's +0.173) | +0.333 ns, both | +0.168 / +0.116 ns (`func`) | +0.214 / +0.020 ns (sign-off) | +0.014 / +0.068 ns (sign-off) | +0.201 / +0.069 ns (sign-off) | sign-off slack |
-| hold, slow and fast corners | 0 ns | +0.015 and +0.040 ns | +0.152 and +0.039 ns | +0.182 and +0.074 ns | +0.130 and +0.049 ns (floor: 1.1's +0.039) | +0.246 and +0.072 ns, both | +0.254 and +0.107 ns / +0.191 and +0.062 ns | +0.084 / +0.063 ns (sign-off) | +0.004 (shift, fast) / +0.083 ns (sign-off) | +0.027 / +0.046 ns (sign-off) | sign-off slack |
-| scan shift at 40 ns, setup (the `spi_miso` output in every release) and hold | 40 ns | +0.812 and +0.040 ns | +0.809 and +0.039 ns | +0.791 and +0.074 ns | +0.939 and +0.049 ns | +0.468 and +0.072 ns, both | +0.708 and +0.107 ns / +0.396 and +0.062 ns | passes in sign-off's slack, figure not read | -0.148 ns at `spi_miso`, missed, and +0.004 ns / +0.427 and +0.083 ns | +0.726 and +0.027 ns / +0.117 and +0.046 ns (sign-off) | sign-off slack |
-| vector data against strobe, at 10 pF, smaller side at slow and fast | 6.8 ns each side; 1.2: centred in the 2.4 ns budget at P = 2 | +0.015 and +0.859 ns | +0.648 and +1.053 ns | +0.188 (port 2) and +0.523 ns (flow) | +0.791 and +1.044 ns | +0.785 and +1.056 ns, both (flow) | +0.764 (port 2) and +1.043 ns / +0.207 (port 2) and +0.517 ns (flow) | +0.732 (port 2) and +1.049 ns / +0.211 (port 2) and +0.520 ns (flow) | +0.784 (port 1) and +1.071 ns / +0.217 (port 2) and +0.532 ns (flow) | +0.757 (port 2) and +1.063 ns / +0.129 (port 2) and +0.492 ns (flow) | sign-off slack; 1.2 `make grade-port-window` |
-| strobe leaves its pin within its cycle, worst port, slow | 0 ns | -0.042 ns (flow's timing) | +0.562 ns (flow's timing) | +0.345 ns (port 2, flow) | +0.906 ns (port 2, flow's timing) | +0.827 ns (port 3, flow), both | +0.462 ns (port 1) / +0.350 ns (port 2), flow | +0.738 ns (port 2) / +0.085 ns (port 3), flow | -0.011 ns (port 1), where sign-off's setup at the pin passes / +0.273 ns (port 2), flow | +0.444 ns (port 0) / -0.040 ns (port 2), where sign-off's setup at the pin passes, flow | `flow/port_window.tcl` |
+| core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.51 ns; 1.2: 8.000 ns | setup slack +0.142 ns | +0.173 ns | +0.208 ns | +0.296 ns (floor: 1.1's +0.173) | +0.333 ns, both | +0.168 / +0.116 ns (`func`) | +0.214 / +0.020 ns (sign-off) | +0.014 / +0.068 ns (sign-off) | +0.106 / +0.030 ns (sign-off) | sign-off slack |
+| hold, slow and fast corners | 0 ns | +0.015 and +0.040 ns | +0.152 and +0.039 ns | +0.182 and +0.074 ns | +0.130 and +0.049 ns (floor: 1.1's +0.039) | +0.246 and +0.072 ns, both | +0.254 and +0.107 ns / +0.191 and +0.062 ns | +0.084 / +0.063 ns (sign-off) | +0.004 (shift, fast) / +0.083 ns (sign-off) | +0.025 / +0.032 ns (sign-off) | sign-off slack |
+| scan shift at 40 ns, setup (the `spi_miso` output in every release) and hold | 40 ns | +0.812 and +0.040 ns | +0.809 and +0.039 ns | +0.791 and +0.074 ns | +0.939 and +0.049 ns | +0.468 and +0.072 ns, both | +0.708 and +0.107 ns / +0.396 and +0.062 ns | passes in sign-off's slack, figure not read | -0.148 ns at `spi_miso`, missed, and +0.004 ns / +0.427 and +0.083 ns | +0.210 and +0.025 ns / +0.403 ns and +0.032 ns (sign-off) | sign-off slack |
+| vector data against strobe, at 10 pF, smaller side at slow and fast | 6.8 ns each side; 1.2: centred in the 2.4 ns budget at P = 2 | +0.015 and +0.859 ns | +0.648 and +1.053 ns | +0.188 (port 2) and +0.523 ns (flow) | +0.791 and +1.044 ns | +0.785 and +1.056 ns, both (flow) | +0.764 (port 2) and +1.043 ns / +0.207 (port 2) and +0.517 ns (flow) | +0.732 (port 2) and +1.049 ns / +0.211 (port 2) and +0.520 ns (flow) | +0.784 (port 1) and +1.071 ns / +0.217 (port 2) and +0.532 ns (flow) | +0.236 (port 2) and +0.958 ns / +0.175 (port 2) and +0.519 ns (flow) | sign-off slack; 1.2 `make grade-port-window` |
+| strobe leaves its pin within its cycle, worst port, slow | 0 ns | -0.042 ns (flow's timing) | +0.562 ns (flow's timing) | +0.345 ns (port 2, flow) | +0.906 ns (port 2, flow's timing) | +0.827 ns (port 3, flow), both | +0.462 ns (port 1) / +0.350 ns (port 2), flow | +0.738 ns (port 2) / +0.085 ns (port 3), flow | -0.011 ns (port 1), where sign-off's setup at the pin passes / +0.273 ns (port 2), flow | +0.153 ns (port 1) / +0.023 ns (port 0), flow | `flow/port_window.tcl` |
 | bank macro clock against its capture registers, slow | leads (1.2) | lags (bank 6: 2.28 ns against 2.09 to 2.13 ns) | lags by up to 0.15 ns | leads by 0.04 to 0.24 ns; bank 1 level | leads (macros taken earlier, as in 1.2) | base: banks 0 to 2 and 4 to 7 lead; bank 3 lags its capture registers by up to 0.09 ns, read slack +0.339 ns (flow) | not measured on these layouts | not measured | not measured | not measured | `flow/bank_clock_report.tcl` |
-| clock insertion from the pad, every mode | 3.5 ns | 2.180 ns (`clk`, slow) | 2.187 ns (`clk`, slow) | 2.200 ns (`clk`, slow) | 2.406 ns (`clk`, slow) | 2.371 ns (`clk`, slow), both | 2.723 / 2.389 ns (`clk`, slow) | 2.636 / 2.863 ns (`clk`, slow) | 3.284 ns, but 3.765 ns for the SPI registers' falling edge in `shift`, missed / 2.464 ns (`clk`, slow) | 2.899 ns (3.009 ns for the SPI registers' falling edge in `shift`) / 3.062 ns (3.303 ns falling in `shift`) | `make check-clock` |
-| clock skew, every mode, by clock edge, macros counted | 0.6 ns | 0.396 ns (`clk`, slow) | 0.404 ns (`clk`, slow) | 0.418 ns (`clk`, slow) | 0.479 ns (`clk`, slow); 0.575 ns in shift | 0.402 / 0.404 ns (`clk`, slow), every mode | 0.448 / 0.555 ns (`clk`, slow, in `shift`; 0.401 and 0.555 ns in `func`) | 0.526 / 0.589 ns (`clk`, slow) | 0.588 / 0.453 ns (`clk`, slow) | 0.452 / 0.819 ns (`clk`, slow), the second missed | `make check-clock` |
-| data and strobe registers of a port | 0.2 ns | 0.096 ns at most | 0.096 ns at most | 0.105 ns at most | 0.134 ns at most | 0.145 ns at most, both | not measured on these layouts | 0.156 / 0.152 ns at most | 0.102 / 0.096 ns at most | 0.119 / 0.129 ns at most | `make check-clock` |
-| flow slack against sign-off, 200 worst setup (slow) and hold (fast) endpoints | 50 ps | not measured | 187 of 200 within | 200 and 200 within, gaps -0.021 to +0.007 ns | 200 and 200 within, gaps -0.017 to +0.012 ns | 200 and 200 within on each chip | 200 and 200 within / 200 and 200 within | 196 and 200 within / 199 and 200 within, missed | 198 and 200 within / 198 and 200 within, missed | 196 and 200 within / 200 and 200 within, 2 of the flow's own 200 worst outside, missed | `make grade-correlate` |
+| clock insertion from the pad, every mode | 3.5 ns | 2.180 ns (`clk`, slow) | 2.187 ns (`clk`, slow) | 2.200 ns (`clk`, slow) | 2.406 ns (`clk`, slow) | 2.371 ns (`clk`, slow), both | 2.723 / 2.389 ns (`clk`, slow) | 2.636 / 2.863 ns (`clk`, slow) | 3.284 ns, but 3.765 ns for the SPI registers' falling edge in `shift`, missed / 2.464 ns (`clk`, slow) | 3.286 ns (3.351 ns for the SPI registers' falling edge in `shift`) / 2.916 ns (3.383 ns falling in `shift`) | `make check-clock` |
+| clock skew, every mode, by clock edge, macros counted | 0.6 ns | 0.396 ns (`clk`, slow) | 0.404 ns (`clk`, slow) | 0.418 ns (`clk`, slow) | 0.479 ns (`clk`, slow); 0.575 ns in shift | 0.402 / 0.404 ns (`clk`, slow), every mode | 0.448 / 0.555 ns (`clk`, slow, in `shift`; 0.401 and 0.555 ns in `func`) | 0.526 / 0.589 ns (`clk`, slow) | 0.588 / 0.453 ns (`clk`, slow) | 0.536 / 0.676 ns (`clk`, slow), the second missed | `make check-clock` |
+| data and strobe registers of a port | 0.2 ns | 0.096 ns at most | 0.096 ns at most | 0.105 ns at most | 0.134 ns at most | 0.145 ns at most, both | not measured on these layouts | 0.156 / 0.152 ns at most | 0.102 / 0.096 ns at most | 0.154 / 0.085 ns at most | `make check-clock` |
+| flow slack against sign-off, 200 worst setup (slow) and hold (fast) endpoints | 50 ps | not measured | 187 of 200 within | 200 and 200 within, gaps -0.021 to +0.007 ns | 200 and 200 within, gaps -0.017 to +0.012 ns | 200 and 200 within on each chip | 200 and 200 within / 200 and 200 within | 196 and 200 within / 199 and 200 within, missed | 198 and 200 within / 198 and 200 within, missed | 198 and 200 within / 199 and 200 within, missed | `make grade-correlate` |
 | fail to stop of every named port | 3 edges after `FAIL` | none | 3, at the pins, at P = 2, 3, 17, 20 and 256 | the same, at 8.000 ns | the same (1.1 RTL and bench) | the same; revision also with active-low fails, exact at F+3 against a reference port | the same as 1.4 / as 1.2 (`fail_stop_125`) | the same as 1.5, both | the same as 1.5, both | the same as 1.5, both | bench `+test=fail_stop` (1.2: `fail_stop_125`) |
 | sustained rate at every port | 2 cycles a vector | 2 in the workload; lost in nested loops and `SYNC` lines in a row | the same | the same | the same | the same | 2, also in the nested-loop and random programs of `+test=rate` and the rows of `+test=sync_row`, both | 2, both (bench runs of 1.5 and 1.6) | 2, both (bench runs of 1.7) | 2, both (bench runs of 1.8) | bench `+test=workload`; 1.5 also `+test=rate` |
 | sync release to first strobe, sync skew | 4 cycles, 0 | 1, 0 in the workload; skew 2 behind a second `SYNC` | the same | the same | the same | the same | 1, 0 in the workload and `+test=rate`; up to 4 and 0 in `+test=sync_row` (rows of `SYNC` lines), both | up to 4 and 0 in `+test=sync_row`; 5 to 9 for searches of seven rounds and more (`sync_row_open`), missed, both | up to 4 and 0 in `+test=sync_row` and `+test=sync_search`, but 5 for the rows of eight lines in changing orders (16 rounds), missed, both | up to 4 and 0 in `+test=sync_row` and `+test=sync_search`, but 5 for the rows of eight lines in changing orders (16 rounds), missed, both | bench `+test=workload`; 1.5 also `+test=rate` and `+test=sync_row` |
 | die area | 7,572,700 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2, both | 7,572,623 um2, both | 7,572,623 um2, both | 7,572,623 um2, both | sign-off goals |
 | starting utilization: cells and macros over the core at the floorplan | 52% | 51.1% |  |  |  |  |  | 58.7% / not recorded | 58.6% / 59.0%, missed | 58.7% / 59.0%, missed | `flow/floorplan.tcl` |
-| power at parallel BIST, typical corner | 1.3: 1.1's 73.4 mW | 73.4 mW | 73.4 mW | 81.9 mW | 67.3 mW | 67.8 / 67.8 mW | 71.1 / 86.5 mW | 75.9 / 92.5 mW | 74.9 / 89.3 mW | 75.1 / 89.8 mW | sign-off power |
-| static IR drop at parallel BIST | 1.6% | 0.43% | 0.43% | 0.49% | 0.39% | 0.47%, both | 0.42% / 0.52% | 0.44% / 0.53% | 0.46% / 0.52% | 0.48% / 0.53% | sign-off ir |
+| power at parallel BIST, typical corner | 1.3: 1.1's 73.4 mW | 73.4 mW | 73.4 mW | 81.9 mW | 67.3 mW | 67.8 / 67.8 mW | 71.1 / 86.5 mW | 75.9 / 92.5 mW | 74.9 / 89.3 mW | 75.3 / 89.8 mW | sign-off power |
+| static IR drop at parallel BIST | 1.6% | 0.43% | 0.43% | 0.49% | 0.39% | 0.47%, both | 0.42% / 0.52% | 0.44% / 0.53% | 0.46% / 0.52% | 0.48% / 0.55% | sign-off ir |
 | static IR drop at 1.25 times parallel BIST | 2% | 0.627% on VDD | 0.63% on VDD, 0.51% on VSS | 0.718% on VDD, 0.580% on VSS | 0.585% on VDD, 0.481% on VSS (typical extraction) | base 0.682% on VDD, 0.493% on VSS; revision 0.702% on VDD, 0.498% on VSS | 0.63% on VDD, 0.49% on VSS / 0.75% on VDD, 0.63% on VSS | within 2.0%, both | within 2.0%, both | within 2.0%, both | `make check-ir-margin` |
 | SRAM enabled in a cycle without a read or a write | none | none | none | none | none | none of 3,270 enabled cycles at full load and 102,422 in parallel BIST, both | none, both (3,878 / 3,878 enabled cycles at full load, 102,422 in BIST) | none, both | none, both | none, both | `make check-memory-enables` |
-| idle standard-cell power against full load | 15% | 7.0% | 7.0% | 6.6% | 7.5% | 8.0% / 8.1% | 17.8%, missed / 9.6% | 11.1% / 12.7% | 13.5% / 13.9% | 13.6% / 13.0% | `make check-power` |
-| one port against full-load core power | 40% | 28.5% | 28.6% (SRAMs an estimate) | 28.3% (SRAMs an estimate) | 28.6% (SRAMs an estimate) | 28.6% / 28.7% | 34.5% / 34.1% | 30.4% / 32.5% | 32.3% / 32.8% | 31.7% / 32.4% | `make check-power` |
+| idle standard-cell power against full load | 15% | 7.0% | 7.0% | 6.6% | 7.5% | 8.0% / 8.1% | 17.8%, missed / 9.6% | 11.1% / 12.7% | 13.5% / 13.9% | 13.2% / 13.7% | `make check-power` |
+| one port against full-load core power | 40% | 28.5% | 28.6% (SRAMs an estimate) | 28.3% (SRAMs an estimate) | 28.6% (SRAMs an estimate) | 28.6% / 28.7% | 34.5% / 34.1% | 30.4% / 32.5% | 32.3% / 32.8% | 31.3% / 32.9% | `make check-power` |
 | flops behind clock gates | 90% | 97.7% of 10,297 | 97.6% (10,072 of 10,317) | 97.7% (10,096 of 10,333) | 97.7% (10,076 of 10,317) | 96.3% (10,076 of 10,465, the 148 spare flops ungated) | 93.5% (10,332 of 11,049, the 148 spare flops ungated) / 97.1% (10,603 of 10,916) | 96.0% / 97.2% | 95.4% / 97.2% | 95.4% / 97.2% | `make check-clock-gating` |
 | bench coverage, lines and branches | 90% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66%, both benches | 100% and 99.20% / 100% and 98.69% | 99.8% and 99.0% / 99.8% and 98.5% | 99.4% and 98.6% / 99.6% and 98.3% | 99.4% and 98.6% / 99.6% and 98.3% | sign-off coverage |
 | mutants caught, all and control | 85% and 70% | 90% and 80% | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | 90% and 80%, both | 86.7% and 80%, both | 86.7% and 70%, both | 83.3% and 70%, missed / 86.7% and 75% | 90% (27 of 30) and 75% (15 of 20) / 90% (27 of 30) and 80% (16 of 20) | sign-off mutants |
 | memory BIST on the final netlist, fault bench, scan shift | pass | pass | pass | pass, 5 of 5, all four chains | pass, 5 of 5, all four chains | pass, 5 of 5, all four chains, both | pass, 5 of 5, all four chains / pass, 5 of 5, all four chains | pass, both | pass, both | pass / pass | `make bist-sim`, `bist-fault`, `scan-sim` |
-| DRC, LVS and antennas | clean | clean | clean, with density on | clean, with density on | clean, with density on | clean, with density on, both | clean, with density on, both | clean, with density on, both (GatPoly 16.3% / 16.4%) | clean, with density on, both | clean, with density on / clean, with density on | sign-off drc, lvs, antenna |
+| DRC, LVS and antennas | clean | clean | clean, with density on | clean, with density on | clean, with density on | clean, with density on, both | clean, with density on, both | clean, with density on, both (GatPoly 16.3% / 16.4%) | clean, with density on, both | clean, with density on and the own deck of TM2.bR / the same | sign-off drc, lvs, antenna |
+| TopMetal2 space beside lines wider than 5.0 um, over runs of more than 50 um (the kit's recommended TM2.bR) | 5.0 um | ring lines 3.0 um apart in 1.0 to 1.7, which breaks it along two sides (not run on those GDS) |  |  |  |  |  |  |  | 0 markers / 0 markers | `make check-wide-space`, sign-off drc (own deck) |
 | ECO cells added, its own goal | 560 |  | 274 |  |  | revision: 0 (goal 0) |  |  |  |  | sign-off frozen |
 | ECO nets rerouted, its own goal | 1,600 |  | 961 |  |  | revision: 60 (goal 130) |  |  |  |  | sign-off frozen |
 | start cells moved or removed | only those listed |  | 2 moved, 40 swept, all listed |  |  | revision: none; base layers, pins, outline and Via4 up unchanged |  |  |  |  | sign-off frozen |
 | release 1.0, 1.1 and 1.2 layouts | unchanged |  |  | DEF and GDS digests equal, on 7bfdeb7 | 1.0, 1.1 and 1.2 digests equal, on 7d9af8a | 1.0 to 1.3 and the trimmed base equal their digests, on a6176e3 | 1.0 to 1.3 and the 1.4 base equal their digests, on fe4228d and 0a91ef7 |  |  |  | `make check-release-layouts` |
 | standard-cell power at four-port full load, typical, against 1.1 alike | 85% |  | 21.34 mW |  | 14.85 mW (69.6%) | base 15.20 mW (102.4% of 1.3, limit 103%) |  |  |  |  | `make lowpower-compare` |
-| idle standard-cell power, one-port core power, against 1.1 alike | no higher |  | 1.50 mW, 7.50 mW |  | 1.11 mW, 5.66 mW | base 1.22 mW, 5.76 mW |  | 11.1% / 12.7% |  | 13.6% / 13.0% | `make lowpower-compare` |
+| idle standard-cell power, one-port core power, against 1.1 alike | no higher |  | 1.50 mW, 7.50 mW |  | 1.11 mW, 5.66 mW | base 1.22 mW, 5.76 mW |  | 11.1% / 12.7% |  | 13.2% / 13.7% | `make lowpower-compare` |
 | clock tree power at full load, typical |  |  | 11.13 mW (1,680 gates) |  | 4.89 mW (330 gates) | base 5.12 mW (330 gates) |  |  |  |  | `make lowpower-compare` |
 
 In 1.1, equivalence of the ECO netlist with the resynthesized patched RTL, the four-state reset check of the
@@ -227,7 +230,10 @@ their bench, and the hand-off views of all eight chips (`make handoff`, `make ha
 `make handoff-lowpower`, `make handoff-spare`, `make handoff-metal`, `make handoff-r15`, `make handoff-r15-125`).
 Every mode meets setup and hold at every corner on all eight chips, on both parts of releases 1.6 and 1.8 and on
 release 1.7's 125 MHz part; release 1.7's 117.5 MHz part meets them in func and mbist and misses setup in shift at
-`spi_miso`. DRC, LVS and antennas are clean on each. The project's own checks pass on each, except the power check
+`spi_miso`. DRC as sign-off runs the kit's deck, LVS and antennas are clean on each; the kit's recommended rule
+TM2.bR, which that deck runs but does not mark between two wide lines, holds only on release 1.8's layouts with
+the wider core ring (listed below).
+The project's own checks pass on each, except the power check
 of release 1.5's 117.5 MHz part (idle power, a listed miss), the floorplan check's utilization and the slack
 correlation of both parts of releases 1.6 to 1.8, the clock check's shift insertion on release 1.7's 117.5 MHz part,
 and the clock check's skew on release 1.8's 125 MHz part (listed below). The hand-off targets of the two r15 parts
@@ -259,6 +265,15 @@ Open:
   extracts as sign-off does, and its 200 worst setup and hold endpoints lie within 21 ps of sign-off's on the released grade.
 - The `+test=mbist` check that a second `BIST_START` clears `BIST_RESULT` cannot fail, and the testbench is locked
   (`runs/bist_final_netlist.rst`).
+- Known issue (`vpg_chip*:drc:rule/TM2.bR`): the GDS of releases 1.0 to 1.7 as released, and the first layouts of
+  release 1.8, have the core ring's two 10 um TopMetal2 lines 3.0 um apart along the south and north sides
+  (`core_ring_spacing` up to commit 346bb52), against the 5.0 um of the kit's recommended rule TM2.bR beside a line
+  wider than 5.0 um over more than 50 um. On the 117.5 MHz part built at 346bb52 the project's deck marks
+  (1375.92, 348.38) and (1375.92, 2403.46); the older chips were not rebuilt or run, but share the ring's settings.
+  The kit's deck runs TM2.bR in sign-off's DRC, and its table `topmetal2` alone finds no marker on that GDS: on
+  small inputs it marked a wide line beside a narrow one but not two wide lines facing each other
+  (`runs/core_ring.rst`). The project's deck, `checks/wide_metal_space.drc`, holds the rule from release 1.8's
+  layouts with the wider ring on, in sign-off's DRC and in `make check-wide-space`.
 
 Release 1.8 (the search's threshold mend), open and weak:
 
@@ -268,20 +283,19 @@ Release 1.8 (the search's threshold mend), open and weak:
   MISS lines and `make r15-bench-mended` holds exactly those five sections to the miss. Counting the last port as
   present for the search from its last load before its row reached figure 4 where that load is a `REP`'s last
   repeat, but not for a fetched `VEC` at P = 2, and was not laid out (`runs/search_thresholds.rst`).
-- Listed miss (`clock_skew_r18_125`): on the 125 MHz part clk's registers lie 0.819 ns apart at the slow corner
-  against 0.6 ns, so its own clock check fails, while sign-off's clocks check passes. Release 1.7's flow on the
-  mended RTL gave 0.766 ns, and the 117.5 MHz part's skew trim made it worse (1.091 and 0.752 ns).
+- Listed miss (`clock_skew_r18_125`): on the 125 MHz part clk's registers lie 0.676 ns apart at the slow corner
+  against 0.6 ns, so its own clock check fails, while sign-off's clocks check passes. The part's first layout of
+  release 1.8 had 0.819 ns, release 1.7's flow on the mended RTL 0.766 ns, and the 117.5 MHz part's skew trim made
+  it worse (1.091 and 0.752 ns).
 - Listed miss (`utilization_r17`): the starting utilization is 58.7% and 59.0% of the fixed core against 52%, and
-  63.1% and 64.3% placed against the floorplan check's 60%.
-- The flow's slack against sign-off's misses its 50 ps on 4 of the 200 worst setup endpoints of the 117.5 MHz part
-  (the flow pessimistic by up to 0.083 ns on the search's thresholds) and on 2 of the endpoints that the 125 MHz part's flow puts among its own 200 worst; hold is
-  within on all 200 of both.
-- On the 125 MHz part the flow reads port 2's strobe leaving its pin 0.040 ns after its cycle at the slow corner
-  (`make r15g-own-port-window`), where sign-off's setup at the pin passes; the window's smaller side is +0.129 ns
-  at port 2 (release 1.7: +0.217 ns).
-- The route ECOs name cells of these netlists: three scan enable buffers on the 117.5 MHz part and one fan-out
-  buffer on the 125 MHz part (`r15/settings.tcl`, `r15/125/settings.tcl`). A change ahead of the repairs renames
-  them, and the ECO then stops on a missing cell.
+  63.0% and 64.3% placed against the floorplan check's 60% (61.2% and 62.2% at the floorplan, which `make
+  checks` reads).
+- The flow's slack against sign-off's misses its 50 ps on 2 of the 200 worst setup endpoints of the 117.5 MHz part
+  (the flow pessimistic by up to 0.061 ns on the search's pass registers) and on 1 of the 125 MHz part's (by 0.065 ns, also on a pass register); hold is within on all 200
+  of both.
+- The route ECOs name cells of these netlists: four scan enable buffers on the 117.5 MHz part; three scan enable
+  buffers, three cells of the search's settle path and one fan-out buffer on the 125 MHz part (`r15/settings.tcl`,
+  `r15/125/settings.tcl`). A change ahead of the repairs renames them, and the ECO then stops on a missing cell.
 - Of the mutants over all modules, BIST's clear stuck at 1 after a start stays alive: it shows only with a failing
   memory, which the bench could make only from inside the design. A fail synchronizer's second stage and BIST's
   done flag without a reset, and the test clock multiplexer's clk input inverted, show at no pin of the RTL bench.
@@ -458,7 +472,7 @@ synthesis, layout, simulation and equivalence tools are named in `tools/README.r
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: sign-off's function checks of 1.0, 1.1, the 1.4 revision and both 1.5 parts, the layout through placement with its checks, equivalence of the placed netlist, the four-state reset check, the patched generators' case files for 1.1, the grade, the revision and 1.5 with their bad inputs, the grade's claim check on a bad input, the compare of the parallel-BIST case files with its bad input, the revision's bench on five bad designs, and the r15 bench runs on the unmended, the 1.5, the 1.6, the 1.7 threshold load and the mended RTL |
+| `make ci` | the test command: sign-off's function checks of 1.0, 1.1, the 1.4 revision and both 1.5 parts, the layout through placement with its checks, equivalence of the placed netlist, the four-state reset check, the patched generators' case files for 1.1, the grade, the revision and 1.5 with their bad inputs, the grade's claim check on a bad input, the compare of the parallel-BIST case files with its bad input, the revision's bench on five bad designs, the r15 bench runs on the unmended, the 1.5, the 1.6, the 1.7 threshold load and the mended RTL, and the TopMetal2 wide-line space deck on its bad line pairs |
 | `make signoff` | the whole chip from a clean checkout, the sign-off command and the project's own checks; it exits 0 only on SIGNOFF PASS |
 | `make signoff-eco` | release 1.1: the 1.0 chip, the ECO on it to GDS, the sign-off command with `signoff/vpg_chip_eco.toml` and the project's own checks on the ECO chip; it exits 0 only on SIGNOFF PASS |
 | `make handoff-eco` | the views of release 1.1 into `build/eco/handoff/` |
@@ -479,6 +493,7 @@ synthesis, layout, simulation and equivalence tools are named in `tools/README.r
 | `make synth` | synthesis into `build/synth/` |
 | `make layout` | floorplan, placement, scan, clock tree, routing, GDS, timing and clock reports in `build/layout/` |
 | `make checks` | power, drop, gating, memory enables and utilization of the routed chip |
+| `make check-wide-space`, `make r15-check-wide-space`, `make r15g-check-wide-space` | the project's DRC deck for TopMetal2 space beside lines wider than 5.0 um (the kit's recommended rule TM2.bR) on a part's GDS; `make check-wide-space-bad` runs it on line pairs of which two break the rule |
 | `make picture` | `doc/layout.png` from the final DEF |
 
 `build/` may be a link to a cache folder; every result is rebuilt from committed files.
@@ -498,7 +513,7 @@ synthesis, layout, simulation and equivalence tools are named in `tools/README.r
 | `model/`, `tests/cases/`, `tb/` | reference model, generated test inputs, testbenches |
 | `constraints/` | one SDC per mode, the grade's, and the shift SDC of release 1.8's parts |
 | `flow/` | the layout scripts, by stage, the clock skew trim on the routed chip, and the ECO stages with their cone and frozen-table scripts |
-| `checks/` | the project's own power, drop and gating checks, the power split and the 1.1 against 1.3 compare |
+| `checks/` | the project's own power, drop and gating checks, the power split, the 1.1 against 1.3 compare, and the DRC deck for TopMetal2 space beside wide lines with its report reader |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the tools, with their versions |
