@@ -45,11 +45,15 @@ set hub_height 400.0
 set macro_orients {R0 MX}
 
 # Power grid. The ring's VDD and VSS lines are 10 um wide and run side by
-# side along each side of the core, so they keep the 5.0 um that the kit's
-# layout rules ask beside a TopMetal2 line wider than 5.0 um over a run of
-# more than 50 um (SG13G2 layout rules, section 5.25 TopMetal2, TM2.bR)
+# side along each side of the core. At 3.0 um apart they break the 5.0 um
+# that the kit's layout rules ask beside a TopMetal2 line wider than 5.0 um
+# over a run of more than 50 um (SG13G2 layout rules, section 5.25
+# TopMetal2, TM2.bR). Releases 1.0 to 1.7 were laid out and released so, and
+# keep the spacing here, since their recorded layout digests and the 1.4
+# revision's base hold their layouts as released; release 1.8's parts set
+# 5.0 um (r15/settings.tcl, r15/125/settings.tcl), and a new part sets it too.
 set core_ring_width 10.0
-set core_ring_spacing 5.0
+set core_ring_spacing 3.0
 set core_ring_offset 3.0
 set rail_width 0.44
 set mesh_width 4.0

@@ -2,6 +2,13 @@
 
 source [file join [file dirname [info script]] .. spare settings.tcl]
 
+# The core ring's VDD and VSS lines, 10 um wide on TopMetal2 along the south
+# and north sides, stand 5.0 um apart, as the kit's recommended rule TM2.bR
+# asks beside a TopMetal2 line wider than 5.0 um over a run of more than
+# 50 um (SG13G2 layout rules, section 5.25 TopMetal2); at the base's 3.0 um
+# they broke it along both sides (runs/core_ring.rst)
+set core_ring_spacing 5.0
+
 # The nets that the 1.4 revision tapped are the 1.1 netlist's, which this
 # netlist does not have, so no net is kept below Via4
 set spare_access_ports {}

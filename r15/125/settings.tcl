@@ -2,6 +2,13 @@
 
 source [file join [file dirname [info script]] .. .. grade125 settings.tcl]
 
+# The core ring's VDD and VSS lines, 10 um wide on TopMetal2 along the south
+# and north sides, stand 5.0 um apart, as the kit's recommended rule TM2.bR
+# asks beside a TopMetal2 line wider than 5.0 um over a run of more than
+# 50 um (SG13G2 layout rules, section 5.25 TopMetal2); at the base's 3.0 um
+# they broke it along both sides (runs/core_ring.rst)
+set core_ring_spacing 5.0
+
 # The sync logic's paths from the port buffers across the core kept chains
 # of the smallest buffers and missed by up to 0.28 ns routed, where the
 # repairs had stopped because each further step cost more area than its
