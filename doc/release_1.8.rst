@@ -51,8 +51,8 @@ take 16 rounds and release with figure 5, a listed miss.
 Results
 -------
 
-Figures from sign-off with ``--record`` at 8d58e34 on both parts' layouts of 8d58e34, and from the project's own
-checks on the same layouts (``runs/core_ring.rst``):
+Figures from sign-off with ``--record`` at 8d58e34 on both parts' layouts of 8d58e34, which f59fd5b rebuilds to the
+same final DEF and GDS digests, and from the project's own checks on the same layouts (``runs/core_ring.rst``):
 
 .. list-table::
    :header-rows: 1

@@ -52,7 +52,11 @@ check-wide-space-bad`` joins CI.
 The change
 ----------
 
-``core_ring_spacing`` is 5.0 um. On the south side the ring's TopMetal2 lines now lie at y = 334.88 to 344.88 um
+Release 1.8's parts set ``core_ring_spacing`` to 5.0 um in their own settings (``r15/settings.tcl``,
+``r15/125/settings.tcl``). The base settings keep 3.0 um, since the chips of releases 1.0 to 1.7 were released so
+and their final DEF and GDS are held to recorded digests (``make check-release-layouts``, and the base under the
+1.4 metal revision); their GDS keep the rule broken, a known issue. The 5.0 um stood in the base settings for the
+layouts of 8d58e34, whose effective settings the parts' own settings give again. On the south side the ring's TopMetal2 lines now lie at y = 334.88 to 344.88 um
 (VDD) and 349.88 to 359.88 um (VSS); before, VDD lay at 336.88 to 346.88 um. The ring still fits the 40 um
 between core and pads (3 um offset, two 10 um lines and 5 um between them).
 
@@ -93,7 +97,9 @@ Sign-off of both parts
 Both parts were laid out by ``make r15-layout`` and ``make r15g-gds`` at 8d58e34, and signed off with ``signoff
 run signoff/vpg_chip_r15.toml --record`` and ``signoff run signoff/vpg_chip_r15_125.toml --record`` at 8d58e34; the
 own checks, the bench checks of both parts and the correlation ran on the same builds, and ``make handoff-r15`` and
-``make r15g-own-handoff`` wrote the views.
+``make r15g-own-handoff`` wrote the views. With the spacing moved into the parts' settings at f59fd5b, ``make
+r15-layout`` and ``make r15g-gds`` rebuilt both parts from the floorplan on, and ``flow/layout_digest.py`` gives
+the same final DEF and GDS digests as on the build of 8d58e34, so the figures below hold for f59fd5b too.
 
 .. list-table::
    :header-rows: 1

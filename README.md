@@ -12,7 +12,8 @@ seal ring and fill, and its core runs at 117.5 MHz.
 **Status: release 1.8 (the sync search's threshold mend) is not signed off. Both parts are laid out with the
 core ring's VDD and VSS lines 5.0 um apart, as the kit's recommended rule TM2.bR asks beside TopMetal2 lines wider
 than 5.0 um; sign-off's DRC runs the project's own deck for that rule (`runs/core_ring.rst`). Sign-off with
-`--record` at 8d58e34 on the layouts of 8d58e34 ended in SIGNOFF OPEN on the 117.5 MHz part, open on the
+`--record` at 8d58e34 on the layouts of 8d58e34 (which f59fd5b rebuilds to the same final DEF and GDS digests)
+ended in SIGNOFF OPEN on the 117.5 MHz part, open on the
 `routing:top_layer` tool row and on the release goal alone, and its own clock check passes. The 125 MHz part
 ended in SIGNOFF OPEN on the same two rows, but its own clock check fails on skew (0.676 ns against 0.6 ns), a
 listed miss. Releases 1.0 to 1.7 stand as released; their rings have the lines 3.0 um apart, which breaks TM2.bR
@@ -147,7 +148,8 @@ constraints and flow scripts stand unchanged, and the 1.1 patch lives in `eco/`.
 ## Targets and results
 
 The 1.8 figures come from sign-off with `--record` at commit 8d58e34 on both parts' layouts of 8d58e34, with the
-core ring's lines 5.0 um apart, and the project's own checks on the same builds (`runs/core_ring.rst`); those
+core ring's lines 5.0 um apart, which f59fd5b rebuilds to the same final DEF and GDS digests, and the project's own
+checks on the same builds (`runs/core_ring.rst`); those
 marked "flow" from `make r15-own-port-window` and `make r15g-own-port-window` on them. The 1.7 figures come from sign-off with `--record` at commit 6fe2d75 on the layout of d7cb0bb (117.5 MHz part) and 915245c on the layout of 3a25604 (125 MHz part) and
 the project's own checks on the same builds (`runs/sync_search.rst`); those marked "flow" from `make r15-port-window`
 and `make r15g-port-window` on them. The 1.6 figures come from sign-off with `--record` at commit 1159160 (117.5 MHz part) and 58b86d4 (125 MHz part)
@@ -267,9 +269,11 @@ Open:
   (`runs/bist_final_netlist.rst`).
 - Known issue (`vpg_chip*:drc:rule/TM2.bR`): the GDS of releases 1.0 to 1.7 as released, and the first layouts of
   release 1.8, have the core ring's two 10 um TopMetal2 lines 3.0 um apart along the south and north sides
-  (`core_ring_spacing` up to commit 346bb52), against the 5.0 um of the kit's recommended rule TM2.bR beside a line
-  wider than 5.0 um over more than 50 um. On the 117.5 MHz part built at 346bb52 the project's deck marks
-  (1375.92, 348.38) and (1375.92, 2403.46); the older chips were not rebuilt or run, but share the ring's settings.
+  (`core_ring_spacing` in `flow/settings.tcl`, which keeps it for them so that their layouts stay as released),
+  against the 5.0 um of the kit's recommended rule TM2.bR beside a line wider than 5.0 um over more than 50 um. On
+  the 117.5 MHz part built at 346bb52 the project's deck marks (1375.92, 348.38) and (1375.92, 2403.46); the older
+  chips were not rebuilt or run, but take the same ring. Their sign-off configurations include the project's deck
+  and their own checks `make check-wide-space`, so a run of either on them now fails on this rule.
   The kit's deck runs TM2.bR in sign-off's DRC, and its table `topmetal2` alone finds no marker on that GDS: on
   small inputs it marked a wide line beside a narrow one but not two wide lines facing each other
   (`runs/core_ring.rst`). The project's deck, `checks/wide_metal_space.drc`, holds the rule from release 1.8's
