@@ -38,8 +38,9 @@ endpoints within 50 ps) fail, as in releases 1.6 and 1.7. The 125 MHz part has s
 +0.032 ns, 89.8 mW and 0.55%, mutants at 90% and 80%, and the same own checks pass and fail there (64.3% placed, 62.2% at
 the floorplan; correlation 199 of 200), with its clock check's skew besides. The starting utilization is over 52% on
 both parts, a listed miss, since the locked die leaves no larger core inside the pad ring. CI (`.ci/run` in a fresh
-clone with an empty HOME) last passed on 346bb52, 23 steps in 2,365 s; the step `check-wide-space-bad` is new
-since, and no CI has run on it yet. The specification gives the search's figures (interface specification,
+clone with an empty HOME) last passed in the landing run of 346bb52, 23 steps in 2,365 s; `.ci/run` in a fresh clone
+of f59fd5b with an empty HOME, run here beside two layouts, passed all 24 steps with the new `check-wide-space-bad`
+in about 48 minutes. The specification gives the search's figures (interface specification,
 Syncs), and the release note is `doc/release_1.8.rst`.
 
 Release 1.7 (a faster sync search) comes from commit a83ecb7 and is not signed off: its 117.5 MHz part ended in
