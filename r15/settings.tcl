@@ -89,11 +89,3 @@ set test_clock_lead 0.5
 # against +0.26 ns after the tree. With no setup repair before detailed
 # routing, the routed repairs stopped at -0.92 ns.
 set global_route_setup_repair 1
-
-# Route ECO: scan_en is a constant in every mode, so the repairs see no
-# edge on its buffer tree, and the tree stage moved clock gates up to 1.3 mm
-# from the buf_1 cells that repair had put in front of them. Such buffers
-# left SCE pins at up to 2.71 ns of slew at sign-off's slow corner against
-# 2.507 ns. They take the next sizes but one. The names are this netlist's.
-set route_eco_sized_cells {max_cap2557 sg13g2_buf_4 max_cap2457 sg13g2_buf_4 max_cap2468 sg13g2_buf_4
-  max_cap2611 sg13g2_buf_4}

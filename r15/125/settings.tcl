@@ -33,24 +33,8 @@ set route_repair_scaled 1
 # from the macro's pin (-0.360 ns).
 set setup_margin 0.25
 
-# Route ECO, on the routed chip's last repair pass. The names are this
-# netlist's, and of cells that the repairs before the ECO placed.
-# - A buf_1 that fans out a read word bit of bank 7 to the bridge's response
-#   logic drives 0.32 pF of wire at sign-off's slow corner, against its limit
-#   of 0.3 pF; it takes the next size.
-# - scan_en is a constant in every mode, so the repairs see no edge on its
-#   buffer tree: three buf_1 cells in it left 15 SCE pins of port 3's FIFO
-#   and of the clock gates at 2.52 to 2.61 ns of slew at sign-off's slow
-#   corner, against 2.507 ns; they take a buf_4.
-# - The search's settle register missed setup by 0.086 ns in sign-off behind
-#   three cells of size 1 that each drive about 40 fF to seven or eight
-#   loads; they take size 4.
-# - spi_miso, which only the shift mode times, missed its output bound by
-#   0.022 ns behind a buf_4 that drives 0.42 pF of wire to the pad; the pad's
-#   drivers take a buf_8, as on the 117.5 MHz part.
+# Route ECO, on the routed chip's last repair pass. spi_miso, which only
+# the shift mode times, missed its output bound by 0.022 ns behind a buf_4
+# that drives 0.42 pF of wire to the pad, so the pad's drivers take a buf_8,
+# as on the 117.5 MHz part.
 set route_eco_pad_drivers {spi_miso sg13g2_buf_8}
-set route_eco_sized_cells {
-  fanout5302 sg13g2_buf_2
-  max_cap3188 sg13g2_buf_4 max_cap3190 sg13g2_buf_4 max_cap3194 sg13g2_buf_4
-  fanout24621 sg13g2_buf_4 rebuffer15173 sg13g2_inv_4 _042783_ sg13g2_inv_4
-}
