@@ -243,8 +243,7 @@ costs no time, except for the releases that `SYNCs in a row`_ leaves to the sear
 follows the last pre-sync vector after exactly P cycles, as if there were no ``SYNC``. The release-to-first-strobe
 figure of a sync is the number of cycles from the end of the last named port's last pre-sync period (the edge at
 which its data would next change) to the first post-sync strobe. It is 1 when the sync costs no time and at most 4
-whenever the lead rule holds at that edge, except for the longest searches of `SYNCs in a row`_, whose figure is
-5, or 6 where a port of the search stays waiting.
+whenever the lead rule holds at that edge.
 
 .. _SYNCs in a row:
 
@@ -260,22 +259,31 @@ directly or through further linked ports. A release costs no time, as above, whe
 three or more ``SYNC`` lines in a row, and every waiting port with two has a first one whose named ports all wait
 at it as their first. The other releases are worked out by a search, and all their ports still start on one edge.
 The search passes ``SYNC`` lines in rounds: in a round, each port passes the next lines of its row, in order, as
-long as every port that a line names had, after the round before, passed the lines before its meeting one (the
-line with the same mask and as many of that mask before it in its row). The search runs four rounds a cycle. It is
-done at the end of a cycle when every port of it has passed its whole row after the fourth round, or when the third
-round added nothing, and it releases one cycle later. A search of R rounds in which every port passes its whole
-row therefore has a release figure of 1 + R/4, rounded up, and one in which a port stays waiting 1 + (R + 2)/4,
-rounded up: at most 4 for up to 12 rounds, or 10 where a port stays waiting. A sync passes at all its named ports
-at most one round after the last of the syncs ahead of it at those ports, so a search takes at most as many rounds
-as its longest chain of syncs that pass. Rows that meet in the same order take one round a line, so rows of up to
-eight lines release within 3. Where the four ports meet in changing orders a search can take up to two rounds a
-line of the longest row, and rows of up to eight lines can take up to 16 rounds, which release with figure 5 (the
-bench's rows of eight in changing orders, against the figure of 4 that the architecture sets). When a port of a
-search stops while its rounds run, the search starts its rounds again without that port, from the edge on which
-the stop is registered.
+long as every port that a line names had, after the round before, passed the lines before its meeting one (the line
+with the same mask and as many of that mask before it in its row). The search runs four rounds a cycle. It is done
+at the end of a cycle when every port of it has passed its whole row after the fourth round, or when the fourth
+round added nothing, and it releases one cycle later. A search of R rounds in which every port passes its whole row
+therefore has a release figure of 1 + R/4, rounded up, and one in which a port stays waiting 1 + (R + 1)/4, rounded
+up. A sync passes at all its named ports at most one round after the last of the syncs ahead of it at those ports,
+so a search takes at most as many rounds as its longest chain of syncs that pass. Rows that meet in the same order
+take one round a line. Where the four ports meet in changing orders a search can take up to two rounds a line of
+the longest row, so rows of up to eight lines can take up to 16 rounds, or 15 where a port stays waiting. When a
+port of a search stops while its rounds run, the search starts its rounds again without that port, from the edge on
+which the stop is registered.
 For example, port 0 with ``SYNC 0011``, ``SYNC 0101`` and ``SYNC 1001`` in a row, arriving last where ports 1, 2
 and 3 already wait at their first line, passes all three in one round and starts on the same edge as the other
 three, with a release figure of 2 for all three syncs.
+
+Where nothing of a search can pass before its last port arrives, the search does not wait for that arrival. It
+counts the last port as present from the edge on which the port loads its last vector before its row (for a
+``REP``, its first repeat), provided the whole row is in the port's buffer by then, and runs its rounds during that
+vector's period. It releases no earlier than one cycle after the arrival, as a search that starts at the arrival
+would. An arrival of another port, a release, a move up or a stop anywhere in the chip during that time drops the
+early search, which then starts again, or the search starts at the arrival as above. With the last vector at period
+P, the figure is therefore the larger of 2 and 2 - P + R/4, rounded up (R + 1 in place of R where a port stays
+waiting), so searches of up to 16 rounds release within 4 at every period. For example, rows of eight lines that
+the four ports meet in changing orders, whose search takes 16 rounds, release with figure 2 when the last port
+arrives behind a ``REP``, and with figures 4, 3 and 2 behind a fetched ``VEC`` at P = 2, 3 and 4.
 
 A row of nine or more ``SYNC`` lines that name other ports is taken in eight at a time. The ninth is met once the
 first eight have released, as if a vector stood before it, so the ports that start in that release do not wait for
