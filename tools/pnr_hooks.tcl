@@ -7,9 +7,13 @@ proc route_nets_on_layers {nets layers} {
 
 # Repair on extracted wires, with rerouting and extraction after each round.
 # Its slew repair stops laypnr 0.25.0 with an internal error (LPN-0009,
-# buf/sites.rs) on this design, so it is left out.
-proc repair_routed {hold_margin extract_args route_args {setup_margin 0} {recover 0}} {
+# buf/sites.rs) on this design, so it is left out. Where its setup repair
+# stops the same way, buffering is left out too.
+proc repair_routed {hold_margin extract_args route_args {setup_margin 0} {recover 0} {buffering 1}} {
   set margins [list -hold_margin $hold_margin]
+  if {!$buffering} {
+    lappend margins -repair_args -skip_buffering
+  }
   if {$setup_margin > 0} {
     lappend margins -setup_margin $setup_margin
   }
