@@ -35,7 +35,8 @@ if {$clock_trim_skew > 0 && [file tail $::env(FLOW_DB)] eq "5_route.odb"} {
   source [file dirname [info script]]/clock_trim.tcl
 }
 repair_routed $routed_hold_margin [list -ext_model_file $rules] \
-  [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer] $route_repair_setup_margin $route_repair_recover
+  [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer] $route_repair_setup_margin $route_repair_recover \
+  $route_repair_buffering
 extract_wires
 report_figures route_repair
 

@@ -15,6 +15,7 @@ set power_recovery 0
 set route_repair_scaled 0
 set clock_tree_options {}
 set route_repair_recover 0
+set route_repair_buffering 1
 set spare_sites {}
 set spare_grid_cells {}
 set spare_room {}

@@ -89,3 +89,8 @@ set test_clock_lead 0.5
 # against +0.26 ns after the tree. With no setup repair before detailed
 # routing, the routed repairs stopped at -0.92 ns.
 set global_route_setup_repair 1
+
+# Route repair: on the netlists of the early search, the setup repair of the
+# first pass stopped on an internal error of the router each time it placed
+# a buffer, so the routed repairs size cells and insert no buffers
+set route_repair_buffering 0

@@ -38,3 +38,8 @@ set setup_margin 0.25
 # that drives 0.42 pF of wire to the pad, so the pad's drivers take a buf_8,
 # as on the 117.5 MHz part.
 set route_eco_pad_drivers {spi_miso sg13g2_buf_8}
+
+# Route repair: on the netlists of the early search, the setup repair of the
+# first pass stopped on an internal error of the router each time it placed
+# a buffer, so the routed repairs size cells and insert no buffers
+set route_repair_buffering 0
