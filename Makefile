@@ -160,7 +160,7 @@ handoff: gds timing
 CI_STEPS := signoff-function ci-layout equivalence-place xcheck eco-function check-eco-cases check-125-cases check-125-claims-bad \
 	check-125-workload check-125-workload-bad metal-function check-metal-cases check-metal-cases-bad metal-bench-bad \
 	r15-function r15g-function check-r15-cases check-r15-cases-bad r15-bench-unmended r15-bench-rows-before \
-	r15-bench-search-before r15-bench-thresholds-before r15-bench-mended check-wide-space-bad
+	r15-bench-search-before r15-bench-thresholds-before r15-bench-rows-eight-before r15-bench-mended check-wide-space-bad
 
 .PHONY: ci equivalence-place signoff-function signoff handoff check-wiring check-wiring-bad check-wide-space check-wide-space-bad
 
@@ -1157,7 +1157,7 @@ R15_OWN_CHECKS := check-clock check-clock-bad check-floorplan check-wiring check
 	bist-sim bist-fault checks
 R15G_OWN_CHECKS := $(R15_OWN_CHECKS)
 R15_BENCH_CHECKS := check-r15-cases check-r15-cases-bad r15-bench-unmended r15-bench-rows-before r15-bench-mended \
-	r15-bench-search-before r15-bench-thresholds-before
+	r15-bench-search-before r15-bench-thresholds-before r15-bench-rows-eight-before
 R15_CHECKS := r15-correlate $(R15_BENCH_CHECKS)
 R15G_CHECKS := check-125-workload check-125-workload-bad r15g-correlate $(R15_BENCH_CHECKS)
 

@@ -24,7 +24,7 @@ R15_MISPLACED := expected E[-+][0-9]+$$|so the stop edge is unknown$$
 
 .PHONY: check-r15-cases check-r15-cases-bad r15-unmended-src r15-bench-unmended r15-bench-mended r15-mended-logs \
 	r15-before-src r15-bench-rows-before r15-bench-search-before r15-search-before-logs r15-bench-thresholds-before \
-	r15-thresholds-before-logs
+	r15-thresholds-before-logs r15-bench-rows-eight-before r15-rows-eight-before-logs
 
 # Both patched generators must write every committed case file of their part as it stands, the new ones from
 # R15_CASE_DIR and the others from tests/cases
@@ -64,7 +64,7 @@ check-r15-cases-bad: r15-src r15g-src
 # Both parts without the mends: every patch of their stacks but the RTL patches, so that the new bench and
 # cases run on the present sequencer and sync logic
 R15_UNMENDED := $(R15_BENCH_DIR)/unmended
-R15_MENDS := %/rtl.patch %/rtl2.patch %/rtl3.patch %/rtl4.patch
+R15_MENDS := %/rtl.patch %/rtl2.patch %/rtl3.patch %/rtl4.patch %/rtl5.patch
 
 r15-unmended-src:
 	@for part in 117 125; do \
@@ -101,33 +101,7 @@ r15-bench-unmended: r15-unmended-src
 	done;)) \
 	test $$failed -eq 0 && echo "Unmended: every run fails on both parts with the line of each fault it covers"
 
-# The listed miss of the four-round search: the sync_search sections, by their notes in the case files, that
-# release with figure 5 against the bound of 4 on both parts, the rows of eight in changing orders with the ports
-# as numbered and renamed. The generator flags the same sections, which then
-# print that release on a MISS line that does not fail the run.
-R15_SEARCH_MISS := \
-	rows of up to 8 among four ports meeting in changing orders, port 3 last after a REP of 60 at P = 2, 16 rounds | \
-	rows of up to 8 among four ports meeting in changing orders, port 3 last after a REP of 80 at P = 3, 16 rounds | \
-	rows of up to 8 among four ports meeting in changing orders, port 3 last after a REP of 99 at P = 4, 16 rounds | \
-	renamed rows of up to 8, port 1 last after a REP of 60 at P = 2, 16 rounds | \
-	renamed rows of up to 8, port 1 last after a REP of 80 at P = 3, 16 rounds
-R15_SEARCH_MISS_LINE := MISS .*: release to first strobe 5 cycles, at most 4 \(listed\)$$
-
-# Every ERROR and MISS line of a log, after the note of the section that printed it if R15_SEARCH_MISS lists that
-# note, else after "elsewhere". Lines after the last SECTION line belong to no section.
-R15_MISS_LINES = awk -v listed='$(R15_SEARCH_MISS)' ' \
-	BEGIN { titles = split(listed, title_list, / *[|] */); for (i = 1; i <= titles; i++) wanted[title_list[i]] = 1 } \
-	FNR == NR && /^\/\// { title = (substr($$0, 4) in wanted) ? substr($$0, 4) : ""; next } \
-	FNR == NR && title != "" && length($$0) == 8 && /^05/ { \
-		header = substr($$0, 3); sub(/^0+/, "", header); rows[header] = title; title = ""; next } \
-	FNR == NR { next } \
-	/^(ERROR|MISS) / { errors[count++] = $$0; next } \
-	/^SECTION at / { header = $$3; sub(/:$$/, "", header); \
-		for (i = 0; i < count; i++) print ((header in rows) ? rows[header] : "elsewhere") ": " errors[i]; count = 0 } \
-	END { for (i = 0; i < count; i++) print "elsewhere: " errors[i] }'
-
-# Every run must pass on the mended sources of both parts, and sync_search must print the MISS line of figure 5
-# in exactly the sections of R15_SEARCH_MISS
+# Every run must pass on the mended sources of both parts
 R15_MENDED := $(R15_BENCH_DIR)/mended
 
 r15-bench-mended: r15-src r15g-src
@@ -137,49 +111,37 @@ r15-bench-mended: r15-src r15g-src
 		R15_RUN_PERIOD=8.0 R15_RUN_LOGS=$(R15_MENDED)/125
 	@$(MAKE) --no-print-directory r15-mended-logs
 
-# The judgement alone, on the logs in R15_MENDED. Every sync_search section must also print its release and skew
-# figures but no interval figure, and the run must end with the largest of each, which is the one sign-off reads.
-# That release figure must be the listed miss's 5.
+# The judgement alone, on the logs in R15_MENDED. Every sync_search section must print its release and skew
+# figures once but no interval figure, and the run must end with the largest of each, which is the one sign-off
+# reads. That release figure must be at most 4.
 r15-mended-logs:
 	@failed=0; for test in $(R15_TESTS); do \
 		for log in $(R15_MENDED)/117/$$test.log $(R15_MENDED)/125/$${test}_125.log; do \
 			tail -1 $$log | grep -qx 'BENCH PASS' || { echo "mended: $$log fails"; grep -m 3 '^ERROR' $$log; failed=1; }; \
 		done; \
 	done; \
-	for run in 117/sync_search.log:metal_sync_search.hex 125/sync_search_125.log:sync_search_125.hex; do \
-		log=$(R15_MENDED)/$${run%%:*}; cases=tests/cases/$${run#*:}; \
-		$(R15_MISS_LINES) $$cases $$log > $$log.miss; \
-		grep -vE '^[^:]+: $(R15_SEARCH_MISS_LINE)' $$log.miss | grep -v '^elsewhere: ' \
-			| sed "s|^|mended: $$log, not the listed miss: |" | grep . && failed=1; \
-		grep -E '^elsewhere: ' $$log.miss | sed "s|^|mended: $$log, outside the listed sections: |" | grep . && failed=1; \
-		printf '%s\n' '$(R15_SEARCH_MISS)' | sed 's/ *| */\n/g' > $$log.listed; \
-		while IFS= read -r title; do \
-			[ "$$(grep -cxF "// $$title" $$cases)" -eq 1 ] \
-				|| { echo "mended: $$cases does not hold the listed section \"$$title\" once"; failed=1; }; \
-			grep -F "$$title: " $$log.miss | grep -qE ': $(R15_SEARCH_MISS_LINE)' \
-				|| { echo "mended: $$log shows no miss in the listed section \"$$title\", so the list is out of date"; \
-					failed=1; }; \
-		done < $$log.listed; \
-		sections=$$(grep -c '^SECTION at ' $$log); \
+	for log in $(R15_MENDED)/117/sync_search.log $(R15_MENDED)/125/sync_search_125.log; do \
 		for figure in sync_release_cycles sync_skew_cycles; do \
-			grep "^FIGURE $$figure " $$log | awk -v sections=$$sections -v prefix="mended: $$log" ' \
-				{ value[++lines] = $$3 } \
+			awk -v figure=$$figure -v prefix="mended: $$log, $$figure" ' \
+				$$1 == "FIGURE" && $$2 == figure { value[++lines] = $$3; printed++ } \
+				/^SECTION at / { sections++; \
+					if (printed != 1) print prefix ": " printed + 0 " lines in the section at " $$3; printed = 0 } \
 				END { most = -1; for (i = 1; i < lines; i++) if (value[i] > most) most = value[i]; \
-					if (lines != sections + 1 || value[lines] != most) \
-						print prefix ", " $$2 ": " lines " lines for " sections " sections, the last " value[lines] \
-							" where the largest is " most }' | grep . && failed=1; \
+					if (sections == 0 || printed != 1 || value[lines] != most) \
+						print prefix ": " lines + 0 " lines for " sections + 0 " sections, the last " value[lines] \
+							" where the largest is " most }' $$log | grep . && failed=1; \
 		done; \
-		grep '^FIGURE sync_release_cycles ' $$log | tail -1 | grep -qx 'FIGURE sync_release_cycles 5' \
-			|| { echo "mended: $$log does not end with the release figure 5"; failed=1; }; \
+		release=$$(grep '^FIGURE sync_release_cycles ' $$log | tail -1 | cut -d ' ' -f 3); \
+		[ -n "$$release" ] && [ "$$release" -le 4 ] \
+			|| { echo "mended: $$log ends with the release figure $${release:-(none)}, over 4"; failed=1; }; \
 		! grep -q '^FIGURE vector_interval_cycles ' $$log || { echo "mended: $$log prints an interval figure"; failed=1; }; \
-		sed "s|^|$${run%%/*}, |" $$log.miss; \
+		grep '^FIGURE ' $$log | tail -2 | sed "s|^|$$log: |"; \
 	done; \
-	test $$failed -eq 0 && echo "Mended: every run passes on both parts, and sync_search prints the MISS line of" \
-		"figure 5 in exactly the listed sections"
+	test $$failed -eq 0 && echo "Mended: every run passes on both parts, and sync_search releases within 4 cycles"
 
 # Both parts as released in 1.5: every patch of their stacks but the row mend, which lets a port take in rows of
-# up to eight SYNC lines at once
-R15_ROW_MEND ?= r15/rtl2.patch r15/rtl3.patch r15/rtl4.patch r15/125/rtl.patch
+# up to eight SYNC lines at once, and the mends that build on it
+R15_ROW_MEND ?= r15/rtl2.patch r15/rtl3.patch r15/rtl4.patch r15/rtl5.patch r15/125/rtl.patch r15/125/rtl5.patch
 R15_BEFORE := $(R15_BENCH_DIR)/before
 
 r15-before-src:
@@ -195,15 +157,15 @@ r15-before-src:
 		done; \
 	done
 
-# The ERROR and MISS lines of each section whose note matches the shell variable note, from a case file and its
-# log, each after the note. A section's lines print ahead of its SECTION line, whose address the case file gives
+# The ERROR lines of each section whose note matches the shell variable note, from a case file and its log, each
+# after the note. A section's lines print ahead of its SECTION line, whose address the case file gives
 # after the section's note.
 R15_SECTION_LINES = awk -v note="$$note" ' \
 	FNR == NR && /^\/\// { title = $$0 ~ note ? substr($$0, 4) : ""; next } \
 	FNR == NR && title != "" && length($$0) == 8 && /^05/ { \
 		header = substr($$0, 3); sub(/^0+/, "", header); rows[header] = title; title = ""; next } \
 	FNR == NR { next } \
-	/^(ERROR|MISS) / { errors[count++] = $$0; next } \
+	/^ERROR / { errors[count++] = $$0; next } \
 	/^SECTION at / { header = $$3; sub(/:$$/, "", header); \
 		if (header in rows) for (i = 0; i < count; i++) print rows[header] ": " errors[i] } \
 	/^(RUN|SECTION) / { count = 0 }'
@@ -236,16 +198,15 @@ r15-bench-rows-before: r15-before-src
 	done; \
 	test $$failed -eq 0 && echo "Before the row mend: sync_row fails on both parts in every row of five or six"
 
-# Both parts without the search mend, which runs six rounds a cycle: the sources of r15-before-src with that patch
-# left out in place of the row mend
-R15_SEARCH_MEND ?= r15/rtl3.patch r15/rtl4.patch
+# Both parts without the search mend, which runs six rounds a cycle, and the mends that build on it: the sources
+# of r15-before-src with those patches left out in place of the row mend
+R15_SEARCH_MEND ?= r15/rtl3.patch r15/rtl4.patch r15/rtl5.patch r15/125/rtl5.patch
 R15_SEARCH_BEFORE := $(R15_BENCH_DIR)/search_before
 
 # sync_search must fail there on both parts, with the release figure over 4 in every section of the rows of seven
 # and eight at port 0, the rows of four and eight lines that meet in changing orders, and the rows that move
-# port 1 up. The sections of the listed miss show it on their MISS line.
+# port 1 up
 R15_SEARCH_NOTE := ^// (a row of [78] at port 0|rows of up to [48] among four ports meeting|rows of up to 3 among four ports)
-R15_SEARCH_listed := MISS .*: release to first strobe [0-9]+ cycles, at most 4 \(listed\)$$
 
 r15-bench-search-before:
 	@$(MAKE) --no-print-directory r15-before-src R15_ROW_MEND="$(R15_SEARCH_MEND)" R15_BEFORE=$(R15_SEARCH_BEFORE)
@@ -264,11 +225,10 @@ r15-search-before-logs:
 		elif ! tail -1 $$log | grep -qx 'BENCH FAIL'; then echo "before: $$log did not finish"; failed=1; fi; \
 		note='$(R15_SEARCH_NOTE)'; $(R15_SECTION_LINES) $$cases $$log > $$log.search; \
 		sections=$$(grep -cE '$(R15_SEARCH_NOTE)' $$cases); \
-		released=$$(grep -E -e '$(R15_ROW_release)' -e '$(R15_SEARCH_listed)' $$log.search \
-			| sed -E 's/: (ERROR|MISS) .*//' | sort -u | wc -l); \
+		released=$$(grep -E '$(R15_ROW_release)' $$log.search | sed 's/: ERROR .*//' | sort -u | wc -l); \
 		if [ $$sections -eq 0 ] || [ $$released -ne $$sections ]; then \
 			echo "before: $$log shows the release figure over 4 in $$released of $$sections sections"; failed=1; fi; \
-		grep -E -e '$(R15_ROW_release)' -e '$(R15_SEARCH_listed)' $$log.search | sed "s|^|$${run%%/*}, |"; \
+		grep -E '$(R15_ROW_release)' $$log.search | sed "s|^|$${run%%/*}, |"; \
 	done; \
 	test $$failed -eq 0 && echo "Before the search mend: sync_search fails on both parts in every section of its rows"
 
@@ -307,3 +267,41 @@ r15-thresholds-before-logs:
 	done; \
 	test $$failed -eq 0 && echo "Before the threshold mend: sync_search fails on both parts at the pins in every" \
 		"section after the SYNC_ERR"
+
+# Both parts without the mend of the rows of eight in changing orders: the sources of r15-before-src with that
+# mend left out in place of the row mend
+R15_ROWS_EIGHT_MEND ?= r15/rtl5.patch r15/125/rtl5.patch
+R15_ROWS_EIGHT_BEFORE := $(R15_BENCH_DIR)/rows_eight_before
+
+# sync_search must fail there on both parts with the release figure 5 in every section of the rows of eight that
+# meet in changing orders, and nowhere else
+R15_ROWS_EIGHT_NOTE := ^// (rows of up to 8 among four ports meeting in changing orders|renamed rows of up to 8),
+R15_ROWS_EIGHT_release := ERROR .*: release to first strobe 5 cycles, at most 4$$
+
+r15-bench-rows-eight-before:
+	@for patch in $(R15_ROWS_EIGHT_MEND); do [ -f $$patch ] || { echo "before: $$patch is missing"; exit 1; }; done
+	@$(MAKE) --no-print-directory r15-before-src R15_ROW_MEND="$(R15_ROWS_EIGHT_MEND)" R15_BEFORE=$(R15_ROWS_EIGHT_BEFORE)
+	@$(MAKE) --no-print-directory r15-bench-run R15_RUN_SRC=$(R15_ROWS_EIGHT_BEFORE)/117/src R15_RUN_TESTS=sync_search \
+		R15_RUN_PERIOD=8.51 R15_RUN_LOGS=$(R15_ROWS_EIGHT_BEFORE)/117/logs
+	@$(MAKE) --no-print-directory r15-bench-run R15_RUN_SRC=$(R15_ROWS_EIGHT_BEFORE)/125/src \
+		R15_RUN_TESTS=sync_search_125 R15_RUN_PERIOD=8.0 R15_RUN_LOGS=$(R15_ROWS_EIGHT_BEFORE)/125/logs
+	@$(MAKE) --no-print-directory r15-rows-eight-before-logs
+
+# The judgement alone, on the logs in R15_ROWS_EIGHT_BEFORE
+r15-rows-eight-before-logs:
+	@failed=0; \
+	for run in 117/logs/sync_search.log:metal_sync_search.hex 125/logs/sync_search_125.log:sync_search_125.hex; do \
+		log=$(R15_ROWS_EIGHT_BEFORE)/$${run%%:*}; cases=tests/cases/$${run#*:}; \
+		if tail -1 $$log | grep -qx 'BENCH PASS'; then echo "before: $$log passed, which it must not"; failed=1; \
+		elif ! tail -1 $$log | grep -qx 'BENCH FAIL'; then echo "before: $$log did not finish"; failed=1; fi; \
+		note='$(R15_ROWS_EIGHT_NOTE)'; $(R15_SECTION_LINES) $$cases $$log > $$log.rows; \
+		sections=$$(grep -cE '$(R15_ROWS_EIGHT_NOTE)' $$cases); \
+		released=$$(grep -E '$(R15_ROWS_EIGHT_release)' $$log.rows | sed 's/: ERROR .*//' | sort -u | wc -l); \
+		if [ $$sections -eq 0 ] || [ $$released -ne $$sections ]; then \
+			echo "before: $$log shows the release figure 5 in $$released of $$sections rows of eight"; failed=1; fi; \
+		if [ $$(grep -c '^ERROR ' $$log) -ne $$(wc -l < $$log.rows) ]; then \
+			echo "before: $$log fails outside the rows of eight"; grep -m 3 '^ERROR ' $$log; failed=1; fi; \
+		grep -E '$(R15_ROWS_EIGHT_release)' $$log.rows | sed "s|^|$${run%%/*}, |"; \
+	done; \
+	test $$failed -eq 0 && echo "Before the mend of the rows of eight: sync_search fails on both parts with the" \
+		"release figure 5 in every row of eight in changing orders"
