@@ -11,6 +11,10 @@
 # beside their drivers with every other cell locked, and only the nets that
 # they touch are routed again, every other wire held (flow/eco_route.tcl),
 # with antenna repair by jumpers, since a diode cell would need a place.
+# Where clock_trim_sizing is set, no cell is added. The buffers and
+# inverters of branches whose sinks are all early are taken down in size
+# where they stand, which needs no free site, and only their pins' nets are
+# routed again.
 # Sourced by flow/route_repair.tcl on the first pass, before the repairs, so
 # that hold and setup are repaired with the trimmed tree.
 
@@ -150,6 +154,97 @@ proc trim_insert {loads location probe need room} {
   return [list $cell $shift]
 }
 
+# A tree buffer or inverter taken down one size at a time until the probe
+# sink has moved by at least need or the next size would move it by more
+# than room, leave an edge at a register or macro below it slower than
+# clock_trim_slew, or break a slew limit elsewhere. Returns the cell and the
+# shift, or an empty list where no smaller size serves, the cell then
+# keeping its own.
+proc trim_resize {inst probe need room} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(sg13g2_(?:buf|inv)_)([0-9]+)$} $master -> family size]} {
+    return {}
+  }
+  set sinks {}
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      foreach load [[$term getNet] getITerms] {
+        if {[$load isInputSignal] && [trim_clock_input [$load getInst]] eq ""} {
+          lappend sinks [string cat [[$load getInst] getName] / [[$load getMTerm] getName]]
+        }
+      }
+    }
+  }
+  set violations [sta::max_slew_violation_count]
+  set before [trim_arrival $probe]
+  set kept ""
+  set shift 0.0
+  for {set smaller [expr {$size / 2}]} {$smaller >= 1} {set smaller [expr {$smaller / 2}]} {
+    replace_cell [$inst getName] $family$smaller
+    set moved [expr {[trim_arrival $probe] - $before}]
+    set slew 0.0
+    foreach sink $sinks {
+      set slew [expr {max($slew, [get_property [get_pins $sink] slew_max])}]
+    }
+    if {$moved > $room || $slew > $::clock_trim_slew || [sta::max_slew_violation_count] > $violations} {
+      break
+    }
+    set kept $family$smaller
+    set shift $moved
+    if {$moved >= $need} {
+      break
+    }
+  }
+  if {$kept eq ""} {
+    replace_cell [$inst getName] $master
+    return {}
+  }
+  if {[[$inst getMaster] getName] ne $kept} {
+    replace_cell [$inst getName] $kept
+  }
+  if {![info exists ::trim_original([$inst getName])]} {
+    set ::trim_original([$inst getName]) $master
+  }
+  return [list $inst $shift]
+}
+
+# Least setup slack, with the derates of the loaded constraints, of the
+# paths that the sinks below a node launch. A strobe register also launches
+# its strobe as a clock, and the strobe's bound at its pin counts, since
+# neither its pad driver nor its pin wire takes repair.
+proc trim_launch_slack {node} {
+  global trim_children trim_direct trim_strobes
+  set block [ord::get_db_block]
+  if {![array exists trim_strobes]} {
+    foreach {side port} $::side_port {
+      set trim_strobes([[pin_register $block port${port}_strobe] getName]) port${port}_strobe
+    }
+  }
+  set slack 1e9
+  if {[info exists trim_direct($node)]} {
+    foreach sink $trim_direct($node) {
+      set inst [[$block findITerm [string map {\\ ""} $sink]] getInst]
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+          set value [get_property [get_pins [file dirname $sink]/[[$term getMTerm] getName]] slack_max]
+          if {[string is double -strict $value]} {
+            set slack [expr {min($slack, $value)}]
+          }
+        }
+      }
+      if {[info exists trim_strobes([$inst getName])]} {
+        set slack [expr {min($slack, [get_property [get_ports $trim_strobes([$inst getName])] slack_max])}]
+      }
+    }
+  }
+  if {[info exists trim_children($node)]} {
+    foreach child [lsort -unique $trim_children($node)] {
+      set slack [expr {min($slack, [trim_launch_slack $child])}]
+    }
+  }
+  return $slack
+}
+
 # Location of an instance in microns
 proc trim_location {inst} {
   set dbu [[ord::get_db_block] getDefUnits]
@@ -184,7 +279,7 @@ proc trim_earliest {node} {
 # above the node, and so every other branch, keeps its wire; else its
 # children and its early sinks one by one
 proc trim_node {node floor ceiling} {
-  global trim_children trim_direct trim_sinks trim_added trim_origin trim_blocked
+  global trim_children trim_direct trim_sinks trim_added trim_origin trim_blocked trim_resized
   lassign [trim_range $node] low high
   if {$low >= $floor} {
     return
@@ -193,6 +288,24 @@ proc trim_node {node floor ceiling} {
   set inst [$block findInst $node]
   set need [expr {$floor - $low}]
   set room [expr {$ceiling - $high}]
+  # Sizing moves only branches whose every sink is early
+  if {$::clock_trim_sizing} {
+    if {$high < $floor && $node ni $trim_blocked} {
+      set result [trim_resize $inst [trim_earliest $node] $need $room]
+      if {[llength $result] > 0} {
+        lappend trim_resized $inst
+        puts [format "Clock trim: %s, sinks %.3f to %.3f ns, %s moves them %.3f ns" $node $low $high \
+          [[$inst getMaster] getName] [lindex $result 1]]
+        return
+      }
+    }
+    if {[info exists trim_children($node)]} {
+      foreach child [lsort -unique $trim_children($node)] {
+        trim_node $child $floor $ceiling
+      }
+    }
+    return
+  }
   if {$room >= $need && $node ni $trim_blocked} {
     set output ""
     foreach term [$inst getITerms] {
@@ -281,6 +394,39 @@ proc trim_test_mux {floor ceiling} {
   if {$low >= $floor} {
     return
   }
+  # Sizing takes the buffers below the multiplexer that lead to the
+  # rising-edge registers alone down in size, and the falling-edge ones keep
+  # their place; in func the same buffers carry sclk to those registers
+  if {$::clock_trim_sizing} {
+    set resized 0
+    foreach term [test_clock_rise_loads $block] {
+      set inst [$term getInst]
+      set probe ""
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal]} {
+              set probe [string cat [[$load getInst] getName] / [[$load getMTerm] getName]]
+            }
+          }
+        }
+      }
+      if {$probe eq ""} {
+        continue
+      }
+      set result [trim_resize $inst $probe [expr {$floor - $low}] [expr {$ceiling - $high}]]
+      if {[llength $result] > 0} {
+        lappend ::trim_resized $inst
+        incr resized
+        puts [format "Clock trim: %s, %s moves the SPI registers in shift %.3f ns" [$inst getName] \
+          [[$inst getMaster] getName] [lindex $result 1]]
+      }
+    }
+    if {$resized == 0} {
+      puts "Clock trim: no buffer below the multiplexer moves the SPI registers in shift"
+    }
+    return
+  }
   # Where the clk input leads, the falling-edge registers stay early and the
   # cell goes below the multiplexer, in front of the rising-edge ones alone
   set loads [list $clock_pin]
@@ -307,6 +453,56 @@ proc trim_figures {label} {
   return [list [lindex $arrivals 0] [lindex $arrivals end]]
 }
 
+# The nets at the pins of resized cells routed again, every other wire held
+proc route_resized {cells} {
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  route_held $cells $::layout_dir/clock_trim_drc.rpt 0
+}
+
+# A resized cell whose registers launch with less setup slack than
+# clock_trim_slack, on the routed wires and with derates, goes back up one
+# size at a time and is trimmed no further. The rerouted nets of a crowded
+# region can delay a branch half as much again as the trim measured
+# before routing, which a strobe register's bound at its pin cannot take.
+proc trim_keep_slack {} {
+  global trim_original trim_blocked
+  set block [ord::get_db_block]
+  while {1} {
+    extract_wires
+    read_constraints
+    set grown {}
+    foreach name [lsort [array names trim_original]] {
+      set inst [$block findInst $name]
+      regexp {^(sg13g2_(?:buf|inv)_)([0-9]+)$} $trim_original($name) -> family largest
+      regexp {_([0-9]+)$} [[$inst getMaster] getName] -> size
+      if {$size >= $largest} {
+        continue
+      }
+      set slack [trim_launch_slack $name]
+      if {$slack >= $::clock_trim_slack} {
+        continue
+      }
+      replace_cell $name $family[expr {$size * 2}]
+      lappend grown $inst
+      lappend trim_blocked $name
+      puts [format "Clock trim: %s back to %s, its registers launching with %.3f ns of setup slack" $name \
+        [[$inst getMaster] getName] $slack]
+    }
+    unset_timing_derate
+    if {[llength $grown] == 0} {
+      return
+    }
+    route_resized $grown
+  }
+}
+
 set free_halo 0
 if {![info exists clock_trim_room]} {
   set clock_trim_room 0
@@ -326,6 +522,7 @@ for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
   set floor [expr {$latest - $clock_trim_skew}]
   set ceiling [expr {$latest - $clock_trim_guard}]
   set trim_added {}
+  set trim_resized {}
   set roots {}
   foreach node [array names trim_children] {
     if {![info exists trim_parent($node)]} {
@@ -337,6 +534,17 @@ for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
   }
   if {$test_clock_mux ne ""} {
     trim_test_mux $floor $ceiling
+  }
+  # Resized cells keep their places, and the nets at their pins are
+  # routed again, every other wire held
+  if {$clock_trim_sizing} {
+    puts "Clock trim: round $round resizes [llength $trim_resized] cells"
+    if {[llength $trim_resized] == 0} {
+      break
+    }
+    route_resized $trim_resized
+    trim_keep_slack
+    continue
   }
   if {[llength $trim_added] == 0} {
     puts "Clock trim: round $round adds no cell"

@@ -96,6 +96,14 @@ set clock_trim_guard 0.02
 set clock_trim_rounds 2
 # a new cell placed further than this from its driver (um) is taken out, off at 0
 set clock_trim_max_move 0
+# at 1 the trim takes tree buffers and inverters down in size instead of
+# adding cells, and only in branches whose sinks are all early. A resized
+# cell leaves no edge at the registers and macros it drives slower than
+# clock_trim_slew, and the registers below it keep clock_trim_slack of setup
+# slack (ns).
+set clock_trim_sizing 0
+set clock_trim_slew 0.19
+set clock_trim_slack 0.05
 # the test clock multiplexer, whose clk input clocks the SPI registers in shift
 set test_clock_mux {u_core.u_sclk_mux.u_cell}
 # at most this many buffers hold the rising-edge SPI registers in shift

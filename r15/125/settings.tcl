@@ -43,3 +43,19 @@ set route_eco_pad_drivers {spi_miso sg13g2_buf_8}
 # first pass stopped on an internal error of the router each time it placed
 # a buffer, so the routed repairs size cells and insert no buffers
 set route_repair_buffering 0
+
+# Clock skew trim on the routed chip. The tree is balanced on placement
+# estimates, which read the clock wires in the crowded hub up to 0.3 ns
+# faster than they route and those out in the port strips up to 0.1 ns
+# slower. On release 1.8's layout the sinks lay 0.48 ns apart on the tree
+# stage's estimate and 0.68 ns apart routed, the port pin branches
+# earliest. Added trim cells found no free site beside their drivers in the
+# hub, so the trim takes the early branches' own buffers down in size
+# instead, only where every sink below them is early and its registers keep
+# 0.05 ns of setup slack. It aims at 0.57 ns, inside the clock check's
+# 0.6 ns. At 0.55 ns it also took down the shift branch of the SPI
+# registers on the sync search's netlist, which met 0.6 ns already, and the
+# routed repairs then left the settle register 0.055 ns worse.
+set clock_trim_skew 0.57
+set clock_trim_sizing 1
+set clock_trim_rounds 3
