@@ -274,9 +274,10 @@ R15_ROWS_EIGHT_MEND ?= r15/rtl5.patch r15/125/rtl5.patch
 R15_ROWS_EIGHT_BEFORE := $(R15_BENCH_DIR)/rows_eight_before
 
 # sync_search must fail there on both parts with the release figure 5 in every section of the rows of eight that
-# meet in changing orders, and nowhere else
-R15_ROWS_EIGHT_NOTE := ^// (rows of up to 8 among four ports meeting in changing orders|renamed rows of up to 8),
-R15_ROWS_EIGHT_release := ERROR .*: release to first strobe 5 cycles, at most 4$$
+# meet in changing orders, whatever its bound, and with figure 4 against the bound of 2 in every section of the
+# three-port rows behind a REP, and nowhere else
+R15_ROWS_EIGHT_NOTE := ^// (rows of up to 8 among four ports meeting in changing orders|renamed rows of up to 8|rows of up to 8 among ports 1, 2 and 3 meeting in changing orders),
+R15_ROWS_EIGHT_release := ERROR .*: release to first strobe (5 cycles, at most [234]|4 cycles, at most 2)$$
 
 r15-bench-rows-eight-before:
 	@for patch in $(R15_ROWS_EIGHT_MEND); do [ -f $$patch ] || { echo "before: $$patch is missing"; exit 1; }; done
@@ -298,10 +299,10 @@ r15-rows-eight-before-logs:
 		sections=$$(grep -cE '$(R15_ROWS_EIGHT_NOTE)' $$cases); \
 		released=$$(grep -E '$(R15_ROWS_EIGHT_release)' $$log.rows | sed 's/: ERROR .*//' | sort -u | wc -l); \
 		if [ $$sections -eq 0 ] || [ $$released -ne $$sections ]; then \
-			echo "before: $$log shows the release figure 5 in $$released of $$sections rows of eight"; failed=1; fi; \
+			echo "before: $$log shows a release over its bound in $$released of $$sections sections"; failed=1; fi; \
 		if [ $$(grep -c '^ERROR ' $$log) -ne $$(wc -l < $$log.rows) ]; then \
 			echo "before: $$log fails outside the rows of eight"; grep -m 3 '^ERROR ' $$log; failed=1; fi; \
 		grep -E '$(R15_ROWS_EIGHT_release)' $$log.rows | sed "s|^|$${run%%/*}, |"; \
 	done; \
-	test $$failed -eq 0 && echo "Before the mend of the rows of eight: sync_search fails on both parts with the" \
-		"release figure 5 in every row of eight in changing orders"
+	test $$failed -eq 0 && echo "Before the early search: sync_search fails on both parts with the release figure 5" \
+		"in every row of eight in changing orders and 4 in every three-port row behind a REP"
