@@ -160,20 +160,20 @@ vpg_chip_r15_125,bench_sync_skew_cycles,0
 vpg_chip_r15_125,bench_vector_interval_cycles,2
 vpg_chip_r15_125,bench_workload_end_ns,377677
 vpg_chip_r15_125,bench_workload_start_ns,341911
-vpg_chip_r15_125,cell_area_um2,1.40796e+06
+vpg_chip_r15_125,cell_area_um2,1.45155e+06
 vpg_chip_r15_125,core_area_um2,4.105e+06
 vpg_chip_r15_125,die_area_um2,7.57262e+06
-vpg_chip_r15_125,excepted_endpoints,1584
+vpg_chip_r15_125,excepted_endpoints,1400
 vpg_chip_r15_125,exceptions,25
-vpg_chip_r15_125,hold_slack_ns,0.032097
+vpg_chip_r15_125,hold_slack_ns,0.056271
 vpg_chip_r15_125,max_delays_ns,8
 vpg_chip_r15_125,multicycles,3
 vpg_chip_r15_125,period_ns,8
-vpg_chip_r15_125,power_mw,89.8377
-vpg_chip_r15_125,setup_slack_ns,0.030457
-vpg_chip_r15_125,synth_cells,52461
-vpg_chip_r15_125,timed_endpoints,107933
-vpg_chip_r15_125,wire_length_um,6.61666e+06
+vpg_chip_r15_125,power_mw,91.3132
+vpg_chip_r15_125,setup_slack_ns,0.088572
+vpg_chip_r15_125,synth_cells,54968
+vpg_chip_r15_125,timed_endpoints,110094
+vpg_chip_r15_125,wire_length_um,6.69176e+06
 vpg_chip_spare,bench_bist_end_ns,87889
 vpg_chip_spare,bench_bist_start_ns,40343
 vpg_chip_spare,bench_idle_end_ns,47924
