@@ -562,17 +562,21 @@ specification as context. Results are from the runs that ``runs/sync_rows.rst`` 
        with a figure of 5.
      - serious
      - Release 1.7 runs the search four rounds a cycle on thresholds that keep, for each named port's
-       position, whether a meeting marker lies there or beyond, reads the ports' presence once a cycle and checks
-       the third round for settling. That keeps searches of up to 12 rounds within 4, or 10 where a port stays
-       waiting. A sync passes at most one round after the syncs ahead of it, so rows of up to eight lines take
-       at most 16 rounds. Six rounds a cycle, which figure 4 for 16 rounds needs, missed setup by 2.6 ns after
-       routing, and tables folded into themselves each cycle did not route (``runs/sync_search.rst``).
+       position, whether a meeting marker lies there or beyond, and reads the ports' presence once a cycle. A
+       sync passes at most one round after the syncs ahead of it, so rows of up to eight lines take at most 16
+       rounds. Six rounds a cycle missed setup by 2.6 ns after routing, and tables folded into themselves each
+       cycle did not route (``runs/sync_search.rst``). Since release 1.8 the search counts the last port of a
+       group in which nothing can pass before it from the edge that loads its last vector before a complete row,
+       and settles when the fourth round adds nothing, so searches of up to 16 rounds release within 4 at every
+       period (``runs/early_search.rst``).
      - ``r15/sync_rounds.py`` (the rounds of the search's model and the sequences that take the most);
        ``+test=sync_row`` (rows of three, five rounds) and ``+test=sync_search`` (rows of four, five, six and
-       eight lines at P = 2, 3 and 4, and rows of three with a port left waiting); ``make r15-bench-search-before``
-       holds them failing on release 1.6's RTL
-     - rows of three to six lines and rows with a port left waiting release within 4 on both parts, skew 0; the
-       rows of eight lines (16 rounds) release with figure 5, a listed miss
+       eight lines at P = 2, 3 and 4 and at P = 4, 4, 3, 3, behind REPs and behind fetched vectors, and rows of
+       three with a port left waiting); ``make r15-bench-search-before`` holds them failing on release 1.6's RTL,
+       and ``make r15-bench-rows-eight-before`` the 25 sections of rows of eight and the three-port rows on release 1.8's RTL without the
+       early search
+     - every release of the bench within 4 on both parts, skew 0; the rows of eight release with figure 2 behind
+       a ``REP`` and 4, 3 and 2 behind a fetched ``VEC`` at P = 2, 3 and 4 (5 before the early search)
 
 Release 1.8
 -----------

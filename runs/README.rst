@@ -710,7 +710,7 @@ row says otherwise, hold at slow and fast. Overflow counts tracks over the globa
      - not recorded
      - not run
      - not recorded
-   * - release 1.8, 117.5 MHz part, final (8d58e34): core ring lines 5.0 um apart, ``spi_miso`` pad driver buf_16, a fourth scan enable buffer sized
+   * - release 1.8, 117.5 MHz part, layout of 8d58e34: core ring lines 5.0 um apart, ``spi_miso`` pad driver buf_16, a fourth scan enable buffer sized
      - core_ring
      - sign-off (SIGNOFF OPEN: routing tool row, release goal)
      - +0.106 (sign-off)
@@ -728,7 +728,7 @@ row says otherwise, hold at slow and fast. Overflow counts tracks over the globa
      - not recorded
      - not run
      - not recorded
-   * - release 1.8, 125 MHz part, final (8d58e34): core ring lines 5.0 um apart, three scan enable buffers, three settle path cells and the ``spi_miso`` pad driver sized
+   * - release 1.8, 125 MHz part, layout of 8d58e34: core ring lines 5.0 um apart, three scan enable buffers, three settle path cells and the ``spi_miso`` pad driver sized
      - core_ring
      - sign-off (SIGNOFF OPEN: routing tool row, release goal); own clock check fails on skew
      - +0.030 (sign-off)
@@ -737,3 +737,39 @@ row says otherwise, hold at slow and fast. Overflow counts tracks over the globa
      - not recorded
      - 0 (sign-off DRC, density on, own deck of TM2.bR)
      - 1,407,958 (sign-off cell area)
+   * - release 1.8, both parts, early search, release 1.8's flow
+     - early_search
+     - route repair; stopped on an internal error of the router in its buffer placement, both parts
+     - -0.311 (117.5 MHz), -0.982 (125 MHz) at global route after its repairs (flow)
+     - -1.48, -12.92
+     - 0.228, 0.078 (flow, slow, global route)
+     - not recorded
+     - not run
+     - not recorded
+   * - release 1.8, 125 MHz part, early search, first route repair pass on a copy, sizing alone / without cell moves
+     - early_search
+     - route repair, first pass / stopped on the same internal error
+     - -0.139 (flow, slow)
+     - -0.14
+     - 0.075 (flow, slow)
+     - not recorded
+     - 0 router
+     - not recorded
+   * - release 1.8, 125 MHz part, layout of 8d58e34, skew trim by cell sizes aiming at 0.57 ns
+     - clock_trim_sizing
+     - GDS (sign-off slack, electrical and clocks only)
+     - +0.027 (sign-off); -0.016 (flow)
+     - not recorded
+     - 0.031 (sign-off)
+     - not recorded
+     - 0 router
+     - not recorded
+   * - release 1.8, both parts, final (93832c0): early search, routed repairs by sizing, the 125 MHz part's trim by sizes
+     - early_search
+     - sign-off (SIGNOFF OPEN on both: routing tool row)
+     - +0.154 (117.5 MHz), +0.089 (125 MHz) (sign-off)
+     - 0.00
+     - 0.065, 0.056 (sign-off)
+     - not recorded
+     - 0 (sign-off DRC, density on, own deck of TM2.bR)
+     - 1,411,364 and 1,451,550 (sign-off cell area)

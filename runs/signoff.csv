@@ -135,20 +135,20 @@ vpg_chip_r15,bench_sync_skew_cycles,0
 vpg_chip_r15,bench_vector_interval_cycles,2
 vpg_chip_r15,bench_workload_end_ns,377679
 vpg_chip_r15,bench_workload_start_ns,341913
-vpg_chip_r15,cell_area_um2,1.37178e+06
+vpg_chip_r15,cell_area_um2,1.41136e+06
 vpg_chip_r15,core_area_um2,4.105e+06
 vpg_chip_r15,die_area_um2,7.57262e+06
-vpg_chip_r15,excepted_endpoints,1580
+vpg_chip_r15,excepted_endpoints,1532
 vpg_chip_r15,exceptions,25
-vpg_chip_r15,hold_slack_ns,0.025037
+vpg_chip_r15,hold_slack_ns,0.065326
 vpg_chip_r15,max_delays_ns,8.51
 vpg_chip_r15,multicycles,3
 vpg_chip_r15,period_ns,8.51
-vpg_chip_r15,power_mw,75.3152
-vpg_chip_r15,setup_slack_ns,0.106
-vpg_chip_r15,synth_cells,51740
-vpg_chip_r15,timed_endpoints,102467
-vpg_chip_r15,wire_length_um,6.94029e+06
+vpg_chip_r15,power_mw,76.9202
+vpg_chip_r15,setup_slack_ns,0.154292
+vpg_chip_r15,synth_cells,53710
+vpg_chip_r15,timed_endpoints,104485
+vpg_chip_r15,wire_length_um,7.04934e+06
 vpg_chip_r15_125,bench_bist_end_ns,84642
 vpg_chip_r15_125,bench_bist_start_ns,40341
 vpg_chip_r15_125,bench_idle_end_ns,46644

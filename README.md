@@ -9,39 +9,34 @@ seal ring and fill, and its core runs at 117.5 MHz.
 
 ![routed 117.5 MHz part of release 1.8, with its 74 spare islands marked in blue on TopMetal1](doc/layout_1.8.png)
 
-**Status: release 1.8 (the sync search's threshold mend) is not signed off. Both parts are laid out with the
-core ring's VDD and VSS lines 5.0 um apart, as the kit's recommended rule TM2.bR asks beside TopMetal2 lines wider
-than 5.0 um; sign-off's DRC runs the project's own deck for that rule (`runs/core_ring.rst`). Sign-off with
-`--record` at 8d58e34 on the layouts of 8d58e34 (which f59fd5b rebuilds to the same final DEF and GDS digests)
-ended in SIGNOFF OPEN on the 117.5 MHz part, open on the
-`routing:top_layer` tool row and on the release goal alone, and its own clock check passes. The 125 MHz part
-ended in SIGNOFF OPEN on the same two rows, but its own clock check fails on skew (0.676 ns against 0.6 ns), a
-listed miss. Releases 1.0 to 1.7 stand as released; their rings have the lines 3.0 um apart, which breaks TM2.bR
-(listed below).** A port's search thresholds toward another port follow the port's own markers whether or not
-the other port holds any: in release 1.7, after a `STOP` of a partner, a port's stale need toward it let the
-search release the port's other partners without it (`runs/search_thresholds.rst`). `sync_search` plays that input, and `make
-r15-bench-thresholds-before` holds it failing at the pins with the old load condition on both parts. The search is
-release 1.7's, four rounds a cycle, so a search of R rounds releases with a figure of 1 + R/4, rounded up (1 + (R +
-2)/4 where a port of it stays waiting), every port of a release on one edge; the bench's rows of eight `SYNC` lines
-that four ports meet in changing orders take 16 rounds and release with figure 5, a listed miss against the
-architecture's 4 that sign-off's release goal reports. Six rounds a cycle missed setup by 2.6 ns after routing,
-tables folded into themselves each cycle did not route, and counting the last port as present from its last load
-before its row reached figure 4 only where that load is a `REP`'s last repeat (`runs/sync_search.rst`,
-`runs/search_thresholds.rst`). On the 117.5 MHz part, setup is +0.106 ns (shift +0.210 ns, at `spi_miso`), hold
-+0.025 ns, power 75.3 mW at parallel BIST and the static drop 0.48%; mutants catch 27 of 30 (90%) and 15 of 20
-(75%); DRC with density and the own deck, LVS, antennas, equivalence, gate-level runs, bench and coverage pass. Its
-clock check passes in every mode (insertion 3.286 ns, skew 0.536 ns, the SPI registers' falling edge in shift at
-3.351 ns). Of its own checks, idle power (13.2% of full load), one port (31.3%), drop, drop margin, gating
-(95.4%), memory enables, scan, BIST, wiring, the wide-line space and xcheck pass; the floorplan check's utilization
-(63.0% placed against 60%, and 61.2% at the floorplan in `make checks`) and the slack correlation (198 of 200 setup
-endpoints within 50 ps) fail, as in releases 1.6 and 1.7. The 125 MHz part has setup +0.030 ns (shift +0.403 ns), hold
-+0.032 ns, 89.8 mW and 0.55%, mutants at 90% and 80%, and the same own checks pass and fail there (64.3% placed, 62.2% at
-the floorplan; correlation 199 of 200), with its clock check's skew besides. The starting utilization is over 52% on
-both parts, a listed miss, since the locked die leaves no larger core inside the pad ring. CI (`.ci/run` in a fresh
-clone with an empty HOME) last passed in the landing run of 346bb52, 23 steps in 2,365 s; `.ci/run` in a fresh clone
-of f59fd5b with an empty HOME, run here beside two layouts, passed all 24 steps with the new `check-wide-space-bad`
-in about 48 minutes. The specification gives the search's figures (interface specification,
-Syncs), and the release note is `doc/release_1.8.rst`.
+**Status: release 1.8 (the sync search's threshold mend and its early search) is not signed off on the
+`routing:top_layer` tool row alone. Sign-off with `--record` at 6710c34 (117.5 MHz part) and 93832c0 (125 MHz part) on both parts' layouts built
+at edd1cc4
+(the same final DEF and GDS digests as the build at 9684fd7) ended in SIGNOFF OPEN on both parts, 28 checks passed each and only the tool row open, and both parts' own clock checks
+pass. Releases 1.0 to 1.7 stand as
+released; their rings have the core ring's lines 3.0 um apart, which breaks TM2.bR (listed below).** The search
+now counts the last port of a group in which nothing can pass before it as present from the edge that loads its
+last vector before a complete row, and applies the result once the port has arrived, so the bench's rows of
+eight `SYNC` lines that four ports meet in changing orders (16 search rounds) release with figure 2 behind a
+`REP` and 4, 3 and 2 behind a fetched `VEC` at P = 2, 3 and 4, every port on one edge, where release 1.7's
+search gave 5 (`runs/early_search.rst`). `sync_search` fails on any release over 4, and `make
+r15-bench-rows-eight-before` holds its 25 sections of rows of eight at figure 5 and its
+three-port rows behind a `REP` at figure 4 against their bound of 2 without the early search. A port's
+search thresholds toward another port also follow the port's own markers whether or not the other port holds
+any (`runs/search_thresholds.rst`). The 125 MHz part's clock tree is within 0.6 ns again (0.535 ns, 0.578 ns in
+shift), and its skew trim now takes early branches' own buffers down in size, which on the older netlist of
+8d58e34 took the skew from 0.676 to 0.566 ns (`runs/clock_trim_sizing.rst`). The 117.5 MHz part has setup +0.154 ns (shift +0.728 ns), hold +0.065 ns, 76.9 mW at parallel BIST and a static
+drop of 0.45%, and its mutants catch 26 of 30 (86.7%) and 15 of 20 (75%); DRC with density and the own deck, LVS,
+antennas, equivalence, gate-level runs, bench and coverage pass on both parts. The 125 MHz part has setup +0.089 ns (shift +0.743 ns), hold +0.056 ns, 91.3 mW at parallel BIST and a static drop of
+0.53%, and its mutants catch 26 of 30 (86.7%) and 16 of 20 (80%). Both parts
+fail the floorplan check's utilization (63.9% and 65.2% placed against 60%) and the slack correlation
+(190 and 197 of 200 setup endpoints within 50 ps), and their starting utilization is over 52%, listed
+misses, since the locked die leaves no larger core inside the pad ring. A probe of searches that run while
+another group's search runs found releases over 4 with the early search and without it, a listed
+miss (`sync_release_concurrent`). CI (`.ci/run` in a fresh clone with an empty HOME) ran all 25 steps on 93832c0 in 63 minutes beside two sign-off
+runs: 24 passed, and `r15-bench-rows-eight-before` failed, since its judgement counted the sections of 75d9597 as
+errors outside its own; 6710c34 mends the judgement, and the step then passed in the same clone. The specification
+gives the search's figures (interface specification, Syncs), and the release note is `doc/release_1.8.rst`.
 
 Release 1.7 (a faster sync search) comes from commit a83ecb7 and is not signed off: its 117.5 MHz part ended in
 SIGNOFF FAIL at 6fe2d75 on the layout of d7cb0bb (mutants, a clock pin's slew and two buffers' load, with
@@ -148,10 +143,9 @@ constraints and flow scripts stand unchanged, and the 1.1 patch lives in `eco/`.
 
 ## Targets and results
 
-The 1.8 figures come from sign-off with `--record` at commit 8d58e34 on both parts' layouts of 8d58e34, with the
-core ring's lines 5.0 um apart, which f59fd5b rebuilds to the same final DEF and GDS digests, and the project's own
-checks on the same builds (`runs/core_ring.rst`); those
-marked "flow" from `make r15-own-port-window` and `make r15g-own-port-window` on them. The 1.7 figures come from sign-off with `--record` at commit 6fe2d75 on the layout of d7cb0bb (117.5 MHz part) and 915245c on the layout of 3a25604 (125 MHz part) and
+The 1.8 figures come from sign-off with `--record` at commit 6710c34 (117.5 MHz part) and 93832c0 (125 MHz part)
+on both parts' layouts built at edd1cc4, and the project's own checks on the same builds (`runs/early_search.rst`);
+those marked "flow" from `make r15-own-port-window` and `make r15g-own-port-window` on them. The 1.7 figures come from sign-off with `--record` at commit 6fe2d75 on the layout of d7cb0bb (117.5 MHz part) and 915245c on the layout of 3a25604 (125 MHz part) and
 the project's own checks on the same builds (`runs/sync_search.rst`); those marked "flow" from `make r15-port-window`
 and `make r15g-port-window` on them. The 1.6 figures come from sign-off with `--record` at commit 1159160 (117.5 MHz part) and 58b86d4 (125 MHz part)
 and the project's own checks on the same builds, the second of release 1.6 (`runs/sync_rows.rst`); those marked "flow" from `make r15-port-window` and
@@ -180,30 +174,30 @@ limit, the limit column gives it after the release's.
 
 | target | limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 base / revision | 1.5 117.5 MHz / 125 MHz | 1.6 117.5 MHz / 125 MHz | 1.7 117.5 MHz / 125 MHz | 1.8 117.5 MHz / 125 MHz | from |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.51 ns; 1.2: 8.000 ns | setup slack +0.142 ns | +0.173 ns | +0.208 ns | +0.296 ns (floor: 1.1's +0.173) | +0.333 ns, both | +0.168 / +0.116 ns (`func`) | +0.214 / +0.020 ns (sign-off) | +0.014 / +0.068 ns (sign-off) | +0.106 / +0.030 ns (sign-off) | sign-off slack |
-| hold, slow and fast corners | 0 ns | +0.015 and +0.040 ns | +0.152 and +0.039 ns | +0.182 and +0.074 ns | +0.130 and +0.049 ns (floor: 1.1's +0.039) | +0.246 and +0.072 ns, both | +0.254 and +0.107 ns / +0.191 and +0.062 ns | +0.084 / +0.063 ns (sign-off) | +0.004 (shift, fast) / +0.083 ns (sign-off) | +0.025 / +0.032 ns (sign-off) | sign-off slack |
-| scan shift at 40 ns, setup (the `spi_miso` output in every release) and hold | 40 ns | +0.812 and +0.040 ns | +0.809 and +0.039 ns | +0.791 and +0.074 ns | +0.939 and +0.049 ns | +0.468 and +0.072 ns, both | +0.708 and +0.107 ns / +0.396 and +0.062 ns | passes in sign-off's slack, figure not read | -0.148 ns at `spi_miso`, missed, and +0.004 ns / +0.427 and +0.083 ns | +0.210 and +0.025 ns / +0.403 ns and +0.032 ns (sign-off) | sign-off slack |
-| vector data against strobe, at 10 pF, smaller side at slow and fast | 6.8 ns each side; 1.2: centred in the 2.4 ns budget at P = 2 | +0.015 and +0.859 ns | +0.648 and +1.053 ns | +0.188 (port 2) and +0.523 ns (flow) | +0.791 and +1.044 ns | +0.785 and +1.056 ns, both (flow) | +0.764 (port 2) and +1.043 ns / +0.207 (port 2) and +0.517 ns (flow) | +0.732 (port 2) and +1.049 ns / +0.211 (port 2) and +0.520 ns (flow) | +0.784 (port 1) and +1.071 ns / +0.217 (port 2) and +0.532 ns (flow) | +0.236 (port 2) and +0.958 ns / +0.175 (port 2) and +0.519 ns (flow) | sign-off slack; 1.2 `make grade-port-window` |
-| strobe leaves its pin within its cycle, worst port, slow | 0 ns | -0.042 ns (flow's timing) | +0.562 ns (flow's timing) | +0.345 ns (port 2, flow) | +0.906 ns (port 2, flow's timing) | +0.827 ns (port 3, flow), both | +0.462 ns (port 1) / +0.350 ns (port 2), flow | +0.738 ns (port 2) / +0.085 ns (port 3), flow | -0.011 ns (port 1), where sign-off's setup at the pin passes / +0.273 ns (port 2), flow | +0.153 ns (port 1) / +0.023 ns (port 0), flow | `flow/port_window.tcl` |
+| core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.51 ns; 1.2: 8.000 ns | setup slack +0.142 ns | +0.173 ns | +0.208 ns | +0.296 ns (floor: 1.1's +0.173) | +0.333 ns, both | +0.168 / +0.116 ns (`func`) | +0.214 / +0.020 ns (sign-off) | +0.014 / +0.068 ns (sign-off) | +0.154 / +0.089 ns (sign-off) | sign-off slack |
+| hold, slow and fast corners | 0 ns | +0.015 and +0.040 ns | +0.152 and +0.039 ns | +0.182 and +0.074 ns | +0.130 and +0.049 ns (floor: 1.1's +0.039) | +0.246 and +0.072 ns, both | +0.254 and +0.107 ns / +0.191 and +0.062 ns | +0.084 / +0.063 ns (sign-off) | +0.004 (shift, fast) / +0.083 ns (sign-off) | +0.065 / +0.056 ns (sign-off) | sign-off slack |
+| scan shift at 40 ns, setup (the `spi_miso` output in every release) and hold | 40 ns | +0.812 and +0.040 ns | +0.809 and +0.039 ns | +0.791 and +0.074 ns | +0.939 and +0.049 ns | +0.468 and +0.072 ns, both | +0.708 and +0.107 ns / +0.396 and +0.062 ns | passes in sign-off's slack, figure not read | -0.148 ns at `spi_miso`, missed, and +0.004 ns / +0.427 and +0.083 ns | +0.728 and +0.065 ns / +0.743 and +0.056 ns (sign-off) | sign-off slack |
+| vector data against strobe, at 10 pF, smaller side at slow and fast | 6.8 ns each side; 1.2: centred in the 2.4 ns budget at P = 2 | +0.015 and +0.859 ns | +0.648 and +1.053 ns | +0.188 (port 2) and +0.523 ns (flow) | +0.791 and +1.044 ns | +0.785 and +1.056 ns, both (flow) | +0.764 (port 2) and +1.043 ns / +0.207 (port 2) and +0.517 ns (flow) | +0.732 (port 2) and +1.049 ns / +0.211 (port 2) and +0.520 ns (flow) | +0.784 (port 1) and +1.071 ns / +0.217 (port 2) and +0.532 ns (flow) | +0.785 (port 2) and +1.059 ns / +0.206 (port 2) and +0.518 ns (flow) | sign-off slack; 1.2 `make grade-port-window` |
+| strobe leaves its pin within its cycle, worst port, slow | 0 ns | -0.042 ns (flow's timing) | +0.562 ns (flow's timing) | +0.345 ns (port 2, flow) | +0.906 ns (port 2, flow's timing) | +0.827 ns (port 3, flow), both | +0.462 ns (port 1) / +0.350 ns (port 2), flow | +0.738 ns (port 2) / +0.085 ns (port 3), flow | -0.011 ns (port 1), where sign-off's setup at the pin passes / +0.273 ns (port 2), flow | +0.588 ns (port 1) / +0.146 ns (port 2), flow | `flow/port_window.tcl` |
 | bank macro clock against its capture registers, slow | leads (1.2) | lags (bank 6: 2.28 ns against 2.09 to 2.13 ns) | lags by up to 0.15 ns | leads by 0.04 to 0.24 ns; bank 1 level | leads (macros taken earlier, as in 1.2) | base: banks 0 to 2 and 4 to 7 lead; bank 3 lags its capture registers by up to 0.09 ns, read slack +0.339 ns (flow) | not measured on these layouts | not measured | not measured | not measured | `flow/bank_clock_report.tcl` |
-| clock insertion from the pad, every mode | 3.5 ns | 2.180 ns (`clk`, slow) | 2.187 ns (`clk`, slow) | 2.200 ns (`clk`, slow) | 2.406 ns (`clk`, slow) | 2.371 ns (`clk`, slow), both | 2.723 / 2.389 ns (`clk`, slow) | 2.636 / 2.863 ns (`clk`, slow) | 3.284 ns, but 3.765 ns for the SPI registers' falling edge in `shift`, missed / 2.464 ns (`clk`, slow) | 3.286 ns (3.351 ns for the SPI registers' falling edge in `shift`) / 2.916 ns (3.383 ns falling in `shift`) | `make check-clock` |
-| clock skew, every mode, by clock edge, macros counted | 0.6 ns | 0.396 ns (`clk`, slow) | 0.404 ns (`clk`, slow) | 0.418 ns (`clk`, slow) | 0.479 ns (`clk`, slow); 0.575 ns in shift | 0.402 / 0.404 ns (`clk`, slow), every mode | 0.448 / 0.555 ns (`clk`, slow, in `shift`; 0.401 and 0.555 ns in `func`) | 0.526 / 0.589 ns (`clk`, slow) | 0.588 / 0.453 ns (`clk`, slow) | 0.536 / 0.676 ns (`clk`, slow), the second missed | `make check-clock` |
-| data and strobe registers of a port | 0.2 ns | 0.096 ns at most | 0.096 ns at most | 0.105 ns at most | 0.134 ns at most | 0.145 ns at most, both | not measured on these layouts | 0.156 / 0.152 ns at most | 0.102 / 0.096 ns at most | 0.154 / 0.085 ns at most | `make check-clock` |
-| flow slack against sign-off, 200 worst setup (slow) and hold (fast) endpoints | 50 ps | not measured | 187 of 200 within | 200 and 200 within, gaps -0.021 to +0.007 ns | 200 and 200 within, gaps -0.017 to +0.012 ns | 200 and 200 within on each chip | 200 and 200 within / 200 and 200 within | 196 and 200 within / 199 and 200 within, missed | 198 and 200 within / 198 and 200 within, missed | 198 and 200 within / 199 and 200 within, missed | `make grade-correlate` |
+| clock insertion from the pad, every mode | 3.5 ns | 2.180 ns (`clk`, slow) | 2.187 ns (`clk`, slow) | 2.200 ns (`clk`, slow) | 2.406 ns (`clk`, slow) | 2.371 ns (`clk`, slow), both | 2.723 / 2.389 ns (`clk`, slow) | 2.636 / 2.863 ns (`clk`, slow) | 3.284 ns, but 3.765 ns for the SPI registers' falling edge in `shift`, missed / 2.464 ns (`clk`, slow) | 2.758 ns (2.832 ns for the SPI registers' falling edge in `shift`) / 2.608 ns (3.057 ns falling in `shift`) | `make check-clock` |
+| clock skew, every mode, by clock edge, macros counted | 0.6 ns | 0.396 ns (`clk`, slow) | 0.404 ns (`clk`, slow) | 0.418 ns (`clk`, slow) | 0.479 ns (`clk`, slow); 0.575 ns in shift | 0.402 / 0.404 ns (`clk`, slow), every mode | 0.448 / 0.555 ns (`clk`, slow, in `shift`; 0.401 and 0.555 ns in `func`) | 0.526 / 0.589 ns (`clk`, slow) | 0.588 / 0.453 ns (`clk`, slow) | 0.440 / 0.535 ns (`clk`, slow; 0.578 ns in `shift` on the second) | `make check-clock` |
+| data and strobe registers of a port | 0.2 ns | 0.096 ns at most | 0.096 ns at most | 0.105 ns at most | 0.134 ns at most | 0.145 ns at most, both | not measured on these layouts | 0.156 / 0.152 ns at most | 0.102 / 0.096 ns at most | 0.074 / 0.082 ns at most | `make check-clock` |
+| flow slack against sign-off, 200 worst setup (slow) and hold (fast) endpoints | 50 ps | not measured | 187 of 200 within | 200 and 200 within, gaps -0.021 to +0.007 ns | 200 and 200 within, gaps -0.017 to +0.012 ns | 200 and 200 within on each chip | 200 and 200 within / 200 and 200 within | 196 and 200 within / 199 and 200 within, missed | 198 and 200 within / 198 and 200 within, missed | 190 and 200 within / 197 and 200 within, missed | `make grade-correlate` |
 | fail to stop of every named port | 3 edges after `FAIL` | none | 3, at the pins, at P = 2, 3, 17, 20 and 256 | the same, at 8.000 ns | the same (1.1 RTL and bench) | the same; revision also with active-low fails, exact at F+3 against a reference port | the same as 1.4 / as 1.2 (`fail_stop_125`) | the same as 1.5, both | the same as 1.5, both | the same as 1.5, both | bench `+test=fail_stop` (1.2: `fail_stop_125`) |
 | sustained rate at every port | 2 cycles a vector | 2 in the workload; lost in nested loops and `SYNC` lines in a row | the same | the same | the same | the same | 2, also in the nested-loop and random programs of `+test=rate` and the rows of `+test=sync_row`, both | 2, both (bench runs of 1.5 and 1.6) | 2, both (bench runs of 1.7) | 2, both (bench runs of 1.8) | bench `+test=workload`; 1.5 also `+test=rate` |
-| sync release to first strobe, sync skew | 4 cycles, 0 | 1, 0 in the workload; skew 2 behind a second `SYNC` | the same | the same | the same | the same | 1, 0 in the workload and `+test=rate`; up to 4 and 0 in `+test=sync_row` (rows of `SYNC` lines), both | up to 4 and 0 in `+test=sync_row`; 5 to 9 for searches of seven rounds and more (`sync_row_open`), missed, both | up to 4 and 0 in `+test=sync_row` and `+test=sync_search`, but 5 for the rows of eight lines in changing orders (16 rounds), missed, both | up to 4 and 0 in `+test=sync_row` and `+test=sync_search`, but 5 for the rows of eight lines in changing orders (16 rounds), missed, both | bench `+test=workload`; 1.5 also `+test=rate` and `+test=sync_row` |
+| sync release to first strobe, sync skew | 4 cycles, 0 | 1, 0 in the workload; skew 2 behind a second `SYNC` | the same | the same | the same | the same | 1, 0 in the workload and `+test=rate`; up to 4 and 0 in `+test=sync_row` (rows of `SYNC` lines), both | up to 4 and 0 in `+test=sync_row`; 5 to 9 for searches of seven rounds and more (`sync_row_open`), missed, both | up to 4 and 0 in `+test=sync_row` and `+test=sync_search`, but 5 for the rows of eight lines in changing orders (16 rounds), missed, both | up to 4 and 0 in `+test=sync_row` and `+test=sync_search`, the rows of eight lines in changing orders (16 rounds) included, both | bench `+test=workload`; 1.5 also `+test=rate` and `+test=sync_row` |
 | die area | 7,572,700 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2 | 7,572,623 um2, both | 7,572,623 um2, both | 7,572,623 um2, both | 7,572,623 um2, both | sign-off goals |
-| starting utilization: cells and macros over the core at the floorplan | 52% | 51.1% |  |  |  |  |  | 58.7% / not recorded | 58.6% / 59.0%, missed | 58.7% / 59.0%, missed | `flow/floorplan.tcl` |
-| power at parallel BIST, typical corner | 1.3: 1.1's 73.4 mW | 73.4 mW | 73.4 mW | 81.9 mW | 67.3 mW | 67.8 / 67.8 mW | 71.1 / 86.5 mW | 75.9 / 92.5 mW | 74.9 / 89.3 mW | 75.3 / 89.8 mW | sign-off power |
-| static IR drop at parallel BIST | 1.6% | 0.43% | 0.43% | 0.49% | 0.39% | 0.47%, both | 0.42% / 0.52% | 0.44% / 0.53% | 0.46% / 0.52% | 0.48% / 0.55% | sign-off ir |
+| starting utilization: cells and macros over the core at the floorplan | 52% | 51.1% |  |  |  |  |  | 58.7% / not recorded | 58.6% / 59.0%, missed | 59.4% / 59.8%, missed | `flow/floorplan.tcl` |
+| power at parallel BIST, typical corner | 1.3: 1.1's 73.4 mW | 73.4 mW | 73.4 mW | 81.9 mW | 67.3 mW | 67.8 / 67.8 mW | 71.1 / 86.5 mW | 75.9 / 92.5 mW | 74.9 / 89.3 mW | 76.9 / 91.3 mW | sign-off power |
+| static IR drop at parallel BIST | 1.6% | 0.43% | 0.43% | 0.49% | 0.39% | 0.47%, both | 0.42% / 0.52% | 0.44% / 0.53% | 0.46% / 0.52% | 0.45% / 0.53% | sign-off ir |
 | static IR drop at 1.25 times parallel BIST | 2% | 0.627% on VDD | 0.63% on VDD, 0.51% on VSS | 0.718% on VDD, 0.580% on VSS | 0.585% on VDD, 0.481% on VSS (typical extraction) | base 0.682% on VDD, 0.493% on VSS; revision 0.702% on VDD, 0.498% on VSS | 0.63% on VDD, 0.49% on VSS / 0.75% on VDD, 0.63% on VSS | within 2.0%, both | within 2.0%, both | within 2.0%, both | `make check-ir-margin` |
 | SRAM enabled in a cycle without a read or a write | none | none | none | none | none | none of 3,270 enabled cycles at full load and 102,422 in parallel BIST, both | none, both (3,878 / 3,878 enabled cycles at full load, 102,422 in BIST) | none, both | none, both | none, both | `make check-memory-enables` |
-| idle standard-cell power against full load | 15% | 7.0% | 7.0% | 6.6% | 7.5% | 8.0% / 8.1% | 17.8%, missed / 9.6% | 11.1% / 12.7% | 13.5% / 13.9% | 13.2% / 13.7% | `make check-power` |
-| one port against full-load core power | 40% | 28.5% | 28.6% (SRAMs an estimate) | 28.3% (SRAMs an estimate) | 28.6% (SRAMs an estimate) | 28.6% / 28.7% | 34.5% / 34.1% | 30.4% / 32.5% | 32.3% / 32.8% | 31.3% / 32.9% | `make check-power` |
-| flops behind clock gates | 90% | 97.7% of 10,297 | 97.6% (10,072 of 10,317) | 97.7% (10,096 of 10,333) | 97.7% (10,076 of 10,317) | 96.3% (10,076 of 10,465, the 148 spare flops ungated) | 93.5% (10,332 of 11,049, the 148 spare flops ungated) / 97.1% (10,603 of 10,916) | 96.0% / 97.2% | 95.4% / 97.2% | 95.4% / 97.2% | `make check-clock-gating` |
-| bench coverage, lines and branches | 90% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66%, both benches | 100% and 99.20% / 100% and 98.69% | 99.8% and 99.0% / 99.8% and 98.5% | 99.4% and 98.6% / 99.6% and 98.3% | 99.4% and 98.6% / 99.6% and 98.3% | sign-off coverage |
-| mutants caught, all and control | 85% and 70% | 90% and 80% | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | 90% and 80%, both | 86.7% and 80%, both | 86.7% and 70%, both | 83.3% and 70%, missed / 86.7% and 75% | 90% (27 of 30) and 75% (15 of 20) / 90% (27 of 30) and 80% (16 of 20) | sign-off mutants |
+| idle standard-cell power against full load | 15% | 7.0% | 7.0% | 6.6% | 7.5% | 8.0% / 8.1% | 17.8%, missed / 9.6% | 11.1% / 12.7% | 13.5% / 13.9% | 12.9% / 12.9% | `make check-power` |
+| one port against full-load core power | 40% | 28.5% | 28.6% (SRAMs an estimate) | 28.3% (SRAMs an estimate) | 28.6% (SRAMs an estimate) | 28.6% / 28.7% | 34.5% / 34.1% | 30.4% / 32.5% | 32.3% / 32.8% | 30.9% / 32.1% | `make check-power` |
+| flops behind clock gates | 90% | 97.7% of 10,297 | 97.6% (10,072 of 10,317) | 97.7% (10,096 of 10,333) | 97.7% (10,076 of 10,317) | 96.3% (10,076 of 10,465, the 148 spare flops ungated) | 93.5% (10,332 of 11,049, the 148 spare flops ungated) / 97.1% (10,603 of 10,916) | 96.0% / 97.2% | 95.4% / 97.2% | 95.5% / 97.2% | `make check-clock-gating` |
+| bench coverage, lines and branches | 90% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66% | 100% and 99.66%, both benches | 100% and 99.20% / 100% and 98.69% | 99.8% and 99.0% / 99.8% and 98.5% | 99.4% and 98.6% / 99.6% and 98.3% | 99.5% and 98.6% / 99.6% and 98.3% | sign-off coverage |
+| mutants caught, all and control | 85% and 70% | 90% and 80% | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 80% (16 of 20) | 90% and 80%, both | 86.7% and 80%, both | 86.7% and 70%, both | 83.3% and 70%, missed / 86.7% and 75% | 86.7% (26 of 30) and 75% (15 of 20) / 86.7% (26 of 30) and 80% (16 of 20) | sign-off mutants |
 | memory BIST on the final netlist, fault bench, scan shift | pass | pass | pass | pass, 5 of 5, all four chains | pass, 5 of 5, all four chains | pass, 5 of 5, all four chains, both | pass, 5 of 5, all four chains / pass, 5 of 5, all four chains | pass, both | pass, both | pass / pass | `make bist-sim`, `bist-fault`, `scan-sim` |
 | DRC, LVS and antennas | clean | clean | clean, with density on | clean, with density on | clean, with density on | clean, with density on, both | clean, with density on, both | clean, with density on, both (GatPoly 16.3% / 16.4%) | clean, with density on, both | clean, with density on and the own deck of TM2.bR / the same | sign-off drc, lvs, antenna |
 | TopMetal2 space beside lines wider than 5.0 um, over runs of more than 50 um (the kit's recommended TM2.bR) | 5.0 um | ring lines 3.0 um apart in 1.0 to 1.7, which breaks it along two sides (not run on those GDS) |  |  |  |  |  |  |  | 0 markers / 0 markers | `make check-wide-space`, sign-off drc (own deck) |
@@ -212,7 +206,7 @@ limit, the limit column gives it after the release's.
 | start cells moved or removed | only those listed |  | 2 moved, 40 swept, all listed |  |  | revision: none; base layers, pins, outline and Via4 up unchanged |  |  |  |  | sign-off frozen |
 | release 1.0, 1.1 and 1.2 layouts | unchanged |  |  | DEF and GDS digests equal, on 7bfdeb7 | 1.0, 1.1 and 1.2 digests equal, on 7d9af8a | 1.0 to 1.3 and the trimmed base equal their digests, on a6176e3 | 1.0 to 1.3 and the 1.4 base equal their digests, on fe4228d and 0a91ef7 |  |  |  | `make check-release-layouts` |
 | standard-cell power at four-port full load, typical, against 1.1 alike | 85% |  | 21.34 mW |  | 14.85 mW (69.6%) | base 15.20 mW (102.4% of 1.3, limit 103%) |  |  |  |  | `make lowpower-compare` |
-| idle standard-cell power, one-port core power, against 1.1 alike | no higher |  | 1.50 mW, 7.50 mW |  | 1.11 mW, 5.66 mW | base 1.22 mW, 5.76 mW |  | 11.1% / 12.7% |  | 13.2% / 13.7% | `make lowpower-compare` |
+| idle standard-cell power, one-port core power, against 1.1 alike | no higher |  | 1.50 mW, 7.50 mW |  | 1.11 mW, 5.66 mW | base 1.22 mW, 5.76 mW |  | 11.1% / 12.7% |  | 12.9% / 12.9% | `make lowpower-compare` |
 | clock tree power at full load, typical |  |  | 11.13 mW (1,680 gates) |  | 4.89 mW (330 gates) | base 5.12 mW (330 gates) |  |  |  |  | `make lowpower-compare` |
 
 In 1.1, equivalence of the ECO netlist with the resynthesized patched RTL, the four-state reset check of the
@@ -238,9 +232,8 @@ TM2.bR, which that deck runs but does not mark between two wide lines, holds onl
 the wider core ring (listed below).
 The project's own checks pass on each, except the power check
 of release 1.5's 117.5 MHz part (idle power, a listed miss), the floorplan check's utilization and the slack
-correlation of both parts of releases 1.6 to 1.8, the clock check's shift insertion on release 1.7's 117.5 MHz part,
-and the clock check's skew on release 1.8's 125 MHz part (listed below). The hand-off targets of the two r15 parts
-write release 1.8's views.
+correlation of both parts of releases 1.6 to 1.8, and the clock check's shift insertion on release 1.7's 117.5 MHz
+part (listed below). The hand-off targets of the two r15 parts write release 1.8's views.
 
 Open:
 
@@ -280,37 +273,36 @@ Open:
   (`runs/core_ring.rst`). The project's deck, `checks/wide_metal_space.drc`, holds the rule from release 1.8's
   layouts with the wider ring on, in sign-off's DRC and in `make check-wide-space`.
 
-Release 1.8 (the search's threshold mend), open and weak:
+Release 1.8 (the search's threshold mend and the early search), open and weak:
 
-- Listed miss (`vpg_chip_r15*:goals:bench_max_sync_release_cycles`): the bench's rows of eight `SYNC` lines that
-  four ports meet in changing orders, numbered as in release 1.7 (P = 2, 3 and 4) and with ports 1 to 3 renamed
-  (P = 2 and 3), take 16 search rounds and release with figure 5 on both parts, skew 0. `sync_search` prints their
-  MISS lines and `make r15-bench-mended` holds exactly those five sections to the miss. Counting the last port as
-  present for the search from its last load before its row reached figure 4 where that load is a `REP`'s last
-  repeat, but not for a fetched `VEC` at P = 2, and was not laid out (`runs/search_thresholds.rst`).
-- Listed miss (`clock_skew_r18_125`): on the 125 MHz part clk's registers lie 0.676 ns apart at the slow corner
-  against 0.6 ns, so its own clock check fails, while sign-off's clocks check passes. The part's first layout of
-  release 1.8 had 0.819 ns, release 1.7's flow on the mended RTL 0.766 ns, and the 117.5 MHz part's skew trim made
-  it worse (1.091 and 0.752 ns).
-- Listed miss (`utilization_r17`): the starting utilization is 58.7% and 59.0% of the fixed core against 52%, and
-  63.0% and 64.3% placed against the floorplan check's 60% (61.2% and 62.2% at the floorplan, which `make
+- Listed miss (`sync_release_concurrent`): a probe of searches that run while port 0 joins through port 1 (the
+  shape of `sync_search`'s joined search, rows of three, five and eight lines, port 0 after 4 to 17 vectors at
+  P = 2, 3 and 4) found releases over figure 4 in 3 of 126 sections with plain rows (up to 6) and in 227 of 252
+  where ports 1 and 2 also meet at a `SYNC 0110` (up to 53), against 5 and 230 without the early search. The cause
+  is not analysed, and the probe is not part of the bench (`runs/early_search.rst`).
+- The early search starts only where nothing of its group can pass before the last port arrives and in a cycle
+  without any arrival, release, move up or stop in the chip, and any of those drops it at the next edge. A
+  search that must then start at the arrival releases with 1 + R/4, rounded up, so rows of eight in changing
+  orders can still release with figure 5 where another group of ports acts in the last cycles before E. The bench
+  has no such section.
+- Listed miss (`utilization_r17`): the starting utilization is 59.4% and 59.8% of the fixed core against 52%,
+  and 63.9% and 65.2% placed against the floorplan check's 60% (62.0% and 63.1% at the floorplan, which `make
   checks` reads).
-- The flow's slack against sign-off's misses its 50 ps on 2 of the 200 worst setup endpoints of the 117.5 MHz part
-  (the flow pessimistic by up to 0.061 ns on the search's pass registers) and on 1 of the 125 MHz part's (by 0.065 ns, also on a pass register); hold is within on all 200
-  of both.
-- The route ECOs name cells of these netlists: four scan enable buffers on the 117.5 MHz part; three scan enable
-  buffers, three cells of the search's settle path and one fan-out buffer on the 125 MHz part (`r15/settings.tcl`,
-  `r15/125/settings.tcl`). A change ahead of the repairs renames them, and the ECO then stops on a missing cell.
+- The flow's slack against sign-off's misses its 50 ps on 10 of the 200 worst setup endpoints of the 117.5 MHz part
+  and on 3 of the 125 MHz part's; hold is within on all 200 of both.
+- The routed repairs of both parts size cells and insert no buffers, since the router stopped on an internal
+  error in its buffer placement on these netlists (`route_repair_buffering`).
 - Of the mutants over all modules, BIST's clear stuck at 1 after a start stays alive: it shows only with a failing
-  memory, which the bench could make only from inside the design. A fail synchronizer's second stage and BIST's
-  done flag without a reset, and the test clock multiplexer's clk input inverted, show at no pin of the RTL bench.
+  memory, which the bench could make only from inside the design. A fail synchronizer's second stage without a
+  reset and the test clock multiplexer's clk input inverted show at no pin of the RTL bench, and neither does the
+  `END` term stuck at 0 in a port's view of the run behind its head, since a port at its `END` is never due and
+  its view only feeds thresholds that need it present.
 - A `STOP` of one port of a cost-free `SYNC 0011` on E: the chip releases the other port, since the release is
   decided the cycle before the stop registers, while the bench's model counts the stopped port as not arrived and
   expects `SYNC_ERR` in `STATUS`. The vectors at the pins agree; the bench has no such section, and the interface
   specification does not settle which reading it means.
-- `make r15g-layout`, and so `make signoff-r15-125` and `make handoff-r15-125`, stop on the 125 MHz part's clock
-  check, which the layout target runs; that part's sign-off ran as `signoff run signoff/vpg_chip_r15_125.toml
-  --record`, its own checks one by one (`make r15g-own-CHECK`) and its views with `make r15g-own-handoff`.
+- The route ECO cell sizes of the layouts of 8d58e34 name that netlist's cells and stand in
+  `r15/route_eco_8d58e34.tcl`, which no build reads; they run at 8d58e34, where the parts' settings hold them.
 - `make check-release-layouts` and the release runs (`signoff run --release`) were not run on release 1.8, and a
   release run fails on the open routing row in any case.
 
@@ -477,7 +469,7 @@ synthesis, layout, simulation and equivalence tools are named in `tools/README.r
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: sign-off's function checks of 1.0, 1.1, the 1.4 revision and both 1.5 parts, the layout through placement with its checks, equivalence of the placed netlist, the four-state reset check, the patched generators' case files for 1.1, the grade, the revision and 1.5 with their bad inputs, the grade's claim check on a bad input, the compare of the parallel-BIST case files with its bad input, the revision's bench on five bad designs, the r15 bench runs on the unmended, the 1.5, the 1.6, the 1.7 threshold load and the mended RTL, and the TopMetal2 wide-line space deck on its bad line pairs |
+| `make ci` | the test command: sign-off's function checks of 1.0, 1.1, the 1.4 revision and both 1.5 parts, the layout through placement with its checks, equivalence of the placed netlist, the four-state reset check, the patched generators' case files for 1.1, the grade, the revision and 1.5 with their bad inputs, the grade's claim check on a bad input, the compare of the parallel-BIST case files with its bad input, the revision's bench on five bad designs, the r15 bench runs on the unmended, the 1.5, the 1.6, the 1.7 threshold load, the release 1.8 RTL without the early search and the mended RTL, and the TopMetal2 wide-line space deck on its bad line pairs |
 | `make signoff` | the whole chip from a clean checkout, the sign-off command and the project's own checks; it exits 0 only on SIGNOFF PASS |
 | `make signoff-eco` | release 1.1: the 1.0 chip, the ECO on it to GDS, the sign-off command with `signoff/vpg_chip_eco.toml` and the project's own checks on the ECO chip; it exits 0 only on SIGNOFF PASS |
 | `make handoff-eco` | the views of release 1.1 into `build/eco/handoff/` |
@@ -486,9 +478,9 @@ synthesis, layout, simulation and equivalence tools are named in `tools/README.r
 | `make signoff-spare`, `make handoff-spare` | release 1.4's base: its layout in `build/spare/`, sign-off with `signoff/vpg_chip_spare.toml`, the power compare with 1.3 and the own checks; its views into `build/spare/handoff/` |
 | `make signoff-metal`, `make handoff-metal` | release 1.4's revision: the base rebuilt and compared with its recorded digests, the ECO onto its spares in `build/metal/`, sign-off with `signoff/vpg_chip_metal.toml` (frozen against the base), the mask change list and the own checks with the revision's bench; its views into `build/metal/handoff/` |
 | `make signoff-r15`, `make handoff-r15` | the 117.5 MHz part of releases 1.5 to 1.8: its layout in `build/r15/`, sign-off with `signoff/vpg_chip_r15.toml` and the own checks; its views into `build/r15/handoff/` |
-| `make signoff-r15-125`, `make handoff-r15-125` | the 125 MHz part of releases 1.5 to 1.8: its layout in `build/r15_125/`, sign-off with `signoff/vpg_chip_r15_125.toml` and the own checks at 8.000 ns; its views into `build/r15_125/handoff/` (release 1.8: both stop on the layout's clock check, so `signoff run` and `make r15g-own-handoff` stand in) |
-| `make r15-bench-unmended`, `r15-bench-mended` | the r15 bench runs on both parts without the mends (each must fail with its fault's line) and with them (each must pass, `sync_search` with exactly its listed miss) |
-| `make r15-bench-rows-before`, `r15-bench-search-before`, `r15-bench-thresholds-before` | `sync_row` on release 1.5's RTL of both parts (its rows of five and six must fail on release figure and skew); `sync_search` on release 1.6's RTL (its rows at port 0, its rows in changing orders and its moved-up rows must release over figure 4); `sync_search` with release 1.7's threshold load (its rows after a `SYNC_ERR` must fail at the pins) |
+| `make signoff-r15-125`, `make handoff-r15-125` | the 125 MHz part of releases 1.5 to 1.8: its layout in `build/r15_125/`, sign-off with `signoff/vpg_chip_r15_125.toml` and the own checks at 8.000 ns; its views into `build/r15_125/handoff/` |
+| `make r15-bench-unmended`, `r15-bench-mended` | the r15 bench runs on both parts without the mends (each must fail with its fault's line) and with them (each must pass, `sync_search` with its largest release figure at most 4) |
+| `make r15-bench-rows-before`, `r15-bench-search-before`, `r15-bench-thresholds-before`, `r15-bench-rows-eight-before` | `sync_row` on release 1.5's RTL of both parts (its rows of five and six must fail on release figure and skew); `sync_search` on release 1.6's RTL (its rows at port 0, its rows in changing orders and its moved-up rows must release over figure 4); `sync_search` with release 1.7's threshold load (its rows after a `SYNC_ERR` must fail at the pins); `sync_search` without the early search (its 25 sections of rows of eight must release with figure 5, and its three-port rows behind a `REP` with 4 against 2) |
 | `make metal-function` | sign-off's function checks on the revision's RTL and bench |
 | `make check-mask-changes` | the base's and the revision's GDS compared layer by layer |
 | `make lowpower-compare` | both the 1.1 and the 1.3 chip extracted at the typical scale with sign-off's rules, the four bench runs, their power and split, and the compare with the 1.3 targets |
